@@ -75,12 +75,12 @@ A packet with s_axis_tuser[0] at 0 is a sample packet and carries samples of
 beam s_axis_tdest. Each beat holds four consecutive samples, the earliest in
 the lowest lane:
 
-=================== ==========================================
-Bits                Content
-=================== ==========================================
-tdata[32k+15:32k]   I of sample k, two's complement (k = 0 to 3)
+==================== ============================================
+Bits                 Content
+==================== ============================================
+tdata[32k+15:32k]    I of sample k, two's complement (k = 0 to 3)
 tdata[32k+31:32k+16] Q of sample k, two's complement
-=================== ==========================================
+==================== ============================================
 
 Samples are signed 16-bit values with full scale at 32,767. A sample packet
 should be one to four beats long. Longer packets are accepted and written
@@ -109,26 +109,26 @@ s_axis_tdest. Each of its beats is one command, applied in stream order
 with the sample beats of the same beam. s_axis_tuser[2:1] are ignored on
 configuration beats. The command is selected by tdata[1:0]:
 
-========= ================= =====================================================
-tdata[1:0] Command          Effect
-========= ================= =====================================================
-0         Context write     Writes the context of group tdata[5:4] in the beam's shadow set
-1         Error injection   XORs a mask into the stored code word of the beam's next sample
-2, 3      None              The beat is accepted and ignored
-========= ================= =====================================================
+========== =============== ===============================================================
+tdata[1:0] Command         Effect
+========== =============== ===============================================================
+0          Context write   Writes the context of group tdata[5:4] in the beam's shadow set
+1          Error injection XORs a mask into the stored code word of the beam's next sample
+2, 3       None            The beat is accepted and ignored
+========== =============== ===============================================================
 
 A context write carries the following fields. Group 3 does not exist and a
 context write to it is ignored.
 
-============== ===== =====================================================
-Bits           Name  Content
-============== ===== =====================================================
-tdata[5:4]     group Timing group, 0 to 2
-tdata[8]       enable 1 enables the group in the shadow set
-tdata[73:64]   offset Window offset in samples past the symbol start, 0 to 1,023
-tdata[97:74]   freq  Frequency word, signed, in units of 2^-24 cycles per sample
-tdata[121:98]  phase Phase at the slot reference, unsigned, in units of 2^-24 cycles
-============== ===== =====================================================
+============= ====== ===============================================================
+Bits          Name   Content
+============= ====== ===============================================================
+tdata[5:4]    group  Timing group, 0 to 2
+tdata[8]      enable 1 enables the group in the shadow set
+tdata[73:64]  offset Window offset in samples past the symbol start, 0 to 1,023
+tdata[97:74]  freq   Frequency word, signed, in units of 2^-24 cycles per sample
+tdata[121:98] phase  Phase at the slot reference, unsigned, in units of 2^-24 cycles
+============= ====== ===============================================================
 
 Other bits are ignored. The offsets that the software uses lie between 0
 and 512. Offsets up to 1,023 are windowed correctly but are outside the
@@ -150,14 +150,13 @@ during a slot is used from the next slot on. A symbol start is bound to the
 set that was active when its beat arrived, and keeps it until every enabled
 group of it has started.
 
-The enable and offset of a group are read when the group symbol is
-scheduled, and its frequency word and phase when it starts. Software must
+The enable and offset of a group are read while the group symbol waits
+for a lane, and its frequency word and phase when it is granted a lane. Software must
 write a beam's shadow set no earlier than the symbol-start beat of symbol 3
 of the slot that made it the shadow. By then every group symbol bound to it
-has started. A context write that arrives earlier is still applied in
-stream order and affects the group symbols of that set that have not
-started: the new enable and offset apply to those not yet scheduled, and
-the new frequency word and phase to those not yet started.
+has been granted a lane. A context write that arrives earlier is still
+applied in stream order and affects the group symbols of that set that
+have not been granted a lane.
 
 4 Windows and derotation
 ========================
@@ -224,13 +223,13 @@ the XOR of all 32 data bits and c0 to c5.
 On reading, the syndrome s is the XOR of the recomputed and the stored c0
 to c5, and e is the XOR of all 39 stored bits.
 
-======= ======= ============================================= ==============
-s       e       Action                                        Flag
-======= ======= ============================================= ==============
-0       0       None                                          --
-any     1       Single error: if s is a data position 1 to 38, that data bit is inverted; otherwise the data is used as read  corrected
-not 0   0       Double error: the data is used as read        uncorrectable
-======= ======= ============================================= ==============
+===== = ============================================================================================================ =============
+s     e Action                                                                                                       Flag
+===== = ============================================================================================================ =============
+0     0 None                                                                                                         --
+any   1 Single error. If s is a data position from 1 to 38, that data bit is inverted, else the data is used as read corrected
+not 0 0 Double error. The data is used as read                                                                       uncorrectable
+===== = ============================================================================================================ =============
 
 A single error with s above 38 cannot be located and is flagged as
 uncorrectable, with the data used as read.
@@ -264,18 +263,18 @@ accepting input beats (section 6.2). No sample is lost.
 6.1 Where requests meet
 -----------------------
 
-============================================ ===================================================
-Case                                         Outcome
-============================================ ===================================================
-Write and read of one buffer in one cycle    The write takes the cycle and the read waits. The macro is single port, so a write and a read of one address in one cycle cannot occur.
-Two ready group symbols of one buffer        One is started. A buffer is read by one output lane at a time.
-Several ready group symbols, free lanes      Granted in a round-robin order over the 24 beam and group pairs, starting after the last pair granted. Which lane serves which group symbol is free.
-Context write to a set that is still bound   Applied in stream order, as section 3.4 states
-Slot start and symbol start in one beat      The sets swap first, then the symbol start is recorded on the new active set with a distance of 0
-A fifth live symbol start of one beam        The symbol start is dropped and makes no group symbol. Its samples are written as usual.
+============================================= ==================================================================================================================================================
+Case                                          Outcome
+============================================= ==================================================================================================================================================
+Write and read of one buffer in one cycle     The write takes the cycle and the read waits. The macro is single port, so a write and a read of one address in one cycle cannot occur.
+Two ready group symbols of one buffer         One is started. A buffer is read by one lane at a time.
+Several ready group symbols and free lanes    Granted in round-robin order over the 24 beam and group pairs, starting after the last pair granted. Which lane serves which group symbol is free.
+Context write to a set that is still bound    Applied in stream order, as section 3.4 states
+Slot start and symbol start in one beat       The sets swap first, then the symbol start is recorded on the new active set with a distance of 0
+A fifth live symbol start of one beam         The symbol start is dropped and makes no group symbol. Its samples are written as usual.
 Configuration and a context read in one cycle The configuration write takes the macro first, and the read waits a cycle
-Sync pulse during a restart                  Ignored, section 7
-============================================ ===================================================
+Sync pulse during a restart                   Ignored, section 7
+============================================= ==================================================================================================================================================
 
 A symbol start is live from its beat until every group enabled in its set
 has started. The specification shows that a stream within the
@@ -299,14 +298,14 @@ input is one stream.
 
 The dividers run on clk_core and are cleared by no reset. Let edge E0 be the
 rising clk_core edge at which sync_in is sampled at 1. clk_d2 and clk_d4
-both rise on edge E3, and then on every second and fourth edge after it. A
+both rise on edge E4, and then on every second and fourth edge after it. A
 restart that finds the dividers already in that phase changes nothing. A
-restart that does not holds the divided clocks at their levels for edges
-E1 and E2, so no high phase, low phase or period is ever shortened, and the
-dividers are in the stated phase from edge E3 on, whatever their state
-before, unknown included. A sync pulse sampled at E1 or E2 of a restart is
-ignored. sync_in may be pulsed while any reset is asserted, and acts the
-same.
+restart that does not only lengthens low phases of the divided clocks
+between E0 and E4, so no high phase, low phase or period is ever
+shortened, and the dividers are in the stated phase from edge E4 on,
+whatever their state before, unknown included. A sync pulse sampled at E1,
+E2 or E3 of a restart is ignored. sync_in may be pulsed while any reset is
+asserted, and acts the same.
 
 The top must give one sync pulse before it sends traffic. Before the first
 pulse the phase of the divided clocks is undefined.

@@ -39,7 +39,7 @@ NUM_GROUPS      3       Timing groups per beam
 NUM_LANES       4       Lanes and FFT outputs
 NUM_RECORDS     4       Symbol-start records per beam
 INDEX_W         16      Sample index width
-GUARD_LIMIT     2,040   Largest distance of a write past the oldest needed sample
+GUARD_LIMIT     2,040   Distance past the oldest needed sample at which a write is held
 OQ_DEPTH        4       Beats in each lane's output queue
 =============== ======= ==========================================
 
@@ -51,21 +51,21 @@ write queue and buffer macro per beam, and leave from the buffers through
 four lanes and output ports at the east edge. The units are listed in the
 following table.
 
-================= ========== ============= =========================================================
-Unit              Module     Clock         Function
-================= ========== ============= =========================================================
-Clocks            pce_clocks all           Scan clock muxes, dividers with sync restart, phase register
-Resets            pce_resets all           Reset synchronizers and sequencing, port enables
-Input port        pce_input_port clk_d2    Unpacks beats, decodes commands, keeps set pointers, applies backpressure
-Write queue       pce_write_queue clk_d2, clk_core Four beats, SEC-DED encoding, sample index, symbol-start records
-Buffer port       pce_buffer_port --       Selects the writer or the reading lane for one buffer
-Buffer            pce_buffer_ram clk_core  Wrapper of one fakeram7_2048x39
-Context           pce_context clk_core     Wrapper of fakeram7_128x64, enables and offsets in flops, arbitration
-Scheduler         pce_scheduler clk_core   Records, group pointers, window trackers, overwrite guard, lane grants
-Lane              pce_lane   clk_core      Beam select, ECC check, start phase, NCO, complex multiply, packing, output queue
-Output port       pce_output_port clk_d4   AXI4-Stream master of one FFT input
-Pass-through      pce_passthrough clk_d2   Two register stages of the 512-bit downlink bus
-================= ========== ============= =========================================================
+============ =============== ================ =================================================================================
+Unit         Module          Clock            Function
+============ =============== ================ =================================================================================
+Clocks       pce_clocks      all              Scan clock muxes, dividers with sync restart, phase register
+Resets       pce_resets      all              Reset synchronizers and sequencing, port enables
+Input port   pce_input_port  clk_d2           Unpacks beats, decodes commands, keeps set pointers, applies backpressure
+Write queue  pce_write_queue clk_d2, clk_core Four beats, SEC-DED encoding, sample index, symbol-start records
+Buffer port  pce_buffer_port none             Selects the writer or the reading lane for one buffer
+Buffer       pce_buffer_ram  clk_core         Wrapper of one fakeram7_2048x39
+Context      pce_context     clk_core         Wrapper of fakeram7_128x64, enables and offsets in flops, arbitration
+Scheduler    pce_scheduler   clk_core         Records, group pointers, window trackers, overwrite guard, lane grants
+Lane         pce_lane        clk_core         Beam select, ECC check, start phase, NCO, complex multiply, packing, output queue
+Output port  pce_output_port clk_d4           AXI4-Stream master of one FFT input
+Pass-through pce_passthrough clk_d2           Two register stages of the 512-bit downlink bus
+============ =============== ================ =================================================================================
 
 Kit cells appear only in wrappers: ``pce_clock_gate``, ``pce_clock_mux``,
 ``pce_clock_buf``, ``pce_reset_sync``, ``pce_buffer_ram`` and
@@ -82,9 +82,10 @@ address i mod 2,048. The context macro holds one 64-bit word per set, beam
 and group at address {0, set, beam, group}, with the offset in bits 9 to 0,
 the frequency word in bits 33 to 10 and the phase in bits 57 to 34. Both
 macros are single port with a one-cycle read, and a read during a write
-returns the old word. The kit gives no model of fakeram7_128x64 and a model
-of fakeram7_2048x39 that ORs write data into the old word, so the project
-has its own models of both with the kit's pins.
+returns the old word, and the output holds its word in a cycle without an access.
+The kit's model of fakeram7_128x64 is an empty stub, and its model of
+fakeram7_2048x39 ORs write data into the old word, so the project has its
+own models of both with the kit's pins.
 
 4 Clocks and phase
 ==================
@@ -108,13 +109,17 @@ from the next value of p, so they change on the same edge as p.
 -----------
 
 ``sync_in`` is captured by one flop, placed at the west edge. Let E0 be the
-edge that captures it at 1. At E1 the restart logic checks whether p, as
-left by E0, is 1. If it is, the dividers are in phase and step normally. If
-not, p and both divided clock flops hold their values at E1 and E2. At E3 p
-becomes 0 and both divided clocks rise, in either case. A sync pulse
-captured at E1 or E2 is ignored. Because a held level lasts at least from
-E0 to E3, no high or low phase is shortened. Because E3 loads a constant,
-the dividers reach the stated phase from any state.
+edge that captures it at 1. At each of the edges E1, E2 and E3, p steps by
+one unless it is 3, in which case it holds. At E4 p becomes 0, so both
+divided clocks rise at E4. A sync pulse captured at E1, E2 or E3 is
+ignored.
+
+If E0 leaves p at 0, the dividers are in phase: p then steps 1, 2, 3 and 0
+as it would without the pulse, so nothing changes. From any other value p
+reaches 3 and waits there, which only lengthens a low phase of both
+divided clocks, so no high phase, low phase or period is shortened. E4
+loads a constant, so the dividers reach the stated phase from any state,
+unknown included.
 
 4.3 Phase register and crossing enables
 ---------------------------------------
@@ -129,14 +134,14 @@ restart.
 Every path between clk_core and a divided clock is one of the following
 kinds, which the constraints time as stated.
 
-=================== ============================================================== =================
-Direction           Rule                                                           Timing
-=================== ============================================================== =================
-clk_d2 to clk_core  The core register is loaded only in cycles with c odd, the last core cycle of a clk_d2 cycle  Multicycle, 2 core cycles
-clk_core to clk_d2  The source register changes on any edge                       Single cycle, 1 ns
-clk_core to clk_d4  The source register is loaded only at the end of cycles with c = 0, or holds a queue entry that is published that way  Multicycle, 3 core cycles
-clk_d4 to clk_core  The source register changes on any d4 edge                    Single cycle, 1 ns
-=================== ============================================================== =================
+================== ===================================================================================================================== =========================
+Direction          Rule                                                                                                                  Timing
+================== ===================================================================================================================== =========================
+clk_d2 to clk_core The core register is loaded only in cycles with c odd, the last core cycle of a clk_d2 cycle                          Multicycle, 2 core cycles
+clk_core to clk_d2 The source register changes on any edge                                                                               Single cycle, 1 ns
+clk_core to clk_d4 The source register is loaded only at the end of cycles with c = 0, or holds a queue entry that is published that way Multicycle, 3 core cycles
+clk_d4 to clk_core The source register changes on any d4 edge                                                                            Single cycle, 1 ns
+================== ===================================================================================================================== =========================
 
 Each multicycle source has an assertion in the RTL that it is stable in
 every cycle in which it may be captured.
@@ -302,3 +307,407 @@ phase + freq x grant_dist modulo 2^24, computed in a pipelined multiply of
 the 24-bit frequency word by the 16-bit distance. The NCO adds freq to the
 phase once for every sample that the lane takes from the buffer, so the
 phase follows the sample index through write-priority and FFT stalls.
+
+8 Pipeline and timing budgets
+=============================
+
+8.1 Clock targets
+-----------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation on cells and nets, early and late. The macros have only a typical
+view (0.7 V, 25 C), so their arcs carry a derate of 10%, and every figure
+below that depends on them is an estimate. The clock targets are given in
+the following table, in ps.
+
+========== ======= ================= ================ ========= =====
+Clock      Period  Setup uncertainty Hold uncertainty Insertion Skew
+========== ======= ================= ================ ========= =====
+clk_core   1,000   30                10               350       80
+clk_d2     2,000   60                10               420       80
+clk_d4     4,000   120               10               420       80
+scan_clk   10,000  300               10               none      none
+========== ======= ================= ================ ========= =====
+
+Setup uncertainty is 3% of the capturing period. The insertion limit of
+the divided clocks is 70 ps above that of clk_core because they also pass
+the divider flop, a clock buffer and a second clock mux. The skew limit of
+80 ps also applies between clocks at crossing registers (section 12).
+
+8.2 One-cycle paths
+-------------------
+
+Three paths must close in one clk_core cycle because of what they do: the
+buffer read, the lane grant and the NCO phase accumulator. The buffer write
+is budgeted with them because it carries the hold padding of the macro
+inputs. Every other path is pipelined to about 12 to 15 gate levels per
+stage, until the placed slack at SS, with scan flops, clock gates, OCV and
+uncertainty included, is within 5% of the period (50 ps on clk_core). The
+budgets at SS are given in the following table.
+
+================ ======= ========== ===========================================================
+Path             Budget  Left of    Content
+                 (ps)    1,000 ps
+================ ======= ========== ===========================================================
+Buffer read      470     530        Macro clock to output, route, eight-to-one select (8.3)
+Lane grant       400     600        24 ready flags masked by busy beams and free lanes, round-robin one-hot select
+NCO accumulator  250     750        24-bit add of the frequency word, select of the start phase
+Buffer write     350     650        Queue register to macro pins with hold padding (8.4)
+================ ======= ========== ===========================================================
+
+The NCO cannot be pipelined, because each phase depends on the one before.
+The grant stays in one cycle because each grant marks its beam busy, and
+the grant of the next cycle must see that flag.
+
+8.3 Buffer read
+---------------
+
+The read runs from the macro clock through about 110 um of route to the
+central column, the eight-to-one beam select and the lane register. Its
+terms are given in the following table.
+
+========================================= =====
+Term                                      ps
+========================================= =====
+Macro clock to output (218, derated 10%)  240
+Route, 110 um                             70
+Eight-to-one select                       60
+Lane register setup                       25
+Skew                                      40
+Setup uncertainty                         30
+Sum                                       465
+========================================= =====
+
+The sum of 465 ps is held as a budget of 470 ps. The buffer macros are
+clocked about 50 ps ahead of the registers around them, which adds 50 ps to
+this margin. A macro view 1.4 times slower than the kit's would give a clock
+to output of 305 ps, or 336 ps derated, and a read of 561 ps, which still
+closes.
+
+8.4 Buffer write
+----------------
+
+The write runs from a write queue register through hold padding to the
+macro pins. The macro's setup and hold times are both 50 ps in its typical
+view, 55 ps derated. At SS the 350 ps budget holds the macro setup (55 ps),
+the skew (40 ps), the setup uncertainty (30 ps) and the 50 ps by which the
+macro clock leads. This leaves 175 ps for the register's clock to output,
+the route from the channel and the padding.
+
+At FF the data must not reach a macro pin before the macro hold (55 ps)
+plus the hold uncertainty (10 ps) and the skew (40 ps), counted from the
+macro clock. The macro clock leads by 50 ps, so every path from a queue
+register to one of the 416 macro inputs (8 macros of 39 data, 11 address,
+chip enable and write enable pins) needs at least 55 ps of delay. The
+padding for this is about 1,600 instances and is counted in the estimate of
+50,000.
+
+8.5 Port budgets
+----------------
+
+The port delays are the specification's limits. They are counted from the
+mean arrival of the clock at the block's registers, so the insertion delay
+is not part of them. The block's share of each path is the period less the
+external delay and the setup uncertainty, as given in the following table.
+
+======================== ========= ========= ========= ==========================
+Ports                    Clock     External  Block     Derivation
+                                   (ps)      (ps)
+======================== ========= ========= ========= ==========================
+s_axis inputs            clk_d2    900       1,040     2,000 - 900 - 60
+s_axis_tready            clk_d2    900       1,040     2,000 - 900 - 60
+sync_in                  clk_core  900       70        1,000 - 900 - 30
+mN_axis outputs          clk_d4    1,600     2,280     4,000 - 1,600 - 120
+mN_axis_tready           clk_d4    2,000     1,880     4,000 - 2,000 - 120
+pt_in                    clk_d2    1,100     840       2,000 - 1,100 - 60
+pt_out                   clk_d2    1,100     840       2,000 - 1,100 - 60
+Scan ports (shift)       scan_clk  4,500     5,200     10,000 - 4,500 - 300
+======================== ========= ========= ========= ==========================
+
+Every input has a minimum delay of 60 ps. After the 10 ps hold uncertainty
+and a register clock up to 40 ps behind the mean, 10 ps and the route
+remain for the register's hold time, so hold repair may pad an input whose
+register lies close to its pin.
+
+The 70 ps left to sync_in at a register clocked at the mean is too little
+for a route and a setup time. It is captured by one flop next to its pin on
+the west edge, whose clock arrives 0 to 40 ps after the clk_core mean,
+which gives it 70 to 110 ps.
+
+The pass-through bus has exactly two clk_d2 stages, pin to pin. The first
+stage lies in the south strip within 840 ps of pt_in, and the second in the
+north strip within 840 ps of pt_out. The single long hop, across the 166.6
+um of the macro band, lies between the two stages and has a whole clk_d2
+cycle: 2,000 - 60 - 80 = 1,860 ps for clock to output, route and setup,
+with the full skew limit allowed between the two strips.
+
+9 Throughput
+============
+
+9.1 Symbol timing
+-----------------
+
+At 122.88 Msps one sample lasts 8.138 clk_core cycles. A symbol of 1,024
+samples with the normal cyclic prefix of 72 samples is 1,096 samples, or
+8,919 cycles. With the long prefix of 136 samples it is 1,160 samples, or
+9,440 cycles. Both prefixes are multiples of four samples (18 and 34
+beats), so the first sample of every symbol is sample 0 of a beat.
+
+The throughput limit (bench_symbol_period_cycles) is 24 group symbols of
+1,024 samples every 8,900 cycles, slightly faster than one symbol period of
+8,919 cycles.
+
+9.2 Rates
+---------
+
+The rates at the specification's throughput are given in the following
+table, in samples per clk_core cycle.
+
+=============================== ======= ======================================
+Rate                            Value   Derivation
+=============================== ======= ======================================
+Input, needed                   0.985   8 x 1,096 / 8,900
+Input port capacity             2.0     4 samples per clk_d2 cycle
+Writes of one buffer            0.123   1,096 / 8,900
+Reads of one buffer             0.345   3 x 1,024 / 8,900
+Lane reads, worst case          0.877   1 - 0.123, because writes take the port first
+FFT intake of one output        1.0     4 samples per clk_d4 cycle
+=============================== ======= ======================================
+
+A lane therefore needs at most 1,024 / 0.877 = 1,168 cycles per group
+symbol, and 1,178 cycles with its restart gap of 10 cycles. The 24 group
+symbols of a symbol period make six per lane, or 6 x 1,178 = 7,068 cycles,
+79% of 8,900. At the real-time rate the lanes are idle for
+8,919 - 7,068 = 1,851 cycles of every symbol period. No buffer is read by
+two lanes at once, and the three group symbols of one beam take
+3 x 1,168 = 3,504 cycles of its port, so one beam never limits the rate.
+
+In the testbench's sustained workload the input runs as fast as the block
+accepts it, and the write share of each buffer grows with the rate. The
+period P of 24 group symbols then follows from
+P = 6 x (1,024 P / (P - 1,096) + 10), which gives about 7,290 cycles
+(7,240 without the restart gaps), against the limit of 8,900.
+
+9.3 Buffer depth and overwrite guard
+------------------------------------
+
+Each buffer holds 2,048 samples, 1.87 symbols. The guard holds the write of
+sample index W while W minus the oldest index still needed is GUARD_LIMIT
+(2,040) or more. The 8 samples between 2,040 and 2,048 cover the writes
+already between the guard and the macro. A window is complete when its last
+sample is written, and can then wait 2,040 - 1,024 = 1,016 samples (8,268
+cycles at the real-time rate) before the guard holds the writer. A held
+write fills the beam's write queue and then s_axis_tready falls, so no
+sample is lost, but the source is stalled.
+
+Symbol-start beats of one beam are at least 1,096 samples apart. While a
+symbol start is live, one of its groups is pending at an offset of at most
+1,023, so the guard keeps the writer below that start plus
+1,023 + 2,040 = 3,063 samples. The start 3 x 1,096 = 3,288 samples later
+cannot be written, and at most three symbol starts of a beam are live at
+once. NUM_RECORDS of 4 leaves one record spare, so no symbol start of a
+stream within these rules is dropped.
+
+9.4 Offset jump
+---------------
+
+The tightest real-time case is a slot boundary at which every group's
+offset falls from 512 to 0. The window of symbol 13 of the old slot at
+offset 512 runs from 584 samples before the new slot-start beat to 439
+samples after it, and is complete 440 samples after that beat. The window
+of symbol 0 of the new slot at offset 0 is complete 1,024 samples after the
+beat. The two sets of 24 group symbols are then complete only 584 samples
+(4,753 cycles) apart instead of 1,096.
+
+Each lane serves six group symbols of each set, and the last of its twelve
+must start before the guard holds the writer, 1,016 samples after that
+window is complete. From the first set being complete to that point is
+584 + 1,016 = 1,600 samples, or 13,021 cycles. Eleven group symbols at the
+real-time lane rate of 0.8771 take 11 x 1,167.5 = 12,842 cycles, which
+leaves 179 cycles for the eleven restart gaps. A gap of up to 16 cycles
+therefore keeps the input running, and the restart gap of at most 10 cycles
+(section 6.6) leaves 69 cycles of margin. The lanes start the old slot's
+last symbol with no backlog, because they are idle for 1,851 cycles of
+every symbol period before it. A long prefix on the new slot's symbol 0
+adds 64 samples (521 cycles) to the margin.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The core is 5 to 4, width to height, at 52% starting utilization.
+Utilization counts the area of every instance of the scan-inserted netlist,
+macros included, over the core area, so the core area A and its width W and
+height H follow from the instance area::
+
+    A = (A_macro + A_cell) / 0.52
+    W = sqrt(1.25 A)
+    H = 0.8 W
+
+The macro area is fixed by the kit::
+
+    A_macro = 8 x 20.33 x 166.6 + 16.72 x 21.6
+            = 27,096 + 361 = 27,457 um2
+
+A_cell is the standard-cell area of the scan-inserted netlist from the
+first synthesis, at the value of NUM_BEAMS that this synthesis settles (the
+one whose instance count comes nearest 50,000). With the first estimate of
+about 9,000 um2 of standard cells, A is about 70,110 um2 and the core about
+296 x 237 um. The layout uses the outline derived from the first synthesis,
+as recorded in the run records, with both sides rounded to the placement
+grid (0.054 um sites, 0.27 um rows). The outline is then fixed.
+
+10.2 Placement
+--------------
+
+The buffer macros stand in one band across the middle of the core, with
+strips of (H - 166.6) / 2 above and below, about 35 um at the estimated
+outline. The macro pins of fakeram7_2048x39 lie on its west edge in R0, and
+its read-data pins in the lower 70 um of that edge. The regions are given
+in the following table.
+
+=========================== ===================================================
+Object                      Region
+=========================== ===================================================
+Buffer macros, beams 0 to 3 West bank, mirrored (MY), pins facing east
+Buffer macros, beams 4 to 7 East bank, R0, pins facing west
+Context macro               Central column between the banks
+Lanes and scheduler         Central column between the banks
+Write queues                Channel at the pins of their own macro
+Input port, clocks, resets  West column, with the sync_in capture flop at its pin
+Output ports                Along the east edge
+Pass-through, first stage   South strip
+Pass-through, second stage  North strip
+=========================== ===================================================
+
+The outermost macro of a bank has its pins about 70 um from the central
+column, past three macros and their channels. Its read-data pins span 70 um
+of height, and with the lane registers level with the middle of that span
+no read route is longer than about 110 um. The
+lane outputs reach the output ports over the east bank on M6 and M7.
+Channels between macros are kept for the read buses and the write queues,
+with placement blockages where the router needs them.
+
+10.3 Pins
+---------
+
+The pins are spread over the four edges as given in the following table.
+The pitches are those of the estimated outline.
+
+====== ============================================================ ===== ======= =======
+Edge   Ports                                                        Pins  Length  Pitch
+                                                                          (um)    (um)
+====== ============================================================ ===== ======= =======
+West   Input stream (137), clocks, sync and resets (6), scan (34)   177   237     1.34
+East   Four FFT outputs of 139 pins each                            556   237     0.43
+South  pt_in                                                        512   296     0.58
+North  pt_out                                                       512   296     0.58
+====== ============================================================ ===== ======= =======
+
+The pass-through pins are placed in bit order with pt_out[i] directly above
+pt_in[i], so each bit of the long hop runs straight north. At 0.58 um a
+pass-through pin lies every 12 tracks of M5 (0.048 um) and every 9 tracks
+of M7 (0.064 um).
+
+10.4 Layers
+-----------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The macros block
+M1 to M4, so routes over the band use M5 to M7. The 512 bits of the long
+hop run vertically over the band on M5 and M7, and take
+512 / (6,167 + 4,625) = 4.7% of the vertical tracks of those two layers
+across the core width.
+
+10.5 Power grid
+---------------
+
+The grid uses the standard-cell rails on M1 and M2 and straps on M8 and
+M9, joined by via stacks where they cross. Every macro has its supply pins
+on M4 across its width, and short straps over each macro reach them through
+via stacks from M8.
+
+The static drop must stay within 3% of the supply on each rail (VDD and
+VSS), 21 mV at the typical 0.70 V at which power is analysed. Each buffer
+macro draws 1.5 mW (2.1 mA) and the context macro 0.4 mW (0.6 mA), 12.4 mW
+or 17.7 mA in all, and the standard cells draw what the activity of the
+sustained workload gives. The block is one level, so the whole 3% applies
+to its own grid, and the chip's grid carries its drop separately.
+
+11 Test
+=======
+
+Every flop but the two stages of each reset synchronizer is a scan flop
+(SDFHx1 to SDFHx4, whose only output is QN). The macros are not scanned.
+The flops are stitched by location after the first global placement into
+16 chains, each of which holds flops of one clock domain. In shift every
+flop runs on scan_clk, but through the tree of its own domain, and a chain
+that stays in one tree needs no lockup latch. No chain is longer than 900 flops, so the chains hold at
+most 14,400 flops and one load takes 9 us at 100 MHz.
+
+The clock gates are ICG cells whose test enable is scan_en, so every gated
+clock runs during shift. The scan outputs are held at 0 in func mode. The
+modes are given in the following table.
+
+====== ========= ======= ======================================================
+Mode   scan_mode scan_en Clocks
+====== ========= ======= ======================================================
+func   0         0       clk_core, with clk_d2 and clk_d4 from the dividers
+shift  1         1       scan_clk at every flop
+====== ========= ======= ======================================================
+
+Only these two modes are timed. Capture, with scan_mode at 1 and scan_en at
+0, runs on scan_clk through the same trees, and its timing is not signed
+off. LVT is the base flavour for flops and clock
+trees, and SLVT cells must stay below 25% of the instances.
+
+12 Timing exceptions between clocks
+===================================
+
+Every path between clk_core and a divided clock is timed. Two directions
+are multicycle paths behind an enable that the divider phase gives, and the
+other two (clk_core to clk_d2, clk_d4 to clk_core) are single-cycle paths
+of 1 ns with no exception. The exceptions are given in the following table,
+with the RTL assertions that back them (section 4.3 states the rules).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - From, to
+     - Timing
+     - Enable and sources
+     - Assertions
+   * - clk_d2 to clk_core
+     - Setup 2 clk_core cycles at the capturing end, hold 1
+     - A core register loads from a clk_d2 source only when core_phase is
+       odd. Sources are the write queue entries and write pointer, the
+       configuration command and the reset state of the clk_d2 domain.
+     - The load enable of every such core register is 0 when core_phase is
+       even. core_phase is 0 exactly in the cycles that start with a rising
+       edge of both divided clocks.
+   * - clk_core to clk_d4
+     - Setup 3 clk_core cycles at the launching end, hold 2
+     - oq_wptr and the reset state of the clk_core domain seen from clk_d4
+       change only at the end of a cycle with core_phase 0. An oq_entry is
+       written before oq_wptr publishes it.
+     - oq_wptr and the published reset state change only at the end of a
+       cycle with core_phase 0. An oq_entry between oq_rptr and oq_wptr does
+       not change. core_phase agrees with the divided clocks as above.
+
+The hold settings move each hold check back to the edge that a
+single-cycle path would check, so hold at the crossings depends on the
+trees matching within the 80 ps skew limit. No multicycle or false path is
+set inside one clock.
+
+No false path or clock group is set between the three functional clocks.
+scan_clk exists only in the shift constraints and the functional clocks
+only in the func constraints, so the two sets need no clock groups, and
+scan_mode and scan_en are held constant in each mode.
+
+The reset inputs rst_core_n, rst_d2_n and rst_d4_n are asynchronous and
+are not paths between clocks. Each carries a maximum delay of one clk_core
+period (1,000 ps) to the clear pins of its synchronizer stages, so that an
+assertion reaches all of them within one cycle, and a false path for hold,
+because the release is synchronized inside the block.

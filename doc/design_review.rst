@@ -1,0 +1,165 @@
+.. ==========================================================================
+.. design_review.rst    Faults found in the design plan and their resolution
+.. ==========================================================================
+
+=========================
+hunan_pce design review
+=========================
+
+1 Findings
+==========
+
+The design plan, now the hunan_pce specification, was checked before any
+RTL was written by working concrete cases through it and recomputing its
+budgets. Each fault that a case could show is listed in the following
+table with its resolution and the testbench run or flow run that covers
+it. R1 to R10 were found in the first plan, and S1 to S3 in the plan that
+carried their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - R1
+     - The context sets swapped at the slot-start beat. Symbol 13 of a
+       group at offset 512 spans 584 samples before the next slot start to
+       439 after it and is read thousands of cycles later, so it used the
+       next slot's frequency word and phase, and its phase write-back
+       overwrote them.
+     - high
+     - Each symbol-start record keeps the set that was active at its beat,
+       and the lane reads that set. Lanes never write the context. The
+       shadow set may be written from the symbol-start beat of symbol 3,
+       and an earlier write has a stated outcome.
+     - slots, early
+   * - R2
+     - The NCO stepped every cycle and wrote its phase back after 1,024
+       samples. Write-priority and FFT stalls advanced it with no sample,
+       and the next window starts 1,096 or 1,160 samples later, so the
+       phase lagged by 72 or 136 steps per symbol (27 degrees by symbol 13
+       at 10 kHz).
+     - high
+     - The NCO steps only on samples that the lane takes. The start phase
+       is the slot phase plus the frequency word times the distance from
+       the slot reference, computed at grant.
+     - stall, slots, longcp
+   * - R3
+     - One window tracker per group. At offset 512 the window of symbol n
+       ends 439 samples after the start beat of symbol n+1, and at full
+       load three starts of a beam are live, so the second start was lost
+       or the input stalled for good.
+     - high
+     - Four symbol-start records per beam and a pointer per beam and group
+       to its oldest unstarted record. A record is freed once every
+       enabled group of it has started.
+     - workload, longcp
+   * - R4
+     - sync_in arrives 900 ps into a 1 ns clk_core cycle and was captured
+       by the divider flops, which are clocked near the root of the tree.
+       Slack was about -250 ps.
+     - high
+     - One capture flop at the west edge, clocked 0 to 40 ps after the
+       clk_core mean, drives the restart. The divider flops are
+       clock-generation sinks outside the skew target, and the crossing
+       enables come from a leaf-clocked phase register.
+     - Placed and routed timing at SS and FF, with the capture flop's clock
+       arrival
+   * - R5
+     - A reset synchronizer's second stage was a scan flop, which has no
+       clear in ASAP7. rst_d2_n fell in a burst and s_axis_tready stayed 1
+       for two more clk_d2 edges, so beats were accepted in reset and lost.
+     - medium
+     - Both synchronizer stages are DFFASRHQNx1 cells outside the chains.
+       The port enables fall before the logic behind them is reset (S2).
+     - resets, resetmin
+   * - R6
+     - Four-state netlist simulation with the resets released before the
+       first sync. The dividers have no reset, so clk_d2 and clk_d4 stayed
+       unknown, and s_axis_tready and mN_axis_tvalid were unknown after
+       reset. A restart that depends on the divider state stays unknown
+       too.
+     - medium
+     - The restart loads a constant at edge E4, so the dividers reach a
+       known phase from any state. The divided domains stay in reset until
+       their own clocks run (S1).
+     - Four-state netlist simulation for both orders of reset and sync,
+       divided-clock netlist simulation
+   * - R7
+     - The context macro is not initialised. A symbol start before the
+       first slot start read unknown enables, so grants and mN_axis_tvalid
+       were unknown.
+     - medium
+     - The group enables of both sets are flops cleared by the reset.
+     - Four-state netlist simulation with a symbol-start beat before any
+       slot start, resets
+   * - R8
+     - Every offset of a slot falls from 512 to 0 at the real-time rate.
+       The backlog of the old slot leaves about 180 cycles over 11 group
+       symbols per lane, so a lane restart gap above 16 cycles makes the
+       guard hold the writer and stalls the input.
+     - medium
+     - The restart gap is at most 10 cycles, because the grant, context
+       read and start phase of the next group symbol overlap the current
+       one.
+     - realtime
+   * - R9
+     - NUM_BEAMS was to be chosen after the outline was fixed from the same
+       synthesis. Seven beams on an outline derived at eight give 46.7%
+       utilization instead of 52%. The unit estimates summed to 45,900
+       instances, not the stated 48,000.
+     - medium
+     - NUM_BEAMS is settled at the first synthesis, and the outline is then
+       derived from the netlist at that value. The estimate is 48,400
+       instances before scan and repair.
+     - Synthesis cell counts at 7 and 8 beams, utilization check of the
+       placed design
+   * - R10
+     - The macros have a typical view only. A view 1.4 times slower at SS
+       makes the buffer read about 530 ps before derating, and write hold
+       at FF needed about 80 ps of padding on each of the 416 macro inputs,
+       about 2,900 instances outside the estimate.
+     - medium
+     - Budgets use the 10% derate of the macros and keep room for the
+       slower view. The buffer macros are clocked about 50 ps early, which
+       cuts the padding to 55 ps, and the padding is counted in the
+       estimate of 50,000.
+     - Placed and routed timing at SS and FF on the queue-to-macro and
+       macro-to-lane paths, with the count of hold buffers
+   * - S1
+     - A sync pulse before or during core reset cleared the planned
+       sync-seen flag in the next reset cycle, so the divided-domain resets
+       were never released. A core reset alone, long after the only sync,
+       did the same.
+     - high
+     - There is no sync-seen flag. The divided-domain reset synchronizers
+       run on their own divided clocks and stay in reset until those clocks
+       run. Any reset input resets the whole engine, and sync acts the same
+       during reset.
+     - resets, resetmin, divider test for both orders of reset and sync,
+       four-state netlist simulation
+   * - S2
+     - The asynchronous assertion of a reset reached synchronous-reset
+       flops and live handshakes. s_axis_tready could fall inside the
+       source's setup window, and a pointer could be partly reset.
+     - high
+     - Assertion is synchronized too. The port enables fall from registers
+       on the port's clock, and the logic is reset at least one port cycle
+       later (the hunan_pce specification, section 5).
+     - resets, resetmin (s_axis_tready falls on a clk_d2 edge, no beat is
+       accepted in reset), clock-domain crossing check
+   * - S3
+     - The slot start had two readings as the phase reference, the first
+       sample of the cyclic prefix or sample 0 of the symbol-start beat of
+       symbol 0, and it was open whether symbol 0 used the old or the new
+       set.
+     - medium
+     - The slot-start flag is on the symbol-start beat of symbol 0. Phase
+       and distance count from sample 0 of that beat, and the sets swap
+       before that beat's record is written (the hunan_pce interface
+       document, sections 3.2 and 4.2).
+     - slots
