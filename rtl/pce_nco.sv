@@ -1,0 +1,82 @@
+// ============================================================================
+// pce_nco.sv    Start phase and phase accumulator of a lane
+// ============================================================================
+
+module pce_nco
+  import pce_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+
+  // Next group symbol
+  input  logic               prepare,
+  input  logic [FREQ_W-1:0]  context_freq,
+  input  logic [PHASE_W-1:0] context_phase,
+  input  logic [INDEX_W-1:0] distance,
+  output logic               ready,
+
+  // Current group symbol
+  input  logic               start,
+  input  logic               step,
+  output logic [9:0]         angle
+);
+
+  // --------------------------------------------------------------------------
+  // Start phase
+  // --------------------------------------------------------------------------
+
+  logic               product_stage;
+  logic               sum_stage;
+  logic [FREQ_W-1:0]  freq_next;
+  logic [PHASE_W-1:0] phase_next;
+  logic [PHASE_W-1:0] product_low;
+  logic [15:0]        product_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_stage <= 1'b0;
+      sum_stage     <= 1'b0;
+      ready         <= 1'b0;
+    end else begin
+      product_stage <= prepare;
+      sum_stage     <= product_stage;
+      if (start) begin
+        ready <= 1'b0;
+      end else if (sum_stage) begin
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  // Only the low 24 bits of freq x distance are needed, so the upper byte of
+  // the distance meets only the low 16 bits of the frequency word.
+  always_ff @(posedge clk) begin
+    if (prepare) begin
+      freq_next  <= context_freq;
+      phase_next <= context_phase;
+    end else if (sum_stage) begin
+      phase_next <= phase_next + product_low + {product_high, 8'd0};
+    end
+    product_low  <= freq_next * distance[7:0];
+    product_high <= freq_next[15:0] * distance[15:8];
+  end
+
+  // --------------------------------------------------------------------------
+  // Accumulator
+  // --------------------------------------------------------------------------
+
+  logic [FREQ_W-1:0]  freq;
+  logic [PHASE_W-1:0] phase;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      phase <= phase_next;
+      freq  <= freq_next;
+    end else if (step) begin
+      phase <= phase + freq;
+    end
+  end
+
+  assign angle = phase[PHASE_W-1 -: 10];
+
+endmodule
