@@ -214,7 +214,7 @@ arithmetic shift, and sat16 limiting to -32,768 and 32,767.
 --------------------
 
 Every sample is stored as a 39-bit code word: bits 31 to 0 hold the sample
-({Q, I}), and bits 38 to 32 the check bits c0 to c6. Data bit d_n (n = 0
+({Q, I}), and bits 38 to 32 the check bits, with c_j in bit 32 + j (j = 0 to 6). Data bit d_n (n = 0
 to 31) is placed at the n-th position, counted from 1, that is not a power
 of two (positions 3, 5, 6, 7, 9 and so on up to 38). Check bit c_j (j = 0
 to 5) is the XOR of the data bits whose position has bit j set, and c6 is

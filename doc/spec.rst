@@ -138,13 +138,17 @@ kinds, which the constraints time as stated.
 Direction          Rule                                                                                                                  Timing
 ================== ===================================================================================================================== =========================
 clk_d2 to clk_core The core register is loaded only in cycles with c odd, the last core cycle of a clk_d2 cycle                          Multicycle, 2 core cycles
-clk_core to clk_d2 The source register changes on any edge                                                                               Single cycle, 1 ns
+clk_core to clk_d2 The source register is loaded only in cycles with c even, so it never changes on a clk_d2 edge                        Single cycle, 1 ns
 clk_core to clk_d4 The source register is loaded only at the end of cycles with c = 0, or holds a queue entry that is published that way Multicycle, 3 core cycles
 clk_d4 to clk_core The source register changes on any d4 edge                                                                            Single cycle, 1 ns
 ================== ===================================================================================================================== =========================
 
 Each multicycle source has an assertion in the RTL that it is stable in
-every cycle in which it may be captured.
+every cycle in which it may be captured. The clk_core to clk_d2 rule keeps
+a core register from changing on the edge at which a clk_d2 register
+samples it. The divided clocks leave their divider flops after the core
+registers have switched, so without the rule a zero-delay simulation would
+see the new value one clk_d2 cycle before the hardware does.
 
 The clk_d2 to clk_core rule covers the write queues' entries and write
 pointer, the configuration command to the context and the reset state of

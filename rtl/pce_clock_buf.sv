@@ -1,0 +1,15 @@
+// ============================================================================
+// pce_clock_buf.sv    Clock buffer cell
+// ============================================================================
+
+module pce_clock_buf (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx4_ASAP7_75t_L u_cell (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
