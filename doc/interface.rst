@@ -284,8 +284,10 @@ specification's timing never has more than three live starts of one beam.
 -----------
 
 A sample that a live symbol start or a running group symbol still needs is
-never overwritten. The write of sample index W of a beam is held while W
-minus the oldest such sample index is 2,040 or more. The beam's write queue
+never overwritten. The write of sample index W of a beam is held once W
+minus the oldest such sample index reaches 2,040. The guard's pipeline can
+let two more samples through, so a write goes at most 2,042 samples past
+the oldest needed one, short of the 2,048 that would overwrite it. The beam's write queue
 then fills and s_axis_tready falls until the write can go on. No input
 sample is lost, and the sample stream of other beams waits too, because the
 input is one stream.

@@ -271,7 +271,8 @@ record's set. A record is freed once no group is pending on it. A record
 event that finds all records of its beam in use is dropped.
 
 A pending group is ready once write_index minus (start + offset) is 1,024
-or more. The scheduler grants one ready group per cycle to a lane whose
+or more. Index differences here and in the guard are taken modulo 2^16 and
+read as signed, so a window that starts ahead of write_index is not ready. The scheduler grants one ready group per cycle to a lane whose
 ``free`` is 1, in round-robin order over beam and group, skipping beams that
 are busy. A beam is busy while a lane reads it or holds a grant for it.
 ``grant_valid`` is one-hot for one cycle, with ``grant_beam``,

@@ -1,0 +1,470 @@
+// ============================================================================
+// pce_scheduler.sv    Symbol-start records, lane grants and overwrite guard
+// ============================================================================
+
+module pce_scheduler
+  import pce_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst,
+
+  // Write queues
+  input  logic [NUM_BEAMS-1:0][INDEX_W-1:0]           write_index,
+  input  logic [NUM_BEAMS-1:0]                        rec_valid,
+  input  logic [NUM_BEAMS-1:0][INDEX_W-1:0]           rec_start,
+  input  logic [NUM_BEAMS-1:0][INDEX_W-1:0]           rec_dist,
+  input  logic [NUM_BEAMS-1:0]                        rec_set,
+  output logic [NUM_BEAMS-1:0]                        guard_hold,
+
+  // Context
+  input  logic [2*NUM_BEAMS*NUM_GROUPS-1:0]           group_enable,
+  input  logic [2*NUM_BEAMS*NUM_GROUPS*OFFSET_W-1:0]  group_offset,
+
+  // Lanes
+  input  logic [NUM_LANES-1:0]                        lane_free,
+  input  logic [NUM_LANES-1:0]                        lane_cur_valid,
+  input  logic [NUM_LANES-1:0][BEAM_W-1:0]            lane_cur_beam,
+  input  logic [NUM_LANES-1:0][INDEX_W-1:0]           lane_cur_index,
+  input  logic [NUM_LANES-1:0]                        lane_next_valid,
+  input  logic [NUM_LANES-1:0][BEAM_W-1:0]            lane_next_beam,
+  input  logic [NUM_LANES-1:0][INDEX_W-1:0]           lane_next_index,
+  output logic [NUM_LANES-1:0]                        grant_valid,
+  output logic [BEAM_W-1:0]                           grant_beam,
+  output logic [GROUP_W-1:0]                          grant_group,
+  output logic                                        grant_set,
+  output logic [INDEX_W-1:0]                          grant_start,
+  output logic [INDEX_W-1:0]                          grant_dist
+);
+
+  localparam int PAIRS = NUM_BEAMS * NUM_GROUPS;
+  localparam int SLOTS = 2 * NUM_LANES;
+
+  // Distances are compared as signed 16-bit values, because the first sample
+  // of a window can still lie ahead of the write index.
+  function automatic logic reached(logic [INDEX_W-1:0] distance, logic [INDEX_W-1:0] limit);
+    return !distance[INDEX_W-1] && (distance >= limit);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Records
+  // --------------------------------------------------------------------------
+
+  // A record keeps the slot reference rather than the distance, and the
+  // distance of a grant is rebuilt from its window start.
+  logic [NUM_BEAMS-1:0][NUM_RECORDS-1:0][INDEX_W-1:0]    record_start;
+  logic [NUM_BEAMS-1:0][NUM_RECORDS-1:0][INDEX_W-1:0]    record_reference;
+  logic [NUM_BEAMS-1:0][NUM_RECORDS-1:0]                 record_set;
+  logic [NUM_BEAMS-1:0][NUM_RECORDS-1:0][NUM_GROUPS-1:0] record_open;
+  logic [NUM_BEAMS-1:0][REC_W-1:0]                       record_tail;
+
+  // Group pointers and trackers
+  logic [PAIRS-1:0][REC_W-1:0]   pointer;
+  logic [PAIRS-1:0]              advance;
+  logic [PAIRS-1:0]              taken;
+  logic [PAIRS-1:0]              tracker_current;
+  logic [PAIRS-1:0]              tracker_open;
+  logic [PAIRS-1:0]              tracker_enabled;
+  logic [PAIRS-1:0]              tracker_set;
+  logic [PAIRS-1:0][INDEX_W-1:0] tracker_first;
+  logic [PAIRS-1:0]              ready;
+  logic [PAIRS-1:0]              pair_overrun;
+
+  // Allocation, in stream order
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_record
+
+    logic [REC_W-1:0] tail;
+    logic             allocate;
+
+    assign tail     = record_tail[b];
+    assign allocate = rec_valid[b] && (record_open[b][tail] == '0);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        record_tail[b] <= '0;
+      end else if (allocate) begin
+        record_tail[b] <= tail + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate) begin
+        record_start[b][tail]     <= rec_start[b];
+        record_reference[b][tail] <= rec_start[b] - rec_dist[b];
+        record_set[b][tail]       <= rec_set[b];
+      end
+    end
+
+    // A group closes its record when it takes or skips it
+    for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_open
+      for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
+
+        localparam int P = b * NUM_GROUPS + g;
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            record_open[b][r][g] <= 1'b0;
+          end else if (allocate && (tail == REC_W'(r))) begin
+            record_open[b][r][g] <= 1'b1;
+          end else if (advance[P] && (pointer[P] == REC_W'(r))) begin
+            record_open[b][r][g] <= 1'b0;
+          end
+        end
+
+      end
+    end
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Window trackers
+  // --------------------------------------------------------------------------
+
+  // A tracker follows its group's pointer one cycle behind and is frozen once
+  // ready, so the grant carries exactly the window that was found written.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_tracker
+
+    localparam int B = p / NUM_GROUPS;
+    localparam int G = p % NUM_GROUPS;
+
+    localparam int ENABLE_0 = B * NUM_GROUPS + G;
+    localparam int ENABLE_1 = (NUM_BEAMS + B) * NUM_GROUPS + G;
+
+    logic [REC_W-1:0]    record;
+    logic                open;
+    logic                set;
+    logic                enabled;
+    logic [OFFSET_W-1:0] offset;
+    logic [INDEX_W-1:0]  first;
+    logic [INDEX_W-1:0]  distance;
+    logic                ready_next;
+    logic                skip;
+
+    // Record under the pointer
+    assign record  = pointer[p];
+    assign open    = record_open[B][record][G];
+    assign set     = record_set[B][record];
+    assign enabled = set ? group_enable[ENABLE_1] : group_enable[ENABLE_0];
+    assign offset  = set ? group_offset[ENABLE_1 * OFFSET_W +: OFFSET_W] : group_offset[ENABLE_0 * OFFSET_W +: OFFSET_W];
+    assign first   = record_start[B][record] + INDEX_W'(offset);
+
+    // Window state
+    assign distance   = write_index[B] - tracker_first[p];
+    assign ready_next = tracker_current[p] && tracker_open[p] && tracker_enabled[p] && reached(distance, INDEX_W'(WINDOW_LEN)) && !taken[p];
+    assign skip       = tracker_current[p] && tracker_open[p] && !tracker_enabled[p];
+    assign advance[p] = skip || taken[p];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pointer[p] <= '0;
+      end else if (advance[p]) begin
+        pointer[p] <= record + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tracker_current[p] <= 1'b0;
+        tracker_open[p]    <= 1'b0;
+        tracker_enabled[p] <= 1'b0;
+      end else if (!ready_next) begin
+        tracker_current[p] <= !advance[p];
+        tracker_open[p]    <= open;
+        tracker_enabled[p] <= enabled;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!ready_next) begin
+        tracker_set[p]   <= set;
+        tracker_first[p] <= first;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ready[p]        <= 1'b0;
+        pair_overrun[p] <= 1'b0;
+      end else begin
+        ready[p]        <= ready_next;
+        pair_overrun[p] <= tracker_open[p] && tracker_enabled[p] && reached(distance, INDEX_W'(GUARD_LIMIT));
+      end
+    end
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane grant
+  // --------------------------------------------------------------------------
+
+  // Grant pipeline: choice, then window and record, then the lane outputs
+  logic [PAIRS-1:0]     choice;
+  logic [NUM_LANES-1:0] choice_lane;
+  logic [PAIRS-1:0]     rotate_mask;
+  logic [NUM_BEAMS-1:0] busy;
+  logic [NUM_LANES-1:0] available;
+
+  logic [NUM_LANES-1:0] pick_lane;
+  logic [BEAM_W-1:0]    pick_beam;
+  logic [GROUP_W-1:0]   pick_group;
+  logic                 pick_set;
+  logic [INDEX_W-1:0]   pick_first;
+  logic [REC_W-1:0]     pick_record;
+
+  assign taken = choice;
+
+  // Requests of beams that no lane holds
+  logic [PAIRS-1:0] request;
+  logic [PAIRS-1:0] masked_request;
+  logic [PAIRS-1:0] before_masked;
+  logic [PAIRS-1:0] before_all;
+  logic [PAIRS-1:0] first_masked;
+  logic [PAIRS-1:0] first_all;
+  logic             use_masked;
+  logic             any_request;
+  logic             any_lane;
+  logic [PAIRS-1:0] choice_next;
+  logic [NUM_LANES-1:0] lowest_lane;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_request
+    assign request[p] = ready[p] && !busy[p / NUM_GROUPS];
+  end
+
+  assign masked_request = request & rotate_mask;
+
+  // Round robin from the pair after the last grant
+  // before_*[i] is set when a request lies below pair i, so it also gives the
+  // rotate mask of the pair that wins.
+  assign before_masked[0] = 1'b0;
+  assign before_all[0]    = 1'b0;
+
+  for (genvar p = 1; p < PAIRS; p++) begin : g_before
+    assign before_masked[p] = |masked_request[p-1:0];
+    assign before_all[p]    = |request[p-1:0];
+  end
+
+  assign first_masked = masked_request & ~before_masked;
+  assign first_all    = request & ~before_all;
+  assign use_masked   = masked_request != '0;
+  assign any_request  = request != '0;
+  assign any_lane     = available != '0;
+  assign choice_next  = !any_lane ? '0 : use_masked ? first_masked : first_all;
+
+  // Lowest free lane
+  always_comb begin
+    lowest_lane = '0;
+    for (int l = NUM_LANES - 1; l >= 0; l--) begin
+      if (available[l]) begin
+        lowest_lane = NUM_LANES'(1) << l;
+      end
+    end
+  end
+
+  // Beams and lanes in use, including grants still in the pipeline
+  logic [NUM_BEAMS-1:0] held;
+  logic [NUM_BEAMS-1:0] choice_next_beam;
+  logic [NUM_BEAMS-1:0] choice_beam;
+  logic [NUM_BEAMS-1:0] pick_beam_onehot;
+  logic [NUM_BEAMS-1:0] grant_beam_onehot;
+
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_busy
+
+    logic [NUM_LANES-1:0] lane_holds;
+
+    for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+      assign lane_holds[l] = (lane_cur_valid[l] && (lane_cur_beam[l] == BEAM_W'(b))) ||
+                             (lane_next_valid[l] && (lane_next_beam[l] == BEAM_W'(b)));
+    end
+
+    assign held[b]              = lane_holds != '0;
+    assign choice_next_beam[b]  = choice_next[b * NUM_GROUPS +: NUM_GROUPS] != '0;
+    assign choice_beam[b]       = choice[b * NUM_GROUPS +: NUM_GROUPS] != '0;
+    assign pick_beam_onehot[b]  = (pick_lane != '0) && (pick_beam == BEAM_W'(b));
+    assign grant_beam_onehot[b] = (grant_valid != '0) && (grant_beam == BEAM_W'(b));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      choice      <= '0;
+      choice_lane <= '0;
+      rotate_mask <= '0;
+      busy        <= '0;
+      available   <= '0;
+    end else begin
+      choice      <= choice_next;
+      choice_lane <= any_request ? lowest_lane : '0;
+      if (any_request && any_lane) begin
+        rotate_mask <= use_masked ? before_masked : before_all;
+      end
+      busy        <= held | choice_next_beam | choice_beam | pick_beam_onehot | grant_beam_onehot;
+      available   <= lane_free & ~(any_request ? lowest_lane : '0) & ~choice_lane & ~pick_lane & ~grant_valid;
+    end
+  end
+
+  // Chosen window
+  logic [BEAM_W-1:0]  choice_beam_index;
+  logic [GROUP_W-1:0] choice_group_index;
+  logic               choice_set;
+  logic [INDEX_W-1:0] choice_first;
+  logic [REC_W-1:0]   choice_record;
+
+  always_comb begin
+    choice_beam_index  = '0;
+    choice_group_index = '0;
+    choice_set         = 1'b0;
+    choice_first       = '0;
+    choice_record      = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      choice_beam_index  |= choice[p] ? BEAM_W'(p / NUM_GROUPS) : '0;
+      choice_group_index |= choice[p] ? GROUP_W'(p % NUM_GROUPS) : '0;
+      choice_set         |= choice[p] && tracker_set[p];
+      choice_first       |= choice[p] ? tracker_first[p] : '0;
+      choice_record      |= choice[p] ? pointer[p] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_lane <= '0;
+    end else begin
+      pick_lane <= choice_lane;
+    end
+  end
+
+  // Window fields count only with pick_lane and grant_valid, so they load in
+  // every cycle.
+  always_ff @(posedge clk) begin
+    pick_beam   <= choice_beam_index;
+    pick_group  <= choice_group_index;
+    pick_set    <= choice_set;
+    pick_first  <= choice_first;
+    pick_record <= choice_record;
+  end
+
+  // Lane outputs
+  // The record cannot be reused before this read, because its slot is freed
+  // at the edge that loads pick_record and refilled one edge later at the
+  // earliest.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_valid <= '0;
+    end else begin
+      grant_valid <= pick_lane;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_beam  <= pick_beam;
+    grant_group <= pick_group;
+    grant_set   <= pick_set;
+    grant_start <= pick_first;
+    grant_dist  <= pick_first - record_reference[pick_beam][pick_record];
+  end
+
+  // --------------------------------------------------------------------------
+  // Overwrite guard
+  // --------------------------------------------------------------------------
+
+  // Each tracker holds the oldest open record of its group, which is also its
+  // oldest window as long as symbol starts lie more than 1,023 samples apart.
+  // The other indexes still needed are both group symbols of each lane and the
+  // two grants in flight.
+  localparam int TERMS = SLOTS + 2;
+
+  logic [TERMS-1:0]              term_valid;
+  logic [TERMS-1:0][BEAM_W-1:0]  term_beam;
+  logic [TERMS-1:0][INDEX_W-1:0] term_index;
+  logic [TERMS-1:0]              term_overrun;
+  logic [TERMS-1:0][BEAM_W-1:0]  term_overrun_beam;
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_term
+    assign term_valid[2*l]     = lane_cur_valid[l];
+    assign term_beam[2*l]      = lane_cur_beam[l];
+    assign term_index[2*l]     = lane_cur_index[l];
+    assign term_valid[2*l + 1] = lane_next_valid[l];
+    assign term_beam[2*l + 1]  = lane_next_beam[l];
+    assign term_index[2*l + 1] = lane_next_index[l];
+  end
+
+  assign term_valid[SLOTS]     = pick_lane != '0;
+  assign term_beam[SLOTS]      = pick_beam;
+  assign term_index[SLOTS]     = pick_first;
+  assign term_valid[SLOTS + 1] = grant_valid != '0;
+  assign term_beam[SLOTS + 1]  = grant_beam;
+  assign term_index[SLOTS + 1] = grant_start;
+
+  for (genvar t = 0; t < TERMS; t++) begin : g_term
+
+    logic [INDEX_W-1:0] distance;
+
+    assign distance = write_index[term_beam[t]] - term_index[t];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        term_overrun[t] <= 1'b0;
+      end else begin
+        term_overrun[t] <= term_valid[t] && reached(distance, INDEX_W'(GUARD_LIMIT));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      term_overrun_beam[t] <= term_beam[t];
+    end
+
+  end
+
+  // Hold per beam
+  // The flags above are one cycle old and the hold another, so a write can
+  // pass the limit by two samples. GUARD_LIMIT leaves eight.
+  logic [NUM_BEAMS-1:0] overrun;
+
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_overrun
+
+    logic [TERMS-1:0] term_hit;
+
+    for (genvar t = 0; t < TERMS; t++) begin : g_term
+      assign term_hit[t] = term_overrun[t] && (term_overrun_beam[t] == BEAM_W'(b));
+    end
+
+    assign overrun[b] = (pair_overrun[b * NUM_GROUPS +: NUM_GROUPS] != '0) || (term_hit != '0);
+
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      guard_hold <= '0;
+    end else begin
+      guard_hold <= overrun;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane contract checks
+  // --------------------------------------------------------------------------
+
+  // One grant at a time
+  assert property (@(posedge clk) disable iff (rst)
+    (grant_valid & (grant_valid - 1'b1)) == '0);
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_check
+
+    // A granted lane holds the beam from the next cycle
+    assert property (@(posedge clk) disable iff (rst)
+      !$past(grant_valid[l]) ||
+        (lane_next_valid[l] && (lane_next_beam[l] == $past(grant_beam))) ||
+        (lane_cur_valid[l] && (lane_cur_beam[l] == $past(grant_beam))));
+
+    // A lane with a next group symbol is not free
+    assert property (@(posedge clk) disable iff (rst)
+      !lane_next_valid[l] || !lane_free[l]);
+
+  end
+
+  // No beam on two lane slots
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot_check
+    for (genvar j = i + 1; j < SLOTS; j++) begin : g_pair
+      assert property (@(posedge clk) disable iff (rst)
+        !(term_valid[i] && term_valid[j] && (term_beam[i] == term_beam[j])));
+    end
+  end
+
+endmodule
