@@ -1,0 +1,128 @@
+# ============================================================================
+# settings.tcl    Layout settings of hunan_pce by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design_name   hunan_pce
+set build_dir     build/pnr
+set netlist_file  build/synth/hunan_pce.v
+set sdc_file      constraints/hunan_pce_func.sdc
+
+# The make rules may point the stages at another folder or netlist
+if {[info exists ::env(PNR_DIR)]}     { set build_dir    $::env(PNR_DIR) }
+if {[info exists ::env(PNR_NETLIST)]} { set netlist_file $::env(PNR_NETLIST) }
+
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set flavors       {L R SL}
+set base_flavor   L
+set corner        SS
+set site          asap7sc7p5t
+set thread_count  4
+
+set buffer_macro  fakeram7_2048x39
+set context_macro fakeram7_128x64
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core outline at 5:4 and 52% of the instance area of the scan-inserted
+# netlist, macros included. The synthesis run whose netlist has the sha256
+# c87e00d72c88 (62,419 instances, 16,270 flops to scan) gives 38,346.7 um2
+# with the scan flops, so the core needs 73,744 um2, which is 900 rows of
+# 5,625 sites (make outline).
+set target_utilization  52.0
+set core_width          303.75
+set core_height         243.0
+set core_margin_x       1.35
+set core_margin_y       1.08
+
+# Macro band across the middle, with its channels on the pin sides
+set beam_regexp         {g_beam\\?\[([0-9]+)\\?\]}
+set west_bank           {0 1 2 3}
+set east_bank           {4 5 6 7}
+set west_orientation    MY
+set east_orientation    R0
+set context_orientation R0
+set west_column_width   14.04
+set east_column_width   10.8
+set bank_channel        10.8
+
+# Keep-out around each macro, where no rows are made
+set macro_halo_x        1.08
+set macro_halo_y        1.08
+
+# Taps at a pitch that keeps every cell within 30 um of one
+set tap_master          TAPCELL_ASAP7_75t_$base_flavor
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set west_ports  {clk_core scan_clk sync_in rst_core_n rst_d2_n rst_d4_n
+                 scan_mode scan_en scan_in* scan_out* s_axis_*}
+set east_ports  {m0_axis_* m1_axis_* m2_axis_* m3_axis_*}
+
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layer    M5
+
+# Pass-through bus, and the bands along the south and north edges that hold
+# its two stages
+set pass_width       512
+set pass_band_height 3.24
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_layers     {M1 M2}
+set rail_width      0.018
+set strap_layer     M9
+set strap_width     1.6
+set strap_pitch     7.2
+set strap_offset    1.8
+
+# Straps over the macros, M5 onto the macro pins and M8 under the M9 straps
+set macro_strap_layers  {M5 M8}
+set macro_strap_widths  {0.12 1.6}
+set macro_strap_pitches {4.32 10.8}
+set macro_strap_offsets {1.08 2.16}
+set macro_grid_halo     0.54
+
+# Cut pitches that keep stacked vias within the kit's spacing rules
+set stack_cut_pitch 0.078
+set strap_cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_count   16
+set scan_chain_limit   900
+
+# Plain flops and their scan twins, and the cells that stay out of the chains
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_unscanned     {DFFASRHQN* ICG*}
+set scan_output_gate   AND2x2
+
+# A chain walks columns as wide as the root of this factor times the area
+# per flop of its band
+set scan_column_factor 3.0
+
+# Cells that a clock passes between its root and the registers
+set clock_path_masters {BUF* HB* INV* CKINV* ICG*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.70
+set place_seed       1
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set layer_adjustment 0.25
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
