@@ -1,0 +1,1974 @@
+// ============================================================================
+// hunan_pce_tb.sv    Self-checking testbench of the post-compensation engine
+// ============================================================================
+
+module hunan_pce_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pce_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Constants and settings
+  // --------------------------------------------------------------------------
+
+  localparam int  CP_NORMAL      = 72;
+  localparam int  CP_LONG        = 136;
+  localparam int  SYMBOL_BEATS   = 256;
+  localparam int  TAIL_BEATS     = 130;
+  localparam int  SYMBOL_CYCLES  = 8919;
+  localparam int  FREQ_10KHZ     = 1365;
+  localparam int  FREQ_50KHZ     = 6827;
+  localparam int  READY_ALWAYS   = 0;
+  localparam int  READY_RANDOM   = 1;
+  localparam int  READY_LOW      = 2;
+  localparam int  READY_BURSTS   = 3;
+  localparam int  PHASE_HOLD     = -1;
+  localparam int  PHASE_UNKNOWN  = -2;
+
+  // Four samples of one beam at 122.88 Msps, in 1 GHz clk_core cycles
+  localparam real REAL_TIME_BEAT = 4.0 / 0.12288;
+
+  string     test_name;
+  int        seed;
+  real       period_ns;
+  pce_random rng;
+  pce_random scan_rng;
+  longint    watchdog_cycles;
+  longint    trace_from;
+  longint    trace_to;
+
+  // --------------------------------------------------------------------------
+  // Ports and design
+  // --------------------------------------------------------------------------
+
+  logic         clk_core;
+  logic         scan_clk;
+  logic         sync_in;
+  logic         rst_core_n;
+  logic         rst_d2_n;
+  logic         rst_d4_n;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic [127:0] s_axis_tdata;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic         s_axis_tlast;
+  logic [2:0]   s_axis_tdest;
+  logic [2:0]   s_axis_tuser;
+  logic [127:0] m0_axis_tdata;
+  logic         m0_axis_tvalid;
+  logic         m0_axis_tready;
+  logic         m0_axis_tlast;
+  logic [7:0]   m0_axis_tuser;
+  logic [127:0] m1_axis_tdata;
+  logic         m1_axis_tvalid;
+  logic         m1_axis_tready;
+  logic         m1_axis_tlast;
+  logic [7:0]   m1_axis_tuser;
+  logic [127:0] m2_axis_tdata;
+  logic         m2_axis_tvalid;
+  logic         m2_axis_tready;
+  logic         m2_axis_tlast;
+  logic [7:0]   m2_axis_tuser;
+  logic [127:0] m3_axis_tdata;
+  logic         m3_axis_tvalid;
+  logic         m3_axis_tready;
+  logic         m3_axis_tlast;
+  logic [7:0]   m3_axis_tuser;
+  logic [511:0] pt_in;
+  logic [511:0] pt_out;
+
+  hunan_pce dut (
+    .clk_core       (clk_core),
+    .scan_clk       (scan_clk),
+    .sync_in        (sync_in),
+    .rst_core_n     (rst_core_n),
+    .rst_d2_n       (rst_d2_n),
+    .rst_d4_n       (rst_d4_n),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tdest   (s_axis_tdest),
+    .s_axis_tuser   (s_axis_tuser),
+    .m0_axis_tdata  (m0_axis_tdata),
+    .m0_axis_tvalid (m0_axis_tvalid),
+    .m0_axis_tready (m0_axis_tready),
+    .m0_axis_tlast  (m0_axis_tlast),
+    .m0_axis_tuser  (m0_axis_tuser),
+    .m1_axis_tdata  (m1_axis_tdata),
+    .m1_axis_tvalid (m1_axis_tvalid),
+    .m1_axis_tready (m1_axis_tready),
+    .m1_axis_tlast  (m1_axis_tlast),
+    .m1_axis_tuser  (m1_axis_tuser),
+    .m2_axis_tdata  (m2_axis_tdata),
+    .m2_axis_tvalid (m2_axis_tvalid),
+    .m2_axis_tready (m2_axis_tready),
+    .m2_axis_tlast  (m2_axis_tlast),
+    .m2_axis_tuser  (m2_axis_tuser),
+    .m3_axis_tdata  (m3_axis_tdata),
+    .m3_axis_tvalid (m3_axis_tvalid),
+    .m3_axis_tready (m3_axis_tready),
+    .m3_axis_tlast  (m3_axis_tlast),
+    .m3_axis_tuser  (m3_axis_tuser),
+    .pt_in          (pt_in),
+    .pt_out         (pt_out)
+  );
+
+  // Outputs as arrays
+  logic [127:0] m_tdata [NUM_OUTPUTS];
+  logic         m_tvalid [NUM_OUTPUTS];
+  logic         m_tlast [NUM_OUTPUTS];
+  logic [7:0]   m_tuser [NUM_OUTPUTS];
+  logic         m_tready [NUM_OUTPUTS];
+
+  assign m_tdata[0]     = m0_axis_tdata;
+  assign m_tvalid[0]    = m0_axis_tvalid;
+  assign m_tlast[0]     = m0_axis_tlast;
+  assign m_tuser[0]     = m0_axis_tuser;
+  assign m0_axis_tready = m_tready[0];
+
+  assign m_tdata[1]     = m1_axis_tdata;
+  assign m_tvalid[1]    = m1_axis_tvalid;
+  assign m_tlast[1]     = m1_axis_tlast;
+  assign m_tuser[1]     = m1_axis_tuser;
+  assign m1_axis_tready = m_tready[1];
+
+  assign m_tdata[2]     = m2_axis_tdata;
+  assign m_tvalid[2]    = m2_axis_tvalid;
+  assign m_tlast[2]     = m2_axis_tlast;
+  assign m_tuser[2]     = m2_axis_tuser;
+  assign m2_axis_tready = m_tready[2];
+
+  assign m_tdata[3]     = m3_axis_tdata;
+  assign m_tvalid[3]    = m3_axis_tvalid;
+  assign m_tlast[3]     = m3_axis_tlast;
+  assign m_tuser[3]     = m3_axis_tuser;
+  assign m3_axis_tready = m_tready[3];
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+
+  // Cycle count and divider copy
+  longint cycle;
+  int     edge_phase;
+  int     divider_count;
+  bit     d2_level;
+  bit     d4_level;
+  bit     d2_rose;
+  bit     d4_rose;
+  bit     phase_known;
+  int     restart_stage;
+  bit     next_edge_d4;
+  int     restarts;
+  longint sync_cycle;
+
+  // Values seen at the last clk_core edge and after it
+  logic         pre_tready;
+  logic [127:0] pre_tdata [NUM_OUTPUTS];
+  logic         pre_tvalid [NUM_OUTPUTS];
+  logic         pre_tlast [NUM_OUTPUTS];
+  logic [7:0]   pre_tuser [NUM_OUTPUTS];
+  logic [511:0] pre_pt_out;
+  logic [511:0] pt_seen;
+  int           pt_edges;
+
+  // Input stream items, packets and pacing
+  typedef struct {
+    bit           command;
+    logic [127:0] data;
+    bit           symbol_start;
+    bit           slot_start;
+    longint       due;
+  } item_t;
+
+  // Wrapped, because the simulator mishandles methods of queues in arrays
+  class item_queue;
+    item_t entries [$];
+
+    function int size();
+      return entries.size();
+    endfunction
+
+    function void add(item_t item);
+      entries.push_back(item);
+    endfunction
+
+    function item_t get(int index);
+      return entries[index];
+    endfunction
+
+    function item_t take();
+      return entries.pop_front();
+    endfunction
+
+    function void clear();
+      entries.delete();
+    endfunction
+  endclass
+
+  item_queue items [NUM_BEAMS];
+  bit     packet_open;
+  int     packet_beam;
+  bit     packet_command;
+  int     packet_left;
+  bit     packet_first;
+  int     max_packet;
+  int     long_packet_percent;
+  int     bubble_percent;
+  bit     junk_fields;
+  bit     real_time;
+  real    real_time_due [NUM_BEAMS];
+  bit     feed_model;
+  longint beats_in;
+  longint input_stall_edges;
+  longint ready_low_edges;
+
+  // Output side
+  int          ready_mode [NUM_OUTPUTS];
+  int          ready_percent [NUM_OUTPUTS];
+  int          ready_run [NUM_OUTPUTS];
+  int          ready_run_max [NUM_OUTPUTS];
+  group_symbol open_symbol [NUM_OUTPUTS];
+  int          open_beat [NUM_OUTPUTS];
+  logic        held_valid [NUM_OUTPUTS];
+  logic [127:0] held_data [NUM_OUTPUTS];
+  logic        held_last [NUM_OUTPUTS];
+  logic [7:0]  held_user [NUM_OUTPUTS];
+  int          delivered;
+  longint      delivered_cycle [$];
+  int          started_count [NUM_BEAMS][NUM_GROUPS];
+  logic [23:0] delivered_freq [NUM_BEAMS][NUM_GROUPS][64];
+  int          corrected_beats;
+  int          uncorrectable_beats;
+  int          output_beats;
+
+  // Model
+  pce_model    model;
+  pce_model    match_model;
+
+  // Reset episodes
+  bit     episode;
+  longint episode_fall;
+  longint episode_release;
+  bit     episode_tready_fell;
+  bit     episode_outputs_cut;
+  bit     episode_timed;
+  int     episode_rise_limit;
+  int     accepted_in_fall_window;
+  int     episodes;
+  bit     first_access_due;
+  int     first_accesses;
+
+  // Checks in force
+  bit     checks_on;
+  bit     x_check_on;
+  bit     hold_check_on;
+  bit     no_ready_drop;
+
+  event   step_done;
+
+  // --------------------------------------------------------------------------
+  // Failure and clocks
+  // --------------------------------------------------------------------------
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, message, cycle, $realtime);
+    $fatal(1, "%s", message);
+  endfunction
+
+  initial begin
+    clk_core = 1'b0;
+    scan_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      forever #5.0 scan_clk = ~scan_clk;
+    join_none
+  end
+
+  // Scan stays in functional mode, and its inputs toggle to show that they do nothing
+  always @(negedge scan_clk) begin
+    if (scan_rng != null) begin
+      scan_in <= 16'(scan_rng.word());
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Values at each clk_core edge
+  // --------------------------------------------------------------------------
+
+  // Read in the edge's active region, before any register of the design moves
+  always @(posedge clk_core) begin
+    if ($realtime > 0) begin
+      pre_tready = s_axis_tready;
+      pre_pt_out = pt_out;
+      for (int n = 0; n < NUM_OUTPUTS; n++) begin
+        pre_tdata[n] = m_tdata[n];
+        pre_tvalid[n] = m_tvalid[n];
+        pre_tlast[n] = m_tlast[n];
+        pre_tuser[n] = m_tuser[n];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Divider copy
+  // --------------------------------------------------------------------------
+
+  // Count p and both clock levels after the edge just passed. After a sync pulse captured at E0,
+  // p steps at E1 to E3 but waits at 3, and E4 loads 0, so both clocks rise at E4.
+  function automatic void track_phase();
+    bit sync_seen;
+    bit ignored;
+    bit hold;
+    int count_next;
+    bit d2_next;
+    bit d4_next;
+
+    sync_seen = (sync_in === 1'b1);
+    ignored = (restart_stage >= 1 && restart_stage <= 3);
+    hold = ignored && divider_count == 3;
+
+    if (restart_stage == 4) begin
+      count_next = 0;
+    end else if (hold) begin
+      count_next = divider_count;
+    end else begin
+      count_next = (divider_count + 1) % 4;
+    end
+    if (restart_stage != 0) begin
+      restart_stage = (restart_stage + 1) % 5;
+    end
+
+    d2_next = (count_next == 0 || count_next == 2);
+    d4_next = (count_next == 0 || count_next == 1);
+    d2_rose = phase_known && d2_next && !d2_level;
+    d4_rose = phase_known && d4_next && !d4_level;
+    edge_phase = phase_known ? (hold ? PHASE_HOLD : count_next) : PHASE_UNKNOWN;
+
+    // The first restart reaches a known state at E4 whatever the divider held before
+    if (!phase_known && restart_stage == 0 && restarts > 0 && !ignored) begin
+      phase_known = 1'b1;
+      d2_rose = 1'b1;
+      d4_rose = 1'b1;
+      edge_phase = 0;
+    end
+    divider_count = count_next;
+    d2_level = d2_next;
+    d4_level = d4_next;
+
+    if (sync_seen && !ignored) begin
+      restart_stage = 1;
+      restarts++;
+      sync_cycle = cycle;
+    end
+
+    // Rising edge of clk_d4 at the next clk_core edge, for the assertions
+    if (restart_stage >= 1 && restart_stage <= 3) begin
+      next_edge_d4 = 1'b0;
+    end else if (restart_stage == 4) begin
+      next_edge_d4 = phase_known;
+    end else begin
+      next_edge_d4 = phase_known && divider_count == 3;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Input stream
+  // --------------------------------------------------------------------------
+
+  function automatic logic [15:0] random_component();
+    logic [15:0] value;
+    value = 16'(rng.word());
+    if (rng.chance(4)) begin
+      case (rng.range(0, 3))
+        0:       value = 16'h7FFF;
+        1:       value = 16'h8000;
+        2:       value = 16'h8001;
+        default: value = 16'h0000;
+      endcase
+    end
+    return value;
+  endfunction
+
+  function automatic logic [127:0] random_beat();
+    logic [127:0] data;
+    for (int k = 0; k < 4; k++) begin
+      data[32*k +: 16] = random_component();
+      data[32*k+16 +: 16] = random_component();
+    end
+    return data;
+  endfunction
+
+  function automatic logic [127:0] random_wide();
+    logic [127:0] data;
+    for (int k = 0; k < 4; k++) begin
+      data[32*k +: 32] = rng.word();
+    end
+    return data;
+  endfunction
+
+  function automatic void push_item(int beam, bit command, logic [127:0] data, bit symbol_start, bit slot_start);
+    item_t item;
+    item.command = command;
+    item.data = data;
+    item.symbol_start = symbol_start;
+    item.slot_start = slot_start;
+    item.due = 0;
+    if (real_time && !command) begin
+      item.due = longint'(real_time_due[beam]);
+      real_time_due[beam] += REAL_TIME_BEAT;
+    end
+    items[beam].add(item);
+  endfunction
+
+  function automatic void push_samples(int beam, int beats);
+    for (int i = 0; i < beats; i++) begin
+      push_item(beam, 1'b0, random_beat(), 1'b0, 1'b0);
+    end
+  endfunction
+
+  function automatic void push_start(int beam, bit slot_start);
+    push_item(beam, 1'b0, random_beat(), 1'b1, slot_start);
+  endfunction
+
+  function automatic void push_context(int beam, int group, bit enable, int offset, int freq, int phase);
+    logic [127:0] data;
+    data = '0;
+    if (junk_fields) begin
+      data = random_wide();
+    end
+    data[1:0] = 2'd0;
+    data[5:4] = 2'(group);
+    data[8] = enable;
+    data[73:64] = 10'(offset);
+    data[97:74] = 24'(freq);
+    data[121:98] = 24'(phase);
+    push_item(beam, 1'b1, data, 1'b0, 1'b0);
+  endfunction
+
+  function automatic void push_inject(int beam, logic [38:0] mask);
+    logic [127:0] data;
+    data = '0;
+    if (junk_fields) begin
+      data = random_wide();
+    end
+    data[1:0] = 2'd1;
+    data[102:64] = mask;
+    push_item(beam, 1'b1, data, 1'b0, 1'b0);
+  endfunction
+
+  // A command that must change nothing: codes 2 and 3, or a write to group 3
+  function automatic void push_idle_command(int beam);
+    logic [127:0] data;
+    data = random_wide();
+    case (rng.range(0, 2))
+      0:       data[1:0] = 2'd2;
+      1:       data[1:0] = 2'd3;
+      default: begin
+        data[1:0] = 2'd0;
+        data[5:4] = 2'd3;
+      end
+    endcase
+    push_item(beam, 1'b1, data, 1'b0, 1'b0);
+  endfunction
+
+  function automatic int queued_items();
+    int count;
+    count = 0;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      count += items[b].size();
+    end
+    return count;
+  endfunction
+
+  function automatic void flush_input();
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      items[b].clear();
+    end
+    packet_open = 1'b0;
+    s_axis_tvalid = 1'b0;
+  endfunction
+
+  function automatic void start_real_time();
+    real_time = 1'b1;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      real_time_due[b] = real'(cycle) + 16.0 + real'(b) * REAL_TIME_BEAT / 8.0;
+    end
+  endfunction
+
+  // Picks the next beat after a transfer or an idle edge
+  function automatic void next_beat();
+    int     eligible [$];
+    int     beam;
+    int     available;
+    int     length;
+    longint earliest;
+    item_t  item;
+
+    if (bubble_percent > 0 && rng.chance(bubble_percent)) begin
+      return;
+    end
+
+    if (!packet_open) begin
+      eligible.delete();
+      for (int b = 0; b < NUM_BEAMS; b++) begin
+        if (items[b].size() > 0 && items[b].get(0).due <= cycle) begin
+          eligible.push_back(b);
+        end
+      end
+      if (eligible.size() == 0) begin
+        return;
+      end
+
+      beam = eligible[rng.range(0, eligible.size() - 1)];
+      if (real_time) begin
+        earliest = items[beam].get(0).due;
+        foreach (eligible[i]) begin
+          if (items[eligible[i]].get(0).due < earliest) begin
+            earliest = items[eligible[i]].get(0).due;
+            beam = eligible[i];
+          end
+        end
+      end
+
+      available = 0;
+      while (available < items[beam].size() && available < 8 &&
+             items[beam].get(available).command == items[beam].get(0).command) begin
+        available++;
+      end
+      length = rng.range(1, max_packet);
+      if (long_packet_percent > 0 && rng.chance(long_packet_percent)) begin
+        length = rng.range(5, 8);
+      end
+      if (length > available) begin
+        length = available;
+      end
+
+      packet_beam = beam;
+      packet_command = items[beam].get(0).command;
+      packet_left = length;
+      packet_first = 1'b1;
+      packet_open = 1'b1;
+    end
+
+    item = items[packet_beam].take();
+    s_axis_tdata = item.data;
+    s_axis_tlast = (packet_left == 1);
+    s_axis_tdest = 3'(packet_beam);
+    s_axis_tuser[0] = packet_command;
+    if (packet_command) begin
+      s_axis_tuser[2:1] = 2'b00;
+    end else begin
+      s_axis_tuser[2:1] = {item.slot_start, item.symbol_start};
+    end
+
+    // Fields that the port must ignore
+    if (junk_fields) begin
+      if (!packet_first) begin
+        s_axis_tdest = 3'(rng.range(0, 7));
+        s_axis_tuser[0] = 1'(rng.range(0, 1));
+      end
+      if (packet_command || item.slot_start) begin
+        s_axis_tuser[1] = 1'(rng.range(0, 1));
+      end
+      if (packet_command) begin
+        s_axis_tuser[2] = 1'(rng.range(0, 1));
+      end
+    end
+
+    s_axis_tvalid = 1'b1;
+    packet_first = 1'b0;
+    packet_left--;
+    if (packet_left == 0) begin
+      packet_open = 1'b0;
+    end
+  endfunction
+
+  function automatic bit resets_released();
+    return rst_core_n === 1'b1 && rst_d2_n === 1'b1 && rst_d4_n === 1'b1;
+  endfunction
+
+  // Work at a clk_d2 edge: the transfer, the pass-through bus and the next beat
+  function automatic void input_edge();
+    logic [511:0] next_pt;
+
+    // The first edge with s_axis_tready high after a reset takes the beat that waits
+    if (first_access_due && pre_tready === 1'b1) begin
+      first_access_due = 1'b0;
+      if (s_axis_tvalid) begin
+        first_accesses++;
+      end
+    end
+
+    if (s_axis_tvalid && pre_tready === 1'b1) begin
+      beats_in++;
+      if (episode && !episode_tready_fell) begin
+        accepted_in_fall_window++;
+      end else if (episode && !resets_released()) begin
+        fail("beat accepted while a reset is asserted");
+      end
+      if (feed_model) begin
+        model.accept(s_axis_tdata, s_axis_tlast, s_axis_tdest, s_axis_tuser);
+      end
+      s_axis_tvalid = 1'b0;
+    end else if (s_axis_tvalid) begin
+      input_stall_edges++;
+    end
+
+    if (!s_axis_tvalid) begin
+      next_beat();
+    end
+
+    // Two clk_d2 stages from pin to pin
+    if (checks_on && pt_edges >= 2 && pt_out !== pt_seen) begin
+      fail($sformatf("pt_out is %h, expected the pt_in of the previous clk_d2 edge %h", pt_out, pt_seen));
+    end
+    pt_seen = pt_in;
+    pt_edges++;
+    for (int k = 0; k < 16; k++) begin
+      next_pt[32*k +: 32] = rng.word();
+    end
+    pt_in = next_pt;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+
+  function automatic string tag_text(int beam, int group, int number);
+    return $sformatf("beam %0d group %0d symbol %0d", beam, group, number);
+  endfunction
+
+  function automatic void check_beat(int n, logic [127:0] data, logic last, logic [7:0] user);
+    group_symbol symbol;
+    int          beam;
+    int          group;
+    int          beat;
+    logic [1:0]  flags;
+
+    output_beats++;
+    beam = int'(user[2:0]);
+    group = int'(user[4:3]);
+
+    if (open_symbol[n] == null) begin
+      if (!user[7]) begin
+        fail($sformatf("output %0d: beat with tag %h is not a first beat and no group symbol is open", n, user));
+      end
+      if (group >= NUM_GROUPS) begin
+        fail($sformatf("output %0d: tag %h names group 3", n, user));
+      end
+      if (match_model.expected[beam][group].size() == 0) begin
+        fail($sformatf("output %0d: unexpected group symbol of beam %0d group %0d", n, beam, group));
+      end
+      open_symbol[n] = match_model.expected[beam][group].take();
+      open_beat[n] = 0;
+      started_count[beam][group]++;
+      if (open_symbol[n].number < 64) begin
+        delivered_freq[beam][group][open_symbol[n].number] = open_symbol[n].freq;
+      end
+    end else if (user[7]) begin
+      fail($sformatf("output %0d: first-beat flag at beat %0d of %s", n, open_beat[n],
+                     tag_text(open_symbol[n].beam, open_symbol[n].group, open_symbol[n].number)));
+    end
+
+    symbol = open_symbol[n];
+    beat = open_beat[n];
+    if (beam != symbol.beam || group != symbol.group) begin
+      fail($sformatf("output %0d: tag changed to beam %0d group %0d at beat %0d of %s", n, beam, group, beat,
+                     tag_text(symbol.beam, symbol.group, symbol.number)));
+    end
+
+    if (data !== symbol.data[beat]) begin
+      for (int k = 0; k < 4; k++) begin
+        if (data[32*k +: 32] !== symbol.data[beat][32*k +: 32]) begin
+          fail($sformatf("output %0d: %s window sample %0d (index %0d) is %h, expected %h", n,
+                         tag_text(beam, group, symbol.number), 4 * beat + k, 16'(symbol.start + 4 * beat + k),
+                         data[32*k +: 32], symbol.data[beat][32*k +: 32]));
+        end
+      end
+    end
+
+    flags = {user[6], user[5]};
+    if (flags !== symbol.flags[beat]) begin
+      fail($sformatf("output %0d: %s beat %0d has error flags %b, expected %b", n,
+                     tag_text(beam, group, symbol.number), beat, flags, symbol.flags[beat]));
+    end
+    if (flags[0]) begin
+      corrected_beats++;
+    end
+    if (flags[1]) begin
+      uncorrectable_beats++;
+    end
+
+    if (last !== (beat == WINDOW_BEATS - 1)) begin
+      fail($sformatf("output %0d: %s beat %0d has tlast %b", n, tag_text(beam, group, symbol.number), beat, last));
+    end
+
+    open_beat[n]++;
+    if (open_beat[n] == WINDOW_BEATS) begin
+      open_symbol[n] = null;
+      delivered++;
+      delivered_cycle.push_back(cycle);
+    end
+  endfunction
+
+  function automatic logic next_ready(int n);
+    case (ready_mode[n])
+      READY_ALWAYS: return 1'b1;
+      READY_RANDOM: return rng.chance(ready_percent[n]);
+      READY_LOW:    return 1'b0;
+      default: begin
+        if (ready_run[n] <= 0) begin
+          ready_run[n] = rng.range(1, ready_run_max[n]);
+          return !m_tready[n];
+        end
+        ready_run[n]--;
+        return m_tready[n];
+      end
+    endcase
+  endfunction
+
+  // Work at a clk_d4 edge: transfers and the next ready
+  function automatic void output_edge();
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      held_valid[n] = 1'b0;
+      if (checks_on && pre_tvalid[n] === 1'b1) begin
+        if (m_tready[n]) begin
+          check_beat(n, pre_tdata[n], pre_tlast[n], pre_tuser[n]);
+        end else begin
+          held_valid[n] = 1'b1;
+          held_data[n] = pre_tdata[n];
+          held_last[n] = pre_tlast[n];
+          held_user[n] = pre_tuser[n];
+        end
+      end
+      if (!m_tready[n]) begin
+        ready_low_edges++;
+      end
+      m_tready[n] = next_ready(n);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reset episodes
+  // --------------------------------------------------------------------------
+
+  function automatic void begin_episode(bit timed);
+    episode = 1'b1;
+    episode_fall = cycle;
+    episode_release = -1;
+    episode_tready_fell = 1'b0;
+    episode_outputs_cut = 1'b0;
+    episode_timed = timed;
+    episode_rise_limit = 48;
+    accepted_in_fall_window = 0;
+    hold_check_on = 1'b0;
+    match_model = model;
+    model = new();
+    feed_model = 1'b0;
+    episodes++;
+  endfunction
+
+  // Group symbols in progress are cut off, and the fresh model takes over
+  function automatic void cut_outputs();
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      open_symbol[n] = null;
+      held_valid[n] = 1'b0;
+    end
+    match_model = model;
+    episode_outputs_cut = 1'b1;
+  endfunction
+
+  function automatic void watch_episode();
+    longint since_fall;
+    bit     released;
+
+    released = resets_released();
+    since_fall = cycle - episode_fall;
+
+    // Beats taken in the first 8 cycles may be lost, and none after
+    if (!released && since_fall >= 8) begin
+      if (s_axis_tready !== 1'b0) begin
+        fail("s_axis_tready is not 0 from 8 clk_core cycles after a reset fell until the resets rise");
+      end
+      if (!episode_tready_fell) begin
+        episode_tready_fell = 1'b1;
+        $display("%0d beats accepted in the 8 cycles after the reset fell", accepted_in_fall_window);
+        flush_input();
+        feed_model = 1'b1;
+      end
+    end
+
+    if (!released) begin
+      if (episode_timed && since_fall >= 12) begin
+        for (int n = 0; n < NUM_OUTPUTS; n++) begin
+          if (m_tvalid[n] !== 1'b0) begin
+            fail($sformatf("m%0d_axis_tvalid did not fall within 12 clk_core cycles of a reset", n));
+          end
+        end
+        if (!episode_outputs_cut) begin
+          cut_outputs();
+        end
+      end
+      return;
+    end
+
+    if (!episode_outputs_cut) begin
+      cut_outputs();
+    end
+    if (episode_release < 0) begin
+      episode_release = cycle;
+    end
+    if (s_axis_tready === 1'b1) begin
+      episode = 1'b0;
+      hold_check_on = 1'b1;
+      first_access_due = 1'b1;
+    end else if (cycle - episode_release >= episode_rise_limit) begin
+      fail($sformatf("s_axis_tready did not rise within %0d clk_core cycles after the resets", episode_rise_limit));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Every clk_core cycle, at the falling edge
+  // --------------------------------------------------------------------------
+
+  function automatic void step();
+    bit    d2_edge;
+    bit    d4_edge;
+    string port_name;
+
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles, %0d group symbols delivered, %0d expected, %0d items queued",
+                     cycle, delivered, match_model.expected_count(), queued_items()));
+    end
+
+    track_phase();
+    d2_edge = d2_rose;
+    d4_edge = d4_rose;
+
+    if (cycle >= trace_from && cycle <= trace_to) begin
+      $display("trace %0d: phase %0d sync %b resets %b%b%b tready %b>%b tvalid %b%b%b%b>%b%b%b%b ready %b%b%b%b s_tvalid %b",
+               cycle, edge_phase, sync_in, rst_core_n, rst_d2_n, rst_d4_n, pre_tready, s_axis_tready,
+               pre_tvalid[0], pre_tvalid[1], pre_tvalid[2], pre_tvalid[3],
+               m_tvalid[0], m_tvalid[1], m_tvalid[2], m_tvalid[3],
+               m_tready[0], m_tready[1], m_tready[2], m_tready[3], s_axis_tvalid);
+    end
+
+    // Outputs move only on their own clock's edges
+    if (checks_on && phase_known) begin
+      if (!d2_edge && (s_axis_tready !== pre_tready || pt_out !== pre_pt_out)) begin
+        port_name = "pt_out";
+        if (s_axis_tready !== pre_tready) begin
+          port_name = "s_axis_tready";
+        end
+        fail($sformatf("%0s changed on clk_core edge E%0d of the last sync, which is no clk_d2 edge",
+                       port_name, cycle - sync_cycle));
+      end
+      for (int n = 0; n < NUM_OUTPUTS; n++) begin
+        if (!d4_edge && (m_tvalid[n] !== pre_tvalid[n] || m_tlast[n] !== pre_tlast[n] || m_tuser[n] !== pre_tuser[n] ||
+                         (m_tvalid[n] === 1'b1 && m_tdata[n] !== pre_tdata[n]))) begin
+          fail($sformatf("output %0d changed on clk_core edge E%0d of the last sync, which is no clk_d4 edge", n,
+                         cycle - sync_cycle));
+        end
+      end
+      if (scan_out !== 16'h0000) begin
+        fail($sformatf("scan_out is %h in functional mode", scan_out));
+      end
+    end
+
+    if (phase_known && d2_edge) begin
+      input_edge();
+    end
+    if (phase_known && d4_edge) begin
+      output_edge();
+    end
+
+    if (episode) begin
+      watch_episode();
+    end
+    if (no_ready_drop && s_axis_tready !== 1'b1) begin
+      fail("s_axis_tready fell while the input is offered at the real-time rate");
+    end
+  endfunction
+
+  // An edge at time 0 from the initial value is no clock edge
+  always @(negedge clk_core) begin
+    if (model != null && $realtime > 0) begin
+      step();
+      -> step_done;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  for (genvar n = 0; n < NUM_OUTPUTS; n++) begin : g_output_rules
+    // A beat that was not taken stays, unchanged, until it is
+    a_hold: assert property (@(posedge clk_core) disable iff (!hold_check_on)
+      (next_edge_d4 && held_valid[n]) |-> (m_tvalid[n] && m_tdata[n] == held_data[n] &&
+                                           m_tlast[n] == held_last[n] && m_tuser[n] == held_user[n]))
+      else fail($sformatf("output %0d dropped or changed a beat that was not taken", n));
+  end
+
+  a_known: assert property (@(posedge clk_core) disable iff (!x_check_on)
+    !$isunknown({s_axis_tready, m0_axis_tvalid, m1_axis_tvalid, m2_axis_tvalid, m3_axis_tvalid,
+                 m0_axis_tlast, m1_axis_tlast, m2_axis_tlast, m3_axis_tlast,
+                 m0_axis_tuser, m1_axis_tuser, m2_axis_tuser, m3_axis_tuser, scan_out}))
+    else fail("a control output is unknown after reset and sync");
+
+  // --------------------------------------------------------------------------
+  // Sequences used by the tests
+  // --------------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(step_done);
+  endtask
+
+  // Waits until the edge just passed had the given phase
+  task automatic wait_phase(int phase);
+    @(step_done);
+    while (edge_phase != phase) begin
+      @(step_done);
+    end
+  endtask
+
+  // In phase, E0 leaves p at 0, so nothing changes
+  task automatic sync_pulse(bit in_phase, int edge_after);
+    if (in_phase) begin
+      wait_phase(3);
+    end else begin
+      wait_phase(edge_after);
+    end
+    sync_in = 1'b1;
+    @(step_done);
+    sync_in = 1'b0;
+  endtask
+
+  // Reset inputs held for a time, each from its own fall to its own rise
+  task automatic reset_pattern(int core_fall, int core_rise, int d2_fall, int d2_rise, int d4_fall, int d4_rise);
+    int last_rise;
+    last_rise = core_rise;
+    if (d2_rise > last_rise) begin
+      last_rise = d2_rise;
+    end
+    if (d4_rise > last_rise) begin
+      last_rise = d4_rise;
+    end
+    for (int t = 0; t <= last_rise; t++) begin
+      if (t == core_fall || t == d2_fall || t == d4_fall) begin
+        if (!episode) begin
+          begin_episode(1'b1);
+        end
+      end
+      if (t == core_fall) begin
+        rst_core_n = 1'b0;
+      end
+      if (t == d2_fall) begin
+        rst_d2_n = 1'b0;
+      end
+      if (t == d4_fall) begin
+        rst_d4_n = 1'b0;
+      end
+      if (t == core_rise) begin
+        rst_core_n = 1'b1;
+      end
+      if (t == d2_rise) begin
+        rst_d2_n = 1'b1;
+      end
+      if (t == d4_rise) begin
+        rst_d4_n = 1'b1;
+      end
+      if (t < last_rise) begin
+        @(step_done);
+      end
+    end
+    episode_release = cycle;
+  endtask
+
+  // One or more resets of the same length, falling in core cycle phase
+  task automatic reset_pulse(bit core, bit d2, bit d4, int length, int phase);
+    if (phase >= 0) begin
+      wait_phase(phase);
+    end
+    $display("reset %s%s%s for %0d cycles from phase %0d at cycle %0d", core ? "rst_core_n " : "", d2 ? "rst_d2_n " : "",
+             d4 ? "rst_d4_n " : "", length, edge_phase, cycle);
+    reset_pattern(core ? 0 : -1, core ? length : -1, d2 ? 0 : -1, d2 ? length : -1, d4 ? 0 : -1, d4 ? length : -1);
+  endtask
+
+  task automatic wait_episode_end();
+    while (episode) begin
+      @(step_done);
+    end
+  endtask
+
+  // Resets from time 0 and the first sync pulse, in either order
+  task automatic startup(bit release_first);
+    longint reference;
+    int     limit;
+    bit     seen_low;
+
+    rst_core_n = 1'b0;
+    rst_d2_n = 1'b0;
+    rst_d4_n = 1'b0;
+    feed_model = 1'b1;
+    wait_cycles(4);
+    if (release_first) begin
+      wait_cycles(36);
+      rst_core_n = 1'b1;
+      rst_d2_n = 1'b1;
+      rst_d4_n = 1'b1;
+      wait_cycles(20);
+      sync_in = 1'b1;
+      @(step_done);
+      sync_in = 1'b0;
+
+      // Bench bound: the divided resets wait for the sync and a few divided edges
+      limit = 100;
+    end else begin
+      sync_in = 1'b1;
+      @(step_done);
+      sync_in = 1'b0;
+      wait_cycles(40);
+      if (s_axis_tready !== 1'b0) begin
+        fail("s_axis_tready is not 0 while every reset is asserted");
+      end
+      rst_core_n = 1'b1;
+      rst_d2_n = 1'b1;
+      rst_d4_n = 1'b1;
+      limit = 48;
+    end
+
+    reference = cycle;
+    seen_low = !release_first;
+    while (!(seen_low && s_axis_tready === 1'b1)) begin
+      if (s_axis_tready === 1'b0) begin
+        seen_low = 1'b1;
+      end
+      if (cycle - reference >= limit) begin
+        fail($sformatf("s_axis_tready did not rise within %0d clk_core cycles of the start", limit));
+      end
+      @(step_done);
+    end
+    checks_on = 1'b1;
+    hold_check_on = 1'b1;
+    x_check_on = 1'b1;
+    $display("engine out of reset at cycle %0d", cycle);
+  endtask
+
+  // Waits for every queued beat to be sent
+  task automatic wait_input_sent();
+    while (queued_items() > 0 || packet_open || s_axis_tvalid) begin
+      @(step_done);
+    end
+  endtask
+
+  // Waits for every expected group symbol to be delivered
+  task automatic wait_drained();
+    wait_input_sent();
+    while (match_model.expected_count() > 0 || open_symbol[0] != null || open_symbol[1] != null ||
+           open_symbol[2] != null || open_symbol[3] != null) begin
+      @(step_done);
+    end
+  endtask
+
+  task automatic finish_test(int minimum_symbols);
+    wait_drained();
+
+    // Nothing more may come out
+    wait_cycles(400);
+    if (delivered < minimum_symbols) begin
+      fail($sformatf("only %0d group symbols delivered, the test needs %0d", delivered, minimum_symbols));
+    end
+    $display("%0d beats in, %0d group symbols out, %0d output beats, %0d corrected and %0d uncorrectable beats",
+             beats_in, delivered, output_beats, corrected_beats, uncorrectable_beats);
+    $display("%0d input edges waiting, %0d output edges not ready, %0d sync restarts, %0d cycles",
+             input_stall_edges, ready_low_edges, restarts, cycle);
+    $display("%0d resets, %0d of them followed by a transfer on the first edge with s_axis_tready high",
+             episodes, first_accesses);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Context plans
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    bit enable;
+    int offset;
+    int freq;
+    int phase;
+  } context_t;
+
+  context_t plan [NUM_BEAMS][NUM_GROUPS];
+
+  function automatic int random_freq();
+    return rng.range(-FREQ_50KHZ, FREQ_50KHZ);
+  endfunction
+
+  // Mostly the offsets that software uses, sometimes up to 1,023
+  function automatic int random_offset();
+    if (rng.chance(10)) begin
+      return rng.range(513, 1023);
+    end
+    return rng.range(0, 512);
+  endfunction
+
+  // The simulator evaluates both arms of ?:, so draws sit in if statements
+  function automatic int random_phase();
+    return int'(rng.word() >> 8);
+  endfunction
+
+  function automatic void set_plan(int beam, int group, bit enable, int offset, int freq, int phase);
+    plan[beam][group].enable = enable;
+    plan[beam][group].offset = offset;
+    plan[beam][group].freq = freq;
+    plan[beam][group].phase = phase;
+  endfunction
+
+  // Draws the frequency word first and the phase second, in every simulator
+  function automatic void random_plan(int beam, int group, bit enable, int offset);
+    int freq;
+    int phase;
+    freq = random_freq();
+    phase = random_phase();
+    set_plan(beam, group, enable, offset, freq, phase);
+  endfunction
+
+  function automatic void push_plan(int beam);
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      push_context(beam, g, plan[beam][g].enable, plan[beam][g].offset, plan[beam][g].freq, plan[beam][g].phase);
+    end
+  endfunction
+
+  // Symbols of one slot; the plan is written after the start beat of symbol 3, the earliest allowed beat
+  function automatic void push_slot(int beam, int symbols, bit long_first, bit write_plan);
+    for (int s = 0; s < symbols; s++) begin
+      push_samples(beam, ((s == 0 && long_first) ? CP_LONG : CP_NORMAL) / 4);
+      push_start(beam, s == 0);
+      if (s == 3 && write_plan) begin
+        push_plan(beam);
+      end
+      push_samples(beam, SYMBOL_BEATS - 1);
+    end
+  endfunction
+
+  function automatic void all_ready(int mode, int percent);
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = mode;
+      ready_percent[n] = percent;
+      ready_run[n] = 0;
+      ready_run_max[n] = 64;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Test: sustained workload and throughput figure
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int     symbols;
+    longint first;
+    longint last;
+    int     figure;
+
+    symbols = 6;
+    watchdog_cycles = 90000;
+    startup(1'b0);
+
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        random_plan(b, g, 1'b1, ((3 * b + g) * 512 + 11) / 23);
+      end
+      push_plan(b);
+      push_slot(b, symbols, 1'b1, 1'b0);
+      push_samples(b, TAIL_BEATS);
+    end
+
+    // A second sync in phase during traffic changes nothing
+    wait_cycles(15000);
+    sync_pulse(1'b1, 0);
+
+    while (delivered < 24 * symbols) begin
+      @(step_done);
+    end
+    first = delivered_cycle[47];
+    last = delivered_cycle[24 * symbols - 1];
+    figure = int'((last - first + (symbols - 2) / 2) / (symbols - 2));
+    $display("group symbols 48 and %0d delivered at cycles %0d and %0d", 24 * symbols, first, last);
+    $display("FIGURE symbol_period_cycles %0d", figure);
+    finish_test(24 * symbols);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: slots with new words at the earliest beat, and one early write
+  // --------------------------------------------------------------------------
+
+  task automatic test_slots();
+    int early_freq;
+    int early_phase;
+    int old_freq;
+    int slot_symbols [4];
+
+    watchdog_cycles = 200000;
+    slot_symbols = '{4, 4, 4, 2};
+    all_ready(READY_RANDOM, 70);
+    startup(1'b0);
+
+    // Offsets 0 and 512 on every beam, 10 and 50 kHz on beam 0
+    for (int b = 0; b < 4; b++) begin
+      random_plan(b, 0, 1'b1, 0);
+      random_plan(b, 1, 1'b1, 512);
+      random_plan(b, 2, b != 3, 100 + 97 * b);
+    end
+    plan[0][0].freq = FREQ_10KHZ;
+    plan[0][1].freq = FREQ_50KHZ;
+    plan[2][0].freq = -FREQ_10KHZ;
+    plan[2][1].freq = -FREQ_50KHZ;
+
+    for (int b = 0; b < 4; b++) begin
+      push_plan(b);
+    end
+
+    for (int slot = 0; slot < 4; slot++) begin
+      // New words for the next slot
+      for (int b = 0; b < 4; b++) begin
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          plan[b][g].phase = random_phase();
+          if (!(b == 0 && g < 2) && !(b == 2 && g < 2)) begin
+            plan[b][g].freq = random_freq();
+          end else begin
+            plan[b][g].freq = -plan[b][g].freq;
+          end
+        end
+      end
+
+      for (int b = 0; b < 4; b++) begin
+        if (b == 1 && slot == 2) begin
+          // Beam 1 stops after the start beat of slot 2
+          push_samples(b, CP_NORMAL / 4);
+          push_start(b, 1'b1);
+        end else begin
+          push_slot(b, slot_symbols[slot], slot == 0, slot < 3);
+        end
+      end
+
+      if (slot == 2) begin
+        // Early write: group 1 symbol 6 has started, and symbol 7, whose window ends 440 samples
+        // after the slot start, has not. Symbol 7 takes the new words, and symbols 4 to 6 keep theirs.
+        while (started_count[1][1] < 7) begin
+          @(step_done);
+        end
+        old_freq = int'(delivered_freq[1][1][6]);
+        early_freq = random_freq();
+        early_phase = random_phase();
+        push_context(1, 1, 1'b1, 512, early_freq, early_phase);
+        push_samples(1, SYMBOL_BEATS - 1);
+        for (int s = 1; s < slot_symbols[slot]; s++) begin
+          push_samples(1, CP_NORMAL / 4);
+          push_start(1, 1'b0);
+          if (s == 3) begin
+            push_plan(1);
+          end
+          push_samples(1, SYMBOL_BEATS - 1);
+        end
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      push_samples(b, TAIL_BEATS);
+    end
+
+    wait_drained();
+    if (delivered_freq[1][1][7] != 24'(early_freq) || delivered_freq[1][1][6] != 24'(old_freq) ||
+        24'(early_freq) == 24'(old_freq)) begin
+      fail($sformatf("early write: symbol 7 used frequency word %h (written %h), symbol 6 used %h (before %h)",
+                     delivered_freq[1][1][7], 24'(early_freq), delivered_freq[1][1][6], 24'(old_freq)));
+    end
+    $display("early write took effect on symbol 7 and not on symbol 6");
+    finish_test(4 * 3 * 14 - 14);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: real-time input with offsets jumping from 512 to 0
+  // --------------------------------------------------------------------------
+
+  task automatic test_realtime();
+    longint watch_from;
+    longint watch_to;
+
+    watchdog_cycles = 90000;
+    startup(1'b0);
+    max_packet = 2;
+    start_real_time();
+    watch_from = cycle + SYMBOL_CYCLES;
+
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        random_plan(b, g, 1'b1, 512);
+      end
+      push_plan(b);
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        random_plan(b, g, 1'b1, 0);
+      end
+      push_slot(b, 4, 1'b1, 1'b1);
+      push_slot(b, 3, 1'b0, 1'b0);
+      push_samples(b, TAIL_BEATS);
+    end
+
+    watch_to = 0;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      if (items[b].get(items[b].size() - 1).due > watch_to) begin
+        watch_to = items[b].get(items[b].size() - 1).due;
+      end
+    end
+
+    wait_cycles(int'(watch_from - cycle));
+    no_ready_drop = 1'b1;
+    $display("s_axis_tready watched from cycle %0d to %0d", cycle, watch_to);
+    while (cycle < watch_to) begin
+      @(step_done);
+    end
+    no_ready_drop = 1'b0;
+    finish_test(NUM_BEAMS * NUM_GROUPS * 7);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: long cyclic prefix with offsets 0, 256 and 512
+  // --------------------------------------------------------------------------
+
+  task automatic test_longcp();
+    watchdog_cycles = 80000;
+    startup(1'b0);
+
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        random_plan(b, g, 1'b1, b < 4 ? 256 * g : 512);
+      end
+      push_plan(b);
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        plan[b][g].freq = random_freq();
+        plan[b][g].phase = random_phase();
+      end
+      push_slot(b, 4, 1'b1, 1'b1);
+      push_slot(b, 1, 1'b1, 1'b0);
+      push_samples(b, TAIL_BEATS);
+    end
+    finish_test(NUM_BEAMS * NUM_GROUPS * 5);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: error injection
+  // --------------------------------------------------------------------------
+
+  function automatic logic [38:0] error_mask(int kind);
+    logic [38:0] mask;
+    int          first;
+    int          second;
+    mask = '0;
+    first = rng.range(0, 38);
+    second = (first + rng.range(1, 38)) % 39;
+    case (kind)
+      0: mask[rng.range(0, 31)] = 1'b1;
+      1: mask[rng.range(32, 37)] = 1'b1;
+      2: mask[38] = 1'b1;
+      3: begin
+        mask[first] = 1'b1;
+        mask[second] = 1'b1;
+      end
+      4: begin
+        while ($countones(mask) < 3) begin
+          mask[rng.range(0, 38)] = 1'b1;
+        end
+      end
+      default: begin
+        while ($countones(mask) < 4) begin
+          mask[rng.range(0, 38)] = 1'b1;
+        end
+      end
+    endcase
+    return mask;
+  endfunction
+
+  // Every single-bit position first, then double, triple and quadruple errors and random singles
+  function automatic logic [38:0] sweep_mask(int index);
+    logic [38:0] mask;
+    mask = '0;
+    if (index < 39) begin
+      mask[index] = 1'b1;
+    end else begin
+      mask = error_mask(3 + index % 4);
+      if (index % 4 == 3) begin
+        mask = error_mask(rng.range(0, 2));
+      end
+    end
+    return mask;
+  endfunction
+
+  task automatic test_ecc();
+    int beams [2];
+    int kind;
+
+    watchdog_cycles = 60000;
+    beams = '{0, 6};
+    startup(1'b0);
+
+    random_plan(0, 0, 1'b1, 0);
+    set_plan(0, 1, 1'b0, 0, 0, 0);
+    random_plan(0, 2, 1'b1, 100);
+    set_plan(6, 0, 1'b0, 0, 0, 0);
+    random_plan(6, 1, 1'b1, 37);
+    set_plan(6, 2, 1'b0, 0, 0, 0);
+
+    kind = 0;
+    foreach (beams[i]) begin
+      push_plan(beams[i]);
+      for (int s = 0; s < 4; s++) begin
+        push_samples(beams[i], (s == 0 ? CP_LONG : CP_NORMAL) / 4);
+
+        // One on a start beat, the first replaced by a second before its beat
+        push_inject(beams[i], error_mask(3));
+        if (s == 1) begin
+          push_inject(beams[i], error_mask(0));
+        end
+        push_start(beams[i], s == 0);
+
+        for (int chunk = 0; chunk < 15; chunk++) begin
+          push_samples(beams[i], 16);
+          push_inject(beams[i], sweep_mask(kind));
+          if (chunk == 7) begin
+            push_idle_command(beams[i]);
+          end
+          kind = (kind + 1) % 60;
+        end
+        push_samples(beams[i], SYMBOL_BEATS - 1 - 15 * 16);
+      end
+      push_samples(beams[i], TAIL_BEATS);
+    end
+
+    wait_drained();
+    if (corrected_beats < 20 || uncorrectable_beats < 10) begin
+      fail($sformatf("too few flagged beats: %0d corrected, %0d uncorrectable", corrected_beats, uncorrectable_beats));
+    end
+    finish_test(12);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: FFT stalls and input backpressure
+  // --------------------------------------------------------------------------
+
+  task automatic test_stall();
+    int offset;
+
+    watchdog_cycles = 120000;
+    all_ready(READY_LOW, 0);
+    startup(1'b0);
+
+    for (int b = 0; b < 4; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        offset = rng.range(0, 512);
+        random_plan(b, g, 1'b1, offset);
+      end
+      push_plan(b);
+      push_slot(b, 4, 1'b1, 1'b0);
+      push_samples(b, TAIL_BEATS);
+    end
+
+    // Every output held, then bursts, then one output held while the rest run
+    wait_cycles(5000);
+    if (input_stall_edges < 200) begin
+      fail($sformatf("the input was held on only %0d edges while every output was stalled", input_stall_edges));
+    end
+    $display("input held on %0d edges with every output stalled", input_stall_edges);
+    all_ready(READY_BURSTS, 0);
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_run_max[n] = 200;
+    end
+    wait_cycles(8000);
+    all_ready(READY_RANDOM, 50);
+    ready_mode[2] = READY_LOW;
+    wait_cycles(3000);
+    all_ready(READY_ALWAYS, 0);
+    finish_test(4 * 3 * 4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: symbol starts before any slot start, sync restarts
+  // --------------------------------------------------------------------------
+
+  task automatic test_early();
+    watchdog_cycles = 60000;
+    startup(1'b1);
+
+    // No group is enabled before the first slot start, whatever the shadow set holds
+    for (int b = 0; b < 3; b++) begin
+      push_samples(b, CP_NORMAL / 4);
+      push_start(b, 1'b0);
+      push_samples(b, SYMBOL_BEATS - 1);
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        random_plan(b, g, 1'b1, 64 * g);
+      end
+      push_plan(b);
+      push_samples(b, CP_NORMAL / 4);
+      push_start(b, 1'b0);
+      push_samples(b, SYMBOL_BEATS - 1 + TAIL_BEATS);
+    end
+    wait_input_sent();
+    wait_cycles(3000);
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      if (m_tvalid[n] !== 1'b0 || output_beats != 0) begin
+        fail("an output became valid before any slot start");
+      end
+    end
+    $display("no output before the first slot start");
+
+    // The slot start makes the written set active
+    for (int b = 0; b < 3; b++) begin
+      push_slot(b, 2, 1'b0, 1'b0);
+      push_samples(b, TAIL_BEATS);
+    end
+    wait_drained();
+
+    // Out of phase restart, with a second pulse at E1 that must be ignored
+    wait_phase(2);
+    sync_in = 1'b1;
+    @(step_done);
+    @(step_done);
+    sync_in = 1'b0;
+    wait_cycles(20);
+
+    // Restart in phase, with a second pulse at E3 that must be ignored
+    sync_pulse(1'b1, 0);
+    @(step_done);
+    @(step_done);
+    sync_in = 1'b1;
+    @(step_done);
+    sync_in = 1'b0;
+    wait_cycles(20);
+
+    // Traffic across a restart
+    for (int b = 0; b < 3; b++) begin
+      push_samples(b, CP_NORMAL / 4);
+      push_start(b, 1'b0);
+      push_samples(b, 5);
+    end
+    wait_cycles(30);
+    sync_pulse(1'b0, 1);
+    for (int b = 0; b < 3; b++) begin
+      push_samples(b, SYMBOL_BEATS - 6 + TAIL_BEATS);
+    end
+    finish_test(3 * 3 * 3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic for the reset tests
+  // --------------------------------------------------------------------------
+
+  // A fresh stream: configuration, one slot and a tail, on the given beams
+  function automatic void push_fresh_traffic(int beams, int symbols, bit random_offsets);
+    int offset;
+    for (int b = 0; b < beams; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        offset = 256 * g;
+        if (random_offsets) begin
+          offset = rng.range(0, 512);
+        end
+        random_plan(b, g, g < 2, offset);
+      end
+      push_plan(b);
+      push_slot(b, symbols, 1'b0, 1'b0);
+      push_samples(b, TAIL_BEATS);
+    end
+  endfunction
+
+  task automatic wait_mid_symbol();
+    int waited;
+    waited = 0;
+    while (waited < 20000) begin
+      for (int n = 0; n < NUM_OUTPUTS; n++) begin
+        if (open_symbol[n] != null && open_beat[n] > 40) begin
+          return;
+        end
+      end
+      @(step_done);
+      waited++;
+    end
+    fail("no group symbol in progress to reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: each reset alone in mid-traffic, then all three
+  // --------------------------------------------------------------------------
+
+  task automatic test_resets();
+    int delivered_before;
+
+    watchdog_cycles = 120000;
+    all_ready(READY_RANDOM, 80);
+    startup(1'b0);
+    push_fresh_traffic(4, 3, 1'b0);
+
+    for (int which = 0; which < 4; which++) begin
+      wait_mid_symbol();
+      delivered_before = delivered;
+      case (which)
+        0: reset_pulse(1'b1, 1'b0, 1'b0, 60, -1);
+        1: reset_pulse(1'b0, 1'b1, 1'b0, 60, -1);
+        2: reset_pulse(1'b0, 1'b0, 1'b1, 60, -1);
+        default: begin
+          reset_pattern(0, 70, 5, 40, 9, 55);
+          $display("reset rst_core_n, rst_d2_n and rst_d4_n staggered at cycle %0d", episode_fall);
+        end
+      endcase
+
+      // Traffic from index 0, offered in the first cycle after the reset
+      push_fresh_traffic(4, 3, 1'b0);
+      wait_episode_end();
+      $display("s_axis_tready rose %0d cycles after the last reset rose", cycle - episode_release);
+      while (delivered < delivered_before + 2) begin
+        @(step_done);
+      end
+    end
+    if (first_accesses != episodes) begin
+      fail($sformatf("only %0d of %0d resets were followed by a transfer on the first edge", first_accesses, episodes));
+    end
+    finish_test(20);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: resets at the minimum length, from random states and phases
+  // --------------------------------------------------------------------------
+
+  task automatic test_resetmin();
+    int trials [$];
+    int pick;
+    int trial;
+    int kind;
+    int phase;
+    int beats_before;
+
+    watchdog_cycles = 150000;
+    all_ready(READY_RANDOM, 85);
+    startup(1'b0);
+    push_fresh_traffic(2, 2, 1'b1);
+
+    for (int t = 0; t < 16; t++) begin
+      trials.push_back(t);
+    end
+
+    while (trials.size() > 0) begin
+      pick = rng.range(0, trials.size() - 1);
+      trial = trials[pick];
+      trials.delete(pick);
+      kind = trial / 4;
+      phase = trial % 4;
+
+      // A random point of the traffic
+      wait_cycles(rng.range(100, 3500));
+      case (kind)
+        0: reset_pulse(1'b1, 1'b0, 1'b0, 32, phase);
+        1: reset_pulse(1'b0, 1'b1, 1'b0, 32, phase);
+        2: reset_pulse(1'b0, 1'b0, 1'b1, 32, phase);
+        default: reset_pulse(1'b1, 1'b1, 1'b1, 32, phase);
+      endcase
+      push_fresh_traffic(rng.range(1, 3), 2, 1'b1);
+      wait_episode_end();
+
+      // The first beats after each reset are compared before the next one
+      beats_before = output_beats;
+      while (output_beats < beats_before + 16) begin
+        @(step_done);
+      end
+    end
+    if (first_accesses != episodes) begin
+      fail($sformatf("only %0d of %0d resets were followed by a transfer on the first edge", first_accesses, episodes));
+    end
+    finish_test(4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: random traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_random();
+    int  beams;
+    int  slots;
+    int  symbols;
+    int  kind;
+    bit  resets;
+    bit  enable;
+    int  offset;
+    int  freq;
+    int  phase;
+    int  core_rise;
+    int  d2_fall;
+    int  d2_rise;
+    int  d4_fall;
+    int  d4_rise;
+
+    watchdog_cycles = 300000;
+    junk_fields = 1'b1;
+    long_packet_percent = 2;
+    bubble_percent = rng.range(0, 20);
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = rng.range(0, 3);
+      if (ready_mode[n] == READY_LOW) begin
+        ready_mode[n] = READY_RANDOM;
+      end
+      ready_percent[n] = rng.range(50, 100);
+      ready_run_max[n] = rng.range(4, 400);
+    end
+    startup(1'b0);
+
+    beams = rng.range(3, 6);
+    resets = (seed % 2) == 1;
+    for (int round = 0; round < (resets ? 2 : 1); round++) begin
+      for (int b = 0; b < beams; b++) begin
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          enable = rng.chance(75);
+          offset = random_offset();
+          if (rng.chance(20)) begin
+            freq = int'(rng.word());
+          end else begin
+            freq = random_freq();
+          end
+          phase = random_phase();
+          set_plan(b, g, enable, offset, freq, phase);
+        end
+        push_plan(b);
+        slots = 2;
+        for (int slot = 0; slot < slots; slot++) begin
+          symbols = rng.range(4, 5);
+          for (int g = 0; g < NUM_GROUPS; g++) begin
+            plan[b][g].enable = rng.chance(75);
+            plan[b][g].offset = random_offset();
+            plan[b][g].freq = random_freq();
+            plan[b][g].phase = random_phase();
+          end
+          for (int s = 0; s < symbols; s++) begin
+            push_samples(b, (rng.chance(25) ? CP_LONG : CP_NORMAL) / 4);
+            if (rng.chance(15)) begin
+              push_inject(b, error_mask(rng.range(0, 5)));
+            end
+            if (rng.chance(10)) begin
+              push_idle_command(b);
+            end
+            push_start(b, s == 0);
+            if (s == 3) begin
+              push_plan(b);
+            end
+            for (int chunk = 0; chunk < 4; chunk++) begin
+              push_samples(b, chunk == 0 ? 63 : 64);
+              if (rng.chance(10)) begin
+                push_inject(b, error_mask(rng.range(0, 5)));
+              end
+            end
+          end
+        end
+        push_samples(b, 2 * TAIL_BEATS);
+      end
+
+      if (resets && round == 0) begin
+        wait_cycles(rng.range(3000, 12000));
+        kind = rng.range(0, 6);
+        core_rise = -1;
+        d2_fall = -1;
+        d2_rise = -1;
+        d4_fall = -1;
+        d4_rise = -1;
+        if ((kind & 1) != 0) begin
+          core_rise = rng.range(32, 90);
+        end
+        if ((kind & 2) != 0) begin
+          d2_fall = rng.range(0, 8);
+          d2_rise = rng.range(40, 90);
+        end
+        if ((kind & 4) != 0 || kind == 0) begin
+          d4_fall = rng.range(0, 8);
+          d4_rise = rng.range(40, 90);
+        end
+        reset_pattern((kind & 1) != 0 ? 0 : -1, core_rise, d2_fall, d2_rise, d4_fall, d4_rise);
+        $display("random reset pattern %0d at cycle %0d", kind, episode_fall);
+      end else if (round == 0) begin
+        wait_cycles(rng.range(2000, 9000));
+        sync_pulse(1'b1, 0);
+      end
+    end
+    finish_test(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: sample index wrap
+  // --------------------------------------------------------------------------
+
+  task automatic test_wrap();
+    int gap;
+
+    watchdog_cycles = 150000;
+    all_ready(READY_RANDOM, 90);
+    startup(1'b0);
+
+    // Beam 3 runs past index 65,535 with few symbol starts, and its fifth window straddles the
+    // wrap. Beam 5 carries full symbols meanwhile.
+    random_plan(3, 0, 1'b1, 700);
+    set_plan(3, 1, 1'b1, 0, FREQ_50KHZ, random_phase());
+    set_plan(3, 2, 1'b0, 0, 0, 0);
+    push_plan(3);
+    push_samples(3, CP_NORMAL / 4);
+    push_start(3, 1'b1);
+    push_samples(3, SYMBOL_BEATS - 1);
+    for (int block = 0; block < 4; block++) begin
+      gap = (block == 3) ? 3192 : 4000;
+      push_samples(3, gap);
+      push_start(3, 1'b0);
+      push_samples(3, SYMBOL_BEATS - 1);
+    end
+    for (int s = 0; s < 3; s++) begin
+      push_samples(3, CP_NORMAL / 4);
+      push_start(3, 1'b0);
+      push_samples(3, SYMBOL_BEATS - 1);
+    end
+    push_samples(3, 2 * TAIL_BEATS);
+
+    random_plan(5, 0, 1'b1, 512);
+    set_plan(5, 1, 1'b0, 0, 0, 0);
+    random_plan(5, 2, 1'b1, 33);
+    push_plan(5);
+    push_slot(5, 20, 1'b1, 1'b0);
+    push_samples(5, TAIL_BEATS);
+    finish_test(2 * 8 + 2 * 20);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("trace_from=%d", trace_from)) begin
+      trace_from = -1;
+    end
+    if (!$value$plusargs("trace_to=%d", trace_to)) begin
+      trace_to = -1;
+    end
+
+    // Bench state before anything moves
+    cycle = 0;
+    edge_phase = PHASE_UNKNOWN;
+    divider_count = 0;
+    d2_level = 1'b0;
+    d4_level = 1'b0;
+    d2_rose = 1'b0;
+    d4_rose = 1'b0;
+    phase_known = 1'b0;
+    restart_stage = 0;
+    next_edge_d4 = 1'b0;
+    restarts = 0;
+    sync_cycle = 0;
+    pt_edges = 0;
+    pt_seen = '0;
+    packet_open = 1'b0;
+    packet_beam = 0;
+    packet_command = 1'b0;
+    packet_left = 0;
+    packet_first = 1'b0;
+    max_packet = 4;
+    long_packet_percent = 0;
+    bubble_percent = 0;
+    junk_fields = 1'b0;
+    real_time = 1'b0;
+    feed_model = 1'b0;
+    beats_in = 0;
+    input_stall_edges = 0;
+    ready_low_edges = 0;
+    delivered = 0;
+    corrected_beats = 0;
+    uncorrectable_beats = 0;
+    output_beats = 0;
+    episode = 1'b0;
+    episodes = 0;
+    first_access_due = 1'b0;
+    first_accesses = 0;
+    checks_on = 1'b0;
+    x_check_on = 1'b0;
+    hold_check_on = 1'b0;
+    no_ready_drop = 1'b0;
+    watchdog_cycles = 100000;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      items[b] = new();
+      real_time_due[b] = 0.0;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        started_count[b][g] = 0;
+      end
+    end
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      open_symbol[n] = null;
+      open_beat[n] = 0;
+      held_valid[n] = 1'b0;
+      held_data[n] = '0;
+      held_last[n] = 1'b0;
+      held_user[n] = '0;
+      m_tready[n] = 1'b1;
+    end
+    all_ready(READY_ALWAYS, 100);
+
+    // Port levels at time 0
+    sync_in = 1'b0;
+    rst_core_n = 1'b0;
+    rst_d2_n = 1'b0;
+    rst_d4_n = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    s_axis_tdest = '0;
+    s_axis_tuser = '0;
+    pt_in = '0;
+
+    if (self_test() != 0) begin
+      fail("reference model self-test");
+    end
+    rng = new(longint'(seed) + 64'(test_name.len()) * 1000);
+    scan_rng = new(longint'(seed) + 77);
+    model = new();
+    match_model = model;
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "slots":    test_slots();
+      "realtime": test_realtime();
+      "longcp":   test_longcp();
+      "ecc":      test_ecc();
+      "stall":    test_stall();
+      "early":    test_early();
+      "resets":   test_resets();
+      "resetmin": test_resetmin();
+      "random":   test_random();
+      "wrap":     test_wrap();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
