@@ -14,7 +14,8 @@ RTL was written by working concrete cases through it and recomputing its
 budgets. Each fault that a case could show is listed in the following
 table with its resolution and the testbench run or flow run that covers
 it. R1 to R10 were found in the first plan, and S1 to S3 in the plan that
-carried their fixes.
+carried their fixes. S4 was found at the first synthesis at full size, and
+S5 at the first placement.
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +116,10 @@ carried their fixes.
      - medium
      - NUM_BEAMS is settled at the first synthesis, and the outline is then
        derived from the netlist at that value. The estimate is 48,400
-       instances before scan and repair.
-     - Synthesis cell counts at 7 and 8 beams, utilization check of the
-       placed design
+       instances before scan and repair. The first synthesis settled
+       NUM_BEAMS at 7.
+     - Synthesis cell counts at 7 and 8 beams (59,119 and 62,419 before
+       scan), utilization check of the placed design
    * - R10
      - The macros have a typical view only. A view 1.4 times slower at SS
        makes the buffer read about 530 ps before derating, and write hold
@@ -163,3 +165,27 @@ carried their fixes.
        before that beat's record is written (the hunan_pce interface
        document, sections 3.2 and 4.2).
      - slots
+   * - S4
+     - The plan's 16 chains of at most 900 flops hold at most 14,400
+       flops, but the design has about 15,100 scan flops at 7 beams (16,270
+       at 8). Every chain holds one clock domain, so the clk_core and
+       clk_d2 domains need 17 to 18 chains at 900 flops.
+     - medium
+     - The limit is raised to 1,100 flops per chain, so a load takes 11 us
+       at 100 MHz. More chains would need more scan ports and change the
+       fixed port list.
+     - Floorplan and scan check in CI, scan shift simulation
+   * - S5
+     - At placement the planned floorplan cost slack. Fences that held the
+       write queues in the channels between macros pushed the repair
+       buffers out and cost 58 ps. Lanes forced into the central column
+       cost 196 ps. M8 straps over the cells blocked the via stacks from
+       the rails to M9, and the grid generator could not place them.
+     - low
+     - The write queues are not fenced and sit in the north strip next to
+       their macros' pins, and the channels stay free for routing and hold
+       buffers. The lanes sit in the south strip beside the read-data pins.
+       M8 straps run over the macros only (the hunan_pce specification,
+       sections 10.2 and 10.5).
+     - Floorplan check in CI, placed timing at SS, power grid check of the
+       flow

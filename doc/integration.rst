@@ -10,7 +10,7 @@ hunan_pce integration notes
 ========
 
 hunan_pce is the uplink timing and Doppler post-compensation engine of the
-gNB baseband SoC, one of four on the chip. It takes the samples of eight
+gNB baseband SoC, one of four on the chip. It takes the samples of seven
 receive beams from one AXI4-Stream on its west edge, cuts up to three
 timing-group windows of 1,024 samples from every symbol of every beam,
 derotates each window and delivers it on one of four AXI4-Stream outputs to
@@ -124,15 +124,19 @@ beat.
 ------------------
 
 A sample packet carries one to four beats of one beam, with
-s_axis_tuser[0] at 0 and the beam in s_axis_tdest. Each beat carries four
-consecutive samples, the earliest in bits 31 to 0. The source interleaves
-the packets of different beams. A write queue takes one sample per
-clk_core cycle, which is one beat every second clk_d2 cycle, so a long run
-of one beam's beats halves the input rate. Longer packets are accepted but
-delay the other beams.
+s_axis_tuser[0] at 0 and the beam (0 to 6) in s_axis_tdest. Each beat
+carries four consecutive samples, the earliest in bits 31 to 0. The source
+interleaves the packets of different beams. A write queue takes one sample
+per clk_core cycle, which is one beat every second clk_d2 cycle, so a long
+run of one beam's beats halves the input rate. Longer packets are accepted
+but delay the other beams.
+
+The block has seven beams. A packet with s_axis_tdest at 7 names no beam of
+this build and is accepted and dropped, samples and configuration commands
+alike, so the source must map its beams to 0 to 6.
 
 The input port accepts up to 4 samples per clk_d2 cycle, 2.0 per clk_core
-cycle, against 0.985 needed for eight beams at 122.88 Msps. Outside reset,
+cycle, against 0.860 needed for seven beams at 122.88 Msps. Outside reset,
 s_axis_tready falls when the write queue of the beam in progress is full.
 This happens when one beam is sent faster than its queue drains, or when
 the overwrite guard holds the beam (the hunan_pce interface document,
@@ -194,7 +198,7 @@ budget of 1,100 ps outside the block.
 ======
 
 The scan ports are on the west edge, and every flop but the reset
-synchronizers' stages is on one of 16 chains of at most 900 flops. The
+synchronizers' stages is on one of 16 chains of at most 1,100 flops. The
 macros are not scanned. The scan ports are given in the following table.
 
 ============= ===== ====== ====================================================
@@ -233,5 +237,6 @@ SDC       Constraints of each mode, with the port budgets and the exceptions bet
 The kit has no layout of the macros, and gives them a typical timing view
 only. The Liberty models and
 every timing figure that passes through a macro are therefore estimates,
-derated by 10% at sign-off. The exceptions between clocks in the SDC are
-listed in the hunan_pce specification, section 12.
+derated by 10% at sign-off. The timing exceptions in the SDC, between
+clocks and at the ports, are listed in the hunan_pce specification,
+section 12.

@@ -9,7 +9,7 @@ hunan_pce interface
 1 Overview
 ==========
 
-hunan_pce receives the samples and the configuration of eight receive beams
+hunan_pce receives the samples and the configuration of seven receive beams
 on one AXI4-Stream input, cuts up to three timing-group windows of 1,024
 samples from each beam's symbols, removes each group's Doppler and delivers
 the windows on four AXI4-Stream outputs to the shared FFT. A 512-bit
@@ -42,7 +42,7 @@ s_axis_tdata       in    128    clk_d2    Four samples, or one configuration com
 s_axis_tvalid      in    1      clk_d2    Beat valid
 s_axis_tready      out   1      clk_d2    Beat accepted when tvalid and tready are 1
 s_axis_tlast       in    1      clk_d2    Last beat of a packet
-s_axis_tdest       in    3      clk_d2    Beam of the packet
+s_axis_tdest       in    3      clk_d2    Beam of the packet, 0 to 6
 s_axis_tuser       in    3      clk_d2    Bit 0 configuration, bit 1 symbol start, bit 2 slot start
 mN_axis_tdata      out   128    clk_d4    Four derotated samples (N = 0 to 3)
 mN_axis_tvalid     out   1      clk_d4    Beat valid
@@ -86,6 +86,10 @@ Samples are signed 16-bit values with full scale at 32,767. A sample packet
 should be one to four beats long. Longer packets are accepted and written
 in order, and they delay the other beams.
 
+The block has seven beams, 0 to 6. A packet whose s_axis_tdest is 7 names
+a beam that this build does not have. It is accepted and dropped, whatever
+its kind and length, and changes no state of any beam.
+
 3.2 Symbol and slot starts
 --------------------------
 
@@ -107,7 +111,8 @@ bits, wrapping). The slot reference of a beam is the sample index of sample
 A packet with s_axis_tuser[0] at 1 is a configuration packet for beam
 s_axis_tdest. Each of its beats is one command, applied in stream order
 with the sample beats of the same beam. s_axis_tuser[2:1] are ignored on
-configuration beats. The command is selected by tdata[1:0]:
+configuration beats. A configuration packet for beam 7 is accepted and
+dropped (section 3.1). The command is selected by tdata[1:0]:
 
 ========== =============== ===============================================================
 tdata[1:0] Command         Effect
@@ -268,7 +273,7 @@ Case                                          Outcome
 ============================================= ==================================================================================================================================================
 Write and read of one buffer in one cycle     The write takes the cycle and the read waits. The macro is single port, so a write and a read of one address in one cycle cannot occur.
 Two ready group symbols of one buffer         One is started. A buffer is read by one lane at a time.
-Several ready group symbols and free lanes    Granted in round-robin order over the 24 beam and group pairs, starting after the last pair granted. Which lane serves which group symbol is free.
+Several ready group symbols and free lanes    Granted in round-robin order over the 21 beam and group pairs, starting after the last pair granted. Which lane serves which group symbol is free.
 Context write to a set that is still bound    Applied in stream order, as section 3.4 states
 Slot start and symbol start in one beat       The sets swap first, then the symbol start is recorded on the new active set with a distance of 0
 A fifth live symbol start of one beam         The symbol start is dropped and makes no group symbol. Its samples are written as usual.

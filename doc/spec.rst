@@ -10,7 +10,7 @@ hunan_pce specification
 ========
 
 hunan_pce is the uplink timing and Doppler post-compensation engine of a
-Ka-band non-terrestrial gNB baseband SoC. It serves eight receive beams of
+Ka-band non-terrestrial gNB baseband SoC. It serves seven receive beams of
 100 MHz NR at 120 kHz subcarrier spacing (122.88 Msps, 1,024-point
 symbols). Software sorts the users of each beam into up to three timing
 groups. For every symbol of every beam the engine cuts one 1,024-sample
@@ -29,12 +29,13 @@ budgets.
 --------------
 
 The sizes are fixed in the package ``pce_pkg`` and are given in the
-following table.
+following table. NUM_BEAMS was settled at the first synthesis at full size
+(section 10.1).
 
 =============== ======= ==========================================
 Name            Value   Meaning
 =============== ======= ==========================================
-NUM_BEAMS       8       Beams, write queues and buffer macros
+NUM_BEAMS       7       Beams, write queues and buffer macros
 NUM_GROUPS      3       Timing groups per beam
 NUM_LANES       4       Lanes and FFT outputs
 NUM_RECORDS     4       Symbol-start records per beam
@@ -209,6 +210,11 @@ beam, else 0). ``wq_space[b]`` is a clk_d2 register of write queue b that is
 flight. The input port keeps one set pointer per beam, flipped at each
 slot-start beat.
 
+s_axis_tdest has three bits, so it can name beam 7, which this build does
+not have. A packet for beam 7 is accepted, without waiting for a write
+queue, and dropped. Its sample beats raise no ``wq_push``, and its
+configuration commands neither raise ``cfg_valid`` nor set an error mask.
+
 For a context write the input port raises ``cfg_valid`` for exactly one
 clk_d2 cycle with ``cfg_set`` (the shadow set, the complement of the beam's
 pointer), ``cfg_beam``, ``cfg_group``, ``cfg_enable`` and ``cfg_word`` (bits
@@ -249,7 +255,7 @@ A lane holds ``rd_en``, ``rd_beam`` and ``rd_addr`` in registers. A read is
 taken in a cycle when ``rd_en`` is 1 and ``buf_we`` of that beam is 0; the
 lane then steps its address at the end of that cycle. The read data of the
 beam appears after that edge on ``buf_rdata`` and is registered by the lane
-through an eight-to-one select at the next edge. That select is the
+through a seven-to-one select at the next edge. That select is the
 one-cycle buffer read path.
 
 6.5 Context reads
@@ -272,10 +278,11 @@ event that finds all records of its beam in use is dropped.
 
 A pending group is ready once write_index minus (start + offset) is 1,024
 or more. Index differences here and in the guard are taken modulo 2^16 and
-read as signed, so a window that starts ahead of write_index is not ready. The scheduler grants one ready group per cycle to a lane whose
-``free`` is 1, in round-robin order over beam and group, skipping beams that
-are busy. A beam is busy while a lane reads it or holds a grant for it.
-``grant_valid`` is one-hot for one cycle, with ``grant_beam``,
+read as signed, so a window that starts ahead of write_index is not ready.
+The scheduler grants one ready group per cycle to a lane whose ``free`` is
+1, in round-robin order over the 21 beam and group pairs, skipping beams
+that are busy. A beam is busy while a lane reads it or holds a grant for
+it. ``grant_valid`` is one-hot for one cycle, with ``grant_beam``,
 ``grant_group``, ``grant_set``, ``grant_start`` (start plus offset) and
 ``grant_dist`` (distance plus offset). The group's pointer then moves to the
 next record.
@@ -354,8 +361,8 @@ budgets at SS are given in the following table.
 Path             Budget  Left of    Content
                  (ps)    1,000 ps
 ================ ======= ========== ===========================================================
-Buffer read      470     530        Macro clock to output, route, eight-to-one select (8.3)
-Lane grant       400     600        24 ready flags masked by busy beams and free lanes, round-robin one-hot select
+Buffer read      470     530        Macro clock to output, route, seven-to-one select (8.3)
+Lane grant       400     600        21 ready flags masked by busy beams and free lanes, round-robin one-hot select
 NCO accumulator  250     750        24-bit add of the frequency word, select of the start phase
 Buffer write     350     650        Queue register to macro pins with hold padding (8.4)
 ================ ======= ========== ===========================================================
@@ -367,16 +374,16 @@ the grant of the next cycle must see that flag.
 8.3 Buffer read
 ---------------
 
-The read runs from the macro clock through about 110 um of route to the
-central column, the eight-to-one beam select and the lane register. Its
-terms are given in the following table.
+The read runs from the macro clock through about 110 um of route and the
+seven-to-one beam select to the lane register. Its terms are given in the
+following table.
 
 ========================================= =====
 Term                                      ps
 ========================================= =====
 Macro clock to output (218, derated 10%)  240
 Route, 110 um                             70
-Eight-to-one select                       60
+Seven-to-one select                       60
 Lane register setup                       25
 Skew                                      40
 Setup uncertainty                         30
@@ -402,9 +409,9 @@ the route from the channel and the padding.
 At FF the data must not reach a macro pin before the macro hold (55 ps)
 plus the hold uncertainty (10 ps) and the skew (40 ps), counted from the
 macro clock. The macro clock leads by 50 ps, so every path from a queue
-register to one of the 416 macro inputs (8 macros of 39 data, 11 address,
+register to one of the 364 macro inputs (7 macros of 39 data, 11 address,
 chip enable and write enable pins) needs at least 55 ps of delay. The
-padding for this is about 1,600 instances and is counted in the estimate of
+padding for this is about 1,400 instances and is counted in the estimate of
 50,000.
 
 8.5 Port budgets
@@ -460,18 +467,23 @@ beats), so the first sample of every symbol is sample 0 of a beat.
 
 The throughput limit (bench_symbol_period_cycles) is 24 group symbols of
 1,024 samples every 8,900 cycles, slightly faster than one symbol period of
-8,919 cycles.
+8,919 cycles. Seven beams of three groups give a full load of 21 group
+symbols per symbol period. The figure is still measured per 24 delivered
+group symbols, so the limit asks for about 15% more than the real-time
+load.
 
 9.2 Rates
 ---------
 
-The rates at the specification's throughput are given in the following
-table, in samples per clk_core cycle.
+The rates are given in the following table, in samples per clk_core cycle.
+The input is counted at the real-time rate of one symbol per 8,919 cycles.
+The buffer ports are counted at one symbol per 8,900 cycles, which is
+slightly faster and bounds the real-time rates.
 
 =============================== ======= ======================================
 Rate                            Value   Derivation
 =============================== ======= ======================================
-Input, needed                   0.985   8 x 1,096 / 8,900
+Input, needed                   0.860   7 x 1,096 / 8,919
 Input port capacity             2.0     4 samples per clk_d2 cycle
 Writes of one buffer            0.123   1,096 / 8,900
 Reads of one buffer             0.345   3 x 1,024 / 8,900
@@ -481,17 +493,22 @@ FFT intake of one output        1.0     4 samples per clk_d4 cycle
 
 A lane therefore needs at most 1,024 / 0.877 = 1,168 cycles per group
 symbol, and 1,178 cycles with its restart gap of 10 cycles. The 24 group
-symbols of a symbol period make six per lane, or 6 x 1,178 = 7,068 cycles,
-79% of 8,900. At the real-time rate the lanes are idle for
+symbols of the limit make six per lane, or 6 x 1,178 = 7,068 cycles, 79%
+of 8,900. At the real-time rate no lane serves more than six of the 21
+group symbols of a symbol period, so every lane is idle for at least
 8,919 - 7,068 = 1,851 cycles of every symbol period. No buffer is read by
 two lanes at once, and the three group symbols of one beam take
 3 x 1,168 = 3,504 cycles of its port, so one beam never limits the rate.
 
 In the testbench's sustained workload the input runs as fast as the block
-accepts it, and the write share of each buffer grows with the rate. The
-period P of 24 group symbols then follows from
-P = 6 x (1,024 P / (P - 1,096) + 10), which gives about 7,290 cycles
-(7,240 without the restart gaps), against the limit of 8,900.
+accepts it, and the write share of each buffer grows with the rate. With
+seven beams, 24 group symbols take 8/7 of a symbol of every beam, or 1,253
+samples written to each buffer. The period P of 24 group symbols then
+follows from P = 6 x (1,024 P / (P - 1,253) + 10), which gives about 7,450
+cycles (7,400 without the restart gaps), against the limit of 8,900. At
+eight beams the same formula, with 1,096 in place of 1,253, gives 7,290
+cycles, and the first run of the workload measured 7,064. The figure at
+seven beams is in the run records.
 
 9.3 Buffer depth and overwrite guard
 ------------------------------------
@@ -521,19 +538,19 @@ offset falls from 512 to 0. The window of symbol 13 of the old slot at
 offset 512 runs from 584 samples before the new slot-start beat to 439
 samples after it, and is complete 440 samples after that beat. The window
 of symbol 0 of the new slot at offset 0 is complete 1,024 samples after the
-beat. The two sets of 24 group symbols are then complete only 584 samples
+beat. The two sets of 21 group symbols are then complete only 584 samples
 (4,753 cycles) apart instead of 1,096.
 
-Each lane serves six group symbols of each set, and the last of its twelve
-must start before the guard holds the writer, 1,016 samples after that
-window is complete. From the first set being complete to that point is
+A lane serves at most six group symbols of each set. In the worst case it
+serves twelve, and the last must start before the guard holds the writer,
+1,016 samples after that window is complete. From the first set being complete to that point is
 584 + 1,016 = 1,600 samples, or 13,021 cycles. Eleven group symbols at the
 real-time lane rate of 0.8771 take 11 x 1,167.5 = 12,842 cycles, which
 leaves 179 cycles for the eleven restart gaps. A gap of up to 16 cycles
 therefore keeps the input running, and the restart gap of at most 10 cycles
 (section 6.6) leaves 69 cycles of margin. The lanes start the old slot's
-last symbol with no backlog, because they are idle for 1,851 cycles of
-every symbol period before it. A long prefix on the new slot's symbol 0
+last symbol with no backlog, because they are idle for at least 1,851
+cycles of every symbol period before it. A long prefix on the new slot's symbol 0
 adds 64 samples (521 cycles) to the margin.
 
 10 Floorplan
@@ -553,68 +570,84 @@ height H follow from the instance area::
 
 The macro area is fixed by the kit::
 
-    A_macro = 8 x 20.33 x 166.6 + 16.72 x 21.6
-            = 27,096 + 361 = 27,457 um2
+    A_macro = 7 x 20.33 x 166.6 + 16.72 x 21.6
+            = 23,709 + 361 = 24,070 um2
 
-A_cell is the standard-cell area of the scan-inserted netlist from the
-first synthesis, at the value of NUM_BEAMS that this synthesis settles (the
-one whose instance count comes nearest 50,000). With the first estimate of
-about 9,000 um2 of standard cells, A is about 70,110 um2 and the core about
-296 x 237 um. The layout uses the outline derived from the first synthesis,
-as recorded in the run records, with both sides rounded to the placement
-grid (0.054 um sites, 0.27 um rows). The outline is then fixed.
+NUM_BEAMS takes the value, 7 or 8, whose first synthesis at full size comes
+nearer 50,000 cells. The cell counts of that synthesis, before scan
+insertion, are given in the following table.
+
+========= ====== ===================
+NUM_BEAMS Cells  Distance to 50,000
+========= ====== ===================
+8         62,419 12,419
+7         59,119 9,119
+========= ====== ===================
+
+The block therefore has seven beams. A_cell is the standard-cell area of
+the netlist at seven beams with scan inserted. The layout uses the outline
+derived from that netlist, as recorded in the run records, with the height
+rounded to whole rows (0.27 um) and the width to whole sites (0.054 um).
+The outline is then fixed.
 
 10.2 Placement
 --------------
 
 The buffer macros stand in one band across the middle of the core, with
-strips of (H - 166.6) / 2 above and below, about 35 um at the estimated
-outline. The macro pins of fakeram7_2048x39 lie on its west edge in R0, and
-its read-data pins in the lower 70 um of that edge. The regions are given
-in the following table.
+strips of (H - 166.6) / 2 above and below. The macro pins of
+fakeram7_2048x39 lie on its west edge in R0. Counted from the macro's lower
+edge, the read-data pins take the first 68 um, the write-data pins 70 to
+138 um, and the address, enable and clock pins 140 to 165 um. The regions
+of the implemented floorplan are given in the following table.
 
 =========================== ===================================================
 Object                      Region
 =========================== ===================================================
 Buffer macros, beams 0 to 3 West bank, mirrored (MY), pins facing east
-Buffer macros, beams 4 to 7 East bank, R0, pins facing west
+Buffer macros, beams 4 to 6 East bank, R0, pins facing west
 Context macro               Central column between the banks
-Lanes and scheduler         Central column between the banks
-Write queues                Channel at the pins of their own macro
+Scheduler                   Central column between the banks
+Lanes                       South strip, beside the read-data pins of the buffers
+Write queues                North strip, above the pins of their own macro
 Input port, clocks, resets  West column, with the sync_in capture flop at its pin
 Output ports                Along the east edge
 Pass-through, first stage   South strip
 Pass-through, second stage  North strip
 =========================== ===================================================
 
-The outermost macro of a bank has its pins about 70 um from the central
-column, past three macros and their channels. Its read-data pins span 70 um
-of height, and with the lane registers level with the middle of that span
-no read route is longer than about 110 um. The
-lane outputs reach the output ports over the east bank on M6 and M7.
-Channels between macros are kept for the read buses and the write queues,
-with placement blockages where the router needs them.
+The outermost macro of the west bank has its pins about 70 um from the
+central column, past three macros and their channels. The lane outputs
+reach the output ports over the east bank on M6 and M7.
+
+Two regions were changed at placement. The write queues were to be fenced
+into the channels at the pins of their macros, but the fences pushed the
+repair buffers out of the channels and cost 58 ps of slack. The queues are
+therefore not fenced. The placer puts each of them in the north strip, next
+to the write-side pins in the upper part of its macro's pin edge, and the
+channels stay free for routing and hold buffers. The lanes were to sit in
+the central column, level with the read-data pins, but forcing them there
+cost 196 ps of slack. They are left to the placer, which puts them in the
+south strip beside the read-data pins at the lower ends of the macros.
 
 10.3 Pins
 ---------
 
 The pins are spread over the four edges as given in the following table.
-The pitches are those of the estimated outline.
+Each pitch is the length of the edge over its pin count.
 
-====== ============================================================ ===== ======= =======
-Edge   Ports                                                        Pins  Length  Pitch
-                                                                          (um)    (um)
-====== ============================================================ ===== ======= =======
-West   Input stream (137), clocks, sync and resets (6), scan (34)   177   237     1.34
-East   Four FFT outputs of 139 pins each                            556   237     0.43
-South  pt_in                                                        512   296     0.58
-North  pt_out                                                       512   296     0.58
-====== ============================================================ ===== ======= =======
+====== ============================================================ ===== ====== =======
+Edge   Ports                                                        Pins  Length Pitch
+====== ============================================================ ===== ====== =======
+West   Input stream (137), clocks, sync and resets (6), scan (34)   177   H      H / 177
+East   Four FFT outputs of 139 pins each                            556   H      H / 556
+South  pt_in                                                        512   W      W / 512
+North  pt_out                                                       512   W      W / 512
+====== ============================================================ ===== ====== =======
 
 The pass-through pins are placed in bit order with pt_out[i] directly above
-pt_in[i], so each bit of the long hop runs straight north. At 0.58 um a
-pass-through pin lies every 12 tracks of M5 (0.048 um) and every 9 tracks
-of M7 (0.064 um).
+pt_in[i], so each bit of the long hop runs straight north. On a core wider
+than 246 um a pass-through pin lies every 10 or more tracks of M5
+(0.048 um) and every 7 or more tracks of M7 (0.064 um).
 
 10.4 Layers
 -----------
@@ -622,21 +655,24 @@ of M7 (0.064 um).
 Signals route on M1 to M7, and M8 and M9 carry only power. The macros block
 M1 to M4, so routes over the band use M5 to M7. The 512 bits of the long
 hop run vertically over the band on M5 and M7, and take
-512 / (6,167 + 4,625) = 4.7% of the vertical tracks of those two layers
-across the core width.
+512 / (W / 0.048 + W / 0.064) = 14.0 um / W of the vertical tracks of those
+two layers across the core width, which is 5% at a width of 281 um.
 
 10.5 Power grid
 ---------------
 
-The grid uses the standard-cell rails on M1 and M2 and straps on M8 and
-M9, joined by via stacks where they cross. Every macro has its supply pins
-on M4 across its width, and short straps over each macro reach them through
-via stacks from M8.
+The grid uses the standard-cell rails on M1 and M2 and straps on M9, 1.6 um
+wide every 7.2 um, which the rails reach through via stacks from M2. Every
+macro has its supply pins on M4 across its width. Straps on M5 and M8 over
+each macro reach those pins, and the M8 straps join the M9 straps above
+them. M8 is used over the macros only, because M8 straps over the cells
+blocked the via stacks from the rails to M9, and the grid generator could
+not place those stacks.
 
 The static drop must stay within 3% of the supply on each rail (VDD and
 VSS), 21 mV at the typical 0.70 V at which power is analysed. Each buffer
-macro draws 1.5 mW (2.1 mA) and the context macro 0.4 mW (0.6 mA), 12.4 mW
-or 17.7 mA in all, and the standard cells draw what the activity of the
+macro draws 1.5 mW (2.1 mA) and the context macro 0.4 mW (0.6 mA), 10.9 mW
+or 15.6 mA in all, and the standard cells draw what the activity of the
 sustained workload gives. The block is one level, so the whole 3% applies
 to its own grid, and the chip's grid carries its drop separately.
 
@@ -648,8 +684,11 @@ Every flop but the two stages of each reset synchronizer is a scan flop
 The flops are stitched by location after the first global placement into
 16 chains, each of which holds flops of one clock domain. In shift every
 flop runs on scan_clk, but through the tree of its own domain, and a chain
-that stays in one tree needs no lockup latch. No chain is longer than 900 flops, so the chains hold at
-most 14,400 flops and one load takes 9 us at 100 MHz.
+that stays in one tree needs no lockup latch. No chain is longer than 1,100
+flops, so the chains hold at most 17,600 flops and one load takes 11 us at
+100 MHz. The design has about 15,100 scan flops, and chains of one domain
+each at 900 flops would need 17 to 18 of them. More chains would need more
+scan ports than the fixed port list has, so the limit is 1,100.
 
 The clock gates are ICG cells whose test enable is scan_en, so every gated
 clock runs during shift. The scan outputs are held at 0 in func mode. The
@@ -667,8 +706,11 @@ Only these two modes are timed. Capture, with scan_mode at 1 and scan_en at
 off. LVT is the base flavour for flops and clock
 trees, and SLVT cells must stay below 25% of the instances.
 
-12 Timing exceptions between clocks
-===================================
+12 Timing exceptions
+====================
+
+12.1 Between the functional clocks
+----------------------------------
 
 Every path between clk_core and a divided clock is timed. Two directions
 are multicycle paths behind an enable that the divider phase gives, and the
@@ -704,15 +746,44 @@ with the RTL assertions that back them (section 4.3 states the rules).
 The hold settings move each hold check back to the edge that a
 single-cycle path would check, so hold at the crossings depends on the
 trees matching within the 80 ps skew limit. No multicycle or false path is
-set inside one clock.
+set between two registers of one clock.
 
-No false path or clock group is set between the three functional clocks.
-scan_clk exists only in the shift constraints and the functional clocks
-only in the func constraints, so the two sets need no clock groups, and
-scan_mode and scan_en are held constant in each mode.
+No false path or clock group is set between registers of the three
+functional clocks. scan_clk exists only in the shift constraints and the
+functional clocks only in the func constraints, so the two sets need no
+clock groups, and scan_mode and scan_en are held constant in each mode.
 
-The reset inputs rst_core_n, rst_d2_n and rst_d4_n are asynchronous and
-are not paths between clocks. Each carries a maximum delay of one clk_core
-period (1,000 ps) to the clear pins of its synchronizer stages, so that an
-assertion reaches all of them within one cycle, and a false path for hold,
-because the release is synchronized inside the block.
+12.2 Port exceptions
+--------------------
+
+Two exceptions start at input ports. They are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - Ports
+     - Mode
+     - Exception
+     - Reason
+   * - rst_core_n, rst_d2_n, rst_d4_n
+     - func, shift
+     - Maximum delay of 1,000 ps to the clear pins of the synchronizer
+       stages, and a false path for hold
+     - An assertion must reach every stage within one clk_core cycle. The
+       release is synchronized inside the block.
+   * - scan_in
+     - func
+     - False path for setup. The hold check stays.
+     - scan_en is held at 0, so no register takes scan_in.
+
+The reset inputs are asynchronous and are not paths between clocks.
+
+The scan_in exception is a false path from an input port whose delay is
+given on clk_core, and it ends at scan flops of all three domains. Its
+paths into clk_d2 and clk_d4 flops therefore run between clocks, and its
+paths into clk_core flops lie inside one clock. It rests on the
+equivalence proof of the layout netlist against the RTL with scan_en held
+at 0, which shows that no register takes scan_in in func mode. In shift
+mode scan_in is timed on scan_clk with no exception.

@@ -30,20 +30,20 @@ set context_macro fakeram7_128x64
 # ----------------------------------------------------------------------------
 
 # Core outline at 5:4 and 52% of the instance area of the scan-inserted
-# netlist, macros included. The synthesis run whose netlist has the sha256
-# c87e00d72c88 (62,419 instances, 16,270 flops to scan) gives 38,346.7 um2
-# with the scan flops, so the core needs 73,744 um2, which is 900 rows of
-# 5,625 sites (make outline).
+# netlist, macros included. The synthesis run at 7 beams whose netlist has
+# the sha256 dae827d12b44 (58,327 instances, 15,125 flops to scan) gives
+# 34,221.0 um2 with the scan flops, so the core needs 65,809.5 um2, which is
+# 850 rows of 5,313 sites (make outline).
 set target_utilization  52.0
-set core_width          303.75
-set core_height         243.0
+set core_width          286.902
+set core_height         229.5
 set core_margin_x       1.35
 set core_margin_y       1.08
 
 # Macro band across the middle, with its channels on the pin sides
 set beam_regexp         {g_beam\\?\[([0-9]+)\\?\]}
 set west_bank           {0 1 2 3}
-set east_bank           {4 5 6 7}
+set east_bank           {4 5 6}
 set west_orientation    MY
 set east_orientation    R0
 set context_orientation R0
@@ -102,7 +102,7 @@ set strap_cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 set scan_chain_count   16
-set scan_chain_limit   900
+set scan_chain_limit   1100
 
 # Plain flops and their scan twins, and the cells that stay out of the chains
 set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

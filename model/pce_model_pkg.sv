@@ -8,7 +8,7 @@ package pce_model_pkg;
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int NUM_BEAMS   = 8;
+  localparam int NUM_BEAMS   = pce_pkg::NUM_BEAMS;
   localparam int NUM_GROUPS  = 3;
   localparam int NUM_OUTPUTS = 4;
   localparam int WINDOW_LEN  = 1024;
@@ -391,6 +391,7 @@ package pce_model_pkg;
     bit          in_packet;
     logic [2:0]  packet_beam;
     bit          packet_config;
+    longint      dropped_beats;
 
     // Beam state
     longint      sample_count [NUM_BEAMS];
@@ -419,6 +420,7 @@ package pce_model_pkg;
       in_packet = 1'b0;
       packet_beam = '0;
       packet_config = 1'b0;
+      dropped_beats = 0;
       for (int b = 0; b < NUM_BEAMS; b++) begin
         sample_count[b] = 0;
         slot_reference[b] = '0;
@@ -448,6 +450,13 @@ package pce_model_pkg;
         packet_config = tuser[0];
       end
       in_packet = !tlast;
+
+      // Beats for a beam that the build lacks change nothing
+      if (int'(packet_beam) >= NUM_BEAMS) begin
+        dropped_beats++;
+        return;
+      end
+
       if (packet_config) begin
         command(int'(packet_beam), tdata);
       end else begin

@@ -131,16 +131,20 @@ module pce_input_port
   logic               inject;
   logic               slot_start;
 
+  // Packets for a beam that this build does not have are taken and dropped
+  logic beam_exists;
+
+  assign beam_exists   = {1'b0, beam} < (BEAM_W + 1)'(NUM_BEAMS);
   assign command       = head_data[1:0];
   assign command_group = head_data[5:4];
   assign slot_start    = head_user[2];
 
   // A sample beat waits at the head until its own queue has room
-  assign sample_pop    = head_valid && !is_config && wq_space[beam];
+  assign sample_pop    = head_valid && !is_config && (!beam_exists || wq_space[beam]);
   assign config_pop    = head_valid && is_config;
   assign pop           = sample_pop || config_pop;
-  assign context_write = config_pop && (command == CMD_CONTEXT) && (command_group != 2'd3);
-  assign inject        = config_pop && (command == CMD_INJECT);
+  assign context_write = config_pop && beam_exists && (command == CMD_CONTEXT) && (command_group != 2'd3);
+  assign inject        = config_pop && beam_exists && (command == CMD_INJECT);
 
   // --------------------------------------------------------------------------
   // Set pointers and pending error masks
@@ -158,7 +162,7 @@ module pce_input_port
       set_pointer  <= '0;
       pending_mask <= '0;
     end else begin
-      if (sample_pop) begin
+      if (sample_pop && beam_exists) begin
         set_pointer[beam]  <= active_set;
         pending_mask[beam] <= '0;
       end

@@ -5,7 +5,7 @@
 package pce_pkg;
 
   // Sizing
-  localparam int NUM_BEAMS   = 8;
+  localparam int NUM_BEAMS   = 7;
   localparam int NUM_GROUPS  = 3;
   localparam int NUM_LANES   = 4;
   localparam int NUM_RECORDS = 4;

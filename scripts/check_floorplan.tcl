@@ -20,12 +20,12 @@ set aspect_ratio       1.25
 set utilization        52.0
 set utilization_margin 0.5
 set chain_count        16
-set chain_limit        900
+set chain_limit        1100
 set signal_top         7
 set supply_layers      {M8 M9}
 set rail_layers_allowed {M1 M2}
 set west_bank_beams    {0 1 2 3}
-set east_bank_beams    {4 5 6 7}
+set east_bank_beams    {4 5 6}
 set west_ports         {clk_core scan_clk sync_in rst_core_n rst_d2_n rst_d4_n
                         scan_mode scan_en scan_in* scan_out* s_axis_*}
 set east_ports         {m0_axis_* m1_axis_* m2_axis_* m3_axis_*}

@@ -27,6 +27,10 @@ module hunan_pce_tb;
   localparam int  PHASE_HOLD     = -1;
   localparam int  PHASE_UNKNOWN  = -2;
 
+  // Every s_axis_tdest value, and the first one that names no beam when the build has fewer
+  localparam int  DEST_VALUES    = 8;
+  localparam int  MISSING_BEAM   = NUM_BEAMS;
+
   // Four samples of one beam at 122.88 Msps, in 1 GHz clk_core cycles
   localparam real REAL_TIME_BEAT = 4.0 / 0.12288;
 
@@ -216,7 +220,7 @@ module hunan_pce_tb;
     endfunction
   endclass
 
-  item_queue items [NUM_BEAMS];
+  item_queue items [DEST_VALUES];
   bit     packet_open;
   int     packet_beam;
   bit     packet_command;
@@ -227,9 +231,13 @@ module hunan_pce_tb;
   int     bubble_percent;
   bit     junk_fields;
   bit     real_time;
-  real    real_time_due [NUM_BEAMS];
+  real    real_time_due [DEST_VALUES];
   bit     feed_model;
+  int     driven_beam;
+  bit     driven_command;
   longint beats_in;
+  longint sample_beats_in;
+  longint missing_beam_beats_in;
   longint input_stall_edges;
   longint ready_low_edges;
 
@@ -274,6 +282,7 @@ module hunan_pce_tb;
   bit     x_check_on;
   bit     hold_check_on;
   bit     no_ready_drop;
+  string  ready_rule;
 
   event   step_done;
 
@@ -488,14 +497,14 @@ module hunan_pce_tb;
   function automatic int queued_items();
     int count;
     count = 0;
-    for (int b = 0; b < NUM_BEAMS; b++) begin
+    for (int b = 0; b < DEST_VALUES; b++) begin
       count += items[b].size();
     end
     return count;
   endfunction
 
   function automatic void flush_input();
-    for (int b = 0; b < NUM_BEAMS; b++) begin
+    for (int b = 0; b < DEST_VALUES; b++) begin
       items[b].clear();
     end
     packet_open = 1'b0;
@@ -505,7 +514,7 @@ module hunan_pce_tb;
   function automatic void start_real_time();
     real_time = 1'b1;
     for (int b = 0; b < NUM_BEAMS; b++) begin
-      real_time_due[b] = real'(cycle) + 16.0 + real'(b) * REAL_TIME_BEAT / 8.0;
+      real_time_due[b] = real'(cycle) + 16.0 + real'(b) * REAL_TIME_BEAT / real'(NUM_BEAMS);
     end
   endfunction
 
@@ -524,7 +533,7 @@ module hunan_pce_tb;
 
     if (!packet_open) begin
       eligible.delete();
-      for (int b = 0; b < NUM_BEAMS; b++) begin
+      for (int b = 0; b < DEST_VALUES; b++) begin
         if (items[b].size() > 0 && items[b].get(0).due <= cycle) begin
           eligible.push_back(b);
         end
@@ -569,6 +578,8 @@ module hunan_pce_tb;
     s_axis_tlast = (packet_left == 1);
     s_axis_tdest = 3'(packet_beam);
     s_axis_tuser[0] = packet_command;
+    driven_beam = packet_beam;
+    driven_command = packet_command;
     if (packet_command) begin
       s_axis_tuser[2:1] = 2'b00;
     end else begin
@@ -578,7 +589,7 @@ module hunan_pce_tb;
     // Fields that the port must ignore
     if (junk_fields) begin
       if (!packet_first) begin
-        s_axis_tdest = 3'(rng.range(0, 7));
+        s_axis_tdest = 3'(rng.range(0, DEST_VALUES - 1));
         s_axis_tuser[0] = 1'(rng.range(0, 1));
       end
       if (packet_command || item.slot_start) begin
@@ -615,6 +626,12 @@ module hunan_pce_tb;
 
     if (s_axis_tvalid && pre_tready === 1'b1) begin
       beats_in++;
+      if (!driven_command) begin
+        sample_beats_in++;
+      end
+      if (driven_beam >= NUM_BEAMS) begin
+        missing_beam_beats_in++;
+      end
       if (episode && !episode_tready_fell) begin
         accepted_in_fall_window++;
       end else if (episode && !resets_released()) begin
@@ -666,6 +683,9 @@ module hunan_pce_tb;
     if (open_symbol[n] == null) begin
       if (!user[7]) begin
         fail($sformatf("output %0d: beat with tag %h is not a first beat and no group symbol is open", n, user));
+      end
+      if (beam >= NUM_BEAMS) begin
+        fail($sformatf("output %0d: tag %h names beam %0d, which the build does not have", n, user, beam));
       end
       if (group >= NUM_GROUPS) begin
         fail($sformatf("output %0d: tag %h names group 3", n, user));
@@ -901,7 +921,7 @@ module hunan_pce_tb;
       watch_episode();
     end
     if (no_ready_drop && s_axis_tready !== 1'b1) begin
-      fail("s_axis_tready fell while the input is offered at the real-time rate");
+      fail($sformatf("s_axis_tready fell while %s", ready_rule));
     end
   endfunction
 
@@ -1183,17 +1203,21 @@ module hunan_pce_tb;
 
   task automatic test_workload();
     int     symbols;
+    int     per_period;
+    int     measured;
     longint first;
     longint last;
     int     figure;
 
     symbols = 6;
+    per_period = NUM_BEAMS * NUM_GROUPS;
     watchdog_cycles = 90000;
     startup(1'b0);
 
+    // Offsets spread evenly from 0 to 512 over the beam and group pairs
     for (int b = 0; b < NUM_BEAMS; b++) begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        random_plan(b, g, 1'b1, ((3 * b + g) * 512 + 11) / 23);
+        random_plan(b, g, 1'b1, ((NUM_GROUPS * b + g) * 512 + (per_period - 1) / 2) / (per_period - 1));
       end
       push_plan(b);
       push_slot(b, symbols, 1'b1, 1'b0);
@@ -1204,15 +1228,19 @@ module hunan_pce_tb;
     wait_cycles(15000);
     sync_pulse(1'b1, 0);
 
-    while (delivered < 24 * symbols) begin
+    while (delivered < per_period * symbols) begin
       @(step_done);
     end
-    first = delivered_cycle[47];
-    last = delivered_cycle[24 * symbols - 1];
-    figure = int'((last - first + (symbols - 2) / 2) / (symbols - 2));
-    $display("group symbols 48 and %0d delivered at cycles %0d and %0d", 24 * symbols, first, last);
+
+    // From the end of the second symbol period to the last delivery, per 24 group symbols
+    measured = per_period * (symbols - 2);
+    first = delivered_cycle[2 * per_period - 1];
+    last = delivered_cycle[per_period * symbols - 1];
+    figure = int'(((last - first) * 24 + measured / 2) / measured);
+    $display("%0d group symbols per symbol period, %0d and %0d delivered at cycles %0d and %0d",
+             per_period, 2 * per_period, per_period * symbols, first, last);
     $display("FIGURE symbol_period_cycles %0d", figure);
-    finish_test(24 * symbols);
+    finish_test(per_period * symbols);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1310,6 +1338,9 @@ module hunan_pce_tb;
   task automatic test_realtime();
     longint watch_from;
     longint watch_to;
+    longint samples_before;
+    real    offered;
+    real    wanted;
 
     watchdog_cycles = 90000;
     startup(1'b0);
@@ -1339,11 +1370,21 @@ module hunan_pce_tb;
 
     wait_cycles(int'(watch_from - cycle));
     no_ready_drop = 1'b1;
+    ready_rule = "the input is offered at the real-time rate";
+    samples_before = sample_beats_in;
     $display("s_axis_tready watched from cycle %0d to %0d", cycle, watch_to);
     while (cycle < watch_to) begin
       @(step_done);
     end
     no_ready_drop = 1'b0;
+
+    // Every beam at 1,096 samples per 8,919 cycles
+    offered = 4.0 * real'(sample_beats_in - samples_before) / real'(watch_to - watch_from);
+    wanted = 4.0 * real'(NUM_BEAMS) / REAL_TIME_BEAT;
+    $display("input taken at %0.4f samples per cycle, %0d beams at real time give %0.4f", offered, NUM_BEAMS, wanted);
+    if (offered < 0.995 * wanted || offered > 1.005 * wanted) begin
+      fail($sformatf("the input ran at %0.4f samples per cycle instead of %0.4f", offered, wanted));
+    end
     finish_test(NUM_BEAMS * NUM_GROUPS * 7);
   endtask
 
@@ -1419,13 +1460,41 @@ module hunan_pce_tb;
     return mask;
   endfunction
 
+  // Every kind of beat for a tdest value that names no beam: commands, starts and samples
+  function automatic void push_missing_beam(int symbols);
+    int offset;
+    int freq;
+    int phase;
+    for (int s = 0; s < symbols; s++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        offset = rng.range(0, 512);
+        freq = random_freq();
+        phase = random_phase();
+        push_context(MISSING_BEAM, g, 1'b1, offset, freq, phase);
+      end
+      push_inject(MISSING_BEAM, error_mask(rng.range(0, 5)));
+      push_idle_command(MISSING_BEAM);
+      push_samples(MISSING_BEAM, CP_NORMAL / 4);
+      push_inject(MISSING_BEAM, error_mask(0));
+      push_start(MISSING_BEAM, s % 2 == 0);
+      push_samples(MISSING_BEAM, SYMBOL_BEATS - 1);
+    end
+  endfunction
+
   task automatic test_ecc();
     int beams [2];
     int kind;
+    bit missing;
 
     watchdog_cycles = 60000;
     beams = '{0, 6};
+    missing = NUM_BEAMS < DEST_VALUES;
     startup(1'b0);
+
+    // Beats for the missing beam are interleaved with the others and must change nothing
+    if (missing) begin
+      push_missing_beam(4);
+    end
 
     random_plan(0, 0, 1'b1, 0);
     set_plan(0, 1, 1'b0, 0, 0, 0);
@@ -1464,7 +1533,30 @@ module hunan_pce_tb;
     if (corrected_beats < 20 || uncorrectable_beats < 10) begin
       fail($sformatf("too few flagged beats: %0d corrected, %0d uncorrectable", corrected_beats, uncorrectable_beats));
     end
-    finish_test(12);
+
+    // Then a run of them alone, longer than a write queue and a buffer hold, must pass without a stall
+    if (missing) begin
+      no_ready_drop = 1'b1;
+      ready_rule = $sformatf("only beats for beam %0d, which the build does not have, are offered", MISSING_BEAM);
+      push_missing_beam(3);
+      wait_input_sent();
+      no_ready_drop = 1'b0;
+      if (missing_beam_beats_in == 0 || model.dropped_beats != missing_beam_beats_in) begin
+        fail($sformatf("%0d beats for beam %0d sent, %0d dropped by the model", missing_beam_beats_in, MISSING_BEAM,
+                       model.dropped_beats));
+      end
+      $display("%0d beats for beam %0d accepted and dropped", missing_beam_beats_in, MISSING_BEAM);
+    end else begin
+      $display("every s_axis_tdest value names a beam of this build");
+    end
+
+    // The real beams carry on from where they were
+    foreach (beams[i]) begin
+      push_samples(beams[i], CP_NORMAL / 4);
+      push_start(beams[i], 1'b0);
+      push_samples(beams[i], SYMBOL_BEATS - 1 + TAIL_BEATS);
+    end
+    finish_test(15);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1897,7 +1989,11 @@ module hunan_pce_tb;
     junk_fields = 1'b0;
     real_time = 1'b0;
     feed_model = 1'b0;
+    driven_beam = 0;
+    driven_command = 1'b0;
     beats_in = 0;
+    sample_beats_in = 0;
+    missing_beam_beats_in = 0;
     input_stall_edges = 0;
     ready_low_edges = 0;
     delivered = 0;
@@ -1912,10 +2008,13 @@ module hunan_pce_tb;
     x_check_on = 1'b0;
     hold_check_on = 1'b0;
     no_ready_drop = 1'b0;
+    ready_rule = "";
     watchdog_cycles = 100000;
-    for (int b = 0; b < NUM_BEAMS; b++) begin
+    for (int b = 0; b < DEST_VALUES; b++) begin
       items[b] = new();
       real_time_due[b] = 0.0;
+    end
+    for (int b = 0; b < NUM_BEAMS; b++) begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
         started_count[b][g] = 0;
       end
