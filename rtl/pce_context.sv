@@ -158,14 +158,14 @@ module pce_context
 
   assign command = {cfg_set, cfg_beam, cfg_group, cfg_enable, cfg_word};
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !core_phase[0] || (cfg_valid === $past(cfg_valid)));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !capture || (command === $past(command)));
 
   // No group 3
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !capture || (cfg_group != 2'd3));
 
 endmodule

@@ -354,22 +354,22 @@ module pce_lane
   assign open_distance = open_slot - oq_rptr[SLOT_W-1:0];
   assign fill_distance = fill_slot - oq_rptr[SLOT_W-1:0];
 
-  wptr_phase: assert property (@(posedge clk) disable iff (rst)
+  wptr_phase: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(core_phase) == 2'd0 || oq_wptr == $past(oq_wptr));
 
-  open_unpublished: assert property (@(posedge clk) disable iff (rst)
+  open_unpublished: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !open_beat || OQ_PTR_W'(open_distance) >= published);
 
-  fill_unpublished: assert property (@(posedge clk) disable iff (rst)
+  fill_unpublished: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !store || OQ_PTR_W'(fill_distance) >= published);
 
-  queue_bound: assert property (@(posedge clk) disable iff (rst)
+  queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     opened - oq_rptr <= OQ_PTR_W'(OQ_DEPTH));
 
-  grant_when_free: assert property (@(posedge clk) disable iff (rst)
+  grant_when_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !grant_valid || !next_valid);
 
-  context_when_asked: assert property (@(posedge clk) disable iff (rst)
+  context_when_asked: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !ctx_valid || ctx_req);
 
 endmodule

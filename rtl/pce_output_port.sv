@@ -62,11 +62,11 @@ module pce_output_port
   // Assertions
   // --------------------------------------------------------------------------
 
-  beat_held: assert property (@(posedge clk) disable iff (rst)
+  beat_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !$past(tvalid && !tready && port_en)
     || tvalid && {tlast, tuser, tdata} == $past({tlast, tuser, tdata}));
 
-  queue_bound: assert property (@(posedge clk) disable iff (rst)
+  queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     oq_wptr - oq_rptr <= OQ_PTR_W'(OQ_DEPTH));
 
 endmodule

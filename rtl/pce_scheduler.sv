@@ -249,14 +249,27 @@ module pce_scheduler
   assign any_lane     = available != '0;
   assign choice_next  = !any_lane ? '0 : use_masked ? first_masked : first_all;
 
-  // Lowest free lane
+  // Lowest free lane, idle lanes first
+  // A lane that is still reading would otherwise take the next grant, hold
+  // its beam and leave an idle lane with nothing that it may take.
+  logic [NUM_LANES-1:0] idle;
+  logic [NUM_LANES-1:0] idle_available;
+  logic [NUM_LANES-1:0] lane_pool;
+
+  assign idle_available = available & idle;
+  assign lane_pool      = idle_available != '0 ? idle_available : available;
+
   always_comb begin
     lowest_lane = '0;
     for (int l = NUM_LANES - 1; l >= 0; l--) begin
-      if (available[l]) begin
+      if (lane_pool[l]) begin
         lowest_lane = NUM_LANES'(1) << l;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    idle <= ~lane_cur_valid;
   end
 
   // Beams and lanes in use, including grants still in the pipeline
@@ -442,19 +455,19 @@ module pce_scheduler
   // --------------------------------------------------------------------------
 
   // One grant at a time
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (grant_valid & (grant_valid - 1'b1)) == '0);
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_check
 
     // A granted lane holds the beam from the next cycle
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !$past(grant_valid[l]) ||
         (lane_next_valid[l] && (lane_next_beam[l] == $past(grant_beam))) ||
         (lane_cur_valid[l] && (lane_cur_beam[l] == $past(grant_beam))));
 
     // A lane with a next group symbol is not free
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !lane_next_valid[l] || !lane_free[l]);
 
   end
@@ -462,7 +475,7 @@ module pce_scheduler
   // No beam on two lane slots
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot_check
     for (genvar j = i + 1; j < SLOTS; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(term_valid[i] && term_valid[j] && (term_beam[i] == term_beam[j])));
     end
   end

@@ -207,11 +207,11 @@ module pce_write_queue
   // --------------------------------------------------------------------------
 
   // Freed pointer steady at every clk_d2 edge
-  assert property (@(posedge core_clk) disable iff (core_rst)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     !$past(core_phase[0]) || (freed_pointer === $past(freed_pointer)));
 
   // Write pointer steady when loaded
-  assert property (@(posedge core_clk) disable iff (core_rst)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     !publish || (write_pointer === $past(write_pointer)));
 
   // Entry steady while read
@@ -221,7 +221,7 @@ module pce_write_queue
 
     assign entry_word[i] = {entry_data[i], entry_sym_start[i], entry_slot_start[i], entry_set[i], entry_mask[i]};
 
-    assert property (@(posedge core_clk) disable iff (core_rst)
+    assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
       !(launch && (read_slot == SLOT_W'(i))) || (entry_word[i] === $past(entry_word[i])));
 
   end
