@@ -44,3 +44,13 @@ EQUIV_TOOL_FILES := tools/tools.mk tools/eqcheck/prove.sh \
 # with JOB synth, or layout for a netlist with scan chains.
 prove_equivalence = bash tools/eqcheck/prove.sh $(1) $(2) $(3) $(4) $(5) $(6) \
   2>&1 | tee $(2).log
+
+# ----------------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------------
+
+.PHONY: tool-check
+tool-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
