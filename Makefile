@@ -118,6 +118,22 @@ early: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST)
 
 # ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_DIR := $(BUILD)/ci
+
+# The RTL checks, the layout through detailed placement with its gates, the
+# layout netlist's equivalence with the RTL, and the constraints on the
+# placed design. Each step stops the run when it fails.
+.PHONY: ci
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(MAKE) detail-place layout-gates check-floorplan
+	$(MAKE) eq-layout
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/detail_place.def --out $(CI_DIR)/early
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 

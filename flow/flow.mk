@@ -73,6 +73,15 @@ $(PNR_DIR)/detail_place.png: $(PNR_DIR)/detail_place.odb flow/picture.tcl
 .PHONY: layout-picture
 layout-picture: $(PNR_DIR)/detail_place.png
 
+# A constraint that matches nothing is only a warning to the timer, so the
+# logs of the stages that read the constraints are searched for one.
+.PHONY: layout-gates
+layout-gates: $(PNR_DIR)/detail_place.odb
+	@if grep -HE 'WARNING STA-[0-9]+\] .*(not found|does nothing)' \
+	    $(PNR_DIR)/floorplan.log $(PNR_DIR)/place.log $(PNR_DIR)/detail_place.log; then \
+	  echo "constraints name objects that do not exist"; exit 1; fi
+	@echo "layout gates passed"
+
 .PHONY: clean-layout
 clean-layout:
 	rm -rf $(PNR_DIR)
