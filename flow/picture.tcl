@@ -22,4 +22,9 @@ foreach layer {M1 M2 M3 M4 M6 M7 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 }
 lappend options -display_option {Misc/Regions true}
 
-save_image -width 1600 {*}$options $build_dir/$stage.png
+set width 1600
+set image $build_dir/$stage.png
+if {[info exists ::env(PNR_IMAGE_WIDTH)]} { set width $::env(PNR_IMAGE_WIDTH) }
+if {[info exists ::env(PNR_IMAGE)]}       { set image $::env(PNR_IMAGE) }
+
+save_image -width $width {*}$options $image

@@ -1,0 +1,24 @@
+.. ==========================================================================
+.. runs.rst    Table of the layout and synthesis runs
+.. ==========================================================================
+
+==================
+hunan_pce runs
+==================
+
+Each run that decided something has a record of its own, named in the
+first column. Slack figures are at SS in func mode, in ps, with ideal
+clocks until a clock tree is built. Area is the standard-cell and macro
+area that the placer reports.
+
+====== ================================ ============== ========= ======== ====== ======== ===== =============
+Run    Netlist                          Stage reached  WNS       TNS      Hold   Overflow DRC   Area (um2)
+====== ================================ ============== ========= ======== ====== ======== ===== =============
+r01    62,419 cells (8), 59,119 (7)     Synthesis      --        --       --     --       --    36,877 (8)
+r02    8 beams, 62,419 cells            Detailed place -222.3    -1,008   --     --       --    39,088
+r03    7 beams, 58,327 cells            Detailed place -36.7     -63.0    --     --       --    34,916
+r04    7 beams, 58,631 cells            Detailed place +0.1      0        --     --       --    34,932
+====== ================================ ============== ========= ======== ====== ======== ===== =============
+
+Hold, overflow and DRC are not measured before the clock tree and routing
+stages exist.
