@@ -69,17 +69,7 @@ write_verilog -remove_cells [list $tap_master] $build_dir/$design_name.v
 
 # Every endpoint is timed once the chains are stitched
 # Every supply pin on a net, taps and repair buffers included
-set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-if {$unconnected > 0} {
-  error "$unconnected supply pins are on no net"
-}
+source scripts/check_supplies.tcl
 
 check_setup -unconstrained_endpoints -verbose > $report_dir/place_unconstrained.rpt
 set unconstrained [open $report_dir/place_unconstrained.rpt]

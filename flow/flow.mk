@@ -77,10 +77,8 @@ layout-picture: $(PNR_DIR)/detail_place.png
 # logs of the stages that read the constraints are searched for one.
 .PHONY: layout-gates
 layout-gates: $(PNR_DIR)/detail_place.odb
-	@if grep -HE 'WARNING STA-[0-9]+\] .*(not found|does nothing)' \
-	    $(PNR_DIR)/floorplan.log $(PNR_DIR)/place.log $(PNR_DIR)/detail_place.log; then \
-	  echo "constraints name objects that do not exist"; exit 1; fi
-	@echo "layout gates passed"
+	scripts/check_constraint_names.sh $(PNR_DIR)/floorplan.log $(PNR_DIR)/place.log \
+	  $(PNR_DIR)/detail_place.log
 
 .PHONY: clean-layout
 clean-layout:
