@@ -128,9 +128,30 @@ CI_DIR := $(BUILD)/ci
 # placed design. Each step stops the run when it fails.
 .PHONY: ci
 ci:
+	@passed=0; \
+	for step in ci-function ci-layout ci-floorplan ci-equivalence ci-early; do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "$$step failed"; echo "$$passed passed, 1 failed"; exit 1; \
+	  fi; \
+	done; \
+	echo "$$passed passed, 0 failed"
+
+.PHONY: ci-function ci-layout ci-floorplan ci-equivalence ci-early
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
-	$(MAKE) detail-place layout-gates check-floorplan
+
+ci-layout:
+	$(MAKE) detail-place layout-gates
+
+ci-floorplan:
+	$(MAKE) check-floorplan
+
+ci-equivalence:
 	$(MAKE) eq-layout
+
+ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/detail_place.def --out $(CI_DIR)/early
 
 # ----------------------------------------------------------------------------
