@@ -33,6 +33,10 @@ layout = laypnr -exit -no_splash -threads 4 -log $(2) $(1)
 # the files, seed and plusargs.
 simulate = poppy sim --top $(1) $(2)
 
+# $(call simulate_netlist,TOP,WORDS) runs a gate-level netlist in four
+# states from X, with the cells' timing paths and checks left out.
+simulate_netlist = poppy sim -nospecify --top $(1) $(2)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
