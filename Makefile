@@ -161,3 +161,132 @@ ci-early:
 .PHONY: clean
 clean::
 	rm -rf $(SYNTH_DIR) $(EQ_DIR)
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+# What the sign-off command does not measure. Each check reads the layout
+# and netlist named here, or the final ones under make signoff, and rebuilds
+# neither. CHECK_WIRES=extracted times the clocks on extracted parasitics,
+# which needs a routed layout.
+CHECK_DIR     := $(BUILD)/checks
+CHECK_NETLIST ?= $(LAYOUT_NETLIST)
+CHECK_CHAINS  ?= $(PNR_DIR)/scan_chains.txt
+CHECK_LAYOUT  ?= $(PNR_DIR)/detail_place.def
+CHECK_WIRES   ?= estimated
+
+SIM_TIMEOUT    := timeout 600
+LAYOUT_TIMEOUT := timeout 1800
+
+# Kit cell models in every flavour, and the project's macro models
+MODEL_DIR      := $(CHECK_DIR)/models
+NETLIST_MODELS := -f $(MODEL_DIR)/models.f sim/fakeram7_2048x39.sv sim/fakeram7_128x64.sv
+
+$(MODEL_DIR)/models.f: scripts/netlist_models.tcl
+	tclsh scripts/netlist_models.tcl $(MODEL_DIR)
+
+# Shift through every scan chain
+.PHONY: check-scan
+check-scan: $(MODEL_DIR)/models.f
+	@mkdir -p $(CHECK_DIR)/scan
+	tclsh scripts/scan_lengths.tcl $(CHECK_CHAINS) $(CHECK_NETLIST) $(CHECK_DIR)/scan/chains.f
+	$(SIM_TIMEOUT) $(call simulate_netlist,scan_shift_tb,tests/netlist/scan_shift_tb.sv \
+	  $(NETLIST_MODELS) $(CHECK_NETLIST) -f $(CHECK_DIR)/scan/chains.f) \
+	  2>&1 | tee $(CHECK_DIR)/scan/shift.log
+	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan/shift.log || \
+	  { echo "scan shift: no pass line in $(CHECK_DIR)/scan/shift.log"; exit 1; }
+
+# Four-state run through reset and sync, in both orders
+RESET_ORDERS := release_first sync_in_reset
+
+.PHONY: check-reset-sync
+check-reset-sync: $(MODEL_DIR)/models.f
+	@mkdir -p $(CHECK_DIR)/reset
+	@for order in $(RESET_ORDERS); do \
+	  echo "reset and sync, order $$order: $(CHECK_NETLIST)"; \
+	  $(SIM_TIMEOUT) $(call simulate_netlist,reset_sync_tb,tests/netlist/reset_sync_tb.sv \
+	    $(NETLIST_MODELS) $(CHECK_NETLIST) +order=$$order) \
+	    2>&1 | tee $(CHECK_DIR)/reset/$$order.log; \
+	  grep -q '^RESET SYNC PASS' $(CHECK_DIR)/reset/$$order.log || \
+	    { echo "reset and sync: no pass line in $(CHECK_DIR)/reset/$$order.log"; exit 1; }; \
+	done
+
+# SLVT share of the cells
+.PHONY: check-flavors
+check-flavors:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_FLAVORS_DEF=$(CHECK_LAYOUT) $(LAYOUT_TIMEOUT) $(OPENROAD) -exit scripts/check_flavors.tcl \
+	  > $(CHECK_DIR)/flavors.log 2>&1 || { grep -E '^(FAIL|PASS|      )' $(CHECK_DIR)/flavors.log; exit 1; }
+	@grep -E '^(PASS|FAIL|Layout|      |[0-9]+ passed)' $(CHECK_DIR)/flavors.log
+
+# Clock insertion, skew and clock-path slew at each corner and mode
+CLOCK_CASES := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)-$(mode)))
+CLOCK_SPEF  := $(CHECK_DIR)/clocks/$(notdir $(basename $(CHECK_LAYOUT))).spef
+
+ifeq ($(CHECK_WIRES),extracted)
+  CLOCK_WIRES := CHECK_CLOCKS_SPEF=$(CLOCK_SPEF) CHECK_CLOCKS_EXTRACTED=1
+  CLOCK_INPUTS := $(CLOCK_SPEF)
+else ifeq ($(CHECK_WIRES),estimated)
+  CLOCK_WIRES :=
+  CLOCK_INPUTS :=
+else
+  $(error CHECK_WIRES is extracted or estimated, not $(CHECK_WIRES))
+endif
+
+$(CLOCK_SPEF): $(CHECK_LAYOUT) scripts/extract_parasitics.tcl
+	@mkdir -p $(@D)
+	EXTRACT_DEF=$(CHECK_LAYOUT) EXTRACT_SPEF=$@ $(LAYOUT_TIMEOUT) $(OPENROAD) -exit \
+	  scripts/extract_parasitics.tcl > $(@D)/extract.log 2>&1 || \
+	  { tail -n 3 $(@D)/extract.log; rm -f $@; exit 1; }
+
+# Every case runs, and check-clocks fails if any of them fails
+.PHONY: check-clocks $(addprefix check-clocks-,$(CLOCK_CASES))
+check-clocks:
+	@$(MAKE) --no-print-directory -k $(addprefix check-clocks-,$(CLOCK_CASES))
+
+$(addprefix check-clocks-,$(CLOCK_CASES)): check-clocks-%: $(CLOCK_INPUTS)
+	@mkdir -p $(CHECK_DIR)/clocks
+	@status=0; \
+	CHECK_CLOCKS_DEF=$(CHECK_LAYOUT) CHECK_CLOCKS_CORNER=$(word 1,$(subst -, ,$*)) \
+	CHECK_CLOCKS_MODE=$(word 2,$(subst -, ,$*)) $(CLOCK_WIRES) \
+	  $(LAYOUT_TIMEOUT) $(OPENROAD) -exit scripts/check_clocks.tcl \
+	  > $(CHECK_DIR)/clocks/$*.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|Layout|Corner|      |[0-9]+ passed)' $(CHECK_DIR)/clocks/$*.log || true; \
+	if [ $$status -ne 0 ]; then echo "clocks $*: failed (exit $$status), see $(CHECK_DIR)/clocks/$*.log"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The final layout and its netlist, which the route stages write
+FINAL_DEF     ?= $(PNR_DIR)/final.def
+FINAL_NETLIST ?= $(PNR_DIR)/final.v
+
+# Each project check runs on the final layout, and its result is judged
+# against signoff/pending under the check's name.
+SIGNOFF_CHECKS := floorplan flavors clocks scan reset-sync
+FINAL_CHECKS   := CHECK_NETLIST=$(FINAL_NETLIST) CHECK_LAYOUT=$(FINAL_DEF) CHECK_WIRES=extracted \
+                  CHECK_PLACED_DEF=$(FINAL_DEF)
+
+# The command runs on a line of its own, so that make -n only prints it.
+.PHONY: signoff
+signoff: gds eq-layout
+	@mkdir -p $(CHECK_DIR)
+	@status=0; signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(CHECK_DIR)/signoff.log || status=$$?; \
+	echo $$status > $(CHECK_DIR)/signoff.status
+	@for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory -j 3 check-$$check $(FINAL_CHECKS) >&2; then \
+	    echo "$$check=pass"; \
+	  else \
+	    echo "$$check=fail"; \
+	  fi; \
+	done > $(CHECK_DIR)/checks.results
+	@echo "flat timing across a hierarchy: not run, the block is one flat level"
+	tclsh scripts/signoff_verdict.tcl signoff/pending $$(cat $(CHECK_DIR)/signoff.status) \
+	  $(CHECK_DIR)/signoff.log $$(cat $(CHECK_DIR)/checks.results)
+
+.PHONY: clean-checks
+clean-checks:
+	rm -rf $(CHECK_DIR)
