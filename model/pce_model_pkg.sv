@@ -13,6 +13,8 @@ package pce_model_pkg;
   localparam int NUM_OUTPUTS = 4;
   localparam int WINDOW_LEN  = 1024;
   localparam int WINDOW_BEATS = WINDOW_LEN / 4;
+  // Symbol starts of one beam that can be live at once
+  localparam int LIVE_STARTS = 4;
   // Samples kept per beam, well past the 2,047 that a window can reach back
   localparam int STORE_DEPTH = 8192;
 
@@ -392,6 +394,7 @@ package pce_model_pkg;
     logic [2:0]  packet_beam;
     bit          packet_config;
     longint      dropped_beats;
+    longint      dropped_starts;
 
     // Beam state
     longint      sample_count [NUM_BEAMS];
@@ -421,6 +424,7 @@ package pce_model_pkg;
       packet_beam = '0;
       packet_config = 1'b0;
       dropped_beats = 0;
+      dropped_starts = 0;
       for (int b = 0; b < NUM_BEAMS; b++) begin
         sample_count[b] = 0;
         slot_reference[b] = '0;
@@ -499,7 +503,10 @@ package pce_model_pkg;
         slot_reference[beam] = sample_count[beam][15:0];
       end
 
-      if (symbol_start) begin
+      // A start that finds four live ones makes no group symbol
+      if (symbol_start && live_starts(beam) >= LIVE_STARTS) begin
+        dropped_starts++;
+      end else if (symbol_start) begin
         for (int g = 0; g < NUM_GROUPS; g++) begin
           entry.start = sample_count[beam];
           entry.distance = sample_count[beam][15:0] - slot_reference[beam];
@@ -508,6 +515,8 @@ package pce_model_pkg;
           entry.number = symbol_count[beam];
           waiting[beam].add(entry);
         end
+      end
+      if (symbol_start) begin
         symbol_count[beam]++;
       end
 
@@ -521,6 +530,24 @@ package pce_model_pkg;
         store[beam][index] = code;
         sample_count[beam]++;
       end
+    endfunction
+
+    // Starts with an enabled group whose window is not yet written. A start stays live until its
+    // groups have started, which comes later, so this count is never above the live count.
+    function int live_starts(int beam);
+      candidate_t entry;
+      int         count;
+      int         last_number;
+      count = 0;
+      last_number = -1;
+      for (int i = 0; i < waiting[beam].size(); i++) begin
+        entry = waiting[beam].get(i);
+        if (context_enable[beam][entry.set ? 1 : 0][entry.group] && entry.number != last_number) begin
+          count++;
+          last_number = entry.number;
+        end
+      end
+      return count;
     endfunction
 
     // A window is decided, with the context then in effect, once its last sample has arrived

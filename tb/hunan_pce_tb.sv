@@ -260,6 +260,11 @@ module hunan_pce_tb;
   int          uncorrectable_beats;
   int          output_beats;
 
+  // Grant order of one beam served alone
+  int          order_beam;
+  int          order_last_group;
+  int          order_checked;
+
   // Model
   pce_model    model;
   pce_model    match_model;
@@ -669,6 +674,17 @@ module hunan_pce_tb;
     return $sformatf("beam %0d group %0d symbol %0d", beam, group, number);
   endfunction
 
+  // A beam is read by one lane at a time, so its first beats leave in grant order. With all three
+  // windows written at every grant, round robin from the last pair gives the groups in turn.
+  function automatic void check_order(int n, int beam, int group, int number);
+    if (order_last_group >= 0 && group != (order_last_group + 1) % NUM_GROUPS) begin
+      fail($sformatf("output %0d: %s started after group %0d, out of round-robin order", n,
+                     tag_text(beam, group, number), order_last_group));
+    end
+    order_last_group = group;
+    order_checked++;
+  endfunction
+
   function automatic void check_beat(int n, logic [127:0] data, logic last, logic [7:0] user);
     group_symbol symbol;
     int          beam;
@@ -696,6 +712,9 @@ module hunan_pce_tb;
       open_symbol[n] = match_model.expected[beam][group].take();
       open_beat[n] = 0;
       started_count[beam][group]++;
+      if (beam == order_beam) begin
+        check_order(n, beam, group, open_symbol[n].number);
+      end
       if (open_symbol[n].number < 64) begin
         delivered_freq[beam][group][open_symbol[n].number] = open_symbol[n].freq;
       end
@@ -1445,21 +1464,6 @@ module hunan_pce_tb;
     return mask;
   endfunction
 
-  // Every single-bit position first, then double, triple and quadruple errors and random singles
-  function automatic logic [38:0] sweep_mask(int index);
-    logic [38:0] mask;
-    mask = '0;
-    if (index < 39) begin
-      mask[index] = 1'b1;
-    end else begin
-      mask = error_mask(3 + index % 4);
-      if (index % 4 == 3) begin
-        mask = error_mask(rng.range(0, 2));
-      end
-    end
-    return mask;
-  endfunction
-
   // Every kind of beat for a tdest value that names no beam: commands, starts and samples
   function automatic void push_missing_beam(int symbols);
     int offset;
@@ -1481,13 +1485,59 @@ module hunan_pce_tb;
     end
   endfunction
 
+  // Storage bit of a code word position
+  function automatic int code_bit(int position);
+    for (int j = 0; j < 6; j++) begin
+      if (position == (1 << j)) begin
+        return 32 + j;
+      end
+    end
+    return data_bit_at[position];
+  endfunction
+
+  // Error k of a sweep over every parity and syndrome that the decoder tells apart: each single bit,
+  // then a triple error for each syndrome above 38, then a double error for each syndrome
+  localparam int SWEEP_ERRORS = 39 + 25 + 63;
+
+  function automatic logic [38:0] sweep_error(int k);
+    logic [38:0] mask;
+    int          syndrome;
+    mask = '0;
+    if (k < 39) begin
+      mask[k] = 1'b1;
+    end else if (k < 64) begin
+      mask[38] = 1'b1;
+      mask[37] = 1'b1;
+      mask[code_bit(k - 32)] = 1'b1;
+    end else begin
+      syndrome = k - 63;
+      if (syndrome <= 38) begin
+        mask[38] = 1'b1;
+        mask[code_bit(syndrome)] = 1'b1;
+      end else begin
+        mask[37] = 1'b1;
+        mask[code_bit(syndrome - 32)] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // Sample beats, each with the next error of the sweep. The sweep is shorter than a window, and its
+  // length is odd, so it meets every write queue entry in turn.
+  int sweep_position [NUM_BEAMS];
+
+  function automatic void push_swept(int beam, int beats);
+    for (int i = 0; i < beats; i++) begin
+      push_inject(beam, sweep_error(sweep_position[beam]));
+      sweep_position[beam] = (sweep_position[beam] + 1) % SWEEP_ERRORS;
+      push_samples(beam, 1);
+    end
+  endfunction
+
   task automatic test_ecc();
-    int beams [2];
-    int kind;
     bit missing;
 
-    watchdog_cycles = 60000;
-    beams = '{0, 6};
+    watchdog_cycles = 150000;
     missing = NUM_BEAMS < DEST_VALUES;
     startup(1'b0);
 
@@ -1496,37 +1546,43 @@ module hunan_pce_tb;
       push_missing_beam(4);
     end
 
-    random_plan(0, 0, 1'b1, 0);
-    set_plan(0, 1, 1'b0, 0, 0, 0);
-    random_plan(0, 2, 1'b1, 100);
-    set_plan(6, 0, 1'b0, 0, 0, 0);
-    random_plan(6, 1, 1'b1, 37);
-    set_plan(6, 2, 1'b0, 0, 0, 0);
+    // Windows at offsets 0 and 512 hold every sample from the first start on, and the load keeps
+    // every lane busy
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      random_plan(b, 0, 1'b1, 0);
+      if (b % 2 == 1) begin
+        random_plan(b, 1, 1'b1, 37 + 40 * b);
+      end else begin
+        set_plan(b, 1, 1'b0, 0, 0, 0);
+      end
+      random_plan(b, 2, 1'b1, 512);
+      sweep_position[b] = 0;
+    end
 
-    kind = 0;
-    foreach (beams[i]) begin
-      push_plan(beams[i]);
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      push_plan(b);
       for (int s = 0; s < 4; s++) begin
-        push_samples(beams[i], (s == 0 ? CP_LONG : CP_NORMAL) / 4);
+        if (s == 0) begin
+          push_samples(b, CP_LONG / 4);
+        end else begin
+          push_swept(b, CP_NORMAL / 4);
+        end
 
         // One on a start beat, the first replaced by a second before its beat
-        push_inject(beams[i], error_mask(3));
+        push_inject(b, error_mask(3));
         if (s == 1) begin
-          push_inject(beams[i], error_mask(0));
+          push_inject(b, error_mask(0));
         end
-        push_start(beams[i], s == 0);
+        push_start(b, s == 0);
 
-        for (int chunk = 0; chunk < 15; chunk++) begin
-          push_samples(beams[i], 16);
-          push_inject(beams[i], sweep_mask(kind));
-          if (chunk == 7) begin
-            push_idle_command(beams[i]);
-          end
-          kind = (kind + 1) % 60;
-        end
-        push_samples(beams[i], SYMBOL_BEATS - 1 - 15 * 16);
+        // An idle command between an injection and its beat keeps the mask
+        push_swept(b, 127);
+        push_inject(b, error_mask(5));
+        push_idle_command(b);
+        push_samples(b, 1);
+        push_swept(b, SYMBOL_BEATS - 1 - 128);
       end
-      push_samples(beams[i], TAIL_BEATS);
+      push_swept(b, TAIL_BEATS);
     end
 
     wait_drained();
@@ -1551,25 +1607,57 @@ module hunan_pce_tb;
     end
 
     // The real beams carry on from where they were
-    foreach (beams[i]) begin
-      push_samples(beams[i], CP_NORMAL / 4);
-      push_start(beams[i], 1'b0);
-      push_samples(beams[i], SYMBOL_BEATS - 1 + TAIL_BEATS);
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      push_samples(b, CP_NORMAL / 4);
+      push_start(b, 1'b0);
+      push_samples(b, SYMBOL_BEATS - 1 + TAIL_BEATS);
     end
-    finish_test(15);
+    finish_test(NUM_BEAMS * 2 * 5);
   endtask
 
   // --------------------------------------------------------------------------
   // Test: FFT stalls and input backpressure
   // --------------------------------------------------------------------------
 
-  task automatic test_stall();
-    int offset;
+  // One group at offset 0, so that a beam has one window per symbol start
+  function automatic void push_single_group(int beam, int symbols);
+    random_plan(beam, 0, 1'b1, 0);
+    set_plan(beam, 1, 1'b0, 0, 0, 0);
+    set_plan(beam, 2, 1'b0, 0, 0, 0);
+    push_plan(beam);
+    push_slot(beam, symbols, 1'b0, 1'b0);
+    push_samples(beam, TAIL_BEATS);
+  endfunction
 
-    watchdog_cycles = 120000;
+  task automatic test_stall();
+    int     offset;
+    longint stalled_before;
+
+    watchdog_cycles = 200000;
     all_ready(READY_LOW, 0);
     startup(1'b0);
 
+    // A stalled lane's next read is the oldest sample that its beam needs, so the guard alone keeps
+    // the writer from it. Beams with one written window first hold 0 to 3 of the lanes, stalled, and
+    // a fresh beam, whose read index lies below 2,048, then floods another lane up to its guard.
+    for (int blockers = 0; blockers < NUM_OUTPUTS; blockers++) begin
+      for (int b = 0; b < blockers; b++) begin
+        push_single_group(b, 1);
+      end
+      wait_input_sent();
+      wait_cycles(200);
+      push_single_group(NUM_BEAMS - NUM_OUTPUTS + blockers, 3);
+      wait_cycles(6000);
+      if (s_axis_tready !== 1'b0) begin
+        fail($sformatf("the input was not held by the guard with %0d lanes blocked", blockers));
+      end
+      all_ready(READY_ALWAYS, 0);
+      wait_drained();
+      all_ready(READY_LOW, 0);
+    end
+    $display("writers held by the guard of a stalled lane with 0 to %0d other lanes blocked", NUM_OUTPUTS - 1);
+
+    stalled_before = input_stall_edges;
     for (int b = 0; b < 4; b++) begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
         offset = rng.range(0, 512);
@@ -1582,10 +1670,11 @@ module hunan_pce_tb;
 
     // Every output held, then bursts, then one output held while the rest run
     wait_cycles(5000);
-    if (input_stall_edges < 200) begin
-      fail($sformatf("the input was held on only %0d edges while every output was stalled", input_stall_edges));
+    if (input_stall_edges - stalled_before < 200) begin
+      fail($sformatf("the input was held on only %0d edges while every output was stalled",
+                     input_stall_edges - stalled_before));
     end
-    $display("input held on %0d edges with every output stalled", input_stall_edges);
+    $display("input held on %0d edges with every output stalled", input_stall_edges - stalled_before);
     all_ready(READY_BURSTS, 0);
     for (int n = 0; n < NUM_OUTPUTS; n++) begin
       ready_run_max[n] = 200;
@@ -1595,7 +1684,31 @@ module hunan_pce_tb;
     ready_mode[2] = READY_LOW;
     wait_cycles(3000);
     all_ready(READY_ALWAYS, 0);
-    finish_test(4 * 3 * 4);
+    wait_drained();
+
+    // Round robin on the first, a middle and the last beam, each alone and offered as fast as the
+    // port takes it. Group 0 is written first, so it takes the first grant whatever pair was granted
+    // last. The writer then runs up to the guard, and every later window is written before its turn.
+    all_ready(READY_RANDOM, 80);
+    for (int k = 0; k < 3; k++) begin
+      order_beam = k * (NUM_BEAMS - 1) / 2;
+      order_last_group = NUM_GROUPS - 1;
+      order_checked = 0;
+      random_plan(order_beam, 0, 1'b1, 0);
+      random_plan(order_beam, 1, 1'b1, 300);
+      random_plan(order_beam, 2, 1'b1, 400);
+      push_plan(order_beam);
+      push_slot(order_beam, 3, 1'b0, 1'b0);
+      push_samples(order_beam, TAIL_BEATS);
+      wait_drained();
+      if (order_checked != 3 * NUM_GROUPS) begin
+        fail($sformatf("%0d group symbols of beam %0d checked for grant order, expected %0d", order_checked,
+                       order_beam, 3 * NUM_GROUPS));
+      end
+      $display("%0d group symbols of beam %0d granted in round-robin order", order_checked, order_beam);
+    end
+    order_beam = -1;
+    finish_test(NUM_OUTPUTS * 3 + 6 + 4 * 3 * 4 + 3 * 3 * NUM_GROUPS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1603,30 +1716,38 @@ module hunan_pce_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_early();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 150000;
     startup(1'b1);
 
-    // No group is enabled before the first slot start, whatever the shadow set holds
-    for (int b = 0; b < 3; b++) begin
+    // Both sets of every beam start disabled, and a written shadow set stays unused until a slot start
+    for (int b = 0; b < NUM_BEAMS; b++) begin
       push_samples(b, CP_NORMAL / 4);
       push_start(b, 1'b0);
       push_samples(b, SYMBOL_BEATS - 1);
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        random_plan(b, g, 1'b1, 64 * g);
-      end
-      push_plan(b);
       push_samples(b, CP_NORMAL / 4);
-      push_start(b, 1'b0);
-      push_samples(b, SYMBOL_BEATS - 1 + TAIL_BEATS);
+      push_start(b, 1'b1);
+      push_samples(b, SYMBOL_BEATS - 1);
+      if (b < 3) begin
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          random_plan(b, g, 1'b1, 64 * g);
+        end
+        push_plan(b);
+        push_samples(b, CP_NORMAL / 4);
+        push_start(b, 1'b0);
+        push_samples(b, SYMBOL_BEATS - 1);
+      end
+
+      // Long enough to complete a window at any offset
+      push_samples(b, SYMBOL_BEATS + TAIL_BEATS);
     end
     wait_input_sent();
     wait_cycles(3000);
     for (int n = 0; n < NUM_OUTPUTS; n++) begin
       if (m_tvalid[n] !== 1'b0 || output_beats != 0) begin
-        fail("an output became valid before any slot start");
+        fail("an output became valid while no written set was active");
       end
     end
-    $display("no output before the first slot start");
+    $display("no output from the sets as reset left them, nor from a written shadow set");
 
     // The slot start makes the written set active
     for (int b = 0; b < 3; b++) begin
@@ -1663,7 +1784,32 @@ module hunan_pce_tb;
     for (int b = 0; b < 3; b++) begin
       push_samples(b, SYMBOL_BEATS - 6 + TAIL_BEATS);
     end
-    finish_test(3 * 3 * 3);
+    wait_drained();
+
+    // Six starts 100 samples apart on every beam. No window is written before the sixth, so the
+    // fifth and sixth find four live starts and are dropped. The next start, 3,300 samples after the
+    // first, can only be written once all four have started, and is kept.
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        random_plan(b, g, 1'b1, 256 * g + 16 * b);
+      end
+      push_plan(b);
+      push_samples(b, CP_NORMAL / 4);
+      push_start(b, 1'b1);
+      for (int s = 1; s < 6; s++) begin
+        push_samples(b, 24);
+        push_start(b, 1'b0);
+      end
+      push_samples(b, (3300 - 500) / 4 - 1);
+      push_start(b, 1'b0);
+      push_samples(b, SYMBOL_BEATS - 1 + 2 * TAIL_BEATS);
+    end
+    wait_drained();
+    if (model.dropped_starts != 2 * NUM_BEAMS) begin
+      fail($sformatf("%0d symbol starts dropped, expected %0d", model.dropped_starts, 2 * NUM_BEAMS));
+    end
+    $display("%0d symbol starts dropped as fifth and sixth live ones", model.dropped_starts);
+    finish_test(3 * 3 * 3 + 5 * NUM_GROUPS * NUM_BEAMS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2000,6 +2146,9 @@ module hunan_pce_tb;
     corrected_beats = 0;
     uncorrectable_beats = 0;
     output_beats = 0;
+    order_beam = -1;
+    order_last_group = -1;
+    order_checked = 0;
     episode = 1'b0;
     episodes = 0;
     first_access_due = 1'b0;
