@@ -140,7 +140,7 @@ ci:
 
 .PHONY: ci-function ci-layout ci-floorplan ci-equivalence ci-early
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-layout:
 	$(MAKE) detail-place layout-gates
