@@ -5,10 +5,13 @@
 include = "signoff/hunan_pce.limits.toml"
 design  = "design.json"
 
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/hunan_pce.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -43,3 +46,28 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_resets.u_core_sync.u_stage1", "u_resets.u_core_sync.u_stage2"]
+modes  = ["func"]
+reason = "asynchronous reset, released through the two-stage synchronizer of its domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_d2_n"]
+to     = ["u_resets.u_d2_sync.u_stage1", "u_resets.u_d2_sync.u_stage2"]
+modes  = ["func"]
+reason = "asynchronous reset, released through the two-stage synchronizer of its domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_d4_n"]
+to     = ["u_resets.u_d4_sync.u_stage1", "u_resets.u_d4_sync.u_stage2"]
+modes  = ["func"]
+reason = "asynchronous reset, released through the two-stage synchronizer of its domain"
