@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk    Make rules of the layout up to detailed placement
+# flow.mk    Make rules of the layout stages
 # ============================================================================
 
 # The stages find their folder and netlist in the environment
@@ -34,6 +34,31 @@ $(eval $(call layout_stage,place,$(PNR_DIR)/pdn.odb $(PNR_SDC)))
 $(eval $(call layout_stage,scan_stitch,$(PNR_DIR)/place.odb))
 $(eval $(call layout_stage,detail_place,$(PNR_DIR)/scan_stitch.odb $(PNR_SDC)))
 
+# From the clock tree on, the stages time both modes at both corners and
+# share the report of the trees.
+ROUTE_SETTINGS := flow/scenes.tcl flow/clock_report.tcl $(PNR_SDC) constraints/$(TOP)_shift.sdc
+
+$(eval $(call layout_stage,cts,$(PNR_DIR)/detail_place.odb $(ROUTE_SETTINGS) tools/layout/tree_options.tcl))
+$(eval $(call layout_stage,route_global,$(PNR_DIR)/cts.odb $(ROUTE_SETTINGS)))
+$(eval $(call layout_stage,route_detail,$(PNR_DIR)/route_global.odb $(ROUTE_SETTINGS)))
+$(eval $(call layout_stage,eco,$(PNR_DIR)/route_detail.odb $(ROUTE_SETTINGS)))
+
+# The last stage writes the final database, DEF, netlist and parasitics
+$(PNR_DIR)/final.sha: $(PNR_DIR)/eco.odb FORCE
+	$(call content_stamp,flow/finish.tcl $(PNR_SETTINGS) $(ROUTE_SETTINGS) scripts/check_supplies.tcl $(PNR_DIR)/eco.odb,$(LAYOUT_VERSION))
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.sha
+	$(call layout,flow/finish.tcl,$(PNR_DIR)/final.log)
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb
+	test -f $@
+
+# The GDS merges the kit's cell layouts into the final DEF
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py
+	klayout -zz -rd def_file=$(PNR_DIR)/final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(FLOW_HOME)/platforms/asap7 -r flow/merge_gds.py \
+	  > $(PNR_DIR)/merge_gds.log 2>&1 || { tail -20 $(PNR_DIR)/merge_gds.log; exit 1; }
+
 # The netlist with scan chains comes with the placed database
 $(PNR_DIR)/$(TOP).v: $(PNR_DIR)/detail_place.odb
 	test -f $@
@@ -45,6 +70,14 @@ pdn:          $(PNR_DIR)/pdn.odb
 place:        $(PNR_DIR)/place.odb
 scan-stitch:  $(PNR_DIR)/scan_stitch.odb
 detail-place: $(PNR_DIR)/detail_place.odb
+
+.PHONY: cts route-global route-detail eco final gds
+cts:          $(PNR_DIR)/cts.odb
+route-global: $(PNR_DIR)/route_global.odb
+route-detail: $(PNR_DIR)/route_detail.odb
+eco:          $(PNR_DIR)/eco.odb
+final:        $(PNR_DIR)/final.odb
+gds:          $(PNR_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Outline, checks and picture
@@ -70,8 +103,13 @@ $(PNR_DIR)/detail_place.png: $(PNR_DIR)/detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PNR_STAGE=detail_place $(OPENROAD) -exit flow/picture.tcl \
 	  > $(PNR_DIR)/picture.log 2>&1
 
-.PHONY: layout-picture
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PNR_STAGE=final $(OPENROAD) -exit flow/picture.tcl \
+	  > $(PNR_DIR)/final_picture.log 2>&1
+
+.PHONY: layout-picture route-picture
 layout-picture: $(PNR_DIR)/detail_place.png
+route-picture:  $(PNR_DIR)/final.png
 
 # A constraint that matches nothing is only a warning to the timer, so the
 # logs of the stages that read the constraints are searched for one.

@@ -1,0 +1,399 @@
+# ============================================================================
+# cts.tcl    Clock trees, divider taps and repair after the tree
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/detail_place.odb
+source flow/scenes.tcl
+read_constraints
+source $platform_dir/setRC.tcl
+
+# The platform prices clock wires at the signal average of 51 ohm/um, and
+# the trunks run on M5 and above, which is close to 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+source flow/clock_report.tcl
+
+proc output_net {name} {
+  global block
+  return [[[$block findInst $name] findITerm Y] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every input gets a buffer at its pin, and every output driven by a gate
+# other than a buffer or an inverter gets one too, so that each port sees
+# one known load or drive. The clock inputs meet their muxes and are left
+# as they are. The buffers are kept from later repairs, which would
+# otherwise take out those that no limit needs or rebuild the logic behind
+# an input so that it meets a gate again. sync_in gets the smallest buffer,
+# to keep its delay and the variation of that delay out of its narrow
+# window (see the sync capture below).
+set clock_ports {clk_core scan_clk}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set needs_buffer [expr {[$bterm getIoType] eq "INPUT"}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]
+        && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set needs_buffer 1
+    }
+  }
+  if {$needs_buffer} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set port_cell [expr {[$bterm getName] eq "sync_in" ? "BUFx2" : "BUFx4"}]
+    set_dont_touch [insert_buffer -buffer_cell ${port_cell}_ASAP7_75t_$base_flavor \
+      -net [get_nets [$net getName]] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name port_buffer -net_name port_buffer]
+  }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock generation
+# ----------------------------------------------------------------------------
+
+set core_mux   u_clocks.u_core_mux.u_cell
+set clock_muxes [list $core_mux u_clocks.u_d2_mux.u_cell u_clocks.u_d4_mux.u_cell]
+set clock_bufs  {u_clocks.u_d2_buf.u_cell u_clocks.u_d4_buf.u_cell}
+
+set dividers {}
+set restart  {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  if {[regexp {^u_clocks\.(count|d2_level|d4_level)\M} [$inst getName]]} {
+    lappend dividers $inst
+  } elseif {[regexp {^u_clocks\.restart_step\M} [$inst getName]]} {
+    lappend restart $inst
+  }
+}
+if {[llength $dividers] != 4 || [llength $restart] != 3} {
+  error "found [llength $dividers] divider and [llength $restart] restart flops"
+}
+
+# The next-state logic of the dividers, back from their D pins to the
+# registers, and the cells from each divided level to its clock buffer
+set logic {}
+foreach inst $dividers {
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$driver getMaster] isSequential]
+            || $driver in $logic} {
+          continue
+        }
+        lappend logic $driver
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+
+  set net [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$load getMaster] getName]]
+          && [$load getName] ni $clock_bufs} {
+        lappend logic $load
+        set next [[$load findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+}
+
+# The dividers, their logic and the clock buffers are gathered beside the
+# core clock mux, so that the dividers can run from the root of the tree.
+set cluster [concat $dividers $restart $logic [lmap name $clock_bufs {$block findInst $name}]]
+lassign [[$block findInst $core_mux] getLocation] mux_x mux_y
+set site       [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set index 0
+foreach inst $cluster {
+  $inst setLocation [expr {$mux_x + 30 * $site_width * (1 + $index % 4)}] \
+                    [expr {$mux_y + $row_height * ($index / 4 - 2)}]
+  incr index
+}
+
+# The dividers, the divided-clock cells and the clock muxes are SLVT. They
+# lie on the divided clocks' path alone, and their delay is what sets the
+# divided trees apart from the core tree.
+set fast_cells [concat $dividers [lmap name [concat $clock_bufs $clock_muxes] {$block findInst $name}]]
+foreach inst $logic {
+  if {[regexp {^INV} [[$inst getMaster] getName]]} {
+    lappend fast_cells $inst
+  }
+}
+foreach inst $fast_cells {
+  regsub {_(L|R)$} [[$inst getMaster] getName] _SL fast_master
+  regsub {^INVx1_} $fast_master INVx2_ fast_master
+  $inst swapMaster [$db findMaster $fast_master]
+}
+
+# The clock gates are ICGx3. An ICGx1 needs a buffer level of its own
+# below it, which put the gated registers 25 ps behind the rest of their
+# tree, and those are the write queues' entries, which clk_core reads.
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx1_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> flavor]} {
+    $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_$flavor]
+  }
+}
+
+# The divided levels also feed scan inputs. Those loads go behind a buffer,
+# so that the divided clocks' nets carry the clock alone and hold repair
+# can pad the scan paths.
+foreach inst $dividers {
+  if {![regexp {d[24]_level} [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $logic} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $loads]} {
+    set split [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $loads] \
+      -buffer_name divider_scan -net_name divider_scan]
+    lappend cluster [$block findInst [get_full_name $split]]
+  }
+}
+
+detailed_placement
+foreach inst [concat $cluster [lmap name $clock_muxes {$block findInst $name}]] {
+  $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The divider flops and the macros leave the tree while it is built. The
+# dividers are tapped at its root and the macros ahead of the registers
+# afterwards.
+set held {}
+foreach inst $dividers {
+  lappend held [$inst findITerm CLK]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend held [$inst findITerm clk]
+  }
+}
+foreach iterm $held {
+  $iterm disconnect
+}
+
+# The tool's own options of the tree builder, such as its skew bound, stand
+# with the tools.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+source tools/layout/tree_options.tcl
+
+clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options
+
+# Built together, the core tree is delayed to meet the divided trees,
+# beyond its own insertion limit. It is built again on its own, and its
+# root is delayed by hand below.
+clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options \
+  -clk_nets [[output_net $core_mux] getName]
+
+foreach inst $cluster {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Divider taps
+# ----------------------------------------------------------------------------
+
+foreach inst $dividers {
+  [$inst findITerm CLK] connect [output_net $core_mux]
+}
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# The core tree gets no delay at its root. The divided trees also pass the
+# divider, a clock buffer and a second mux, about 100 ps more, so a delay
+# there would narrow the crossing skew, but each 16 ps stage of it widens
+# the on-chip variation of the core tree by about 4 ps of the sync_in
+# window (see the sync capture below), which then no longer holds at SS.
+# The crossing skew stays near 100 ps at SS, over its 80 ps target.
+puts [format "clk_core %.1f ps, divided clocks %.1f and %.1f ps by the estimate" \
+  [mean_clock_arrival clk_core func_ss] [mean_clock_arrival clk_d2 func_ss] \
+  [mean_clock_arrival clk_d4 func_ss]]
+
+# ----------------------------------------------------------------------------
+# Macro clocks
+# ----------------------------------------------------------------------------
+
+# The macros get a tree of their own, tapped at the root beside the dividers
+# and delayed at its own root until the macro clocks lead the register mean
+# by macro_lead. The lead adds to the write hold margin and the read setup
+# margin. Hung on the register tree, a macro far from the middle finds no
+# net early enough near its pin.
+set macro_lead    50
+set macro_cell    BUFx12f_ASAP7_75t_L
+set delay_cell    BUFx12f_ASAP7_75t_L
+set root_location [list [expr {$mux_x / double($dbu) + 1.0}] [expr {$mux_y / double($dbu)}]]
+set macro_pins  {}
+foreach iterm $held {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    $iterm connect [output_net $core_mux]
+    lappend macro_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/clk"
+  }
+}
+set macro_root [insert_buffer -buffer_cell $macro_cell -load_pins [get_pins $macro_pins] \
+  -location $root_location -buffer_name macro_clock_root -net_name macro_clock]
+set macro_net [get_nets -of_objects [get_pins [get_full_name $macro_root]/Y]]
+clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options -clk_nets [get_full_name $macro_net]
+estimate_parasitics -placement
+
+proc macro_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [lindex [clock_arrival $pin func_ss] 1]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set macro_loads [list "[get_full_name $macro_root]/A"]
+for {set delays 0} {$delays < 8} {incr delays} {
+  set lead [expr {[mean_clock_arrival clk_core func_ss] - [macro_mean $macro_pins]}]
+  puts [format "macro root delay %d: macro clocks %.1f ps ahead of the register mean" $delays $lead]
+  if {$lead < $macro_lead + 8} {
+    break
+  }
+  set delay [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $macro_loads] \
+    -location $root_location -buffer_name macro_root_delay -net_name macro_root_delay]
+  set macro_loads [list "[get_full_name $delay]/A"]
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach pin $macro_pins {
+  puts [format "macro clock %s: %.1f ps" $pin [lindex [clock_arrival $pin func_ss] 1]]
+}
+
+# ----------------------------------------------------------------------------
+# Sync capture
+# ----------------------------------------------------------------------------
+
+# sync_in leaves 70 ps at a register clocked at the mean, so its capture
+# flop was planned 0 to 40 ps after the mean. Its input delays count from
+# another register's clock, and the timer gives no credit for the tree that
+# the two share, so the on-chip variation of both clock paths, about 50 ps
+# each at SS, comes off a window of about 120 ps. Hold then fails once the
+# flop is clocked more than a few ps after the mean, so it stays on its own
+# leaf, near the mean. It is the SLVT SDFHx4, whose setup and hold times
+# add up to the least of the kit's scan flops.
+set sync_capture {u_clocks.sync_capture$_DFF_P_}
+[$block findInst $sync_capture] swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
+
+# The port buffer on sync_in delays its data, so the capture flop's clock
+# gets a buffer of the same kind, which keeps the window where it was. The
+# ECO stage sets the flavours of both on the routed wires.
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_$base_flavor -load_pins [get_pins $sync_capture/CLK] \
+  -buffer_name sync_clock -net_name sync_clock
+detailed_placement
+estimate_parasitics -placement
+puts [format "sync capture clock %.1f ps after the clk_core mean" \
+  [expr {[lindex [clock_arrival $sync_capture/CLK func_ss] 1] - [mean_clock_arrival clk_core func_ss]}]]
+
+# ----------------------------------------------------------------------------
+# Scan clock into the divided trees
+# ----------------------------------------------------------------------------
+
+# In shift, scan_clk enters the divided trees at their muxes and passes no
+# divider, so they lead the core tree by the difference of the trees' own
+# delays. scan_clk is delayed into those muxes by about that much, so that
+# paths between the domains and the port budgets, which count from the mean
+# of all three trees in shift, see the trees in step. It changes nothing in
+# the functional mode.
+proc tree_delay {clock mux} {
+  return [expr {[mean_clock_arrival $clock func_ss] - [lindex [clock_arrival $mux/Y func_ss] 1]}]
+}
+set core_tree [tree_delay clk_core $core_mux]
+foreach {clock mux} {clk_d2 u_clocks.u_d2_mux.u_cell clk_d4 u_clocks.u_d4_mux.u_cell} {
+  set shift_lead [expr {$core_tree - [tree_delay $clock $mux]}]
+  set scan_load  "$mux/B1"
+  set scan_delay 0.0
+  for {set added 0} {$added < 4 && $shift_lead - $scan_delay > 10} {incr added} {
+    set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_$base_flavor -load_pins [get_pins $scan_load] \
+      -location $root_location -buffer_name scan_clock_delay -net_name scan_clock_delay]
+    set scan_load "[get_full_name $delay]/A"
+    detailed_placement
+    estimate_parasitics -placement
+    set scan_delay [expr {[lindex [clock_arrival $mux/B1 shift_ss] 1]
+                          - [lindex [clock_arrival $core_mux/B1 shift_ss] 1]}]
+  }
+  puts [format "scan clock into the %s tree %.1f ps behind the core tree's, for a lead of %.1f ps" \
+    $clock $scan_delay $shift_lead]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival of the built trees
+read_constraints
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1
+}
+report_clock_tree $report_dir/cts_clocks.rpt {func_ss func_ff}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+
+write_db  $build_dir/cts.odb
+write_def $build_dir/cts.def
