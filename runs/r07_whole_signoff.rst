@@ -56,8 +56,15 @@ checker's tile edges, finds none.
 The second run was made with ``--record`` and wrote runs/signoff.csv. Of the
 project's own checks, the scan shift through all 16 chains, the four-state
 reset and sync run in both orders and the SLVT share (6.73%) passed on this
-layout. The clock insertion and skew script was not run on this layout by
-the time of this record.
+layout. The clock insertion and skew script, on its own extraction, passed
+at FF and in shift mode, and failed in func mode at SS and TT::
+
+  FAIL  clk_d2 insertion   420.5 ps at most 420, latest g_beam[1].u_write_queue.g_entry[0].mask[10]
+  FAIL  skew between clocks at crossings -123.0 ps at most 80, g_beam[1].u_write_queue.g_entry[1].mask[30]
+        (clk_d2, 386.0) to g_beam[1].u_write_queue.buf_wdata[30] (clk_core, 263.1)
+
+The divided trees are not yet matched to the clk_core tree at the write
+queues, and these misses stand in the pending list under the key clocks.
 
 .. image:: r07_final.png
    :alt: Routed hunan_pce
