@@ -97,6 +97,13 @@ set macro_grid_halo     0.54
 set stack_cut_pitch 0.078
 set strap_cut_pitch 0.114
 
+# Rows of cuts in each via of the macro grids' M5-to-M8 stacks. The M6 pad
+# of a stack is as tall as its via array, and M6 may be at most 0.64 um
+# tall (M6.W.2); six rows at 0.078 um make it about 0.44 um. The kit's
+# M7-to-M8 via rule has no M7 enclosure, so its end cuts are enclosed only
+# where the M6-to-M7 via below has as many rows (V7.M7.EN.1).
+set macro_stack_rows 6
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
