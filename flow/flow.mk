@@ -41,7 +41,20 @@ ROUTE_SETTINGS := flow/scenes.tcl flow/clock_report.tcl $(PNR_SDC) constraints/$
 $(eval $(call layout_stage,cts,$(PNR_DIR)/detail_place.odb $(ROUTE_SETTINGS) tools/layout/tree_options.tcl))
 $(eval $(call layout_stage,route_global,$(PNR_DIR)/cts.odb $(ROUTE_SETTINGS)))
 $(eval $(call layout_stage,route_detail,$(PNR_DIR)/route_global.odb $(ROUTE_SETTINGS)))
-$(eval $(call layout_stage,eco,$(PNR_DIR)/route_detail.odb $(ROUTE_SETTINGS)))
+
+# The sync capture slacks, one session for each corner and mode
+SYNC_SCENES  := func_ss func_ff shift_ss shift_ff
+SYNC_WINDOWS := $(foreach scene,$(SYNC_SCENES),$(PNR_DIR)/reports/sync_window_$(scene).txt)
+
+.PRECIOUS: $(PNR_DIR)/sync_window_%.sha
+$(PNR_DIR)/sync_window_%.sha: $(PNR_DIR)/route_detail.odb FORCE
+	$(call content_stamp,flow/sync_window.tcl $(PNR_SETTINGS) $(ROUTE_SETTINGS) $(PNR_DIR)/route_detail.odb,$(LAYOUT_VERSION) $*)
+
+$(PNR_DIR)/reports/sync_window_%.txt: $(PNR_DIR)/sync_window_%.sha
+	PNR_SCENE=$* $(call layout,flow/sync_window.tcl,$(PNR_DIR)/sync_window_$*.log)
+	test -s $@
+
+$(eval $(call layout_stage,eco,$(PNR_DIR)/route_detail.odb $(SYNC_WINDOWS)))
 
 # The last stage writes the final database, DEF, netlist and parasitics
 $(PNR_DIR)/final.sha: $(PNR_DIR)/eco.odb FORCE
