@@ -161,12 +161,13 @@ foreach inst $fast_cells {
   $inst swapMaster [$db findMaster $fast_master]
 }
 
-# The clock gates are ICGx3. An ICGx1 needs a buffer level of its own
-# below it, which put the gated registers 25 ps behind the rest of their
-# tree, and those are the write queues' entries, which clk_core reads.
+# The clock gates are ICGx5. An ICGx1 needs a buffer level of its own
+# below it, which put the gated registers 25 to 30 ps behind the rest of
+# their tree, and those are the write queues' entries, which clk_core
+# reads. With ICGx5 the clk_d2 tree spreads over about 23 ps.
 foreach inst [$block getInsts] {
   if {[regexp {^ICGx1_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> flavor]} {
-    $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_$flavor]
+    $inst swapMaster [$db findMaster ICGx5_ASAP7_75t_$flavor]
   }
 }
 
@@ -224,8 +225,7 @@ source tools/layout/tree_options.tcl
 clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options
 
 # Built together, the core tree is delayed to meet the divided trees,
-# beyond its own insertion limit. It is built again on its own, and its
-# root is delayed by hand below.
+# beyond its own insertion limit, so it is built again on its own.
 clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options \
   -clk_nets [[output_net $core_mux] getName]
 
@@ -245,13 +245,59 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# The core tree gets no delay at its root. The divided trees also pass the
-# divider, a clock buffer and a second mux, about 100 ps more, so a delay
-# there would narrow the crossing skew, but each 16 ps stage of it widens
-# the on-chip variation of the core tree by about 4 ps of the sync_in
-# window (see the sync capture below), which then no longer holds at SS.
-# The crossing skew stays near 100 ps at SS, over its 80 ps target.
-puts [format "clk_core %.1f ps, divided clocks %.1f and %.1f ps by the estimate" \
+puts [format "clk_core %.1f ps, divided clocks %.1f and %.1f ps by the estimate, all LVT" \
+  [mean_clock_arrival clk_core func_ss] [mean_clock_arrival clk_d2 func_ss] \
+  [mean_clock_arrival clk_d4 func_ss]]
+
+# The divided trees pass the divider, a clock buffer and a second mux,
+# about 100 ps more than the core tree at SS, so at the crossing registers
+# they arrive that much later. A delay at the core root would close that
+# gap, but each 16 ps stage of it widens the on-chip variation of the core
+# tree by about 4 ps of the sync_in window (see the sync capture below),
+# and the core tree's insertion limit leaves room for about two. The
+# divided trees are made faster instead: their buffers, inverters and
+# clock gates, from the divided muxes down to the registers, are SLVT.
+# That takes about a fifth off their delay and narrows their on-chip
+# variation too.
+proc tree_cells {net} {
+  set cells {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst in $cells
+            || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+foreach mux {u_clocks.u_d2_mux.u_cell u_clocks.u_d4_mux.u_cell} {
+  set swapped 0
+  foreach inst [tree_cells [output_net $mux]] {
+    set master [[$inst getMaster] getName]
+    if {[regsub {_(L|R)$} $master _SL fast_master]} {
+      $inst swapMaster [$db findMaster $fast_master]
+      incr swapped
+    }
+  }
+  puts "$mux: $swapped tree cells made SLVT"
+}
+estimate_parasitics -placement
+
+puts [format "clk_core %.1f ps, divided clocks %.1f and %.1f ps by the estimate, divided trees SLVT" \
   [mean_clock_arrival clk_core func_ss] [mean_clock_arrival clk_d2 func_ss] \
   [mean_clock_arrival clk_d4 func_ss]]
 
@@ -337,10 +383,12 @@ puts [format "sync capture clock %.1f ps after the clk_core mean" \
 
 # In shift, scan_clk enters the divided trees at their muxes and passes no
 # divider, so they lead the core tree by the difference of the trees' own
-# delays. scan_clk is delayed into those muxes by about that much, so that
-# paths between the domains and the port budgets, which count from the mean
-# of all three trees in shift, see the trees in step. It changes nothing in
-# the functional mode.
+# delays. scan_clk is delayed into those muxes by that much or one stage
+# more, so that paths between the domains and the port budgets, which
+# count from the mean of all three trees in shift, see the trees in step.
+# Short of it, the shift mean falls below the core mean and takes hold
+# from the sync_in window, which the functional mode already leaves a few
+# ps wide. It changes nothing in the functional mode.
 proc tree_delay {clock mux} {
   return [expr {[mean_clock_arrival $clock func_ss] - [lindex [clock_arrival $mux/Y func_ss] 1]}]
 }
@@ -348,8 +396,9 @@ set core_tree [tree_delay clk_core $core_mux]
 foreach {clock mux} {clk_d2 u_clocks.u_d2_mux.u_cell clk_d4 u_clocks.u_d4_mux.u_cell} {
   set shift_lead [expr {$core_tree - [tree_delay $clock $mux]}]
   set scan_load  "$mux/B1"
-  set scan_delay 0.0
-  for {set added 0} {$added < 4 && $shift_lead - $scan_delay > 10} {incr added} {
+  set scan_delay [expr {[lindex [clock_arrival $mux/B1 shift_ss] 1]
+                        - [lindex [clock_arrival $core_mux/B1 shift_ss] 1]}]
+  for {set added 0} {$added < 6 && $scan_delay < $shift_lead + 5} {incr added} {
     set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_$base_flavor -load_pins [get_pins $scan_load] \
       -location $root_location -buffer_name scan_clock_delay -net_name scan_clock_delay]
     set scan_load "[get_full_name $delay]/A"
