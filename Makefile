@@ -101,6 +101,27 @@ $(EQ_DIR)/layout.pass: $(EQ_DIR)/layout.sha
 .PHONY: eq-layout
 eq-layout: $(EQ_DIR)/layout.pass
 
+# The routed netlist, with its trees, repair buffers and flavour swaps, is
+# proved by the same job
+FINAL_NETLIST ?= $(PNR_DIR)/final.v
+
+# The layout also swaps flip-flops and clock gates to other flavours, so
+# the job reads the sequential views of all three.
+$(EQ_DIR)/final_liberty.txt: $(SYNTH_DIR)/liberty.txt
+	@mkdir -p $(@D)
+	{ cat $<; sed -n 's/_SEQ_LVT_/_SEQ_RVT_/p' $<; sed -n 's/_SEQ_LVT_/_SEQ_SLVT_/p' $<; } > $@
+
+$(EQ_DIR)/final.sha: $(NETLIST) $(FINAL_NETLIST) $(EQ_DIR)/final_liberty.txt FORCE
+	$(call content_stamp,$(EQ_INPUTS) $(FINAL_NETLIST) $(EQ_DIR)/final_liberty.txt,$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+$(EQ_DIR)/final.pass: $(EQ_DIR)/final.sha
+	rm -f $@
+	$(call prove_equivalence,layout,$(EQ_DIR)/final,$(FINAL_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR)/final_liberty.txt,$(RTL))
+	touch $@
+
+.PHONY: eq-final
+eq-final: $(EQ_DIR)/final.pass
+
 # ----------------------------------------------------------------------------
 # Sign-off checks
 # ----------------------------------------------------------------------------
@@ -260,9 +281,8 @@ $(addprefix check-clocks-,$(CLOCK_CASES)): check-clocks-%: $(CLOCK_INPUTS)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The final layout and its netlist, which the route stages write
+# The final layout, which the route stages write with its netlist
 FINAL_DEF     ?= $(PNR_DIR)/final.def
-FINAL_NETLIST ?= $(PNR_DIR)/final.v
 
 # Each project check runs on the final layout, and its result is judged
 # against signoff/pending under the check's name.
@@ -271,10 +291,11 @@ FINAL_CHECKS   := CHECK_NETLIST=$(FINAL_NETLIST) CHECK_LAYOUT=$(FINAL_DEF) CHECK
                   CHECK_PLACED_DEF=$(FINAL_DEF)
 
 # The command runs on a line of its own, so that make -n only prints it.
+# SIGNOFF_FLAGS may add --record or --release.
 .PHONY: signoff
-signoff: gds eq-layout
+signoff: gds route-gates eq-layout eq-final
 	@mkdir -p $(CHECK_DIR)
-	@status=0; signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(CHECK_DIR)/signoff.log || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || status=$$?; \
 	echo $$status > $(CHECK_DIR)/signoff.status
 	@for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory -j 3 check-$$check $(FINAL_CHECKS) >&2; then \

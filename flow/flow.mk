@@ -131,6 +131,13 @@ layout-gates: $(PNR_DIR)/detail_place.odb
 	scripts/check_constraint_names.sh $(PNR_DIR)/floorplan.log $(PNR_DIR)/place.log \
 	  $(PNR_DIR)/detail_place.log
 
+# The same gate over the stages from the clock tree on
+.PHONY: route-gates
+route-gates: $(PNR_DIR)/final.odb
+	scripts/check_constraint_names.sh $(PNR_DIR)/cts.log $(PNR_DIR)/route_global.log \
+	  $(PNR_DIR)/route_detail.log $(foreach scene,$(SYNC_SCENES),$(PNR_DIR)/sync_window_$(scene).log) \
+	  $(PNR_DIR)/final.log
+
 .PHONY: clean-layout
 clean-layout:
 	rm -rf $(PNR_DIR)
