@@ -14,8 +14,9 @@ RTL was written by working concrete cases through it and recomputing its
 budgets. Each fault that a case could show is listed in the following
 table with its resolution and the testbench run or flow run that covers
 it. R1 to R10 were found in the first plan, and S1 to S3 in the plan that
-carried their fixes. S4 was found at the first synthesis at full size, and
-S5 at the first placement.
+carried their fixes. S4 was found at the first synthesis at full size, S5
+at the first placement, and S6 to S8 in the first runs of the routed
+block.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +190,41 @@ S5 at the first placement.
        sections 10.2 and 10.5).
      - Floorplan check in CI, placed timing at SS, power grid check of the
        flow
+   * - S6
+     - The divided clocks pass the divider flop, a clock buffer and a
+       second mux, about 100 ps more than the core tree at SS. With trees of
+       one flavour the write-queue entries (clk_d2, 386 ps) met the core
+       registers that read them (263 ps) with 123 ps of skew, against 80.
+       A delay at the core root would close the gap but narrows the sync_in
+       window (S7).
+     - high
+     - The buffers, inverters and clock gates of both divided trees are
+       SLVT, and the clock gates are ICGx5 (the hunan_pce specification,
+       section 10.6).
+     - Clock script at SS, TT and FF on the routed layout, in make signoff
+   * - S7
+     - The sync_in window at SS is about 8 ps wide, because the timer gives
+       no credit for the tree that the reference register shares with the
+       capture flop, so 5% on-chip variation on both clock paths comes off
+       it. Timed with all corners loaded, the flow picked another reference
+       register than sign-off, and the flavours that it chose for the two
+       sync buffers missed setup by 2.7 ps at sign-off.
+     - high
+     - The flavours of the sync_in port buffer and the capture clock's
+       buffer are chosen from each corner and mode timed in a session of
+       its own, as sign-off times them. In shift mode, scan_clk is delayed
+       into the divided trees until they are level with the core tree or
+       one stage behind it, so that the shift mean does not take hold
+       slack from the window (the hunan_pce specification, section 8.5).
+     - Setup and hold from sync_in in the whole sign-off
+   * - S8
+     - The grid's via stacks broke the deck. The M6 pads of the macro
+       grids' M5-to-M8 stacks were 1.5 um tall (M6.W.2), the end cuts of
+       their M7-to-M8 vias had no M7 around them (V7.M7.EN.1), and a macro
+       grid's M8 strap covered rail stacks beyond its halo (V8.W.1,
+       V8.S.1-2, M8.L.1).
+     - medium
+     - The macro stacks have at most six rows of cuts, and rail stacks under
+       a macro grid's M8 straps are removed (the hunan_pce specification,
+       section 10.5).
+     - DRC in the whole sign-off

@@ -446,6 +446,19 @@ for a route and a setup time. It is captured by one flop next to its pin on
 the west edge, whose clock arrives 0 to 40 ps after the clk_core mean,
 which gives it 70 to 110 ps.
 
+The input delays count from the clock of the register nearest the mean,
+and the timer gives no credit for the part of the tree that this clock
+shares with the capture flop's. The 5% on-chip variation on both clock
+paths, each about 290 ps long at SS, therefore comes off the window, about
+45 ps on each. With the 20 ps setup and hold time of the SLVT SDFHx4, the
+setup and hold slacks at SS add up to about 8 ps. After detailed routing,
+the port buffer on sync_in and the buffer on the capture clock are set to
+the pair of threshold flavours that leaves the most slack on the nearer
+side. Each corner and mode is timed for this in a session of its own,
+because the register nearest the mean is picked at each corner alone, and
+with all corners loaded a different register is picked and the slacks
+move by a few ps.
+
 The pass-through bus has exactly two clk_d2 stages, pin to pin. The first
 stage lies in the south strip within 840 ps of pt_in, and the second in the
 north strip within 840 ps of pt_out. The single long hop, across the 166.6
@@ -669,12 +682,62 @@ them. M8 is used over the macros only, because M8 straps over the cells
 blocked the via stacks from the rails to M9, and the grid generator could
 not place those stacks.
 
+Each via stack from a macro grid's M5 strap to its M8 strap has at most
+six rows of cuts at 0.078 um, since the M6 pad of a stack is as tall as
+its via array and M6 may be at most 0.64 um tall. The kit's M7-to-M8 via
+rule leaves no M7 around its cuts, so the M6-to-M7 via below must have as
+many rows to enclose the end cuts. A macro grid's M8 strap runs on to the
+far edge of the M9 strap that it meets at the grid's edge, and there it can
+cover the first rail stacks of the rows beyond the halo. Those stacks are
+removed after the grid is built, and their rails reach M9 through the
+strap's other stacks.
+
 The static drop must stay within 3% of the supply on each rail (VDD and
 VSS), 21 mV at the typical 0.70 V at which power is analysed. Each buffer
 macro draws 1.5 mW (2.1 mA) and the context macro 0.4 mW (0.6 mA), 10.9 mW
 or 15.6 mA in all, and the standard cells draw what the activity of the
 sustained workload gives. The block is one level, so the whole 3% applies
 to its own grid, and the chip's grid carries its drop separately.
+
+10.6 Clock trees
+----------------
+
+The trees are built after detailed placement with BUFx8, BUFx12f and
+BUFx16f buffers, and clock wires are estimated at the resistance of M5.
+The core tree is built on its own, because a tree built together with the
+divided trees is delayed to meet them, beyond the core insertion limit.
+The divided trees are built under scan_clk, which reaches both through
+their muxes. The clock gates are ICGx5, since a smaller gate needs a buffer
+level of its own below it, which put the gated write-queue entries 25 to
+30 ps behind the rest of their tree.
+
+The dividers, their next-state logic, the restart flops and the two
+divided-clock buffers are placed in a cluster beside the core clock mux in
+the west column. The divider flops are tapped at the root of the core tree,
+about 34 ps after the clk_core pin at SS. The divided clocks then pass the
+divider flop, the clock buffer and their own mux, so they start about
+80 ps behind the core tree. The dividers, the clock buffers and the three
+clock muxes are SLVT, and so is every buffer, inverter and clock gate of
+the two divided trees, which takes about a fifth off their delay. A delay
+at the core root was not used, because it widens the on-chip variation on
+the sync_in window (section 8.5).
+
+The macro clock pins are left out while the trees are built. They are
+then driven by a tree of their own from the core mux, whose root is
+delayed until the macro clocks lead the register mean by about 50 ps. The
+sync capture flop is an SLVT SDFHx4 on its own leaf behind a BUFx2.
+
+In shift mode scan_clk enters the divided trees at their muxes and passes
+no divider, so the divided trees would lead the core tree by the
+difference of the trees' own delays. scan_clk is delayed into those muxes
+by BUFx4 stages until the divided trees are level with the core tree or
+up to one stage behind it, so that the shift mean, from which the scan
+ports and sync_in are timed in shift mode, is not earlier than the core
+mean.
+
+Every input port except the two clocks gets a buffer at its pin (BUFx2 on
+sync_in, BUFx4 elsewhere), and so does every output driven by a gate other
+than a buffer or an inverter.
 
 11 Test
 =======
