@@ -255,7 +255,7 @@ else
   $(error CHECK_WIRES is extracted or estimated, not $(CHECK_WIRES))
 endif
 
-$(CLOCK_SPEF): $(CHECK_LAYOUT) scripts/extract_parasitics.tcl
+$(CLOCK_SPEF): $(CHECK_LAYOUT) scripts/extract_parasitics.tcl flow/cut_resistance.tcl
 	@mkdir -p $(@D)
 	EXTRACT_DEF=$(CHECK_LAYOUT) EXTRACT_SPEF=$@ $(LAYOUT_TIMEOUT) $(OPENROAD) -exit \
 	  scripts/extract_parasitics.tcl > $(@D)/extract.log 2>&1 || \

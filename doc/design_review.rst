@@ -212,7 +212,8 @@ block.
      - high
      - The flavours of the sync_in port buffer and the capture clock's
        buffer are chosen from each corner and mode timed in a session of
-       its own, as sign-off times them. In shift mode, scan_clk is delayed
+       its own, on the routed DEF extracted by OpenROAD, as sign-off times
+       them. In shift mode, scan_clk is delayed
        into the divided trees until they are level with the core tree or
        one stage behind it, so that the shift mean does not take hold
        slack from the window (the hunan_pce specification, section 8.5).

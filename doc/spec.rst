@@ -457,7 +457,9 @@ the pair of threshold flavours that leaves the most slack on the nearer
 side. Each corner and mode is timed for this in a session of its own,
 because the register nearest the mean is picked at each corner alone, and
 with all corners loaded a different register is picked and the slacks
-move by a few ps.
+move by a few ps. These sessions extract the routed DEF with OpenROAD's
+extractor, as sign-off does, since the router's own extraction gives other
+net capacitances and picks yet another register.
 
 The pass-through bus has exactly two clk_d2 stages, pin to pin. The first
 stage lies in the south strip within 840 ps of pt_in, and the second in the

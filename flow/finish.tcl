@@ -56,6 +56,9 @@ write_verilog -remove_cells $physical_only $build_dir/final.v
 # Routed timing
 # ----------------------------------------------------------------------------
 
+source flow/cut_resistance.tcl
+set_cut_resistance $platform_dir
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef

@@ -11,6 +11,7 @@ PNR_SDC      := constraints/$(TOP)_func.sdc
 PNR_SETTINGS := flow/settings.tcl flow/views.tcl tools/tools.mk
 
 OPENROAD ?= openroad -no_splash
+OPENROAD_VERSION = $(shell openroad -version)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -42,23 +43,31 @@ $(eval $(call layout_stage,cts,$(PNR_DIR)/detail_place.odb $(ROUTE_SETTINGS) too
 $(eval $(call layout_stage,route_global,$(PNR_DIR)/cts.odb $(ROUTE_SETTINGS)))
 $(eval $(call layout_stage,route_detail,$(PNR_DIR)/route_global.odb $(ROUTE_SETTINGS)))
 
-# The sync capture slacks, one session for each corner and mode
+# The sync capture slacks, one session for each corner and mode, side by
+# side
 SYNC_SCENES  := func_ss func_ff shift_ss shift_ff
 SYNC_WINDOWS := $(foreach scene,$(SYNC_SCENES),$(PNR_DIR)/reports/sync_window_$(scene).txt)
 
-.PRECIOUS: $(PNR_DIR)/sync_window_%.sha
-$(PNR_DIR)/sync_window_%.sha: $(PNR_DIR)/route_detail.odb FORCE
-	$(call content_stamp,flow/sync_window.tcl $(PNR_SETTINGS) $(ROUTE_SETTINGS) $(PNR_DIR)/route_detail.odb,$(LAYOUT_VERSION) $*)
+$(PNR_DIR)/sync_window.sha: $(PNR_DIR)/route_detail.odb FORCE
+	$(call content_stamp,flow/sync_window.tcl flow/cut_resistance.tcl $(PNR_SETTINGS) $(ROUTE_SETTINGS) $(PNR_DIR)/route_detail.def,$(OPENROAD_VERSION))
 
-$(PNR_DIR)/reports/sync_window_%.txt: $(PNR_DIR)/sync_window_%.sha
-	PNR_SCENE=$* $(call layout,flow/sync_window.tcl,$(PNR_DIR)/sync_window_$*.log)
-	test -s $@
+$(SYNC_WINDOWS) &: $(PNR_DIR)/sync_window.sha
+	@mkdir -p $(PNR_DIR)/reports
+	@rm -f $(SYNC_WINDOWS)
+	@pids=""; for scene in $(SYNC_SCENES); do \
+	  PNR_SCENE=$$scene $(OPENROAD) -threads 1 -exit flow/sync_window.tcl \
+	    > $(PNR_DIR)/sync_window_$$scene.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for scene in $(SYNC_SCENES); do \
+	  test -s $(PNR_DIR)/reports/sync_window_$$scene.txt \
+	    || { tail -5 $(PNR_DIR)/sync_window_$$scene.log; status=1; }; \
+	done; exit $$status
 
 $(eval $(call layout_stage,eco,$(PNR_DIR)/route_detail.odb $(SYNC_WINDOWS)))
 
 # The last stage writes the final database, DEF, netlist and parasitics
 $(PNR_DIR)/final.sha: $(PNR_DIR)/eco.odb FORCE
-	$(call content_stamp,flow/finish.tcl $(PNR_SETTINGS) $(ROUTE_SETTINGS) scripts/check_supplies.tcl $(PNR_DIR)/eco.odb,$(LAYOUT_VERSION))
+	$(call content_stamp,flow/finish.tcl flow/cut_resistance.tcl $(PNR_SETTINGS) $(ROUTE_SETTINGS) scripts/check_supplies.tcl $(PNR_DIR)/eco.odb,$(LAYOUT_VERSION))
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.sha
 	$(call layout,flow/finish.tcl,$(PNR_DIR)/final.log)

@@ -9,7 +9,8 @@ set_thread_count $thread_count
 # with several corners loaded the constraints pick that register over all
 # of them, where sign-off picks it at each corner alone. The sync_in window
 # is a few ps wide, so each corner and mode is timed in a session of its
-# own, as sign-off times it.
+# own, as sign-off times it. The session runs in OpenROAD, whose extractor
+# sign-off uses, from the routed DEF.
 set scene $::env(PNR_SCENE)
 if {![regexp {^(func|shift)_(ss|ff)$} $scene -> mode scene_corner]} {
   error "no scene $scene"
@@ -31,13 +32,24 @@ foreach flavor $flavors {
 read_liberty $liberty_dir/$buffer_macro.lib
 read_liberty $liberty_dir/$context_macro.lib
 
-read_db $build_dir/route_detail.odb
+# The DEF is read with the kit's LEFs, as sign-off reads the layout
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor $flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$buffer_macro.lef
+read_lef $platform_dir/lef/$context_macro.lef
+read_def $build_dir/route_detail.def
 
 # ----------------------------------------------------------------------------
 # Routed parasitics and constraints
 # ----------------------------------------------------------------------------
 
+source flow/cut_resistance.tcl
+set_cut_resistance $platform_dir
+
 set spef_file $build_dir/sync_window_$scene.spef
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef_file
 read_spef $spef_file

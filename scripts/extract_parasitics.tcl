@@ -28,25 +28,8 @@ if {[catch {
   read_lef $platform_dir/lef/$context_macro.lef
   read_def $layout
 
-  # The technology LEF gives the cut layers no resistance, and the rules
-  # hold none for vias, so each via takes the platform's value per cut. The
-  # platform states it in kohm.
-  set channel [open $platform_dir/setRC.tcl]
-  set cuts 0
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $line -> layer kohm]} {
-      set tech_layer [[ord::get_db_tech] findLayer $layer]
-      if {$tech_layer eq "NULL"} {
-        error "setRC.tcl names a via layer $layer that the technology lacks"
-      }
-      $tech_layer setResistance [expr {1000.0 * $kohm}]
-      incr cuts
-    }
-  }
-  close $channel
-  if {$cuts == 0} {
-    error "no via resistance found in $platform_dir/setRC.tcl"
-  }
+  source flow/cut_resistance.tcl
+  set_cut_resistance $platform_dir
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
