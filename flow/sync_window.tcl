@@ -56,7 +56,9 @@ read_spef $spef_file
 file delete $spef_file
 
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $sdc_file : "constraints/${design_name}_shift.sdc"}]
+set mode_sdc [expr {$mode eq "func" ? $sdc_file : "constraints/${design_name}_shift.sdc"}]
+read_sdc $mode_sdc
+puts "read $mode_sdc"
 
 # ----------------------------------------------------------------------------
 # Slack for each flavour of the two sync buffers
