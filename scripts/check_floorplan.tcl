@@ -474,6 +474,27 @@ proc reached {net} {
   return $found
 }
 
+# Ports that a net reaches directly or through buffers and inverter pairs,
+# such as the port buffers and repairs of the routed layout
+proc ports_reached {net {inverted 0}} {
+  set ports {}
+  if {!$inverted} {
+    set ports [lmap port [$net getBTerms] {$port getName}]
+  }
+  foreach iterm [$net getITerms] {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm getIoType] ne "INPUT" || ![matches $master {BUF* HB* INV*}]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} {
+      lappend ports {*}[ports_reached $out [expr {$inverted ^ [string match INV* $master]}]]
+    }
+  }
+  return $ports
+}
+
 proc source_is_crossing {inst domain} {
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -571,7 +592,7 @@ proc check_chains {block} {
           continue
         }
         set other [[$gate findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]] getNet]
-        set ports [lmap port [$output getBTerms] {$port getName}]
+        set ports [ports_reached $output]
         set mode_gate [lsearch [lmap reader [reached $mode] {$reader getInst}] $gate]
         if {"scan_out\[$index\]" in $ports && $mode_gate >= 0} {
           incr ends

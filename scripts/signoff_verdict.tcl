@@ -52,9 +52,11 @@ if {[file readable $log_file]} {
   }
   close $channel
 }
-if {$status == 0 && $verdict eq "SIGNOFF PASS"} {
+# The verdict line names the design and counts the checks after the verdict
+set word [lrange [split $verdict] 0 1]
+if {$status == 0 && $word eq {SIGNOFF PASS}} {
   puts "PASS  sign-off command      $verdict"
-} elseif {$status == 0 && $verdict eq "SIGNOFF OPEN"} {
+} elseif {$status == 0 && $word eq {SIGNOFF OPEN}} {
   incr open
   puts "OPEN  sign-off command      $verdict, every miss is on the pending list"
 } else {
