@@ -19,9 +19,10 @@ r02    8 beams, 62,419 cells            Detailed place -222.3    -1,008   --    
 r03    7 beams, 58,327 cells            Detailed place -36.7     -63.0    --     --       --    34,916
 r04    7 beams, 58,631 cells            Detailed place +0.1      0        --     --       --    34,932
 r07    7 beams, 58,623 cells            Routed, GDS    +0.1      0        +6.3   0        138   35,638
+r08    7 beams, 58,623 cells            Signed off     +2.4      0        +5.6   0        0     35,775
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
-stages exist. For r07 the figures are the whole sign-off run's, with
-extracted parasitics and propagated clocks: hold at FF, and DRC markers of
-the kit's deck beyond those of stock blocks.
+stages exist. For r07 and r08 the figures are the whole sign-off run's,
+with extracted parasitics and propagated clocks: hold at FF, and DRC
+markers of the kit's deck beyond those of stock blocks.
