@@ -194,7 +194,8 @@ block.
      - The divided clocks pass the divider flop, a clock buffer and a
        second mux, about 100 ps more than the core tree at SS. With trees of
        one flavour the write-queue entries (clk_d2, 386 ps) met the core
-       registers that read them (263 ps) with 123 ps of skew, against 80.
+       registers that read them (263 ps) with 123 ps of skew, against 80
+       (run r07).
        A delay at the core root would close the gap but narrows the sync_in
        window (S7).
      - high
@@ -208,7 +209,8 @@ block.
        capture flop, so 5% on-chip variation on both clock paths comes off
        it. Timed with all corners loaded, the flow picked another reference
        register than sign-off, and the flavours that it chose for the two
-       sync buffers missed setup by 2.7 ps at sign-off.
+       sync buffers missed setup by 2.7 ps at sign-off (run r08, first
+       run).
      - high
      - The flavours of the sync_in port buffer and the capture clock's
        buffer are chosen from each corner and mode timed in a session of

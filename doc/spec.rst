@@ -451,10 +451,10 @@ and the timer gives no credit for the part of the tree that this clock
 shares with the capture flop's. The 5% on-chip variation on both clock
 paths, each about 290 ps long at SS, therefore comes off the window, about
 45 ps on each. With the 20 ps setup and hold time of the SLVT SDFHx4, the
-setup and hold slacks at SS add up to about 8 ps. After detailed routing,
-the port buffer on sync_in and the buffer on the capture clock are set to
-the pair of threshold flavours that leaves the most slack on the nearer
-side. Each corner and mode is timed for this in a session of its own,
+setup and hold slacks at SS add up to about 8 ps (run r08). After
+detailed routing, the port buffer on sync_in and the buffer on the capture
+clock are set to the pair of threshold flavours that leaves the most slack
+on the nearer side. Each corner and mode is timed for this in a session of its own,
 because the register nearest the mean is picked at each corner alone, and
 with all corners loaded a different register is picked and the slacks
 move by a few ps. These sessions extract the routed DEF with OpenROAD's
@@ -716,13 +716,13 @@ level of its own below it, which put the gated write-queue entries 25 to
 The dividers, their next-state logic, the restart flops and the two
 divided-clock buffers are placed in a cluster beside the core clock mux in
 the west column. The divider flops are tapped at the root of the core tree,
-about 34 ps after the clk_core pin at SS. The divided clocks then pass the
-divider flop, the clock buffer and their own mux, so they start about
-80 ps behind the core tree. The dividers, the clock buffers and the three
-clock muxes are SLVT, and so is every buffer, inverter and clock gate of
-the two divided trees, which takes about a fifth off their delay. A delay
-at the core root was not used, because it widens the on-chip variation on
-the sync_in window (section 8.5).
+about 34 ps after the clk_core pin at SS (run r08). The divided clocks then
+pass the divider flop, the clock buffer and their own mux, so they start
+about 80 ps behind the core tree. The dividers, the clock buffers and the
+three clock muxes are SLVT, and so is every buffer, inverter and clock gate
+of the two divided trees, which took about a fifth off their delay in run
+r08. A delay at the core root was not used, because it widens the on-chip
+variation on the sync_in window (section 8.5).
 
 The macro clock pins are left out while the trees are built. They are
 then driven by a tree of their own from the core mux, whose root is
