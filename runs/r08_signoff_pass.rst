@@ -132,8 +132,10 @@ Skew between clocks at crossings       75.7     62.6     56.9
 - An attempt to move the core registers at the crossings behind a leaf
   buffer of their own was dropped. The buffers added up to 50 ps on large
   leaves, which broke the 80 ps skew limit within clk_core (93.1 ps).
-- DRC ran on 140 of the 696 windows that the sign-off command draws; the
-  other windows were not checked in these runs.
+- DRC runs on 140 of the die's 696 windows in each draw. After the clean
+  build, ``signoff run --only drc`` was run on its layout with
+  ``--seed 2`` and ``--seed 3``, and both passed. How far the three draws
+  overlap was not counted, so part of the die is still unchecked.
 - The four mutant survivors of run r06 remain. Each changes timing only
   within the bounds that the interface document gives (reset release
   within 48 cycles, tvalid falling within 12, the restart gap of at most
