@@ -102,3 +102,8 @@ load_ff    = 4.0
 [[goal]]
 figure = "bench_symbol_period_cycles"
 max    = 8900
+
+# Frozen outline at 5:4 and 52% starting utilization: die 289.602 x 231.66 um
+[[goal]]
+figure = "die_area_um2"
+max    = 67090
