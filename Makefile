@@ -311,3 +311,38 @@ signoff: gds route-gates eq-layout eq-final
 .PHONY: clean-checks
 clean-checks:
 	rm -rf $(CHECK_DIR)
+
+# ----------------------------------------------------------------------------
+# Cells per unit and unit picture
+# ----------------------------------------------------------------------------
+
+UNITS_DIR  := $(BUILD)/units
+KIT_LEF    := $(FLOW_HOME)/platforms/asap7/lef
+PYTHON_EXE ?= python3
+
+# Cells per unit of the synthesized netlist
+$(UNITS_DIR)/synth_cells.txt: $(NETLIST) scripts/unit_cells.py
+	@mkdir -p $(@D)
+	scripts/unit_cells.py $(NETLIST) --lef-dir $(KIT_LEF) > $@
+
+# Cells per unit of the routed netlist, with the cells that the layout
+# adds and the physical-only cells of the DEF, and the unit of every
+# instance for the picture
+$(UNITS_DIR)/final_cells.txt $(UNITS_DIR)/final_units.tsv &: $(PNR_DIR)/final.v $(PNR_DIR)/final.def scripts/unit_cells.py
+	@mkdir -p $(UNITS_DIR)
+	scripts/unit_cells.py $(PNR_DIR)/final.v --def $(PNR_DIR)/final.def --lef-dir $(KIT_LEF) \
+	  --map $(UNITS_DIR)/final_units.tsv > $(UNITS_DIR)/final_cells.txt
+
+.PHONY: unit-cells unit-cells-final
+unit-cells: $(UNITS_DIR)/synth_cells.txt
+	cat $<
+unit-cells-final: $(UNITS_DIR)/final_cells.txt
+	cat $<
+
+# Picture of the final layout's cells by unit, for the README
+doc/hunan_pce_units.png: $(PNR_DIR)/final.def $(UNITS_DIR)/final_units.tsv flow/unit_picture.py
+	$(PYTHON_EXE) flow/unit_picture.py --def $(PNR_DIR)/final.def \
+	  --units $(UNITS_DIR)/final_units.tsv --lef-dir $(KIT_LEF) --out $@
+
+.PHONY: unit-picture
+unit-picture: doc/hunan_pce_units.png

@@ -116,11 +116,15 @@ block.
        instances, not the stated 48,000.
      - medium
      - NUM_BEAMS is settled at the first synthesis, and the outline is then
-       derived from the netlist at that value. The estimate is 48,400
-       instances before scan and repair. The first synthesis settled
-       NUM_BEAMS at 7.
+       derived from the netlist at that value. The first synthesis settled
+       NUM_BEAMS at 7. The planned size is no longer the estimate of 48,400
+       instances but the count of the final synthesis, 58,623 standard
+       cells and eight macros before scan (run r08). The inverters behind
+       the QN-only flops and the scheduler make most of the difference (the
+       hunan_pce specification, section 10.1).
      - Synthesis cell counts at 7 and 8 beams (59,119 and 62,419 before
-       scan), utilization check of the placed design
+       scan), cells per unit of the final synthesis, utilization check of
+       the placed design
    * - R10
      - The macros have a typical view only. A view 1.4 times slower at SS
        makes the buffer read about 530 ps before derating, and write hold

@@ -605,6 +605,67 @@ derived from that netlist, as recorded in the run records, with the height
 rounded to whole rows (0.27 um) and the width to whole sites (0.054 um).
 The outline is then fixed.
 
+The planned size of the block is the count of its final synthesis, 58,623
+standard cells and eight macros before scan insertion (run r08). It
+replaces the estimate of 47,100 cells at seven beams (48,400 at eight) that
+this specification gave before the first synthesis. The cells of each unit
+are given in the following table, beside that estimate.
+
+=========================== ====== ====== ====== ========= ====== ========
+Unit                        Copies Cells  Flops  Inverters Other  Estimate
+=========================== ====== ====== ====== ========= ====== ========
+Input port                  1      2,422  741    811       870    2,000
+Write queue                 7      10,808 5,684  1,011     4,113  9,100
+Buffer port                 7      205    0      5         200    --
+Context                     1      1,764  540    571       653    1,500
+Scheduler                   1      9,427  1,704  1,918     5,805  4,000
+Lane                        4      28,469 4,840  6,363     17,266 28,000
+Output port                 4      3,356  564    1,071     1,721  1,000
+Pass-through                1      2,048  1,024  1,024     0      1,300
+Clocks and resets           1      107    38     29        40     200
+Scan outputs at the top     1      17     0      0         17     --
+Total                              58,623 15,135 12,803    30,685 47,100
+=========================== ====== ====== ====== ========= ====== ========
+
+The units are counted by ``make unit-cells``. Registers keep the names of
+their units through synthesis. An unnamed inverter or buffer that reads a
+register is counted with that register, and other unnamed logic with the
+unit whose registers, macro pins and ports its fan-out reaches. Of the
+43,452 unnamed cells, 97 other logic cells reach more than one unit. They
+are counted with the one of those units that also drives them, or else
+with the unit of most of their loads.
+
+The netlist lies 11,523 cells above the estimate, for two main reasons.
+Synthesis uses only flops with a scan twin, and these have only a QN
+output, while every register keeps its polarity. More than half of the
+registers (8,323 of 15,135) are therefore followed by an inverter, which
+the estimate allowed for in few places. The netlist has 12,803 inverters
+in all. The inverters behind the flops alone take the pass-through from
+1,024 flops to 2,048 cells.
+
+The scheduler has 9,427 cells against 4,000. Its 28 symbol-start records
+each hold a 16-bit start index and slot reference (896 flops), and its 21
+window trackers and ten guard terms each subtract 16-bit sample indexes in
+every cycle, the guard terms after selecting the write index of their beam
+out of seven. Each output port selects one of four 137-bit queue entries,
+which takes about 840 cells against the 250 estimated.
+
+The routed netlist of run r08 holds 58,093 cells of the units, since timing
+repair remapped some of their gates, and the cells that the layout adds.
+These are given in the following table.
+
+================================ ======
+Cells added by the layout        Count
+================================ ======
+Hold buffers                     6,884
+Repair buffers                   4,793
+Port buffers                     690
+Clock tree buffers               525
+Gates remapped by timing repair  387
+Scan output gates                16
+Total                            13,295
+================================ ======
+
 10.2 Placement
 --------------
 
