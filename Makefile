@@ -241,6 +241,18 @@ check-flavors:
 	  > $(CHECK_DIR)/flavors.log 2>&1 || { grep -E '^(FAIL|PASS|      )' $(CHECK_DIR)/flavors.log; exit 1; }
 	@grep -E '^(PASS|FAIL|Layout|      |[0-9]+ passed)' $(CHECK_DIR)/flavors.log
 
+# Registers on the multicycle paths between clocks against the register
+# table of the specification. The log also lists every startpoint and
+# endpoint.
+.PHONY: check-exceptions
+check-exceptions:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_EXCEPTIONS_DEF=$(CHECK_LAYOUT) $(LAYOUT_TIMEOUT) $(OPENROAD) -exit scripts/check_exceptions.tcl \
+	  > $(CHECK_DIR)/exceptions.log 2>&1 || \
+	  { grep -E '^(FAIL|PASS|Layout|Constraints|      |[0-9]+ passed)' $(CHECK_DIR)/exceptions.log; \
+	    echo "exceptions: failed, see $(CHECK_DIR)/exceptions.log"; exit 1; }
+	@grep -E '^(PASS|FAIL|Layout|Constraints|      |[0-9]+ passed)' $(CHECK_DIR)/exceptions.log
+
 # Clock insertion, skew and clock-path slew at each corner and mode
 CLOCK_CASES := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(corner)-$(mode)))
 CLOCK_SPEF  := $(CHECK_DIR)/clocks/$(notdir $(basename $(CHECK_LAYOUT))).spef

@@ -124,13 +124,15 @@ set_false_path -hold -from $reset_inputs
 # single-cycle paths and take no exception. Core registers that clk_d2 reads
 # load only in even cycles, so they never change on a clk_d2 edge.
 
-# clk_d2 to clk_core: the core registers that read the clk_d2 domain (write
-# queue pointers and entries, the configuration command and the clk_d2 reset
-# state) load only at the end of a core cycle with an odd phase, two core
-# cycles after the clk_d2 edge. The write pointer and entry checks of
-# pce_write_queue, the command checks of pce_context and d2_state_taken_odd
-# in pce_resets assert it. The multiplier counts capture (clk_core) cycles,
-# so -end, and the hold check returns to the launch edge.
+# clk_d2 to clk_core: the core registers that read the write queue pointer,
+# the configuration command or the clk_d2 reset state load only at the end
+# of a core cycle with an odd phase, two core cycles after the clk_d2 edge.
+# Those that read a write queue entry use it only after the pointer has
+# been published so, and the entry holds until it has been read. The write
+# pointer and entry checks of pce_write_queue, the command checks of
+# pce_context and d2_state_taken_odd in pce_resets assert it. The
+# multiplier counts capture (clk_core) cycles, so -end, and the hold check
+# returns to the launch edge.
 set_multicycle_path -setup 2 -end -from [get_clocks clk_d2] -to [get_clocks clk_core]
 set_multicycle_path -hold  1 -end -from [get_clocks clk_d2] -to [get_clocks clk_core]
 

@@ -138,7 +138,7 @@ kinds, which the constraints time as stated.
 ================== ===================================================================================================================== =========================
 Direction          Rule                                                                                                                  Timing
 ================== ===================================================================================================================== =========================
-clk_d2 to clk_core The core register is loaded only in cycles with c odd, the last core cycle of a clk_d2 cycle                          Multicycle, 2 core cycles
+clk_d2 to clk_core The core register takes the source only in cycles with c odd, or reads a write queue entry that was published so       Multicycle, 2 core cycles
 clk_core to clk_d2 The source register is loaded only in cycles with c even, so it never changes on a clk_d2 edge                        Single cycle, 1 ns
 clk_core to clk_d4 The source register is loaded only at the end of cycles with c = 0, or holds a queue entry that is published that way Multicycle, 3 core cycles
 clk_d4 to clk_core The source register changes on any d4 edge                                                                            Single cycle, 1 ns
@@ -153,8 +153,15 @@ see the new value one clk_d2 cycle before the hardware does.
 
 The clk_d2 to clk_core rule covers the write queues' entries and write
 pointer, the configuration command to the context and the reset state of
-the clk_d2 domain. A core register that reads any of these loads only when
-c is odd. The clk_core to clk_d4 rule covers the lanes' output queue
+the clk_d2 domain. A core register that reads the write pointer, the
+command or the reset state loads only when c is odd. The registers that
+read a write queue entry (buf_wdata, rec_set and rec_dist in every cycle,
+rec_valid and slot_reference at a launch) use it only after the write
+pointer has published it in a cycle with c odd, and the entry does not
+change until it has been read, so every value that they pass on has been
+stable for at least two core cycles. In other cycles they may take an
+entry while it changes, and that value is never used, because buf_we and
+rec_valid are 0 then. The clk_core to clk_d4 rule covers the lanes' output queue
 entries and published write pointers, and the reset state of the clk_core
 domain seen from clk_d4. An output queue entry is written at any edge but
 is published, by loading the published write pointer at the end of a cycle
@@ -841,33 +848,138 @@ trees, and SLVT cells must stay below 25% of the instances.
 Every path between clk_core and a divided clock is timed. Two directions
 are multicycle paths behind an enable that the divider phase gives, and the
 other two (clk_core to clk_d2, clk_d4 to clk_core) are single-cycle paths
-of 1 ns with no exception. The exceptions are given in the following table,
-with the RTL assertions that back them (section 4.3 states the rules).
+of 1 ns with no exception. The two exceptions are given in the following
+table, and section 4.3 states their rules.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 30 40
+   :widths: 20 35 45
 
    * - From, to
      - Timing
-     - Enable and sources
-     - Assertions
+     - Enable
    * - clk_d2 to clk_core
      - Setup 2 clk_core cycles at the capturing end, hold 1
-     - A core register loads from a clk_d2 source only when core_phase is
-       odd. Sources are the write queue entries and write pointer, the
-       configuration command and the reset state of the clk_d2 domain.
-     - The load enable of every such core register is 0 when core_phase is
-       even. core_phase is 0 exactly in the cycles that start with a rising
-       edge of both divided clocks.
+     - A core register takes a clk_d2 source only when core_phase is odd,
+       or reads a write queue entry after the write pointer has published
+       it in such a cycle.
    * - clk_core to clk_d4
      - Setup 3 clk_core cycles at the launching end, hold 2
-     - oq_wptr and the reset state of the clk_core domain seen from clk_d4
-       change only at the end of a cycle with core_phase 0. An oq_entry is
-       written before oq_wptr publishes it.
-     - oq_wptr and the published reset state change only at the end of a
-       cycle with core_phase 0. An oq_entry between oq_rptr and oq_wptr does
-       not change. core_phase agrees with the divided clocks as above.
+     - A source changes only at the end of a cycle with core_phase 0, or is
+       an output queue entry that oq_wptr publishes that way.
+
+core_phase is 0 exactly in the cycles that start with a rising edge of both
+divided clocks, which ``d2_rise_even``, ``d4_rise_zero`` and
+``phase_zero_both_high`` in pce_clocks assert.
+
+Every register at either end of a path of these exceptions is named in the
+following table, with the enable that limits when it changes or is taken
+and the RTL assertion that backs it. Names are those of the flat netlist,
+without bit indexes and with [*] for a beam, lane or entry index. An
+assertion without a label is named by the comment above it. The exception
+check (``make check-exceptions``) reads this table, lists every startpoint
+and endpoint of both exceptions on the routed layout, and fails on a
+register that the table does not name and on a row that matches none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 34 26 20
+
+   * - Exception
+     - Side
+     - Registers
+     - Enable
+     - Assertion
+   * - clk_d2 to clk_core
+     - source
+     - ``g_beam[*].u_write_queue.write_pointer``
+     - Taken only by published_pointer
+     - Write pointer steady when loaded, in pce_write_queue
+   * - clk_d2 to clk_core
+     - capture
+     - ``g_beam[*].u_write_queue.published_pointer``
+     - publish, which is core_phase odd
+     - Write pointer steady when loaded, in pce_write_queue
+   * - clk_d2 to clk_core
+     - source
+     - ``g_beam[*].u_write_queue.g_entry[*].data``,
+       ``g_beam[*].u_write_queue.g_entry[*].mask``,
+       ``g_beam[*].u_write_queue.g_entry[*].set``,
+       ``g_beam[*].u_write_queue.g_entry[*].slot_start``,
+       ``g_beam[*].u_write_queue.g_entry[*].sym_start``
+     - Written only while the write pointer has not published the entry
+     - Entry steady while read, in pce_write_queue
+   * - clk_d2 to clk_core
+     - capture
+     - ``g_beam[*].u_write_queue.buf_wdata``,
+       ``g_beam[*].u_write_queue.rec_valid``,
+       ``g_beam[*].u_write_queue.rec_set``,
+       ``g_beam[*].u_write_queue.rec_dist``,
+       ``g_beam[*].u_write_queue.slot_reference``
+     - launch, which reads only a published entry. buf_wdata, rec_set and
+       rec_dist load in every cycle and count only with buf_we or
+       rec_valid.
+     - Entry steady while read, in pce_write_queue
+   * - clk_d2 to clk_core
+     - source
+     - ``u_input_port.cfg_valid``, ``u_input_port.beat_data``,
+       ``u_input_port.beat_set``, ``u_input_port.beat_beam``
+     - Held for a whole clk_d2 cycle and taken only when core_phase is odd
+     - Command steady when taken, in pce_context
+   * - clk_d2 to clk_core
+     - capture
+     - ``u_context.ram_ce``, ``u_context.ram_we``, ``u_context.ram_addr``,
+       ``u_context.ram_word``, ``u_context.ram_enable``,
+       ``u_context.issued``, ``u_context.last_lane``
+     - capture, which is cfg_valid with core_phase odd. The lane read grant
+       yields to it.
+     - Command steady when taken, in pce_context
+   * - clk_d2 to clk_core
+     - source
+     - ``u_resets.u_d2_sync.u_stage2``
+     - Released at a clk_d2 edge
+     - ``d2_state_stable`` in pce_resets
+   * - clk_d2 to clk_core
+     - capture
+     - ``u_resets.d2_seen``
+     - core_phase odd
+     - ``d2_state_taken_odd`` in pce_resets
+   * - clk_core to clk_d4
+     - source
+     - ``g_lane[*].u_lane.oq_wptr``
+     - Loaded only at the end of a cycle with core_phase 0
+     - ``wptr_phase`` in pce_lane
+   * - clk_core to clk_d4
+     - source
+     - ``g_lane[*].u_lane.entry_data``, ``g_lane[*].u_lane.entry_flags``,
+       ``g_lane[*].u_lane.entry_beam``, ``g_lane[*].u_lane.entry_group``,
+       ``g_lane[*].u_lane.entry_first``, ``g_lane[*].u_lane.entry_last``
+     - Written only while oq_wptr has not published the entry
+     - ``open_unpublished`` and ``fill_unpublished`` in pce_lane
+   * - clk_core to clk_d4
+     - source
+     - ``u_resets.d4_rst``, ``u_resets.d4_port_en``
+     - Loaded only at the end of a cycle with core_phase 0
+     - ``d4_reset_published`` and ``d4_enable_published`` in pce_resets
+   * - clk_core to clk_d4
+     - capture
+     - ``g_lane[*].u_output_port.tdata``,
+       ``g_lane[*].u_output_port.tlast``,
+       ``g_lane[*].u_output_port.tuser``
+     - load, which takes only an entry between oq_rptr and oq_wptr
+     - ``open_unpublished`` and ``fill_unpublished`` in pce_lane
+   * - clk_core to clk_d4
+     - capture
+     - ``g_lane[*].u_output_port.oq_rptr``,
+       ``g_lane[*].u_output_port.tvalid``
+     - Compared with oq_wptr and gated by d4_port_en and d4_rst, all of
+       which change only at the end of a cycle with core_phase 0
+     - ``wptr_phase`` in pce_lane, ``d4_reset_published`` and
+       ``d4_enable_published`` in pce_resets
+
+No scan path appears between the clocks in func mode, since scan_en and
+scan_mode are held at 0, and no core_phase or clock gate enable register
+lies on a path of either exception.
 
 The hold settings move each hold check back to the edge that a
 single-cycle path would check, so hold at the crossings depends on the

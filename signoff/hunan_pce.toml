@@ -71,3 +71,14 @@ from   = ["rst_d4_n"]
 to     = ["u_resets.u_d4_sync.u_stage1", "u_resets.u_d4_sync.u_stage2"]
 modes  = ["func"]
 reason = "asynchronous reset, released through the two-stage synchronizer of its domain"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The write pointer of a write queue published in even core cycles, which
+# breaks the clk_d2 to clk_core multicycle path; only the RTL assertion on
+# the pointer sees it in zero-delay simulation
+[[fault]]
+patch = "tests/faults/write_pointer_even_phase.patch"
+fails = "bench"
