@@ -83,6 +83,7 @@ eq: $(EQ_DIR)/synth.pass
 # The layout stages read NETLIST and may set LAYOUT_NETLIST to the netlist
 # with scan chains that the layout equivalence check takes.
 -include flow/flow.mk
+-include flow/views.mk
 
 LAYOUT_NETLIST ?= $(BUILD)/pnr/$(TOP).v
 
@@ -298,14 +299,14 @@ FINAL_DEF     ?= $(PNR_DIR)/final.def
 
 # Each project check runs on the final layout, and its result is judged
 # against signoff/pending under the check's name.
-SIGNOFF_CHECKS := floorplan flavors clocks scan reset-sync
+SIGNOFF_CHECKS := floorplan flavors exceptions clocks scan reset-sync views
 FINAL_CHECKS   := CHECK_NETLIST=$(FINAL_NETLIST) CHECK_LAYOUT=$(FINAL_DEF) CHECK_WIRES=extracted \
                   CHECK_PLACED_DEF=$(FINAL_DEF)
 
 # The command runs on a line of its own, so that make -n only prints it.
 # SIGNOFF_FLAGS may add --record or --release.
 .PHONY: signoff
-signoff: gds route-gates eq-layout eq-final
+signoff: gds route-gates eq-layout eq-final views
 	@mkdir -p $(CHECK_DIR)
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || status=$$?; \
 	echo $$status > $(CHECK_DIR)/signoff.status
