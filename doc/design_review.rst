@@ -133,8 +133,10 @@ block.
      - medium
      - Budgets use the 10% derate of the macros and keep room for the
        slower view. The buffer macros are clocked about 50 ps early, which
-       cuts the padding to 55 ps, and the padding is counted in the
-       estimate of 50,000.
+       cuts the padding to 55 ps. The routed netlist of run r08 holds
+       6,884 hold buffers in all, which the planned size of the final
+       synthesis does not count (the hunan_pce specification, section
+       10.1).
      - Placed and routed timing at SS and FF on the queue-to-macro and
        macro-to-lane paths, with the count of hold buffers
    * - S1

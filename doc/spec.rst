@@ -417,9 +417,10 @@ At FF the data must not reach a macro pin before the macro hold (55 ps)
 plus the hold uncertainty (10 ps) and the skew (40 ps), counted from the
 macro clock. The macro clock leads by 50 ps, so every path from a queue
 register to one of the 364 macro inputs (7 macros of 39 data, 11 address,
-chip enable and write enable pins) needs at least 55 ps of delay. The
-padding for this is about 1,400 instances and is counted in the estimate of
-50,000.
+chip enable and write enable pins) needs at least 55 ps of delay. This
+padding was estimated at about 1,400 instances. The routed netlist of run
+r08 holds 6,884 hold buffers in all, for these paths and every other hold
+repair (section 10.1).
 
 8.5 Port budgets
 ----------------
