@@ -458,8 +458,27 @@ The input delays count from the clock of the register nearest the mean,
 and the timer gives no credit for the part of the tree that this clock
 shares with the capture flop's. The 5% on-chip variation on both clock
 paths, each about 290 ps long at SS, therefore comes off the window, about
-45 ps on each. With the 20 ps setup and hold time of the SLVT SDFHx4, the
-setup and hold slacks at SS add up to about 8 ps (run r08). After
+45 ps on each. The window at SS on the final layout is derived in the
+following table from the sign-off timing reports of run r08, in ps. Its
+setup and hold slacks are +2.4 and +5.6.
+
+=============================================== ======= ==============================
+Term                                            Window  Source
+=============================================== ======= ==============================
+clk_core period                                 1,000
+Input delay, maximum less minimum               -840    900 - 60
+Setup and hold uncertainty                      -40     30 + 10
+Setup and hold time of the capture flop         -20.3   22.1 - 1.8, SLVT SDFHx4
+Reference register clock, late less early       -44.7   291.6 - 246.9
+Capture flop clock, late less early             -44.4   313.9 - 269.5
+Port buffer and wire, late less early           -2.6    23.5 - 20.9
+Setup and hold slack together                   8.0     +2.4 and +5.6
+=============================================== ======= ==============================
+
+The two clock terms grow with the clk_core insertion delay, by about 0.1
+ps for each ps of it. A faster core tree would widen the window, but it
+would open the skew between clk_core and the divided clocks at the
+crossing registers by as much (run r10). After
 detailed routing, the port buffer on sync_in and the buffer on the capture
 clock are set to the pair of threshold flavours that leaves the most slack
 on the nearer side. Each corner and mode is timed for this in a session of its own,
