@@ -40,7 +40,26 @@ scan_clk    100 MHz   Port. Every flop in scan shift
 
 The insertion delay inside the block is at most 350 ps on clk_core and 420
 ps on the divided clocks, from the clk_core pin (the hunan_pce
-specification, section 8.1).
+specification, section 8.1). The measured delays of the signed-off layout
+are given in the following table, in ps. Register arrivals are midway
+between early and late, without on-chip variation, and the insertion delay
+is the latest arrival with it. The top balances the clock of its interface
+registers to the middle of the register arrivals of the port's clock.
+
+========= ============= ========= ============= ========= ============= =========
+Clock     SS registers  SS        TT registers  TT        FF registers  FF
+                        insertion               insertion               insertion
+========= ============= ========= ============= ========= ============= =========
+clk_core  261 to 292    314       199 to 222    238       163 to 183    196
+clk_d2    316 to 337    365       243 to 258    279       203 to 217    234
+clk_d4    333 to 344    370       257 to 266    286       215 to 225    241
+========= ============= ========= ============= ========= ============= =========
+
+The buffer and context macros are clocked about 40 ps ahead of the core
+registers (224 to 227 ps at SS). In shift mode scan_clk reaches the three
+trees within 317 ps at SS. The figures come from the clock script of run
+r08 (``make check-clocks`` on the final layout), which gives every corner
+and mode.
 
 2.2 Sync and the phase of the divided clocks
 --------------------------------------------
@@ -66,6 +85,34 @@ block's registers (the hunan_pce specification, section 8.5). The ports on
 clk_d2 and clk_d4 are timed against the divided clock of the same phase at
 the boundary, so the top must clock the neighbours' interface registers
 from trees that match the block's insertion delay.
+
+2.3 sync_in timing
+------------------
+
+sync_in is captured by one flop next to its pin on the west edge, clocked
+near the clk_core register mean. The top has 900 ps of the 1,000 ps cycle
+for the pulse, and must hold it for 60 ps after the edge, both counted from
+the mean clk_core arrival at the block's registers. Inside the block the
+window is narrow, because the on-chip variation of two clock paths of
+about 290 ps comes off it. Its budget is given in the following table at
+SS, in ps, from the sign-off timing reports of run r08.
+
+=============================================== =======
+Term                                            Window
+=============================================== =======
+clk_core period                                 1,000
+Input delay, 900 maximum less 60 minimum        -840
+Setup and hold uncertainty                      -40
+Setup and hold time of the capture flop         -20.3
+On-chip variation of the two clock paths        -89.1
+Port buffer and wire, late less early           -2.6
+Setup and hold slack together                   8.0
+=============================================== =======
+
+The block leaves +2.4 ps of setup and +5.6 ps of hold at SS, and +5.7 ps of
+hold at FF, so the 900 ps and 60 ps bounds must be met with no margin
+taken from the block. The pulse must reach every engine and neighbour in
+the same clk_core cycle (section 2.2).
 
 3 Reset and start-up
 ====================
@@ -220,23 +267,156 @@ is not one of the timed modes, and its timing is not signed off.
 8 Hand-off views
 ================
 
-The block is handed off in the views given in the following table. The
-Makefile builds all of them from a clean checkout.
+The block is handed off in the views given in the following table.
+``make views`` builds them in build/views from the final routed layout
+(``VIEWS_LAYOUT`` names another layout folder), ``make signoff`` builds
+them too, and ``make check-views`` reads the timing views back. The
+abstract is also committed as views/hunan_pce.lef, and the sign-off
+command compares it with each rebuild.
 
-========= ====================================================================
-View      Content
-========= ====================================================================
-GDS       Layout of the block, merged with the kit's standard-cell layouts
-LEF       Abstract with the outline, pins, routing obstructions on M1 to M7 and the power pins
-Liberty   Timing model of the block, one for each mode (func and shift) at SS and at FF
-Netlist   Verilog netlist of the routed block, with scan chains and clock trees
-SPEF      Parasitics extracted from the routed block
-SDC       Constraints of each mode, with the port budgets and the exceptions between clocks
-========= ====================================================================
+================================ ==========================================================
+File                             Content
+================================ ==========================================================
+hunan_pce.gds                    Layout of the block, merged with the kit's standard-cell layouts
+hunan_pce.lef                    Abstract, 289.602 x 231.66 um, with the signal pins on M4 to M6 at their edges, every layer blocked over the whole block, and VDD and VSS on the M9 straps
+hunan_pce_MODE_CORNER.lib        Timing model for func and shift mode at SS, TT and FF (six files)
+hunan_pce.v                      Routed netlist with scan chains, clock trees and repair buffers, without taps and fill
+hunan_pce_CORNER.spef            Parasitics of the routed layout for SS, TT and FF
+hunan_pce_MODE.sdc               Constraints of func and shift mode, self-contained
+================================ ==========================================================
+
+The kit gives one set of extraction rules, so the three SPEF files hold one
+extraction of the routed DEF under each corner's name. It is made by
+OpenROAD's extractor, which sign-off also uses. The constraints are written
+by the router's timer from the mode's constraints file without its
+set_driving_cell line, because the top drives the ports with its own cells.
+Their port delays count from the register that the SS session finds
+nearest the mean clock arrival, named as the reference pin. The LEF and
+Liberty files carry no date or path, so a rebuild from the same layout
+gives the same files.
 
 The kit has no layout of the macros, and gives them a typical timing view
-only. The Liberty models and
-every timing figure that passes through a macro are therefore estimates,
-derated by 10% at sign-off. The timing exceptions in the SDC, between
-clocks and at the ports, are listed in the hunan_pce specification,
-section 12.
+only. The Liberty models and every timing figure that passes through a
+macro are therefore estimates, derated by 10% at sign-off. The timing
+exceptions in the SDC, between clocks and at the ports, are listed in the
+hunan_pce specification, section 12.
+
+8.1 Timing models
+-----------------
+
+Each model is written in a session of its own corner and mode, from the
+routed database with that corner's parasitics and the mode's constraints
+without set_driving_cell. With several corners loaded, the fast model would
+take the slow clock-to-output delays, and with the driving cell every arc
+would include the delay of the clock port's buffer. The models contain the
+following arcs.
+
+=================== ==================================================================
+Arc                 Content
+=================== ==================================================================
+Setup and hold      Every input against the rising edge of clk_core (scan_clk in shift), by input slew and clock slew
+Clock to output     Every output from the rising clock edge, earliest and latest, by clock slew and load
+Clock tree path     Earliest and latest insertion delay of the clock inside the block
+Port capacitance    Load of every port inside the block
+=================== ==================================================================
+
+clk_d2 and clk_d4 are made inside the block, so the model relates the
+ports of those clocks to clk_core, and their arcs hold the divider and tree
+delays. The arcs do not hold the period of the divided clock, so the top
+must time the ports of clk_d2 and clk_d4 over 2 and 4 clk_core cycles, for
+example by multicycle paths at the block's pins. This has not been run at a
+top.
+
+The setup and hold values of the inputs already hold the 5% derate of the
+block's constraints. The clock-to-output arcs do not, and take the top's
+derate as any cell's arc does. A top that derates the model's checks again
+counts the derate twice.
+
+The reset inputs are bounded in the block's constraints to 1,000 ps from
+the pin to the synchronizers' clears, without the clock latency
+(set_max_delay -ignore_clock_latency). A model can only write that bound
+as a check against clk_core that counts the clock latency, which would
+allow the reset 170 to 310 ps more than the bound, so the models carry no
+arc from the reset inputs. The bound stays in the SDC, and the top must
+apply it to the reset pins with a set_max_delay of its own, less the delay
+inside the block (at most 15.7 ps at SS, 11.7 at TT and 10.1 at FF). The
+model carries no multicycle path between clocks either, since those of
+the block join internal registers only.
+
+8.2 Read-back check
+-------------------
+
+``make check-views`` links the abstract and each model in a generated top
+that brings every port of the block out, and compares the model's arcs with
+flat timing of the routed netlist, with the same parasitics and
+constraints, port by port. Both sides see ideal input slews, the mode's
+output load and derates, no clock uncertainty and input and output delays
+of 0 on the clock port's clock. An arc passes within 5 ps or 2% of its
+value, whichever is larger. The check fails on a missing view, a port
+missing in the model or the abstract, a pin off the outline, a missing arc,
+a difference beyond that tolerance and a model arc from a reset input, and
+ends with the number passed and failed.
+
+The worst differences on the signed-off layout of run r08, model less
+flat in ps, are given in the following table with the number of arcs of
+each class. The last column gives the reset inputs' delay inside the
+block, which the model leaves to the top.
+
+======== ================ =============== ============== ============== ============
+Case     Setup            Hold            Output late    Output early   Reset inside
+======== ================ =============== ============== ============== ============
+func SS  +5.24 (653)      +0.16 (669)     +0.71 (1,065)  -1.13 (1,065)  15.7
+func TT  -4.19 (653)      +0.09 (669)     +0.48 (1,065)  -0.82 (1,065)  11.7
+func FF  -4.28 (653)      +0.03 (669)     +0.37 (1,065)  -0.71 (1,065)  10.1
+shift SS +5.23 (669)      +0.16 (669)     +0.73 (1,081)  -1.06 (1,081)  15.7
+shift TT -4.19 (669)      +0.09 (669)     +0.78 (1,081)  -0.82 (1,081)  11.7
+shift FF -4.29 (669)      +0.03 (669)     +0.65 (1,081)  -0.71 (1,081)  10.1
+======== ================ =============== ============== ============== ============
+
+All other arcs lie within 1.2 ps of flat timing. The setup arcs beyond
+1.2 ps belong to the inputs with the longest nets (s_axis_tvalid and
+mN_axis_tready), where the model's tables at the smallest input slew stand
+4 to 5 ps off. In func mode the scan outputs are held at 0 and have no arcs.
+
+9 Power and supplies
+====================
+
+The block has one supply, VDD and VSS, at 0.70 V typical. Its pins are the
+M9 straps of its grid, 1.6 um wide and 229.5 um long, 41 of each net at a
+pitch of 7.2 um, VDD and VSS in turn, and the abstract gives them as the
+supply pins. The top must connect every strap along its length from its
+own grid above M9. The figures of run r08 are given in the following
+table.
+
+======================================== ================================================
+Figure                                   Value
+======================================== ================================================
+Power at TT, sustained workload          61.0 mW, of which the macros 10.9 mW
+Static drop on the block's grid          1.12% (7.9 mV) on VSS, fed over all M9 straps
+Limit on the block's drop                3% on each rail
+======================================== ================================================
+
+The power comes from the sign-off command's simulated workload of the
+testbench at 1.0 GHz, without cell delays, so glitch power is left out. The
+kit has no power view of the macros, and their share is the estimate of
+the hunan_pce specification, section 10.5. The drop of the chip's grid
+down to M9 comes on top of the block's.
+
+10 Known weaknesses
+===================
+
+The following table lists what the signed-off layout leaves narrow or
+unchecked, and what the top must allow for.
+
+==================================== ============================================================
+Weakness                             What it means for the top
+==================================== ============================================================
+sync_in window of 8 ps at SS         The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 2.3)
+Crossing skew 75.7 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+Macro timing views typical only      Paths through the macros are estimates, derated by 10%
+Reset bound not in the models        The top applies the reset inputs' set_max_delay itself (section 8.1)
+Models relate all ports to clk_core  The top times clk_d2 and clk_d4 ports over 2 and 4 clk_core cycles (section 8.1)
+One set of extraction rules          The three SPEF files are one extraction, and the sign-off corners differ only in their cells
+Capture mode not timed               Scan capture at 100 MHz has no signed-off timing (section 7)
+DRC sampled                          Each sign-off draw checks 140 of the die's 696 windows of 10 um
+==================================== ============================================================
