@@ -129,22 +129,29 @@ input must be held low for at least 32 clk_core cycles while the dividers
 run. sync_in may be pulsed while any reset is asserted, and acts the same
 as without a reset.
 
-The ports behave as follows while a reset is in progress. The figures are
-those of the hunan_pce interface document, section 7.2.
+The ports behave as follows while a reset is in progress, counted from
+edge R, the first clock edge that samples any reset input low. The exact
+figures and their conditions are those of the hunan_pce interface
+document, section 7.2, and the testbench checks them cycle by cycle.
 
 =============== ==============================================================
 Port            Behaviour
 =============== ==============================================================
-s_axis_tready   Falls on a clk_d2 edge within 8 clk_core cycles of a reset input falling, and no beat is accepted while the engine is in reset
-mN_axis_tvalid  Falls on a clk_d4 edge within 12 clk_core cycles, and a group symbol in progress is cut off without its last beat
+s_axis_tready   0 from the second clk_d2 edge after edge R (three or four clk_core cycles), until the release
+mN_axis_tvalid  0 from the second clk_d4 edge after edge R (five to eight clk_core cycles). A waiting beat stays valid and unchanged up to that edge, and a group symbol in progress is then cut off without its last beat
 pt_out          Unaffected
 scan_out        0 while scan_mode is 0
 =============== ==============================================================
 
-A beat accepted before s_axis_tready falls may be lost. After all resets
-are released, s_axis_tready rises within 48 clk_core cycles. The FFT must
-drop a group symbol that was cut off, and takes the next one from its first
-beat (tuser[7] at 1).
+A beat accepted on or before the second clk_d2 edge after edge R may be
+lost. After the release, s_axis_tready rises on the 17th clk_d2 edge after
+the first clk_d2 edge that samples rst_core_n high, the 18th after the one
+that samples rst_d2_n high, or the 19th after the first clk_d4 edge that
+samples rst_d4_n high, whichever is latest. With all three released
+together that is 38 to 41 clk_core cycles. These figures hold while the
+dividers run in the phase that the sync pulse set. The FFT must drop a
+group symbol that was cut off, and takes the next one from its first beat
+(tuser[7] at 1).
 
 3.2 Start-up sequence
 ---------------------

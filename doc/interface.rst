@@ -262,6 +262,13 @@ The FFT may hold mN_axis_tready low for any time. The block then stops
 reading the buffers for that output and, once the buffers fill, stops
 accepting input beats (section 6.2). No sample is lost.
 
+The number of idle clk_d4 cycles between beats, and between the last beat of
+one group symbol and the first beat of the next, is not fixed. It depends on
+the buffer writes, which take a buffer before its reads, on the grants and
+on the other lanes, so the FFT must take beats by the handshake alone. The
+rate that the outputs sustain together is given in the specification,
+section 9.
+
 6 Sharing and ordering
 ======================
 
@@ -336,20 +343,51 @@ rst_d4_n        The same
 All three       The same
 =============== ==================================================================
 
-The ports behave as follows while a reset is in progress.
+The reset inputs are asynchronous, so an input that changes close to a
+clock edge may be taken at that edge or at the next one. The timing below is
+therefore counted from the first edge that samples an input at its new
+level. rst_core_n and rst_d4_n are sampled on every clk_core edge when they
+fall, and rst_d2_n on clk_d2 edges. Edge R is the first edge at which any
+reset input is sampled low. The ports then behave as given in the following
+table.
 
 ============== ==================================================================
 Port           Behaviour
 ============== ==================================================================
-s_axis_tready  Falls on a clk_d2 edge within 8 clk_core cycles of any reset falling, before the logic behind it is reset, and rises again no earlier than one clk_d2 cycle after the stream engine has left reset
-mN_axis_tvalid Falls on a clk_d4 edge within 12 clk_core cycles of any reset falling, and stays 0 until a new group symbol starts after reset
+s_axis_tready  0 from the second clk_d2 edge after edge R until the release. Up to that edge it follows the usual flow control.
+mN_axis_tvalid 0 from the second clk_d4 edge after edge R until a new group symbol starts after reset. Up to that edge the output runs as usual, and a beat that waits stays valid and unchanged.
 pt_out         Unaffected
 scan_out       0 while scan_mode is 0
 ============== ==================================================================
 
-A beat accepted before s_axis_tready falls may be lost by the reset. No
-beat is accepted while the stream engine is in reset. Each reset input must
-be held low for at least 32 clk_core cycles while the dividers run. After
-all resets are released, s_axis_tready rises within 48 clk_core cycles.
-The stream engine then starts from its reset state: the first beat accepted
-is taken as the first of its beam, with sample index 0.
+s_axis_tready is thus 0 three or four clk_core cycles after edge R, and
+mN_axis_tvalid five to eight cycles after it. A beat accepted on or before
+the second clk_d2 edge after edge R may be lost by the reset. No beat is
+accepted after that edge while the stream engine is in reset. Each reset
+input must be held low for at least 32 clk_core cycles while the dividers
+run.
+
+After the resets are released, s_axis_tready rises on a clk_d2 edge that
+each input fixes as given in the following table, counted from the first
+edge of the named clock at which that input is sampled high. When more than
+one input was low, the latest of their edges applies.
+
+========== ================================= ============================ ===============
+Input      Counted from                      s_axis_tready rises on       clk_core cycles
+========== ================================= ============================ ===============
+rst_core_n First clk_d2 edge with it at 1    17th clk_d2 edge after it    34
+rst_d2_n   First clk_d2 edge with it at 1    18th clk_d2 edge after it    36
+rst_d4_n   First clk_d4 edge with it at 1    19th clk_d2 edge after it    38
+========== ================================= ============================ ===============
+
+When all three inputs rise together, rst_d4_n gives the latest edge, 38 to
+41 clk_core cycles after the first clk_core edge at which they are high.
+The stream engine then starts from its reset state: the first beat
+accepted is taken as the first of its beam, with sample index 0.
+
+These figures hold while the dividers run in the phase of section 7.1, with
+no restart that changes the phase between the reset edge and the port edge.
+The start-up sequence of the hunan_pce integration notes (section 3.2) gives
+the sync pulse before the resets are released, so the figures also hold at
+start-up. Resets released before the first sync pulse end at an edge that
+depends on the state of the dividers at power-up.

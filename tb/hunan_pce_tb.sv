@@ -275,12 +275,33 @@ module hunan_pce_tb;
   longint episode_release;
   bit     episode_tready_fell;
   bit     episode_outputs_cut;
-  bit     episode_timed;
-  int     episode_rise_limit;
   int     accepted_in_fall_window;
   int     episodes;
   bit     first_access_due;
   int     first_accesses;
+
+  // Reset timing at the ports
+  localparam int ENGINE_RUNNING  = 0;
+  localparam int ENGINE_CUTTING  = 1;
+  localparam int ENGINE_HELD     = 2;
+  localparam int RELEASE_LOW     = -1;
+  localparam int RELEASE_UNTIMED = -2;
+
+  int     engine_state;
+  longint cut_edge;
+  int     cut_d2_edges;
+  int     cut_d4_edges;
+  bit     cut_ready_low;
+  bit     ready_low_in_reset;
+  longint d2_edges;
+  longint release_core;
+  longint release_d2;
+  longint release_d4;
+  logic   edge_tready [NUM_OUTPUTS];
+  int     timed_cuts;
+  int     held_into_cut;
+  int     timed_rises;
+  bit     startup_timed;
 
   // Checks in force
   bit     checks_on;
@@ -765,6 +786,9 @@ module hunan_pce_tb;
   endfunction
 
   function automatic logic next_ready(int n);
+    if (cut_ready_low) begin
+      return 1'b0;
+    end
     case (ready_mode[n])
       READY_ALWAYS: return 1'b1;
       READY_RANDOM: return rng.chance(ready_percent[n]);
@@ -805,20 +829,26 @@ module hunan_pce_tb;
   // Reset episodes
   // --------------------------------------------------------------------------
 
-  function automatic void begin_episode(bit timed);
+  function automatic void begin_episode();
     episode = 1'b1;
     episode_fall = cycle;
     episode_release = -1;
     episode_tready_fell = 1'b0;
     episode_outputs_cut = 1'b0;
-    episode_timed = timed;
-    episode_rise_limit = 48;
     accepted_in_fall_window = 0;
     hold_check_on = 1'b0;
     match_model = model;
     model = new();
     feed_model = 1'b0;
     episodes++;
+
+    // The FFT holds every beat from here to the cut, so each waiting beat shows how long the output runs
+    if (ready_low_in_reset) begin
+      cut_ready_low = 1'b1;
+      for (int n = 0; n < NUM_OUTPUTS; n++) begin
+        m_tready[n] = 1'b0;
+      end
+    end
   endfunction
 
   // Group symbols in progress are cut off, and the fresh model takes over
@@ -831,53 +861,165 @@ module hunan_pce_tb;
     episode_outputs_cut = 1'b1;
   endfunction
 
-  function automatic void watch_episode();
-    longint since_fall;
-    bit     released;
+  // The simulator may stop at the $error, so it carries the whole failure line
+  function automatic void timing_error(string message);
+    $error("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
+    fail(message);
+  endfunction
 
-    released = resets_released();
-    since_fall = cycle - episode_fall;
+  // Ordinal of the first clk_d2 edge at which the input is sampled high on its own clock's edges
+  function automatic longint next_release(logic level, bit sampled, longint reference);
+    if (level !== 1'b1) begin
+      return RELEASE_LOW;
+    end
+    if (reference == RELEASE_LOW && !phase_known) begin
+      return RELEASE_UNTIMED;
+    end
+    if (reference == RELEASE_LOW && sampled) begin
+      return d2_edges;
+    end
+    return reference;
+  endfunction
 
-    // Beats taken in the first 8 cycles may be lost, and none after
-    if (!released && since_fall >= 8) begin
+  function automatic bit release_untimed();
+    return release_core == RELEASE_UNTIMED || release_d2 == RELEASE_UNTIMED || release_d4 == RELEASE_UNTIMED;
+  endfunction
+
+  function automatic void engine_up();
+    engine_state = ENGINE_RUNNING;
+    if (episode) begin
+      episode = 1'b0;
+      hold_check_on = 1'b1;
+      first_access_due = 1'b1;
+    end
+  endfunction
+
+  // From edge R, the first that samples a reset low, to the second clk_d2 and clk_d4 edges after it
+  function automatic void watch_cut(bit d2_edge, bit d4_edge);
+    if (d2_edge) begin
+      cut_d2_edges++;
+    end
+    if (d4_edge) begin
+      cut_d4_edges++;
+    end
+
+    // Before the cut an output runs as usual, so a beat that waits stays
+    if (d4_edge && cut_d4_edges < 2) begin
+      for (int n = 0; n < NUM_OUTPUTS; n++) begin
+        if (pre_tvalid[n] === 1'b1 && edge_tready[n] === 1'b0) begin
+          if (m_tvalid[n] !== 1'b1) begin
+            timing_error($sformatf("m%0d_axis_tvalid fell on clk_d4 edge %0d after edge R of a reset (cycle %0d), expected to hold its beat until the second",
+                                   n, cut_d4_edges, cut_edge));
+          end
+          if (m_tdata[n] !== pre_tdata[n] || m_tlast[n] !== pre_tlast[n] || m_tuser[n] !== pre_tuser[n]) begin
+            timing_error($sformatf("output %0d changed a waiting beat on clk_d4 edge %0d after edge R of a reset (cycle %0d)",
+                                   n, cut_d4_edges, cut_edge));
+          end
+          held_into_cut++;
+        end
+      end
+    end
+
+    // Beats accepted up to this edge may be lost, and none after
+    if (cut_d2_edges >= 2) begin
       if (s_axis_tready !== 1'b0) begin
-        fail("s_axis_tready is not 0 from 8 clk_core cycles after a reset fell until the resets rise");
+        timing_error($sformatf("s_axis_tready is %b after clk_d2 edge %0d after edge R of a reset (cycle %0d), expected 0 from the second",
+                               s_axis_tready, cut_d2_edges, cut_edge));
       end
       if (!episode_tready_fell) begin
         episode_tready_fell = 1'b1;
-        $display("%0d beats accepted in the 8 cycles after the reset fell", accepted_in_fall_window);
+        $display("%0d beats accepted up to the second clk_d2 edge after the reset", accepted_in_fall_window);
         flush_input();
         feed_model = 1'b1;
       end
     end
 
-    if (!released) begin
-      if (episode_timed && since_fall >= 12) begin
-        for (int n = 0; n < NUM_OUTPUTS; n++) begin
-          if (m_tvalid[n] !== 1'b0) begin
-            fail($sformatf("m%0d_axis_tvalid did not fall within 12 clk_core cycles of a reset", n));
-          end
+    if (cut_d4_edges >= 2) begin
+      for (int n = 0; n < NUM_OUTPUTS; n++) begin
+        if (m_tvalid[n] !== 1'b0) begin
+          timing_error($sformatf("m%0d_axis_tvalid is %b after clk_d4 edge %0d after edge R of a reset (cycle %0d), expected 0 from the second",
+                                 n, m_tvalid[n], cut_d4_edges, cut_edge));
         end
-        if (!episode_outputs_cut) begin
-          cut_outputs();
+      end
+      cut_outputs();
+      cut_ready_low = 1'b0;
+      timed_cuts++;
+      engine_state = ENGINE_HELD;
+    end
+  endfunction
+
+  // s_axis_tready rises 17, 18 or 19 clk_d2 edges after the release of rst_core_n, rst_d2_n or rst_d4_n
+  function automatic void watch_release(bit d2_edge);
+    longint rise;
+
+    if (episode) begin
+      for (int n = 0; n < NUM_OUTPUTS; n++) begin
+        if (m_tvalid[n] !== 1'b0) begin
+          timing_error($sformatf("m%0d_axis_tvalid rose while the engine is in reset", n));
         end
+      end
+    end
+
+    if (!resets_released() || release_core == RELEASE_LOW || release_d2 == RELEASE_LOW ||
+        release_d4 == RELEASE_LOW) begin
+      if (episode && s_axis_tready !== 1'b0) begin
+        timing_error("s_axis_tready is not 0 while a reset is asserted");
       end
       return;
     end
 
-    if (!episode_outputs_cut) begin
-      cut_outputs();
+    // Released before the first sync pulse: startup applies its own bound
+    if (release_untimed()) begin
+      return;
     end
+
     if (episode_release < 0) begin
       episode_release = cycle;
     end
-    if (s_axis_tready === 1'b1) begin
-      episode = 1'b0;
-      hold_check_on = 1'b1;
-      first_access_due = 1'b1;
-    end else if (cycle - episode_release >= episode_rise_limit) begin
-      fail($sformatf("s_axis_tready did not rise within %0d clk_core cycles after the resets", episode_rise_limit));
+    rise = release_core + 17;
+    if (release_d2 + 18 > rise) begin
+      rise = release_d2 + 18;
     end
+    if (release_d4 + 19 > rise) begin
+      rise = release_d4 + 19;
+    end
+    if (d2_edge && d2_edges == rise) begin
+      if (s_axis_tready !== 1'b1) begin
+        timing_error($sformatf("s_axis_tready did not rise on clk_d2 edge %0d, expected from the releases at clk_d2 edges %0d, %0d and %0d of rst_core_n, rst_d2_n and rst_d4_n",
+                               d2_edges, release_core, release_d2, release_d4));
+      end
+      timed_rises++;
+      engine_up();
+    end else if (s_axis_tready !== 1'b0) begin
+      timing_error($sformatf("s_axis_tready rose on clk_d2 edge %0d, expected on edge %0d from the releases at clk_d2 edges %0d, %0d and %0d of rst_core_n, rst_d2_n and rst_d4_n",
+                             d2_edges, rise, release_core, release_d2, release_d4));
+    end
+  endfunction
+
+  // Reset inputs as sampled at the edge just passed
+  function automatic void watch_resets(bit d2_edge, bit d4_edge);
+    if (d2_edge) begin
+      d2_edges++;
+    end
+    release_core = next_release(rst_core_n, d2_edge, release_core);
+    release_d2 = next_release(rst_d2_n, d2_edge, release_d2);
+    release_d4 = next_release(rst_d4_n, d4_edge, release_d4);
+
+    case (engine_state)
+      ENGINE_RUNNING: begin
+        if (rst_core_n !== 1'b1 || rst_d4_n !== 1'b1 || (d2_edge && rst_d2_n !== 1'b1)) begin
+          if (!episode) begin
+            fail("a reset input fell outside a reset episode of the bench");
+          end
+          engine_state = ENGINE_CUTTING;
+          cut_edge = cycle;
+          cut_d2_edges = 0;
+          cut_d4_edges = 0;
+        end
+      end
+      ENGINE_CUTTING: watch_cut(d2_edge, d4_edge);
+      default: watch_release(d2_edge);
+    endcase
   endfunction
 
   // --------------------------------------------------------------------------
@@ -929,16 +1071,16 @@ module hunan_pce_tb;
       end
     end
 
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      edge_tready[n] = m_tready[n];
+    end
     if (phase_known && d2_edge) begin
       input_edge();
     end
     if (phase_known && d4_edge) begin
       output_edge();
     end
-
-    if (episode) begin
-      watch_episode();
-    end
+    watch_resets(d2_edge, d4_edge);
     if (no_ready_drop && s_axis_tready !== 1'b1) begin
       fail($sformatf("s_axis_tready fell while %s", ready_rule));
     end
@@ -1011,7 +1153,7 @@ module hunan_pce_tb;
     for (int t = 0; t <= last_rise; t++) begin
       if (t == core_fall || t == d2_fall || t == d4_fall) begin
         if (!episode) begin
-          begin_episode(1'b1);
+          begin_episode();
         end
       end
       if (t == core_fall) begin
@@ -1089,19 +1231,25 @@ module hunan_pce_tb;
       rst_core_n = 1'b1;
       rst_d2_n = 1'b1;
       rst_d4_n = 1'b1;
+      startup_timed = 1'b1;
       limit = 48;
     end
 
+    // Released while the dividers run, the rise is checked to the edge on the way
     reference = cycle;
     seen_low = !release_first;
-    while (!(seen_low && s_axis_tready === 1'b1)) begin
+    while (engine_state != ENGINE_RUNNING) begin
       if (s_axis_tready === 1'b0) begin
         seen_low = 1'b1;
       end
-      if (cycle - reference >= limit) begin
+      if (release_untimed() && seen_low && s_axis_tready === 1'b1) begin
+        $display("s_axis_tready rose %0d cycles after the sync pulse, for resets released before it", cycle - sync_cycle);
+        engine_up();
+      end else if (cycle - reference >= limit) begin
         fail($sformatf("s_axis_tready did not rise within %0d clk_core cycles of the start", limit));
+      end else begin
+        @(step_done);
       end
-      @(step_done);
     end
     checks_on = 1'b1;
     hold_check_on = 1'b1;
@@ -1139,6 +1287,15 @@ module hunan_pce_tb;
              input_stall_edges, ready_low_edges, restarts, cycle);
     $display("%0d resets, %0d of them followed by a transfer on the first edge with s_axis_tready high",
              episodes, first_accesses);
+    $display("%0d reset cuts and %0d releases checked to the edge, %0d waiting beats held up to a cut",
+             timed_cuts, timed_rises, held_into_cut);
+    if (timed_cuts != episodes || timed_rises != episodes + int'(startup_timed)) begin
+      fail($sformatf("%0d resets and %0d releases, of which %0d cuts and %0d releases were timed", episodes,
+                     episodes + int'(startup_timed), timed_cuts, timed_rises));
+    end
+    if (ready_low_in_reset && held_into_cut == 0) begin
+      fail("no output held a waiting beat into a reset, so the output cut was not timed");
+    end
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1857,6 +2014,7 @@ module hunan_pce_tb;
 
     watchdog_cycles = 120000;
     all_ready(READY_RANDOM, 80);
+    ready_low_in_reset = 1'b1;
     startup(1'b0);
     push_fresh_traffic(4, 3, 1'b0);
 
@@ -1901,6 +2059,7 @@ module hunan_pce_tb;
 
     watchdog_cycles = 150000;
     all_ready(READY_RANDOM, 85);
+    ready_low_in_reset = 1'b1;
     startup(1'b0);
     push_fresh_traffic(2, 2, 1'b1);
 
@@ -2151,6 +2310,20 @@ module hunan_pce_tb;
     order_checked = 0;
     episode = 1'b0;
     episodes = 0;
+    engine_state = ENGINE_HELD;
+    cut_edge = 0;
+    cut_d2_edges = 0;
+    cut_d4_edges = 0;
+    cut_ready_low = 1'b0;
+    ready_low_in_reset = 1'b0;
+    d2_edges = 0;
+    release_core = RELEASE_LOW;
+    release_d2 = RELEASE_LOW;
+    release_d4 = RELEASE_LOW;
+    timed_cuts = 0;
+    held_into_cut = 0;
+    timed_rises = 0;
+    startup_timed = 1'b0;
     first_access_due = 1'b0;
     first_accesses = 0;
     checks_on = 1'b0;
