@@ -53,7 +53,7 @@ of skew margin to spend.
 The clk_d4 tree was built again on its own after the core tree, at its
 own least latency, so that its 566 registers on the east edge are reached
 without the shared trunk. The clk_d2 tree was also rebuilt on its own in
-a second trial. The trials ran from the r08 detailed placement to global
+two further trials. The trials ran from the r08 detailed placement to global
 route, and the first to GDS, with the flow otherwise unchanged.
 
 The crossing table of the global route stage at SS, with estimated wires,
@@ -69,11 +69,16 @@ together
 clk_d4 on its own        349.6    363.3    -69.5     73.5      75.3
 clk_d2 and clk_d4 each   355.0    356.7    -78.0     66.2      78.0
 on its own
+clk_d2 with its 28       392.3    373.7    -131.5    85.8      131.5
+gated nets, and clk_d4,
+each on its own
 ======================== ======== ======== ========= ========= ========
 
 Rebuilt on its own, the clk_d2 tree kept the branches behind its clock
 gates as they were built for the old trunk, and its spread grew from 18 to
-28 ps, so only the clk_d4 trial went on to GDS. The clock script on its
+28 ps. With the 28 nets behind its gates listed too, the gated branches
+were built again but not balanced against the rest, and the spread grew to
+88 ps. Only the clk_d4 trial went on to GDS. The clock script on its
 extracted layout gave the following figures.
 
 ============================================= ========== ============
@@ -103,6 +108,7 @@ The crossing skew stays at 75.7 ps against 80 at SS, and the sync_in
 window at 8 ps, both listed as weaknesses. Closing the gap at its cause
 needs the divided clocks to leave the root earlier, which the divider and
 its clock buffer and mux, fixed in the RTL, do not allow, or a lower
-clk_d2 tree with its gated branches rebuilt, which was not tried. No whole
+clk_d2 tree with its gated branches balanced again, which the tree builder
+did not give when the gated nets were listed. No whole
 sign-off run was made of the clk_d4 trial, since the clock script already
 showed no gain.
