@@ -290,6 +290,29 @@ $(addprefix check-clocks-,$(CLOCK_CASES)): check-clocks-%: $(CLOCK_INPUTS)
 	if [ $$status -ne 0 ]; then echo "clocks $*: failed (exit $$status), see $(CHECK_DIR)/clocks/$*.log"; fi; \
 	exit $$status
 
+# Worst setup and hold slack between each pair of clocks, at each corner
+# and mode, on the parasitics of the hand-off views. A report for the run
+# records; it judges nothing.
+PAIRS_DIR   := $(CHECK_DIR)/pairs
+PAIRS_CASES := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)-$(corner)))
+
+.PHONY: clock-pairs
+clock-pairs: $(VIEWS_SPEF)
+	@mkdir -p $(PAIRS_DIR)
+	@pids=""; for case in $(PAIRS_CASES); do \
+	  mode=$${case%-*}; corner=$${case#*-}; \
+	  PAIRS_DEF=$(CHECK_LAYOUT) PAIRS_SPEF=$(VIEWS_DIR)/$(TOP)_$$(echo $$corner | tr A-Z a-z).spef \
+	  PAIRS_CORNER=$$corner PAIRS_MODE=$$mode PAIRS_OUT=$(PAIRS_DIR)/$$case.txt \
+	    $(LAYOUT_TIMEOUT) $(OPENROAD) -exit scripts/clock_pair_slack.tcl > $(PAIRS_DIR)/$$case.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for case in $(PAIRS_CASES); do \
+	  test -s $(PAIRS_DIR)/$$case.txt || { tail -n 2 $(PAIRS_DIR)/$$case.log; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then head -n 1 $(PAIRS_DIR)/func-SS.txt; \
+	  for case in $(PAIRS_CASES); do tail -n +2 $(PAIRS_DIR)/$$case.txt; done; fi; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
