@@ -425,5 +425,5 @@ Reset bound not in the models        The top applies the reset inputs' set_max_d
 Models relate all ports to clk_core  The top times clk_d2 and clk_d4 ports over 2 and 4 clk_core cycles (section 8.1)
 One set of extraction rules          The three SPEF files are one extraction, and the sign-off corners differ only in their cells
 Capture mode not timed               Scan capture at 100 MHz has no signed-off timing (section 7)
-DRC sampled                          Each sign-off draw checks 140 of the die's 696 windows of 10 um
+DRC sampled                          Nine draws of 140 windows passed, about 367 of the die's 696 windows of 10 um in all (run r13)
 ==================================== ============================================================
