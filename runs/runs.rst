@@ -20,9 +20,30 @@ r03    7 beams, 58,327 cells            Detailed place -36.7     -63.0    --    
 r04    7 beams, 58,631 cells            Detailed place +0.1      0        --     --       --    34,932
 r07    7 beams, 58,623 cells            Routed, GDS    +0.1      0        +6.3   0        138   35,638
 r08    7 beams, 58,623 cells            Signed off     +2.4      0        +5.6   0        0     35,775
+r10    7 beams, 58,623 cells            Routed, GDS    --        --       --     0        --    --
+r14    7 beams, 58,623 cells            Released       +2.4      0        +5.6   0        0     35,775
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
 stages exist. For r07 and r08 the figures are the whole sign-off run's,
 with extracted parasitics and propagated clocks: hold at FF, and DRC
 markers of the kit's deck beyond those of stock blocks.
+
+r10 is a clock tree trial on the r08 placement that was not kept, judged by
+its clock figures alone. r14 rebuilt the same layout as r08, byte for
+byte, from a clean checkout.
+
+The records of the runs that changed no layout are given in the following
+table.
+
+====== ====================================================================
+Run    Record
+====== ====================================================================
+r05    Own checks seen to fail on bad inputs
+r06    Coverage and mutant survivors of the RTL testbench
+r09    Cells per unit at the final synthesis, and the planned size
+r11    Exact reset timing at the ports, and the mutant survivors
+r12    Registers under the multicycle paths, and the planted fault
+r13    Further DRC draws on the final layout
+====== ====================================================================
+
