@@ -63,7 +63,7 @@ $(VIEWS_WORK)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc scripts/strip_sdc.tcl
 # One session for each mode and corner, side by side on one thread each
 VIEWS_INPUTS := $(VIEWS_LAYOUT)/final.odb $(VIEWS_SPEF) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/$(TOP)_$(mode).sdc) \
-  flow/write_views.tcl flow/settings.tcl $(SIGNOFF_SDC) tools/tools.mk
+  flow/write_views.tcl scripts/kit_views.tcl flow/settings.tcl $(SIGNOFF_SDC) tools/tools.mk
 
 $(VIEWS_MODELS) &: $(VIEWS_INPUTS)
 	@rm -f $(VIEWS_MODELS)

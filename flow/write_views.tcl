@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source scripts/kit_views.tcl
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -46,22 +47,7 @@ if {[catch {
   # Kit views of the corner
   # --------------------------------------------------------------------------
 
-  # Each corner's file is named as the slow corner's, because the kit holds
-  # a second, later SIMPLE RVT file at FF that the older name links to.
-  set liberty_dir $platform_dir/lib/NLDM
-  foreach flavor $flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set slow [glob $liberty_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*]
-      if {[llength $slow] != 1} {
-        error "[llength $slow] slow-corner Liberty files of $group ${flavor}VT"
-      }
-      read_liberty [string map [list _SS_ _${corner}_] $slow]
-    }
-  }
-
-  # The macros have a typical view only, which serves every corner
-  read_liberty $liberty_dir/$buffer_macro.lib
-  read_liberty $liberty_dir/$context_macro.lib
+  read_kit_liberty $corner
 
   # --------------------------------------------------------------------------
   # Routed layout, parasitics and constraints

@@ -10,6 +10,7 @@
 # are estimated from placement, which CHECK_CLOCKS_EXTRACTED=1 refuses.
 
 source flow/settings.tcl
+source scripts/kit_views.tcl
 set_thread_count $thread_count
 suppress_message STA 1212
 
@@ -248,30 +249,8 @@ if {[catch {
     error "extracted parasitics are required and CHECK_CLOCKS_SPEF names none"
   }
 
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavor $flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  }
-  read_lef $platform_dir/lef/$buffer_macro.lef
-  read_lef $platform_dir/lef/$context_macro.lef
-  # Each corner's files carry the release date of the slow corner's, since
-  # the kit holds a second, later SIMPLE RVT file at FF.
-  set liberty_dir $platform_dir/lib/NLDM
-  foreach flavor $flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set slow [glob -nocomplain $liberty_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*]
-      if {[llength $slow] != 1} {
-        error "[llength $slow] slow-corner Liberty files of $group ${flavor}VT"
-      }
-      set file [string map [list _SS_ _${corner}_] [lindex $slow 0]]
-      if {![file readable $file]} {
-        error "no Liberty file $file"
-      }
-      read_liberty $file
-    }
-  }
-  read_liberty $liberty_dir/$buffer_macro.lib
-  read_liberty $liberty_dir/$context_macro.lib
+  read_kit_lef
+  read_kit_liberty $corner
   read_def $layout
 
   read_sdc $sdc

@@ -8,6 +8,7 @@
 # assertion labels are looked up in the RTL.
 
 source flow/settings.tcl
+source scripts/kit_views.tcl
 set_thread_count $thread_count
 suppress_message STA 1212
 
@@ -276,24 +277,8 @@ if {[catch {
   if {![file readable $layout]} {
     error "cannot read $layout"
   }
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavor $flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  }
-  read_lef $platform_dir/lef/$buffer_macro.lef
-  read_lef $platform_dir/lef/$context_macro.lef
-  set liberty_dir $platform_dir/lib/NLDM
-  foreach flavor $flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set files [glob -nocomplain $liberty_dir/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*]
-      if {[llength $files] != 1} {
-        error "[llength $files] Liberty files of $group ${flavor}VT at $corner"
-      }
-      read_liberty [lindex $files 0]
-    }
-  }
-  read_liberty $liberty_dir/$buffer_macro.lib
-  read_liberty $liberty_dir/$context_macro.lib
+  read_kit_lef
+  read_kit_liberty $corner
   read_def $layout
   read_sdc $sdc
 } message]} {

@@ -7,6 +7,7 @@
 # results. The flat side runs first, since the model side reads its ports.
 
 source flow/settings.tcl
+source scripts/kit_views.tcl
 source scripts/strip_sdc.tcl
 
 # A model arc may differ from flat timing by 5 ps, or by 2% of the arc
@@ -164,25 +165,6 @@ proc write_arcs {channel inputs} {
   }
 }
 
-# Kit views of one corner. Each corner's file is named as the slow
-# corner's, because the kit holds a second, later SIMPLE RVT file at FF
-# that the older name links to.
-proc read_kit_liberty {corner} {
-  global platform_dir flavors buffer_macro context_macro
-  set liberty_dir $platform_dir/lib/NLDM
-  foreach flavor $flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set slow [glob $liberty_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*]
-      if {[llength $slow] != 1} {
-        error "[llength $slow] slow-corner Liberty files of $group ${flavor}VT"
-      }
-      read_liberty [string map [list _SS_ _${corner}_] $slow]
-    }
-  }
-  read_liberty $liberty_dir/$buffer_macro.lib
-  read_liberty $liberty_dir/$context_macro.lib
-}
-
 # ----------------------------------------------------------------------------
 # Flat side
 # ----------------------------------------------------------------------------
@@ -192,12 +174,7 @@ proc flat_side {case views_dir out_dir} {
   lassign [case_parts $case] mode corner
 
   read_kit_liberty [string toupper $corner]
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavor $flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  }
-  read_lef $platform_dir/lef/$buffer_macro.lef
-  read_lef $platform_dir/lef/$context_macro.lef
+  read_kit_lef
   read_verilog $views_dir/$design_name.v
   link_design $design_name
   read_spef $views_dir/${design_name}_$corner.spef

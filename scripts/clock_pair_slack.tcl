@@ -8,6 +8,7 @@
 # PAIRS_OUT.
 
 source flow/settings.tcl
+source scripts/kit_views.tcl
 set_thread_count 1
 suppress_message STA 1212
 
@@ -34,22 +35,8 @@ if {[catch {
     }
   }
 
-  # Kit and macro views of the corner
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavor $flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  }
-  read_lef $platform_dir/lef/$buffer_macro.lef
-  read_lef $platform_dir/lef/$context_macro.lef
-  set liberty_dir $platform_dir/lib/NLDM
-  foreach flavor $flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set slow [glob $liberty_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*]
-      read_liberty [string map [list _SS_ _${corner}_] [lindex $slow 0]]
-    }
-  }
-  read_liberty $liberty_dir/$buffer_macro.lib
-  read_liberty $liberty_dir/$context_macro.lib
+  read_kit_lef
+  read_kit_liberty $corner
 
   # The constraints pick the register nearest the mean clock arrival as the
   # ports' reference, so they are read after the parasitics
