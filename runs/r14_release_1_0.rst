@@ -186,3 +186,14 @@ DEF of this clean build, was the same file as the committed one.
 DRC covered the default draw of 140 windows in both runs, and about 367
 windows over the draws of run r13. Capture mode is not timed. The timing
 models were compared with flat timing of the block alone, not at a top.
+
+9 After the release
+===================
+
+Commit 456c430 moved the kit and macro view reading of the timing checks,
+the clock pair report and the views into one script. On the release
+layout the views came out the same byte for byte, and the checks and the
+report gave the same lines. ``make signoff`` in the working tree on that
+commit, with the lock beside it, then gave SIGNOFF PASS with 31 checks,
+the same figures and all eight project checks passed (MAKE SIGNOFF PASS,
+29 minutes).
