@@ -107,3 +107,13 @@ max    = 8900
 [[goal]]
 figure = "die_area_um2"
 max    = 67090
+
+# Power and area recovery of release 1.1 on the frozen outline: power at the
+# sustained workload at TT, and standard cell area
+[[goal]]
+figure = "power_mw"
+max    = 57.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 10800
