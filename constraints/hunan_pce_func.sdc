@@ -120,9 +120,16 @@ set_false_path -hold -from $reset_inputs
 # Crossings between clk_core and the divided clocks
 # ----------------------------------------------------------------------------
 
-# Paths from clk_core to clk_d2 and from clk_d4 to clk_core are timed as
-# single-cycle paths and take no exception. Core registers that clk_d2 reads
-# load only in even cycles, so they never change on a clk_d2 edge.
+# Paths from clk_d4 to clk_core are single-cycle paths with no exception.
+
+# clk_core to clk_d2: setup is a single cycle. The core registers that clk_d2
+# reads (d2_rst, d2_port_en and the freed pointers) load only at the end of
+# even core cycles, which are never clk_d2 edges, so the next change after a
+# clk_d2 edge is launched one core cycle later and the hold check goes to
+# that edge. d2_reset_published and d2_enable_published in pce_resets and
+# the freed pointer check in pce_write_queue assert it. scan_in, timed on
+# clk_core, reaches only scan inputs, which func mode never selects.
+set_multicycle_path -hold 1 -start -from [get_clocks clk_core] -to [get_clocks clk_d2]
 
 # clk_d2 to clk_core: the core registers that read the write queue pointer,
 # the configuration command or the clk_d2 reset state load only at the end
@@ -141,7 +148,11 @@ set_multicycle_path -hold  1 -end -from [get_clocks clk_d2] -to [get_clocks clk_
 # only at the end of phase 0, three core cycles before the next clk_d4 edge.
 # wptr_phase, open_unpublished and fill_unpublished in pce_lane and
 # d4_reset_published and d4_enable_published in pce_resets assert it. The
-# multiplier counts launch (clk_core) cycles, so -start, and the hold check
-# returns to the clk_d4 edge.
+# multiplier counts launch (clk_core) cycles, so -start. The value that a
+# clk_d4 edge takes was launched at the end of phase 0 or earlier, and the
+# next change that can reach it is launched at the end of the phase 0 after
+# that edge, one core cycle later, so the hold check goes to that edge.
+# Entries that are written at the core edge that coincides with the clk_d4
+# edge are neither published nor selected by oq_rptr then.
 set_multicycle_path -setup 3 -start -from [get_clocks clk_core] -to [get_clocks clk_d4]
-set_multicycle_path -hold  2 -start -from [get_clocks clk_core] -to [get_clocks clk_d4]
+set_multicycle_path -hold  3 -start -from [get_clocks clk_core] -to [get_clocks clk_d4]

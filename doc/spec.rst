@@ -139,13 +139,18 @@ kinds, which the constraints time as stated.
 Direction          Rule                                                                                                                  Timing
 ================== ===================================================================================================================== =========================
 clk_d2 to clk_core The core register takes the source only in cycles with c odd, or reads a write queue entry that was published so       Multicycle, 2 core cycles
-clk_core to clk_d2 The source register is loaded only in cycles with c even, so it never changes on a clk_d2 edge                        Single cycle, 1 ns
+clk_core to clk_d2 The source register is loaded only in cycles with c even, so it never changes on a clk_d2 edge                        Single cycle, hold 1 later
 clk_core to clk_d4 The source register is loaded only at the end of cycles with c = 0, or holds a queue entry that is published that way Multicycle, 3 core cycles
 clk_d4 to clk_core The source register changes on any d4 edge                                                                            Single cycle, 1 ns
 ================== ===================================================================================================================== =========================
 
 Each multicycle source has an assertion in the RTL that it is stable in
-every cycle in which it may be captured. The clk_core to clk_d2 rule keeps
+every cycle in which it may be captured. From clk_core to either divided
+clock, hold is checked against the core edge one cycle after the capturing
+edge, because no source that a divided clock edge takes changes at the core
+edge that coincides with it. An output queue entry that is written at that
+core edge is neither published nor selected by oq_rptr. Hold on these paths
+therefore does not depend on how the trees line up. The clk_core to clk_d2 rule keeps
 a core register from changing on the edge at which a clk_d2 register
 samples it. The divided clocks leave their divider flops after the core
 registers have switched, so without the rule a zero-delay simulation would
@@ -866,10 +871,11 @@ trees, and SLVT cells must stay below 25% of the instances.
 ----------------------------------
 
 Every path between clk_core and a divided clock is timed. Two directions
-are multicycle paths behind an enable that the divider phase gives, and the
-other two (clk_core to clk_d2, clk_d4 to clk_core) are single-cycle paths
-of 1 ns with no exception. The two exceptions are given in the following
-table, and section 4.3 states their rules.
+are multicycle paths behind an enable that the divider phase gives, clk_core
+to clk_d2 is a single-cycle path whose hold check moves one core cycle
+later, and clk_d4 to clk_core is a single-cycle path of 1 ns with no
+exception. The three exceptions are given in the following table, and
+section 4.3 states their rules.
 
 .. list-table::
    :header-rows: 1
@@ -883,8 +889,12 @@ table, and section 4.3 states their rules.
      - A core register takes a clk_d2 source only when core_phase is odd,
        or reads a write queue entry after the write pointer has published
        it in such a cycle.
+   * - clk_core to clk_d2
+     - Setup 1 clk_core cycle, hold 1 clk_core cycle later at the
+       launching end
+     - A source changes only at the end of a cycle with core_phase even.
    * - clk_core to clk_d4
-     - Setup 3 clk_core cycles at the launching end, hold 2
+     - Setup 3 clk_core cycles at the launching end, hold 3
      - A source changes only at the end of a cycle with core_phase 0, or is
        an output queue entry that oq_wptr publishes that way.
 
@@ -964,6 +974,33 @@ register that the table does not name and on a row that matches none.
      - ``u_resets.d2_seen``
      - core_phase odd
      - ``d2_state_taken_odd`` in pce_resets
+   * - clk_core to clk_d2
+     - source
+     - ``u_resets.d2_rst``, ``u_resets.d2_port_en``
+     - Loaded only at the end of a cycle with core_phase even
+     - ``d2_reset_published`` and ``d2_enable_published`` in pce_resets
+   * - clk_core to clk_d2
+     - source
+     - ``g_beam[*].u_write_queue.freed_pointer``
+     - Loaded only at the end of a cycle with core_phase even, and reset
+       only while d2_rst holds its readers
+     - Freed pointer steady at every clk_d2 edge, in pce_write_queue
+   * - clk_core to clk_d2
+     - source
+     - ``scan_in``
+     - Reaches only scan inputs of chain heads, which func mode never
+       selects
+     - Equivalence proof of the layout netlist with scan_en at 0
+   * - clk_core to clk_d2
+     - capture
+     - ``u_input_port.*``, ``g_beam[*].u_write_queue.*``
+     - Take the sources at clk_d2 edges, where they never change
+     - As the sources
+   * - clk_core to clk_d2
+     - capture
+     - ``u_passthrough.*``, ``g_beam[*].u_write_queue.g_entry[*].*``
+     - Chain heads, which take scan_in at SI alone
+     - As the scan_in row
    * - clk_core to clk_d4
      - source
      - ``g_lane[*].u_lane.oq_wptr``
@@ -1001,9 +1038,11 @@ No scan path appears between the clocks in func mode, since scan_en and
 scan_mode are held at 0, and no core_phase or clock gate enable register
 lies on a path of either exception.
 
-The hold settings move each hold check back to the edge that a
-single-cycle path would check, so hold at the crossings depends on the
-trees matching within the 80 ps skew limit. No multicycle or false path is
+From clk_d2 to clk_core the hold setting moves the hold check back to the
+edge that a single-cycle path would check, so hold there depends on the
+trees matching within the 80 ps skew limit. From clk_core to the divided
+clocks the hold check lies one core cycle after the capturing edge, as
+section 4.3 derives. No multicycle or false path is
 set between two registers of one clock.
 
 No false path or clock group is set between registers of the three

@@ -106,11 +106,6 @@ proc constraint_exceptions {sdc} {
   if {[dict size $exceptions] == 0} {
     error "$sdc sets no multicycle path between clocks"
   }
-  dict for {name checks} $exceptions {
-    if {![dict exists $checks setup]} {
-      error "$sdc sets only a hold multiplier from $name"
-    }
-  }
   return $exceptions
 }
 
@@ -310,14 +305,21 @@ set listing {}
 dict for {exception checks} $exceptions {
   if {[catch {
     regexp {^(\w+) to (\w+)$} $exception -> from_clock to_clock
-    set multipliers "setup [dict get $checks setup]"
-    if {[dict exists $checks hold]} {
-      append multipliers ", hold [dict get $checks hold]"
+    set multipliers {}
+    foreach check {setup hold} {
+      if {[dict exists $checks $check]} {
+        lappend multipliers "$check [dict get $checks $check]"
+      }
     }
+    set multipliers [join $multipliers {, }]
+
+    # A hold multiplier alone moves only the hold check, so its paths are
+    # the hold paths.
+    set delay [expr {[dict exists $checks setup] ? "max" : "min"}]
 
     # Endpoints from the path search, one path each
     set paths [find_timing_paths -from [get_clocks $from_clock] -to [get_clocks $to_clock] \
-      -group_path_count $path_limit -endpoint_path_count 1 -unique_paths_to_endpoint]
+      -path_delay $delay -group_path_count $path_limit -endpoint_path_count 1 -unique_paths_to_endpoint]
     if {[llength $paths] >= $path_limit} {
       error "the path search stopped at $path_limit paths"
     }
@@ -360,7 +362,7 @@ dict for {exception checks} $exceptions {
           dict lappend start_pins [register_of $name] $pin
         } elseif {[get_property $pin is_port]} {
           foreach path [find_timing_paths -from $pin -to [get_clocks $to_clock] \
-                          -group_path_count 1000 -endpoint_path_count 1] {
+                          -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
             if {[get_full_name [get_property $path startpoint_clock]] eq $from_clock} {
               dict lappend start_pins [register_of $name] $pin
               break
@@ -373,7 +375,8 @@ dict for {exception checks} $exceptions {
     # Each start register must also have a timed path
     set untimed {}
     dict for {register pins} $start_pins {
-      if {[llength [find_timing_paths -from $pins -to [get_clocks $to_clock] -group_path_count 1]] == 0} {
+      if {[llength [find_timing_paths -from $pins -to [get_clocks $to_clock] \
+                      -path_delay $delay -group_path_count 1]] == 0} {
         lappend untimed $register
         dict unset start_pins $register
       }
