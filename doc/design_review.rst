@@ -237,3 +237,163 @@ block.
        a macro grid's M8 straps are removed (the hunan_pce specification,
        section 10.5).
      - DRC in the whole sign-off
+
+2 Clock gates of release 1.1
+============================
+
+The planned change that adds clock gates to register banks (the hunan_pce
+specification, section 4.4) was checked before its RTL was written by
+working cases through the plan, with only the requirements, the
+specification and the plan to hand. The plan that was checked still held
+the output port beat registers, the context's macro word, the input port's
+beat register, the scheduler's trackers and the pick, grant and NCO product
+registers as banks. Each finding is listed in the following table with
+its resolution and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - G1
+     - The context's macro word bank (ram_word, ram_enable) was gated by
+       capture, which is cfg_valid (clk_d2) with core_phase odd. Its gate's
+       enable pin would be an endpoint of the clk_d2 to clk_core multicycle
+       path that the register table did not name.
+     - medium
+     - The bank is not gated (59 flops, about 0.07 mW). The d2_rst term of
+       the input port's mask gates is the one enable from another clock,
+       and the exception check lists those gate pins.
+     - Exception check on the routed layout
+   * - G2
+     - The output port bank's enable, load, is 1 in most clk_d4 cycles of
+       the sustained workload, and clk_d4 flops draw a quarter of a core
+       flop's clock power, so its four gates would save about 0.03 mW.
+     - medium
+     - The output ports are not gated.
+     - Enable duty table of run r15
+   * - G3
+     - With tdata loading in reset, a reset in mid-traffic with an empty
+       output queue let tdata sample an entry at the core edge that writes
+       it, and the new clk_core to clk_d4 hold multiplier left that path
+       untimed.
+     - medium
+     - The output ports keep their enables, so tdata, tuser and tlast load
+       only with load, which selects a published entry. An entry written
+       at the coinciding edge is neither published nor selected, so the
+       multiplier holds (section 4.3).
+     - wptr_phase, open_unpublished and fill_unpublished in the testbench
+       runs; exception check
+   * - G4
+     - The sources of the clk_core to divided clock paths might reset in
+       the wrong phase. core_rst clears freed_pointer in any cycle, so at a
+       clk_d2 edge too.
+     - medium
+     - d2_rst, d2_port_en, d4_rst, d4_port_en and oq_wptr load only in
+       their phase, reset included. A freed pointer cleared at a clk_d2
+       edge is cleared only while d2_rst is 1, since both are loaded from
+       the same reset request at the end of the even cycle before. The
+       assertions on freed_pointer and oq_wptr now run in reset
+       (section 4.3).
+     - freed_pointer_even and wptr_phase in the testbench runs, reset cases
+       included
+   * - G5
+     - The clk_core to clk_d2 hold multiplier is a third exception between
+       the clocks, which the specification's tables and the exception check
+       did not cover.
+     - medium
+     - Sections 4.3 and 12.1 give the exception, its rule and its register
+       rows. The exception check takes a hold-only multiplier and searches
+       hold paths for it.
+     - Exception check, seen to fail while the rows were missing
+   * - G6
+     - Set between clocks, the hold multipliers also cover scan_in, which
+       is timed on clk_core in func mode, so its hold check into clk_d2 and
+       clk_d4 chain heads moves one cycle.
+     - low
+     - Kept. In func mode scan_en is 0 and no scan input is selected, as
+       the equivalence proof with scan_en at 0 shows. The register table
+       names scan_in and the chain heads, and shift mode times scan_in on
+       scan_clk with its own hold check.
+     - Exception check; equivalence proof of the layout netlist
+   * - G7
+     - The input port's beat register loads whenever the skid buffer pops,
+       about 0.59 of the clk_d2 cycles, so the plan's own duty rule drops
+       it.
+     - low
+     - Not gated. The input port's gated banks are the two skid slots and
+       the seven pending masks, whose enables are 0.28 and 0.08.
+     - Enable duty table of run r15
+   * - G8
+     - Registers that loaded in every cycle (pick, grant, NCO products)
+       would keep stale values, and the only support was their comments.
+       Registers without a reset that load in reset rest on the same kind
+       of argument.
+     - medium
+     - pick, grant and the NCO products are not gated. group_offset and
+       next_dist load in reset and are used only after group_enable or
+       next_valid, which are reset, is set by a later load (section 4.4).
+     - Testbench on the RTL and both netlists
+   * - G9
+     - Forcing the enable of a bank that used to load in every cycle gives
+       the old behaviour, so such mutants could not be killed.
+     - low
+     - No such bank is gated. Mutants of the new gate enables change which
+       entry or record loads.
+     - Mutant run on the new RTL
+   * - G10
+     - An assertion moved onto a gated clock samples only on open edges
+       and stops testing the cycles between.
+     - low
+     - Every assertion stays on its unit's ungated clock (section 4.4).
+     - RTL
+   * - G11
+     - The core tree gets its first gates, and its insertion, its skew, the
+       macro lead, the crossing skew and the sync_in window depend on it.
+     - medium
+     - The trees are rebuilt with the gates and every figure is taken again
+       from the routed layout.
+     - Clock report and sync window of the layout; clock script and
+       sign-off in every mode and corner
+   * - G12
+     - Gate enables meet the gate's clock pin, earlier than the leaves, on
+       paths that the one-cycle budgets give to flops.
+     - low
+     - Every gated enable comes from registers within a few gates, or from
+       s_axis_tvalid with its 900 ps input delay on a 2,000 ps clock.
+     - Setup in the whole sign-off, gating checks included
+   * - G13
+     - scan_en reaches the gates' test enables untimed, since both timed
+       modes hold it constant, so a late arrival at the change from capture
+       to shift could lose the first shift edge of a bank.
+     - low
+     - Accepted, as for the scan enables of the flops and the write queue
+       gates in release 1.0. Capture is not timed (section 11).
+     - Not covered
+   * - G14
+     - A tracker bank gated by !ready_next would miss a reset that comes
+       while the tracker is ready.
+     - low
+     - The trackers are not gated (section 4.4).
+     - RTL
+   * - G15
+     - The plan gave no estimate of the saving and its counts did not add
+       up.
+     - low
+     - Run r15 gives the enable duty and the estimated saving of every
+       enable group from the release 1.0 activity.
+     - Sign-off power and cell area of the release 1.1 layout
+   * - G16
+     - Found outside the plan. During a restart c = 3 repeats, so capture,
+       which is cfg_valid with c odd, can be 1 in up to three core cycles
+       of one clk_d2 cycle, while section 6.1 says the context captures the
+       command once.
+     - low
+     - The repeated captures write the same word to the same address, so
+       the macro and the group registers end as after one. Section 6.1 now
+       says so.
+     - Not covered by a testbench case
