@@ -150,7 +150,16 @@ clock, hold is checked against the core edge one cycle after the capturing
 edge, because no source that a divided clock edge takes changes at the core
 edge that coincides with it. An output queue entry that is written at that
 core edge is neither published nor selected by oq_rptr. Hold on these paths
-therefore does not depend on how the trees line up. The clk_core to clk_d2 rule keeps
+therefore does not depend on how the trees line up.
+
+The rules hold through reset. d2_rst, d2_port_en, d4_rst, d4_port_en and
+oq_wptr load only in their phase, reset included. core_rst clears a freed
+pointer in any cycle, but at a clk_d2 edge only while d2_rst is 1, because
+both are loaded from the same reset request at the end of the even cycle
+before. ``freed_pointer_even`` in pce_write_queue and ``wptr_phase`` in
+pce_lane are checked in reset too.
+
+The clk_core to clk_d2 rule keeps
 a core register from changing on the edge at which a clk_d2 register
 samples it. The divided clocks leave their divider flops after the core
 registers have switched, so without the rule a zero-delay simulation would
@@ -172,6 +181,58 @@ domain seen from clk_d4. An output queue entry is written at any edge but
 is published, by loading the published write pointer at the end of a cycle
 with c = 0, before the output port may read it, so it is stable for at least
 three core cycles before the clk_d4 edge that reads it.
+
+4.4 Clock gates
+---------------
+
+Register banks that the sustained workload loads in few cycles are clocked
+through a clock gate (``pce_clock_gate``, the kit's integrated clock gate,
+ICGx5 in the layout) whose enable is the bank's load condition and whose
+test enable is ``scan_en``. The registers of a bank have no enable of their
+own and load at every edge of the gated clock. Where a register of the bank
+has a synchronous reset, the enable also holds the unit's reset, so every
+reset edge reaches the bank. A register without a reset in such a bank
+then loads during reset as well, and the table notes where. Each enable is
+a function of registers and inputs of the bank's own clock, except that
+the clk_d2 banks with a reset take d2_rst, a clk_core register under the
+clk_core to clk_d2 rule. The banks are given in the following table, with
+the share of cycles in which the enable is 1 in the sustained workload of
+release 1.0.
+
+=========== ============================================= ========================================= ===== ===== =====
+Unit        Registers                                     Enable                                    Flops Gates Duty
+=========== ============================================= ========================================= ===== ===== =====
+Write queue data, mask, set, slot_start, sym_start of      push to the entry                         170   28    0.02
+            entry i (clk_d2)
+Scheduler   record_start, record_reference, record_set    allocate with tail = r                    33    28    0.001
+            of record r of a beam
+Context     group_enable (reset), group_offset (loads in  rst or a macro write to the group         11    42    0.000
+            reset) of a set, beam and group
+Lane        entry_data of output queue slot s, word w     store with fill_slot = s, store_lane = w  32    64    0.045
+Lane        next_beam, next_group, next_set, next_index   rst or grant_valid                        37    4     0.002
+            (reset), next_dist (loads in reset)
+Lane (NCO)  freq_next, phase_next                         prepare or sum_stage                      48    4     0.002
+Input port  skid_data, skid_last, skid_dest, skid_user    accept with skid_write_slot = s           135   2     0.28
+            of skid slot s (clk_d2)
+Input port  pending_mask of beam b (reset, clk_d2)        rst, or a sample pop or an inject command 39    7     0.08
+                                                          of beam b
+=========== ============================================= ========================================= ===== ===== =====
+
+Every gated register loads under the same condition as before it had a
+gate, so the crossing rules of section 4.3 hold for the gated sources, the
+lane output queue entries among them. Assertions stay on the ungated clock
+of their unit. A register without a reset that loads during reset
+(group_offset, next_dist) is not used before the load that follows the
+reset, because group_enable and next_valid are reset.
+
+The trackers of the scheduler, whose enable is 1 in almost every cycle,
+and the output ports, whose flops run on clk_d4 at a quarter of the core
+rate, are not gated. The gates' latches are transparent while their clock
+is low, so a restart, which only lengthens low phases of the divided
+clocks, keeps them open longer and passes no extra edge. In shift every
+gate is open. In capture (scan_mode 1, scan_en 0) the gates follow their
+enables, and capture is not timed (section 11). scan_en reaches the test
+enables untimed in both timed modes, as it reaches the scan flops.
 
 5 Resets
 ========
@@ -230,8 +291,10 @@ configuration commands neither raise ``cfg_valid`` nor set an error mask.
 For a context write the input port raises ``cfg_valid`` for exactly one
 clk_d2 cycle with ``cfg_set`` (the shadow set, the complement of the beam's
 pointer), ``cfg_beam``, ``cfg_group``, ``cfg_enable`` and ``cfg_word`` (bits
-57 to 0 of the context word). The context captures it once, in the cycle
-with c odd, and takes the macro with priority, so it needs no handshake.
+57 to 0 of the context word). The context captures it in the cycle with
+c odd, and takes the macro with priority, so it needs no handshake. During
+a restart c = 3 can repeat, and the context then writes the same word to
+the same address up to three times, which leaves the same result.
 
 The input port has a two-entry skid buffer behind s_axis_tready, which is a
 register, so no combinational path runs from an input port to

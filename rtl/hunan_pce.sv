@@ -126,6 +126,7 @@ module hunan_pce
   pce_input_port u_input_port (
     .clk           (d2_clk),
     .rst           (d2_rst),
+    .scan_en       (scan_en),
     .port_en       (d2_port_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -234,6 +235,7 @@ module hunan_pce
   pce_context u_context (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .core_phase   (core_phase),
     .cfg_valid    (cfg_valid),
     .cfg_set      (cfg_set),
@@ -271,6 +273,7 @@ module hunan_pce
   pce_scheduler u_scheduler (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .write_index     (write_index),
     .rec_valid       (rec_valid),
     .rec_start       (rec_start),
@@ -313,6 +316,7 @@ module hunan_pce
     pce_lane #(.LANE(l)) u_lane (
       .clk         (core_clk),
       .rst         (core_rst),
+      .scan_en     (scan_en),
       .core_phase  (core_phase),
       .grant_valid (grant_valid[l]),
       .grant_beam  (grant_beam),

@@ -7,6 +7,7 @@ module pce_context
 (
   input  logic                                        clk,
   input  logic                                        rst,
+  input  logic                                        scan_en,
   input  logic [1:0]                                  core_phase,
 
   // Context writes, clk_d2
@@ -128,21 +129,26 @@ module pce_context
         localparam int INDEX = (s * NUM_BEAMS + b) * NUM_GROUPS + g;
 
         logic hit;
+        logic group_clk;
 
         assign hit = ram_we && (ram_addr == {1'b0, 1'(s), BEAM_W'(b), GROUP_W'(g)});
 
-        always_ff @(posedge clk) begin
+        // The offset has no reset and takes the macro word in reset too. It
+        // counts only once group_enable is set by a later write.
+        pce_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (rst || hit),
+          .test_en (scan_en),
+          .gclk    (group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
           if (rst) begin
             group_enable[INDEX] <= 1'b0;
-          end else if (hit) begin
+          end else begin
             group_enable[INDEX] <= ram_enable;
           end
-        end
-
-        always_ff @(posedge clk) begin
-          if (hit) begin
-            group_offset[INDEX * OFFSET_W +: OFFSET_W] <= ram_word[CTX_OFFSET_LSB +: OFFSET_W];
-          end
+          group_offset[INDEX * OFFSET_W +: OFFSET_W] <= ram_word[CTX_OFFSET_LSB +: OFFSET_W];
         end
 
       end

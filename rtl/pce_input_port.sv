@@ -7,6 +7,7 @@ module pce_input_port
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
   input  logic                       port_en,
 
   // Input stream
@@ -53,13 +54,24 @@ module pce_input_port
   assign s_axis_tready = ready;
   assign accept        = s_axis_tvalid && ready;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      skid_data[skid_write_slot] <= s_axis_tdata;
-      skid_last[skid_write_slot] <= s_axis_tlast;
-      skid_dest[skid_write_slot] <= s_axis_tdest;
-      skid_user[skid_write_slot] <= s_axis_tuser;
+  for (genvar s = 0; s < 2; s++) begin : g_skid
+
+    logic skid_clk;
+
+    pce_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (accept && (skid_write_slot == 1'(s))),
+      .test_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data[s] <= s_axis_tdata;
+      skid_last[s] <= s_axis_tlast;
+      skid_dest[s] <= s_axis_tdest;
+      skid_user[s] <= s_axis_tuser;
     end
+
   end
 
   // Ready looks one beat ahead, so it is a plain register
@@ -159,17 +171,33 @@ module pce_input_port
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      set_pointer  <= '0;
-      pending_mask <= '0;
-    end else begin
-      if (sample_pop && beam_exists) begin
-        set_pointer[beam]  <= active_set;
-        pending_mask[beam] <= '0;
-      end
-      if (inject) begin
-        pending_mask[beam] <= head_data[64 +: CODE_W];
+      set_pointer <= '0;
+    end else if (sample_pop && beam_exists) begin
+      set_pointer[beam] <= active_set;
+    end
+  end
+
+  // A sample beat of the beam clears its mask and an inject command loads
+  // it. The two never come in one cycle.
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_mask
+
+    logic mask_clk;
+
+    pce_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rst || ((sample_pop || inject) && beam_exists && (beam == BEAM_W'(b)))),
+      .test_en (scan_en),
+      .gclk    (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      if (rst || !inject) begin
+        pending_mask[b] <= '0;
+      end else begin
+        pending_mask[b] <= head_data[64 +: CODE_W];
       end
     end
+
   end
 
   // --------------------------------------------------------------------------

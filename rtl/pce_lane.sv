@@ -12,6 +12,7 @@ module pce_lane
 ) (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
   input  logic [1:0]                          core_phase,
 
   // Grant
@@ -86,24 +87,30 @@ module pce_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  // next_dist has no reset and takes grant_dist in reset too. It counts
+  // only after the next grant.
+  logic next_clk;
+
+  pce_clock_gate u_next_gate (
+    .clk     (clk),
+    .enable  (rst || grant_valid),
+    .test_en (scan_en),
+    .gclk    (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
     if (rst) begin
       next_beam  <= '0;
       next_group <= '0;
       next_set   <= 1'b0;
       next_index <= '0;
-    end else if (grant_valid) begin
+    end else begin
       next_beam  <= grant_beam;
       next_group <= grant_group;
       next_set   <= grant_set;
       next_index <= grant_start;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (grant_valid) begin
-      next_dist <= grant_dist;
-    end
+    next_dist <= grant_dist;
   end
 
   assign free     = !next_valid;
@@ -120,6 +127,7 @@ module pce_lane
   pce_nco u_nco (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .prepare       (prepare),
     .context_freq  (ctx_data[CTX_FREQ_LSB +: FREQ_W]),
     .context_phase (ctx_data[CTX_PHASE_LSB +: PHASE_W]),
@@ -318,12 +326,31 @@ module pce_lane
 
   always_ff @(posedge clk) begin
     if (store) begin
-      entry_data[fill_slot][store_lane] <= derotated;
       if (store_lane == 2'd0) begin
         entry_flags[fill_slot] <= sum_flags;
       end else begin
         entry_flags[fill_slot] <= entry_flags[fill_slot] | sum_flags;
       end
+    end
+  end
+
+  // Each beat word loads once per beat, so it has a clock gate
+  for (genvar s = 0; s < OQ_DEPTH; s++) begin : g_slot
+    for (genvar w = 0; w < BEAT_SAMPLES; w++) begin : g_word
+
+      logic word_clk;
+
+      pce_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (store && (fill_slot == SLOT_W'(s)) && (store_lane == 2'(w))),
+        .test_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        entry_data[s][w] <= derotated;
+      end
+
     end
   end
 
@@ -354,8 +381,8 @@ module pce_lane
   assign open_distance = open_slot - oq_rptr[SLOT_W-1:0];
   assign fill_distance = fill_slot - oq_rptr[SLOT_W-1:0];
 
-  wptr_phase: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    $past(core_phase) == 2'd0 || oq_wptr == $past(oq_wptr));
+  wptr_phase: assert property (@(posedge clk)
+    $past(core_phase) === 2'd0 || oq_wptr === $past(oq_wptr));
 
   open_unpublished: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !open_beat || OQ_PTR_W'(open_distance) >= published);

@@ -7,6 +7,7 @@ module pce_nco
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // Next group symbol
   input  logic               prepare,
@@ -50,13 +51,25 @@ module pce_nco
 
   // Only the low 24 bits of freq x distance are needed, so the upper byte of
   // the distance meets only the low 16 bits of the frequency word.
-  always_ff @(posedge clk) begin
+  logic start_clk;
+
+  pce_clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (prepare || sum_stage),
+    .test_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     if (prepare) begin
       freq_next  <= context_freq;
       phase_next <= context_phase;
-    end else if (sum_stage) begin
+    end else begin
       phase_next <= phase_next + product_low + {product_high, 8'd0};
     end
+  end
+
+  always_ff @(posedge clk) begin
     product_low  <= freq_next * distance[7:0];
     product_high <= freq_next[15:0] * distance[15:8];
   end

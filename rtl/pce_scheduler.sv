@@ -7,6 +7,7 @@ module pce_scheduler
 (
   input  logic                                        clk,
   input  logic                                        rst,
+  input  logic                                        scan_en,
 
   // Write queues
   input  logic [NUM_BEAMS-1:0][INDEX_W-1:0]           write_index,
@@ -86,12 +87,24 @@ module pce_scheduler
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (allocate) begin
-        record_start[b][tail]     <= rec_start[b];
-        record_reference[b][tail] <= rec_start[b] - rec_dist[b];
-        record_set[b][tail]       <= rec_set[b];
+    // Each record loads only when it is allocated, so it has a clock gate
+    for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_slot
+
+      logic slot_clk;
+
+      pce_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (allocate && (tail == REC_W'(r))),
+        .test_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        record_start[b][r]     <= rec_start[b];
+        record_reference[b][r] <= rec_start[b] - rec_dist[b];
+        record_set[b][r]       <= rec_set[b];
       end
+
     end
 
     // A group closes its record when it takes or skips it

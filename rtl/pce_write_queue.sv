@@ -206,9 +206,10 @@ module pce_write_queue
   // Crossing checks
   // --------------------------------------------------------------------------
 
-  // Freed pointer steady at every clk_d2 edge
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-    !$past(core_phase[0]) || (freed_pointer === $past(freed_pointer)));
+  // Freed pointer steady at every clk_d2 edge, reset included, unless d2_rst
+  // holds its readers
+  freed_pointer_even: assert property (@(posedge core_clk)
+    $past(core_phase[0]) !== 1'b1 || freed_pointer === $past(freed_pointer) || $past(d2_rst) === 1'b1);
 
   // Write pointer steady when loaded
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
