@@ -1,0 +1,955 @@
+// ============================================================================
+// hunan_pce_extra_tb.sv    Symbol records, grant order and scan capture tests
+// ============================================================================
+
+module hunan_pce_extra_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pce_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Settings
+  // --------------------------------------------------------------------------
+
+  localparam int  CP_BEATS      = 18;
+  localparam int  GAP_BEATS     = 24;
+  localparam int  TAIL_BEATS    = 8;
+  localparam int  DENSE_STARTS  = 5;
+  localparam int  KEPT_STARTS   = 4;
+  localparam int  STALL_CYCLES  = 4000;
+  localparam int  ORDER_SYMBOLS = 3;
+  localparam int  ORDER_TAIL    = 130;
+  localparam int  FREQ_50KHZ    = 6827;
+  localparam int  RISE_LIMIT    = 48;
+  localparam int  QUIET_CYCLES  = 400;
+  localparam int  IDLE_LIMIT    = 20000;
+  localparam real SCAN_PERIOD   = 10.0;
+
+  // Bench bounds in scan_clk cycles for capture, where every clock is scan_clk
+  localparam int  SCAN_HOLD     = 40;
+  localparam int  SCAN_FALL     = 8;
+  localparam int  SCAN_RISE     = 64;
+  localparam int  SCAN_STEADY   = 16;
+
+  localparam int  READY_ALWAYS  = 0;
+  localparam int  READY_RANDOM  = 1;
+  localparam int  READY_LOW     = 2;
+
+  string     test_name;
+  int        seed;
+  real       period_ns;
+  pce_random rng;
+  longint    watchdog_cycles;
+
+  // --------------------------------------------------------------------------
+  // Ports and design
+  // --------------------------------------------------------------------------
+
+  logic         clk_core;
+  logic         scan_clk;
+  logic         sync_in;
+  logic         rst_core_n;
+  logic         rst_d2_n;
+  logic         rst_d4_n;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic [127:0] s_axis_tdata;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic         s_axis_tlast;
+  logic [2:0]   s_axis_tdest;
+  logic [2:0]   s_axis_tuser;
+  logic [127:0] m0_axis_tdata;
+  logic         m0_axis_tvalid;
+  logic         m0_axis_tready;
+  logic         m0_axis_tlast;
+  logic [7:0]   m0_axis_tuser;
+  logic [127:0] m1_axis_tdata;
+  logic         m1_axis_tvalid;
+  logic         m1_axis_tready;
+  logic         m1_axis_tlast;
+  logic [7:0]   m1_axis_tuser;
+  logic [127:0] m2_axis_tdata;
+  logic         m2_axis_tvalid;
+  logic         m2_axis_tready;
+  logic         m2_axis_tlast;
+  logic [7:0]   m2_axis_tuser;
+  logic [127:0] m3_axis_tdata;
+  logic         m3_axis_tvalid;
+  logic         m3_axis_tready;
+  logic         m3_axis_tlast;
+  logic [7:0]   m3_axis_tuser;
+  logic [511:0] pt_in;
+  logic [511:0] pt_out;
+
+  hunan_pce dut (
+    .clk_core       (clk_core),
+    .scan_clk       (scan_clk),
+    .sync_in        (sync_in),
+    .rst_core_n     (rst_core_n),
+    .rst_d2_n       (rst_d2_n),
+    .rst_d4_n       (rst_d4_n),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tdest   (s_axis_tdest),
+    .s_axis_tuser   (s_axis_tuser),
+    .m0_axis_tdata  (m0_axis_tdata),
+    .m0_axis_tvalid (m0_axis_tvalid),
+    .m0_axis_tready (m0_axis_tready),
+    .m0_axis_tlast  (m0_axis_tlast),
+    .m0_axis_tuser  (m0_axis_tuser),
+    .m1_axis_tdata  (m1_axis_tdata),
+    .m1_axis_tvalid (m1_axis_tvalid),
+    .m1_axis_tready (m1_axis_tready),
+    .m1_axis_tlast  (m1_axis_tlast),
+    .m1_axis_tuser  (m1_axis_tuser),
+    .m2_axis_tdata  (m2_axis_tdata),
+    .m2_axis_tvalid (m2_axis_tvalid),
+    .m2_axis_tready (m2_axis_tready),
+    .m2_axis_tlast  (m2_axis_tlast),
+    .m2_axis_tuser  (m2_axis_tuser),
+    .m3_axis_tdata  (m3_axis_tdata),
+    .m3_axis_tvalid (m3_axis_tvalid),
+    .m3_axis_tready (m3_axis_tready),
+    .m3_axis_tlast  (m3_axis_tlast),
+    .m3_axis_tuser  (m3_axis_tuser),
+    .pt_in          (pt_in),
+    .pt_out         (pt_out)
+  );
+
+  // Outputs as arrays
+  logic [127:0] m_tdata [NUM_OUTPUTS];
+  logic         m_tvalid [NUM_OUTPUTS];
+  logic         m_tlast [NUM_OUTPUTS];
+  logic [7:0]   m_tuser [NUM_OUTPUTS];
+  logic         m_tready [NUM_OUTPUTS];
+
+  assign m_tdata[0]     = m0_axis_tdata;
+  assign m_tvalid[0]    = m0_axis_tvalid;
+  assign m_tlast[0]     = m0_axis_tlast;
+  assign m_tuser[0]     = m0_axis_tuser;
+  assign m0_axis_tready = m_tready[0];
+
+  assign m_tdata[1]     = m1_axis_tdata;
+  assign m_tvalid[1]    = m1_axis_tvalid;
+  assign m_tlast[1]     = m1_axis_tlast;
+  assign m_tuser[1]     = m1_axis_tuser;
+  assign m1_axis_tready = m_tready[1];
+
+  assign m_tdata[2]     = m2_axis_tdata;
+  assign m_tvalid[2]    = m2_axis_tvalid;
+  assign m_tlast[2]     = m2_axis_tlast;
+  assign m_tuser[2]     = m2_axis_tuser;
+  assign m2_axis_tready = m_tready[2];
+
+  assign m_tdata[3]     = m3_axis_tdata;
+  assign m_tvalid[3]    = m3_axis_tvalid;
+  assign m_tlast[3]     = m3_axis_tlast;
+  assign m_tuser[3]     = m3_axis_tuser;
+  assign m3_axis_tready = m_tready[3];
+
+  // --------------------------------------------------------------------------
+  // Failure and clocks
+  // --------------------------------------------------------------------------
+
+  longint cycle;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, message, cycle, $realtime);
+    $fatal(1, "%s", message);
+  endfunction
+
+  // clk_core stops in the scan capture run, which must work on scan_clk alone
+  bit core_clock_on;
+
+  initial begin
+    clk_core = 1'b0;
+    scan_clk = 1'b0;
+    core_clock_on = 1'b1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk_core = core_clock_on ? ~clk_core : 1'b0;
+      end
+      forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    join_none
+  end
+
+  // --------------------------------------------------------------------------
+  // Divided clock edges
+  // --------------------------------------------------------------------------
+
+  // Counted from E0, the clk_core edge that samples the single sync pulse.
+  // Both divided clocks rise at E4, then every second and fourth edge.
+  longint core_edges;
+  longint sync_edge;
+  bit     d2_edge;
+  bit     d4_edge;
+
+  // Port values before the design moves at this edge
+  logic         pre_tready;
+  logic [127:0] pre_tdata [NUM_OUTPUTS];
+  logic         pre_tvalid [NUM_OUTPUTS];
+  logic         pre_tlast [NUM_OUTPUTS];
+  logic [7:0]   pre_tuser [NUM_OUTPUTS];
+
+  always @(posedge clk_core) begin
+    core_edges++;
+    pre_tready = s_axis_tready;
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      pre_tdata[n] = m_tdata[n];
+      pre_tvalid[n] = m_tvalid[n];
+      pre_tlast[n] = m_tlast[n];
+      pre_tuser[n] = m_tuser[n];
+    end
+    if (sync_edge < 0 && sync_in === 1'b1) begin
+      sync_edge = core_edges;
+    end
+    d2_edge = sync_edge >= 0 && core_edges >= sync_edge + 4 && (core_edges - sync_edge) % 2 == 0;
+    d4_edge = sync_edge >= 0 && core_edges >= sync_edge + 4 && (core_edges - sync_edge) % 4 == 0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Input stream
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    bit           command;
+    logic [127:0] data;
+    bit           symbol_start;
+    bit           slot_start;
+  } beat_t;
+
+  // Wrapped, because the simulator mishandles methods of queues in arrays
+  class beat_queue;
+    beat_t entries [$];
+
+    function int size();
+      return entries.size();
+    endfunction
+
+    function void add(beat_t beat);
+      entries.push_back(beat);
+    endfunction
+
+    function beat_t first();
+      return entries[0];
+    endfunction
+
+    function beat_t take();
+      return entries.pop_front();
+    endfunction
+  endclass
+
+  beat_queue items [NUM_BEAMS];
+  bit        packet_open;
+  int        packet_beam;
+  bit        packet_command;
+  int        packet_left;
+  int        last_beam;
+  longint    beats_in;
+  longint    input_stall_edges;
+
+  pce_model  model;
+
+  function automatic void push_beat(int beam, bit command, logic [127:0] data, bit symbol_start, bit slot_start);
+    beat_t beat;
+    beat.command = command;
+    beat.data = data;
+    beat.symbol_start = symbol_start;
+    beat.slot_start = slot_start;
+    items[beam].add(beat);
+  endfunction
+
+  function automatic logic [127:0] random_beat();
+    logic [127:0] data;
+    for (int k = 0; k < 4; k++) begin
+      data[32*k +: 32] = rng.word();
+    end
+    return data;
+  endfunction
+
+  function automatic void push_samples(int beam, int beats);
+    for (int i = 0; i < beats; i++) begin
+      push_beat(beam, 1'b0, random_beat(), 1'b0, 1'b0);
+    end
+  endfunction
+
+  function automatic void push_start(int beam, bit slot_start);
+    push_beat(beam, 1'b0, random_beat(), 1'b1, slot_start);
+  endfunction
+
+  function automatic void push_context(int beam, int group, bit enable, int offset, int freq, int phase);
+    logic [127:0] data;
+    data = '0;
+    data[1:0] = 2'd0;
+    data[5:4] = 2'(group);
+    data[8] = enable;
+    data[73:64] = 10'(offset);
+    data[97:74] = 24'(freq);
+    data[121:98] = 24'(phase);
+    push_beat(beam, 1'b1, data, 1'b0, 1'b0);
+  endfunction
+
+  function automatic int queued_beats();
+    int count;
+    count = 0;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      count += items[b].size();
+    end
+    return count;
+  endfunction
+
+  // Packets of one to four beats of one kind, beams in turn
+  function automatic void next_beat();
+    beat_t beat;
+    int    beam;
+
+    if (!packet_open) begin
+      beam = -1;
+      for (int k = 1; k <= NUM_BEAMS && beam < 0; k++) begin
+        if (items[(last_beam + k) % NUM_BEAMS].size() > 0) begin
+          beam = (last_beam + k) % NUM_BEAMS;
+        end
+      end
+      if (beam < 0) begin
+        return;
+      end
+      last_beam = beam;
+      packet_beam = beam;
+      packet_command = items[beam].first().command;
+      packet_left = rng.range(1, 4);
+      packet_open = 1'b1;
+    end
+
+    beat = items[packet_beam].take();
+    packet_left--;
+    if (packet_left == 0 || items[packet_beam].size() == 0 || items[packet_beam].first().command != packet_command) begin
+      packet_open = 1'b0;
+    end
+
+    s_axis_tdata = beat.data;
+    s_axis_tdest = 3'(packet_beam);
+    s_axis_tuser = {beat.slot_start, beat.symbol_start, packet_command};
+    s_axis_tlast = !packet_open;
+    s_axis_tvalid = 1'b1;
+  endfunction
+
+  // Work at a clk_d2 edge
+  function automatic void input_edge();
+    if (s_axis_tvalid && pre_tready === 1'b1) begin
+      model.accept(s_axis_tdata, s_axis_tlast, s_axis_tdest, s_axis_tuser);
+      beats_in++;
+      s_axis_tvalid = 1'b0;
+    end else if (s_axis_tvalid) begin
+      input_stall_edges++;
+    end
+    if (!s_axis_tvalid) begin
+      next_beat();
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+
+  int          ready_mode [NUM_OUTPUTS];
+  int          ready_percent;
+  longint      ready_low_until;
+  group_symbol open_symbol [NUM_OUTPUTS];
+  int          open_beat [NUM_OUTPUTS];
+  bit          held_valid [NUM_OUTPUTS];
+  logic [127:0] held_data [NUM_OUTPUTS];
+  logic        held_last [NUM_OUTPUTS];
+  logic [7:0]  held_user [NUM_OUTPUTS];
+  int          delivered;
+  longint      output_beats;
+  longint      last_beat_cycle;
+  longint      ready_low_edges;
+
+  // Grant order of one beam served alone
+  int          order_beam;
+  int          order_last_group;
+  int          order_checked;
+
+  function automatic string tag_text(int beam, int group, int number);
+    return $sformatf("beam %0d group %0d symbol %0d", beam, group, number);
+  endfunction
+
+  // A beam is read by one lane at a time, so its first beats leave in grant
+  // order. With every window of the beam written at each grant, round robin
+  // from the last pair granted gives its groups in turn.
+  function automatic void check_order(int n, int beam, int group, int number);
+    if (group != (order_last_group + 1) % NUM_GROUPS) begin
+      fail($sformatf("output %0d: %s started after group %0d, out of round-robin order", n,
+                     tag_text(beam, group, number), order_last_group));
+    end
+    order_last_group = group;
+    order_checked++;
+  endfunction
+
+  function automatic void check_beat(int n, logic [127:0] data, logic last, logic [7:0] user);
+    group_symbol symbol;
+    int          beam;
+    int          group;
+    int          beat;
+
+    output_beats++;
+    last_beat_cycle = cycle;
+    beam = int'(user[2:0]);
+    group = int'(user[4:3]);
+
+    // First beat
+    if (open_symbol[n] == null) begin
+      if (!user[7]) begin
+        fail($sformatf("output %0d: beat with tag %h is not a first beat and no group symbol is open", n, user));
+      end
+      if (beam >= NUM_BEAMS || group >= NUM_GROUPS) begin
+        fail($sformatf("output %0d: tag %h names no beam and group of the build", n, user));
+      end
+      if (model.expected[beam][group].size() == 0) begin
+        fail($sformatf("output %0d: unexpected group symbol of beam %0d group %0d", n, beam, group));
+      end
+      open_symbol[n] = model.expected[beam][group].take();
+      open_beat[n] = 0;
+      if (beam == order_beam) begin
+        check_order(n, beam, group, open_symbol[n].number);
+      end
+    end else if (user[7]) begin
+      fail($sformatf("output %0d: first-beat flag at beat %0d of %s", n, open_beat[n],
+                     tag_text(open_symbol[n].beam, open_symbol[n].group, open_symbol[n].number)));
+    end
+
+    // Tag, data, flags and tlast
+    symbol = open_symbol[n];
+    beat = open_beat[n];
+    if (beam != symbol.beam || group != symbol.group) begin
+      fail($sformatf("output %0d: tag changed to beam %0d group %0d at beat %0d of %s", n, beam, group, beat,
+                     tag_text(symbol.beam, symbol.group, symbol.number)));
+    end
+    if (data !== symbol.data[beat]) begin
+      for (int k = 0; k < 4; k++) begin
+        if (data[32*k +: 32] !== symbol.data[beat][32*k +: 32]) begin
+          fail($sformatf("output %0d: %s window sample %0d (index %0d) is %h, expected %h", n,
+                         tag_text(beam, group, symbol.number), 4 * beat + k, 16'(symbol.start + 4 * beat + k),
+                         data[32*k +: 32], symbol.data[beat][32*k +: 32]));
+        end
+      end
+    end
+    if (user[6:5] !== symbol.flags[beat]) begin
+      fail($sformatf("output %0d: %s beat %0d has error flags %b, expected %b", n,
+                     tag_text(beam, group, symbol.number), beat, user[6:5], symbol.flags[beat]));
+    end
+    if (last !== (beat == WINDOW_BEATS - 1)) begin
+      fail($sformatf("output %0d: %s beat %0d has tlast %b", n, tag_text(beam, group, symbol.number), beat, last));
+    end
+
+    open_beat[n]++;
+    if (open_beat[n] == WINDOW_BEATS) begin
+      open_symbol[n] = null;
+      delivered++;
+    end
+  endfunction
+
+  function automatic logic next_ready(int n);
+    if (cycle < ready_low_until) begin
+      return 1'b0;
+    end
+    case (ready_mode[n])
+      READY_ALWAYS: return 1'b1;
+      READY_RANDOM: return rng.chance(ready_percent);
+      default:      return 1'b0;
+    endcase
+  endfunction
+
+  // Work at a clk_d4 edge
+  function automatic void output_edge();
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+
+      // A beat that was not taken stays, unchanged
+      if (held_valid[n]) begin
+        if (pre_tvalid[n] !== 1'b1 || pre_tdata[n] !== held_data[n] || pre_tlast[n] !== held_last[n] ||
+            pre_tuser[n] !== held_user[n]) begin
+          fail($sformatf("output %0d dropped or changed a beat that was not taken", n));
+        end
+      end
+
+      held_valid[n] = 1'b0;
+      if (pre_tvalid[n] === 1'b1) begin
+        if (m_tready[n]) begin
+          check_beat(n, pre_tdata[n], pre_tlast[n], pre_tuser[n]);
+        end else begin
+          held_valid[n] = 1'b1;
+          held_data[n] = pre_tdata[n];
+          held_last[n] = pre_tlast[n];
+          held_user[n] = pre_tuser[n];
+        end
+      end
+      if (!m_tready[n]) begin
+        ready_low_edges++;
+      end
+      m_tready[n] = next_ready(n);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Every clk_core cycle, at the falling edge
+  // --------------------------------------------------------------------------
+
+  bit   running;
+  event step_done;
+
+  function automatic void step();
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles, %0d group symbols delivered, %0d expected, %0d beats queued",
+                     cycle, delivered, model.expected_count(), queued_beats()));
+    end
+    if (model.expected_count() == 0 && open_symbol[0] == null && open_symbol[1] == null &&
+        open_symbol[2] == null && open_symbol[3] == null) begin
+      last_beat_cycle = cycle;
+    end else if (cycle - last_beat_cycle > IDLE_LIMIT) begin
+      fail($sformatf("no output beat for %0d cycles, %0d group symbols delivered, %0d expected", IDLE_LIMIT,
+                     delivered, model.expected_count()));
+    end
+    if (d2_edge) begin
+      input_edge();
+    end
+    if (d4_edge) begin
+      output_edge();
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (running) begin
+      step();
+      -> step_done;
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(step_done);
+  endtask
+
+  task automatic wait_drained();
+    while (queued_beats() > 0 || packet_open || s_axis_tvalid || model.expected_count() > 0 ||
+           open_symbol[0] != null || open_symbol[1] != null || open_symbol[2] != null || open_symbol[3] != null) begin
+      @(step_done);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Start-up in functional mode
+  // --------------------------------------------------------------------------
+
+  // Sync pulse while every reset is asserted, then the release
+  task automatic startup();
+    longint released;
+
+    running = 1'b1;
+    wait_cycles(8);
+    sync_in = 1'b1;
+    @(step_done);
+    sync_in = 1'b0;
+    wait_cycles(40);
+    if (s_axis_tready !== 1'b0) begin
+      fail("s_axis_tready is not 0 while every reset is asserted");
+    end
+    rst_core_n = 1'b1;
+    rst_d2_n = 1'b1;
+    rst_d4_n = 1'b1;
+    released = cycle;
+    while (s_axis_tready !== 1'b1) begin
+      if (cycle - released > RISE_LIMIT) begin
+        fail($sformatf("s_axis_tready did not rise within %0d clk_core cycles of the release", RISE_LIMIT));
+      end
+      @(step_done);
+    end
+    $display("engine out of reset at cycle %0d", cycle);
+  endtask
+
+  task automatic finish_test(int symbols);
+    wait_drained();
+
+    // Nothing more may come out
+    wait_cycles(QUIET_CYCLES);
+    if (delivered != symbols) begin
+      fail($sformatf("%0d group symbols delivered, expected %0d", delivered, symbols));
+    end
+    $display("%0d beats in, %0d group symbols out, %0d output beats, %0d cycles", beats_in, delivered, output_beats,
+             cycle);
+    $display("%0d input edges waiting, %0d output edges not ready", input_stall_edges, ready_low_edges);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: dense symbol starts
+  // --------------------------------------------------------------------------
+
+  int plan_offset [NUM_BEAMS][NUM_GROUPS];
+
+  function automatic void push_plan(int beam);
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      push_context(beam, g, 1'b1, plan_offset[beam][g], rng.range(-FREQ_50KHZ, FREQ_50KHZ), int'(rng.word() >> 8));
+    end
+  endfunction
+
+  // A slot start and four more starts 100 samples apart, none of whose
+  // windows is written before the last. Four starts are kept and use every
+  // record of the beam, so the tail wraps onto the oldest one while it is
+  // still live. The fifth is dropped, then the windows are completed.
+  function automatic void push_dense(int beam);
+    int last_offset;
+    int window_end;
+    int written;
+
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+    for (int s = 1; s < DENSE_STARTS; s++) begin
+      push_samples(beam, GAP_BEATS);
+      push_start(beam, 1'b0);
+    end
+
+    last_offset = 0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (plan_offset[beam][g] > last_offset) begin
+        last_offset = plan_offset[beam][g];
+      end
+    end
+    window_end = (KEPT_STARTS - 1) * 4 * (GAP_BEATS + 1) + last_offset + WINDOW_LEN;
+    written = (DENSE_STARTS - 1) * 4 * (GAP_BEATS + 1) + 4;
+    push_samples(beam, (window_end - written + 3) / 4 + TAIL_BEATS);
+  endfunction
+
+  // Starts on a set with no group enabled take records that are freed at
+  // once, which moves the tail by one each
+  function automatic void push_idle_slot(int beam, int starts);
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+    for (int s = 1; s < starts; s++) begin
+      push_samples(beam, GAP_BEATS);
+      push_start(beam, 1'b0);
+    end
+    push_samples(beam, GAP_BEATS);
+  endfunction
+
+  task automatic check_dropped(int expected);
+    if (model.dropped_starts != expected) begin
+      fail($sformatf("%0d symbol starts dropped, expected %0d", model.dropped_starts, expected));
+    end
+  endtask
+
+  task automatic test_records();
+    int shift;
+
+    watchdog_cycles = 200000;
+    startup();
+
+    // Round 1: the tail wraps onto record 0 of every beam, under a long output stall
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        plan_offset[b][g] = (97 * b + 211 * g) % 640;
+      end
+      push_plan(b);
+      push_dense(b);
+    end
+    ready_low_until = cycle + STALL_CYCLES;
+    ready_percent = 80;
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_RANDOM;
+    end
+    wait_drained();
+    check_dropped(NUM_BEAMS);
+    $display("round 1: %0d group symbols, %0d starts dropped, tail wrapped onto record 0", delivered,
+             model.dropped_starts);
+
+    // Round 2: one to three starts on the idle set move the tail to record 1, 2 or 3
+    ready_percent = 60;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      shift = 1 + b % 3;
+      push_idle_slot(b, shift);
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        plan_offset[b][g] = rng.range(0, 700);
+      end
+      push_plan(b);
+      push_dense(b);
+    end
+    wait_drained();
+    check_dropped(2 * NUM_BEAMS);
+    $display("round 2: %0d group symbols, %0d starts dropped, tail wrapped onto records 1 to 3", delivered,
+             model.dropped_starts);
+
+    finish_test(2 * NUM_BEAMS * KEPT_STARTS * NUM_GROUPS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: grant order of every beam served alone
+  // --------------------------------------------------------------------------
+
+  // Group 0 is written first, so it takes the first grant whatever pair was
+  // granted last. The writer then runs up to the guard, and every later
+  // window is written before its turn.
+  task automatic test_order();
+    watchdog_cycles = 200000;
+    ready_percent = 80;
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_RANDOM;
+    end
+    startup();
+
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      order_beam = b;
+      order_last_group = NUM_GROUPS - 1;
+      order_checked = 0;
+      plan_offset[b][0] = 0;
+      plan_offset[b][1] = 300;
+      plan_offset[b][2] = 400;
+      push_plan(b);
+      for (int s = 0; s < ORDER_SYMBOLS; s++) begin
+        push_samples(b, CP_BEATS);
+        push_start(b, s == 0);
+        push_samples(b, WINDOW_BEATS - 1);
+      end
+      push_samples(b, ORDER_TAIL);
+      wait_drained();
+      if (order_checked != ORDER_SYMBOLS * NUM_GROUPS) begin
+        fail($sformatf("%0d group symbols of beam %0d checked for grant order, expected %0d", order_checked, b,
+                       ORDER_SYMBOLS * NUM_GROUPS));
+      end
+      $display("%0d group symbols of beam %0d granted in round-robin order", order_checked, b);
+    end
+    order_beam = -1;
+    finish_test(NUM_BEAMS * ORDER_SYMBOLS * NUM_GROUPS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: scan capture, every clock from scan_clk
+  // --------------------------------------------------------------------------
+
+  longint       scan_edges;
+  longint       scan_sync_edge;
+  logic [511:0] pt_sampled;
+  logic [511:0] pt_previous;
+  bit           pt_check_on;
+  bit           tvalid_check_on;
+  event         scan_done;
+
+  always @(posedge scan_clk) begin
+    if (!core_clock_on) begin
+      scan_edges++;
+      if (scan_sync_edge < 0 && sync_in === 1'b1) begin
+        scan_sync_edge = scan_edges;
+      end
+    end
+  end
+
+  // Two clk_d2 stages from pin to pin, which are scan_clk edges here
+  always @(negedge scan_clk) begin
+    if (!core_clock_on) begin
+      pt_previous = pt_sampled;
+      pt_sampled = pt_in;
+      if (pt_check_on && pt_out !== pt_previous) begin
+        fail($sformatf("pt_out is %h, expected the pt_in of the scan_clk edge before %h", pt_out, pt_previous));
+      end
+      if (tvalid_check_on && (m_tvalid[0] !== 1'b0 || m_tvalid[1] !== 1'b0 || m_tvalid[2] !== 1'b0 ||
+                              m_tvalid[3] !== 1'b0)) begin
+        fail("an output became valid with no input");
+      end
+      for (int k = 0; k < 16; k++) begin
+        pt_in[32*k +: 32] = rng.word();
+      end
+      scan_in = 16'(rng.word());
+      cycle = scan_edges;
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog after %0d scan_clk cycles", cycle));
+      end
+      -> scan_done;
+    end
+  end
+
+  task automatic scan_wait(int count);
+    repeat (count) @(scan_done);
+  endtask
+
+  // In capture clk_d2 edges are every scan_clk edge, and the release of the
+  // clk_d2 reset synchronizer must still fall in an even core phase, which
+  // the assertion d2_state_stable checks. The release is therefore placed
+  // after an even edge counted from E0.
+  task automatic scan_even_edge();
+    @(scan_done);
+    while ((scan_edges - scan_sync_edge) % 2 != 0) begin
+      @(scan_done);
+    end
+  endtask
+
+  // s_axis_tready rises after the release and stays up while nothing is sent
+  task automatic scan_expect_rise(string name);
+    longint released;
+    released = scan_edges;
+    while (s_axis_tready !== 1'b1) begin
+      if (scan_edges - released > SCAN_RISE) begin
+        fail($sformatf("s_axis_tready did not rise within %0d scan_clk cycles of the release of %s", SCAN_RISE,
+                       name));
+      end
+      @(scan_done);
+    end
+    $display("s_axis_tready rose %0d scan_clk cycles after the release of %s", scan_edges - released, name);
+    repeat (SCAN_STEADY) begin
+      @(scan_done);
+      if (s_axis_tready !== 1'b1) begin
+        fail($sformatf("s_axis_tready fell again after the release of %s", name));
+      end
+    end
+  endtask
+
+  // One reset input or all three, asserted while the engine runs
+  task automatic scan_reset(bit core, bit d2, bit d4, string name);
+    scan_even_edge();
+    rst_core_n = !core;
+    rst_d2_n = !d2;
+    rst_d4_n = !d4;
+    for (int t = 1; t <= SCAN_HOLD; t++) begin
+      @(scan_done);
+      if (t >= SCAN_FALL && s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready is %b %0d scan_clk cycles into a reset of %s", s_axis_tready, t, name));
+      end
+    end
+    scan_even_edge();
+    rst_core_n = 1'b1;
+    rst_d2_n = 1'b1;
+    rst_d4_n = 1'b1;
+    scan_expect_rise(name);
+  endtask
+
+  task automatic test_scan();
+    watchdog_cycles = 2000;
+    core_clock_on = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+
+    // Sync pulse on scan_clk, then every reset held from time 0 is released
+    scan_wait(4);
+    sync_in = 1'b1;
+    @(scan_done);
+    sync_in = 1'b0;
+    scan_wait(SCAN_HOLD);
+    pt_check_on = 1'b1;
+    tvalid_check_on = 1'b1;
+    if (s_axis_tready !== 1'b0) begin
+      fail("s_axis_tready is not 0 while every reset is asserted");
+    end
+    scan_even_edge();
+    rst_core_n = 1'b1;
+    rst_d2_n = 1'b1;
+    rst_d4_n = 1'b1;
+    scan_expect_rise("all three resets at start-up");
+
+    // Each reset alone, then all three
+    scan_reset(1'b1, 1'b0, 1'b0, "rst_core_n");
+    scan_reset(1'b0, 1'b1, 1'b0, "rst_d2_n");
+    scan_reset(1'b0, 1'b0, 1'b1, "rst_d4_n");
+    scan_reset(1'b1, 1'b1, 1'b1, "all three resets");
+
+    $display("%0d scan_clk cycles in capture with clk_core stopped", scan_edges);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "records";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+
+    // Bench state
+    cycle = 0;
+    watchdog_cycles = 100000;
+    core_edges = 0;
+    sync_edge = -1;
+    d2_edge = 1'b0;
+    d4_edge = 1'b0;
+    running = 1'b0;
+    packet_open = 1'b0;
+    packet_beam = 0;
+    packet_command = 1'b0;
+    packet_left = 0;
+    last_beam = NUM_BEAMS - 1;
+    beats_in = 0;
+    input_stall_edges = 0;
+    ready_percent = 100;
+    ready_low_until = 0;
+    delivered = 0;
+    output_beats = 0;
+    last_beat_cycle = 0;
+    order_beam = -1;
+    order_last_group = NUM_GROUPS - 1;
+    order_checked = 0;
+    ready_low_edges = 0;
+    scan_edges = 0;
+    scan_sync_edge = -1;
+    pt_sampled = '0;
+    pt_previous = '0;
+    pt_check_on = 1'b0;
+    tvalid_check_on = 1'b0;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      items[b] = new();
+    end
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_ALWAYS;
+      open_symbol[n] = null;
+      open_beat[n] = 0;
+      held_valid[n] = 1'b0;
+      m_tready[n] = 1'b1;
+    end
+
+    // Port levels at time 0
+    sync_in = 1'b0;
+    rst_core_n = 1'b0;
+    rst_d2_n = 1'b0;
+    rst_d4_n = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    s_axis_tdest = '0;
+    s_axis_tuser = '0;
+    pt_in = '0;
+
+    if (self_test() != 0) begin
+      fail("reference model self-test");
+    end
+    rng = new(longint'(seed) + 64'(test_name.len()) * 1000);
+    model = new();
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "records": test_records();
+      "order":   test_order();
+      "scan":    test_scan();
+      default:   fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
