@@ -39,8 +39,8 @@ $(eval $(call layout_stage,detail_place,$(PNR_DIR)/scan_stitch.odb $(PNR_SDC)))
 # share the report of the trees.
 ROUTE_SETTINGS := flow/scenes.tcl flow/clock_report.tcl $(PNR_SDC) constraints/$(TOP)_shift.sdc
 
-$(eval $(call layout_stage,cts,$(PNR_DIR)/detail_place.odb $(ROUTE_SETTINGS) tools/layout/tree_options.tcl))
-$(eval $(call layout_stage,route_global,$(PNR_DIR)/cts.odb $(ROUTE_SETTINGS)))
+$(eval $(call layout_stage,cts,$(PNR_DIR)/detail_place.odb $(ROUTE_SETTINGS) tools/layout/tree_options.tcl tools/layout/hold_options.tcl))
+$(eval $(call layout_stage,route_global,$(PNR_DIR)/cts.odb $(ROUTE_SETTINGS) tools/layout/hold_options.tcl))
 $(eval $(call layout_stage,route_detail,$(PNR_DIR)/route_global.odb $(ROUTE_SETTINGS)))
 
 # The sync capture slacks, one session for each corner and mode, side by

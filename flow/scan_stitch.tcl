@@ -53,8 +53,12 @@ proc clock_root {net} {
   error "clock of [$net getName] runs through over 64 cells"
 }
 
+# A branch is the clock net at the flop before the tree is built, a clock
+# gate's output or the domain's root net. The dividers are a branch of
+# their own, since the clock tree stage taps them at the root.
 set domains [dict create]
 set root_of [dict create]
+set branch_of [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -64,6 +68,11 @@ foreach inst [$block getInsts] {
     dict set root_of $net [clock_root $net]
   }
   dict lappend domains [dict get $root_of $net] $inst
+  if {[regexp $divider_flops [$inst getName]]} {
+    dict set branch_of $inst dividers
+  } else {
+    dict set branch_of $inst [$net getName]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -94,7 +103,7 @@ for {set given [dict size $domains]} {$given < $scan_chain_count} {incr given} {
 }
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Order by branch and location
 # ----------------------------------------------------------------------------
 
 proc center {inst} {
@@ -102,38 +111,117 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A domain is cut into level bands of equal count, and each band is walked
-# in columns, north and south by turns, from the west edge on. Every chain
-# then starts at its domain's most western flops, near the scan inputs.
-set core [$block getCoreArea]
-set core_width [expr {[$core xMax] - [$core xMin]}]
+# Walks placed flops ({x y inst}) in columns as wide as the root of the
+# column factor times the area per flop, north and south by turns, from the
+# west edge or, with eastward 0, from the east edge. A branch that is cut
+# into bands takes the columns of the whole core width and band height.
+proc walk {placed eastward {west ""} {area ""}} {
+  global dbu scan_column_factor
+  set xs [lmap member $placed {lindex $member 0}]
+  set ys [lmap member $placed {lindex $member 1}]
+  if {$west eq ""} {
+    set west [tcl::mathfunc::min {*}$xs]
+    set area [expr {double(max([tcl::mathfunc::max {*}$xs] - $west, $dbu))
+                    * max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], $dbu)}]
+  }
+  set column [expr {max(1, round(sqrt($scan_column_factor * $area / [llength $placed])))}]
+  set columns [dict create]
+  foreach member $placed {
+    lassign $member x y inst
+    dict lappend columns [expr {($x - $west) / $column}] [list $y $inst]
+  }
+  set indices [lsort -integer [dict keys $columns]]
+  if {!$eastward} {
+    set indices [lreverse $indices]
+  }
+  set order {}
+  set northward 1
+  foreach index $indices {
+    set sorted [lsort -integer -index 0 [dict get $columns $index]]
+    if {!$northward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}[lmap member $sorted {lindex $member 1}]
+    set northward [expr {!$northward}]
+  }
+  return $order
+}
+
+# The SI hold check between two branches sees both whole clock paths, whose
+# on-chip variation at FF takes most of the clock-to-output time, so a chain
+# changes branch as seldom as it can. A branch that fits in a quarter of a
+# chain stays whole, and a larger one, such as a domain's root net, is split
+# into level bands of about equal count.
+set core   [$block getCoreArea]
 set chains {}
 dict for {domain flops} $domains {
   set count  [dict get $chains_of $domain]
-  set placed [lmap inst $flops {list {*}[center $inst] $inst}]
-  set placed [lsort -integer -index 1 $placed]
-  set total  [llength $placed]
-  for {set band 0} {$band < $count} {incr band} {
-    set members [lrange $placed [expr {$band * $total / $count}] \
-                                [expr {($band + 1) * $total / $count - 1}]]
-    set south  [lindex $members 0 1]
-    set north  [lindex $members end 1]
-    set area   [expr {double(max($north - $south, $dbu)) * $core_width}]
-    set column [expr {max(1, round(sqrt($scan_column_factor * $area / [llength $members])))}]
-    set columns [dict create]
-    foreach member $members {
-      lassign $member x y inst
-      dict lappend columns [expr {($x - [$core xMin]) / $column}] [list $y $inst]
+  set target [expr {double([llength $flops]) / $count}]
+
+  set members [dict create]
+  foreach inst $flops {
+    dict lappend members [dict get $branch_of $inst] [list {*}[center $inst] $inst]
+  }
+  set units {}
+  set split {}
+  dict for {branch placed} $members {
+    if {[llength $placed] <= $target / 4 || $branch eq "dividers"} {
+      set y [expr {[tcl::mathop::+ {*}[lmap member $placed {lindex $member 1}]] / [llength $placed]}]
+      lappend units [list $y $branch $placed]
+    } else {
+      lappend split $branch
+      foreach member $placed {
+        lappend units [list [lindex $member 1] $branch [list $member]]
+      }
+    }
+  }
+  set units [lsort -integer -index 0 $units]
+
+  set bands {}
+  set band  {}
+  set taken 0
+  foreach unit $units {
+    set size [llength [lindex $unit 2]]
+    set share [expr {([llength $bands] + 1) * $target}]
+    if {[llength $band] && [llength $bands] < $count - 1 && $taken + $size / 2.0 > $share} {
+      lappend bands $band
+      set band {}
+    }
+    lappend band $unit
+    incr taken $size
+  }
+  lappend bands $band
+
+  # The dividers lead their band, since their clock leads every other, and
+  # the step from them to the next branch is the one change that needs
+  # padding. The other branches follow from west to east.
+  foreach band $bands {
+    set placed_of [dict create]
+    foreach unit $band {
+      lassign $unit y branch placed
+      dict lappend placed_of $branch {*}$placed
+    }
+    set south [lindex $band 0 0]
+    set north [lindex $band end 0]
+    set band_area [expr {double(max($north - $south, $dbu)) * ([$core xMax] - [$core xMin])}]
+    set band_count [tcl::mathop::+ {*}[lmap unit $band {llength [lindex $unit 2]}]]
+    set walks {}
+    dict for {branch placed} $placed_of {
+      set x [expr {[tcl::mathop::+ {*}[lmap member $placed {lindex $member 0}]] / [llength $placed]}]
+      set rank [expr {$branch eq "dividers" ? 0 : 1}]
+      lappend walks [list $rank $x $branch $placed]
     }
     set order {}
-    set northward 1
-    foreach index [lsort -integer [dict keys $columns]] {
-      set sorted [lsort -integer -index 0 [dict get $columns $index]]
-      if {!$northward} {
-        set sorted [lreverse $sorted]
+    set eastward 1
+    foreach walk [lsort -integer -index 0 [lsort -integer -index 1 $walks]] {
+      lassign $walk rank x branch placed
+      if {$branch in $split} {
+        set share [expr {$band_area * [llength $placed] / $band_count}]
+        lappend order {*}[walk $placed 1 [$core xMin] $share]
+      } else {
+        lappend order {*}[walk $placed $eastward]
+        set eastward [expr {!$eastward}]
       }
-      lappend order {*}[lmap member $sorted {lindex $member 1}]
-      set northward [expr {!$northward}]
     }
     lappend chains [list $domain $order]
   }

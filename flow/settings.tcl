@@ -117,11 +117,14 @@ set scan_unscanned     {DFFASRHQN* ICG*}
 set scan_output_gate   AND2x2
 
 # A chain walks columns as wide as the root of this factor times the area
-# per flop of its band
+# per flop of its band, or of its branch where a clock branch stays whole
 set scan_column_factor 3.0
 
 # Cells that a clock passes between its root and the registers
 set clock_path_masters {BUF* HB* INV* CKINV* ICG*}
+
+# Divider flops, which the clock tree stage taps at the root of the core tree
+set divider_flops {^u_clocks\.(count|d2_level|d4_level)\M}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -133,3 +136,7 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set layer_adjustment 0.25
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# The kit's hold buffers, barred above with the other xp cells, and freed
+# for hold repair alone
+set hold_cells       {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
