@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} {
     continue
   }
-  if {[regexp {^u_clocks\.(count|d2_level|d4_level)\M} [$inst getName]]} {
+  if {[regexp $divider_flops [$inst getName]]} {
     lappend dividers $inst
   } elseif {[regexp {^u_clocks\.restart_step\M} [$inst getName]]} {
     lappend restart $inst
@@ -224,10 +224,12 @@ source tools/layout/tree_options.tcl
 
 clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options
 
-# Built together, the core tree is delayed to meet the divided trees,
-# beyond its own insertion limit, so it is built again on its own.
-clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options \
-  -clk_nets [[output_net $core_mux] getName]
+# Built together, each tree is delayed to meet the latest, the core tree
+# beyond its own insertion limit, so each is built again on its own.
+foreach mux $clock_muxes {
+  clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options \
+    -clk_nets [[output_net $mux] getName]
+}
 
 foreach inst $cluster {
   $inst setPlacementStatus PLACED
@@ -300,6 +302,77 @@ estimate_parasitics -placement
 puts [format "clk_core %.1f ps, divided clocks %.1f and %.1f ps by the estimate, divided trees SLVT" \
   [mean_clock_arrival clk_core func_ss] [mean_clock_arrival clk_d2 func_ss] \
   [mean_clock_arrival clk_d4 func_ss]]
+
+# The clock gates of the core tree add a level to its gated branches, and
+# the tree is balanced to them, which took its mean about 20 ps later than
+# without them. Every ps of core insertion costs about 0.3 ps of the sync_in
+# window (section 8.5 of the specification). The trunk levels nearest the
+# root, which every core sink passes, are made SLVT one level at a time, as
+# long as the worst clock skew at the crossing registers stays within
+# crossing_lag. That leaves 12 ps of the 80 ps limit for the extracted
+# routes, on which the skew came out up to 15 ps above this estimate.
+set crossing_lag 68.0
+proc worst_crossing {} {
+  set worst 0.0
+  set arrival_of [dict create]
+  foreach {from to} {clk_d2 clk_core clk_core clk_d2 clk_core clk_d4 clk_d4 clk_core} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                    -path_delay max -scenes func_ss -group_path_count 100000 -endpoint_path_count 1] {
+      set gap 0.0
+      foreach end {startpoint endpoint} sign {-1 1} {
+        set pin [get_full_name [get_property $path $end]]
+        if {![regsub {/[^/]+$} $pin /CLK clock_pin] || ![llength [get_pins -quiet $clock_pin]]} {
+          set gap ""
+          break
+        }
+        if {![dict exists $arrival_of $clock_pin]} {
+          dict set arrival_of $clock_pin [lindex [clock_arrival $clock_pin func_ss] 1]
+        }
+        set gap [expr {$gap + $sign * [dict get $arrival_of $clock_pin]}]
+      }
+      if {$gap ne "" && abs($gap) > abs($worst)} {
+        set worst $gap
+      }
+    }
+  }
+  return $worst
+}
+puts [format "core trunk level 0: core mean %.1f ps, worst crossing skew %.1f ps by the estimate" \
+  [mean_clock_arrival clk_core func_ss] [worst_crossing]]
+set level_nets [list [output_net $core_mux]]
+for {set trunk_level 1} {$trunk_level <= 4} {incr trunk_level} {
+  set next_nets {}
+  set swapped {}
+  foreach net $level_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regsub {_(L|R)$} $master _SL fast_master]} {
+        $inst swapMaster [$db findMaster $fast_master]
+        lappend swapped [list $inst $master]
+      }
+      lappend next_nets [[$inst findITerm Y] getNet]
+    }
+  }
+  estimate_parasitics -placement
+  set skew [worst_crossing]
+  puts [format "core trunk level %d: %d buffers SLVT, core mean %.1f ps, worst crossing skew %.1f ps" \
+    $trunk_level [llength $swapped] [mean_clock_arrival clk_core func_ss] $skew]
+  if {abs($skew) > $crossing_lag} {
+    foreach pair $swapped {
+      lassign $pair inst master
+      $inst swapMaster [$db findMaster $master]
+    }
+    estimate_parasitics -placement
+    break
+  }
+  set level_nets $next_nets
+}
+puts [format "core trunk: %d levels SLVT, core mean %.1f ps" \
+  [expr {$trunk_level - 1}] [mean_clock_arrival clk_core func_ss]]
 
 # ----------------------------------------------------------------------------
 # Macro clocks
@@ -421,7 +494,15 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 5
+
+# Hold repair alone may use the kit's hold buffers. It aims at 3 ps here,
+# about what the placement estimate read above the extracted hold for 99 in
+# 100 ends near a miss at FF (2 to 4 ps), and leaves the rest to global
+# route, whose estimate is closer and whose margin covers the whole spread.
+source tools/layout/hold_options.tcl
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 3 {*}$hold_options
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect
