@@ -28,7 +28,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha
 	$$(call layout,flow/$(1).tcl,$(PNR_DIR)/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,$(PNR_NETLIST) $(PNR_SDC)))
+$(eval $(call layout_stage,floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/pins.tsv))
 $(eval $(call layout_stage,scan_swap,$(PNR_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(PNR_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,place,$(PNR_DIR)/pdn.odb $(PNR_SDC)))
