@@ -698,68 +698,78 @@ The block therefore has seven beams. A_cell is the standard-cell area of
 the netlist at seven beams with scan inserted. The layout uses the outline
 derived from that netlist, as recorded in the run records, with the height
 rounded to whole rows (0.27 um) and the width to whole sites (0.054 um).
-The outline is then fixed.
+The outline is then fixed, and so are the pins of release 1.0 (section
+10.3). A later netlist may fill the outline less than 52% at the start of
+placement, never more. The netlist of release 1.1, with its clock gates,
+fills 51.0% (run r16).
 
-The planned size of the block is the count of its final synthesis, 58,623
-standard cells and eight macros before scan insertion (run r08). It
-replaces the estimate of 47,100 cells at seven beams (48,400 at eight) that
-this specification gave before the first synthesis. The cells of each unit
-are given in the following table, beside that estimate.
+The planned size of the block is the count of its final synthesis, 50,531
+standard cells and eight macros before scan insertion (run r16). It
+replaces the 58,623 cells of release 1.0 (run r09), which had no clock
+gates outside the write queues, and the estimate of 47,100 cells at seven
+beams (48,400 at eight) that this specification gave before the first
+synthesis. The cells of each unit are given in the following table, beside
+that estimate.
 
 =========================== ====== ====== ====== ========= ====== ========
 Unit                        Copies Cells  Flops  Inverters Other  Estimate
 =========================== ====== ====== ====== ========= ====== ========
-Input port                  1      2,422  741    811       870    2,000
-Write queue                 7      10,808 5,684  1,011     4,113  9,100
-Buffer port                 7      205    0      5         200    --
-Context                     1      1,764  540    571       653    1,500
-Scheduler                   1      9,427  1,704  1,918     5,805  4,000
-Lane                        4      28,469 4,840  6,363     17,266 28,000
-Output port                 4      3,356  564    1,071     1,721  1,000
+Input port                  1      1,376  741    257       378    2,000
+Write queue                 7      10,753 5,684  1,017     4,052  9,100
+Buffer port                 7      200    0      3         197    --
+Context                     1      850    540    80        230    1,500
+Scheduler                   1      7,847  1,704  1,292     4,851  4,000
+Lane                        4      23,928 4,840  4,134     14,954 28,000
+Output port                 4      3,407  564    1,117     1,726  1,000
 Pass-through                1      2,048  1,024  1,024     0      1,300
-Clocks and resets           1      107    38     29        40     200
+Clocks and resets           1      105    38     28        39     200
 Scan outputs at the top     1      17     0      0         17     --
-Total                              58,623 15,135 12,803    30,685 47,100
+Total                              50,531 15,135 8,952     26,444 47,100
 =========================== ====== ====== ====== ========= ====== ========
 
 The units are counted by ``make unit-cells``. Registers keep the names of
 their units through synthesis. An unnamed inverter or buffer that reads a
 register is counted with that register, and other unnamed logic with the
 unit whose registers, macro pins and ports its fan-out reaches. Of the
-43,452 unnamed cells, 97 other logic cells reach more than one unit. They
+35,209 unnamed cells, 89 other logic cells reach more than one unit. They
 are counted with the one of those units that also drives them, or else
 with the unit of most of their loads.
 
-The netlist lies 11,523 cells above the estimate, for two main reasons.
-Synthesis uses only flops with a scan twin, and these have only a QN
-output, while every register keeps its polarity. More than half of the
-registers (8,323 of 15,135) are therefore followed by an inverter, which
-the estimate allowed for in few places. The netlist has 12,803 inverters
-in all. The inverters behind the flops alone take the pass-through from
+The netlist lies 3,431 cells above the estimate. Synthesis uses only flops
+with a scan twin, and these have only a QN output, while every register
+keeps its polarity, so 4,713 registers are followed by an inverter, which
+the estimate allowed for in few places. A register behind a clock gate has
+no enable mux, and synthesis can then fold its inversion into the logic in
+front of it. The 151 gates of section 4.4 took 8,092 cells off the netlist
+of release 1.0, most of them enable muxes and the inverters behind their
+flops. The inverters behind the flops alone take the pass-through from
 1,024 flops to 2,048 cells.
 
-The scheduler has 9,427 cells against 4,000. Its 28 symbol-start records
+The scheduler has 7,847 cells against 4,000. Its 28 symbol-start records
 each hold a 16-bit start index and slot reference (896 flops), and its 21
 window trackers and ten guard terms each subtract 16-bit sample indexes in
 every cycle, the guard terms after selecting the write index of their beam
 out of seven. Each output port selects one of four 137-bit queue entries,
 which takes about 840 cells against the 250 estimated.
 
-The routed netlist of run r08 holds 58,093 cells of the units, since timing
-repair remapped some of their gates, and the cells that the layout adds.
-These are given in the following table.
+The routed netlist of run r16 holds the cells of the units, with the gates
+that timing repair remapped, and the cells that the layout adds. These are
+given in the following table.
 
 ================================ ======
 Cells added by the layout        Count
 ================================ ======
-Hold buffers                     6,884
-Repair buffers                   4,793
+Repair buffers                   4,490
 Port buffers                     690
-Clock tree buffers               525
-Gates remapped by timing repair  387
+Hold buffers                     615
+Clock tree cells                 583
+Gates remapped by timing repair  132
 Scan output gates                16
-Total                            13,295
 ================================ ======
+
+Most repair buffers come from timing-driven global placement. About 1,030
+drive the 512 first-stage outputs of the pass-through across the macro
+band, and about 870 form the scan_en tree to 15,300 scan flops (run r15).
 
 10.2 Placement
 --------------
@@ -820,6 +830,14 @@ pt_in[i], so each bit of the long hop runs straight north. On a core wider
 than 246 um a pass-through pin lies every 10 or more tracks of M5
 (0.048 um) and every 7 or more tracks of M7 (0.064 um).
 
+The west and east pins were placed by the pin placer for release 1.0 and
+are frozen there, so that the top's routes to the block stay valid from
+one release to the next. The floorplan places them from a table that
+``scripts/pin_table.py`` generated from the abstract of release 1.0
+(flow/pins.tsv). The pin placer widens each 69 nm M6 pin on the east edge
+to 70 nm inward, so those 291 pins reach 1 nm further into the block than
+in release 1.0, at the same place.
+
 10.4 Layers
 -----------
 
@@ -862,12 +880,15 @@ to its own grid, and the chip's grid carries its drop separately.
 
 The trees are built after detailed placement with BUFx8, BUFx12f and
 BUFx16f buffers, and clock wires are estimated at the resistance of M5.
-The core tree is built on its own, because a tree built together with the
-divided trees is delayed to meet them, beyond the core insertion limit.
-The divided trees are built under scan_clk, which reaches both through
-their muxes. The clock gates are ICGx5, since a smaller gate needs a buffer
-level of its own below it, which put the gated write-queue entries 25 to
-30 ps behind the rest of their tree.
+The trees are first built together and then each again on its own,
+because a tree built together with the others is delayed to meet the
+latest, the core tree beyond its insertion limit. The divided trees are
+built under scan_clk, which reaches both through their muxes. The clock
+gates are ICGx5, since a smaller gate needs a buffer level of its own below
+it, which put the gated write-queue entries 25 to 30 ps behind the rest of
+their tree. The tree builder still puts a buffer below each gate, and
+balances the core tree to its gated branches, which took the core mean
+about 20 ps later than in release 1.0 (run r16).
 
 The dividers, their next-state logic, the restart flops and the two
 divided-clock buffers are placed in a cluster beside the core clock mux in
@@ -878,7 +899,12 @@ about 80 ps behind the core tree. The dividers, the clock buffers and the
 three clock muxes are SLVT, and so is every buffer, inverter and clock gate
 of the two divided trees, which took about a fifth off their delay in run
 r08. A delay at the core root was not used, because it widens the on-chip
-variation on the sync_in window (section 8.5).
+variation on the sync_in window (section 8.5). For the same window, the
+buffers of the core trunk nearest the root may be made SLVT, one level at
+a time, as long as the estimated skew at the crossing registers stays
+within 68 ps, which leaves 12 ps of the limit for the extracted routes. On
+the layout of run r16 the first level already passed that bound, and no
+level was swapped.
 
 The macro clock pins are left out while the trees are built. They are
 then driven by a tree of their own from the core mux, whose root is
@@ -902,8 +928,12 @@ than a buffer or an inverter.
 
 Every flop but the two stages of each reset synchronizer is a scan flop
 (SDFHx1 to SDFHx4, whose only output is QN). The macros are not scanned.
-The flops are stitched by location after the first global placement into
-16 chains, each of which holds flops of one clock domain. In shift every
+The flops are stitched after the first global placement into 16 chains,
+each of which holds flops of one clock domain. Within a chain, the flops of
+one clock branch (one gate's output, or the domain's root net) follow each
+other in order of location, and the dividers lead their chain, so that a
+shift path seldom passes between branches whose unshared clock paths take
+its hold margin (run r15). In shift every
 flop runs on scan_clk, but through the tree of its own domain, and a chain
 that stays in one tree needs no lockup latch. No chain is longer than 1,100
 flops, so the chains hold at most 17,600 flops and one load takes 11 us at
@@ -1056,8 +1086,10 @@ register that the table does not name and on a row that matches none.
      - Equivalence proof of the layout netlist with scan_en at 0
    * - clk_core to clk_d2
      - capture
-     - ``u_input_port.*``, ``g_beam[*].u_write_queue.*``
-     - Take the sources at clk_d2 edges, where they never change
+     - ``u_input_port.*``, ``g_beam[*].u_write_queue.*``,
+       ``u_input_port.g_mask[*].u_gate.u_cell``
+     - Take the sources at clk_d2 edges, where they never change. The mask
+       gates take d2_rst into their enable
      - As the sources
    * - clk_core to clk_d2
      - capture

@@ -144,8 +144,11 @@ proc check_outline {block} {
   }
   set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
   set percent [expr {100.0 * $area / $core_area}]
-  verdict "utilization at floorplan" [expr {abs($percent - $utilization) <= $utilization_margin}] \
-    [format "%.2f%% (%.1f of %.1f um2)" $percent $area $core_area]
+  # The outline was sized for the release 1.0 netlist and is frozen, so a
+  # netlist may fill it less, never more.
+  verdict "utilization at floorplan" [expr {$percent <= $utilization + $utilization_margin}] \
+    [format "%.2f%% (%.1f of %.1f um2), at most %.1f%%" $percent $area $core_area \
+      [expr {$utilization + $utilization_margin}]]
 }
 
 # ----------------------------------------------------------------------------
