@@ -40,8 +40,8 @@ scan_clk    100 MHz   Port. Every flop in scan shift
 
 The insertion delay inside the block is at most 350 ps on clk_core and 420
 ps on the divided clocks, from the clk_core pin (the hunan_pce
-specification, section 8.1). The measured delays of the signed-off layout
-are given in the following table, in ps. Register arrivals are midway
+specification, section 8.1). The measured delays of the layout of release
+1.1 are given in the following table, in ps. Register arrivals are midway
 between early and late, without on-chip variation, and the insertion delay
 is the latest arrival with it. The top balances the clock of its interface
 registers to the middle of the register arrivals of the port's clock.
@@ -50,16 +50,20 @@ registers to the middle of the register arrivals of the port's clock.
 Clock     SS registers  SS        TT registers  TT        FF registers  FF
                         insertion               insertion               insertion
 ========= ============= ========= ============= ========= ============= =========
-clk_core  261 to 292    314       199 to 222    238       163 to 183    196
-clk_d2    316 to 337    365       243 to 258    279       203 to 217    234
-clk_d4    333 to 344    370       257 to 266    286       215 to 225    241
+clk_core  274 to 307    331       210 to 234    251       173 to 193    207
+clk_d2    310 to 342    369       238 to 264    285       200 to 223    240
+clk_d4    332 to 344    371       258 to 266    286       218 to 224    241
 ========= ============= ========= ============= ========= ============= =========
 
-The buffer and context macros are clocked about 40 ps ahead of the core
-registers (224 to 227 ps at SS). In shift mode scan_clk reaches the three
-trees within 317 ps at SS. The figures come from the clock script of run
-r08 (``make check-clocks`` on the final layout), which gives every corner
-and mode.
+The core tree is balanced to the branches of its clock gates, which puts
+the mean of the core registers 15 ps later at SS than in release 1.0. The
+buffer and context macros are clocked 44 to 47 ps ahead of the mean
+of the core registers at SS (237 to 240 ps against 284 ps). In shift mode
+scan_clk reaches the core, clk_d2 and clk_d4 trees within 334, 340 and
+309 ps at SS. The figures come from the clock script of run r16 (``make
+check-clocks`` on the final layout of release 1.1), which gives every
+corner and mode, and the register mean from the sign-off clock check of
+the same run.
 
 2.2 Sync and the phase of the divided clocks
 --------------------------------------------
@@ -94,24 +98,36 @@ near the clk_core register mean. The top has 900 ps of the 1,000 ps cycle
 for the pulse, and must hold it for 60 ps after the edge, both counted from
 the mean clk_core arrival at the block's registers. Inside the block the
 window is narrow, because the on-chip variation of two clock paths of
-about 290 ps comes off it. Its budget is given in the following table at
-SS, in ps, from the sign-off timing reports of run r08.
+about 300 ps comes off it. The input delays count from the clock of the
+register nearest the mean (``g_lane[3].u_lane.u_cmul.imag_scaled[6]`` at
+SS), and the timer gives no credit for the part of the tree that it shares
+with the capture flop. The budget is given in the following table at SS,
+in ps, from the setup and hold paths of the sync capture flop in the
+sign-off timing reports of run r16. Each clock and data term is its late
+arrival less its early one, the two being read from the setup and the
+hold path.
 
-=============================================== =======
-Term                                            Window
-=============================================== =======
+=============================================== ======= ==================================
+Term                                            Window  Source
+=============================================== ======= ==================================
 clk_core period                                 1,000
 Input delay, 900 maximum less 60 minimum        -840
-Setup and hold uncertainty                      -40
-Setup and hold time of the capture flop         -20.3
-On-chip variation of the two clock paths        -89.1
-Port buffer and wire, late less early           -2.6
-Setup and hold slack together                   8.0
-=============================================== =======
+Setup and hold uncertainty                      -40     30 + 10
+Setup and hold time of the capture flop         -20.3   22.1 - 1.8, SLVT SDFHx4
+Reference register clock, late less early       -46.0   307.2 - 261.2
+Capture flop clock, late less early             -46.6   330.6 - 284.0
+Port buffer and wire, late less early           -2.7    23.5 - 20.8
+Setup and hold slack together                   4.4     +1.25 and +3.22 reported
+=============================================== ======= ==================================
 
-The block leaves +2.4 ps of setup and +5.6 ps of hold at SS, and +5.7 ps of
-hold at FF, so the 900 ps and 60 ps bounds must be met with no margin
-taken from the block. The pulse must reach every engine and neighbour in
+The terms are read to 0.1 ps, so they add up to 4.4 ps, where the
+reported slacks add up to 4.47 ps. The two clock terms were 89.1 ps in
+release 1.0 (run r08), and grew with the later core tree of the clock
+gates. The sync ECO chose an LVT port buffer on sync_in and an RVT buffer
+on the capture clock. The block leaves +1.3 ps of setup and +3.2 ps of
+hold at SS, +18.0 and +11.5 ps at TT, and +27.2 and +19.0 ps at FF, so the
+900 ps and 60 ps bounds must be met with no margin taken from the
+block. The pulse must reach every engine and neighbour in
 the same clk_core cycle (section 2.2).
 
 3 Reset and start-up
@@ -346,7 +362,8 @@ as a check against clk_core that counts the clock latency, which would
 allow the reset 170 to 310 ps more than the bound, so the models carry no
 arc from the reset inputs. The bound stays in the SDC, and the top must
 apply it to the reset pins with a set_max_delay of its own, less the delay
-inside the block (at most 15.7 ps at SS, 11.7 at TT and 10.1 at FF). The
+inside the block (at most 15.8 ps at SS, 11.8 at TT and 10.1 at FF, run
+r16). The
 model carries no multicycle path between clocks either, since those of
 the block join internal registers only.
 
@@ -364,26 +381,28 @@ missing in the model or the abstract, a pin off the outline, a missing arc,
 a difference beyond that tolerance and a model arc from a reset input, and
 ends with the number passed and failed.
 
-The worst differences on the signed-off layout of run r08, model less
+The worst differences on the layout of release 1.1 (run r16), model less
 flat in ps, are given in the following table with the number of arcs of
 each class. The last column gives the reset inputs' delay inside the
-block, which the model leaves to the top.
+block, which the model leaves to the top. The check ended with 37 passed
+and 0 failed.
 
 ======== ================ =============== ============== ============== ============
 Case     Setup            Hold            Output late    Output early   Reset inside
 ======== ================ =============== ============== ============== ============
-func SS  +5.24 (653)      +0.16 (669)     +0.71 (1,065)  -1.13 (1,065)  15.7
-func TT  -4.19 (653)      +0.09 (669)     +0.48 (1,065)  -0.82 (1,065)  11.7
-func FF  -4.28 (653)      +0.03 (669)     +0.37 (1,065)  -0.71 (1,065)  10.1
-shift SS +5.23 (669)      +0.16 (669)     +0.73 (1,081)  -1.06 (1,081)  15.7
-shift TT -4.19 (669)      +0.09 (669)     +0.78 (1,081)  -0.82 (1,081)  11.7
-shift FF -4.29 (669)      +0.03 (669)     +0.65 (1,081)  -0.71 (1,081)  10.1
+func SS  +4.76 (653)      +0.13 (669)     +0.54 (1,065)  -1.04 (1,065)  15.8
+func TT  +2.45 (653)      +0.07 (669)     +0.48 (1,065)  -0.82 (1,065)  11.8
+func FF  +1.35 (653)      +0.02 (669)     +0.38 (1,065)  -0.65 (1,065)  10.1
+shift SS +4.75 (669)      +0.13 (669)     +1.14 (1,081)  -1.04 (1,081)  15.8
+shift TT +2.46 (669)      +0.07 (669)     +0.89 (1,081)  -0.74 (1,081)  11.8
+shift FF +1.35 (669)      +0.03 (669)     +0.67 (1,081)  -0.65 (1,081)  10.1
 ======== ================ =============== ============== ============== ============
 
 All other arcs lie within 1.2 ps of flat timing. The setup arcs beyond
-1.2 ps belong to the inputs with the longest nets (s_axis_tvalid and
-mN_axis_tready), where the model's tables at the smallest input slew stand
-4 to 5 ps off. In func mode the scan outputs are held at 0 and have no arcs.
+1.2 ps, one to three in each case, belong to mN_axis_tready, the inputs
+with the longest nets, where the model's tables at the smallest input
+slew stand up to 5 ps off. In func mode the scan outputs are held at 0 and
+have no arcs.
 
 9 Power and supplies
 ====================
@@ -392,14 +411,15 @@ The block has one supply, VDD and VSS, at 0.70 V typical. Its pins are the
 M9 straps of its grid, 1.6 um wide and 229.5 um long, 41 of each net at a
 pitch of 7.2 um, VDD and VSS in turn, and the abstract gives them as the
 supply pins. The top must connect every strap along its length from its
-own grid above M9. The figures of run r08 are given in the following
+own grid above M9. The figures of run r16 are given in the following
 table.
 
 ======================================== ================================================
 Figure                                   Value
 ======================================== ================================================
-Power at TT, sustained workload          61.0 mW, of which the macros 10.9 mW
-Static drop on the block's grid          1.12% (7.9 mV) on VSS, fed over all M9 straps
+Power at TT, sustained workload          54.9 mW, of which the macros' estimate 10.9 mW
+Static drop on the block's grid, VSS     1.33% (9.3 mV), fed over all M9 straps
+Static drop on the block's grid, VDD     1.12% (7.8 mV), fed over all M9 straps
 Limit on the block's drop                3% on each rail
 ======================================== ================================================
 
@@ -412,18 +432,21 @@ down to M9 comes on top of the block's.
 10 Known weaknesses
 ===================
 
-The following table lists what the signed-off layout leaves narrow or
-unchecked, and what the top must allow for.
+The following table lists what the layout of release 1.1 leaves narrow or
+unchecked, and what the top must allow for. The figures are those of run
+r16.
 
 ==================================== ============================================================
 Weakness                             What it means for the top
 ==================================== ============================================================
-sync_in window of 8 ps at SS         The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 2.3)
-Crossing skew 75.7 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+sync_in window of 4.5 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 2.3)
+Crossing skew 67.9 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+clk_core insertion 331 ps at SS      19 ps under the 350 ps limit. The top balances to the arrivals of release 1.1 in section 2.1, not to those of release 1.0
 Macro timing views typical only      Paths through the macros are estimates, derated by 10%
 Reset bound not in the models        The top applies the reset inputs' set_max_delay itself (section 8.1)
 Models relate all ports to clk_core  The top times clk_d2 and clk_d4 ports over 2 and 4 clk_core cycles (section 8.1)
 One set of extraction rules          The three SPEF files are one extraction, and the sign-off corners differ only in their cells
-Capture mode not timed               Scan capture at 100 MHz has no signed-off timing (section 7)
-DRC sampled                          Nine draws of 140 windows passed, about 367 of the die's 696 windows of 10 um in all (run r13)
+Capture mode not timed               Scan capture at 100 MHz has no signed-off timing, and the clock gates follow their enables in it (section 7)
+scan_en untimed at the clock gates   scan_en must be settled at the gates' test enables before the first shift edge, as at the scan flops
+DRC sampled                          The default draw of 140 of the die's 696 windows of 10 um passed
 ==================================== ============================================================

@@ -525,10 +525,10 @@ which gives it 70 to 110 ps.
 The input delays count from the clock of the register nearest the mean,
 and the timer gives no credit for the part of the tree that this clock
 shares with the capture flop's. The 5% on-chip variation on both clock
-paths, each about 290 ps long at SS, therefore comes off the window, about
-45 ps on each. The window at SS on the final layout is derived in the
-following table from the sign-off timing reports of run r08, in ps. Its
-setup and hold slacks are +2.4 and +5.6.
+paths, each about 300 ps long at SS, therefore comes off the window, about
+46 ps on each. The window at SS on the final layout is derived in the
+following table from the sign-off timing reports of run r16, in ps. Its
+setup and hold slacks are +1.3 and +3.2.
 
 =============================================== ======= ==============================
 Term                                            Window  Source
@@ -537,11 +537,15 @@ clk_core period                                 1,000
 Input delay, maximum less minimum               -840    900 - 60
 Setup and hold uncertainty                      -40     30 + 10
 Setup and hold time of the capture flop         -20.3   22.1 - 1.8, SLVT SDFHx4
-Reference register clock, late less early       -44.7   291.6 - 246.9
-Capture flop clock, late less early             -44.4   313.9 - 269.5
-Port buffer and wire, late less early           -2.6    23.5 - 20.9
-Setup and hold slack together                   8.0     +2.4 and +5.6
+Reference register clock, late less early       -46.0   307.2 - 261.2
+Capture flop clock, late less early             -46.6   330.6 - 284.0
+Port buffer and wire, late less early           -2.7    23.5 - 20.8
+Setup and hold slack together                   4.4     +1.3 and +3.2
 =============================================== ======= ==============================
+
+The window was 8.0 ps in release 1.0 (run r08), where the two clock terms
+were 89.1 ps. The clock gates of section 4.4 put the core tree's mean
+15 to 20 ps later, which took 3.5 ps off it (section 10.6).
 
 The two clock terms grow with the clk_core insertion delay, by about 0.1
 ps for each ps of it. A faster core tree would widen the window, but it
@@ -759,11 +763,11 @@ given in the following table.
 ================================ ======
 Cells added by the layout        Count
 ================================ ======
-Repair buffers                   4,490
+Repair buffers                   4,409
+Clock tree cells                 705
 Port buffers                     690
-Hold buffers                     615
-Clock tree cells                 583
-Gates remapped by timing repair  132
+Hold buffers                     447
+Gates remapped by timing repair  189
 Scan output gates                16
 ================================ ======
 
@@ -888,7 +892,7 @@ gates are ICGx5, since a smaller gate needs a buffer level of its own below
 it, which put the gated write-queue entries 25 to 30 ps behind the rest of
 their tree. The tree builder still puts a buffer below each gate, and
 balances the core tree to its gated branches, which took the core mean
-about 20 ps later than in release 1.0 (run r16).
+15 to 20 ps later than in release 1.0 (run r16).
 
 The dividers, their next-state logic, the restart flops and the two
 divided-clock buffers are placed in a cluster beside the core clock mux in

@@ -22,6 +22,7 @@ r07    7 beams, 58,623 cells            Routed, GDS    +0.1      0        +6.3  
 r08    7 beams, 58,623 cells            Signed off     +2.4      0        +5.6   0        0     35,775
 r10    7 beams, 58,623 cells            Routed, GDS    --        --       --     0        --    --
 r14    7 beams, 58,623 cells            Released       +2.4      0        +5.6   0        0     35,775
+r16    7 beams, 50,531 cells            Routed, GDS    +1.3      0        +3.2   0        0     34,612
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
@@ -31,7 +32,10 @@ markers of the kit's deck beyond those of stock blocks.
 
 r10 is a clock tree trial on the r08 placement that was not kept, judged by
 its clock figures alone. r14 rebuilt the same layout as r08, byte for
-byte, from a clean checkout.
+byte, from a clean checkout. r16 is the clock-gated layout of release 1.1
+on the frozen outline. Its whole sign-off run passed every check but
+rebuilt, which compared the abstract of release 1.0, and its figures are
+those of that run.
 
 The records of the runs that changed no layout are given in the following
 table.
@@ -45,5 +49,6 @@ r09    Cells per unit at the final synthesis, and the planned size
 r11    Exact reset timing at the ports, and the mutant survivors
 r12    Registers under the multicycle paths, and the planted fault
 r13    Further DRC draws on the final layout
+r15    Power, cells and hold buffers of release 1.0 by class and cause
 ====== ====================================================================
 
