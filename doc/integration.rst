@@ -448,5 +448,5 @@ Models relate all ports to clk_core  The top times clk_d2 and clk_d4 ports over 
 One set of extraction rules          The three SPEF files are one extraction, and the sign-off corners differ only in their cells
 Capture mode not timed               Scan capture at 100 MHz has no signed-off timing, and the clock gates follow their enables in it (section 7)
 scan_en untimed at the clock gates   scan_en must be settled at the gates' test enables before the first shift edge, as at the scan flops
-DRC sampled                          The default draw of 140 of the die's 696 windows of 10 um passed
+DRC sampled                          Nine draws of 140 of the 696 windows of 10 um passed (r17)
 ==================================== ============================================================

@@ -23,6 +23,7 @@ r08    7 beams, 58,623 cells            Signed off     +2.4      0        +5.6  
 r10    7 beams, 58,623 cells            Routed, GDS    --        --       --     0        --    --
 r14    7 beams, 58,623 cells            Released       +2.4      0        +5.6   0        0     35,775
 r16    7 beams, 50,531 cells            Routed, GDS    +1.3      0        +3.2   0        0     34,612
+r17    7 beams, 50,531 cells            Released       +1.3      0        +3.2   0        0     34,612
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
@@ -35,7 +36,9 @@ its clock figures alone. r14 rebuilt the same layout as r08, byte for
 byte, from a clean checkout. r16 is the clock-gated layout of release 1.1
 on the frozen outline. Its whole sign-off run passed every check but
 rebuilt, which compared the abstract of release 1.0, and its figures are
-those of that run.
+those of that run. r17 rebuilt the same layout as r16, byte for byte, from
+a clean checkout, ran the release bars on it, and drew eight more DRC
+samples.
 
 The records of the runs that changed no layout are given in the following
 table.
