@@ -73,7 +73,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top hunan_pce -ignore_assertions $rtl_files
+# Macros of the design file, as NAME=VALUE words in RTL_DEFINES (the beam
+# count of a derivative)
+set defines {}
+if {[info exists env(RTL_DEFINES)]} {
+  foreach define $env(RTL_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top hunan_pce -ignore_assertions {*}$defines $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 set clocks [get_clocks {clk_core clk_d2 clk_d4}]

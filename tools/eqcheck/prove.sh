@@ -47,7 +47,13 @@ if [ "$job" = layout ]; then
   removed=(--remove-port scan_out)
 fi
 
-gatesyn ref --top hunan_pce "${libraries[@]}" "${removed[@]}" \
+# Macros of the design file, as NAME=VALUE words in RTL_DEFINES
+defines=()
+for define in ${RTL_DEFINES:-}; do
+  defines+=(-D "$define")
+done
+
+gatesyn ref --top hunan_pce "${libraries[@]}" "${removed[@]}" "${defines[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" \
   > "$work/ref.log" 2>&1
 
