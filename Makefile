@@ -7,14 +7,29 @@ SHELL         := /bin/bash
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 
-TOP   := hunan_pce
-BUILD := build
-
-# RTL files in the order of design.json
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ifeq ($(strip $(RTL)),)
-  $(error design.json lists no RTL files)
+# Two designs share the RTL and the scripts: hunan_pce with seven beams and
+# the derivative hunan_pce8 with eight. DESIGN selects the design of a
+# target; each design has its own design file, sign-off configuration,
+# layout settings (flow/DESIGN.tcl) and build folder. The top module of both
+# is hunan_pce.
+DESIGNS := hunan_pce hunan_pce8
+DESIGN  ?= hunan_pce
+ifeq ($(filter $(DESIGN),$(DESIGNS)),)
+  $(error DESIGN is one of $(DESIGNS), not $(DESIGN))
 endif
+
+TOP         := hunan_pce
+BUILD       := build/$(DESIGN)
+DESIGN_FILE := $(if $(filter hunan_pce,$(DESIGN)),design.json,design_$(DESIGN).json)
+
+# RTL files in the order of the design file, and its macros as NAME=VALUE
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+ifeq ($(strip $(RTL)),)
+  $(error $(DESIGN_FILE) lists no RTL files)
+endif
+RTL_DEFINES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")).get("defines") or {}; \
+  print(" ".join(f"{k}={v}" for k, v in d.items()))')
+export DESIGN RTL_DEFINES
 
 include tools/tools.mk
 
@@ -47,10 +62,10 @@ KIT_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_LIBERTY   := $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*)) \
                  $(KIT_LIB_DIR)/fakeram7_2048x39.lib $(KIT_LIB_DIR)/fakeram7_128x64.lib
 SIGNOFF_SDC   := /opt/signoff/sdc.tcl
-SYNTH_INPUTS  := design.json $(RTL) $(SYNTH_SDC) $(SIGNOFF_SDC) $(SYNTH_TOOL_FILES) $(KIT_LIBERTY)
+SYNTH_INPUTS  := $(DESIGN_FILE) $(RTL) $(SYNTH_SDC) $(SIGNOFF_SDC) $(SYNTH_TOOL_FILES) $(KIT_LIBERTY)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(RTL_DEFINES))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_SDC),$(RTL))
@@ -63,7 +78,7 @@ synth: $(NETLIST)
 # ----------------------------------------------------------------------------
 
 EQ_DIR    := $(BUILD)/eq
-EQ_INPUTS := $(NETLIST) $(RTL) $(EQUIV_TOOL_FILES) $(SYNTH_DIR)/liberty.txt
+EQ_INPUTS := $(NETLIST) $(RTL) $(DESIGN_FILE) $(EQUIV_TOOL_FILES) $(SYNTH_DIR)/liberty.txt
 
 $(EQ_DIR)/synth.sha: $(NETLIST) FORCE
 	$(call content_stamp,$(EQ_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION))
@@ -127,7 +142,7 @@ eq-final: $(EQ_DIR)/final.pass
 # Sign-off checks
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # Testbench on the RTL, as sign-off runs it
 .PHONY: bench
@@ -145,18 +160,20 @@ early: $(NETLIST)
 
 CI_DIR := $(BUILD)/ci
 
-# The RTL checks, the layout through detailed placement with its gates, the
-# layout netlist's equivalence with the RTL, and the constraints on the
-# placed design. Each step stops the run when it fails.
+# For each design: the RTL checks, the layout through detailed placement
+# with its gates, the layout netlist's equivalence with the RTL, and the
+# constraints on the placed design. Each step stops the run when it fails.
 .PHONY: ci
 ci:
 	@passed=0; \
-	for step in ci-function ci-layout ci-floorplan ci-equivalence ci-early; do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    echo "$$step failed"; echo "$$passed passed, 1 failed"; exit 1; \
-	  fi; \
+	for design in $(DESIGNS); do \
+	  for step in ci-function ci-layout ci-floorplan ci-equivalence ci-early; do \
+	    if $(MAKE) --no-print-directory DESIGN=$$design $$step; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      echo "$$design $$step failed"; echo "$$passed passed, 1 failed"; exit 1; \
+	    fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, 0 failed"
 
@@ -326,10 +343,34 @@ SIGNOFF_CHECKS := floorplan flavors exceptions clocks scan reset-sync views
 FINAL_CHECKS   := CHECK_NETLIST=$(FINAL_NETLIST) CHECK_LAYOUT=$(FINAL_DEF) CHECK_WIRES=extracted \
                   CHECK_PLACED_DEF=$(FINAL_DEF)
 
+# make signoff builds and signs off every design, or only the one named by
+# DESIGN on the command line, and prints a verdict for each and one for
+# all. The layouts of both designs are built side by side, and the sign-off
+# runs one at a time.
+ifeq ($(origin DESIGN),command line)
+  SIGNOFF_DESIGNS := $(DESIGN)
+else
+  SIGNOFF_DESIGNS := $(DESIGNS)
+endif
+
+.PHONY: signoff signoff-build signoff-design
+signoff:
+	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_DESIGNS)) \
+	  $(addprefix signoff-build-,$(SIGNOFF_DESIGNS)) || true
+	@failed=""; for design in $(SIGNOFF_DESIGNS); do \
+	  $(MAKE) --no-print-directory DESIGN=$$design signoff-design || failed="$$failed $$design"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed of $(SIGNOFF_DESIGNS)"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASS: $(SIGNOFF_DESIGNS)"
+
+$(addprefix signoff-build-,$(DESIGNS)): signoff-build-%:
+	$(MAKE) --no-print-directory DESIGN=$* signoff-build
+
+signoff-build: gds route-gates eq-layout eq-final views
+
 # The command runs on a line of its own, so that make -n only prints it.
 # SIGNOFF_FLAGS may add --record or --release.
-.PHONY: signoff
-signoff: gds route-gates eq-layout eq-final views
+signoff-design: signoff-build
 	@mkdir -p $(CHECK_DIR)
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || status=$$?; \
 	echo $$status > $(CHECK_DIR)/signoff.status
@@ -342,7 +383,7 @@ signoff: gds route-gates eq-layout eq-final views
 	done > $(CHECK_DIR)/checks.results
 	@echo "flat timing across a hierarchy: not run, the block is one flat level"
 	tclsh scripts/signoff_verdict.tcl signoff/pending $$(cat $(CHECK_DIR)/signoff.status) \
-	  $(CHECK_DIR)/signoff.log $$(cat $(CHECK_DIR)/checks.results)
+	  $(CHECK_DIR)/signoff.log $(DESIGN) $$(cat $(CHECK_DIR)/checks.results)
 
 .PHONY: clean-checks
 clean-checks:

@@ -151,30 +151,38 @@ for {set bit 0} {$bit < $pass_width} {incr bit} {
     -location [list $x $die_height] -force_to_die_boundary
 }
 
-# The west and east pins stay where release 1.0 put them, so that the top's
-# routes to the block stay valid. flow/pins.tsv is generated from that
-# release's abstract by scripts/pin_table.py.
+# The west and east pins of hunan_pce stay where release 1.0 put them, so
+# that the top's routes to the block stay valid. Its pin table is generated
+# from that release's abstract by scripts/pin_table.py. A design without a
+# table gets its west and east pins from the pin placer.
 set side_pins [get_ports [concat $west_ports $east_ports]]
-set table [open flow/pins.tsv]
-set placed 0
-while {[gets $table line] >= 0} {
-  if {[string match #* $line]} {
-    continue
+if {$pin_table ne ""} {
+  set table [open $pin_table]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match #* $line]} {
+      continue
+    }
+    if {[llength [split $line \t]] != 6} {
+      error "unread line of $pin_table: $line"
+    }
+    lassign [split $line \t] name layer x y width height
+    if {[string match pt_* $name]} {
+      continue
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list $width $height] -force_to_die_boundary
+    incr placed
   }
-  if {[llength [split $line \t]] != 6} {
-    error "unread line of flow/pins.tsv: $line"
+  close $table
+  if {$placed != [llength $side_pins]} {
+    error "$pin_table places $placed of the [llength $side_pins] west and east pins"
   }
-  lassign [split $line \t] name layer x y width height
-  if {[string match pt_* $name]} {
-    continue
-  }
-  place_pin -pin_name $name -layer $layer -location [list $x $y] \
-    -pin_size [list $width $height] -force_to_die_boundary
-  incr placed
-}
-close $table
-if {$placed != [llength $side_pins]} {
-  error "flow/pins.tsv places $placed of the [llength $side_pins] west and east pins"
+} else {
+  set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
+  set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
+  place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layer \
+    -exclude bottom:* -exclude top:*
 }
 
 # ----------------------------------------------------------------------------

@@ -2,13 +2,15 @@
 # flow.mk    Make rules of the layout stages
 # ============================================================================
 
-# The stages find their folder and netlist in the environment
-PNR_DIR      ?= $(BUILD)/pnr
-PNR_NETLIST  ?= $(BUILD)/synth/$(TOP).v
+# The stages find their folder and netlist in the environment. Both are set
+# here for the design, so that a make of another design does not inherit
+# them; the command line may still name others.
+PNR_DIR      := $(BUILD)/pnr
+PNR_NETLIST  := $(BUILD)/synth/$(TOP).v
 export PNR_DIR PNR_NETLIST
 
 PNR_SDC      := constraints/$(TOP)_func.sdc
-PNR_SETTINGS := flow/settings.tcl flow/views.tcl tools/tools.mk
+PNR_SETTINGS := flow/settings.tcl flow/$(DESIGN).tcl flow/views.tcl tools/tools.mk
 
 OPENROAD ?= openroad -no_splash
 OPENROAD_VERSION = $(shell openroad -version)

@@ -1,14 +1,28 @@
 # ============================================================================
-# settings.tcl    Layout settings of hunan_pce by stage
+# settings.tcl    Layout settings of both designs by stage
 # ============================================================================
+
+# The settings that differ between hunan_pce and its eight-beam derivative
+# hunan_pce8 (outline, banks, pins, chains) stand in flow/DESIGN.tcl, which
+# is read at the end. DESIGN names the design of the run; both have the top
+# module hunan_pce.
 
 # ----------------------------------------------------------------------------
 # Design and kit
 # ----------------------------------------------------------------------------
 
+# design_name is the top module, block_name the design, which names its
+# build folder and hand-off views
 set design_name   hunan_pce
-set build_dir     build/pnr
-set netlist_file  build/synth/hunan_pce.v
+set block_name    hunan_pce
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne ""} {
+  set block_name $::env(DESIGN)
+}
+if {$block_name ni {hunan_pce hunan_pce8}} {
+  error "no settings for the design $block_name"
+}
+set build_dir     build/$block_name/pnr
+set netlist_file  build/$block_name/synth/hunan_pce.v
 set sdc_file      constraints/hunan_pce_func.sdc
 
 # The make rules may point the stages at another folder or netlist
@@ -29,27 +43,11 @@ set context_macro fakeram7_128x64
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core outline at 5:4 and 52% of the instance area of the scan-inserted
-# netlist, macros included. The synthesis run at 7 beams whose netlist has
-# the sha256 dae827d12b44 (58,327 instances, 15,125 flops to scan) gives
-# 34,221.0 um2 with the scan flops, so the core needs 65,809.5 um2, which is
-# 850 rows of 5,313 sites (make outline).
-set target_utilization  52.0
-set core_width          286.902
-set core_height         229.5
-set core_margin_x       1.35
-set core_margin_y       1.08
-
 # Macro band across the middle, with its channels on the pin sides
 set beam_regexp         {g_beam\\?\[([0-9]+)\\?\]}
-set west_bank           {0 1 2 3}
-set east_bank           {4 5 6}
 set west_orientation    MY
 set east_orientation    R0
 set context_orientation R0
-set west_column_width   14.04
-set east_column_width   10.8
-set bank_channel        10.8
 
 # Keep-out around each macro, where no rows are made
 set macro_halo_x        1.08
@@ -108,9 +106,6 @@ set macro_stack_rows 6
 # Scan
 # ----------------------------------------------------------------------------
 
-set scan_chain_count   16
-set scan_chain_limit   1100
-
 # Plain flops and their scan twins, and the cells that stay out of the chains
 set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_unscanned     {DFFASRHQN* ICG*}
@@ -140,3 +135,9 @@ set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The kit's hold buffers, barred above with the other xp cells, and freed
 # for hold repair alone
 set hold_cells       {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Settings of the design
+# ----------------------------------------------------------------------------
+
+source flow/$block_name.tcl

@@ -12,12 +12,12 @@ VIEWS_MODES   := func shift
 VIEWS_CORNERS := ss tt ff
 VIEWS_CASES   := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
 
-VIEWS_GDS     := $(VIEWS_DIR)/$(TOP).gds
-VIEWS_NETLIST := $(VIEWS_DIR)/$(TOP).v
-VIEWS_LEF     := $(VIEWS_DIR)/$(TOP).lef
-VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS_LIBERTY := $(foreach case,$(VIEWS_CASES),$(VIEWS_DIR)/$(TOP)_$(case).lib)
-VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEWS_GDS     := $(VIEWS_DIR)/$(DESIGN).gds
+VIEWS_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
+VIEWS_LEF     := $(VIEWS_DIR)/$(DESIGN).lef
+VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEWS_LIBERTY := $(foreach case,$(VIEWS_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case).lib)
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 VIEWS_MODELS  := $(VIEWS_LIBERTY) $(VIEWS_SDC) $(VIEWS_LEF)
 
 VIEWS_TIMEOUT := timeout 1800
@@ -57,12 +57,12 @@ $(VIEWS_SPEF) &: $(VIEWS_LAYOUT)/final.def scripts/extract_parasitics.tcl flow/c
 # ----------------------------------------------------------------------------
 
 # Constraints of the models, without the driving cell of the ports
-$(VIEWS_WORK)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc scripts/strip_sdc.tcl
+$(VIEWS_WORK)/$(DESIGN)_%.sdc: constraints/$(TOP)_%.sdc scripts/strip_sdc.tcl
 	tclsh scripts/strip_sdc.tcl $< $@ set_driving_cell
 
 # One session for each mode and corner, side by side on one thread each
 VIEWS_INPUTS := $(VIEWS_LAYOUT)/final.odb $(VIEWS_SPEF) \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/$(TOP)_$(mode).sdc) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/$(DESIGN)_$(mode).sdc) \
   flow/write_views.tcl scripts/kit_views.tcl flow/settings.tcl $(SIGNOFF_SDC) tools/tools.mk
 
 $(VIEWS_MODELS) &: $(VIEWS_INPUTS)

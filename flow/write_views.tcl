@@ -54,13 +54,13 @@ if {[catch {
   # --------------------------------------------------------------------------
 
   read_db $layout_dir/final.odb
-  read_spef $views_dir/${design_name}_$corner_name.spef
+  read_spef $views_dir/${block_name}_$corner_name.spef
 
   # The constraints come without set_driving_cell, because the model would
   # count the driving cell of the clock port into every arc. The port
   # budgets follow the routed trees.
   set ::clock_tree_built 1
-  set sdc $work_dir/${design_name}_$mode.sdc
+  set sdc $work_dir/${block_name}_$mode.sdc
   read_sdc $sdc
   puts "read $sdc"
 
@@ -72,19 +72,22 @@ if {[catch {
   # session finds nearest the mean clock arrival, and stand in the written
   # file as its reference pin.
   if {$corner eq "SS"} {
-    set raw $work_dir/${design_name}_$mode.sdc.raw
+    set raw $work_dir/${block_name}_$mode.sdc.raw
     write_sdc -digits 4 $raw
-    restamp $raw $views_dir/${design_name}_$mode.sdc "#" "" \
-      "constraints of $design_name, $mode mode, from constraints/${design_name}_$mode.sdc without set_driving_cell"
+    restamp $raw $views_dir/${block_name}_$mode.sdc "#" "" \
+      "constraints of $block_name, $mode mode, from constraints/${design_name}_$mode.sdc without set_driving_cell"
   }
 
   # Every layer in use is blocked over the whole block, so the top routes
   # nothing across it
   if {$case eq "func_ss"} {
-    set raw $work_dir/$design_name.lef.raw
+    set raw $work_dir/$block_name.lef.raw
     write_abstract_lef -bloat_occupied_layers $raw
-    restamp $raw $views_dir/$design_name.lef "#" "" \
-      "abstract of $design_name"
+    set described "abstract of $block_name"
+    if {$block_name ne $design_name} {
+      append described " (top module $design_name)"
+    }
+    restamp $raw $views_dir/$block_name.lef "#" "" $described
   }
 
   # --------------------------------------------------------------------------
@@ -97,10 +100,10 @@ if {[catch {
   # bound stays in the constraints above, for the top to apply.
   set_false_path -from [get_ports {rst_core_n rst_d2_n rst_d4_n}]
 
-  set raw $work_dir/${design_name}_$case.lib.raw
-  write_timing_model -library_name ${design_name}_$case $raw
-  restamp $raw $views_dir/${design_name}_$case.lib "/*" " */" \
-    "timing model of $design_name, $mode mode at $corner"
+  set raw $work_dir/${block_name}_$case.lib.raw
+  write_timing_model -library_name ${block_name}_$case $raw
+  restamp $raw $views_dir/${block_name}_$case.lib "/*" " */" \
+    "timing model of $block_name, $mode mode at $corner"
 
 } message]} {
   puts "views of $case failed: $message"

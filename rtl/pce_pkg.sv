@@ -2,10 +2,16 @@
 // pce_pkg.sv    Sizes and types of the post-compensation engine
 // ============================================================================
 
+// The beam count of a build comes from its design file: hunan_pce has
+// seven beams, and the derivative hunan_pce8 defines PCE_NUM_BEAMS as 8.
+`ifndef PCE_NUM_BEAMS
+`define PCE_NUM_BEAMS 7
+`endif
+
 package pce_pkg;
 
   // Sizing
-  localparam int NUM_BEAMS   = 7;
+  localparam int NUM_BEAMS   = `PCE_NUM_BEAMS;
   localparam int NUM_GROUPS  = 3;
   localparam int NUM_LANES   = 4;
   localparam int NUM_RECORDS = 4;

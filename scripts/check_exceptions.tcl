@@ -12,7 +12,7 @@ source scripts/kit_views.tcl
 set_thread_count $thread_count
 suppress_message STA 1212
 
-set layout   build/pnr/final.def
+set layout   build/$block_name/pnr/final.def
 set spec     doc/spec.rst
 set sdc      constraints/${design_name}_func.sdc
 set rtl_glob rtl/*.sv

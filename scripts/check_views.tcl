@@ -170,14 +170,14 @@ proc write_arcs {channel inputs} {
 # ----------------------------------------------------------------------------
 
 proc flat_side {case views_dir out_dir} {
-  global design_name platform_dir flavors buffer_macro context_macro
+  global design_name block_name platform_dir flavors buffer_macro context_macro
   lassign [case_parts $case] mode corner
 
   read_kit_liberty [string toupper $corner]
   read_kit_lef
-  read_verilog $views_dir/$design_name.v
+  read_verilog $views_dir/$block_name.v
   link_design $design_name
-  read_spef $views_dir/${design_name}_$corner.spef
+  read_spef $views_dir/${block_name}_$corner.spef
 
   # The mode's constraints, as the models read them, without port delays
   set sdc $out_dir/${case}_flat.sdc
@@ -257,7 +257,7 @@ proc write_top {file ports} {
 }
 
 proc model_side {case views_dir out_dir} {
-  global design_name platform_dir top_name
+  global design_name block_name platform_dir top_name
   lassign [case_parts $case] mode corner
 
   set flat_lines [read_table $out_dir/${case}_flat.arcs]
@@ -270,8 +270,8 @@ proc model_side {case views_dir out_dir} {
   }
 
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  read_lef $views_dir/$design_name.lef
-  read_liberty $views_dir/${design_name}_$case.lib
+  read_lef $views_dir/$block_name.lef
+  read_liberty $views_dir/${block_name}_$case.lib
 
   set channel [open $out_dir/${case}_model.arcs.new w]
 
@@ -282,7 +282,7 @@ proc model_side {case views_dir out_dir} {
   }
   set master [[ord::get_db] findMaster $design_name]
   if {$master eq "NULL"} {
-    error "$views_dir/$design_name.lef holds no $design_name"
+    error "$views_dir/$block_name.lef holds no $design_name"
   }
   set width  [$master getWidth]
   set height [$master getHeight]
@@ -339,15 +339,15 @@ proc allowed {flat} {
 # Every view present, the abstract and the models free of paths of the
 # build machine, and the constraints free of sourced files
 proc check_views {views_dir} {
-  global design_name modes corners
-  set views [list $views_dir/$design_name.gds $views_dir/$design_name.v $views_dir/$design_name.lef]
+  global block_name modes corners
+  set views [list $views_dir/$block_name.gds $views_dir/$block_name.v $views_dir/$block_name.lef]
   foreach corner $corners {
-    lappend views $views_dir/${design_name}_$corner.spef
+    lappend views $views_dir/${block_name}_$corner.spef
   }
   foreach mode $modes {
-    lappend views $views_dir/${design_name}_$mode.sdc
+    lappend views $views_dir/${block_name}_$mode.sdc
     foreach corner $corners {
-      lappend views $views_dir/${design_name}_${mode}_$corner.lib
+      lappend views $views_dir/${block_name}_${mode}_$corner.lib
     }
   }
 

@@ -2,18 +2,19 @@
 # signoff_verdict.tcl    Verdict of the sign-off command and project checks
 # ============================================================================
 
-# Usage: tclsh scripts/signoff_verdict.tcl PENDING STATUS LOG CHECK=RESULT...
+# Usage: tclsh scripts/signoff_verdict.tcl PENDING STATUS LOG DESIGN CHECK=RESULT...
 #
-# STATUS and LOG are the exit status and output of the sign-off command,
-# and each RESULT is pass or fail. A project check that fails is open when
-# the pending list holds a row under its name, which has no colon. A row of
-# a check that passes must go, as the command asks of its own rows.
+# STATUS and LOG are the exit status and output of the sign-off command on
+# DESIGN, and each RESULT is pass or fail. A project check that fails is
+# open when the pending list holds a row under DESIGN/CHECK, which has no
+# colon. A row of a check that passes must go, as the command asks of its
+# own rows.
 
-if {[llength $argv] < 4} {
-  puts "usage: tclsh scripts/signoff_verdict.tcl PENDING STATUS LOG CHECK=RESULT..."
+if {[llength $argv] < 5} {
+  puts "usage: tclsh scripts/signoff_verdict.tcl PENDING STATUS LOG DESIGN CHECK=RESULT..."
   exit 2
 }
-set argv [lassign $argv pending_file status log_file]
+set argv [lassign $argv pending_file status log_file design]
 
 # ----------------------------------------------------------------------------
 # Pending rows of the project's own checks
@@ -74,6 +75,7 @@ foreach entry $argv {
     incr failed
     continue
   }
+  set key $design/$key
   set listed [dict exists $pending $key]
   if {$result eq "pass" && !$listed} {
     puts "PASS  $key"
@@ -90,12 +92,12 @@ foreach entry $argv {
 }
 
 if {$failed} {
-  puts "MAKE SIGNOFF FAIL: $failed failed, $open open"
+  puts "MAKE SIGNOFF FAIL $design: $failed failed, $open open"
   exit 1
 }
 if {$open} {
-  puts "MAKE SIGNOFF OPEN: $open open, all on the pending list"
+  puts "MAKE SIGNOFF OPEN $design: $open open, all on the pending list"
   exit 0
 }
-puts "MAKE SIGNOFF PASS"
+puts "MAKE SIGNOFF PASS $design"
 exit 0

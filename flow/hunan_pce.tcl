@@ -1,0 +1,47 @@
+# ============================================================================
+# hunan_pce.tcl    Layout settings of hunan_pce (seven beams)
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Core outline at 5:4 and 52% of the instance area of the scan-inserted
+# netlist, macros included. The synthesis run at 7 beams whose netlist has
+# the sha256 dae827d12b44 (58,327 instances, 15,125 flops to scan) gives
+# 34,221.0 um2 with the scan flops, so the core needs 65,809.5 um2, which is
+# 850 rows of 5,313 sites (make outline).
+set target_utilization  52.0
+set core_width          286.902
+set core_height         229.5
+set core_margin_x       1.35
+set core_margin_y       1.08
+
+# ----------------------------------------------------------------------------
+# Macro banks
+# ----------------------------------------------------------------------------
+
+# Buffer macros of the west and east banks by beam, and the columns and
+# channels around them
+set west_bank           {0 1 2 3}
+set east_bank           {4 5 6}
+set west_column_width   14.04
+set east_column_width   10.8
+set bank_channel        10.8
+
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The west and east pins stay where release 1.0 put them (a table generated
+# by scripts/pin_table.py)
+set pin_table flow/pins.tsv
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_count   16
+set scan_chain_limit   1100
+
