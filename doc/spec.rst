@@ -1183,3 +1183,185 @@ paths into clk_core flops lie inside one clock. It rests on the
 equivalence proof of the layout netlist against the RTL with scan_en held
 at 0, which shows that no register takes scan_in in func mode. In shift
 mode scan_in is timed on scan_clk with no exception.
+
+13 Eight-beam derivative hunan_pce8
+===================================
+
+hunan_pce8 is the same RTL at NUM_BEAMS 8, for a product that serves all
+eight beams that the requirements plan. It has eight buffer macros, one
+per beam, and the context macro, nine macros in all, on its own outline.
+Its top module is ``hunan_pce``, like that of the seven-beam block, and
+its build defines ``PCE_NUM_BEAMS`` as 8, which ``pce_pkg`` reads (seven
+when it is not defined). Every target of this specification applies to it
+unchanged: the clocks, the port budgets, the insertion and skew limits, the
+flavour share, the layers, the IR drop and the throughput limit of 24 group
+symbols in 8,900 cycles, which at eight beams is one symbol period of every
+beam and group. The power and cell-area goals of release 1.1 belong to
+hunan_pce alone. Where this section gives no other value, sections 1 to 12
+hold for hunan_pce8 with eight in place of seven.
+
+13.1 Outline
+------------
+
+The outline follows section 10.1 from the first synthesis of the RTL of
+release 1.1 at eight beams: 54,121 instances, 16,274 flops to scan and a
+netlist with the sha256 486171907b9f. With the scan flops the instance
+area is 37,657.2 um2, of which the macros take::
+
+    A_macro = 8 x 20.33 x 166.6 + 16.72 x 21.6
+            = 27,096 + 361 = 27,457 um2
+
+so the standard cells take 10,200 um2. At 52% the core needs 72,417.7 um2,
+which at 5 to 4 gives 300.87 x 240.70 um. Rounded to whole sites and rows
+this is 5,569 sites and 891 rows, a core of 300.726 x 240.570 um (52.05%),
+and with the margins of 1.35 and 1.08 um on each side a die of
+303.426 x 242.730 um, or 73,650.6 um2 (``make outline DESIGN=hunan_pce8``).
+
+13.2 Floorplan
+--------------
+
+The eight buffer macros stand in one band across the middle of the core,
+as in section 10.2, with strips of (240.57 - 166.6) / 2 = 36.99 um above
+and below, against 31.45 um in hunan_pce. The banks hold four macros each,
+so the band is symmetric. The regions are given in the following table.
+
+=========================== ===================================================
+Object                      Region
+=========================== ===================================================
+Buffer macros, beams 0 to 3 West bank, MY, pins facing east
+Buffer macros, beams 4 to 7 East bank, R0, pins facing west
+Context macro               Middle of the central column, beside the scheduler
+Scheduler                   Central column between the banks
+Lanes                       South strip, beside the read-data pins
+Write queues                North strip, above the pins of their own macro
+Input port, clocks, resets  West column and the west ends of the strips
+Output ports                Along the east edge
+Pass-through, first stage   Band of 3.24 um along the south edge
+Pass-through, second stage  Band of 3.24 um along the north edge
+=========================== ===================================================
+
+The widths across the band, from west to east, are given in the following
+table. The columns and channels keep the widths of hunan_pce.
+
+============================================ ========
+Part                                         Width um
+============================================ ========
+West column                                  14.04
+West bank: 4 macros and 3 channels of 10.8   113.72
+Central column                               48.45
+East bank: 4 macros and 3 channels of 10.8   113.72
+East column                                  10.80
+Core                                         300.73
+============================================ ========
+
+The central column is 48.45 um wide, against 65.75 um in hunan_pce, and
+holds 7,710 um2 of rows beside the context macro. The scheduler had 7,847
+cells at seven beams and grows with its 24 beam and group pairs and eight
+records; it fills about a quarter of the column. The pin edge of the
+outermost macro of each bank lies 93.4 um from the central column, the
+same distance as the west bank of hunan_pce.
+
+13.3 Pins and pass-through channels
+-----------------------------------
+
+The pins are spread as in section 10.3, with the same port list. The pin
+pitches on the larger outline are given in the following table.
+
+====== ===== ====== =========
+Edge   Pins  Length Pitch um
+====== ===== ====== =========
+West   177   240.57 1.359
+East   556   240.57 0.433
+South  512   300.73 0.587
+North  512   300.73 0.587
+====== ===== ====== =========
+
+hunan_pce8 has no earlier release, so its west and east pins are placed by
+the pin placer on M4 and M6, with no table. The pass-through pins stand in
+bit order with pt_out[i] straight above pt_in[i], one every 12.2 tracks
+of M5 (0.048 um) and 9.2 tracks of M7 (0.064 um).
+
+The 512 bits of the long hop run north over the whole core on M5 and M7
+and take 512 / (W / 0.048 + W / 0.064) = 14.0 / W of the vertical tracks
+of those layers, 4.7% at W = 300.73. The macros block M1 to M4, so a bit
+crosses a macro on M5 to M7, where the macro grid's M5 straps (0.12 um
+every 4.32 um) take about 6% of the M5 tracks. About 35 bits cross each
+macro. The buffers that drive the hop can stand only in the strips, the
+columns and the channels. Across the band those are 300.73 - 8 x 20.33 =
+138.1 um wide, against 144.6 um in hunan_pce, so the hop keeps about the
+same room for its buffers, and each bit has a whole clk_d2 cycle.
+
+13.4 Power grid and IR drop
+---------------------------
+
+The grid is that of section 10.5, stretched over the larger outline: M9
+straps every 7.2 um, and M5 and M8 straps over each of the nine macros.
+The eight buffer macros draw 8 x 1.5 = 12.0 mW and the context macro
+0.4 mW, 12.4 mW or 17.7 mA at 0.70 V, against 10.9 mW in hunan_pce. The
+standard cells of hunan_pce drew about 44 mW at the workload, and those of
+hunan_pce8 are expected to draw about 8/7 of the beam-dependent share, so
+the power density stays near that of hunan_pce (0.82 mW per 1,000 um2),
+whose worst rail dropped 1.33%. The drop is expected to stay under 2%,
+against the limit of 3% per rail.
+
+13.5 Clock trees
+----------------
+
+The trees are built as in section 10.6. On hunan_pce the clk_core
+insertion was 330.6 ps of 350 at SS and the skew at the crossing
+registers 67.9 ps of 80 (run r16). hunan_pce8 has 7.5% more flops and an
+outline 4.8% wider and taller: the path from the core mux in the west
+column to the farthest sink grows by about 25 um, and a few leaves are
+added. The depth of the tree stays. The insertion is expected to grow by
+5 to 10 ps, to 336 to 341 ps, which leaves 9 to 14 ps. The means that
+section 10.6 allows apply in this order, each judged after the tree stage:
+making the core trunk SLVT level by level within the 68 ps crossing
+estimate, and moving the core mux and the divider cluster nearer the
+middle of the west edge. The divided trees grow with the eighth write
+queue, which runs on clk_d2, and their insertion limit of 420 ps leaves
+more room.
+
+13.6 Buffer read through an eight-way select
+--------------------------------------------
+
+Each lane reads the buffer of the beam that it serves, through an
+eight-to-one select of the macros' read data. The select has three levels,
+as the seven-to-one select had. The read-data pins of the outermost macros
+lie 235.2 um apart (x = 35.7 and 270.9 um), against 221.4 um in hunan_pce,
+so a lane midway between them reaches either over about 118 um against
+110. The terms of section 8.3 become the following.
+
+========================================= =====
+Term                                      ps
+========================================= =====
+Macro clock to output (218, derated 10%)  240
+Route, 118 um                             75
+Eight-to-one select                       60
+Lane register setup                       25
+Skew                                      40
+Setup uncertainty                         30
+Sum                                       470
+========================================= =====
+
+The sum meets the budget of 470 ps, and the buffer macros are still
+clocked about 50 ps ahead of the registers around them.
+
+13.7 Scan chains
+----------------
+
+The 16,274 scan flops are stitched as in section 11 into 16 chains of at
+most 1,100 flops, each in one clock domain. At eight beams about 8,430
+flops run on clk_core, 7,280 on clk_d2 and 560 on clk_d4, which the
+stitching shares as eight, seven and one chains, the longest about 1,054
+flops. One load takes at most 11 us at 100 MHz.
+
+13.8 Builds
+-----------
+
+Both designs are built from the same RTL and scripts. Each has its own
+design file (``design.json`` and ``design_hunan_pce8.json``, which defines
+PCE_NUM_BEAMS), sign-off configuration, layout settings
+(``flow/hunan_pce.tcl`` and ``flow/hunan_pce8.tcl``) and build folder
+(``build/DESIGN``), and the make variable DESIGN selects one. The
+hand-off views of the derivative are named hunan_pce8 and hold the
+module hunan_pce, so a chip takes one of the two blocks, not both.
