@@ -1,5 +1,5 @@
 // ============================================================================
-// hunan_pce_extra_tb.sv    Symbol records, grant order and scan capture tests
+// hunan_pce_extra_tb.sv    Symbol records, grant order, beat spacing and scan capture tests
 // ============================================================================
 
 module hunan_pce_extra_tb;
@@ -25,6 +25,7 @@ module hunan_pce_extra_tb;
   localparam int  RISE_LIMIT    = 48;
   localparam int  QUIET_CYCLES  = 400;
   localparam int  IDLE_LIMIT    = 20000;
+  localparam int  SETTLE_CYCLES = 64;
   localparam real SCAN_PERIOD   = 10.0;
 
   // Bench bounds in scan_clk cycles for capture, where every clock is scan_clk
@@ -380,6 +381,15 @@ module hunan_pce_extra_tb;
   longint      last_beat_cycle;
   longint      ready_low_edges;
 
+  // Beat spacing once the buffers are no longer written
+  bit          spacing_on;
+  bit          between_on;
+  longint      spacing_from;
+  longint      output_edges;
+  longint      last_taken_edge [NUM_OUTPUTS];
+  int          within_checked;
+  int          between_checked [NUM_OUTPUTS];
+
   // Grant order of one beam served alone
   int          order_beam;
   int          order_last_group;
@@ -399,6 +409,30 @@ module hunan_pce_extra_tb;
     end
     order_last_group = group;
     order_checked++;
+  endfunction
+
+  // With tready at 1 and no buffer write, a lane reads a sample every cycle,
+  // so its output takes a beat at every clk_d4 edge of a group symbol
+  function automatic void check_spacing(int n, group_symbol symbol, int beat);
+    longint idle;
+
+    if (spacing_on && cycle >= spacing_from && last_taken_edge[n] >= 0) begin
+      idle = output_edges - last_taken_edge[n] - 1;
+      if (beat > 0) begin
+        if (idle != 0) begin
+          fail($sformatf("output %0d: %0d idle clk_d4 edges before beat %0d of %s, with no buffer write", n, idle,
+                         beat, tag_text(symbol.beam, symbol.group, symbol.number)));
+        end
+        within_checked++;
+      end else if (between_on) begin
+        if (idle != 0) begin
+          fail($sformatf("output %0d: %0d idle clk_d4 edges between group symbols, before %s, with no buffer write",
+                         n, idle, tag_text(symbol.beam, symbol.group, symbol.number)));
+        end
+        between_checked[n]++;
+      end
+    end
+    last_taken_edge[n] = output_edges;
   endfunction
 
   function automatic void check_beat(int n, logic [127:0] data, logic last, logic [7:0] user);
@@ -456,6 +490,7 @@ module hunan_pce_extra_tb;
     if (last !== (beat == WINDOW_BEATS - 1)) begin
       fail($sformatf("output %0d: %s beat %0d has tlast %b", n, tag_text(beam, group, symbol.number), beat, last));
     end
+    check_spacing(n, symbol, beat);
 
     open_beat[n]++;
     if (open_beat[n] == WINDOW_BEATS) begin
@@ -477,6 +512,7 @@ module hunan_pce_extra_tb;
 
   // Work at a clk_d4 edge
   function automatic void output_edge();
+    output_edges++;
     for (int n = 0; n < NUM_OUTPUTS; n++) begin
 
       // A beat that was not taken stays, unchanged
@@ -737,6 +773,63 @@ module hunan_pce_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: beat spacing with no buffer write
+  // --------------------------------------------------------------------------
+
+  // One symbol of every beam with all groups enabled, so that nearly every
+  // group symbol is waiting when the input goes idle. The check starts once
+  // the write queues have drained and the lanes have refilled.
+  task automatic test_spacing();
+    int between_total;
+
+    watchdog_cycles = 60000;
+    startup();
+
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        plan_offset[b][g] = 4 * g;
+      end
+      push_plan(b);
+      push_samples(b, CP_BEATS);
+      push_start(b, 1'b1);
+      push_samples(b, WINDOW_BEATS + TAIL_BEATS);
+    end
+
+    // Four lanes, each with a current and a next group symbol on beams that
+    // no other lane reads, need eight beams. With fewer a lane can wait for
+    // a beam to be free between group symbols.
+    between_on = NUM_BEAMS == 8;
+    if (!between_on) begin
+      $display("spacing between group symbols is checked only at eight beams, %0d here", NUM_BEAMS);
+    end
+
+    while (queued_beats() > 0 || packet_open || s_axis_tvalid) begin
+      @(step_done);
+    end
+    spacing_from = cycle + SETTLE_CYCLES;
+    spacing_on = 1'b1;
+    wait_drained();
+
+    // Enough beats checked
+    if (within_checked < NUM_OUTPUTS * (WINDOW_BEATS - 1)) begin
+      fail($sformatf("%0d beats checked for spacing within group symbols, expected at least %0d", within_checked,
+                     NUM_OUTPUTS * (WINDOW_BEATS - 1)));
+    end
+    $display("%0d beats within group symbols on consecutive clk_d4 edges", within_checked);
+    if (between_on) begin
+      between_total = 0;
+      for (int n = 0; n < NUM_OUTPUTS; n++) begin
+        if (between_checked[n] == 0) begin
+          fail($sformatf("output %0d: no group symbol followed another once the input was idle", n));
+        end
+        between_total += between_checked[n];
+      end
+      $display("%0d group symbols started on the clk_d4 edge after the previous one ended", between_total);
+    end
+    finish_test(NUM_BEAMS * NUM_GROUPS);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: scan capture, every clock from scan_clk
   // --------------------------------------------------------------------------
 
@@ -904,6 +997,11 @@ module hunan_pce_extra_tb;
     order_beam = -1;
     order_last_group = NUM_GROUPS - 1;
     order_checked = 0;
+    spacing_on = 1'b0;
+    between_on = 1'b0;
+    spacing_from = 0;
+    output_edges = 0;
+    within_checked = 0;
     ready_low_edges = 0;
     scan_edges = 0;
     scan_sync_edge = -1;
@@ -918,6 +1016,8 @@ module hunan_pce_extra_tb;
       ready_mode[n] = READY_ALWAYS;
       open_symbol[n] = null;
       open_beat[n] = 0;
+      last_taken_edge[n] = -1;
+      between_checked[n] = 0;
       held_valid[n] = 1'b0;
       m_tready[n] = 1'b1;
     end
@@ -947,6 +1047,7 @@ module hunan_pce_extra_tb;
     case (test_name)
       "records": test_records();
       "order":   test_order();
+      "spacing": test_spacing();
       "scan":    test_scan();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
