@@ -397,3 +397,62 @@ its resolution and what covers it.
        the macro and the group registers end as after one. Section 6.1 now
        says so.
      - Not covered by a testbench case
+
+3 Eight-beam derivative
+=======================
+
+The plan for hunan_pce8 (the hunan_pce specification, section 13) was
+checked before its layout settings were changed, with only the
+requirements, the specification and the plan to hand. The check worked
+the pins, the pass-through tracks, the trees, the buffer read and write,
+the drop, the outline and the scan chains through the derived outline,
+and found three faults. Each is listed in the following table with its
+resolution and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - D1
+     - The west pins, clk_core among them, were left to the pin placer.
+       With clk_core at the south end of the west edge, the path from
+       the root to the farthest write queue grows from about 400 to
+       520 um, which at 0.2 to 0.4 ps/um puts the core insertion at 360
+       to 389 ps and takes the sync_in window below zero. The plan also
+       named SLVT on the core trunk as a remedy, which the 68 ps crossing
+       bound had already ruled out on hunan_pce.
+     - high
+     - The clock, sync and reset pins of hunan_pce8 are placed at the
+       middle of the west edge, in the order of release 1.0's cluster,
+       and the pin placer places the rest. Section 13.5 no longer counts
+       on the SLVT trunk and gives the sync_in window of the derivative.
+     - Floorplan check (clock pin within 15 um of the middle of the west
+       edge); clock script and sign-off slack on the routed layout
+   * - D2
+     - The buffer read route was taken as half the span of the read pins
+       (118 um). A lane register in the south strip lies at least 67.5 um
+       below the highest read-data pin and at least 42 um past the
+       midpoint, since four lanes need about 140 um of strip width, so
+       the route can reach 227 um and the read 540 ps against the budget
+       of 470 ps. Section 8.3 makes the same estimate.
+     - low
+     - The read still closes in the cycle. Sections 8.3 and 13.6 now take
+       the Manhattan length from the farthest read pin to the farthest
+       lane register and give the margin against the cycle, with the
+       worst read path of the routed layout.
+     - Sign-off setup at SS; worst macro read path of the routed layout
+   * - D3
+     - The outline rounds rows and sites down, so the first netlist fills
+       it to 52.05%, while section 10.1 says that a netlist may fill the
+       outline less than 52%, never more. Rounding up instead gives a die
+       of 73,729 um2, over the die-area limit of 73,651 um2.
+     - low
+     - Sections 10.1 and 13.1 state the rounding: whole rows and sites
+       nearest the 5 to 4 outline at 52%, with the start utilization
+       within 0.5 points of 52%. The die-area limit holds that outline.
+     - Floorplan check (utilization within 52.5%)

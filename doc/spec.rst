@@ -385,6 +385,11 @@ with one wrap bit. ``oq_rptr`` is a clk_d4 register of the output port that
 counts taken entries. The lane issues a read only while the beats in its
 pipeline and queue leave room for it.
 
+While no buffer macro is being written and mN_axis_tready is held at 1, an
+output delivers the 256 beats of a group symbol on consecutive clk_d4
+edges, with no idle edge between them. Between group symbols idle edges
+can appear, because with seven beams a lane can wait for a free buffer.
+
 7 Datapath formats
 ==================
 
@@ -470,6 +475,16 @@ clocked about 50 ps ahead of the registers around them, which adds 50 ps to
 this margin. A macro view 1.4 times slower than the kit's would give a clock
 to output of 305 ps, or 336 ps derated, and a read of 561 ps, which still
 closes.
+
+The route of 110 um is half the span of the read pins, and holds only for
+a lane midway between the banks. A lane register lies in the south strip,
+below the read-data pins, and the four lanes spread over the strip, so
+the Manhattan length from the farthest read pin to the farthest lane
+register is about twice that. On the layout of release 1.1 the worst read
+path runs 199 um from the read pin of beam 0 to a lane register and leaves
+522 ps of setup slack at SS (``scripts/read_path.tcl``, run r18). At the
+route's 0.64 ps/um the terms above then add up to about 530 ps, which
+exceeds the budget but still closes in the cycle.
 
 8.4 Buffer write
 ----------------
@@ -702,10 +717,12 @@ The block therefore has seven beams. A_cell is the standard-cell area of
 the netlist at seven beams with scan inserted. The layout uses the outline
 derived from that netlist, as recorded in the run records, with the height
 rounded to whole rows (0.27 um) and the width to whole sites (0.054 um).
-The outline is then fixed, and so are the pins of release 1.0 (section
-10.3). A later netlist may fill the outline less than 52% at the start of
-placement, never more. The netlist of release 1.1, with its clock gates,
-fills 51.0% (run r16).
+Both are rounded down, so the start utilization of the deriving netlist
+lies a little above 52%. It is held to 52% within 0.5 points. The outline
+is then fixed, and so are the pins of release 1.0 (section 10.3). A later
+netlist may fill the outline less than 52.5% at the start of placement,
+never more. The netlist of release 1.1, with its clock gates, fills 51.0%
+(run r16).
 
 The planned size of the block is the count of its final synthesis, 50,531
 standard cells and eight macros before scan insertion (run r16). It
@@ -1216,6 +1233,10 @@ which at 5 to 4 gives 300.87 x 240.70 um. Rounded to whole sites and rows
 this is 5,569 sites and 891 rows, a core of 300.726 x 240.570 um (52.05%),
 and with the margins of 1.35 and 1.08 um on each side a die of
 303.426 x 242.730 um, or 73,650.6 um2 (``make outline DESIGN=hunan_pce8``).
+Both are rounded down, as in section 10.1, so the start utilization is
+52.05%, within the 0.5 points that section 10.1 allows. Rounding either
+up would give a die of about 73,730 um2, over the die-area limit of
+73,651 um2, which holds this outline.
 
 13.2 Floorplan
 --------------
@@ -1277,7 +1298,12 @@ North  512   300.73 0.587
 ====== ===== ====== =========
 
 hunan_pce8 has no earlier release, so its west and east pins are placed by
-the pin placer on M4 and M6, with no table. The pass-through pins stand in
+the pin placer on M4 and M6, with no table, except the clock, sync and
+reset pins. Those six are placed at the middle of the west edge, in the
+order and spacing of the cluster of release 1.0, so that the core tree
+starts from the middle of the edge wherever the placer puts the rest. The
+floorplan check holds clk_core within 15 um of the middle of the west
+edge. The pass-through pins stand in
 bit order with pt_out[i] straight above pt_in[i], one every 12.2 tracks
 of M5 (0.048 um) and 9.2 tracks of M7 (0.064 um).
 
@@ -1307,19 +1333,32 @@ against the limit of 3% per rail.
 13.5 Clock trees
 ----------------
 
-The trees are built as in section 10.6. On hunan_pce the clk_core
-insertion was 330.6 ps of 350 at SS and the skew at the crossing
-registers 67.9 ps of 80 (run r16). hunan_pce8 has 7.5% more flops and an
-outline 4.8% wider and taller: the path from the core mux in the west
-column to the farthest sink grows by about 25 um, and a few leaves are
-added. The depth of the tree stays. The insertion is expected to grow by
-5 to 10 ps, to 336 to 341 ps, which leaves 9 to 14 ps. The means that
-section 10.6 allows apply in this order, each judged after the tree stage:
-making the core trunk SLVT level by level within the 68 ps crossing
-estimate, and moving the core mux and the divider cluster nearer the
-middle of the west edge. The divided trees grow with the eighth write
-queue, which runs on clk_d2, and their insertion limit of 420 ps leaves
-more room.
+The trees are built as in section 10.6, from the clock pins at the middle
+of the west edge (section 13.3). On hunan_pce the clk_core insertion was
+330.6 ps of 350 at SS and the skew at the crossing registers 67.9 ps of 80
+(run r16). hunan_pce8 has 7.5% more flops and an outline 4.8% wider and
+taller. From the middle of the west edge, the path to the farthest sink
+grows by about 25 um and a few leaves are added, while the depth of the
+tree stays. The insertion is expected to grow by 5 to 10 ps, to 336 to
+341 ps, which leaves 9 to 14 ps. SLVT on the core trunk is not a means
+here, because on hunan_pce the first level already passed the 68 ps
+crossing estimate that section 10.6 sets.
+
+The clk_d2 tree grows more than the core tree, with 7,280 sinks against
+6,555, so the skew from clk_d2 launch to clk_core capture at the crossing
+registers comes nearer its limit of 80 ps than on hunan_pce.
+
+The sync_in window loses about 0.2 ps for each ps of core insertion
+(section 8.5), so 5 to 10 ps more insertion takes it from 4.4 ps to about
+2.4 to 3.4 ps. The flavour steps of its two buffers move the window by
+about 5 ps, which is coarser than that, so the ECO stage also chooses the
+flavour of the leaf buffer above the capture clock's own buffer. That
+buffer drives the capture clock's buffer and one other register.
+
+The macro clocks lead the register mean by about 10 ps less on the routed
+layout than at the tree stage, so hunan_pce8 aims the tree stage at a lead
+of 58 ps, against 50 ps on hunan_pce, to keep the write hold margin of
+section 8.4 at FF.
 
 13.6 Buffer read through an eight-way select
 --------------------------------------------
@@ -1327,26 +1366,43 @@ more room.
 Each lane reads the buffer of the beam that it serves, through an
 eight-to-one select of the macros' read data. The select has three levels,
 as the seven-to-one select had. The read-data pins of the outermost macros
-lie 235.2 um apart (x = 35.7 and 270.9 um), against 221.4 um in hunan_pce,
-so a lane midway between them reaches either over about 118 um against
-110. The terms of section 8.3 become the following.
+lie 235.2 um apart (x = 35.7 and 270.9 um), against 221.4 um in hunan_pce.
+A lane register in the south strip lies up to 67.5 um below the highest
+read-data pin, and the four lanes take about 140 um of the strip's width,
+so the farthest read pin is up to about 230 um from the farthest lane
+register. The terms of section 8.3 become the following.
 
 ========================================= =====
 Term                                      ps
 ========================================= =====
 Macro clock to output (218, derated 10%)  240
-Route, 118 um                             75
+Route, 230 um                             147
 Eight-to-one select                       60
 Lane register setup                       25
 Skew                                      40
 Setup uncertainty                         30
-Sum                                       470
+Sum                                       542
 ========================================= =====
 
-The sum meets the budget of 470 ps, and the buffer macros are still
-clocked about 50 ps ahead of the registers around them.
+The sum of 542 ps exceeds the budget of 470 ps that section 8.2 gives the
+read, but the read still closes in the cycle of 1,000 ps with 458 ps to
+spare, and the buffer macros are still clocked ahead of the registers
+around them. On the first layout of hunan_pce8 the worst read path runs
+206 um from the read pin of beam 0 to a lane register and leaves 481 ps of
+setup slack at SS (run r18).
 
-13.7 Scan chains
+13.7 Output beat spacing
+------------------------
+
+When a symbol of every beam is waiting with all groups enabled and every
+mN_axis_tready is held at 1, an output of hunan_pce8 also starts its next
+group symbol on the clk_d4 edge after the last beat of the previous one,
+once no buffer macro is being written. Four lanes that each hold a current
+and a next group symbol need eight beams, so hunan_pce8 never waits for a
+free buffer there, while hunan_pce can (section 6.7). The extra testbench
+checks both properties in its spacing run.
+
+13.8 Scan chains
 ----------------
 
 The 16,274 scan flops are stitched as in section 11 into 16 chains of at
@@ -1355,7 +1411,7 @@ flops run on clk_core, 7,280 on clk_d2 and 560 on clk_d4, which the
 stitching shares as eight, seven and one chains, the longest about 1,054
 flops. One load takes at most 11 us at 100 MHz.
 
-13.8 Builds
+13.9 Builds
 -----------
 
 Both designs are built from the same RTL and scripts. Each has its own
