@@ -383,7 +383,6 @@ puts [format "core trunk: %d levels SLVT, core mean %.1f ps" \
 # by macro_lead. The lead adds to the write hold margin and the read setup
 # margin. Hung on the register tree, a macro far from the middle finds no
 # net early enough near its pin.
-set macro_lead    50
 set macro_cell    BUFx12f_ASAP7_75t_L
 set delay_cell    BUFx12f_ASAP7_75t_L
 set root_location [list [expr {$mux_x / double($dbu) + 1.0}] [expr {$mux_y / double($dbu)}]]

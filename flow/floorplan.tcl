@@ -179,6 +179,15 @@ if {$pin_table ne ""} {
     error "$pin_table places $placed of the [llength $side_pins] west and east pins"
   }
 } else {
+  # The clock, sync and reset pins sit at the middle of the west edge, next
+  # to the clock muxes and the sync capture flop, so that the core tree
+  # starts from the middle and its insertion does not follow the placer
+  foreach {name layer offset} $middle_west_pins {
+    set size [expr {$layer eq "M4" ? {0.084 0.024} : {0.069 0.032}}]
+    place_pin -pin_name $name -layer $layer \
+      -location [list 0 [expr {$die_height / 2 + $offset}]] -pin_size $size \
+      -force_to_die_boundary
+  }
   set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
   set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
   place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layer \

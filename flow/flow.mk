@@ -45,10 +45,11 @@ $(eval $(call layout_stage,cts,$(PNR_DIR)/detail_place.odb $(ROUTE_SETTINGS) too
 $(eval $(call layout_stage,route_global,$(PNR_DIR)/cts.odb $(ROUTE_SETTINGS) tools/layout/hold_options.tcl))
 $(eval $(call layout_stage,route_detail,$(PNR_DIR)/route_global.odb $(ROUTE_SETTINGS)))
 
-# The sync capture slacks, one session for each corner and mode, side by
-# side
+# The sync capture slacks and the hold misses at FF, one session for each
+# corner and mode, side by side
 SYNC_SCENES  := func_ss func_ff shift_ss shift_ff
-SYNC_WINDOWS := $(foreach scene,$(SYNC_SCENES),$(PNR_DIR)/reports/sync_window_$(scene).txt)
+SYNC_WINDOWS := $(foreach scene,$(SYNC_SCENES),$(PNR_DIR)/reports/sync_window_$(scene).txt) \
+                $(foreach scene,$(SYNC_SCENES),$(PNR_DIR)/reports/hold_ends_$(scene).txt)
 
 $(PNR_DIR)/sync_window.sha: $(PNR_DIR)/route_detail.odb FORCE
 	$(call content_stamp,flow/sync_window.tcl flow/cut_resistance.tcl $(PNR_SETTINGS) $(ROUTE_SETTINGS) $(PNR_DIR)/route_detail.def,$(OPENROAD_VERSION))
@@ -61,7 +62,7 @@ $(SYNC_WINDOWS) &: $(PNR_DIR)/sync_window.sha
 	    > $(PNR_DIR)/sync_window_$$scene.log 2>&1 & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for scene in $(SYNC_SCENES); do \
-	  test -s $(PNR_DIR)/reports/sync_window_$$scene.txt \
+	  test -s $(PNR_DIR)/reports/sync_window_$$scene.txt -a -f $(PNR_DIR)/reports/hold_ends_$$scene.txt \
 	    || { tail -5 $(PNR_DIR)/sync_window_$$scene.log; status=1; }; \
 	done; exit $$status
 

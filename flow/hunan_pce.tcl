@@ -45,3 +45,18 @@ set pin_table flow/pins.tsv
 set scan_chain_count   16
 set scan_chain_limit   1100
 
+# ----------------------------------------------------------------------------
+# Clock trees and sync capture
+# ----------------------------------------------------------------------------
+
+# Lead of the macro clocks on the register mean that the tree stage aims
+# at, and the buffers of the sync capture clock whose flavours the ECO
+# stage chooses
+set macro_lead       50
+set sync_clock_depth 1
+
+# Hold margin of the repair on global routes. On the ends near a hold miss
+# at FF the estimate read up to 8.2 ps more than sign-off's extracted
+# timing (4.5 ps for 99 in 100), the most at the buffer macros' write data
+# pins.
+set route_hold_margin 9

@@ -35,8 +35,18 @@ set bank_channel        10.8
 # Pins
 # ----------------------------------------------------------------------------
 
-# No table: the pin placer puts the west and east pins on their edges
+# No table: the pin placer puts the west and east pins on their edges,
+# except the clock, sync and reset pins, which stand at these offsets in um
+# from the middle of the west edge in the order of release 1.0's cluster
 set pin_table ""
+set middle_west_pins {
+  clk_core   M4 0.0
+  scan_clk   M6 0.0
+  sync_in    M6 1.35
+  rst_core_n M4 2.59
+  rst_d4_n   M4 2.78
+  rst_d2_n   M4 3.17
+}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -44,3 +54,24 @@ set pin_table ""
 
 set scan_chain_count   16
 set scan_chain_limit   1100
+
+# ----------------------------------------------------------------------------
+# Clock trees and sync capture
+# ----------------------------------------------------------------------------
+
+# Lead of the macro clocks on the register mean that the tree stage aims
+# at. The routed lead came out 9 to 10 ps below the tree stage's estimate
+# (run r18), which cost the write hold at FF, so the aim is higher than
+# hunan_pce's 50 ps.
+set macro_lead       58
+
+# The sync_in window at SS is about 2 ps wide, and the flavours of the port
+# buffer and the capture clock's own buffer move it in steps of about
+# 5 ps. The leaf buffer above that one is chosen too, for finer steps.
+set sync_clock_depth 2
+
+# Hold margin of the repair on global routes, as in hunan_pce. At 14 ps
+# the repair inserted 5,540 hold buffers against 451 (run r19), and the few
+# write data pins of the macros that still miss hold at FF on the routed
+# layout are mended by the ECO stage.
+set route_hold_margin 9

@@ -39,12 +39,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 
-# On the ends near a hold miss at FF, the global route estimate read up to
-# 8.2 ps more than sign-off's extracted timing (4.5 ps for 99 in 100), the
-# most at the buffer macros' write data pins, so the margin is 9 ps.
+# On the ends near a hold miss at FF, the global route estimate reads more
+# than sign-off's extracted timing, the most at the macros' write data
+# pins, so the margin is set for each design (route_hold_margin).
 source tools/layout/hold_options.tcl
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 9 {*}$hold_options
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_options
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_global_congestion.rpt

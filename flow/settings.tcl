@@ -137,6 +137,14 @@ set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set hold_cells       {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Ends of the routed layout whose hold slack at FF lies below this margin
+# in ps get an RVT register at their start
+set hold_eco_margin  1.0
+
+# ----------------------------------------------------------------------------
 # Settings of the design
 # ----------------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# sync_window.tcl    Sync capture slack at one corner and mode
+# sync_window.tcl    Sync capture slack and hold misses of one scene
 # ============================================================================
 
 source flow/settings.tcl
@@ -72,12 +72,23 @@ proc driver_of {pin} {
   set net [get_nets -of_objects [get_pins $pin]]
   return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
 }
-set data_buffer  [$block findInst [get_full_name [driver_of $sync_capture/D]]]
-set clock_buffer [$block findInst [get_full_name [driver_of $sync_capture/CLK]]]
+set data_buffer [$block findInst [get_full_name [driver_of $sync_capture/D]]]
+
+# The buffers of the capture clock, sync_clock_depth of them counted back
+# from the flop
+set clock_buffers {}
+set pin $sync_capture/CLK
+for {set level 0} {$level < $sync_clock_depth} {incr level} {
+  set driver [get_full_name [driver_of $pin]]
+  lappend clock_buffers [$block findInst $driver]
+  set pin $driver/A
+}
+set sync_cells [concat [list $data_buffer] $clock_buffers]
 
 # The port buffer is kept from repairs. This session writes no database.
-$data_buffer setDoNotTouch 0
-$clock_buffer setDoNotTouch 0
+foreach inst $sync_cells {
+  $inst setDoNotTouch 0
+}
 
 proc sync_slack {kind} {
   global sync_capture
@@ -88,21 +99,54 @@ proc sync_slack {kind} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Every choice of flavours, the data buffer's outermost
+set choices {{}}
+foreach inst $sync_cells {
+  set longer {}
+  foreach choice $choices {
+    foreach flavor $flavors {
+      lappend longer [concat $choice [list $flavor]]
+    }
+  }
+  set choices $longer
+}
+
 # Setup is signed off at SS, hold at both corners, and shift setup has
 # microseconds to spare
 set kinds [expr {$scene eq "func_ss" ? {max min} : {min}}]
 
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/sync_window_$scene.txt w]
-foreach data_flavor $flavors {
-  foreach clock_flavor $flavors {
-    regsub {_[A-Z]+$} [[$data_buffer getMaster] getName] _$data_flavor data_master
-    regsub {_[A-Z]+$} [[$clock_buffer getMaster] getName] _$clock_flavor clock_master
-    $data_buffer swapMaster [$db findMaster $data_master]
-    $clock_buffer swapMaster [$db findMaster $clock_master]
-    foreach kind $kinds {
-      puts $report [format "%s %s %s %s %.3f" $scene $kind $data_flavor $clock_flavor [sync_slack $kind]]
+foreach choice $choices {
+  foreach inst $sync_cells flavor $choice {
+    regsub {_[A-Z]+$} [[$inst getMaster] getName] _$flavor master
+    $inst swapMaster [$db findMaster $master]
+  }
+  foreach kind $kinds {
+    puts $report [format "%s %s %s %.3f" $scene $kind $choice [sync_slack $kind]]
+  }
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Hold misses
+# ----------------------------------------------------------------------------
+
+# Ends whose hold slack at FF lies below the ECO margin, with the register
+# that launches them. The sync path is left out, since its buffers were
+# swapped above.
+set report [open $build_dir/reports/hold_ends_$scene.txt w]
+if {$scene_corner eq "FF"} {
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_eco_margin \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first $sync_capture/ $end] == 0} {
+      continue
     }
+    set start [get_property $path startpoint]
+    set start_name [get_full_name $start]
+    puts $report [format "%s %s %s %.3f" $scene [regsub {/[^/]+$} $start_name ""] $end \
+      [get_property $path slack]]
   }
 }
 close $report

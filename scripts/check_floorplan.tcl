@@ -25,7 +25,8 @@ set signal_top         7
 set supply_layers      {M8 M9}
 set rail_layers_allowed {M1 M2}
 set west_bank_beams    {0 1 2 3}
-set east_bank_beams    {4 5 6}
+set east_bank_beams    [expr {$block_name eq "hunan_pce8" ? {4 5 6 7} : {4 5 6}}]
+set clock_pin_offset   15.0
 set west_ports         {clk_core scan_clk sync_in rst_core_n rst_d2_n rst_d4_n
                         scan_mode scan_en scan_in* scan_out* s_axis_*}
 set east_ports         {m0_axis_* m1_axis_* m2_axis_* m3_axis_*}
@@ -351,6 +352,16 @@ proc check_pins {block} {
     }
   }
   verdict "pin sides" [expr {![llength $wrong]}] "[llength $wrong] off their edge [lrange $wrong 0 2]"
+
+  # The core tree starts near the middle of the west edge
+  global clock_pin_offset
+  set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+  set clock_box [lindex [$clock_pin getBoxes] 0]
+  set dbu [[[$block getDataBase] getTech] getDbUnitsPerMicron]
+  set offset [expr {(([$clock_box yMin] + [$clock_box yMax]) / 2.0
+                     - ([$die yMin] + [$die yMax]) / 2.0) / $dbu}]
+  verdict "clock pin" [expr {abs($offset) <= $clock_pin_offset}] \
+    [format "clk_core %.2f um from the middle of the west edge, %.1f at most" $offset $clock_pin_offset]
 
   # Pass-through bits in order, each output straight above its input
   set disorder 0
