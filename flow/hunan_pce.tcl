@@ -45,6 +45,9 @@ set pin_table flow/pins.tsv
 set scan_chain_count   16
 set scan_chain_limit   1100
 
+# A chain's band takes whole branches of up to a quarter of a chain
+set scan_exact_bands   0
+
 # ----------------------------------------------------------------------------
 # Clock trees and sync capture
 # ----------------------------------------------------------------------------

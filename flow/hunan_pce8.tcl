@@ -55,6 +55,11 @@ set middle_west_pins {
 set scan_chain_count   16
 set scan_chain_limit   1100
 
+# Whole branches of up to a quarter of a chain took one clk_d2 band to
+# 1,198 flops (run r18), so a branch that straddles a band's share is cut
+# there and every chain of a domain holds its share
+set scan_exact_bands   1
+
 # ----------------------------------------------------------------------------
 # Clock trees and sync capture
 # ----------------------------------------------------------------------------

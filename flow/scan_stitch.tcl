@@ -180,15 +180,40 @@ dict for {domain flops} $domains {
   set bands {}
   set band  {}
   set taken 0
-  foreach unit $units {
-    set size [llength [lindex $unit 2]]
-    set share [expr {([llength $bands] + 1) * $target}]
-    if {[llength $band] && [llength $bands] < $count - 1 && $taken + $size / 2.0 > $share} {
-      lappend bands $band
-      set band {}
+  if {!$scan_exact_bands} {
+    foreach unit $units {
+      set size [llength [lindex $unit 2]]
+      set share [expr {([llength $bands] + 1) * $target}]
+      if {[llength $band] && [llength $bands] < $count - 1 && $taken + $size / 2.0 > $share} {
+        lappend bands $band
+        set band {}
+      }
+      lappend band $unit
+      incr taken $size
     }
-    lappend band $unit
-    incr taken $size
+  } else {
+    # A whole branch that straddles a band's share is cut there by height,
+    # so every chain of the domain holds its share to one flop. The
+    # dividers stay whole.
+    foreach unit $units {
+      lassign $unit y branch placed
+      while {[llength $bands] < $count - 1 && $branch ne "dividers"} {
+        set room [expr {round(([llength $bands] + 1) * $target) - $taken}]
+        if {[llength $placed] <= $room} {
+          break
+        }
+        set placed [lsort -real -index 1 $placed]
+        if {$room > 0} {
+          lappend band [list $y $branch [lrange $placed 0 [expr {$room - 1}]]]
+          incr taken $room
+          set placed [lrange $placed $room end]
+        }
+        lappend bands $band
+        set band {}
+      }
+      lappend band [list $y $branch $placed]
+      incr taken [llength $placed]
+    }
   }
   lappend bands $band
 
