@@ -366,7 +366,7 @@ signoff:
 $(addprefix signoff-build-,$(DESIGNS)): signoff-build-%:
 	$(MAKE) --no-print-directory DESIGN=$* signoff-build
 
-signoff-build: gds route-gates eq-layout eq-final views
+signoff-build: gds route-gates eq eq-layout eq-final views
 
 # The command runs on a line of its own, so that make -n only prints it.
 # SIGNOFF_FLAGS may add --record or --release.
