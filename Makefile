@@ -70,6 +70,11 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_SDC),$(RTL))
 
+# Synthesis also lists the Liberty files that it read, for the equivalence
+# jobs
+$(SYNTH_DIR)/liberty.txt: $(NETLIST)
+	test -f $@
+
 .PHONY: synth
 synth: $(NETLIST)
 
