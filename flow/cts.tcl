@@ -309,9 +309,8 @@ puts [format "clk_core %.1f ps, divided clocks %.1f and %.1f ps by the estimate,
 # window (section 8.5 of the specification). The trunk levels nearest the
 # root, which every core sink passes, are made SLVT one level at a time, as
 # long as the worst clock skew at the crossing registers stays within
-# crossing_lag. That leaves 12 ps of the 80 ps limit for the extracted
-# routes, on which the skew came out up to 15 ps above this estimate.
-set crossing_lag 68.0
+# crossing_lag, which leaves the rest of the 80 ps limit for the extracted
+# routes.
 proc worst_crossing {} {
   set worst 0.0
   set arrival_of [dict create]

@@ -63,3 +63,8 @@ set sync_clock_depth 1
 # timing (4.5 ps for 99 in 100), the most at the buffer macros' write data
 # pins.
 set route_hold_margin 9
+
+# Bound on the estimated skew at the crossing registers within which the
+# tree stage makes the core trunk SLVT. The extracted skew came out up to
+# 15 ps above the estimate.
+set crossing_lag 68.0

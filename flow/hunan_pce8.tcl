@@ -80,3 +80,9 @@ set sync_clock_depth 2
 # write data pins of the macros that still miss hold at FF on the routed
 # layout are mended by the ECO stage.
 set route_hold_margin 9
+
+# Bound on the estimated skew at the crossing registers within which the
+# tree stage makes the core trunk SLVT. At 68 ps three levels were made
+# SLVT (-63.4 ps by the estimate), and the extracted skew came out 83.9 ps
+# (run r18), 20.5 ps above the estimate.
+set crossing_lag 57.0
