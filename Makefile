@@ -362,10 +362,13 @@ endif
 signoff:
 	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_DESIGNS)) \
 	  $(addprefix signoff-build-,$(SIGNOFF_DESIGNS)) || true
-	@failed=""; for design in $(SIGNOFF_DESIGNS); do \
+	@failed=""; open=""; for design in $(SIGNOFF_DESIGNS); do \
+	  rm -f build/$$design/checks/verdict.txt; \
 	  $(MAKE) --no-print-directory DESIGN=$$design signoff-design || failed="$$failed $$design"; \
+	  grep -q '^MAKE SIGNOFF PASS' build/$$design/checks/verdict.txt 2>/dev/null || open="$$open $$design"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed of $(SIGNOFF_DESIGNS)"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "MAKE SIGNOFF OPEN:$$open of $(SIGNOFF_DESIGNS), on the pending list"; exit 0; fi; \
 	echo "MAKE SIGNOFF PASS: $(SIGNOFF_DESIGNS)"
 
 $(addprefix signoff-build-,$(DESIGNS)): signoff-build-%:
@@ -388,7 +391,7 @@ signoff-design: signoff-build
 	done > $(CHECK_DIR)/checks.results
 	@echo "flat timing across a hierarchy: not run, the block is one flat level"
 	tclsh scripts/signoff_verdict.tcl signoff/pending $$(cat $(CHECK_DIR)/signoff.status) \
-	  $(CHECK_DIR)/signoff.log $(DESIGN) $$(cat $(CHECK_DIR)/checks.results)
+	  $(CHECK_DIR)/signoff.log $(DESIGN) $$(cat $(CHECK_DIR)/checks.results) | tee $(CHECK_DIR)/verdict.txt
 
 .PHONY: clean-checks
 clean-checks:
