@@ -429,8 +429,10 @@ resolution and what covers it.
      - high
      - The clock, sync and reset pins of hunan_pce8 are placed at the
        middle of the west edge, in the order of release 1.0's cluster,
-       and the pin placer places the rest. Section 13.5 no longer counts
-       on the SLVT trunk and gives the sync_in window of the derivative.
+       and the pin placer places the rest. Section 13.5 gives the sync_in
+       window of the derivative, and bounds its SLVT trunk by its own
+       crossing estimate (57 ps), which the first layouts showed to read
+       20.5 ps under the extracted skew.
      - Floorplan check (clock pin within 15 um of the middle of the west
        edge); clock script and sign-off slack on the routed layout
    * - D2

@@ -291,7 +291,7 @@ is not one of the timed modes, and its timing is not signed off.
 ================
 
 The block is handed off in the views given in the following table.
-``make views`` builds them in build/views from the final routed layout
+``make views`` builds them in build/hunan_pce/views from the final routed layout
 (``VIEWS_LAYOUT`` names another layout folder), ``make signoff`` builds
 them too, and ``make check-views`` reads the timing views back. The
 abstract is also committed as views/hunan_pce.lef, and the sign-off
@@ -449,4 +449,135 @@ One set of extraction rules          The three SPEF files are one extraction, an
 Capture mode not timed               Scan capture at 100 MHz has no signed-off timing, and the clock gates follow their enables in it (section 7)
 scan_en untimed at the clock gates   scan_en must be settled at the gates' test enables before the first shift edge, as at the scan flops
 DRC sampled                          Nine draws of 140 of the 696 windows of 10 um passed (r17)
+==================================== ============================================================
+
+11 Eight-beam derivative hunan_pce8
+===================================
+
+hunan_pce8 is the same block at eight beams, with eight buffer macros and
+the context macro, on a die of 303.426 x 242.730 um (the hunan_pce
+specification, section 13). Its ports, their behaviour, resets, scan and
+supplies are those of sections 2 to 9, with s_axis_tdest reaching beams 0
+to 7 and no beam left over. Its top module is hunan_pce, as in the
+seven-beam block, so a chip takes one of the two. Its views are named
+hunan_pce8 (``make views DESIGN=hunan_pce8``, in build/hunan_pce8/views),
+and the abstract is also committed as views/hunan_pce8.lef. The figures
+below come from the final layout of run r18 (layout G), as its release
+run of run r19 measured them.
+
+11.1 Pins
+---------
+
+The pins stand on the same edges as in hunan_pce. The clock, sync and
+reset pins are placed at the middle of the west edge, and the pin placer
+placed the rest, so they do not stand where hunan_pce has them. Their
+places are given in the following table, in um from the die's lower or
+left edge. The abstract gives every pin.
+
+============================ ===== ===== ================ ======
+Ports                        Edge  Pins  Span             Layers
+============================ ===== ===== ================ ======
+clk_core, scan_clk, sync_in  West  6     121.36 to 124.52 M4 M6
+and the three resets
+s_axis_*                     West  137   121.62 to 178.48 M4 M6
+scan_mode, scan_en           West  2     80.27 and 121.26 M4 M6
+scan_in                      West  16    0.78 to 241.93   M4 M6
+scan_out                     West  16    105.23 to 107.24 M4 M6
+m0_axis_*                    East  139   19.86 to 59.34   M4 M6
+m1_axis_*                    East  139   42.54 to 86.16   M4 M6
+m2_axis_*                    East  139   1.93 to 53.65    M4 M6
+m3_axis_*                    East  139   109.74 to 157.33 M4 M6
+pt_in                        South 512   1.64 to 301.79   M5
+pt_out                       North 512   1.64 to 301.79   M5
+============================ ===== ===== ================ ======
+
+pt_out[i] stands straight above pt_in[i], every 0.587 um.
+
+11.2 Clocks
+-----------
+
+The clocks and their limits are those of section 2.1. The measured delays
+of the final layout of hunan_pce8 are given in the following table, in ps,
+read as in section 2.1.
+
+========= ============= ========= ============= ========= ============= =========
+Clock     SS registers  SS        TT registers  TT        FF registers  FF
+                        insertion               insertion               insertion
+========= ============= ========= ============= ========= ============= =========
+clk_core  283 to 312    335       217 to 240    257       181 to 199    213
+clk_d2    332 to 369    399       253 to 284    307       211 to 239    257
+clk_d4    328 to 336    362       255 to 261    281       215 to 221    238
+========= ============= ========= ============= ========= ============= =========
+
+The buffer and context macros are clocked 54 to 57 ps ahead of the mean
+of the core registers at SS (236 to 238 ps against 293 ps). In shift mode
+scan_clk reaches the core, clk_d2 and clk_d4 trees within 338, 366 and
+326 ps at SS. The clk_d2 tree ends about 30 ps later at SS than in hunan_pce, and
+the skew from a clk_d2 launch to a clk_core capture reaches 73.3 ps at
+one crossing inside the block, within the 80 ps of the specification.
+The figures come from the clock script in the release run of run r19 and
+the register mean from its sign-off clock check.
+
+11.3 sync_in timing
+-------------------
+
+sync_in is timed as in section 2.3. The input delays count from the clock
+of ``g_beam[4].u_write_queue.rec_dist[1]`` at SS. The budget is given in
+the following table at SS, in ps, from the setup and hold paths of the
+sync capture flop in the sign-off timing reports of the release run (run
+r19).
+
+=============================================== ======= ==================================
+Term                                            Window  Source
+=============================================== ======= ==================================
+clk_core period                                 1,000
+Input delay, 900 maximum less 60 minimum        -840
+Setup and hold uncertainty                      -40     30 + 10
+Setup and hold time of the capture flop         -20.3   22.1 - 1.8, SLVT SDFHx4
+Reference register clock, late less early       -49.3   317.4 - 268.1
+Capture flop clock, late less early             -45.1   334.9 - 289.8
+Port buffer and wire, late less early           -2.2    19.4 - 17.2
+Setup and hold slack together                   3.1     +0.9 and +2.2 reported
+=============================================== ======= ==================================
+
+The sync ECO chose an SLVT port buffer, an RVT buffer on the capture clock
+and an SLVT leaf buffer above it. The block leaves +0.9 ps of setup and
++2.2 ps of hold at SS, so, as in hunan_pce, the 900 ps and 60 ps bounds
+must be met with no margin taken from the block.
+
+11.4 Power and supplies
+-----------------------
+
+The supplies are those of section 9, with 42 M9 straps of each net over
+the 242.73 um height. The figures of the release run (run r19) are given
+in the following table.
+
+======================================== ================================================
+Figure                                   Value
+======================================== ================================================
+Power at TT, sustained workload          60.2 mW, of which the macros' estimate 12.4 mW
+Static drop on the block's grid, VDD     1.08% (7.5 mV), fed over all M9 straps
+Static drop on the block's grid, VSS     1.01% (7.1 mV), fed over all M9 straps
+Limit on the block's drop                3% on each rail
+======================================== ================================================
+
+The power comes from the sign-off command's simulated workload at eight
+beams, which delivers 24 group symbols every 7,065 cycles, with the
+limitations of section 9.
+
+11.5 Known weaknesses
+---------------------
+
+hunan_pce8 has the weaknesses of section 10, with its own figures, and
+one open item of its own. They are given in the following table.
+
+==================================== ============================================================
+Weakness                             What it means for the top
+==================================== ============================================================
+Model arcs 6.4 ps off flat           m1_axis_tready setup in the func and shift models at SS reads 189.0 ps against 182.6 flat, so the models are 6.4 ps pessimistic there. Open, beyond the 5 ps of the read-back check
+Crossing skew 73.3 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+sync_in window of 3.1 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
+clk_core insertion 335 ps at SS      15 ps under the 350 ps limit, with a core skew of 76.6 ps against 80
+clk_d2 insertion 399 ps at SS        21 ps under the 420 ps limit
+DRC sampled                          Nine draws of 155 of the 775 windows of 10 um passed (r19)
 ==================================== ============================================================

@@ -1340,9 +1340,15 @@ of the west edge (section 13.3). On hunan_pce the clk_core insertion was
 taller. From the middle of the west edge, the path to the farthest sink
 grows by about 25 um and a few leaves are added, while the depth of the
 tree stays. The insertion is expected to grow by 5 to 10 ps, to 336 to
-341 ps, which leaves 9 to 14 ps. SLVT on the core trunk is not a means
-here, because on hunan_pce the first level already passed the 68 ps
-crossing estimate that section 10.6 sets.
+341 ps, which leaves 9 to 14 ps.
+
+The core trunk is made SLVT level by level as in section 10.6, with its
+own bound on the estimated skew at the crossing registers. On hunan_pce8
+the extracted skew came out 20.5 ps above the tree stage's estimate, where
+it came out up to 15 ps above on hunan_pce, so the bound is 57 ps, against
+68 ps on hunan_pce. Two levels fit within it (run r18). Each level takes
+the core mean about 6 ps earlier, which widens the sync_in window and
+raises the skew from clk_d2 launch to clk_core capture by as much.
 
 The clk_d2 tree grows more than the core tree, with 7,280 sinks against
 6,555, so the skew from clk_d2 launch to clk_core capture at the crossing

@@ -24,6 +24,10 @@ r10    7 beams, 58,623 cells            Routed, GDS    --        --       --    
 r14    7 beams, 58,623 cells            Released       +2.4      0        +5.6   0        0     35,775
 r16    7 beams, 50,531 cells            Routed, GDS    +1.3      0        +3.2   0        0     34,612
 r17    7 beams, 50,531 cells            Released       +1.3      0        +3.2   0        0     34,612
+r18    hunan_pce8, 8 beams, 54,121      Routed, GDS    +0.9      0        +2.2   0        0     38,798
+       instances
+r19    hunan_pce8, 8 beams, 54,121      Released       +0.9      0        +2.2   0        0     38,798
+       instances
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
@@ -38,7 +42,10 @@ on the frozen outline. Its whole sign-off run passed every check but
 rebuilt, which compared the abstract of release 1.0, and its figures are
 those of that run. r17 rebuilt the same layout as r16, byte for byte, from
 a clean checkout, ran the release bars on it, and drew eight more DRC
-samples.
+samples. r18 is the final layout of the derivative hunan_pce8, layout G
+of its record, and its figures are those of its release run in r19,
+which rebuilt it byte for byte from a clean checkout. r19 also ran
+hunan_pce's release bars again on the layout of release 1.1.
 
 The records of the runs that changed no layout are given in the following
 table.
