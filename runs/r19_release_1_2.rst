@@ -175,9 +175,16 @@ five steps for each design ended as follows::
   10 passed, 0 failed
 
 An earlier CI run of the same steps took 39 minutes on a more loaded
-machine. On the release of 1.1, hunan_pce's five steps alone took 5.6
-minutes on a machine that ran nothing else. CI was not timed alone on
-this release.
+machine. On commit abd3452, which adds this record's first version and
+changes only the verdict line of make signoff, ``.ci/run`` passed the same
+ten steps in 11 minutes 30 seconds on a machine that ran nothing else::
+
+  PASS  mutants      2 of 2 items passed, 149 s      (hunan_pce)
+  PASS  sdc          21 of 21 items passed, 136 s    (hunan_pce, early check)
+  PASS  mutants      2 of 2 items passed, 152 s      (hunan_pce8)
+  PASS  sdc          21 of 21 items passed, 140 s    (hunan_pce8, early check)
+  10 passed, 0 failed
+  real    11m29.662s
 
 6 Not checked
 =============
