@@ -60,8 +60,13 @@ flow_source $platform/setRC.tcl
 # The platform's weak cells stay out, and scan flops come only from the
 # layout's swap. DFFHQx4 has no scan twin, so every inferred flop is a DFFHQN
 # that the layout can swap for an SDFH. Clock gates appear only where the RTL
-# places them, since clock gating is off.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
+# places them, since clock gating is off. A design may leave out more
+# cells through SYNTH_DONT_USE.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
+if {[info exists env(SYNTH_DONT_USE)]} {
+  lappend dont_use {*}$env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------
 # Design
