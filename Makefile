@@ -31,6 +31,13 @@ RTL_DEFINES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FIL
   print(" ".join(f"{k}={v}" for k, v in d.items()))')
 export DESIGN RTL_DEFINES
 
+# Cells that the synthesis of a design leaves out beyond the common list.
+# The timing model writer drops the arc from CON to SN inside the full
+# adder, so hunan_pce8, whose input s_axis_tvalid reaches the skid counter
+# through one, is built without it (run r20). hunan_pce keeps its netlist.
+SYNTH_DONT_USE := $(if $(filter hunan_pce8,$(DESIGN)),FAx1_ASAP7*,)
+export SYNTH_DONT_USE
+
 include tools/tools.mk
 
 # ----------------------------------------------------------------------------
@@ -65,7 +72,7 @@ SIGNOFF_SDC   := /opt/signoff/sdc.tcl
 SYNTH_INPUTS  := $(DESIGN_FILE) $(RTL) $(SYNTH_SDC) $(SIGNOFF_SDC) $(SYNTH_TOOL_FILES) $(KIT_LIBERTY)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(RTL_DEFINES))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(RTL_DEFINES) $(SYNTH_DONT_USE))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_SDC),$(RTL))

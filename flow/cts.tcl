@@ -41,28 +41,61 @@ proc output_net {name} {
 # an input so that it meets a gate again. sync_in gets the smallest buffer,
 # to keep its delay and the variation of that delay out of its narrow
 # window (see the sync capture below).
+#
+# Where isolate_read_outputs is set, an output whose net is also read
+# inside the block gets a buffer that drives the port alone, and the logic
+# inside keeps the old net. The port's load then stays out of the paths
+# inside: the timing model's writer takes every output at its largest load
+# (46 fF) while it finds the input arcs, and the output register's value,
+# read back through such a net, stood 6.4 ps late in the arcs of
+# mN_axis_tready (run r20).
 set clock_ports {clk_core scan_clk}
+set isolated_outputs 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
     continue
   }
   set needs_buffer [expr {[$bterm getIoType] eq "INPUT"}]
+  set readers 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]
         && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set needs_buffer 1
     }
+    if {[$iterm isInputSignal]} {
+      incr readers
+    }
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {[$box xMin] / double($dbu)}]
+  set pin_y [expr {[$box yMin] / double($dbu)}]
+  if {$isolate_read_outputs && [$bterm getIoType] eq "OUTPUT" && $readers > 0} {
+    # The old net keeps its driver and readers under a name of its own,
+    # and a new net of the port's name joins the buffer to the port
+    set port_name [$bterm getName]
+    set master [$db findMaster BUFx4_ASAP7_75t_$base_flavor]
+    set inst [odb::dbInst_create $block $master port_buffer_out_$isolated_outputs]
+    $net rename port_read_$isolated_outputs
+    set port_net [odb::dbNet_create $block $port_name]
+    $bterm connect $port_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    $inst setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells [$inst getName]]
+    incr isolated_outputs
+    continue
   }
   if {$needs_buffer} {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
     set port_cell [expr {[$bterm getName] eq "sync_in" ? "BUFx2" : "BUFx4"}]
     set_dont_touch [insert_buffer -buffer_cell ${port_cell}_ASAP7_75t_$base_flavor \
       -net [get_nets [$net getName]] \
-      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -location [list $pin_x $pin_y] \
       -buffer_name port_buffer -net_name port_buffer]
   }
 }
+puts "port buffers: $isolated_outputs outputs read inside isolated"
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -58,6 +58,14 @@ set scan_exact_bands   0
 set macro_lead       50
 set sync_clock_depth 1
 
+# The sync ECO keeps the port buffer of sync_in at its size
+set sync_data_cells {BUFx2}
+
+# Outputs that are read inside keep their net to the port: release 1.1's
+# layout stands as it was, and its timing models read back within the
+# tolerance (4 to 5 ps at most)
+set isolate_read_outputs 0
+
 # Hold margin of the repair on global routes. On the ends near a hold miss
 # at FF the estimate read up to 8.2 ps more than sign-off's extracted
 # timing (4.5 ps for 99 in 100), the most at the buffer macros' write data

@@ -70,10 +70,20 @@ set scan_exact_bands   1
 # hunan_pce's 50 ps.
 set macro_lead       58
 
-# The sync_in window at SS is about 2 ps wide, and the flavours of the port
-# buffer and the capture clock's own buffer move it in steps of about
-# 5 ps. The leaf buffer above that one is chosen too, for finer steps.
-set sync_clock_depth 2
+# The sync_in window at SS is 0.6 to 7 ps wide, as the register that the
+# port delays count from shares more or less of the capture clock's path,
+# and the flavours of the port buffer and the capture clock's own buffer
+# move it in steps of about 5 ps. The two buffers above that one are
+# chosen too, for finer steps and other picks of that register (run r20).
+set sync_clock_depth 3
+
+# The sync ECO may give the port buffer of sync_in another size, for steps
+# of about 1 ps where its flavours step by about 5 ps (run r20)
+set sync_data_cells {BUFx2 BUFx3 BUFx4f BUFx6f}
+
+# Outputs that are read inside get a buffer of their own at the pin, so
+# that the port's load stays out of the paths inside (run r20)
+set isolate_read_outputs 1
 
 # Hold margin of the repair on global routes, as in hunan_pce. At 14 ps
 # the repair inserted 5,540 hold buffers against 451 (run r19), and the few
@@ -86,3 +96,11 @@ set route_hold_margin 9
 # SLVT (-63.4 ps by the estimate), and the extracted skew came out 83.9 ps
 # (run r18), 20.5 ps above the estimate.
 set crossing_lag 57.0
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves out the full adder, whose arc from CON to SN the timing
+# model's writer drops, and repair must not bring it back
+lappend dont_use_cells FAx1_ASAP7*
