@@ -17,11 +17,66 @@ file mkdir $report_dir
 # every routing of the tree. The port buffer on the data and the last
 # sync_clock_depth buffers on the capture clock are set to the threshold
 # flavours that leave the most slack on both sides, by the slacks that each
-# corner and mode gave in a session of its own. The flavours share one
-# layout, so no wire changes.
+# corner and mode gave in a session of its own. The data buffer may also
+# take another size from sync_data_cells.
 set block        [ord::get_db_block]
 set db           [ord::get_db]
 set sync_capture {u_clocks.sync_capture$_DFF_P_}
+
+proc reroute_sync_data {buffer} {
+  global block signal_layers clock_layers layer_adjustment flavors report_dir
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  global_route -start_incremental
+
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  remove_fillers
+  detailed_placement
+  set fill_cells {}
+  foreach flavor $flavors {
+    foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${kind}_ASAP7_75t_$flavor
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+
+  set nets [dict create]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} {
+      if {$inst ne $buffer} {
+        continue
+      }
+    }
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "sync ECO: $moved cells placed again, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  set drc_report [open $report_dir/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $drc_report]]
+  close $drc_report
+  if {$markers > 0} {
+    error "$markers routing markers after the sync ECO, listed in $report_dir/eco_drc.rpt"
+  }
+}
 
 proc driver_of {iterm} {
   foreach other [[$iterm getNet] getITerms] {
@@ -85,17 +140,36 @@ dict for {pair slack} $worst {
   }
 }
 close $report
-if {[dict size $worst] != [llength $flavors] ** [llength $sync_cells]} {
-  error "[dict size $worst] choices of flavours timed"
+set expected [expr {[llength $sync_data_cells] * [llength $flavors] ** [llength $sync_cells]}]
+if {[dict size $worst] != $expected} {
+  error "[dict size $worst] choices of the sync buffers timed, not $expected"
 }
 
-# The port buffer is kept from repairs, and is freed for the change alone
-foreach inst $sync_cells flavor $best {
+# The port buffer is kept from repairs, and is freed for the change alone.
+# The first word of a choice names the data buffer's size and flavour, the
+# others the clock buffers' flavours.
+set data_width [[$data_buffer getMaster] getWidth]
+foreach inst $sync_cells choice $best {
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  regsub {_[A-Z]+$} [[$inst getMaster] getName] _$flavor master
-  $inst swapMaster [$db findMaster $master]
+  if {$inst eq $data_buffer} {
+    regsub {_([A-Z]+)$} $choice {_ASAP7_75t_\1} master
+  } else {
+    regsub {_[A-Z]+$} [[$inst getMaster] getName] _$choice master
+  }
+  set new_master [$db findMaster $master]
+  if {$new_master eq "NULL"} {
+    error "no cell $master for [$inst getName]"
+  }
+  $inst swapMaster $new_master
   $inst setDoNotTouch $kept
+}
+
+# A data buffer of another size no longer fits its site and its wires: the
+# fillers around it give way, it is legalized, and the nets of every cell
+# that moved are routed again
+if {[[$data_buffer getMaster] getWidth] != $data_width} {
+  reroute_sync_data $data_buffer
 }
 set clock_masters [lmap inst [lrange $sync_cells 1 end] {[$inst getMaster] getName}]
 puts [format "sync capture: %s on the data, %s on the clock, %.2f ps on the nearer side" \

@@ -60,8 +60,58 @@ set mode_sdc [expr {$mode eq "func" ? $sdc_file : "constraints/${design_name}_sh
 read_sdc $mode_sdc
 puts "read $mode_sdc"
 
+# The input delays of sync_in count from the register nearest the mean
+# clock arrival, which the constraints pick when they are read. Sign-off
+# reads them on the final flavours, and a pick made before the swaps took
+# another register, on another branch of the tree, whose common path with
+# the capture clock gave a window 1.6 to 1.9 ps wider (layouts D and G, run
+# r20). So the commands that give those delays run again after each swap.
+proc sync_delay_commands {sdc} {
+  set channel [open $sdc]
+  set lines [split [read $channel] \n]
+  close $channel
+  set commands {}
+  set command ""
+  foreach line $lines {
+    append command $line \n
+    if {![info complete $command]} {
+      continue
+    }
+    set text [string trim $command]
+    set command ""
+    if {$text ne "" && [string index $text 0] ne "#"} {
+      lappend commands $text
+    }
+  }
+  set port_lists {}
+  set picked {}
+  foreach text $commands {
+    if {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\s} $text]} {
+      lappend picked $text
+    } elseif {[regexp {^set\s+(\w+)\s+\[get_ports\s} $text -> name] && [string match *sync_in* $text]} {
+      lappend port_lists $name
+      lappend picked $text
+    } elseif {[regexp {^set_input_delay\s} $text]} {
+      set reaches [string match *sync_in* $text]
+      foreach name $port_lists {
+        if {[string match "*\$$name*" $text]} {
+          set reaches 1
+        }
+      }
+      if {$reaches} {
+        lappend picked $text
+      }
+    }
+  }
+  if {[llength [lsearch -all -regexp $picked {^set_input_delay}]] != 2} {
+    error "$sdc: [llength $picked] commands give the input delays of sync_in, not a max and a min"
+  }
+  return $picked
+}
+set sync_delays [sync_delay_commands $mode_sdc]
+
 # ----------------------------------------------------------------------------
-# Slack for each flavour of the two sync buffers
+# Slack for each choice of the sync buffers
 # ----------------------------------------------------------------------------
 
 set block        [ord::get_db_block]
@@ -99,9 +149,12 @@ proc sync_slack {kind} {
   return [get_property [lindex $paths 0] slack]
 }
 
-# Every choice of flavours, the data buffer's outermost
+# Every choice of flavours on the clock buffers. The data buffer takes
+# each of the sizes in sync_data_cells in each flavour, which moves the
+# window in finer steps and leaves the clock, so the register that the
+# input delays count from stays as each clock choice picks it.
 set choices {{}}
-foreach inst $sync_cells {
+foreach inst $clock_buffers {
   set longer {}
   foreach choice $choices {
     foreach flavor $flavors {
@@ -109,6 +162,12 @@ foreach inst $sync_cells {
     }
   }
   set choices $longer
+}
+set data_variants {}
+foreach cell $sync_data_cells {
+  foreach flavor $flavors {
+    lappend data_variants ${cell}_$flavor
+  }
 }
 
 # Setup is signed off at SS, hold at both corners, and shift setup has
@@ -118,12 +177,19 @@ set kinds [expr {$scene eq "func_ss" ? {max min} : {min}}]
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/sync_window_$scene.txt w]
 foreach choice $choices {
-  foreach inst $sync_cells flavor $choice {
+  foreach inst $clock_buffers flavor $choice {
     regsub {_[A-Z]+$} [[$inst getMaster] getName] _$flavor master
     $inst swapMaster [$db findMaster $master]
   }
-  foreach kind $kinds {
-    puts $report [format "%s %s %s %.3f" $scene $kind $choice [sync_slack $kind]]
+  foreach command $sync_delays {
+    uplevel #0 $command
+  }
+  foreach variant $data_variants {
+    regsub {_([A-Z]+)$} $variant {_ASAP7_75t_\1} master
+    $data_buffer swapMaster [$db findMaster $master]
+    foreach kind $kinds {
+      puts $report [format "%s %s %s %s %.3f" $scene $kind $variant $choice [sync_slack $kind]]
+    }
   }
 }
 close $report
