@@ -12,9 +12,10 @@ source scripts/strip_sdc.tcl
 
 # A model arc may differ from flat timing by 5 ps, or by 2% of the arc
 # where that is more. The top reads the tables at the slew and load that
-# the flat paths see, but the writer's tables of the inputs with the
-# longest nets (s_axis_tvalid, mN_axis_tready) stand 4 to 5 ps off flat
-# timing at the first slew index.
+# the flat paths see. The writer finds each input's arcs with every other
+# input at its largest slew and every output at its largest load, so an
+# input path that passes a net that an output port also loads stands late
+# in the model unless that port has a buffer of its own (run r20).
 set tolerance_ps    5.0
 set tolerance_share 0.02
 
