@@ -399,10 +399,12 @@ shift FF +1.35 (669)      +0.03 (669)     +0.67 (1,081)  -0.65 (1,081)  10.1
 ======== ================ =============== ============== ============== ============
 
 All other arcs lie within 1.2 ps of flat timing. The setup arcs beyond
-1.2 ps, one to three in each case, belong to mN_axis_tready, the inputs
-with the longest nets, where the model's tables at the smallest input
-slew stand up to 5 ps off. In func mode the scan outputs are held at 0 and
-have no arcs.
+1.2 ps, one to three in each case, belong to mN_axis_tready. Their paths
+pass the nets of output ports that the output port's hold mux reads back,
+and the model's writer finds every input arc with each output at its
+largest load (46 fF), so those arcs stand up to 4.8 ps late, on the
+pessimistic side (run r20). In func mode the scan outputs are held at 0
+and have no arcs.
 
 9 Power and supplies
 ====================
@@ -474,19 +476,27 @@ placed the rest, so they do not stand where hunan_pce has them. Their
 places are given in the following table, in um from the die's lower or
 left edge. The abstract gives every pin.
 
+Release 1.2.1 builds hunan_pce8 without the kit's full adder (section
+11.5), and the pin placer put the west and east pins of the new netlist
+in other places than in release 1.2. The clock, sync, reset and scan_in
+pins and the pass-through pins stand where they stood. The other west
+pins moved by up to 2.3 um, and the groups of the east edge moved, as the
+table shows. A top that was placed against the abstract of release 1.2
+must take the new one.
+
 ============================ ===== ===== ================ ======
 Ports                        Edge  Pins  Span             Layers
 ============================ ===== ===== ================ ======
 clk_core, scan_clk, sync_in  West  6     121.36 to 124.52 M4 M6
 and the three resets
-s_axis_*                     West  137   121.62 to 178.48 M4 M6
-scan_mode, scan_en           West  2     80.27 and 121.26 M4 M6
+s_axis_*                     West  137   120.98 to 180.68 M4 M6
+scan_mode, scan_en           West  2     82.58 and 121.07 M4 M6
 scan_in                      West  16    0.78 to 241.93   M4 M6
-scan_out                     West  16    105.23 to 107.24 M4 M6
-m0_axis_*                    East  139   19.86 to 59.34   M4 M6
-m1_axis_*                    East  139   42.54 to 86.16   M4 M6
-m2_axis_*                    East  139   1.93 to 53.65    M4 M6
-m3_axis_*                    East  139   109.74 to 157.33 M4 M6
+scan_out                     West  16    104.85 to 106.96 M4 M6
+m0_axis_*                    East  139   1.93 to 73.64    M4 M6
+m1_axis_*                    East  139   48.53 to 98.06   M4 M6
+m2_axis_*                    East  139   111.76 to 169.49 M4 M6
+m3_axis_*                    East  139   20.65 to 81.13   M4 M6
 pt_in                        South 512   1.64 to 301.79   M5
 pt_out                       North 512   1.64 to 301.79   M5
 ============================ ===== ===== ================ ======
@@ -565,7 +575,37 @@ The power comes from the sign-off command's simulated workload at eight
 beams, which delivers 24 group symbols every 7,065 cycles, with the
 limitations of section 9.
 
-11.5 Known weaknesses
+11.5 Timing models
+------------------
+
+The views of hunan_pce8 are made as in section 8. The model writer finds
+the arcs of each input with every output at its largest load index (46
+fF) and every other input at its largest slew index, and it does not
+follow the arc from CON to SN inside the kit's full adder (run r20). Two
+changes of release 1.2.1 keep both out of hunan_pce8's arcs: every output
+whose net is also read inside the block (528 outputs, the tag, data, last
+and valid outputs of the four FFT ports and s_axis_tready) has a BUFx4 of
+its own at the pin, and the block is synthesized without the full adder.
+The clock-to-output arcs of those outputs therefore include the delay of
+that buffer. The worst differences of the read-back check, model less
+flat in ps, are given in the following table with the number of arcs of
+each class (run r20). The check ended with 37 passed and 0 failed.
+
+======== ============== ============== ============== ==============
+Case     Setup          Hold           Output late    Output early
+======== ============== ============== ============== ==============
+func SS  +0.01 (653)    +0.01 (669)    -0.81 (1,065)  -0.69 (1,065)
+func TT  +0.01 (653)    -0.01 (669)    -0.48 (1,065)  -0.50 (1,065)
+func FF  -0.01 (653)    +0.01 (669)    +0.41 (1,065)  -0.42 (1,065)
+shift SS -0.01 (669)    -0.01 (669)    +1.15 (1,081)  -0.80 (1,081)
+shift TT +0.01 (669)    +0.01 (669)    +0.85 (1,081)  -0.59 (1,081)
+shift FF -0.01 (669)    -0.01 (669)    +0.48 (1,081)  -0.43 (1,081)
+======== ============== ============== ============== ==============
+
+hunan_pce keeps the views of release 1.1, whose mN_axis_tready setup arcs
+stand up to 4.8 ps late for the first reason (section 8.2).
+
+11.6 Known weaknesses
 ---------------------
 
 hunan_pce8 has the weaknesses of section 10, with its own figures, and

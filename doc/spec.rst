@@ -573,7 +573,11 @@ because the register nearest the mean is picked at each corner alone, and
 with all corners loaded a different register is picked and the slacks
 move by a few ps. These sessions extract the routed DEF with OpenROAD's
 extractor, as sign-off does, since the router's own extraction gives other
-net capacitances and picks yet another register.
+net capacitances and picks yet another register. The constraints pick
+that register again after each change of flavours, because a change on the
+capture clock moves the register arrivals and so the pick, and the window
+counts the reference register's late less early clock, which differs from
+one pick to another by a few ps (run r20).
 
 The pass-through bus has exactly two clk_d2 stages, pin to pin. The first
 stage lies in the south strip within 840 ps of pt_in, and the second in the
@@ -1357,9 +1361,14 @@ registers comes nearer its limit of 80 ps than on hunan_pce.
 The sync_in window loses about 0.2 ps for each ps of core insertion
 (section 8.5), so 5 to 10 ps more insertion takes it from 4.4 ps to about
 2.4 to 3.4 ps. The flavour steps of its two buffers move the window by
-about 5 ps, which is coarser than that, so the ECO stage also chooses the
-flavour of the leaf buffer above the capture clock's own buffer. That
-buffer drives the capture clock's buffer and one other register.
+about 5 ps, which is coarser than that, so the ECO stage of hunan_pce8
+also chooses the flavours of the two buffers above the capture clock's own
+buffer, and the size of the port buffer on sync_in (BUFx2, BUFx3, BUFx4f
+or BUFx6f), which moves the window in steps of about 1 ps. A port buffer
+of another size is legalized, and the nets of the cells that it moves are
+routed again. On the layouts of run r20 the register that the input
+delays count from gave windows of 0.5 to 2.3 ps over the choices of
+the clock buffers, against 3.1 ps on layout G of run r18.
 
 The macro clocks lead the register mean by about 10 ps less on the routed
 layout than at the tree stage, so hunan_pce8 aims the tree stage at a lead
@@ -1427,3 +1436,34 @@ PCE_NUM_BEAMS), sign-off configuration, layout settings
 (``build/DESIGN``), and the make variable DESIGN selects one. The
 hand-off views of the derivative are named hunan_pce8 and hold the
 module hunan_pce, so a chip takes one of the two blocks, not both.
+
+13.10 Boundary of the timing models
+-----------------------------------
+
+The timing model's writer finds the arcs of each input with every output
+at the largest load index of its table (46 fF) and every other input at
+its largest slew index, and it does not follow the arc from CON to SN
+inside the kit's full adder (run r20). The arcs of hunan_pce8 are kept
+clear of all three as follows.
+
+- Every output whose net is also read inside the block gets a BUFx4 of
+  its own at the pin, which drives the port alone. These are the tag,
+  data, last and valid outputs of the FFT ports, which the output port's
+  hold mux reads back, and s_axis_tready, 528 outputs in all.
+- hunan_pce8 is synthesized without the full adder (FAx1). Its netlist
+  grows from 54,121 to 60,081 cells and by 752 um2,
+  which fills the outline of section 13.1 to 53.09% at the floorplan,
+  above the 52% that the outline was derived for. The die area is a
+  locked goal, so the outline stays, and the miss is listed as open.
+- The slews of other inputs reach none of the arcs: on the layout
+  without full adders every setup and hold arc read back within 0.01 ps.
+
+Without the first, the setup arcs of mN_axis_tready came out 6.4 ps late,
+and without the second, that of s_axis_tvalid came out up to 10.5 ps
+early (run r20). Rewriting only the two full adders on input paths, on
+s_axis_tvalid's path to the skid counter, kept the utilization, but that
+layout missed the 80 ps of skew between clocks at the crossing registers
+(85.4 ps at SS), so it was not taken. hunan_pce keeps its release 1.1 layout, whose
+mN_axis_tready arcs stand up to 4.8 ps late. Its models were not examined
+for the adder's arc, and its read-back passes (integration notes, section
+8.2).
