@@ -28,6 +28,8 @@ r18    hunan_pce8, 8 beams, 54,121      Routed, GDS    +0.9      0        +2.2  
        instances
 r19    hunan_pce8, 8 beams, 54,121      Released       +0.9      0        +2.2   0        0     38,798
        instances
+r20    hunan_pce8, 8 beams, 60,081      Routed, GDS    +2.4      0        +2.2   0        0     --
+       instances, no full adder
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
