@@ -22,7 +22,9 @@ module pce_output_port
   output logic [TAG_W-1:0]                    tuser
 );
 
-  localparam int SLOT_W = OQ_PTR_W - 1;
+  localparam int SLOT_W    = OQ_PTR_W - 1;
+  localparam int TAG_ERROR = 6;
+  localparam int TAG_FIRST = 7;
 
   // --------------------------------------------------------------------------
   // Beat register
@@ -30,11 +32,24 @@ module pce_output_port
 
   logic                  load;
   logic [OQ_ENTRY_W-1:0] entry;
+  logic [TAG_W-1:0]      tag;
 
   // The entry and the pointer come from the core clock and were published at
   // least three core cycles before this edge.
   assign entry = oq_entry[oq_rptr[SLOT_W-1:0]];
   assign load  = port_en && oq_wptr != oq_rptr && (!tvalid || tready);
+
+  // In revision B the uncorrectable flag is sticky over the group symbol.
+  // tuser keeps the tag of the beat loaded before, which is the previous beat
+  // of the same group symbol unless this one is first, so each beat is
+  // counted once however long tready stays low.
+  if (REV_B) begin : g_symbol_error
+    assign tag = {entry[BEAT_W + TAG_FIRST],
+                  entry[BEAT_W + TAG_ERROR] || (!entry[BEAT_W + TAG_FIRST] && tuser[TAG_ERROR]),
+                  entry[BEAT_W +: TAG_ERROR]};
+  end else begin : g_beat_error
+    assign tag = entry[BEAT_W +: TAG_W];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -47,7 +62,7 @@ module pce_output_port
       if (load) begin
         oq_rptr <= oq_rptr + 1'b1;
         tlast   <= entry[OQ_ENTRY_W-1];
-        tuser   <= entry[BEAT_W +: TAG_W];
+        tuser   <= tag;
       end
     end
   end
