@@ -14,8 +14,13 @@ SHELL         := /bin/bash
 # is hunan_pce.
 DESIGNS := hunan_pce hunan_pce8
 DESIGN  ?= hunan_pce
-ifeq ($(filter $(DESIGN),$(DESIGNS)),)
-  $(error DESIGN is one of $(DESIGNS), not $(DESIGN))
+
+# hunan_pce8_b, revision B of hunan_pce8, has no layout settings yet, so it
+# takes the synthesis and RTL targets but stays out of make ci and make
+# signoff.
+RTL_DESIGNS := $(DESIGNS) hunan_pce8_b
+ifeq ($(filter $(DESIGN),$(RTL_DESIGNS)),)
+  $(error DESIGN is one of $(RTL_DESIGNS), not $(DESIGN))
 endif
 
 TOP         := hunan_pce
