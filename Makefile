@@ -40,7 +40,7 @@ export DESIGN RTL_DEFINES
 # The timing model writer drops the arc from CON to SN inside the full
 # adder, so hunan_pce8, whose input s_axis_tvalid reaches the skid counter
 # through one, is built without it (run r20). hunan_pce keeps its netlist.
-SYNTH_DONT_USE := $(if $(filter hunan_pce8,$(DESIGN)),FAx1_ASAP7*,)
+SYNTH_DONT_USE := $(if $(filter hunan_pce8 hunan_pce8_b,$(DESIGN)),FAx1_ASAP7*,)
 export SYNTH_DONT_USE
 
 include tools/tools.mk
