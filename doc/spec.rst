@@ -1467,3 +1467,406 @@ layout missed the 80 ps of skew between clocks at the crossing registers
 mN_axis_tready arcs stand up to 4.8 ps late. Its models were not examined
 for the adder's arc, and its read-back passes (integration notes, section
 8.2).
+
+14 Spare cells
+==============
+
+The base layers of hunan_pce8 (revision A) contain spare cells, so that a
+late fix to its function can be made in the metal and via masks alone.
+Revision A uses none of them, and its function stays that of release 1.2.
+Revision B (section 15) is the first fix made with them. hunan_pce has no
+spares, and its layout stays that of release 1.1.
+
+14.1 Sizing
+-----------
+
+The spares are sized from the patch that a small late fix of each unit
+would need. Each fix is built from the patterns in the following table.
+
+========== ===================================================== ================================
+Pattern    Change                                                Cells
+========== ===================================================== ================================
+Term       One more input to an AND or OR condition              NAND2xp5, INVx1
+Compare    One bit of a compare or a count changed               XOR2xp5, NOR2xp33
+Select     A two-way choice on an existing select signal         AO22x1
+Mask       An OR-AND condition on two pairs of signals           OA22x2
+Stage      A one-bit signal delayed by one cycle                 SDFHx1, INVx1
+State      A new flag with a load enable and a synchronous reset SDFHx1, AO22x1, NOR2xp33, INVx1
+Accumulate A flag ORed into a register over a packet             NOR2xp33, AO22x1, a tie-high input
+========== ===================================================== ================================
+
+The kit's scan flop SDFHx1 has only the inverted output QN, so the Stage
+pattern ends in an inverter. The State pattern selects between the
+inverted new value and QN in the AO22x1, whose output is the inverse of
+the next state, and the NOR2xp33 takes that output and the reset to give
+the next state. Its INVx1 inverts the load enable, and the cluster's
+extra INVx1 (section 14.2) serves where the new value is at hand only in
+true polarity.
+
+The example fix of each unit and the cells that it needs are given in the
+following table, for one copy of the unit. The write queue and the buffer
+port of a beam share one fix, since the buffer port is the write queue's
+path to its macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 10 30 16 4 4 4 4 4 4 4 5
+
+   * - Unit
+     - Copies
+     - Clock
+     - Example fix
+     - Patterns
+     - NAND2
+     - NOR2
+     - INV
+     - AO22
+     - OA22
+     - XOR2
+     - SDFH
+     - Cells
+   * - Input port
+     - 1
+     - clk_d2
+     - Commands decoded from the first beat of a packet only, and one more
+       bit of packet state
+     - 2 Term, State
+     - 2
+     - 1
+     - 3
+     - 1
+     - 0
+     - 0
+     - 1
+     - 8
+   * - Clocks and resets
+     - 1
+     - clk_core
+     - A port enable that rises one cycle later, with one more reset term
+     - Term, Stage
+     - 1
+     - 0
+     - 2
+     - 0
+     - 0
+     - 0
+     - 1
+     - 4
+   * - Write queue and buffer port
+     - 8
+     - clk_core, clk_d2
+     - space that counts a push in flight once more, rec_valid one core
+       cycle later, space withheld one clk_d2 cycle longer, and a lane read
+       that also yields to launch
+     - Compare, 2 Term, 2 Stage, Select
+     - 2
+     - 1
+     - 4
+     - 1
+     - 0
+     - 1
+     - 2
+     - 11
+   * - Context
+     - 1
+     - clk_core
+     - A lane read that yields to a configuration write one cycle earlier
+     - 2 Term, State
+     - 2
+     - 1
+     - 3
+     - 1
+     - 0
+     - 0
+     - 1
+     - 8
+   * - Scheduler
+     - 1
+     - clk_core
+     - A grant held for one cycle after a lane fills its next slot, a group
+       pointer that moves only on a taken grant, and one changed bit of a
+       shared compare
+     - 2 Term, Stage, State, Compare, Mask
+     - 2
+     - 2
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 13
+   * - Lane
+     - 4
+     - clk_core
+     - entry_last one beat later, the corrected flag cleared on an
+       uncorrectable sample, the tag flags one stage later, and one more
+       bit of read state
+     - Term, Compare, Stage, State, Mask
+     - 1
+     - 2
+     - 3
+     - 1
+     - 1
+     - 1
+     - 2
+     - 11
+   * - Output port
+     - 4
+     - clk_d4
+     - A tag bit accumulated over a group symbol, and one more bit of
+       handshake state
+     - Accumulate, State
+     - 0
+     - 2
+     - 1
+     - 2
+     - 0
+     - 0
+     - 1
+     - 6
+
+The pass-through holds no logic between its two stages, and its latency
+is fixed by its owner, so it has no example fix and no spares of its own.
+A fix that must be repeated in each of the scheduler's 24 window trackers,
+in each symbol-start record or in every bit of a bus needs more cells than
+the spares hold, and therefore new base layers. The dividers and the reset
+synchronizers are not covered either, because a patch there would change
+a clock or an asynchronous path.
+
+14.2 Kinds and counts
+---------------------
+
+The spares stand in clusters, one for each copy of a unit. A cluster holds
+the cells of its unit's example fix, one BUFx2 and one INVx1 more for a
+change of polarity or a metal-only timing fix, and one TIEHIx1 and one
+TIELOx1. Every spare is of the base flavour, LVT. A metal-only change
+cannot alter a cell's flavour later, so a timing fix with spares uses LVT
+cells alone. The contents of each cluster
+are given in the following table.
+
+=========================== ======== ===== ==== === === ==== ==== ==== ==== ==== =====
+Cluster                     Clusters NAND2 NOR2 INV BUF AO22 OA22 XOR2 SDFH Ties Cells
+=========================== ======== ===== ==== === === ==== ==== ==== ==== ==== =====
+Input port                  1        2     1    4   1   1    0    0    1    2    12
+Clocks and resets           1        1     0    3   1   0    0    0    1    2    8
+Beam (write queue, buffer)  8        2     1    5   1   1    0    1    2    2    15
+Context                     1        2     1    4   1   1    0    0    1    2    12
+Scheduler                   1        2     2    5   1   1    1    1    2    2    17
+Lane                        4        1     2    4   1   1    1    1    2    2    15
+Output port                 4        0     2    2   1   2    0    0    1    2    10
+=========================== ======== ===== ==== === === ==== ==== ==== ==== ==== =====
+
+The spare flop of a cluster runs on the clock of its unit, and a beam's
+cluster has one flop on clk_core and one on clk_d2. Of the spare flops,
+20 run on clk_core, 9 on clk_d2 and 4 on clk_d4.
+
+The totals over the 20 clusters are given in the following table, with
+the area of each kind from the kit's LEF, which is the same in every
+flavour. The area is an estimate, made before any layout with spares.
+
+========== ===== ============ ==========
+Kind       Count Area um2     Total um2
+========== ===== ============ ==========
+NAND2xp5   27    0.0583       1.57
+NOR2xp33   28    0.0583       1.63
+INVx1      80    0.0437       3.50
+BUFx2      20    0.0729       1.46
+AO22x1     23    0.1312       3.02
+OA22x2     5     0.1458       0.73
+XOR2xp5    13    0.1312       1.71
+SDFHx1     33    0.3645       12.03
+TIEHIx1    20    0.0437       0.87
+TIELOx1    20    0.0437       0.87
+Total      269                27.40
+========== ===== ============ ==========
+
+The 269 cells are 0.5% of the 54,121 instances of the synthesis of section
+13.1, and the 27.4 um2 is 0.25% of the standard-cell area of 10,895 um2
+that sign-off read on layout E of run r18. The spares are inserted after
+the start of placement, so the start utilization of section 13.1 stays as
+it is, and they add about 0.04 points to the final utilization.
+
+The kit's xp cells are on the layout's list of cells that repair must
+not choose. The spare stage creates its cells by name, which that list
+does not prevent.
+
+14.3 Places
+-----------
+
+Each cluster is placed next to its unit, in the region that section 13.2
+gives the unit, at an anchor that the spare stage finds by name after
+global placement. The places are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 45
+
+   * - Cluster
+     - Region
+     - Anchor
+   * - Input port
+     - West end of the north strip, or the west column
+     - Centroid of the registers of ``u_input_port``
+   * - Clocks and resets
+     - West column
+     - The clock and reset pins at the middle of the west edge (section
+       13.3)
+   * - Beam b (8)
+     - North strip, at the upper end of the channel or central column that
+       the pins of buffer macro b face
+     - The lowest rows of the north strip, straight above the macro's
+       address and enable pins, which lie 140 to 165 um above its lower
+       edge
+   * - Context
+     - Central column
+     - The signal pins of the context macro
+   * - Scheduler
+     - Central column
+     - Centroid of the registers of ``u_scheduler``
+   * - Lane l (4)
+     - South strip, where the placer puts the lanes (section 10.2)
+     - Centroid of the registers of ``g_lane[l].u_lane``
+   * - Output port l (4)
+     - East column
+     - Centroid of the registers of ``g_lane[l].u_output_port``
+
+The pins of the west bank's macros face east and those of the east bank
+face west, so the macros of beams 3 and 4 face the central column and the
+others face a channel of their own bank. A beam's cluster sits above that
+channel or column, within reach of the write queue, which lies in the
+north strip next to the write-side pins of its macro (section 10.2), and
+of the buffer port's cells at the macro's pins. The channels themselves
+stay free for the read buses and the hold buffers. A cluster takes the
+free sites nearest its anchor, outside the macro halos, and detailed
+placement legalizes it with the other cells.
+
+14.4 Tie-offs
+-------------
+
+Every input of a spare gate and the D pin of every spare flop is connected
+to the TIELOx1 of its cluster, and the TIEHIx1 drives nothing. An unused
+spare therefore has constant inputs and a constant output that drives no
+net, and draws only leakage. The ties stand beside their cluster, so that
+each tie net is short and stays on the lower layers.
+
+A patch connects the inputs that it uses to its own nets. It leaves an
+input that it needs at 0 on the TIELOx1, and moves an input that it needs
+at 1 to the TIEHIx1. An AO22x1 then serves as an AO21 with B2 at 1, and a
+NAND2xp5 as an inverter with one input at 1. A tie that loses all its
+loads stays in place, because a metal-only change removes no cell. All of
+these changes lie in the wires and vias between the pins.
+
+14.5 Spare flops
+----------------
+
+The spare flops are SDFHx1 scan flops. The clock pin of each is connected
+to the root net of its unit's clock, the output of that clock's mux in
+pce_clocks, before the trees are built. The tree builder then makes the
+flop an ungated sink of that clock's tree near its place, like any other
+register of the clock. These nets are core_clk, d2_clk and d4_clk
+(section 4.1). D is tied low, SE is connected to scan_en, and the
+scan stitching puts the flop in a chain of its clock domain by location,
+as it does every other scan flop (section 11).
+
+A patch connects D and adds loads to QN, and leaves CLK, SE, SI and the
+chain's link from QN to the next scan input as they are. A patch flop
+therefore keeps its clock, its place in the tree and its place in the
+chain, and the clock tree needs no change. A patch that needs the true
+output takes it through an INVx1, and a load enable is made with the State
+pattern of section 14.1.
+
+No spare flop heads a chain. A chain head takes scan_in, and section 12
+names by unit the registers that take scan_in at the head of a chain, so a
+spare flop there would be a register that the exception table does not
+name. The stitching therefore puts a spare flop that would come first in
+its chain in second place.
+
+The spare flops are shared over the chains of their domains. Against the
+longest chain of 1,054 flops in run r18, the longest chain is expected to
+hold about 1,057 flops, within the limit of 1,100 of section 13.8.
+
+14.6 Insertion
+--------------
+
+The spares are inserted by a stage of their own between global placement
+and scan stitching, which runs in the build of hunan_pce8 alone. The stage
+performs the following steps:
+
+1. It finds each unit's registers and macro pins by name and computes the
+   anchors of section 14.3.
+2. It creates the cells of each cluster at the free sites nearest the
+   anchor, named ``spare_CLUSTER_KIND_N`` (for example
+   ``spare_port2_AO22x1_0``), where CLUSTER is one of input, resets,
+   beam0 to beam7, context, scheduler, lane0 to lane3 and port0 to port3.
+3. It ties every gate input and flop D pin to the cluster's TIELOx1, and
+   connects each flop's SE to scan_en and its clock pin to the root net of
+   its clock.
+4. It marks the spare gates, the ties and the tie nets dont_touch, so that
+   repair does not resize, buffer or remove them.
+
+The spare flops are not marked dont_touch, because a dont_touch flop stops
+the tree builder. Once the chains are stitched, each of them drives a scan
+input, so no later step sweeps them as unloaded. Detailed placement then
+legalizes the spares with the other cells.
+
+14.7 Proofs and sign-off
+------------------------
+
+An unused spare is logic with tied inputs and no observable output. The
+equivalence proofs, both sign-off's (equiv against the synthesized
+netlist, rtl against the RTL) and the project's proofs of the placed and
+routed netlists, compare the final netlist with its reference in
+functional mode, with scan_en held at 0. They compare every output port
+but the scan outputs, and the next state of every register that the
+reference has, from matching start states. An unused spare gate
+drives no net. An unused spare flop takes a constant D and drives only the
+scan input of the next flop in its chain, which scan_en at 0 never
+selects, or the gate of a scan output, which the proofs do not compare. No
+unused spare reaches a compared point, so the proofs exclude the spares as
+unobservable logic and match no register of the reference to them. How
+each check treats the unused spares is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Unused spares
+   * - equiv, rtl and the project's equivalence proofs
+     - Excluded as unobservable, as stated above
+   * - structure
+     - Tied inputs and unloaded outputs. The sign-off command's notes say
+       that it needs no entry for spares that are tied and dont_touch.
+   * - crossings
+     - No crossing, since every spare input is constant
+   * - slack, constrained
+     - No functional path. The shift path from a spare flop to the next
+       scan input is timed and repaired like every other link of a chain.
+   * - gatesim
+     - Spare flops start at random like the others, and no compared output
+       depends on them
+   * - power, ir
+     - Counted, with the leakage of every spare and the clock pins of the
+       spare flops
+   * - Scan shift simulation
+     - The spare flops shift like every other flop of their chain, and the
+       chain lengths include them
+   * - Four-state reset and sync simulations
+     - The spare flops start unknown and load 0 at their first clock edge.
+       They drive no control output.
+   * - Floorplan and scan check
+     - The chains, spare flops included, keep to the length and the single
+       domain of section 13.8
+   * - Exception check
+     - No spare flop lies on a path between clocks, and none heads a chain
+   * - frozen
+     - Not in revision A's configuration. In revision B every spare is a
+       cell of the start database and keeps its place.
+
+14.8 Cost
+---------
+
+The cells and the area of section 14.2 are estimates. The layout of
+revision A reports what the spares cost against release 1.2.1: the cells,
+the area, the power at the workload, the sync_in window and the skews
+within and between the clocks. Its run record gives these figures.
