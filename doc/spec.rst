@@ -1870,3 +1870,205 @@ The cells and the area of section 14.2 are estimates. The layout of
 revision A reports what the spares cost against release 1.2.1: the cells,
 the area, the power at the workload, the sync_in window and the skews
 within and between the clocks. Its run record gives these figures.
+
+15 Revision B (hunan_pce8_b)
+============================
+
+hunan_pce8_b is revision B of hunan_pce8. It changes one rule of the
+function, the uncorrectable-error flag tuser[6] of the FFT outputs, and is
+made by a scripted, metal-only ECO on the routed database of revision A.
+Every target of this specification applies to it unchanged, with the
+limits and goals of hunan_pce8. Its pins, outline, placement, base layers
+and clock trees are those of revision A.
+
+15.1 Rule
+---------
+
+In revision A, tuser[6] of a beat is 1 when a sample of that beat had an
+uncorrectable error (the hunan_pce interface document, section 5). In
+revision B, tuser[6] of a beat is 1 when a sample of that beat, or of any
+earlier beat of the same group symbol, had an uncorrectable error. With
+u(k) the flag of beat k of a group symbol as revision A gives it, beat b
+of the group symbol carries::
+
+    tuser[6] = u(0) OR u(1) OR ... OR u(b)
+
+tuser[6] of the last beat (tlast at 1) is therefore 0 exactly when the
+whole group symbol is free of uncorrectable errors, and a consumer can
+drop a group symbol from its last beat alone. Every other tag bit, the
+data, the order of the beats and their timing at the ports are those of
+revision A.
+
+15.2 Where the rule sits
+------------------------
+
+The flags of a beat are ORed over its four samples into entry_flags of the
+lane's output queue on clk_core, and the output port takes the entries in
+order (section 6.7). The output port's beat register loads an entry only
+when ``load`` is 1, once for each beat, and holds it while mN_axis_tready
+is 0. The rule therefore sits at the load of that register, on clk_d4,
+where a stall can neither lose nor repeat the flag of a beat.
+
+After each load the tuser[6] register holds the OR of the flags of the
+group symbol's beats up to the one just loaded, which is the sticky state
+that the rule needs, so the register itself is the sticky bit. At a load
+it takes the entry's flag (entry bit 134) if the beat is the first of its
+group symbol (entry bit 135, which loads tuser[7]), and otherwise the OR
+of that flag and its own value. d4_rst clears it as before. Between two
+group symbols it holds the value of the last beat, which the next load
+drops, because every group symbol begins with a first beat. The next state
+of tuser[6] in each case is given in the following table, with f the flag
+of the loaded entry.
+
+===================== ============== ===================
+Case                  Revision A     Revision B
+===================== ============== ===================
+d4_rst                0              0
+Load of a first beat  f              f
+Load of a later beat  f              f OR tuser[6]
+No load               tuser[6]       tuser[6]
+===================== ============== ===================
+
+Revision B therefore adds no register. A separate sticky register would
+hold the same value as tuser[6] at every edge, would be one more capture
+register of the clk_core to clk_d4 exception of section 12.1, and would
+take a spare flop for each lane. The RTL of revision B keeps the state in
+tuser[6] for these reasons. The lane is not a place for the rule, because
+there a beat's flag is built over four store cycles in one of four
+entries, and the rule would need a clk_core register and a changed flag
+input in every entry.
+
+15.3 Patch
+----------
+
+The patch is derived from the RTL. Revision B's RTL is synthesized and its
+netlist is compared with that of revision A. The registers whose next
+state differs are tuser[6] of the four output ports, so the patch holds
+one cone for each lane. Each new cone is written over nets that the routed
+netlist of revision A already has: n6 and n7, the next-state nets of
+tuser[6] and tuser[7] of revision A, the output of tuser[6] itself and
+d4_rst::
+
+    next tuser[6] = n6 OR (tuser[6] AND NOT n7 AND NOT d4_rst)
+
+n7 is 1 at the load of a first beat and 0 at the load of a later beat and
+in reset. The added term is therefore tuser[6] at the load of a later beat
+and 0 at the load of a first beat or in reset, and without a load it adds
+at most tuser[6] to itself, which gives the table of section 15.2. The
+cells of the patch for each lane are given in the following table.
+
+========= ==================== =====================================================
+Cell      Pin                  Net
+========= ==================== =====================================================
+NOR2xp33  A                    n7
+NOR2xp33  B                    d4_rst
+NOR2xp33  Y                    A new net to A1 of the AO22x1
+AO22x1    A1                   The NOR2xp33's output
+AO22x1    A2                   tuser[6], on the net inside the block that its inverter drives
+AO22x1    B1                   n6, which no longer reaches the register
+AO22x1    B2                   The cluster's TIEHIx1
+AO22x1    Y                    A new net to the D pin of tuser[6]
+========= ==================== =====================================================
+
+tuser[6] is taken inside the block rather than from the port's net, so
+that the port's load stays out of the new path. Where only the inverted
+d4_rst is at hand near the cluster, an INVx1 of the cluster restores it.
+The paths from entry_flags and entry_first through the patch are clk_core
+to clk_d4 paths under the multicycle rule of section 4.3, with two gates
+more than before, and the path from tuser[6] back to itself lies within
+clk_d4. The paths between clocks run between registers that section 12
+already names, so its tables stay as they are.
+
+The patch is committed in eco/ as a list of cell pins and the nets that
+they join, which a script applies to a copy of revision A's final
+database. The equiv check proves the ECO's netlist equal to revision B's
+synthesized netlist, and the rtl check proves it against revision B's
+RTL.
+
+15.4 Spares used
+----------------
+
+The patch takes its cells from the output port's cluster of its lane in
+the east column. The spares that it uses are given in the following
+table, against the cluster of section 14.2.
+
+========== ============ ============== =================
+Kind       In a cluster Used in a lane Left in a cluster
+========== ============ ============== =================
+NOR2xp33   2            1              1
+AO22x1     2            1              1
+INVx1      2            0 or 1         1 or 2
+BUFx2      1            0              1
+SDFHx1     1            0              1
+========== ============ ============== =================
+
+The patch also takes one input pin on the cluster's TIEHIx1, and moves its
+cells' inputs off the TIELOx1. Over the four lanes revision B uses at most
+12 spare gates and no spare flop.
+
+15.5 Masks
+----------
+
+The ECO adds, removes, resizes and moves no cell, so the base layers of
+revision B, with the cells and the fill in the same places, are those of
+revision A. Only the wires and vias of the changed nets differ. The nets
+of the patch stay near each output port's cluster in the east column and
+are planned on M2 to M4, with M5 where the router needs it. The router
+draws signal wires from M2 up and reaches the cell pins on M1 through V1,
+so M1 is not expected to change. The plan for the masks is given in the
+following table. The layout run of the ECO gives the final list, which
+the release notes and the integration notes then name.
+
+============================================ ==================================
+Layers                                       Revision B against revision A
+============================================ ==================================
+Base layers (wells, implants, Active, Gate,  Unchanged
+V0) and M1
+V1, M2, V2, M3, V3, M4                       Changed by the routes of the patch
+V4, M5                                       Changed only where the routes need
+                                             them
+V5, M6, V6, M7, V7, M8, V8, M9, V9           Unchanged
+============================================ ==================================
+
+At most eight of the 18 metal and via masks from M1 to V9 change. The
+[frozen] table of hunan_pce8_b's sign-off configuration starts from
+revision A's final database, keeps ports, pins, pin_order, outline,
+placement, base_layers and clock_tree, and lists M1, M6 to M9 and V5 to V9
+as layers that the change must not touch. If the router needs M1 at the
+pins, M1 leaves that list and joins the changed masks. cells_added and
+cells_moved must be 0.
+
+15.6 ECO stage
+--------------
+
+The ECO is a scripted stage of hunan_pce8_b's build. It starts from the
+final database of revision A as hunan_pce8's build makes it, and records
+its sha256. It applies the patch to a copy, routes the changed nets alone
+while every other net keeps its wires, checks the fill and streams the
+GDS. The other nets, the clock nets among them, are held as they are,
+because the router otherwise also moves neighbouring wires and the clock
+trunks, and the sync_in window of section 13.5, a few ps wide at SS,
+leaves no room for a moved clock wire. The views and the sign-off of
+hunan_pce8_b are made from the ECO's database.
+
+A timing fix after the ECO is metal-only as well. It may reconnect spares,
+use a spare BUFx2 or INVx1 near the path or reroute a net. It may not add,
+resize or move a cell, nor change a cell's flavour, which is set by the
+implant masks. The flavours that revision A's ECO stage chose, for the
+sync_in capture of section 13.5 and for the last hold misses, are
+therefore taken from revision A, and revision B does not repeat that
+stage.
+
+15.7 Builds
+-----------
+
+hunan_pce8_b has its own design file (``design_hunan_pce8_b.json``), which
+defines PCE_REV_B as 1 beside PCE_NUM_BEAMS as 8, and its own sign-off
+configuration (``signoff/hunan_pce8_b.toml``, which includes the limits of
+hunan_pce8), testbench and build folder (``build/hunan_pce8_b``).
+``pce_pkg`` reads PCE_REV_B as it reads the beam count. When it is 0 or not
+defined, the elaborated logic is that of revision A, so hunan_pce and
+hunan_pce8 build revision A's function unchanged. The hand-off views of
+revision B are named hunan_pce8_b and hold the module hunan_pce. The two
+revisions are expected to have the same pins and abstract, since the ECO
+changes no pin and no cell.
