@@ -1473,44 +1473,45 @@ for the adder's arc, and its read-back passes (integration notes, section
 
 The base layers of hunan_pce8 (revision A) contain spare cells, so that a
 late fix to its function can be made in the metal and via masks alone.
-Revision A uses none of them, and its function stays that of release 1.2.
-Revision B (section 15) is the first fix made with them. hunan_pce has no
-spares, and its layout stays that of release 1.1.
+Revision A uses none of them, and its function stays that of release
+1.2.1. Revision B (section 15) is the first fix made with them. hunan_pce
+has no spares, and its layout stays that of release 1.1.
 
 14.1 Sizing
 -----------
 
 The spares are sized from the patch that a small late fix of each unit
-would need. Each fix is built from the patterns in the following table.
+would need. Every part of such a fix changes one signal, and its cells are
+counted part by part from the patterns in the following table.
 
-========== ===================================================== ================================
+========== ===================================================== ===============================
 Pattern    Change                                                Cells
-========== ===================================================== ================================
+========== ===================================================== ===============================
 Term       One more input to an AND or OR condition              NAND2xp5, INVx1
-Compare    One bit of a compare or a count changed               XOR2xp5, NOR2xp33
-Select     A two-way choice on an existing select signal         AO22x1
-Mask       An OR-AND condition on two pairs of signals           OA22x2
 Stage      A one-bit signal delayed by one cycle                 SDFHx1, INVx1
 State      A new flag with a load enable and a synchronous reset SDFHx1, AO22x1, NOR2xp33, INVx1
 Accumulate A flag ORed into a register over a packet             NOR2xp33, AO22x1, a tie-high input
-========== ===================================================== ================================
+========== ===================================================== ===============================
 
 The kit's scan flop SDFHx1 has only the inverted output QN, so the Stage
 pattern ends in an inverter. The State pattern selects between the
 inverted new value and QN in the AO22x1, whose output is the inverse of
 the next state, and the NOR2xp33 takes that output and the reset to give
-the next state. Its INVx1 inverts the load enable, and the cluster's
-extra INVx1 (section 14.2) serves where the new value is at hand only in
-true polarity.
+the next state. Its INVx1 inverts the load enable. A flag on clk_d2 has no
+reset (section 14.5), and its NOR2xp33 then takes the tie-low and serves
+as the inverter. Each count assumes that the signals which a part combines
+are already nets of the routed netlist in the polarity that it needs. The
+cluster's extra INVx1 (section 14.2) serves where one polarity is missing,
+and a signal that synthesis has merged into a larger gate costs more, so
+the counts are estimates.
 
 The example fix of each unit and the cells that it needs are given in the
 following table, for one copy of the unit. The write queue and the buffer
-port of a beam share one fix, since the buffer port is the write queue's
-path to its macro.
+port of a beam share one cluster.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 6 10 30 16 4 4 4 4 4 4 4 5
+   :widths: 13 6 9 35 15 4 4 4 4 4 5
 
    * - Unit
      - Copies
@@ -1521,117 +1522,119 @@ path to its macro.
      - NOR2
      - INV
      - AO22
-     - OA22
-     - XOR2
      - SDFH
      - Cells
    * - Input port
      - 1
      - clk_d2
-     - Commands decoded from the first beat of a packet only, and one more
-       bit of packet state
-     - 2 Term, State
+     - A context write decoded from the first beat of a packet alone (a
+       term of first_beat). One more bit of packet state, loaded at the
+       first beat of a packet and without a reset, with a term of it in
+       the error-injection decode.
+     - Term, State, Term
      - 2
      - 1
      - 3
      - 1
-     - 0
-     - 0
      - 1
      - 8
    * - Clocks and resets
      - 1
      - clk_core
-     - A port enable that rises one cycle later, with one more reset term
-     - Term, Stage
+     - The reset request held for one more core cycle (a stage of
+       request, with a term of it in busy)
+     - Stage, Term
      - 1
      - 0
      - 2
-     - 0
-     - 0
      - 0
      - 1
      - 4
    * - Write queue and buffer port
      - 8
-     - clk_core, clk_d2
-     - space that counts a push in flight once more, rec_valid one core
-       cycle later, space withheld one clk_d2 cycle longer, and a lane read
-       that also yields to launch
-     - Compare, 2 Term, 2 Stage, Select
+     - clk_d2, clk_core
+     - wq_space withheld for one clk_d2 cycle after it rises (a stage of
+       space, with a term of it in wq_space). Writes held for one core
+       cycle after each symbol-start record (a stage of rec_valid, with a
+       term of it in launch).
+     - Stage, Term, Stage, Term
      - 2
-     - 1
-     - 4
-     - 1
      - 0
-     - 1
+     - 4
+     - 0
      - 2
-     - 11
+     - 8
    * - Context
      - 1
      - clk_core
-     - A lane read that yields to a configuration write one cycle earlier
-     - 2 Term, State
+     - Lane reads held for one core cycle after a macro write (a stage of
+       ram_we, with a term of it where capture holds off the read grant).
+       One more term in the write enable of the macro.
+     - Stage, Term, Term
      - 2
-     - 1
+     - 0
      - 3
-     - 1
-     - 0
-     - 0
-     - 1
-     - 8
-   * - Scheduler
-     - 1
-     - clk_core
-     - A grant held for one cycle after a lane fills its next slot, a group
-       pointer that moves only on a taken grant, and one changed bit of a
-       shared compare
-     - 2 Term, Stage, State, Compare, Mask
-     - 2
-     - 2
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
-     - 13
-   * - Lane
-     - 4
-     - clk_core
-     - entry_last one beat later, the corrected flag cleared on an
-       uncorrectable sample, the tag flags one stage later, and one more
-       bit of read state
-     - Term, Compare, Stage, State, Mask
-     - 1
-     - 2
-     - 3
-     - 1
-     - 1
-     - 1
-     - 2
-     - 11
-   * - Output port
-     - 4
-     - clk_d4
-     - A tag bit accumulated over a group symbol, and one more bit of
-       handshake state
-     - Accumulate, State
-     - 0
-     - 2
-     - 1
-     - 2
-     - 0
      - 0
      - 1
      - 6
+   * - Scheduler
+     - 1
+     - clk_core
+     - Grants held for one core cycle after the logic reset ends (a stage
+       of core_rst, with a term of it in any_lane). One more bit of grant
+       state, with a term of it in any_lane. One more term in the choice
+       of idle lanes.
+     - Stage, Term, State, Term, Term
+     - 3
+     - 1
+     - 5
+     - 1
+     - 2
+     - 12
+   * - Lane
+     - 4
+     - clk_core
+     - The corrected flag of a sample cleared when the sample is also
+       uncorrectable. A buffer read held for one core cycle after the lane
+       starts a group symbol (a stage of the start, with a term of it in
+       the read enable). One more bit of read state, with a term of it in
+       the read enable.
+     - Term, Stage, Term, State, Term
+     - 3
+     - 1
+     - 5
+     - 1
+     - 2
+     - 12
+   * - Output port
+     - 4
+     - clk_d4
+     - A tag bit accumulated over a group symbol (the rule of revision B).
+       A tag bit passed on the first beat of a group symbol and 0 on the
+       others.
+     - Accumulate, Term
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 4
+
+A fix that must be repeated in each of the scheduler's 24 window trackers,
+in each symbol-start record, in each entry of a queue or in every bit of a
+bus needs more cells than the spares hold, and therefore new base layers.
+Delaying a registered event together with the data that goes with it is
+such a bus fix. rec_valid one core cycle later needs rec_start, rec_dist
+and rec_set delayed with it (33 flops, or as many hold muxes), entry_last
+one beat later needs a flop that loads only with each beat, which the
+Stage pattern does not give, and the tag flags one stage later need a flop
+for each flag. No example above delays an event that carries data.
 
 The pass-through holds no logic between its two stages, and its latency
 is fixed by its owner, so it has no example fix and no spares of its own.
-A fix that must be repeated in each of the scheduler's 24 window trackers,
-in each symbol-start record or in every bit of a bus needs more cells than
-the spares hold, and therefore new base layers. The dividers and the reset
-synchronizers are not covered either, because a patch there would change
-a clock or an asynchronous path.
+The dividers and the reset synchronizers are not covered either, because
+a patch there would change a clock or an asynchronous path, and neither
+are the registers at either end of a path between clocks (section 14.5).
 
 14.2 Kinds and counts
 ---------------------
@@ -1641,24 +1644,25 @@ the cells of its unit's example fix, one BUFx2 and one INVx1 more for a
 change of polarity or a metal-only timing fix, and one TIEHIx1 and one
 TIELOx1. Every spare is of the base flavour, LVT. A metal-only change
 cannot alter a cell's flavour later, so a timing fix with spares uses LVT
-cells alone. The contents of each cluster
-are given in the following table.
+cells alone. The contents of each cluster are given in the following
+table.
 
-=========================== ======== ===== ==== === === ==== ==== ==== ==== ==== =====
-Cluster                     Clusters NAND2 NOR2 INV BUF AO22 OA22 XOR2 SDFH Ties Cells
-=========================== ======== ===== ==== === === ==== ==== ==== ==== ==== =====
-Input port                  1        2     1    4   1   1    0    0    1    2    12
-Clocks and resets           1        1     0    3   1   0    0    0    1    2    8
-Beam (write queue, buffer)  8        2     1    5   1   1    0    1    2    2    15
-Context                     1        2     1    4   1   1    0    0    1    2    12
-Scheduler                   1        2     2    5   1   1    1    1    2    2    17
-Lane                        4        1     2    4   1   1    1    1    2    2    15
-Output port                 4        0     2    2   1   2    0    0    1    2    10
-=========================== ======== ===== ==== === === ==== ==== ==== ==== ==== =====
+=========================== ======== ===== ==== === === ==== ==== ==== =====
+Cluster                     Clusters NAND2 NOR2 INV BUF AO22 SDFH Ties Cells
+=========================== ======== ===== ==== === === ==== ==== ==== =====
+Input port                  1        2     1    4   1   1    1    2    12
+Clocks and resets           1        1     0    3   1   0    1    2    8
+Beam (write queue, buffer)  8        2     0    5   1   0    2    2    12
+Context                     1        2     0    4   1   0    1    2    10
+Scheduler                   1        3     1    6   1   1    2    2    16
+Lane                        4        3     1    6   1   1    2    2    16
+Output port                 4        1     1    2   1   1    0    2    8
+=========================== ======== ===== ==== === === ==== ==== ==== =====
 
 The spare flop of a cluster runs on the clock of its unit, and a beam's
-cluster has one flop on clk_core and one on clk_d2. Of the spare flops,
-20 run on clk_core, 9 on clk_d2 and 4 on clk_d4.
+cluster has one flop on clk_d2 and one on clk_core. The output port
+clusters hold no flop (section 14.5). Of the 29 spare flops, 20 run on
+clk_core and 9 on clk_d2.
 
 The totals over the 20 clusters are given in the following table, with
 the area of each kind from the kit's LEF, which is the same in every
@@ -1667,24 +1671,23 @@ flavour. The area is an estimate, made before any layout with spares.
 ========== ===== ============ ==========
 Kind       Count Area um2     Total um2
 ========== ===== ============ ==========
-NAND2xp5   27    0.0583       1.57
-NOR2xp33   28    0.0583       1.63
-INVx1      80    0.0437       3.50
+NAND2xp5   40    0.0583       2.33
+NOR2xp33   10    0.0583       0.58
+INVx1      89    0.0437       3.89
 BUFx2      20    0.0729       1.46
-AO22x1     23    0.1312       3.02
-OA22x2     5     0.1458       0.73
-XOR2xp5    13    0.1312       1.71
-SDFHx1     33    0.3645       12.03
+AO22x1     10    0.1312       1.31
+SDFHx1     29    0.3645       10.57
 TIEHIx1    20    0.0437       0.87
 TIELOx1    20    0.0437       0.87
-Total      269                27.40
+Total      238                21.90
 ========== ===== ============ ==========
 
-The 269 cells are 0.5% of the 54,121 instances of the synthesis of section
-13.1, and the 27.4 um2 is 0.25% of the standard-cell area of 10,895 um2
-that sign-off read on layout E of run r18. The spares are inserted after
-the start of placement, so the start utilization of section 13.1 stays as
-it is, and they add about 0.04 points to the final utilization.
+The 238 cells are 0.4% of the 60,081 cells of the synthesis of release
+1.2.1 (section 13.10), and the 21.9 um2 is 0.2% of the standard-cell area
+of 10,895 um2 that sign-off read on layout E of run r18. The spares are
+inserted after the start of placement, so the start utilization (53.09%
+for the netlist of release 1.2.1, section 13.10) stays as it is, and they
+add about 0.03 points to the final utilization.
 
 The kit's xp cells are on the layout's list of cells that repair must
 not choose. The spare stage creates its cells by name, which that list
@@ -1763,10 +1766,10 @@ The spare flops are SDFHx1 scan flops. The clock pin of each is connected
 to the root net of its unit's clock, the output of that clock's mux in
 pce_clocks, before the trees are built. The tree builder then makes the
 flop an ungated sink of that clock's tree near its place, like any other
-register of the clock. These nets are core_clk, d2_clk and d4_clk
-(section 4.1). D is tied low, SE is connected to scan_en, and the
-scan stitching puts the flop in a chain of its clock domain by location,
-as it does every other scan flop (section 11).
+register of the clock. These nets are core_clk and d2_clk (section 4.1).
+D is tied low, SE is connected to scan_en, and the scan stitching puts the
+flop in a chain of its clock domain by location, as it does every other
+scan flop (section 11).
 
 A patch connects D and adds loads to QN, and leaves CLK, SE, SI and the
 chain's link from QN to the next scan input as they are. A patch flop
@@ -1774,6 +1777,29 @@ therefore keeps its clock, its place in the tree and its place in the
 chain, and the clock tree needs no change. A patch that needs the true
 output takes it through an INVx1, and a load enable is made with the State
 pattern of section 14.1.
+
+A spare flop takes part in no path between clocks. The logic that a patch
+puts in front of its D starts only at registers and inputs of its own
+clock, and its QN reaches only registers of its own clock. A register at
+either end of a path of the exceptions of section 12.1 must change or be
+taken only in the phase that section 4.3 allows. A spare flop copied from
+such a register one cycle earlier or later breaks that rule (a port enable
+one core cycle later changes on a clk_d2 edge, and a lane read that yields
+to a configuration command one cycle earlier takes cfg_valid in an even
+core cycle). A spare flop that kept the rule would still be a register
+that the table of section 12.1 does not name, which the exception check
+fails on. A fix may still change the logic in front of a
+register that the table names, within that register's rule, as revision B
+does at tuser[6] (section 15.2).
+
+The same rule sets two more limits. d2_rst is a clk_core register, so a
+flop on clk_d2 with a synchronous reset would be a capture register of the
+clk_core to clk_d2 exception. The spare flops on clk_d2 therefore have no
+reset, and serve only where their value is loaded before it is used. Every
+load, valid and reset term of the output port comes from clk_core
+(oq_wptr, d4_port_en and d4_rst), so a flop there would almost always lie
+on a path of the clk_core to clk_d4 exception, and the output port
+clusters hold no flop.
 
 No spare flop heads a chain. A chain head takes scan_in, and section 12
 names by unit the registers that take scan_in at the head of a chain, so a
@@ -1801,13 +1827,25 @@ performs the following steps:
 3. It ties every gate input and flop D pin to the cluster's TIELOx1, and
    connects each flop's SE to scan_en and its clock pin to the root net of
    its clock.
-4. It marks the spare gates, the ties and the tie nets dont_touch, so that
+4. It marks every spare, the ties and the tie nets dont_touch, so that
    repair does not resize, buffer or remove them.
 
-The spare flops are not marked dont_touch, because a dont_touch flop stops
-the tree builder. Once the chains are stitched, each of them drives a scan
-input, so no later step sweeps them as unloaded. Detailed placement then
-legalizes the spares with the other cells.
+A dont_touch flop stops the tree builder, so the clock tree stage lifts
+the mark from the spare flops before it builds the trees and sets it again
+before the repair that follows them. The nets from a spare flop's QN to
+the next scan input are not marked, so hold repair can pad that link of
+the chain like any other. The layout's own swaps of flavour and size
+change a cell's master directly, past the mark, so each of them skips
+every cell named ``spare_*``. The one that could reach a spare is the hold
+ECO of revision A's ECO stage, which swaps the register that launches a
+hold miss at FF from LVT to RVT and would otherwise take a spare flop that
+launches a link of a chain.
+
+Detailed placement legalizes the spares with the other cells. Its tie
+repair gives each tied pin a tie cell of its own, and is expected to leave
+the marked ties and tie nets as they are. The layout of revision A counts
+the spares by master, so it shows whether every spare kept its kind, its
+size and LVT.
 
 14.7 Proofs and sign-off
 ------------------------
@@ -1836,12 +1874,22 @@ each check treats the unused spares is given in the following table.
      - Excluded as unobservable, as stated above
    * - structure
      - Tied inputs and unloaded outputs. The sign-off command's notes say
-       that it needs no entry for spares that are tied and dont_touch.
+       that tied spares need no entry, gates marked dont_touch and flops
+       left free alike. How the check counts the tied D pin of an unused
+       flop, whose QN drives a scan input, is first seen on revision A's
+       first layout. If it lists them, an allow entry of hunan_pce8's
+       sign-off configuration names ``spare_*`` with its reason.
    * - crossings
      - No crossing, since every spare input is constant
    * - slack, constrained
-     - No functional path. The shift path from a spare flop to the next
-       scan input is timed and repaired like every other link of a chain.
+     - No functional path. The tied D pin of an unused flop carries the
+       tie cell's constant, and the timer is expected to take it as a
+       constant pin, neither an unconstrained endpoint nor a timed path.
+       This is first seen on revision A's first layout. If the check lists
+       those pins, a constraint file of hunan_pce8 alone sets them constant
+       by case analysis, with its reason. The shift path from a spare flop
+       to the next scan input is timed and repaired like every other link
+       of a chain.
    * - gatesim
      - Spare flops start at random like the others, and no compared output
        depends on them
@@ -1858,7 +1906,8 @@ each check treats the unused spares is given in the following table.
      - The chains, spare flops included, keep to the length and the single
        domain of section 13.8
    * - Exception check
-     - No spare flop lies on a path between clocks, and none heads a chain
+     - No spare flop lies on a path between clocks (section 14.5), and
+       none heads a chain
    * - frozen
      - Not in revision A's configuration. In revision B every spare is a
        cell of the start database and keeps its place.
@@ -1898,6 +1947,21 @@ whole group symbol is free of uncorrectable errors, and a consumer can
 drop a group symbol from its last beat alone. Every other tag bit, the
 data, the order of the beats and their timing at the ports are those of
 revision A.
+
+A reset cuts off the group symbols in progress without their last beat
+(the hunan_pce interface document, section 7.2), and the output then goes
+on with a new group symbol. A beat with tuser[7] at 1 that arrives before
+the tlast of the group symbol in progress therefore ends that group symbol
+incomplete, and the consumer must drop the beats that it has of it,
+whatever their flags. Otherwise it would take the cut beats and the new
+group symbol as one, whose last beat carries the flag of the new group
+symbol alone. The first group symbol after a reset starts clean, because a
+first beat carries only its own flag (section 15.2).
+
+The interface document gives revision A's rule in its section 5. For the
+hand-off of hunan_pce8_b, that section must give the rule of this section,
+with the drop of an incomplete group symbol. This change has not been
+made yet. It is made with the release of revision B.
 
 15.2 Where the rule sits
 ------------------------
@@ -1945,9 +2009,9 @@ The patch is derived from the RTL. Revision B's RTL is synthesized and its
 netlist is compared with that of revision A. The registers whose next
 state differs are tuser[6] of the four output ports, so the patch holds
 one cone for each lane. Each new cone is written over nets that the routed
-netlist of revision A already has: n6 and n7, the next-state nets of
-tuser[6] and tuser[7] of revision A, the output of tuser[6] itself and
-d4_rst::
+netlist of revision A already has: n6 and n7, the outputs of the
+next-state logic of tuser[6] and tuser[7] of revision A, the value of
+tuser[6] itself and d4_rst::
 
     next tuser[6] = n6 OR (tuser[6] AND NOT n7 AND NOT d4_rst)
 
@@ -1964,26 +2028,63 @@ NOR2xp33  A                    n7
 NOR2xp33  B                    d4_rst
 NOR2xp33  Y                    A new net to A1 of the AO22x1
 AO22x1    A1                   The NOR2xp33's output
-AO22x1    A2                   tuser[6], on the net inside the block that its inverter drives
+AO22x1    A2                   tuser[6], on the net that the inverter behind its QN drives
 AO22x1    B1                   n6, which no longer reaches the register
 AO22x1    B2                   The cluster's TIEHIx1
-AO22x1    Y                    A new net to the D pin of tuser[6]
+AO22x1    Y                    A new net to the pin that n6 drove
 ========= ==================== =====================================================
 
-tuser[6] is taken inside the block rather than from the port's net, so
-that the port's load stays out of the new path. Where only the inverted
-d4_rst is at hand near the cluster, an INVx1 of the cluster restores it.
-The paths from entry_flags and entry_first through the patch are clk_core
-to clk_d4 paths under the multicycle rule of section 4.3, with two gates
-more than before, and the path from tuser[6] back to itself lies within
-clk_d4. The paths between clocks run between registers that section 12
-already names, so its tables stay as they are.
+The tuser[6] register has only QN, and an inverter behind it drives the
+register's value to the output port's hold mux. Since release 1.2.1 the
+port is driven by a cell of its own at the pin (section 13.10), so that
+inverter's net no longer reaches the port, and the AO22x1 takes tuser[6]
+there with no spare inverter. Its input is one more load on that inverter,
+which a metal change cannot resize. d4_rst comes from the resets in the
+west column, and where only its inverse runs near the cluster, an INVx1
+of the cluster restores it. A lane therefore takes one spare inverter at
+most. Where repair has put a buffer between the next-state logic and the
+D pin, as on two of the four lanes of layout J of run r20 (release 1.2.1),
+the AO22x1 drives that buffer rather than D, so that its hold padding
+stays in the path.
 
-The patch is committed in eco/ as a list of cell pins and the nets that
-they join, which a script applies to a copy of revision A's final
+The patch names no net and no repair cell, because a rebuild of revision A
+can rename both, and the four lanes already differ in the cells around
+tuser[6]. It finds each net from the pins of cells whose names are fixed.
+It takes n6 and n7 from the D pins of tuser[6] and tuser[7], back through
+any buffers to the next-state logic, tuser[6] from its QN pin through the
+inverter behind it, d4_rst from the QN pin of ``u_resets.d4_rst`` through
+its buffer tree to the nearest net of the polarity that the NOR2xp33
+needs, and the spares by their names (section 14.6). It counts the
+inversions on each walk, and fails when it finds no net of the polarity
+that it needs. The patch is committed in eco/ as these queries and the
+connections that they make, with the sha256 of the database of revision A
+from which it was derived, and a script applies it to a copy of that
 database. The equiv check proves the ECO's netlist equal to revision B's
-synthesized netlist, and the rtl check proves it against revision B's
-RTL.
+synthesized netlist, and the rtl check proves it against revision B's RTL.
+
+The patch adds the AO22x1 to every path into tuser[6], and the NOR2xp33
+as well to the paths through n7 and d4_rst. These paths are given in the
+following table with the timing that applies to them.
+
+=========================================== ==================== ==========================================
+From                                        Clock                Timing
+=========================================== ==================== ==========================================
+entry_flags, entry_first, oq_wptr           clk_core to clk_d4   Multicycle of section 4.3, 3 core cycles
+d4_rst, d4_port_en                          clk_core to clk_d4   Multicycle of section 4.3, 3 core cycles
+mN_axis_tready, through load                Input on clk_d4      Block share of 1,880 ps (section 8.5)
+tuser[6], tvalid, oq_rptr                   clk_d4               Single cycle
+=========================================== ==================== ==========================================
+
+The load that the AO22x1 adds to the inverter behind tuser[6] also slows
+the path from tuser[6] to mN_axis_tuser[6] wherever that inverter drives
+the port's buffer, against the block share of 2,280 ps. Every path keeps
+at least the gates that it had, so hold at FF loses nothing, and the new
+path from tuser[6] through A2 starts and ends at the same register. The
+paths between clocks run between
+registers that section 12 already names, so its tables stay as they are.
+The setup arcs of mN_axis_tready and the output arcs of mN_axis_tuser[6]
+are part of the timing models (section 13.10), so both change with the
+patch and are checked for revision B (section 15.8).
 
 15.4 Spares used
 ----------------
@@ -1995,16 +2096,18 @@ table, against the cluster of section 14.2.
 ========== ============ ============== =================
 Kind       In a cluster Used in a lane Left in a cluster
 ========== ============ ============== =================
-NOR2xp33   2            1              1
-AO22x1     2            1              1
+NAND2xp5   1            0              1
+NOR2xp33   1            1              0
+AO22x1     1            1              0
 INVx1      2            0 or 1         1 or 2
 BUFx2      1            0              1
-SDFHx1     1            0              1
 ========== ============ ============== =================
 
 The patch also takes one input pin on the cluster's TIEHIx1, and moves its
-cells' inputs off the TIELOx1. Over the four lanes revision B uses at most
-12 spare gates and no spare flop.
+cells' inputs off the TIELOx1. The inverter behind the tuser[6] register
+is a cell of the netlist, not a spare, so a lane uses a spare inverter
+only for d4_rst. Over the four lanes revision B uses at most 12 spare
+gates. The output port clusters hold no flop, and revision B needs none.
 
 15.5 Masks
 ----------
@@ -2023,33 +2126,37 @@ the release notes and the integration notes then name.
 Layers                                       Revision B against revision A
 ============================================ ==================================
 Base layers (wells, implants, Active, Gate,  Unchanged
-V0) and M1
+V0)
+M1                                           Unchanged, unless the router needs
+                                             it at the pins
 V1, M2, V2, M3, V3, M4                       Changed by the routes of the patch
 V4, M5                                       Changed only where the routes need
                                              them
 V5, M6, V6, M7, V7, M8, V8, M9, V9           Unchanged
 ============================================ ==================================
 
-At most eight of the 18 metal and via masks from M1 to V9 change. The
-[frozen] table of hunan_pce8_b's sign-off configuration starts from
-revision A's final database, keeps ports, pins, pin_order, outline,
-placement, base_layers and clock_tree, and lists M1, M6 to M9 and V5 to V9
-as layers that the change must not touch. If the router needs M1 at the
-pins, M1 leaves that list and joins the changed masks. cells_added and
-cells_moved must be 0.
+Eight of the 18 metal and via masks from M1 to V9 are planned to change
+(V1 to M5), nine if the router needs M1 at the pins, and six if the
+routes stay below V4. The [frozen] table of hunan_pce8_b's sign-off
+configuration starts from revision A's final database, keeps ports, pins,
+pin_order, outline, placement, base_layers and clock_tree, and lists M1,
+M6 to M9 and V5 to V9 as layers that the change must not touch. If the
+router needs M1 at the pins, M1 leaves that list and joins the changed
+masks. cells_added and cells_moved must be 0.
 
 15.6 ECO stage
 --------------
 
 The ECO is a scripted stage of hunan_pce8_b's build. It starts from the
-final database of revision A as hunan_pce8's build makes it, and records
-its sha256. It applies the patch to a copy, routes the changed nets alone
-while every other net keeps its wires, checks the fill and streams the
-GDS. The other nets, the clock nets among them, are held as they are,
-because the router otherwise also moves neighbouring wires and the clock
-trunks, and the sync_in window of section 13.5, a few ps wide at SS,
-leaves no room for a moved clock wire. The views and the sign-off of
-hunan_pce8_b are made from the ECO's database.
+final database of revision A as hunan_pce8's build makes it, and stops
+when the sha256 of that database differs from the one that eco/ records
+beside the patch (section 15.3). It applies the patch to a copy, routes
+the changed nets alone while every other net keeps its wires, checks the
+fill and streams the GDS. The other nets, the clock nets among them, are
+held as they are, because the router otherwise also moves neighbouring
+wires and the clock trunks, and the sync_in window of section 13.5, a few
+ps wide at SS, leaves no room for a moved clock wire. The views and the
+sign-off of hunan_pce8_b are made from the ECO's database.
 
 A timing fix after the ECO is metal-only as well. It may reconnect spares,
 use a spare BUFx2 or INVx1 near the path or reroute a net. It may not add,
@@ -2066,9 +2173,73 @@ hunan_pce8_b has its own design file (``design_hunan_pce8_b.json``), which
 defines PCE_REV_B as 1 beside PCE_NUM_BEAMS as 8, and its own sign-off
 configuration (``signoff/hunan_pce8_b.toml``, which includes the limits of
 hunan_pce8), testbench and build folder (``build/hunan_pce8_b``).
-``pce_pkg`` reads PCE_REV_B as it reads the beam count. When it is 0 or not
-defined, the elaborated logic is that of revision A, so hunan_pce and
-hunan_pce8 build revision A's function unchanged. The hand-off views of
-revision B are named hunan_pce8_b and hold the module hunan_pce. The two
-revisions are expected to have the same pins and abstract, since the ECO
-changes no pin and no cell.
+``pce_pkg`` reads PCE_REV_B as the parameter REV_B, as it reads the beam
+count, and ``pce_output_port`` takes the rule of section 15.2 under REV_B.
+When PCE_REV_B is 0 or not defined, the elaborated logic is that of
+revision A, so hunan_pce and hunan_pce8 build revision A's function
+unchanged. The hand-off views of revision B are named hunan_pce8_b and
+hold the module hunan_pce. The two revisions are expected to have the same
+pins and abstract, since the ECO changes no pin and no cell.
+
+Revision B is a design of its own, chosen by its design file as
+hunan_pce8 is, so its change to the RTL stands in the shared RTL under the
+define and not as a patch in eco/. Revision A's synthesized netlists of
+hunan_pce and hunan_pce8 are byte-identical with and without the code of
+revision B, so make rebuilds revision A's databases as before. The part of
+the change that works on revision A's database, the patch of section 15.3
+that rewires the spares, is the one that stands in eco/. The release run
+of revision B shows that revision A is unchanged by comparing the sha256
+of its synthesized netlists, and of hunan_pce's final DEF, with those of
+their releases (section 15.8).
+
+15.8 Checks
+-----------
+
+Revision B is signed off on its own configuration with the limits of
+hunan_pce8. Like that of hunan_pce8, the configuration names no corner of
+its own, so sign-off takes the kit's three and times both modes at SS, TT
+and FF. The targets of section 8.1 name SS for setup and SS and FF for
+hold, and sign-off checks setup and hold at all three corners. The checks
+that bear on the change of revision B are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - What it covers in revision B
+   * - frozen
+     - Revision A's final database as the start, with the items, layers
+       and figures of section 15.5
+   * - equiv, rtl
+     - The ECO's netlist against revision B's synthesized netlist and
+       against revision B's RTL (section 15.3)
+   * - bench
+     - The revision B testbench on the RTL and the netlists. Its checks
+       differ from those of revision A's testbench only in the expected
+       tuser[6], and its new runs ue_early, ue_late and ue_successive run
+       inside the ecc run with +sticky. ue_successive resets the block while a flagged group
+       symbol runs, and checks that the first group symbol after the reset
+       starts clean (section 15.1).
+   * - timing
+     - Setup and hold in both modes at SS, TT and FF, on the paths of
+       section 15.3, the path from mN_axis_tready through load among them
+   * - Port budgets
+     - The port budget report of mN_axis_tready, whose paths reach
+       tuser[6] through load, and of the mN_axis_tuser outputs (section
+       8.5)
+   * - Timing models
+     - The views of hunan_pce8_b written and read back as those of
+       hunan_pce8 are (the hunan_pce integration notes, section 11.5),
+       since the patch changes the arcs of mN_axis_tready and
+       mN_axis_tuser[6]
+   * - Exception check
+     - No register is added on a path between clocks, and the registers
+       that the patch feeds are named in section 12.1
+   * - ECO stage
+     - The sha256 of revision A's database against the one recorded in
+       eco/ (section 15.6)
+   * - Release run
+     - The sha256 of revision A's synthesized netlists of hunan_pce and
+       hunan_pce8, and of hunan_pce's final DEF, against those of their
+       releases (section 15.7)
