@@ -458,3 +458,144 @@ resolution and what covers it.
        nearest the 5 to 4 outline at 52%, with the start utilization
        within 0.5 points of 52%. The die-area limit holds that outline.
      - Floorplan check (utilization within 52.5%)
+
+4 Spare cells and revision B
+============================
+
+The plan for the spare cells of hunan_pce8 and for its revision B,
+hunan_pce8_b (the hunan_pce specification, sections 14 and 15), was
+checked before the spare stage and the ECO were written, by one reviewer
+with only the requirements, the specification and the plan to hand. The
+check worked each example fix through the cells of its cluster and the
+rules between clocks, the patch through its nets, paths and masks, and the
+new rule through resets at the ports, and found ten faults. Each is listed
+in the following table with its resolution and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - S1
+     - The example fixes that sized the clusters needed more cells than
+       the clusters held. rec_valid one core cycle later must take
+       rec_start, rec_dist and rec_set with it (33 flops or hold muxes),
+       entry_last one beat later needs a flop that loads with each beat,
+       and the tag flags one stage later need a flop for each flag.
+     - high
+     - Every example fix is now a set of parts that each change one
+       signal, costed part by part, and the clusters are sized from them.
+       They hold 238 cells and 21.9 um2 in place of 269 cells and 27.4
+       um2, both estimates. Delaying a registered event with its data is stated to
+       be a bus fix that the spares cannot cover (the hunan_pce
+       specification, sections 14.1 and 14.2).
+     - Not covered by a run. Revision B, the one fix made so far, fits its
+       cluster (section 15.4).
+   * - S2
+     - Three example fixes put a spare flop on a path between clocks: a
+       port enable one cycle later, a context read that yields to a
+       configuration write one cycle earlier, and a handshake bit of the
+       output port. A metal change cannot keep the rules of sections 4.3
+       and 12, since the exception check names the registers of those
+       paths, a spare's name matches none, and no assertion can be added.
+     - high
+     - No spare flop takes part in a path between clocks, and those
+       examples are replaced. Spare flops on clk_d2 have no reset, because
+       d2_rst is a clk_core register, and the output port clusters hold no
+       flop. A fix may still change the logic in front of a named register
+       within its rule (sections 14.1 and 14.5).
+     - Exception check on the first layout of revision A with spares and
+       on the layout of revision B
+   * - S3
+     - The RTL of revision B goes into the shared RTL under a define,
+       while an ECO keeps the frozen design's RTL as it is and puts any
+       RTL change in eco/ as a patch.
+     - high
+     - Kept. Revision B is released as a design of its own, chosen by its
+       design file like the beam count, so its rule is a define. Synthesis
+       of both revision A designs gives byte-identical netlists with and
+       without the code of revision B, so make rebuilds revision A as
+       before. The layout patch, which rewires the spares, stands in eco/
+       (section 15.7).
+     - Comparison in the release run of revision B of the sha256 of
+       revision A's synthesized netlists and of hunan_pce's final DEF with
+       those of their releases
+   * - S4
+     - A reset in the middle of a group symbol. The consumer receives the
+       beats of the cut group symbol and then a new group symbol whose
+       tlast carries tuser[6] = 0, so a group symbol dropped from its last
+       beat alone lets the cut beats through.
+     - high
+     - Section 15.1 states that a beat with tuser[7] = 1 before a tlast
+       ends an incomplete group symbol, which the consumer must drop, and
+       that the first group symbol after a reset starts clean.
+     - ue_successive of the revision B testbench, in its reset phase
+       (rst_core_n and rst_d4_n while a flagged group symbol runs)
+   * - S5
+     - The interface document is not changed, although revision B changes
+       the rule of a port.
+     - high
+     - Section 15.1 states that section 5 of the interface document must
+       give revision B's rule, with the drop of an incomplete group
+       symbol, for the hand-off of hunan_pce8_b. That change has not been
+       made yet, and is made with the release of revision B.
+     - Not covered yet
+   * - S6
+     - The patch took tuser[6] inside the block to keep the port's load
+       out of the new path. Before release 1.2.1 the inverter behind the
+       register drove the port net itself, so that tap needed an inverter
+       of its own, which the count of spare inverters left out.
+     - low
+     - Since release 1.2.1 the port has a driver of its own, and the
+       inverter behind tuser[6] no longer drives the port. The AO22x1
+       takes that net with no spare inverter, and a lane takes one spare
+       inverter at most, for d4_rst (sections 15.3 and 15.4).
+     - equiv and rtl checks of hunan_pce8_b, frozen (cells_added 0)
+   * - S7
+     - The timing list of section 15.3 left out the input path from
+       mN_axis_tready, which reaches tuser[6] through load.
+     - low
+     - The path is in the list with its block share of 1,880 ps, and the
+       checks of revision B include the port budget of mN_axis_tready and
+       the read-back of its model arcs (sections 15.3 and 15.8).
+     - Sign-off timing and port budgets of hunan_pce8_b, read-back of its
+       views
+   * - S8
+     - Unused spare flops were not dont_touch, so the structure check's
+       exemption for spares that are tied and dont_touch did not cover
+       them, and repair or the layout's flavour swaps could resize them or
+       change their flavour.
+     - low
+     - The spare flops are dont_touch except while the trees are built,
+       and the layout's own swaps skip every spare (section 14.6). The
+       sign-off command's notes exempt tied spares whether dont_touch or
+       not, which section 14.7 misquoted. How the structure and
+       constrained checks count the tied D pins is first seen on revision
+       A's first layout, and section 14.7 gives the entry or case analysis
+       that follows if they list them.
+     - Structure and constrained checks, and the spares counted by master,
+       on the first layout of revision A with spares
+   * - S9
+     - The patch named nets by name, and a rebuild of revision A can
+       rename the nets and cells that repair adds.
+     - low
+     - The patch finds its nets by pin queries from named registers and
+       the spares' names, and names no net. eco/ records the sha256 of
+       revision A's database that the patch was derived on, and the ECO
+       stage stops on another (sections 15.3 and 15.6).
+     - The ECO stage's sha256 check, equiv check of hunan_pce8_b
+   * - S10
+     - The plan signs off at SS, TT and FF, while the specification's
+       targets name SS for setup and SS and FF for hold. Section 15.5 also
+       gave at most eight changed masks, but let M1 join them.
+     - low
+     - Sign-off of both revisions already times both modes at SS, TT and
+       FF, since neither configuration names a corner and the kit's three
+       apply. Section 15.8 says so. The masks are counted as eight, or nine
+       with M1 (section 15.5).
+     - Sign-off of hunan_pce8 and hunan_pce8_b, frozen layers of
+       hunan_pce8_b
