@@ -480,7 +480,7 @@ in the following table with its resolution and what covers it.
      - Severity
      - Resolution
      - Covered by
-   * - S1
+   * - B1
      - The example fixes that sized the clusters needed more cells than
        the clusters held. rec_valid one core cycle later must take
        rec_start, rec_dist and rec_set with it (33 flops or hold muxes),
@@ -495,7 +495,7 @@ in the following table with its resolution and what covers it.
        specification, sections 14.1 and 14.2).
      - Not covered by a run. Revision B, the one fix made so far, fits its
        cluster (section 15.4).
-   * - S2
+   * - B2
      - Three example fixes put a spare flop on a path between clocks: a
        port enable one cycle later, a context read that yields to a
        configuration write one cycle earlier, and a handshake bit of the
@@ -510,7 +510,7 @@ in the following table with its resolution and what covers it.
        within its rule (sections 14.1 and 14.5).
      - Exception check on the first layout of revision A with spares and
        on the layout of revision B
-   * - S3
+   * - B3
      - The RTL of revision B goes into the shared RTL under a define,
        while an ECO keeps the frozen design's RTL as it is and puts any
        RTL change in eco/ as a patch.
@@ -524,7 +524,7 @@ in the following table with its resolution and what covers it.
      - Comparison in the release run of revision B of the sha256 of
        revision A's synthesized netlists and of hunan_pce's final DEF with
        those of their releases
-   * - S4
+   * - B4
      - A reset in the middle of a group symbol. The consumer receives the
        beats of the cut group symbol and then a new group symbol whose
        tlast carries tuser[6] = 0, so a group symbol dropped from its last
@@ -535,7 +535,7 @@ in the following table with its resolution and what covers it.
        that the first group symbol after a reset starts clean.
      - ue_successive of the revision B testbench, in its reset phase
        (rst_core_n and rst_d4_n while a flagged group symbol runs)
-   * - S5
+   * - B5
      - The interface document is not changed, although revision B changes
        the rule of a port.
      - high
@@ -544,7 +544,7 @@ in the following table with its resolution and what covers it.
        symbol, for the hand-off of hunan_pce8_b. That change has not been
        made yet, and is made with the release of revision B.
      - Not covered yet
-   * - S6
+   * - B6
      - The patch took tuser[6] inside the block to keep the port's load
        out of the new path. Before release 1.2.1 the inverter behind the
        register drove the port net itself, so that tap needed an inverter
@@ -555,7 +555,7 @@ in the following table with its resolution and what covers it.
        takes that net with no spare inverter, and a lane takes one spare
        inverter at most, for d4_rst (sections 15.3 and 15.4).
      - equiv and rtl checks of hunan_pce8_b, frozen (cells_added 0)
-   * - S7
+   * - B7
      - The timing list of section 15.3 left out the input path from
        mN_axis_tready, which reaches tuser[6] through load.
      - low
@@ -564,7 +564,7 @@ in the following table with its resolution and what covers it.
        the read-back of its model arcs (sections 15.3 and 15.8).
      - Sign-off timing and port budgets of hunan_pce8_b, read-back of its
        views
-   * - S8
+   * - B8
      - Unused spare flops were not dont_touch, so the structure check's
        exemption for spares that are tied and dont_touch did not cover
        them, and repair or the layout's flavour swaps could resize them or
@@ -579,7 +579,7 @@ in the following table with its resolution and what covers it.
        that follows if they list them.
      - Structure and constrained checks, and the spares counted by master,
        on the first layout of revision A with spares
-   * - S9
+   * - B9
      - The patch named nets by name, and a rebuild of revision A can
        rename the nets and cells that repair adds.
      - low
@@ -588,7 +588,7 @@ in the following table with its resolution and what covers it.
        revision A's database that the patch was derived on, and the ECO
        stage stops on another (sections 15.3 and 15.6).
      - The ECO stage's sha256 check, equiv check of hunan_pce8_b
-   * - S10
+   * - B10
      - The plan signs off at SS, TT and FF, while the specification's
        targets name SS for setup and SS and FF for hold. Section 15.5 also
        gave at most eight changed masks, but let M1 join them.
