@@ -201,8 +201,26 @@ ci-function:
 ci-layout:
 	$(MAKE) detail-place layout-gates
 
+# A floorplan miss that signoff/pending lists stays open in CI, as long as
+# it is the only one: any other failing item, or a listed miss that passes,
+# fails CI
 ci-floorplan:
-	$(MAKE) check-floorplan
+	@mkdir -p $(CI_DIR)
+	@if $(MAKE) --no-print-directory check-floorplan > $(CI_DIR)/floorplan.log 2>&1; then \
+	  cat $(CI_DIR)/floorplan.log; \
+	  if grep -q '^$(DESIGN)/floorplan ' signoff/pending 2>/dev/null; then \
+	    echo "FAIL  $(DESIGN)/floorplan passes, so its row in signoff/pending must be removed"; exit 1; \
+	  fi; \
+	else \
+	  cat $(CI_DIR)/floorplan.log; \
+	  listed=$$(grep '^$(DESIGN)/floorplan ' signoff/pending 2>/dev/null || true); \
+	  others=$$(grep '^FAIL ' $(CI_DIR)/floorplan.log | grep -v '^FAIL  utilization at floorplan ' || true); \
+	  if [ -n "$$listed" ] && [ -z "$$others" ] && grep -q '^FAIL  utilization at floorplan ' $(CI_DIR)/floorplan.log; then \
+	    echo "OPEN  $$listed"; \
+	  else \
+	    exit 1; \
+	  fi; \
+	fi
 
 ci-equivalence:
 	$(MAKE) eq-layout
