@@ -464,8 +464,8 @@ to 7 and no beam left over. Its top module is hunan_pce, as in the
 seven-beam block, so a chip takes one of the two. Its views are named
 hunan_pce8 (``make views DESIGN=hunan_pce8``, in build/hunan_pce8/views),
 and the abstract is also committed as views/hunan_pce8.lef. The figures
-below come from the final layout of run r18 (layout G), as its release
-run of run r19 measured them.
+below come from the final layout of release 1.2.1 (layout J of run r20),
+as its release runs of run r21 measured them.
 
 11.1 Pins
 ---------
@@ -514,28 +514,27 @@ read as in section 2.1.
 Clock     SS registers  SS        TT registers  TT        FF registers  FF
                         insertion               insertion               insertion
 ========= ============= ========= ============= ========= ============= =========
-clk_core  283 to 312    335       217 to 240    257       181 to 199    213
-clk_d2    332 to 369    399       253 to 284    307       211 to 239    257
-clk_d4    328 to 336    362       255 to 261    281       215 to 221    238
+clk_core  288 to 321    344       220 to 245    262       182 to 203    217
+clk_d2    334 to 363    394       255 to 281    304       213 to 237    256
+clk_d4    341 to 346    373       262 to 267    287       219 to 225    242
 ========= ============= ========= ============= ========= ============= =========
 
-The buffer and context macros are clocked 54 to 57 ps ahead of the mean
-of the core registers at SS (236 to 238 ps against 293 ps). In shift mode
-scan_clk reaches the core, clk_d2 and clk_d4 trees within 338, 366 and
-326 ps at SS. The clk_d2 tree ends about 30 ps later at SS than in hunan_pce, and
-the skew from a clk_d2 launch to a clk_core capture reaches 73.3 ps at
-one crossing inside the block, within the 80 ps of the specification.
-The figures come from the clock script in the release run of run r19 and
-the register mean from its sign-off clock check.
+The buffer and context macros are clocked 45 to 49 ps ahead of the
+register mean at SS (252 to 256 ps against 301 ps), against 54 to 57 ps in
+release 1.2. The skew from a clk_d2 launch to a clk_core capture reaches
+62.8 ps at one crossing inside the block, within the 80 ps of the
+specification. The figures come from the clock script in the make
+signoff run of run r21 and the register mean from its sign-off clock
+check.
 
 11.3 sync_in timing
 -------------------
 
 sync_in is timed as in section 2.3. The input delays count from the clock
-of ``g_beam[4].u_write_queue.rec_dist[1]`` at SS. The budget is given in
-the following table at SS, in ps, from the setup and hold paths of the
-sync capture flop in the sign-off timing reports of the release run (run
-r19).
+of ``g_lane[1].u_lane.u_cmul.imag_cosine_low[9]`` at SS. The budget is
+given in the following table at SS, in ps, from the setup and hold paths
+of the sync capture flop on the final layout, timed as sign-off times them
+(run r21).
 
 =============================================== ======= ==================================
 Term                                            Window  Source
@@ -543,37 +542,40 @@ Term                                            Window  Source
 clk_core period                                 1,000
 Input delay, 900 maximum less 60 minimum        -840
 Setup and hold uncertainty                      -40     30 + 10
-Setup and hold time of the capture flop         -20.3   22.1 - 1.8, SLVT SDFHx4
-Reference register clock, late less early       -49.3   317.4 - 268.1
-Capture flop clock, late less early             -45.1   334.9 - 289.8
-Port buffer and wire, late less early           -2.2    19.4 - 17.2
-Setup and hold slack together                   3.1     +0.9 and +2.2 reported
+Setup and hold time of the capture flop         -20.4   22.6 - 2.2, SLVT SDFHx4
+Reference register clock, late less early       -46.7   324.4 - 277.7
+Capture flop clock, late less early             -46.2   344.0 - 297.8
+Port buffer and wire, late less early           -2.2    18.5 - 16.3
+Setup and hold slack together                   4.6     +2.4 and +2.2 reported
 =============================================== ======= ==================================
 
-The sync ECO chose an SLVT port buffer, an RVT buffer on the capture clock
-and an SLVT leaf buffer above it. The block leaves +0.9 ps of setup and
-+2.2 ps of hold at SS, so, as in hunan_pce, the 900 ps and 60 ps bounds
-must be met with no margin taken from the block.
+The sync ECO chose an SLVT BUFx3 as the port buffer, which replaces the
+BUFx2 of the netlist, and SLVT, SLVT and LVT flavours for the three
+buffers of the capture clock. The block leaves +2.4 ps of setup and +2.2
+ps of hold at SS, so, as in hunan_pce, the 900 ps and 60 ps bounds must be
+met with no margin taken from the block. sync_in's pin now meets a BUFx3,
+whose input load is larger than the BUFx2's of release 1.2.
 
 11.4 Power and supplies
 -----------------------
 
 The supplies are those of section 9, with 42 M9 straps of each net over
-the 242.73 um height. The figures of the release run (run r19) are given
+the 242.73 um height. The figures of the release runs (run r21) are given
 in the following table.
 
 ======================================== ================================================
 Figure                                   Value
 ======================================== ================================================
-Power at TT, sustained workload          60.2 mW, of which the macros' estimate 12.4 mW
-Static drop on the block's grid, VDD     1.08% (7.5 mV), fed over all M9 straps
-Static drop on the block's grid, VSS     1.01% (7.1 mV), fed over all M9 straps
+Power at TT, sustained workload          61.9 mW, of which the macros' estimate 12.4 mW
+Static drop on the block's grid, VDD     0.89% (6.2 mV), fed over all M9 straps
+Static drop on the block's grid, VSS     1.01% (7.0 mV), fed over all M9 straps
 Limit on the block's drop                3% on each rail
 ======================================== ================================================
 
 The power comes from the sign-off command's simulated workload at eight
 beams, which delivers 24 group symbols every 7,065 cycles, with the
-limitations of section 9.
+limitations of section 9. It is 1.7 mW above release 1.2's, from the
+netlist without the full adder and the 528 output buffers.
 
 11.5 Timing models
 ------------------
@@ -614,10 +616,11 @@ one open item of its own. They are given in the following table.
 ==================================== ============================================================
 Weakness                             What it means for the top
 ==================================== ============================================================
-Model arcs 6.4 ps off flat           m1_axis_tready setup in the func and shift models at SS reads 189.0 ps against 182.6 flat, so the models are 6.4 ps pessimistic there. Open, beyond the 5 ps of the read-back check
-Crossing skew 73.3 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
-sync_in window of 3.1 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
-clk_core insertion 335 ps at SS      15 ps under the 350 ps limit, with a core skew of 76.6 ps against 80
-clk_d2 insertion 399 ps at SS        21 ps under the 420 ps limit
-DRC sampled                          Nine draws of 155 of the 775 windows of 10 um passed (r19)
+Start utilization 53.09%             Above the 52% that the outline was derived for, from the netlist without the full adder (section 11.5). Open. The die and pins are as the abstract gives them
+Pins moved against release 1.2       A top placed against the abstract of release 1.2 must take the new one (section 11.1)
+sync_in window of 4.6 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
+clk_core insertion 344 ps at SS      6 ps under the 350 ps limit, with a core skew of 68.6 ps against 80
+Crossing skew 62.8 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+Model writer's assumptions           Outputs at their largest load, other inputs at their largest slew and no arc from CON to SN in the full adder. Kept off the arcs of hunan_pce8 (section 11.5), not off those of hunan_pce
+DRC sampled                          The default draw of 155 of the 775 windows of 10 um passed (r21)
 ==================================== ============================================================

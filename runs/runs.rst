@@ -28,7 +28,9 @@ r18    hunan_pce8, 8 beams, 54,121      Routed, GDS    +0.9      0        +2.2  
        instances
 r19    hunan_pce8, 8 beams, 54,121      Released       +0.9      0        +2.2   0        0     38,798
        instances
-r20    hunan_pce8, 8 beams, 60,081      Routed, GDS    +2.4      0        +2.2   0        0     --
+r20    hunan_pce8, 8 beams, 60,081      Routed, GDS    +2.4      0        +2.2   0        0     39,176
+       instances, no full adder
+r21    hunan_pce8, 8 beams, 60,081      Released       +2.4      0        +2.2   0        0     39,176
        instances, no full adder
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
