@@ -622,5 +622,5 @@ sync_in window of 4.6 ps at SS       The 900 ps and 60 ps input bounds must be m
 clk_core insertion 344 ps at SS      6 ps under the 350 ps limit, with a core skew of 68.6 ps against 80
 Crossing skew 62.8 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
 Model writer's assumptions           Outputs at their largest load, other inputs at their largest slew and no arc from CON to SN in the full adder. Kept off the arcs of hunan_pce8 (section 11.5), not off those of hunan_pce
-DRC sampled                          The default draw of 155 of the 775 windows of 10 um passed (r21)
+DRC sampled                          Four draws of 155 of the 775 windows of 10 um passed (r21)
 ==================================== ============================================================

@@ -122,11 +122,23 @@ Worst model arc, setup at SS, ps   +6.40         +0.01
 ================================== ============= =============
 
 The sign-off command's DRC ran the default draw of 155 of the die's 775
-windows and passed.
+windows and passed. Three more draws ran on the same build afterwards,
+side by side, each with ``signoff run signoff/hunan_pce8.toml --only drc
+--seed N``. Their verdicts are given in the following table.
+
+====== ======= ======= ========
+Seed   Verdict Windows Seconds
+====== ======= ======= ========
+1      PASS    155     (release run)
+2      PASS    155     1,264
+3      PASS    155     1,250
+4      PASS    155     1,263
+====== ======= ======= ========
 
 4 Not run
 =========
 
-The DRC draws with seeds 2 to 9 that release 1.2 ran on its layout were
-not all repeated on layout J. The CI run on commit 5833d1f ran while the
-hunan_pce release sign-off ran beside it, and took 16.6 minutes.
+The DRC draws with seeds 5 to 9, which release 1.2 ran on its layout,
+were not run on layout J, and the windows that the four draws share were
+not counted. The CI run on commit 5833d1f ran while the hunan_pce release
+sign-off ran beside it, and took 16.6 minutes.
