@@ -250,6 +250,17 @@ foreach iterm $held {
   $iterm disconnect
 }
 
+# The spare flops are kept from repair, but a kept flop stops the tree
+# builder, so they are freed while the trees are built and kept again
+# before the repair below
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 # The tool's own options of the tree builder, such as its skew bound, stand
 # with the tools.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -274,6 +285,9 @@ foreach inst $cluster {
 
 foreach inst $dividers {
   [$inst findITerm CLK] connect [output_net $core_mux]
+}
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
 }
 
 set ::clock_tree_built 1

@@ -201,6 +201,11 @@ foreach scene {func_ff shift_ff} {
     if {[lsearch -exact $swapped $name] >= 0 || ![regexp {_L$} $master]} {
       continue
     }
+    # A spare keeps its base flavour, which a metal-only fix can't change
+    if {[string match spare_* [$inst getName]]} {
+      puts "hold ECO: spare [lindex $line 1] to [lindex $line 2] at [lindex $line 3] ps in $scene kept LVT"
+      continue
+    }
     $inst swapMaster [$db findMaster [regsub {_L$} $master _R]]
     lappend swapped $name
     puts "hold ECO: $master [lindex $line 1] to RVT, for [lindex $line 2] at [lindex $line 3] ps in $scene"

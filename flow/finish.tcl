@@ -33,6 +33,36 @@ puts "router markers: $markers"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Every spare keeps the kind and size that its name gives, in the base
+# flavour, and all of them are there
+if {[info exists spare_clusters]} {
+  set spare_kinds [dict create]
+  set spare_total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^spare_[a-z0-9]+_([A-Za-z0-9]+)_[0-9]+$} $name -> kind]
+        || $master ne "${kind}_ASAP7_75t_$base_flavor"} {
+      error "spare $name is a $master"
+    }
+    dict incr spare_kinds $master
+    incr spare_total
+  }
+  set spare_report [open $report_dir/spares.txt w]
+  dict for {master count} $spare_kinds {
+    puts $spare_report [format "%-24s %4d" $master $count]
+  }
+  puts $spare_report [format "%-24s %4d" total $spare_total]
+  close $spare_report
+  if {$spare_total != $spare_cell_count} {
+    error "$spare_total spare cells, not $spare_cell_count"
+  }
+  puts "spares: $spare_total cells, each of its kind in the base flavour"
+}
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------

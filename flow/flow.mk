@@ -34,7 +34,14 @@ $(eval $(call layout_stage,floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/pins.tsv))
 $(eval $(call layout_stage,scan_swap,$(PNR_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(PNR_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,place,$(PNR_DIR)/pdn.odb $(PNR_SDC)))
+# hunan_pce8 gets spare cells after global placement, and its chains are
+# stitched with them; hunan_pce has none
+ifeq ($(DESIGN),hunan_pce8)
+$(eval $(call layout_stage,spares,$(PNR_DIR)/place.odb))
+$(eval $(call layout_stage,scan_stitch,$(PNR_DIR)/spares.odb))
+else
 $(eval $(call layout_stage,scan_stitch,$(PNR_DIR)/place.odb))
+endif
 $(eval $(call layout_stage,detail_place,$(PNR_DIR)/scan_stitch.odb $(PNR_SDC)))
 
 # From the clock tree on, the stages time both modes at both corners and
@@ -88,8 +95,9 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py
 $(PNR_DIR)/$(TOP).v: $(PNR_DIR)/detail_place.odb
 	test -f $@
 
-.PHONY: floorplan scan-swap pdn place scan-stitch detail-place
+.PHONY: floorplan scan-swap pdn place spares scan-stitch detail-place
 floorplan:    $(PNR_DIR)/floorplan.odb
+spares:       $(PNR_DIR)/spares.odb
 scan-swap:    $(PNR_DIR)/scan_swap.odb
 pdn:          $(PNR_DIR)/pdn.odb
 place:        $(PNR_DIR)/place.odb

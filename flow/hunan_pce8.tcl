@@ -104,3 +104,13 @@ set crossing_lag 57.0
 # Synthesis leaves out the full adder, whose arc from CON to SN the timing
 # model's writer drops, and repair must not bring it back
 lappend dont_use_cells FAx1_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters of spare cells, one for each copy of a unit, inserted after
+# global placement (specification, section on spare cells)
+set spare_clusters {input resets beam0 beam1 beam2 beam3 beam4 beam5 beam6 beam7
+                    context scheduler lane0 lane1 lane2 lane3 port0 port1 port2 port3}
+set spare_cell_count 238

@@ -5,7 +5,13 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/place.odb
+# A build with spare cells stitches the database of the spare stage, whose
+# spare flops join the chains of their domains
+if {[info exists spare_clusters]} {
+  read_db $build_dir/spares.odb
+} else {
+  read_db $build_dir/place.odb
+}
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -290,6 +296,10 @@ proc source_domain {inst} {
   return logic
 }
 
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 set ended {}
 foreach chain $chains {
   lassign $chain domain order
@@ -304,6 +314,16 @@ foreach chain $chains {
   }
   set last  [lindex $order $index]
   set order [concat [lreplace $order $index $index] [list $last]]
+
+  # No spare flop heads a chain, since the exception table names by unit
+  # the registers that take scan_in: one that comes first goes second
+  if {[is_spare [lindex $order 0]]} {
+    set second [lsearch -exact [lmap inst $order {is_spare $inst}] 0]
+    if {$second < 0} {
+      error "a chain of domain $domain holds spare flops alone"
+    }
+    set order [concat [list [lindex $order $second]] [lreplace $order $second $second]]
+  }
   lappend ended [list $domain $order]
 }
 
@@ -382,6 +402,18 @@ set starts [lsort -integer -index 0 [lmap chain $ended {
   list [lindex [center [lindex $chain 1 0]] 1] $chain
 }]]
 
+# The spare flops are kept from repair, and are freed for their scan
+# connections alone
+set spare_flops {}
+foreach chain $ended {
+  foreach inst [lindex $chain 1] {
+    if {[is_spare $inst]} {
+      $inst setDoNotTouch 0
+      lappend spare_flops $inst
+    }
+  }
+}
+
 set report [open $build_dir/scan_chains.txt w]
 foreach port $ports start $starts {
   set index [lindex $port 0]
@@ -418,6 +450,12 @@ foreach port $ports start $starts {
   }
 }
 close $report
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+if {[llength $spare_flops]} {
+  puts "scan chains: [llength $spare_flops] spare flops stitched"
+}
 
 # ----------------------------------------------------------------------------
 # Results
