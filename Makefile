@@ -12,16 +12,15 @@ SHELL         := /bin/bash
 # target; each design has its own design file, sign-off configuration,
 # layout settings (flow/DESIGN.tcl) and build folder. The top module of both
 # is hunan_pce.
-DESIGNS := hunan_pce hunan_pce8
+# hunan_pce8_b is revision B of hunan_pce8, made from the final layout of
+# hunan_pce8 by a metal-only ECO (flow/eco_b.mk), so its build runs after
+# that of hunan_pce8.
+DESIGNS := hunan_pce hunan_pce8 hunan_pce8_b
 DESIGN  ?= hunan_pce
-
-# hunan_pce8_b, revision B of hunan_pce8, has no layout settings yet, so it
-# takes the synthesis and RTL targets but stays out of make ci and make
-# signoff.
-RTL_DESIGNS := $(DESIGNS) hunan_pce8_b
-ifeq ($(filter $(DESIGN),$(RTL_DESIGNS)),)
-  $(error DESIGN is one of $(RTL_DESIGNS), not $(DESIGN))
+ifeq ($(filter $(DESIGN),$(DESIGNS)),)
+  $(error DESIGN is one of $(DESIGNS), not $(DESIGN))
 endif
+ECO_DESIGNS := hunan_pce8_b
 
 TOP         := hunan_pce
 BUILD       := build/$(DESIGN)
@@ -114,7 +113,11 @@ eq: $(EQ_DIR)/synth.pass
 
 # The layout stages read NETLIST and may set LAYOUT_NETLIST to the netlist
 # with scan chains that the layout equivalence check takes.
+ifeq ($(filter $(DESIGN),$(ECO_DESIGNS)),)
 -include flow/flow.mk
+else
+-include flow/eco_b.mk
+endif
 -include flow/views.mk
 
 LAYOUT_NETLIST ?= $(BUILD)/pnr/$(TOP).v
@@ -180,11 +183,15 @@ CI_DIR := $(BUILD)/ci
 # For each design: the RTL checks, the layout through detailed placement
 # with its gates, the layout netlist's equivalence with the RTL, and the
 # constraints on the placed design. Each step stops the run when it fails.
+# Revision B has no placement of its own, since its layout is made from the
+# routed layout of revision A, so CI runs its RTL checks and bench alone.
 .PHONY: ci
 ci:
 	@passed=0; \
 	for design in $(DESIGNS); do \
-	  for step in ci-function ci-layout ci-floorplan ci-equivalence ci-early; do \
+	  steps="ci-function ci-layout ci-floorplan ci-equivalence ci-early"; \
+	  case " $(ECO_DESIGNS) " in *" $$design "*) steps=ci-function;; esac; \
+	  for step in $$steps; do \
 	    if $(MAKE) --no-print-directory DESIGN=$$design $$step; then \
 	      passed=$$((passed + 1)); \
 	    else \
@@ -380,7 +387,8 @@ FINAL_CHECKS   := CHECK_NETLIST=$(FINAL_NETLIST) CHECK_LAYOUT=$(FINAL_DEF) CHECK
 
 # make signoff builds and signs off every design, or only the one named by
 # DESIGN on the command line, and prints a verdict for each and one for
-# all. The layouts of both designs are built side by side, and the sign-off
+# all. The layouts of hunan_pce and hunan_pce8 are built side by side, then
+# that of hunan_pce8_b, which starts from hunan_pce8's, and the sign-off
 # runs one at a time.
 ifeq ($(origin DESIGN),command line)
   SIGNOFF_DESIGNS := $(DESIGN)
@@ -391,7 +399,9 @@ endif
 .PHONY: signoff signoff-build signoff-design
 signoff:
 	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_DESIGNS)) \
-	  $(addprefix signoff-build-,$(SIGNOFF_DESIGNS)) || true
+	  $(addprefix signoff-build-,$(filter-out $(ECO_DESIGNS),$(SIGNOFF_DESIGNS))) || true
+	@$(if $(filter $(ECO_DESIGNS),$(SIGNOFF_DESIGNS)),$(MAKE) --no-print-directory -k \
+	  $(addprefix signoff-build-,$(filter $(ECO_DESIGNS),$(SIGNOFF_DESIGNS))) || true,true)
 	@failed=""; open=""; for design in $(SIGNOFF_DESIGNS); do \
 	  rm -f build/$$design/checks/verdict.txt; \
 	  $(MAKE) --no-print-directory DESIGN=$$design signoff-design || failed="$$failed $$design"; \
@@ -404,7 +414,9 @@ signoff:
 $(addprefix signoff-build-,$(DESIGNS)): signoff-build-%:
 	$(MAKE) --no-print-directory DESIGN=$* signoff-build
 
-signoff-build: gds route-gates eq eq-layout eq-final views
+# Revision B has no placed netlist of its own, so its routed netlist alone
+# is proved against the RTL
+signoff-build: gds route-gates eq $(if $(filter $(DESIGN),$(ECO_DESIGNS)),,eq-layout) eq-final views
 
 # The command runs on a line of its own, so that make -n only prints it.
 # SIGNOFF_FLAGS may add --record or --release.

@@ -258,6 +258,24 @@ tuser[6]       A sample of this beat had an uncorrectable error
 tuser[7]       First beat of the group symbol
 ============== ====================================================
 
+In revision B of the eight-beam derivative (hunan_pce8_b, the
+specification's section on revision B), tuser[6] of a beat is 1 when a
+sample of that beat, or of any earlier beat of the same group symbol, had
+an uncorrectable error. With u(k) the flag of beat k as the table above
+gives it, beat b of a group symbol carries u(0) OR u(1) OR ... OR u(b), so
+tuser[6] of the last beat (tlast at 1) is 0 exactly when the whole group
+symbol is free of uncorrectable errors, and the FFT may drop a group symbol
+from its last beat alone. A first beat (tuser[7] at 1) carries only its own
+flag. A reset cuts off the group symbols in progress without their last
+beat (section 7.2), so a beat with tuser[7] at 1 that arrives before the
+tlast of the group symbol in progress ends that group symbol incomplete,
+and the FFT must drop the beats that it has of it, whatever their flags;
+otherwise it would take the cut beats and the new group symbol as one,
+whose last beat carries the flags of the new group symbol alone. Every
+other tag bit, the data, the order of the beats and their timing are those
+of hunan_pce and hunan_pce8 (revision A), whose tuser[6] follows the table
+above.
+
 The FFT may hold mN_axis_tready low for any time. The block then stops
 reading the buffers for that output and, once the buffers fill, stops
 accepting input beats (section 6.2). No sample is lost.

@@ -1958,10 +1958,9 @@ group symbol as one, whose last beat carries the flag of the new group
 symbol alone. The first group symbol after a reset starts clean, because a
 first beat carries only its own flag (section 15.2).
 
-The interface document gives revision A's rule in its section 5. For the
-hand-off of hunan_pce8_b, that section must give the rule of this section,
-with the drop of an incomplete group symbol. This change has not been
-made yet. It is made with the release of revision B.
+The hunan_pce interface document gives both rules in its section 5: the
+tag table gives revision A's, and the paragraph that follows it gives this
+section's, with the drop of an incomplete group symbol.
 
 15.2 Where the rule sits
 ------------------------

@@ -12,15 +12,18 @@
 # ----------------------------------------------------------------------------
 
 # design_name is the top module, block_name the design, which names its
-# build folder and hand-off views
+# build folder and hand-off views, and layout_name the design whose layout
+# settings it takes: hunan_pce8_b, revision B of hunan_pce8, is made from
+# the layout of hunan_pce8 and takes its settings
 set design_name   hunan_pce
 set block_name    hunan_pce
 if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne ""} {
   set block_name $::env(DESIGN)
 }
-if {$block_name ni {hunan_pce hunan_pce8}} {
+if {$block_name ni {hunan_pce hunan_pce8 hunan_pce8_b}} {
   error "no settings for the design $block_name"
 }
+set layout_name [expr {$block_name eq "hunan_pce8_b" ? "hunan_pce8" : $block_name}]
 set build_dir     build/$block_name/pnr
 set netlist_file  build/$block_name/synth/hunan_pce.v
 set sdc_file      constraints/hunan_pce_func.sdc
@@ -148,4 +151,4 @@ set hold_eco_margin  1.0
 # Settings of the design
 # ----------------------------------------------------------------------------
 
-source flow/$block_name.tcl
+source flow/$layout_name.tcl

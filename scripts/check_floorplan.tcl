@@ -25,7 +25,7 @@ set signal_top         7
 set supply_layers      {M8 M9}
 set rail_layers_allowed {M1 M2}
 set west_bank_beams    {0 1 2 3}
-set east_bank_beams    [expr {$block_name eq "hunan_pce8" ? {4 5 6 7} : {4 5 6}}]
+set east_bank_beams    [expr {$layout_name eq "hunan_pce8" ? {4 5 6 7} : {4 5 6}}]
 set clock_pin_offset   15.0
 set west_ports         {clk_core scan_clk sync_in rst_core_n rst_d2_n rst_d4_n
                         scan_mode scan_en scan_in* scan_out* s_axis_*}
