@@ -37,11 +37,9 @@ $(ECO_START) $(REV_A_DIR)/scan_chains.txt $(REV_A_DIR)/scan_swap.def: revision-a
 revision-a:
 	$(MAKE) --no-print-directory DESIGN=$(REV_A) final
 
-$(REV_A_SYNTH): revision-a-synth
-
-.PHONY: revision-a-synth
-revision-a-synth:
-	$(MAKE) --no-print-directory DESIGN=$(REV_A) synth
+# Revision A's build makes its synthesized netlist on the way, and a second
+# make of that build beside the first would race on its stamps
+$(REV_A_SYNTH): revision-a
 
 # ----------------------------------------------------------------------------
 # Derivation
