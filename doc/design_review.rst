@@ -539,22 +539,26 @@ in the following table with its resolution and what covers it.
      - The interface document is not changed, although revision B changes
        the rule of a port.
      - high
-     - Section 15.1 states that section 5 of the interface document must
-       give revision B's rule, with the drop of an incomplete group
-       symbol, for the hand-off of hunan_pce8_b. That change has not been
-       made yet, and is made with the release of revision B.
-     - Not covered yet
+     - Section 5 of the interface document gives revision B's rule after
+       the tag table, with the drop of an incomplete group symbol (section
+       15.1).
+     - The interface document, read against section 15.1. No test reads
+       the document.
    * - B6
      - The patch took tuser[6] inside the block to keep the port's load
        out of the new path. Before release 1.2.1 the inverter behind the
        register drove the port net itself, so that tap needed an inverter
        of its own, which the count of spare inverters left out.
      - low
-     - Since release 1.2.1 the port has a driver of its own, and the
-       inverter behind tuser[6] no longer drives the port. The AO22x1
-       takes that net with no spare inverter, and a lane takes one spare
-       inverter at most, for d4_rst (sections 15.3 and 15.4).
-     - equiv and rtl checks of hunan_pce8_b, frozen (cells_added 0)
+     - Since release 1.2.1 a port that is read inside has a driver of its
+       own, but one that is not read inside is still driven by the
+       inverter. The patch takes the nearest inner net of tuser[6]'s
+       polarity, and where only a port net has it, a spare inverter makes
+       one; a lane takes up to two spare inverters, and its cluster holds
+       two (sections 15.3 and 15.4). On run r22 every lane found an inner
+       net, and lane 1 took one spare inverter, for d4_rst.
+     - equiv and rtl checks of hunan_pce8_b, frozen (cells_added 0), run
+       r22
    * - B7
      - The timing list of section 15.3 left out the input path from
        mN_axis_tready, which reaches tuser[6] through load.
@@ -570,15 +574,15 @@ in the following table with its resolution and what covers it.
        them, and repair or the layout's flavour swaps could resize them or
        change their flavour.
      - low
-     - The spare flops are dont_touch except while the trees are built,
-       and the layout's own swaps skip every spare (section 14.6). The
-       sign-off command's notes exempt tied spares whether dont_touch or
-       not, which section 14.7 misquoted. How the structure and
-       constrained checks count the tied D pins is first seen on revision
-       A's first layout, and section 14.7 gives the entry or case analysis
-       that follows if they list them.
-     - Structure and constrained checks, and the spares counted by master,
-       on the first layout of revision A with spares
+     - The spare flops are dont_touch except while the scan stitching
+       connects them and the trees are built, and the layout's own swaps
+       skip every spare (section 14.6). The sign-off command's notes
+       exempt tied spares whether dont_touch or not, which section 14.7
+       misquoted. On the first layout of revision A with spares, structure
+       and constrained passed with no entry and no case analysis.
+     - Structure (6 items) and constrained (19 items) passed, and the
+       final stage counted all 238 spares in their kind, size and LVT, on
+       the layout of revision A of run r22
    * - B9
      - The patch named nets by name, and a rebuild of revision A can
        rename the nets and cells that repair adds.
@@ -595,7 +599,43 @@ in the following table with its resolution and what covers it.
      - low
      - Sign-off of both revisions already times both modes at SS, TT and
        FF, since neither configuration names a corner and the kit's three
-       apply. Section 15.8 says so. The masks are counted as eight, or nine
-       with M1 (section 15.5).
+       apply. Section 15.8 says so. The masks are counted from the frozen
+       check: routed on M2 and M3 alone, the patch changes five (M1 to
+       M3), and M1 changes with the V1 vias at the pins (section 15.5).
      - Sign-off of hunan_pce8 and hunan_pce8_b, frozen layers of
        hunan_pce8_b
+
+4.1 Revision B's testbench against the locked one
+-------------------------------------------------
+
+Revision B's testbench (``tb/hunan_pce_b_tb.sv`` with the model
+``model/pce_model_b_pkg.sv``) is a copy of the locked testbench and model,
+which stay as they are. How it differs is given in the following table;
+the revision B testbench document gives the runs in full, and run r22
+shows the diff of both files against the locked ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Revision B's testbench against the locked one
+   * - Expected tuser[6]
+     - The flag of beat b ORed with the expected tuser[6] of beat b - 1 of
+       the same group symbol, and a first beat's own flag alone. This is
+       the only change to the model (11 lines of its diff).
+   * - Other expected values
+     - Data, tuser[5], tuser[7] and the other tag bits, tlast, the order
+       and the timing are checked as in the locked testbench
+   * - Runs
+     - The locked twelve, with +sticky on the ecc run, which then runs
+       ue_early, ue_late and ue_successive: uncorrectable errors early,
+       late and in successive group symbols on each output, stalls, and a
+       reset while a flagged group symbol runs. Eleven cases are counted
+       for each output, and a run fails when one of its cases is not
+       reached.
+   * - Results
+     - The three new runs fail on revision A's RTL, as they should, and
+       pass on revision B's. Lock, design, bench (16 items), coverage and
+       mutants pass on revision B with this testbench (run r22 and the
+       sign-off of hunan_pce8_b).

@@ -463,9 +463,14 @@ supplies are those of sections 2 to 9, with s_axis_tdest reaching beams 0
 to 7 and no beam left over. Its top module is hunan_pce, as in the
 seven-beam block, so a chip takes one of the two. Its views are named
 hunan_pce8 (``make views DESIGN=hunan_pce8``, in build/hunan_pce8/views),
-and the abstract is also committed as views/hunan_pce8.lef. The figures
-below come from the final layout of release 1.2.1 (layout J of run r20),
-as its release runs of run r21 measured them.
+and the abstract is also committed as views/hunan_pce8.lef. Since release
+1.3 its base layers hold 238 spare cells (the hunan_pce specification,
+section 14), which a later fix can rewire in the metal and via masks
+alone, as revision B does (section 12). The figures below come from the
+final layout of release 1.3 (run r22), unless a table names release
+1.2.1 (layout J of run r20, as the release runs of run r21 measured it).
+The spares moved no pin: the abstract of release 1.3 is that of release
+1.2.1.
 
 11.1 Pins
 ---------
@@ -506,35 +511,38 @@ pt_out[i] stands straight above pt_in[i], every 0.587 um.
 11.2 Clocks
 -----------
 
-The clocks and their limits are those of section 2.1. The measured delays
-of the final layout of hunan_pce8 are given in the following table, in ps,
-read as in section 2.1.
+The clocks and their limits are those of section 2.1. The insertion
+delays and skews of the final layout of hunan_pce8, from the project's
+clock check on extracted parasitics in func mode (run r22), are given in
+the following table, in ps.
 
-========= ============= ========= ============= ========= ============= =========
-Clock     SS registers  SS        TT registers  TT        FF registers  FF
-                        insertion               insertion               insertion
-========= ============= ========= ============= ========= ============= =========
-clk_core  288 to 321    344       220 to 245    262       182 to 203    217
-clk_d2    334 to 363    394       255 to 281    304       213 to 237    256
-clk_d4    341 to 346    373       262 to 267    287       219 to 225    242
-========= ============= ========= ============= ========= ============= =========
+========= ============ ======= ============ ======= ============ =======
+Clock     SS insertion SS skew TT insertion TT skew FF insertion FF skew
+========= ============ ======= ============ ======= ============ =======
+clk_core  331.9        72.5    251.0        53.4    209.4        44.5
+clk_d2    379.6        31.1    293.7        27.1    247.9        25.2
+clk_d4    365.9        11.4    283.1        9.6     239.5        11.0
+========= ============ ======= ============ ======= ============ =======
 
-The buffer and context macros are clocked 45 to 49 ps ahead of the
-register mean at SS (252 to 256 ps against 301 ps), against 54 to 57 ps in
-release 1.2. The skew from a clk_d2 launch to a clk_core capture reaches
-62.8 ps at one crossing inside the block, within the 80 ps of the
-specification. The figures come from the clock script in the make
-signoff run of run r21 and the register mean from its sign-off clock
-check.
+The clk_core skew includes the buffer and context macros, which are
+clocked 236.7 to 239.2 ps at SS, ahead of the registers. The skew from a
+clk_d2 launch to a clk_core capture reaches 66.4 ps at SS (53.5 at TT and
+47.5 at FF) at one crossing inside the block, within the 80 ps of the
+specification.
 
 11.3 sync_in timing
 -------------------
 
-sync_in is timed as in section 2.3. The input delays count from the clock
-of ``g_lane[1].u_lane.u_cmul.imag_cosine_low[9]`` at SS. The budget is
-given in the following table at SS, in ps, from the setup and hold paths
-of the sync capture flop on the final layout, timed as sign-off times them
-(run r21).
+sync_in is timed as in section 2.3. On the final layout of release 1.3
+the block leaves +3.4 ps of setup and +3.0 ps of hold at SS, a window of
+6.4 ps, as sign-off read them (run r22). The sync ECO chose an SLVT
+BUFx4f as the port buffer and LVT, LVT and RVT flavours for the three
+buffers of the capture clock. The terms of that window were not broken
+down again; those of release 1.2.1, whose window was 4.6 ps, are given in
+the following table at SS, in ps. There the input delays counted from the
+clock of ``g_lane[1].u_lane.u_cmul.imag_cosine_low[9]``, from the setup
+and hold paths of the sync capture flop timed as sign-off times them (run
+r21).
 
 =============================================== ======= ==================================
 Term                                            Window  Source
@@ -549,33 +557,33 @@ Port buffer and wire, late less early           -2.2    18.5 - 16.3
 Setup and hold slack together                   4.6     +2.4 and +2.2 reported
 =============================================== ======= ==================================
 
-The sync ECO chose an SLVT BUFx3 as the port buffer, which replaces the
-BUFx2 of the netlist, and SLVT, SLVT and LVT flavours for the three
-buffers of the capture clock. The block leaves +2.4 ps of setup and +2.2
-ps of hold at SS, so, as in hunan_pce, the 900 ps and 60 ps bounds must be
-met with no margin taken from the block. sync_in's pin now meets a BUFx3,
-whose input load is larger than the BUFx2's of release 1.2.
+In release 1.2.1 the sync ECO chose an SLVT BUFx3 as the port buffer. In
+both releases, as in hunan_pce, the 900 ps and 60 ps bounds must be met
+with no margin taken from the block. sync_in's pin now meets a BUFx4f,
+whose input load is larger than the BUFx3's of release 1.2.1.
 
 11.4 Power and supplies
 -----------------------
 
 The supplies are those of section 9, with 42 M9 straps of each net over
-the 242.73 um height. The figures of the release runs (run r21) are given
-in the following table.
+the 242.73 um height. The figures of the sign-off of release 1.3's layout
+(run r22) are given in the following table.
 
 ======================================== ================================================
 Figure                                   Value
 ======================================== ================================================
-Power at TT, sustained workload          61.9 mW, of which the macros' estimate 12.4 mW
-Static drop on the block's grid, VDD     0.89% (6.2 mV), fed over all M9 straps
-Static drop on the block's grid, VSS     1.01% (7.0 mV), fed over all M9 straps
+Power at TT, sustained workload          61.5 mW
+Static drop on the block's grid, VDD     1.09% (7.6 mV), fed over all M9 straps
+Static drop on the block's grid, VSS     1.11% (7.8 mV), fed over all M9 straps
 Limit on the block's drop                3% on each rail
 ======================================== ================================================
 
 The power comes from the sign-off command's simulated workload at eight
 beams, which delivers 24 group symbols every 7,065 cycles, with the
-limitations of section 9. It is 1.7 mW above release 1.2's, from the
-netlist without the full adder and the 528 output buffers.
+limitations of section 9. Release 1.2.1 read 61.9 mW, 1.7 mW above
+release 1.2's, from the netlist without the full adder and the 528
+output buffers; the layout of release 1.3, with its spares, reads 61.5
+mW.
 
 11.5 Timing models
 ------------------
@@ -589,19 +597,20 @@ whose net is also read inside the block (528 outputs, the tag, data, last
 and valid outputs of the four FFT ports and s_axis_tready) has a BUFx4 of
 its own at the pin, and the block is synthesized without the full adder.
 The clock-to-output arcs of those outputs therefore include the delay of
-that buffer. The worst differences of the read-back check, model less
-flat in ps, are given in the following table with the number of arcs of
-each class (run r20). The check ended with 37 passed and 0 failed.
+that buffer. The worst differences of the read-back check on the views of
+release 1.3, model less flat in ps, are given in the following table with
+the number of arcs of each class (run r22). The check ended with 37
+passed and 0 failed, as on release 1.2.1's views (run r20).
 
 ======== ============== ============== ============== ==============
 Case     Setup          Hold           Output late    Output early
 ======== ============== ============== ============== ==============
-func SS  +0.01 (653)    +0.01 (669)    -0.81 (1,065)  -0.69 (1,065)
-func TT  +0.01 (653)    -0.01 (669)    -0.48 (1,065)  -0.50 (1,065)
-func FF  -0.01 (653)    +0.01 (669)    +0.41 (1,065)  -0.42 (1,065)
-shift SS -0.01 (669)    -0.01 (669)    +1.15 (1,081)  -0.80 (1,081)
-shift TT +0.01 (669)    +0.01 (669)    +0.85 (1,081)  -0.59 (1,081)
-shift FF -0.01 (669)    -0.01 (669)    +0.48 (1,081)  -0.43 (1,081)
+func SS  +0.01 (653)    -0.01 (669)    +0.65 (1,065)  -0.46 (1,065)
+func TT  -0.01 (653)    -0.01 (669)    +0.49 (1,065)  -0.56 (1,065)
+func FF  +0.01 (653)    -0.01 (669)    -0.35 (1,065)  -0.41 (1,065)
+shift SS +0.01 (669)    +0.01 (669)    +1.35 (1,081)  -0.46 (1,081)
+shift TT -0.01 (669)    -0.01 (669)    +0.82 (1,081)  -0.56 (1,081)
+shift FF +0.01 (669)    -0.01 (669)    +0.68 (1,081)  -0.41 (1,081)
 ======== ============== ============== ============== ==============
 
 hunan_pce keeps the views of release 1.1, whose mN_axis_tready setup arcs
@@ -617,10 +626,76 @@ one open item of its own. They are given in the following table.
 Weakness                             What it means for the top
 ==================================== ============================================================
 Start utilization 53.09%             Above the 52% that the outline was derived for, from the netlist without the full adder (section 11.5). Open. The die and pins are as the abstract gives them
-Pins moved against release 1.2       A top placed against the abstract of release 1.2 must take the new one (section 11.1)
-sync_in window of 4.6 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
-clk_core insertion 344 ps at SS      6 ps under the 350 ps limit, with a core skew of 68.6 ps against 80
-Crossing skew 62.8 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+Pins moved against release 1.2       A top placed against the abstract of release 1.2 must take that of release 1.2.1, which release 1.3 keeps (section 11.1)
+sync_in window of 6.4 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
+clk_core insertion 332 ps at SS      18 ps under the 350 ps limit, with a core skew of 72.5 ps against 80
+Crossing skew 66.4 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
 Model writer's assumptions           Outputs at their largest load, other inputs at their largest slew and no arc from CON to SN in the full adder. Kept off the arcs of hunan_pce8 (section 11.5), not off those of hunan_pce
 DRC sampled                          Four draws of 155 of the 775 windows of 10 um passed (r21)
 ==================================== ============================================================
+
+12 Revision B: hunan_pce8_b
+===========================
+
+hunan_pce8_b is revision B of hunan_pce8 (the hunan_pce specification,
+section 15). It is made from the routed layout of hunan_pce8 of the same
+release by a scripted metal-only ECO, so a chip that has taken hunan_pce8
+takes it by a change of its metal and via masks alone.
+
+12.1 What revision B changes
+----------------------------
+
+tuser[6] of an FFT output beat is 1 when a sample of that beat, or of any
+earlier beat of the same group symbol, had an uncorrectable error (the
+hunan_pce interface document, section 5). tuser[6] of the last beat
+(tlast at 1) therefore says whether the whole group symbol is free of
+uncorrectable errors. A beat with tuser[7] at 1 that arrives before the
+tlast of the group symbol in progress, which only a reset causes, ends
+that group symbol incomplete, and the FFT must drop the beats that it has
+of it, whatever their flags. Every other tag bit, the data, the order of
+the beats and their timing are those of hunan_pce8, and so are the ports,
+resets, clocks, scan and supplies of section 11.
+
+12.2 Masks
+----------
+
+The ECO adds, removes, resizes and moves no cell, so the base layers,
+with the cells and the fill in the same places, are those of hunan_pce8.
+The metal and via masks of the two revisions are compared in the
+following table, as the sign-off command's frozen check read them (run
+r22).
+
+===================================================== ===========================
+Masks                                                 hunan_pce8_b against hunan_pce8
+===================================================== ===========================
+Base layers (wells, implants, Active, Gate, V0)       The same
+M1, V1, M2, V2, M3                                    Differ, on 29 nets near the output ports' spare clusters
+V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9    The same
+===================================================== ===========================
+
+M1 differs by the pads of the vias that reach the cell pins. The patch
+uses nine spare gates of the output port clusters in the east column
+(four NOR2xp33, four AO22x1 and one INVx1).
+
+12.3 Pins, abstract and views
+-----------------------------
+
+The two revisions have the same pins and abstract: views/hunan_pce8_b.lef
+holds the same 1,759 pin blocks, shapes and obstructions as
+views/hunan_pce8.lef, and the only difference in the files is that the
+VDD and VSS blocks stand earlier (run r22). The views are named
+hunan_pce8_b (``make views DESIGN=hunan_pce8_b``, in
+build/hunan_pce8_b/views), and hold the module hunan_pce. The timing
+models differ from those of hunan_pce8 in the arcs of mN_axis_tready and
+mN_axis_tuser[6], whose paths pass the patch, and read back as section
+11.5 gives; the clock latencies, the sync_in budget and the power are
+those of hunan_pce8 within the figures of the release run (run r23).
+
+12.4 Known weaknesses
+---------------------
+
+hunan_pce8_b has the weaknesses of hunan_pce8 (section 11.6), its start
+utilization of 53.09% among them, since it keeps that floorplan and every
+cell. A later metal-only fix has the spares that revision B left: every
+cluster but the output ports' whole, and in each output port cluster the
+NAND2xp5, the BUFx2, the ties and one or two INVx1.

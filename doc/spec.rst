@@ -1709,7 +1709,7 @@ global placement. The places are given in the following table.
      - Anchor
    * - Input port
      - West end of the north strip, or the west column
-     - Centroid of the registers of ``u_input_port``
+     - The register of ``u_input_port`` nearest the centroid of its registers
    * - Clocks and resets
      - West column
      - The clock and reset pins at the middle of the west edge (section
@@ -1725,13 +1725,13 @@ global placement. The places are given in the following table.
      - The signal pins of the context macro
    * - Scheduler
      - Central column
-     - Centroid of the registers of ``u_scheduler``
+     - The register of ``u_scheduler`` nearest the centroid of its registers
    * - Lane l (4)
      - South strip, where the placer puts the lanes (section 10.2)
-     - Centroid of the registers of ``g_lane[l].u_lane``
+     - The register of ``g_lane[l].u_lane`` nearest the centroid of its registers
    * - Output port l (4)
      - East column
-     - Centroid of the registers of ``g_lane[l].u_output_port``
+     - The register of ``g_lane[l].u_output_port`` nearest the centroid of its registers
 
 The pins of the west bank's macros face east and those of the east bank
 face west, so the macros of beams 3 and 4 face the central column and the
@@ -1739,9 +1739,17 @@ others face a channel of their own bank. A beam's cluster sits above that
 channel or column, within reach of the write queue, which lies in the
 north strip next to the write-side pins of its macro (section 10.2), and
 of the buffer port's cells at the macro's pins. The channels themselves
-stay free for the read buses and the hold buffers. A cluster takes the
-free sites nearest its anchor, outside the macro halos, and detailed
-placement legalizes it with the other cells.
+stay free for the read buses and the hold buffers. A cluster stands in
+rows of about 4 um from its anchor, into the channel or column beside a
+macro and around the anchor elsewhere, and detailed placement legalizes
+it with the other cells.
+
+A unit that the placer spreads around a macro can have the centroid of
+its registers on the macro, so the anchor is the unit's register nearest
+that centroid. On the layout of revision A of run r22 each cluster came
+out within 3 um by 2 um. Lane 2's register nearest its centroid lies in
+the channel between the macros of beams 5 and 6 (x 236 to 238 um, y 124
+to 126 um), so its cluster stands there and not in the south strip.
 
 14.4 Tie-offs
 -------------
@@ -1753,11 +1761,15 @@ net, and draws only leakage. The ties stand beside their cluster, so that
 each tie net is short and stays on the lower layers.
 
 A patch connects the inputs that it uses to its own nets. It leaves an
-input that it needs at 0 on the TIELOx1, and moves an input that it needs
-at 1 to the TIEHIx1. An AO22x1 then serves as an AO21 with B2 at 1, and a
-NAND2xp5 as an inverter with one input at 1. A tie that loses all its
-loads stays in place, because a metal-only change removes no cell. All of
-these changes lie in the wires and vias between the pins.
+input that it needs at 0 on the TIELOx1, and takes an input that it needs
+at 1 from a net of the logic where it can: an AO22x1 serves as an AO21
+with B1 and B2 on the same net, and a NAND2xp5 as an inverter with both
+inputs on one net. The sign-off command's frozen check counts a TIEHIx1
+that drove nothing in revision A and drives a pin in the patch as an added
+cell (cells_added 4 on the first ECO run of run r22), and the issue of
+revision B asks for none, so revision B uses no TIEHIx1. A tie that loses
+all its loads stays in place, because a metal-only change removes no
+cell. All of these changes lie in the wires and vias between the pins.
 
 14.5 Spare flops
 ----------------
@@ -1820,8 +1832,8 @@ performs the following steps:
 
 1. It finds each unit's registers and macro pins by name and computes the
    anchors of section 14.3.
-2. It creates the cells of each cluster at the free sites nearest the
-   anchor, named ``spare_CLUSTER_KIND_N`` (for example
+2. It creates the cells of each cluster in rows from the anchor, named
+   ``spare_CLUSTER_KIND_N`` (for example
    ``spare_port2_AO22x1_0``), where CLUSTER is one of input, resets,
    beam0 to beam7, context, scheduler, lane0 to lane3 and port0 to port3.
 3. It ties every gate input and flop D pin to the cluster's TIELOx1, and
@@ -1830,9 +1842,11 @@ performs the following steps:
 4. It marks every spare, the ties and the tie nets dont_touch, so that
    repair does not resize, buffer or remove them.
 
-A dont_touch flop stops the tree builder, so the clock tree stage lifts
-the mark from the spare flops before it builds the trees and sets it again
-before the repair that follows them. The nets from a spare flop's QN to
+The scan stitching lifts the mark from the spare flops while it connects
+their scan inputs and outputs, and sets it again. A dont_touch flop stops
+the tree builder, so the clock tree stage lifts the mark from the spare
+flops before it builds the trees and sets it again before the repair that
+follows them. The nets from a spare flop's QN to
 the next scan input are not marked, so hold repair can pad that link of
 the chain like any other. The layout's own swaps of flavour and size
 change a cell's master directly, past the mark, so each of them skips
@@ -1842,10 +1856,10 @@ hold miss at FF from LVT to RVT and would otherwise take a spare flop that
 launches a link of a chain.
 
 Detailed placement legalizes the spares with the other cells. Its tie
-repair gives each tied pin a tie cell of its own, and is expected to leave
-the marked ties and tie nets as they are. The layout of revision A counts
-the spares by master, so it shows whether every spare kept its kind, its
-size and LVT.
+repair gives each tied pin a tie cell of its own, and left the 20 marked
+ties and their nets as they are (run r22). The final stage counts the
+spares by master and fails unless each of the 238 has the kind and size
+that its name gives, in LVT; on revision A of run r22 all did.
 
 14.7 Proofs and sign-off
 ------------------------
@@ -1875,21 +1889,18 @@ each check treats the unused spares is given in the following table.
    * - structure
      - Tied inputs and unloaded outputs. The sign-off command's notes say
        that tied spares need no entry, gates marked dont_touch and flops
-       left free alike. How the check counts the tied D pin of an unused
-       flop, whose QN drives a scan input, is first seen on revision A's
-       first layout. If it lists them, an allow entry of hunan_pce8's
-       sign-off configuration names ``spare_*`` with its reason.
+       left free alike. On revision A's first layout with spares (run r22)
+       structure passed its 6 items with no allow entry.
    * - crossings
      - No crossing, since every spare input is constant
    * - slack, constrained
      - No functional path. The tied D pin of an unused flop carries the
-       tie cell's constant, and the timer is expected to take it as a
-       constant pin, neither an unconstrained endpoint nor a timed path.
-       This is first seen on revision A's first layout. If the check lists
-       those pins, a constraint file of hunan_pce8 alone sets them constant
-       by case analysis, with its reason. The shift path from a spare flop
-       to the next scan input is timed and repaired like every other link
-       of a chain.
+       tie cell's constant, which the timer takes as a constant pin,
+       neither an unconstrained endpoint nor a timed path: on run r22 the
+       layout's own unconstrained-endpoint check after placement, slack
+       (42 items) and constrained (19 items) passed with no case analysis
+       on those pins. The shift path from a spare flop to the next scan
+       input is timed and repaired like every other link of a chain.
    * - gatesim
      - Spare flops start at random like the others, and no compared output
        depends on them
@@ -1915,10 +1926,32 @@ each check treats the unused spares is given in the following table.
 14.8 Cost
 ---------
 
-The cells and the area of section 14.2 are estimates. The layout of
-revision A reports what the spares cost against release 1.2.1: the cells,
-the area, the power at the workload, the sync_in window and the skews
-within and between the clocks. Its run record gives these figures.
+The cells and the area of section 14.2 are estimates. What the spares
+cost on the layout of revision A is given in the following table, against
+layout J of release 1.2.1 (run r21). The figures of both columns come
+from the sign-off command and the project's clock check on the final
+layout (run r22 for the spares).
+
+=================================== ============= ==============
+Figure                              Release 1.2.1 With spares
+=================================== ============= ==============
+Spare cells, spare area             0             238, 21.9 um2
+Cell area read by sign-off, um2     11,833.8      11,778.6
+Power at the workload (TT), mW      61.92         61.53
+Setup slack at SS, ps               +2.42         +3.38
+Hold slack at SS, ps                +2.21         +3.01
+clk_core insertion at SS, ps        344.0         331.9
+clk_core skew at SS, ps             68.6          72.5
+Skew between clocks at crossings    62.8          66.4
+Longest scan chain, flops           1,054 (r18)   1,057
+=================================== ============= ==============
+
+The setup and hold slacks at SS are those of the sync_in capture, whose
+window they bound: 4.6 ps wide on layout J and 6.4 ps with the spares.
+The layout with spares is a new run of every stage from global placement
+on, so its repair and tree differ from layout J's, and the cell area, the
+power and the tree figures move by more than the spares alone account
+for; the differences in the table are not the spares' cost alone.
 
 15 Revision B (hunan_pce8_b)
 ============================
@@ -2027,35 +2060,50 @@ NOR2xp33  A                    n7
 NOR2xp33  B                    d4_rst
 NOR2xp33  Y                    A new net to A1 of the AO22x1
 AO22x1    A1                   The NOR2xp33's output
-AO22x1    A2                   tuser[6], on the net that the inverter behind its QN drives
+AO22x1    A2                   tuser[6], on the nearest inner net behind an odd number of inversions of QN
 AO22x1    B1                   n6, which no longer reaches the register
-AO22x1    B2                   The cluster's TIEHIx1
+AO22x1    B2                   n6 as well, so that B1 AND B2 is n6
 AO22x1    Y                    A new net to the pin that n6 drove
 ========= ==================== =====================================================
 
 The tuser[6] register has only QN, and an inverter behind it drives the
-register's value to the output port's hold mux. Since release 1.2.1 the
-port is driven by a cell of its own at the pin (section 13.10), so that
-inverter's net no longer reaches the port, and the AO22x1 takes tuser[6]
-there with no spare inverter. Its input is one more load on that inverter,
-which a metal change cannot resize. d4_rst comes from the resets in the
-west column, and where only its inverse runs near the cluster, an INVx1
-of the cluster restores it. A lane therefore takes one spare inverter at
-most. Where repair has put a buffer between the next-state logic and the
-D pin, as on two of the four lanes of layout J of run r20 (release 1.2.1),
-the AO22x1 drives that buffer rather than D, so that its hold padding
-stays in the path.
+register's value to the output port's hold mux. The AO22x1 takes tuser[6]
+from the nearest net behind an odd number of inversions of QN that
+reaches no port, since an output that is read inside is driven by a buffer
+of its own (section 13.10). Where every such net reaches a port, an INVx1
+of the cluster gives the value from the nearest inner net of QN's
+polarity. d4_rst comes from the resets in the west column, and the NOR2xp33
+takes the nearest net of the true polarity of its tree; where none lies
+within 20 um of the NOR2xp33 and an inverted one does, an INVx1 of the
+cluster restores it from that one. A lane therefore takes up to two spare
+inverters, which its cluster holds. Where repair has put a buffer between
+the next-state logic and the D pin, as on three of the four lanes of
+revision A in run r22, the AO22x1 drives that buffer rather than D, so
+that its hold padding stays in the path.
+
+The connections that the patch made on revision A's layout of run r22
+are given in the following table. Lane 1 took a spare inverter for
+d4_rst, and no lane needed one for tuser[6].
+
+====== ======================= =========================== ================================
+Lane   tuser[6] into A2        d4_rst into the NOR2xp33     AO22x1 drives
+====== ======================= =========================== ================================
+0      port_read_129            net1706                      hold buffer hold10058
+1      net3938                  spare inverter from net4735  hold buffer hold10053
+2      net3956                  net1699                      hold buffer hold10067
+3      port_read_520            net1700                      D of tuser[6]
+====== ======================= =========================== ================================
 
 The patch names no net and no repair cell, because a rebuild of revision A
 can rename both, and the four lanes already differ in the cells around
 tuser[6]. It finds each net from the pins of cells whose names are fixed.
 It takes n6 and n7 from the D pins of tuser[6] and tuser[7], back through
 any buffers to the next-state logic, tuser[6] from its QN pin through the
-inverter behind it, d4_rst from the QN pin of ``u_resets.d4_rst`` through
-its buffer tree to the nearest net of the polarity that the NOR2xp33
-needs, and the spares by their names (section 14.6). It counts the
-inversions on each walk, and fails when it finds no net of the polarity
-that it needs. The patch is committed in eco/ as these queries and the
+buffers and inverters behind it, d4_rst from the QN pin of
+``u_resets.d4_rst`` through its buffer tree to the nearest net of the
+polarity that the NOR2xp33 needs, and the spares by their names (section
+14.6). It counts the inversions on each walk, and fails when it finds no
+net of the polarity that it needs. The patch is committed in eco/ as these queries and the
 connections that they make, with the sha256 of the database of revision A
 from which it was derived, and a script applies it to a copy of that
 database. The equiv check proves the ECO's netlist equal to revision B's
@@ -2098,15 +2146,18 @@ Kind       In a cluster Used in a lane Left in a cluster
 NAND2xp5   1            0              1
 NOR2xp33   1            1              0
 AO22x1     1            1              0
-INVx1      2            0 or 1         1 or 2
+INVx1      2            0 to 2         0 to 2
 BUFx2      1            0              1
+TIEHIx1    1            0              1
 ========== ============ ============== =================
 
-The patch also takes one input pin on the cluster's TIEHIx1, and moves its
-cells' inputs off the TIELOx1. The inverter behind the tuser[6] register
-is a cell of the netlist, not a spare, so a lane uses a spare inverter
-only for d4_rst. Over the four lanes revision B uses at most 12 spare
-gates. The output port clusters hold no flop, and revision B needs none.
+The patch moves its cells' inputs off the TIELOx1 and takes no input from
+the TIEHIx1 (section 14.4). The inverter behind the tuser[6] register is
+a cell of the netlist, not a spare, so a lane uses a spare inverter only
+where no inner net or no near net of d4_rst has the polarity that it
+needs. Over the four lanes revision B uses at most 16 spare gates; on
+run r22 it used 9 (four NOR2xp33, four AO22x1 and one INVx1). The output
+port clusters hold no flop, and revision B needs none.
 
 15.5 Masks
 ----------
@@ -2114,48 +2165,73 @@ gates. The output port clusters hold no flop, and revision B needs none.
 The ECO adds, removes, resizes and moves no cell, so the base layers of
 revision B, with the cells and the fill in the same places, are those of
 revision A. Only the wires and vias of the changed nets differ. The nets
-of the patch stay near each output port's cluster in the east column and
-are planned on M2 to M4, with M5 where the router needs it. The router
-draws signal wires from M2 up and reaches the cell pins on M1 through V1,
-so M1 is not expected to change. The plan for the masks is given in the
-following table. The layout run of the ECO gives the final list, which
-the release notes and the integration notes then name.
+of the patch stay near each output port's cluster in the east column, and
+are routed on M2 and M3 alone. The router reaches the cell pins on M1
+through V1, whose M1 enclosure lies on the M1 mask, so M1 changes with
+every new or removed pin access. The masks of revision B against revision
+A are given in the following table, as the frozen check read them on the
+layout of run r22.
 
 ============================================ ==================================
 Layers                                       Revision B against revision A
 ============================================ ==================================
 Base layers (wells, implants, Active, Gate,  Unchanged
 V0)
-M1                                           Unchanged, unless the router needs
-                                             it at the pins
-V1, M2, V2, M3, V3, M4                       Changed by the routes of the patch
-V4, M5                                       Changed only where the routes need
-                                             them
-V5, M6, V6, M7, V7, M8, V8, M9, V9           Unchanged
+M1, V1, M2, V2, M3                           Changed by the routes of the patch
+V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8,  Unchanged
+M9, V9
 ============================================ ==================================
 
-Eight of the 18 metal and via masks from M1 to V9 are planned to change
-(V1 to M5), nine if the router needs M1 at the pins, and six if the
-routes stay below V4. The [frozen] table of hunan_pce8_b's sign-off
-configuration starts from revision A's final database, keeps ports, pins,
-pin_order, outline, placement, base_layers and clock_tree, and lists M1,
-M6 to M9 and V5 to V9 as layers that the change must not touch. If the
-router needs M1 at the pins, M1 leaves that list and joins the changed
-masks. cells_added and cells_moved must be 0.
+Five of the 18 metal and via masks from M1 to V9 change. The ECO's first
+routes, on M2 to M5, changed M1 to M5 (nine masks); on M2 to M4, seven;
+and on M2 and M3, with every rerouted net kept to those layers, five
+(run r22). A net that loses a pin is routed again whole, so the patch
+takes only such nets with no wires on V3 or above, and a net that gains a
+pin keeps its wires and gets a branch on M2 and M3, whatever layers its
+old wires use. The [frozen] table of hunan_pce8_b's sign-off configuration
+starts from revision A's final DEF, keeps ports, pins, pin_order,
+outline, placement, base_layers and clock_tree, and lists V3 to V9 and M4
+to M9 as layers that the change must not touch. cells_added and
+cells_moved must be 0.
 
 15.6 ECO stage
 --------------
 
-The ECO is a scripted stage of hunan_pce8_b's build. It starts from the
-final database of revision A as hunan_pce8's build makes it, and stops
-when the sha256 of that database differs from the one that eco/ records
-beside the patch (section 15.3). It applies the patch to a copy, routes
-the changed nets alone while every other net keeps its wires, checks the
-fill and streams the GDS. The other nets, the clock nets among them, are
-held as they are, because the router otherwise also moves neighbouring
-wires and the clock trunks, and the sync_in window of section 13.5, a few
-ps wide at SS, leaves no room for a moved clock wire. The views and the
-sign-off of hunan_pce8_b are made from the ECO's database.
+The ECO is a scripted part of hunan_pce8_b's build (``flow/eco_b.mk``). It
+starts from the final DEF of revision A as hunan_pce8's build makes it,
+and stops when the sha256 of that DEF differs from the one that eco/
+records beside the patch (section 15.3). Its steps are the following.
+
+1. The derivation compares revision A's and revision B's synthesized
+   netlists register by register, and fails unless they differ at the
+   registers that the patch names, and only there.
+2. The patch is applied to a copy of revision A's layout. The stage
+   fails if a cell was added, removed, resized, moved or turned. Each
+   changed net is listed as new, rerouted (it lost a pin, and loses its
+   wires) or extended (it only gained pins, and keeps its wires).
+3. In a scratch copy, every net that is not routed is taken out, and its
+   wires and vias, and the port pins, stand as obstructions. The new and
+   rerouted nets are routed there, and each extended net gets a branch
+   net from its new pins to its nearest old pin. The router keeps clear
+   of every old wire, including the extended net's own, so a branch is
+   legal beside them.
+4. The routed nets' entries, and each branch's wiring added to its net,
+   are spliced into the patched DEF (``scripts/splice_routes.py``); every
+   other net keeps its wires as revision A has them.
+5. The router checks the spliced DEF. A net of revision A that a marker
+   names is routed again in the next pass if its wires lie on M1 to M3
+   alone and it reaches no clock pin; otherwise the branch of the marker
+   starts from the next nearest old pin. The stage runs up to four
+   passes, and fails if markers remain or a pass finds nothing to change.
+   On run r22 the first pass left 10 markers, whose three branches moved
+   to other pins, and the second left none.
+6. The final stage and the GDS merge of every build run on the result.
+
+The other nets, the clock nets among them, are held as they are, because
+the router otherwise also moves neighbouring wires and the clock trunks,
+and the sync_in window of section 13.5, a few ps wide at SS, leaves no
+room for a moved clock wire. The views and the sign-off of hunan_pce8_b
+are made from the ECO's layout.
 
 A timing fix after the ECO is metal-only as well. It may reconnect spares,
 use a spare BUFx2 or INVx1 near the path or reroute a net. It may not add,
@@ -2177,8 +2253,10 @@ count, and ``pce_output_port`` takes the rule of section 15.2 under REV_B.
 When PCE_REV_B is 0 or not defined, the elaborated logic is that of
 revision A, so hunan_pce and hunan_pce8 build revision A's function
 unchanged. The hand-off views of revision B are named hunan_pce8_b and
-hold the module hunan_pce. The two revisions are expected to have the same
-pins and abstract, since the ECO changes no pin and no cell.
+hold the module hunan_pce. The two revisions have the same pins and
+abstract, since the ECO changes no pin and no cell: on run r22 the LEF of
+hunan_pce8_b held the same 1,759 pin blocks, shapes and obstructions as
+that of hunan_pce8, with the VDD and VSS blocks earlier in the file.
 
 Revision B is a design of its own, chosen by its design file as
 hunan_pce8 is, so its change to the RTL stands in the shared RTL under the
