@@ -687,15 +687,26 @@ VDD and VSS blocks stand earlier (run r22). The views are named
 hunan_pce8_b (``make views DESIGN=hunan_pce8_b``, in
 build/hunan_pce8_b/views), and hold the module hunan_pce. The timing
 models differ from those of hunan_pce8 in the arcs of mN_axis_tready and
-mN_axis_tuser[6], whose paths pass the patch, and read back as section
-11.5 gives; the clock latencies, the sync_in budget and the power are
-those of hunan_pce8 within the figures of the release run (run r23).
+mN_axis_tuser[6], whose paths pass the patch, and read back within the
+tolerance (run r22). The clock latencies and skews, the power and the IR
+drop are those of hunan_pce8 (section 11), as the sign-off of both read
+them in run r22.
+
+The sync_in window is 4.2 ps at SS on hunan_pce8_b (+2.3 ps setup, +1.9
+ps hold), against 6.4 ps on hunan_pce8. sync_in's input delays count from
+the clk_core register clocked nearest the mean (section 2.3), and on
+hunan_pce8_b that is ``u_scheduler.record_reference[371]``, against
+``g_lane[0].u_lane.select_code[35]`` on hunan_pce8: the new wires move
+clock arrivals by fractions of a ps through their coupling, and another
+register comes nearest the mean. The patch touches no clock net and no
+net of the sync capture. The 900 ps and 60 ps bounds must be met with no
+margin taken from the block, as for hunan_pce8.
 
 12.4 Known weaknesses
 ---------------------
 
 hunan_pce8_b has the weaknesses of hunan_pce8 (section 11.6), its start
 utilization of 53.09% among them, since it keeps that floorplan and every
-cell. A later metal-only fix has the spares that revision B left: every
+cell, and a narrower sync_in window of 4.2 ps (section 12.3). A later metal-only fix has the spares that revision B left: every
 cluster but the output ports' whole, and in each output port cluster the
 NAND2xp5, the BUFx2, the ties and one or two INVx1.

@@ -2085,14 +2085,14 @@ The connections that the patch made on revision A's layout of run r22
 are given in the following table. Lane 1 took a spare inverter for
 d4_rst, and no lane needed one for tuser[6].
 
-====== ======================= =========================== ================================
-Lane   tuser[6] into A2        d4_rst into the NOR2xp33     AO22x1 drives
-====== ======================= =========================== ================================
-0      port_read_129            net1706                      hold buffer hold10058
-1      net3938                  spare inverter from net4735  hold buffer hold10053
-2      net3956                  net1699                      hold buffer hold10067
-3      port_read_520            net1700                      D of tuser[6]
-====== ======================= =========================== ================================
+====== ================ ============================ ========================
+Lane   tuser[6] into A2 d4_rst into the NOR2xp33     AO22x1 drives
+====== ================ ============================ ========================
+0      port_read_129    net1706                      hold buffer hold10058
+1      net3938          spare inverter from net4735  hold buffer hold10053
+2      net3956          net1699                      hold buffer hold10067
+3      port_read_520    net1700                      D of tuser[6]
+====== ================ ============================ ========================
 
 The patch names no net and no repair cell, because a rebuild of revision A
 can rename both, and the four lanes already differ in the cells around
