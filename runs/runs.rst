@@ -32,6 +32,12 @@ r20    hunan_pce8, 8 beams, 60,081      Routed, GDS    +2.4      0        +2.2  
        instances, no full adder
 r21    hunan_pce8, 8 beams, 60,081      Released       +2.4      0        +2.2   0        0     39,176
        instances, no full adder
+r22    hunan_pce8, 60,081 instances and Routed, GDS    +3.4      0        +3.0   0        0     39,640
+       238 spares
+r22    hunan_pce8_b, by the metal-only  ECO, GDS       +2.3      0        +1.9   0        0     39,640
+       ECO on r22's hunan_pce8
+r23    hunan_pce8                       Released       +3.4      0        +3.0   0        0     39,640
+r23    hunan_pce8_b                     Released       +2.3      0        +1.9   0        0     39,640
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
@@ -49,7 +55,11 @@ a clean checkout, ran the release bars on it, and drew eight more DRC
 samples. r18 is the final layout of the derivative hunan_pce8, layout G
 of its record, and its figures are those of its release run in r19,
 which rebuilt it byte for byte from a clean checkout. r19 also ran
-hunan_pce's release bars again on the layout of release 1.1.
+hunan_pce's release bars again on the layout of release 1.1. r22 is
+hunan_pce8 with spare cells, and hunan_pce8_b made from it by the
+metal-only ECO; its figures are the whole sign-off runs' of both in the
+working tree. r23 rebuilt all three designs from a clean checkout of
+release 1.3 and ran their release bars.
 
 The records of the runs that changed no layout are given in the following
 table.
