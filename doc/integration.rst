@@ -631,7 +631,7 @@ sync_in window of 6.4 ps at SS       The 900 ps and 60 ps input bounds must be m
 clk_core insertion 332 ps at SS      18 ps under the 350 ps limit, with a core skew of 72.5 ps against 80
 Crossing skew 66.4 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
 Model writer's assumptions           Outputs at their largest load, other inputs at their largest slew and no arc from CON to SN in the full adder. Kept off the arcs of hunan_pce8 (section 11.5), not off those of hunan_pce
-DRC sampled                          Four draws of 155 of the 775 windows of 10 um passed (r21)
+DRC sampled                          Nine draws of 155 of the 775 windows of 10 um passed (r22, r23)
 ==================================== ============================================================
 
 12 Revision B: hunan_pce8_b
