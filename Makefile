@@ -116,6 +116,8 @@ eq: $(EQ_DIR)/synth.pass
 ifeq ($(filter $(DESIGN),$(ECO_DESIGNS)),)
 -include flow/flow.mk
 else
+# RTL and bench of an ECO design, patched in a copy
+include eco/sources.mk
 -include flow/eco_b.mk
 endif
 -include flow/views.mk

@@ -15,11 +15,12 @@ any earlier beat of the same group symbol, had an uncorrectable error, so
 the flag of the beat with mN_axis_tlast at 1 tells whether the whole group
 symbol is free of uncorrectable errors. The data, the other tag bits and
 the order and timing of the beats are those of revision A, which the
-hunan_pce interface document states in section 5. The testbench of
-revision B is hunan_pce_b_tb (tb/hunan_pce_b_tb.sv) with the reference
-model pce_model_b_pkg (model/pce_model_b_pkg.sv). Both are derived from the
-locked testbench and reference model, which are left unchanged, and both
-benches build side by side in one repository.
+hunan_pce interface document states in section 5. The testbench and
+reference model of revision B are the locked ones with the patches
+eco/testbench.patch and eco/model.patch applied, which make does in a copy
+in build/hunan_pce8_b/source (the hunan_pce specification, section 15.7).
+The locked files stay as they are. The copies keep their file, module and
+package names (hunan_pce_tb and pce_model_pkg).
 
 2 Differences from the locked testbench
 =======================================
@@ -33,9 +34,10 @@ The differences are given in the following table.
    * - Item
      - Locked testbench
      - Revision B testbench
-   * - Module and package
-     - hunan_pce_tb, pce_model_pkg
-     - hunan_pce_b_tb, pce_model_b_pkg
+   * - Files
+     - tb/hunan_pce_tb.sv, model/pce_model_pkg.sv
+     - The same files in build/hunan_pce8_b/source, patched by
+       eco/testbench.patch and eco/model.patch
    * - Expected tuser[6] of beat b
      - Uncorrectable flags of the four samples of beat b, ORed
      - The same, ORed with the expected tuser[6] of beat b - 1 of the same
@@ -56,9 +58,9 @@ The differences are given in the following table.
        when it does not reach a case that it is built for.
    * - Code changed in the copy
      - --
-     - Names, one call for each checked beat to count its cases, a bit for
-       each output that marks a beat that waited, and the +sticky branch at
-       the end of the ecc run
+     - The banner and header comment, one call for each checked beat to
+       count its cases, a bit for each output that marks a beat that
+       waited, and the +sticky branch at the end of the ecc run
 
 Sign-off takes twelve runs at most, and the locked testbench has twelve,
 so the runs of the held flag follow the ecc run in one simulation instead
@@ -172,13 +174,15 @@ testbench as its bench.
 5 Design file
 =============
 
-The bench section of a revision B design file holds the following files
-and runs.
+The bench section of the revision B design file holds the following files
+and runs. The files are those of the patched copy, which make writes
+before anything reads them.
 
 .. code-block:: json
 
-   "top": "hunan_pce_b_tb",
-   "files": ["model/pce_model_b_pkg.sv", "tb/hunan_pce_b_tb.sv"],
+   "top": "hunan_pce_tb",
+   "files": ["build/hunan_pce8_b/source/model/pce_model_pkg.sv",
+             "build/hunan_pce8_b/source/tb/hunan_pce_tb.sv"],
    "plusargs": [
      "+test=workload",
      "+test=slots",

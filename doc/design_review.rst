@@ -515,15 +515,16 @@ in the following table with its resolution and what covers it.
        while an ECO keeps the frozen design's RTL as it is and puts any
        RTL change in eco/ as a patch.
      - high
-     - Kept. Revision B is released as a design of its own, chosen by its
-       design file like the beam count, so its rule is a define. Synthesis
-       of both revision A designs gives byte-identical netlists with and
-       without the code of revision B, so make rebuilds revision A as
-       before. The layout patch, which rewires the spares, stands in eco/
-       (section 15.7).
+     - Release 1.3 kept the define. The RTL is now revision A's again, and
+       revision B's RTL, testbench and model changes are patches in eco/
+       that make applies to a copy in revision B's build folder, which
+       revision B's design file names. The layout patch, which rewires the
+       spares, stands in eco/ beside them (section 15.7).
      - Comparison in the release run of revision B of the sha256 of
        revision A's synthesized netlists and of hunan_pce's final DEF with
-       those of their releases
+       those of their releases, and the same comparison of the three
+       designs' synthesized netlists with those of release 1.3 after the
+       move to eco/
    * - B4
      - A reset in the middle of a group symbol. The consumer receives the
        beats of the cut group symbol and then a new group symbol whose
@@ -608,11 +609,12 @@ in the following table with its resolution and what covers it.
 4.1 Revision B's testbench against the locked one
 -------------------------------------------------
 
-Revision B's testbench (``tb/hunan_pce_b_tb.sv`` with the model
-``model/pce_model_b_pkg.sv``) is a copy of the locked testbench and model,
-which stay as they are. How it differs is given in the following table;
-the revision B testbench document gives the runs in full, and run r22
-shows the diff of both files against the locked ones.
+Revision B's testbench and model are the locked testbench and model with
+the patches ``eco/testbench.patch`` and ``eco/model.patch``, which make
+applies to a copy in build/hunan_pce8_b/source. The locked files stay as
+they are, and the patches are the whole of the difference. How the
+testbench differs is given in the following table, and the revision B
+testbench document gives the runs in full.
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +625,8 @@ shows the diff of both files against the locked ones.
    * - Expected tuser[6]
      - The flag of beat b ORed with the expected tuser[6] of beat b - 1 of
        the same group symbol, and a first beat's own flag alone. This is
-       the only change to the model (11 lines of its diff).
+       the only change to the model's function (four lines of
+       eco/model.patch beside its header comment).
    * - Other expected values
      - Data, tuser[5], tuser[7] and the other tag bits, tlast, the order
        and the timing are checked as in the locked testbench
@@ -638,4 +641,6 @@ shows the diff of both files against the locked ones.
      - The three new runs fail on revision A's RTL, as they should, and
        pass on revision B's. Lock, design, bench (16 items), coverage and
        mutants pass on revision B with this testbench (run r22 and the
-       sign-off of hunan_pce8_b).
+       sign-off of hunan_pce8_b). The patched copies differ from the
+       testbench and model files of release 1.3 only in their header
+       comments and in the module and package names.

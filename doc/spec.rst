@@ -2245,29 +2245,51 @@ stage.
 -----------
 
 hunan_pce8_b has its own design file (``design_hunan_pce8_b.json``), which
-defines PCE_REV_B as 1 beside PCE_NUM_BEAMS as 8, and its own sign-off
+defines PCE_NUM_BEAMS as 8 like that of hunan_pce8, its own sign-off
 configuration (``signoff/hunan_pce8_b.toml``, which includes the limits of
-hunan_pce8), testbench and build folder (``build/hunan_pce8_b``).
-``pce_pkg`` reads PCE_REV_B as the parameter REV_B, as it reads the beam
-count, and ``pce_output_port`` takes the rule of section 15.2 under REV_B.
-When PCE_REV_B is 0 or not defined, the elaborated logic is that of
-revision A, so hunan_pce and hunan_pce8 build revision A's function
-unchanged. The hand-off views of revision B are named hunan_pce8_b and
-hold the module hunan_pce. The two revisions have the same pins and
-abstract, since the ECO changes no pin and no cell: on run r22 the LEF of
-hunan_pce8_b held the same 1,759 pin blocks, shapes and obstructions as
-that of hunan_pce8, with the VDD and VSS blocks earlier in the file.
+hunan_pce8) and its own build folder (``build/hunan_pce8_b``). The hand-off
+views of revision B are named hunan_pce8_b and hold the module hunan_pce.
+The two revisions have the same pins and abstract, since the ECO changes
+no pin and no cell: on run r22 the LEF of hunan_pce8_b held the same 1,759
+pin blocks, shapes and obstructions as that of hunan_pce8, with the VDD
+and VSS blocks earlier in the file.
 
-Revision B is a design of its own, chosen by its design file as
-hunan_pce8 is, so its change to the RTL stands in the shared RTL under the
-define and not as a patch in eco/. Revision A's synthesized netlists of
-hunan_pce and hunan_pce8 are byte-identical with and without the code of
-revision B, so make rebuilds revision A's databases as before. The part of
-the change that works on revision A's database, the patch of section 15.3
-that rewires the spares, is the one that stands in eco/. The release run
-of revision B shows that revision A is unchanged by comparing the sha256
-of its synthesized netlists, and of hunan_pce's final DEF, with those of
-their releases (section 15.8).
+The committed RTL is that of revision A, and the testbench and reference
+model are the locked ones. Revision B's changes to them stand in eco/ as
+unified-diff patches, which are given in the following table.
+
+======================== ======================= ==============================================
+Patch                    Applies to              Change
+======================== ======================= ==============================================
+``eco/rtl.patch``        rtl/pce_output_port.sv  The rule of section 15.2 at the load of tuser
+``eco/model.patch``      model/pce_model_pkg.sv  Expected tuser[6] held to the last beat
+``eco/testbench.patch``  tb/hunan_pce_tb.sv      The runs and case counts of the held flag
+======================== ======================= ==============================================
+
+make copies the RTL files, the testbench and the model to
+build/hunan_pce8_b/source and applies the patches there with ``patch -p1
+--fuzz=0`` (``make eco-sources DESIGN=hunan_pce8_b``). The design file
+names the files of the copy, so synthesis, the equivalence jobs, the
+derivation of section 15.6 and the sign-off command all read revision B's
+sources from it. The copy keeps the file, module and package names of the
+originals, so the bench top of revision B is hunan_pce_tb as well. The
+copy is stamped by content and made again when a source file, a patch or
+the rule changes. A reject, fuzz or an offset fails it, because a hunk
+that does not land where it was written means that revision A's text
+moved under the patch. A patch is remade by ``diff -u`` between the
+original and an edited copy, with the a/ and b/ prefixes that ``patch
+-p1`` strips. make's targets that read the copy (synthesis, the
+equivalence jobs, bench, ci-function and signoff-design) make it first.
+Note that a sign-off run started by hand needs ``make eco-sources
+DESIGN=hunan_pce8_b`` before it.
+
+Revision A's RTL holds nothing of revision B, so hunan_pce and hunan_pce8
+build revision A's function, and make rebuilds revision A's databases as
+before. The patch of section 15.3 that rewires the spares works on
+revision A's database and stands in eco/ beside the source patches. The
+release run of revision B shows that revision A is unchanged by comparing
+the sha256 of its synthesized netlists, and of hunan_pce's final DEF, with
+those of their releases (section 15.8).
 
 15.8 Checks
 -----------

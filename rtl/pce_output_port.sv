@@ -22,9 +22,7 @@ module pce_output_port
   output logic [TAG_W-1:0]                    tuser
 );
 
-  localparam int SLOT_W    = OQ_PTR_W - 1;
-  localparam int TAG_ERROR = 6;
-  localparam int TAG_FIRST = 7;
+  localparam int SLOT_W = OQ_PTR_W - 1;
 
   // --------------------------------------------------------------------------
   // Beat register
@@ -32,24 +30,11 @@ module pce_output_port
 
   logic                  load;
   logic [OQ_ENTRY_W-1:0] entry;
-  logic [TAG_W-1:0]      tag;
 
   // The entry and the pointer come from the core clock and were published at
   // least three core cycles before this edge.
   assign entry = oq_entry[oq_rptr[SLOT_W-1:0]];
   assign load  = port_en && oq_wptr != oq_rptr && (!tvalid || tready);
-
-  // In revision B the uncorrectable flag is sticky over the group symbol.
-  // tuser keeps the tag of the beat loaded before, which is the previous beat
-  // of the same group symbol unless this one is first, so each beat is
-  // counted once however long tready stays low.
-  if (REV_B) begin : g_symbol_error
-    assign tag = {entry[BEAT_W + TAG_FIRST],
-                  entry[BEAT_W + TAG_ERROR] || (!entry[BEAT_W + TAG_FIRST] && tuser[TAG_ERROR]),
-                  entry[BEAT_W +: TAG_ERROR]};
-  end else begin : g_beat_error
-    assign tag = entry[BEAT_W +: TAG_W];
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -62,7 +47,7 @@ module pce_output_port
       if (load) begin
         oq_rptr <= oq_rptr + 1'b1;
         tlast   <= entry[OQ_ENTRY_W-1];
-        tuser   <= tag;
+        tuser   <= entry[BEAT_W +: TAG_W];
       end
     end
   end

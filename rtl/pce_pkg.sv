@@ -8,12 +8,6 @@
 `define PCE_NUM_BEAMS 7
 `endif
 
-// Revision B of a design file defines PCE_REV_B as 1, which changes the
-// rule of the uncorrectable flag in the output tag.
-`ifndef PCE_REV_B
-`define PCE_REV_B 0
-`endif
-
 package pce_pkg;
 
   // Sizing
@@ -21,9 +15,6 @@ package pce_pkg;
   localparam int NUM_GROUPS  = 3;
   localparam int NUM_LANES   = 4;
   localparam int NUM_RECORDS = 4;
-
-  // Revision
-  localparam bit REV_B = `PCE_REV_B != 0;
 
   // Widths
   localparam int BEAM_W   = 3;
