@@ -35,11 +35,9 @@ RTL_DEFINES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FIL
   print(" ".join(f"{k}={v}" for k, v in d.items()))')
 export DESIGN RTL_DEFINES
 
-# Cells that the synthesis of a design leaves out beyond the common list.
-# The timing model writer drops the arc from CON to SN inside the full
-# adder, so hunan_pce8, whose input s_axis_tvalid reaches the skid counter
-# through one, is built without it (run r20). hunan_pce keeps its netlist.
-SYNTH_DONT_USE := $(if $(filter hunan_pce8 hunan_pce8_b,$(DESIGN)),FAx1_ASAP7*,)
+# Cells that the synthesis of a design may leave out beyond the common
+# list, given on the command line (a trial without the full adder, say)
+SYNTH_DONT_USE ?=
 export SYNTH_DONT_USE
 
 include tools/tools.mk
@@ -90,18 +88,70 @@ $(SYNTH_DIR)/liberty.txt: $(NETLIST)
 synth: $(NETLIST)
 
 # ----------------------------------------------------------------------------
+# Full adders on port paths
+# ----------------------------------------------------------------------------
+
+# The timing model writer drops the arc from CON to SN inside the full
+# adder, so in hunan_pce8, whose input s_axis_tvalid reaches the skid
+# counter through two, the adders on port paths are split into gates
+# before the layout (run r24). The rest of the netlist keeps its adders.
+# START_NETLIST is the netlist that the layout and its proof start from.
+ADDER_DESIGNS := hunan_pce8
+ADDERS_DIR    := $(BUILD)/adders
+ADDER_SCRIPTS := scripts/port_adders.tcl scripts/kit_views.tcl flow/settings.tcl flow/$(DESIGN).tcl $(SYNTH_SDC)
+
+ifneq ($(filter $(DESIGN),$(ADDER_DESIGNS)),)
+START_NETLIST := $(ADDERS_DIR)/$(TOP).v
+
+$(ADDERS_DIR)/inputs.sha: $(NETLIST) FORCE
+	$(call content_stamp,$(NETLIST) $(ADDER_SCRIPTS),$(LAYOUT_VERSION))
+
+$(START_NETLIST): $(ADDERS_DIR)/inputs.sha
+	rm -f $@
+	ADDERS_MODE=rewrite ADDERS_NETLIST=$(NETLIST) ADDERS_OUT=$@ ADDERS_REPORT=$(ADDERS_DIR)/split.txt \
+	  $(call layout,scripts/port_adders.tcl,$(ADDERS_DIR)/split.log) > /dev/null || \
+	  { tail -n 3 $(ADDERS_DIR)/split.log; exit 1; }
+	cat $(ADDERS_DIR)/split.txt
+
+# The split netlist holds no full adder on a port path
+ADDER_CHECK := $(ADDERS_DIR)/check.pass
+
+$(ADDER_CHECK): $(START_NETLIST)
+	rm -f $@
+	ADDERS_MODE=check ADDERS_NETLIST=$< ADDERS_REPORT=$(ADDERS_DIR)/check.txt \
+	  $(call layout,scripts/port_adders.tcl,$(ADDERS_DIR)/check.log) > /dev/null || \
+	  { cat $(ADDERS_DIR)/check.txt; grep '^FAIL' $(ADDERS_DIR)/check.log; exit 1; }
+	grep '^PASS' $(ADDERS_DIR)/check.log
+	touch $@
+else
+START_NETLIST := $(NETLIST)
+ADDER_CHECK   :=
+endif
+
+# Any netlist named by ADDERS_NETLIST, such as synthesis's own
+.PHONY: adders adders-check
+adders: $(START_NETLIST) $(ADDER_CHECK)
+adders-check:
+	@mkdir -p $(ADDERS_DIR)
+	@status=0; ADDERS_MODE=check ADDERS_NETLIST=$(or $(ADDERS_NETLIST),$(START_NETLIST)) \
+	  ADDERS_REPORT=$(ADDERS_DIR)/named_check.txt \
+	  $(call layout,scripts/port_adders.tcl,$(ADDERS_DIR)/named_check.log) > /dev/null || status=$$?; \
+	  cat $(ADDERS_DIR)/named_check.txt || true; grep -E '^(PASS|FAIL)' $(ADDERS_DIR)/named_check.log || true; \
+	  exit $$status
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
 EQ_DIR    := $(BUILD)/eq
-EQ_INPUTS := $(NETLIST) $(RTL) $(DESIGN_FILE) $(EQUIV_TOOL_FILES) $(SYNTH_DIR)/liberty.txt
+EQ_INPUTS := $(START_NETLIST) $(RTL) $(DESIGN_FILE) $(EQUIV_TOOL_FILES) $(SYNTH_DIR)/liberty.txt
 
-$(EQ_DIR)/synth.sha: $(NETLIST) FORCE
+$(EQ_DIR)/synth.sha: $(START_NETLIST) FORCE
 	$(call content_stamp,$(EQ_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION))
 
-$(EQ_DIR)/synth.pass: $(EQ_DIR)/synth.sha
+$(EQ_DIR)/synth.pass: $(EQ_DIR)/synth.sha $(ADDER_CHECK)
 	rm -f $@
-	$(call prove_equivalence,synth,$(EQ_DIR)/synth,$(NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_DIR)/liberty.txt,$(RTL))
+	$(call prove_equivalence,synth,$(EQ_DIR)/synth,$(START_NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_DIR)/liberty.txt,$(RTL))
 	touch $@
 
 .PHONY: eq
@@ -111,7 +161,7 @@ eq: $(EQ_DIR)/synth.pass
 # Layout
 # ----------------------------------------------------------------------------
 
-# The layout stages read NETLIST and may set LAYOUT_NETLIST to the netlist
+# The layout stages read START_NETLIST and may set LAYOUT_NETLIST to the netlist
 # with scan chains that the layout equivalence check takes.
 ifeq ($(filter $(DESIGN),$(ECO_DESIGNS)),)
 -include flow/flow.mk
@@ -128,7 +178,7 @@ LAYOUT_NETLIST ?= $(BUILD)/pnr/$(TOP).v
 # Layout equivalence
 # ----------------------------------------------------------------------------
 
-$(EQ_DIR)/layout.sha: $(NETLIST) $(LAYOUT_NETLIST) FORCE
+$(EQ_DIR)/layout.sha: $(START_NETLIST) $(LAYOUT_NETLIST) FORCE
 	$(call content_stamp,$(EQ_INPUTS) $(LAYOUT_NETLIST),$(EQUIV_VERSION) $(SYNTH_VERSION))
 
 $(EQ_DIR)/layout.pass: $(EQ_DIR)/layout.sha
@@ -149,7 +199,7 @@ $(EQ_DIR)/final_liberty.txt: $(SYNTH_DIR)/liberty.txt
 	@mkdir -p $(@D)
 	{ cat $<; sed -n 's/_SEQ_LVT_/_SEQ_RVT_/p' $<; sed -n 's/_SEQ_LVT_/_SEQ_SLVT_/p' $<; } > $@
 
-$(EQ_DIR)/final.sha: $(NETLIST) $(FINAL_NETLIST) $(EQ_DIR)/final_liberty.txt FORCE
+$(EQ_DIR)/final.sha: $(START_NETLIST) $(FINAL_NETLIST) $(EQ_DIR)/final_liberty.txt FORCE
 	$(call content_stamp,$(EQ_INPUTS) $(FINAL_NETLIST) $(EQ_DIR)/final_liberty.txt,$(EQUIV_VERSION) $(SYNTH_VERSION))
 
 $(EQ_DIR)/final.pass: $(EQ_DIR)/final.sha
@@ -173,8 +223,8 @@ bench:
 
 # Constraints of both modes against the limits, on the synthesized netlist
 .PHONY: early
-early: $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST)
+early: $(START_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(START_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -6,7 +6,7 @@
 # here for the design, so that a make of another design does not inherit
 # them; the command line may still name others.
 PNR_DIR      := $(BUILD)/pnr
-PNR_NETLIST  := $(BUILD)/synth/$(TOP).v
+PNR_NETLIST  := $(START_NETLIST)
 export PNR_DIR PNR_NETLIST
 
 PNR_SDC      := constraints/$(TOP)_func.sdc
@@ -30,7 +30,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha
 	$$(call layout,flow/$(1).tcl,$(PNR_DIR)/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/pins.tsv))
+$(eval $(call layout_stage,floorplan,$(PNR_NETLIST) $(ADDER_CHECK) $(PNR_SDC) flow/pins.tsv))
 $(eval $(call layout_stage,scan_swap,$(PNR_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(PNR_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,place,$(PNR_DIR)/pdn.odb $(PNR_SDC)))

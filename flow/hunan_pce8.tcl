@@ -101,8 +101,8 @@ set crossing_lag 57.0
 # Repair
 # ----------------------------------------------------------------------------
 
-# Synthesis leaves out the full adder, whose arc from CON to SN the timing
-# model's writer drops, and repair must not bring it back
+# Repair adds no full adder, whose arc from CON to SN the timing model's
+# writer drops, and leaves those of synthesis as they are
 lappend dont_use_cells FAx1_ASAP7*
 
 # ----------------------------------------------------------------------------
