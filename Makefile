@@ -241,8 +241,8 @@ CI_DIR := $(BUILD)/ci
 ci:
 	@passed=0; \
 	for design in $(DESIGNS); do \
-	  steps="ci-function ci-layout ci-floorplan ci-equivalence ci-early"; \
-	  case " $(ECO_DESIGNS) " in *" $$design "*) steps=ci-function;; esac; \
+	  steps="ci-function ci-pipeline ci-layout ci-floorplan ci-equivalence ci-early"; \
+	  case " $(ECO_DESIGNS) " in *" $$design "*) steps="ci-function ci-pipeline";; esac; \
 	  for step in $$steps; do \
 	    if $(MAKE) --no-print-directory DESIGN=$$design $$step; then \
 	      passed=$$((passed + 1)); \
@@ -253,9 +253,12 @@ ci:
 	done; \
 	echo "$$passed passed, 0 failed"
 
-.PHONY: ci-function ci-layout ci-floorplan ci-equivalence ci-early
+.PHONY: ci-function ci-pipeline ci-layout ci-floorplan ci-equivalence ci-early
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+ci-pipeline:
+	$(MAKE) --no-print-directory bench-pipeline CHECK_DIR=$(CI_DIR)
 
 ci-layout:
 	$(MAKE) detail-place layout-gates
@@ -329,6 +332,19 @@ check-scan: $(MODEL_DIR)/models.f
 	  2>&1 | tee $(CHECK_DIR)/scan/shift.log
 	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan/shift.log || \
 	  { echo "scan shift: no pass line in $(CHECK_DIR)/scan/shift.log"; exit 1; }
+
+# Lane pipelines after a reset with beats in flight. No port shows their
+# valid bits, so a probe bound into every lane checks them at each reset
+# edge (run r24). The sign-off command's mutants run a flat netlist, where
+# the probe binds to nothing, so the run stands here.
+.PHONY: bench-pipeline
+bench-pipeline:
+	@mkdir -p $(CHECK_DIR)
+	$(SIM_TIMEOUT) $(call simulate,hunan_pce_extra_tb,--timescale 1ns/1ps $(addprefix -D,$(RTL_DEFINES)) \
+	  $(sort $(wildcard sim/*.sv)) $(RTL) model/pce_model_pkg.sv tests/hunan_pce_extra_tb.sv \
+	  --seed 1 +test=pipeline) 2>&1 | tee $(CHECK_DIR)/pipeline.log
+	@grep -q '^BENCH PASS' $(CHECK_DIR)/pipeline.log || \
+	  { echo "bench-pipeline: no pass line in $(CHECK_DIR)/pipeline.log"; exit 1; }
 
 # Four-state run through reset and sync, in both orders
 RESET_ORDERS := release_first sync_in_reset

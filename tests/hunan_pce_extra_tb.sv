@@ -1,6 +1,71 @@
 // ============================================================================
-// hunan_pce_extra_tb.sv    Symbol records, grant order, beat spacing and scan capture tests
+// hunan_pce_extra_tb.sv    Records, grant order, spacing, scan and lane reset tests
 // ============================================================================
+
+// ----------------------------------------------------------------------------
+// Lane pipeline probe
+// ----------------------------------------------------------------------------
+
+// The reset sequencer holds core_rst for at least 16 core cycles, and the
+// read enable clears at its first edge. A lane's pipeline valid bits
+// therefore drain to 0 before the release even without their own reset, and
+// no port shows that reset. The probe is bound into every pce_lane instance
+// to check it. A flattened netlist has no such instance, and the pipeline
+// test then fails.
+package pce_lane_probe_pkg;
+
+  int     lanes_bound = 0;
+  int     busy_mask   = 0;
+  longint resets_in_flight [4];
+
+endpackage
+
+module pce_lane_probe #(
+  parameter int LANE = 0
+) (
+  input logic       clk,
+  input logic       rst,
+  input logic [6:1] stage_valid
+);
+
+  import pce_lane_probe_pkg::*;
+
+  bit    reset_before = 1'b0;
+  string test_name;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "records";
+    end
+    lanes_bound++;
+    resets_in_flight[LANE] = 0;
+  end
+
+  // Values before this edge, so stage_valid is what the last edge loaded
+  always @(posedge clk) begin
+    if (reset_before && stage_valid !== '0) begin
+      $display("BENCH FAIL %s: lane %0d pipeline valid bits are %b after a reset edge (%0t)", test_name, LANE,
+               stage_valid, $realtime);
+      $fatal(1, "lane %0d pipeline valid bits not cleared by reset", LANE);
+    end
+    if (rst === 1'b1 && !reset_before && stage_valid[5:1] != '0) begin
+      resets_in_flight[LANE]++;
+    end
+    if (stage_valid[5:1] != '0) begin
+      busy_mask |= 1 << LANE;
+    end else begin
+      busy_mask &= ~(1 << LANE);
+    end
+    reset_before = rst === 1'b1;
+  end
+
+endmodule
+
+bind pce_lane pce_lane_probe #(.LANE(LANE)) u_reset_probe (
+  .clk         (clk),
+  .rst         (rst),
+  .stage_valid (stage_valid)
+);
 
 module hunan_pce_extra_tb;
 
@@ -26,6 +91,9 @@ module hunan_pce_extra_tb;
   localparam int  QUIET_CYCLES  = 400;
   localparam int  IDLE_LIMIT    = 20000;
   localparam int  SETTLE_CYCLES = 64;
+  localparam int  RESET_ROUNDS  = 12;
+  localparam int  RESET_HOLD    = 40;
+  localparam int  BUSY_LIMIT    = 20000;
   localparam real SCAN_PERIOD   = 10.0;
 
   // Bench bounds in scan_clk cycles for capture, where every clock is scan_clk
@@ -963,6 +1031,126 @@ module hunan_pce_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: lane pipeline reset with beats in flight
+  // --------------------------------------------------------------------------
+
+  // One symbol of every beam with all groups enabled, which keeps every lane reading
+  function automatic void push_busy_round();
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        plan_offset[b][g] = 4 * g;
+      end
+      push_plan(b);
+      push_samples(b, CP_BEATS);
+      push_start(b, 1'b1);
+      push_samples(b, WINDOW_BEATS + TAIL_BEATS);
+    end
+  endfunction
+
+  // The reset ends every packet, window and group symbol
+  function automatic void drop_traffic();
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      items[b] = new();
+    end
+    packet_open = 1'b0;
+    s_axis_tvalid = 1'b0;
+    model.reset();
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      open_symbol[n] = null;
+      held_valid[n] = 1'b0;
+    end
+  endfunction
+
+  // rst_core_n falls while every lane has beats in its pipeline. After the
+  // release the model expects nothing, so any output beat fails.
+  task automatic reset_busy_lanes();
+    longint waited;
+    longint released;
+
+    // A random delay first, since each round's traffic is alike
+    wait_cycles(rng.range(0, 400));
+    waited = 0;
+    while (pce_lane_probe_pkg::busy_mask != (1 << NUM_OUTPUTS) - 1) begin
+      waited++;
+      if (waited > BUSY_LIMIT) begin
+        fail($sformatf("the lanes were not all reading at once within %0d cycles (mask %b)", BUSY_LIMIT,
+                       4'(pce_lane_probe_pkg::busy_mask)));
+      end
+      @(step_done);
+    end
+    rst_core_n = 1'b0;
+    wait_cycles(RESET_HOLD);
+    if (s_axis_tready !== 1'b0) begin
+      fail("s_axis_tready is not 0 in a reset of rst_core_n");
+    end
+    drop_traffic();
+    rst_core_n = 1'b1;
+    released = cycle;
+    while (s_axis_tready !== 1'b1) begin
+      if (cycle - released > RISE_LIMIT) begin
+        fail($sformatf("s_axis_tready did not rise within %0d clk_core cycles of the release", RISE_LIMIT));
+      end
+      @(step_done);
+    end
+    wait_cycles(QUIET_CYCLES);
+  endtask
+
+  task automatic test_pipeline();
+    longint start_count [NUM_OUTPUTS];
+    bit     reached [NUM_OUTPUTS];
+    int     rounds;
+    int     delivered_before;
+    bit     all_reached;
+
+    watchdog_cycles = 150000;
+    startup();
+
+    // Counted after time 0, once every probe's initial block has run
+    if (pce_lane_probe_pkg::lanes_bound != NUM_OUTPUTS) begin
+      fail($sformatf("%0d lane probes bound, expected %0d", pce_lane_probe_pkg::lanes_bound, NUM_OUTPUTS));
+    end
+
+    // Resets at start-up do not count, since in two states they may begin from a full pipeline
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      start_count[n] = pce_lane_probe_pkg::resets_in_flight[n];
+      reached[n] = 1'b0;
+    end
+
+    // Until every lane has met a reset with beats in flight
+    all_reached = 1'b0;
+    rounds = 0;
+    while (!all_reached) begin
+      if (rounds == RESET_ROUNDS) begin
+        fail($sformatf("not every lane met a reset with beats in flight in %0d rounds", RESET_ROUNDS));
+      end
+      rounds++;
+      push_busy_round();
+      reset_busy_lanes();
+      all_reached = 1'b1;
+      for (int n = 0; n < NUM_OUTPUTS; n++) begin
+        reached[n] |= pce_lane_probe_pkg::resets_in_flight[n] > start_count[n];
+        all_reached &= reached[n];
+      end
+      $display("round %0d: reset at cycle %0d, lanes with beats in flight so far %b%b%b%b", rounds, cycle,
+               reached[3], reached[2], reached[1], reached[0]);
+    end
+
+    // A full round after the last reset
+    delivered_before = delivered;
+    push_busy_round();
+    wait_drained();
+    wait_cycles(QUIET_CYCLES);
+    if (delivered - delivered_before != NUM_BEAMS * NUM_GROUPS) begin
+      fail($sformatf("%0d group symbols delivered after the last reset, expected %0d", delivered - delivered_before,
+                     NUM_BEAMS * NUM_GROUPS));
+    end
+    $display("every lane met a reset with beats in flight in %0d rounds, then %0d group symbols, %0d cycles",
+             rounds, delivered - delivered_before, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -1045,11 +1233,12 @@ module hunan_pce_extra_tb;
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "records": test_records();
-      "order":   test_order();
-      "spacing": test_spacing();
-      "scan":    test_scan();
-      default:   fail($sformatf("unknown test %s", test_name));
+      "records":  test_records();
+      "order":    test_order();
+      "spacing":  test_spacing();
+      "scan":     test_scan();
+      "pipeline": test_pipeline();
+      default:    fail($sformatf("unknown test %s", test_name));
     endcase
   end
 
