@@ -196,13 +196,15 @@ if {$mode eq "rewrite"} {
         error "$name/$pin is not connected"
       }
     }
+    # Net and cell names differ, since a parasitics file reads NAME:N as a
+    # pin of cell NAME where a net of that name has inner nodes
     set half  [odb::dbNet_create $block ${name}_half_sum]
     set major [odb::dbNet_create $block ${name}_majority]
     odb::dbInst_destroy $adder
-    add_gate ${name}_half_sum XOR2x1_ASAP7_75t_$flavor  [list A $net(A) B $net(B) Y $half]
-    add_gate ${name}_sum      XNOR2x1_ASAP7_75t_$flavor [list A $half B $net(CI) Y $net(SN)]
-    add_gate ${name}_majority MAJx2_ASAP7_75t_$flavor   [list A $net(A) B $net(B) C $net(CI) Y $major]
-    add_gate ${name}_carry    INVx1_ASAP7_75t_$flavor   [list A $major Y $net(CON)]
+    add_gate ${name}_sum_xor   XOR2x1_ASAP7_75t_$flavor  [list A $net(A) B $net(B) Y $half]
+    add_gate ${name}_sum_xnor  XNOR2x1_ASAP7_75t_$flavor [list A $half B $net(CI) Y $net(SN)]
+    add_gate ${name}_carry_maj MAJx2_ASAP7_75t_$flavor   [list A $net(A) B $net(B) C $net(CI) Y $major]
+    add_gate ${name}_carry_inv INVx1_ASAP7_75t_$flavor   [list A $major Y $net(CON)]
   }
   lappend arcs [list split [flat_setup $arc_port] [model_setup $arc_port $model_file]]
   write_verilog [setting ADDERS_OUT]
