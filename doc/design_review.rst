@@ -644,3 +644,134 @@ testbench document gives the runs in full.
        sign-off of hunan_pce8_b). The patched copies differ from the
        testbench and model files of release 1.3 only in their header
        comments and in the module and package names.
+
+5 Clock trees of release 1.4
+============================
+
+Release 1.4 splits the full adders on port paths of hunan_pce8 instead of
+leaving the full adder out of the whole netlist (the hunan_pce
+specification, section 13.10). On the first layout of that netlist the
+tree builder gave the clk_d2 tree one more level, and the skew between
+clocks at the crossing registers missed its limit (run r20). The change
+to the trees that section 13.5 now gives was checked before it was
+committed by one reviewer with only the requirements, the specification
+and a description of the change to hand, on the figures of its first
+tree-stage runs. The findings are listed in the following table with their
+resolution and what covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - C1
+     - Revision B has no tree stage of its own, and its frozen table keeps
+       placement, base layers and the clock tree, so the change can't
+       apply to it.
+     - high
+     - The change is made in revision A's tree stage alone. Revision B is
+       made again by the same metal-only ECO on the new revision A.
+     - Frozen check of hunan_pce8_b (cells added, removed, resized and
+       moved 0), run r24
+   * - C2
+     - A new tree stage changes revision A's final DEF, so the sha256 in
+       eco/ no longer matches, and the patch connections and mask table
+       of run r22 are stale. hunan_pce must not change.
+     - high
+     - Revision A is built again for release 1.4 with the new netlist and
+       the new trees. eco/patch.tcl records the new DEF's sha256, and the
+       derivation, the ECO and the mask table are made again on it. The
+       change is guarded by settings that only hunan_pce8 sets.
+     - ECO stage's sha256 check, equiv, rtl and frozen of hunan_pce8_b;
+       hunan_pce's final DEF rebuilt byte for byte (run r24)
+   * - C3
+     - The change was argued from a netlist that release 1.2.1 had
+       dropped, and on the netlist in use it made the estimated worst
+       crossing skew worse. The step behind each figure was not named.
+     - medium
+     - Release 1.4 takes the netlist with the adders split (section
+       13.10), so both netlists are built with the same scripts through
+       the trees and routing, and each figure names its step.
+     - Clock check on the extracted final layouts of both netlists, at
+       SS, TT and FF (run r24)
+   * - C4
+     - About 5,800 clk_d2 sinks move to the new tree, while the
+       pass-through and input port registers stay on the old one, about
+       26 ps behind the new mean. Port budgets are counted from the mean
+       arrival, so pt_in, pt_out and the s_axis hold may suffer.
+     - high
+     - The port budgets follow the trees as before. The clk_d2 skew,
+       which holds the spread between the two parts, is checked at every
+       corner, and the sign-off command times every port budget and the
+       skew at the port registers.
+     - Sign-off port budgets and slack in func and shift at SS, TT and FF;
+       clk_d2 skew of the clock check (run r24)
+   * - C5
+     - The clk_d2 launches of the crossings move earlier against their
+       clk_core captures, which takes hold margin from the clk_d2 to
+       clk_core paths and setup from the single-cycle clk_core to clk_d2
+       paths. The lag of 12 to 20 ps was not derived.
+     - medium
+     - The lag is derived in section 13.5 from the skew at the crossings
+       and the skew within clk_d2, which it splits. Hold at FF is
+       repaired and signed off as for every path.
+     - Sign-off setup and hold at SS, TT and FF (run r24)
+   * - C6
+     - The SLVT core trunk levels may drop, which narrows the sync_in
+       window.
+     - medium
+     - The divided-level flops and clock buffers take stronger cells,
+       which start the divided trees 17 to 19 ps earlier, so four trunk
+       levels fit within the bound on both netlists (section 13.5). The
+       window is reported for each layout.
+     - Sync ECO report and sign-off slack of sync_in (run r24)
+   * - C7
+     - The chains are stitched before the trees, so the ungated crossing
+       registers join a new root net in chains of registers of the old
+       tree, and the shift-mode delays of scan_clk were set against the
+       old clk_d2 mean.
+     - medium
+     - Shift paths between the two parts of clk_d2 are repaired for hold
+       like every shift path, and the scan_clk delays are set after the
+       new tree against its mean, as before.
+     - Sign-off hold in shift at SS, TT and FF; scan shift simulation
+       through all 16 chains (run r24)
+   * - C8
+     - The timing query may miss crossing registers, since it may list
+       only the worst path to each end, and scan paths may add chain
+       heads.
+     - medium
+     - The query takes up to 256 unique paths to each end, and leaves out
+       ports and paths that end on a scan input. It found 5,657 and
+       5,689 registers on the two netlists, against 685 with one path to
+       each end.
+     - Exception endpoint check; clock check of the crossings over
+       20,620 and 20,640 paths (run r24)
+   * - C9
+     - New paths appear between the two parts of clk_d2, which may lose
+       hold.
+     - low
+     - They are timed and repaired as every path of the clock.
+     - Sign-off hold at FF; clk_d2 skew of the clock check (run r24)
+   * - C10
+     - The change alters the planned clock structure.
+     - medium
+     - Section 13.5 gives the rule, the lag and its derivation, and this
+       table and run r24 record it.
+     - This section and run r24
+   * - C11
+     - The change adds a root buffer, a second tree and probably hold
+       buffers, while the utilization is an open miss.
+     - low
+     - The cost is given against release 1.3 in run r24.
+     - Sign-off power, SLVT share, cell area and routing (run r24)
+   * - C12
+     - Nothing beyond the tree-stage estimates had been seen.
+     - high
+     - Both netlists were built to routing and extracted, and revision A
+       and B were signed off.
+     - Runs r24 and r25

@@ -907,7 +907,8 @@ The trees are built after detailed placement with BUFx8, BUFx12f and
 BUFx16f buffers, and clock wires are estimated at the resistance of M5.
 The trees are first built together and then each again on its own,
 because a tree built together with the others is delayed to meet the
-latest, the core tree beyond its insertion limit. The divided trees are
+latest, the core tree beyond its insertion limit. hunan_pce8 adds the
+rules of section 13.5 for its divided trees. The divided trees are
 built under scan_clk, which reaches both through their muxes. The clock
 gates are ICGx5, since a smaller gate needs a buffer level of its own below
 it, which put the gated write-queue entries 25 to 30 ps behind the rest of
@@ -1350,13 +1351,54 @@ The core trunk is made SLVT level by level as in section 10.6, with its
 own bound on the estimated skew at the crossing registers. On hunan_pce8
 the extracted skew came out 20.5 ps above the tree stage's estimate, where
 it came out up to 15 ps above on hunan_pce, so the bound is 57 ps, against
-68 ps on hunan_pce. Two levels fit within it (run r18). Each level takes
+68 ps on hunan_pce. Two levels fit within it in run r18, and four since
+the rules below (run r24). Each level takes
 the core mean about 6 ps earlier, which widens the sync_in window and
 raises the skew from clk_d2 launch to clk_core capture by as much.
 
 The clk_d2 tree grows more than the core tree, with 7,280 sinks against
 6,555, so the skew from clk_d2 launch to clk_core capture at the crossing
 registers comes nearer its limit of 80 ps than on hunan_pce.
+
+Since release 1.4, three rules of the tree stage hold the divided clocks
+at the crossing registers by the structure of the trees, where release
+1.3 left that to the depth that the tree builder gave each tree. On two
+netlists of nearly one design, the builder gave the clk_d2 tree 8 levels
+of cells on one and 7 on the other, which took its mean 23.5 ps later at
+the tree stage (381.7 against 358.2 ps), and the routed crossing skew of
+the first came out 85.4 ps against 80 (runs r20 and r24). No level of its
+core trunk could then be made SLVT, since the estimate at level 0 already
+stood beyond the bound of 57 ps.
+
+- The two divided-level flops are SDFHx4 and the two divided-clock
+  buffers BUFx6f, all SLVT, against SDFHx1 and BUFx4. The core mux drives
+  the divider flops with an edge of about 47 ps at SS, on which the larger
+  flop switches 10 ps sooner, so the divided muxes are reached 17 to 19 ps
+  earlier.
+- The clk_d2 registers on paths to or from clk_core are found on the
+  ideal clocks, by up to 256 unique paths to each end, without ports and
+  scan inputs (5,657 registers on hunan_pce8). The clock pin through
+  which each takes its clock, that of the clock gate in front of it or
+  its own, leaves the clk_d2 tree once the core tree is built again. The
+  40 gates and 121 register pins are then driven from the clk_d2 mux
+  through an SLVT BUFx12f of their own, on which the builder builds a
+  second tree, balanced to the gated branches behind the gates. Its root
+  is delayed by SLVT BUFx12f stages, as the macro tree's is, until those
+  registers lag the clk_core mean by at least 12 ps and as near 20 ps as
+  the stages allow. The lag splits the 50 ps by which the rest of clk_d2
+  trails the core mean between the skew at the crossings and the skew
+  within clk_d2. The rest of clk_d2, about 1,630 registers of the input
+  port and the pass-through, stays on the builder's own tree.
+- The macro root buffer takes the size (BUFx6f to BUFx16f) and flavour
+  that leave the least macro lead at or above 58 ps, since each ps of
+  lead beyond the aim adds to the clk_core skew, whose other end is the
+  sync capture clock. The sync ECO chooses its flavours and size so that
+  the clk_core skew from the earliest macro clock to the sync capture
+  clock stays within 78 ps at SS, 2 ps inside the limit, as one more
+  slack of each choice.
+
+The core trunk is then made SLVT level by level within the bound of 57
+ps as before, and four levels fit on both netlists.
 
 The sync_in window loses about 0.2 ps for each ps of core insertion
 (section 8.5), so 5 to 10 ps more insertion takes it from 4.4 ps to about
@@ -1450,20 +1492,31 @@ clear of all three as follows.
   its own at the pin, which drives the port alone. These are the tag,
   data, last and valid outputs of the FFT ports, which the output port's
   hold mux reads back, and s_axis_tready, 528 outputs in all.
-- hunan_pce8 is synthesized without the full adder (FAx1). Its netlist
-  grows from 54,121 to 60,081 cells and by 752 um2,
-  which fills the outline of section 13.1 to 53.09% at the floorplan,
-  above the 52% that the outline was derived for. The die area is a
-  locked goal, so the outline stays, and the miss is listed as open.
+- Every full adder on a port path, between an input and its first
+  register or between a last register and an output, is split into an
+  XOR2 and an XNOR2 for SN and a MAJ and an inverter for CON
+  (``scripts/port_adders.tcl``, ``make adders DESIGN=hunan_pce8``), after
+  synthesis and ahead of the layout. The step finds the adders by a walk
+  over the netlist from the ports through the logic to the first register
+  or macro, and names no cell. The rest of the netlist keeps its adders.
+  Of the 54,121 cells of hunan_pce8, two adders lie on port paths, both on
+  s_axis_tvalid's path to the skid counter, so the netlist gains six cells
+  and fills the outline of section 13.1 to the 52.05% that it was derived
+  for. The split netlist is proved equal to the RTL, and a check of the
+  same step fails on any full adder left on a port path.
 - The slews of other inputs reach none of the arcs: on the layout
   without full adders every setup and hold arc read back within 0.01 ps.
 
 Without the first, the setup arcs of mN_axis_tready came out 6.4 ps late,
 and without the second, that of s_axis_tvalid came out up to 10.5 ps
-early (run r20). Rewriting only the two full adders on input paths, on
-s_axis_tvalid's path to the skid counter, kept the utilization, but that
-layout missed the 80 ps of skew between clocks at the crossing registers
-(85.4 ps at SS), so it was not taken. hunan_pce keeps its release 1.1 layout, whose
+early (run r20). On the synthesized netlist with ideal clocks, the model's
+setup arc of s_axis_tvalid stood 11.10 ps under flat timing with the two
+adders and 0.08 ps over it after the split (run r24). Release 1.2.1 to 1.3
+left the full adder out of the whole netlist, which grew it from 54,121 to
+60,081 cells and by 752 um2 and filled the outline to 53.09%. A first
+layout with the two adders split missed the skew between clocks at the
+crossing registers (85.4 ps at SS, run r20), which section 13.5 now holds
+by the structure of the clk_d2 tree. hunan_pce keeps its release 1.1 layout, whose
 mN_axis_tready arcs stand up to 4.8 ps late. Its models were not examined
 for the adder's arc, and its read-back passes (integration notes, section
 8.2).

@@ -194,6 +194,19 @@ foreach inst $fast_cells {
   $inst swapMaster [$db findMaster $fast_master]
 }
 
+# Where set, the two divided-level flops and the divided-clock buffers take
+# stronger cells, which start the divided trees earlier
+if {[info exists divided_level_cell]} {
+  foreach inst $dividers {
+    if {[regexp {d[24]_level} [$inst getName]]} {
+      $inst swapMaster [$db findMaster $divided_level_cell]
+    }
+  }
+  foreach name $clock_bufs {
+    [$block findInst $name] swapMaster [$db findMaster $divided_buffer_cell]
+  }
+}
+
 # The clock gates are ICGx5. An ICGx1 needs a buffer level of its own
 # below it, which put the gated registers 25 to 30 ps behind the rest of
 # their tree, and those are the write queues' entries, which clk_core
@@ -266,13 +279,106 @@ foreach inst [$block getInsts] {
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 source tools/layout/tree_options.tcl
 
+# ----------------------------------------------------------------------------
+# Crossing sinks of clk_d2
+# ----------------------------------------------------------------------------
+
+# Where crossing_tree_lag is set, the clk_d2 registers on paths to and from
+# clk_core, or the clock gates in front of them, are found on the ideal
+# clocks. Once the core tree is built again, they leave the clk_d2 tree and
+# get a tree of their own from its root, which is then delayed until those
+# registers lag the clk_core mean by crossing_tree_lag. Their arrival is
+# then set by that tree and its delay, not by the depth that the builder
+# gives the whole clk_d2 tree on a placement, which moved it by a level
+# (about 25 ps) between two netlists of nearly one design (run r24).
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set crossing_registers {}
+set crossing_pins {}
+if {[info exists crossing_tree_lag]} {
+  set crossing_set [dict create]
+  # Every path to each end counts, since a crossing register of clk_d2
+  # may launch only paths that are not the worst to their end. Scan inputs
+  # are left out, since a chain may pass from one clock to another.
+  foreach {from to end} {clk_d2 clk_core startpoint clk_core clk_d2 endpoint} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                    -path_delay max -scenes func_ss -group_path_count 1000000 \
+                    -endpoint_path_count 256 -unique_paths_to_endpoint] {
+      set pin [get_property $path $end]
+      if {[get_property $path endpoint] ne "" && [regexp {/(SI|SE)$} [get_full_name [get_property $path endpoint]]]} {
+        continue
+      }
+      if {[sta::Pin_is_top_level_port $pin]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL"} {
+        dict set crossing_set [$inst getName] $inst
+      }
+    }
+  }
+  set crossing_registers [dict values $crossing_set]
+  set gates 0
+  foreach inst $crossing_registers {
+    set gate [clock_driver [$inst findITerm CLK]]
+    set pin [expr {$gate eq "" ? [$inst findITerm CLK] : [$gate findITerm CLK]}]
+    if {$pin ni $crossing_pins} {
+      lappend crossing_pins $pin
+      incr gates [expr {$gate ne ""}]
+    }
+  }
+  puts "clk_d2 crossing registers: [llength $crossing_registers], behind $gates clock gates and [expr {[llength $crossing_pins] - $gates}] pins of their own"
+}
+
 clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options
 
 # Built together, each tree is delayed to meet the latest, the core tree
 # beyond its own insertion limit, so each is built again on its own.
 foreach mux $clock_muxes {
+  if {$mux eq "u_clocks.u_d2_mux.u_cell"} {
+    foreach iterm $crossing_pins {
+      $iterm disconnect
+    }
+  }
   clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options \
     -clk_nets [[output_net $mux] getName]
+}
+
+if {[llength $crossing_pins]} {
+  set d2_mux u_clocks.u_d2_mux.u_cell
+  lassign [[$block findInst $d2_mux] getLocation] d2_x d2_y
+  foreach iterm $crossing_pins {
+    $iterm connect [output_net $d2_mux]
+  }
+  set crossing_root [insert_buffer -buffer_cell $crossing_tree_cell \
+    -load_pins [get_pins [lmap iterm $crossing_pins {
+      format %s/%s [get_full_name [get_cells [[$iterm getInst] getName]]] [[$iterm getMTerm] getName]}]] \
+    -location [list [expr {$d2_x / double($dbu) + 1.0}] [expr {$d2_y / double($dbu)}]] \
+    -buffer_name crossing_clock_root -net_name crossing_clock]
+  set crossing_net [get_nets -of_objects [get_pins [get_full_name $crossing_root]/Y]]
+  clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options -clk_nets [get_full_name $crossing_net]
 }
 
 foreach inst $cluster {
@@ -349,6 +455,32 @@ estimate_parasitics -placement
 puts [format "clk_core %.1f ps, divided clocks %.1f and %.1f ps by the estimate, divided trees SLVT" \
   [mean_clock_arrival clk_core func_ss] [mean_clock_arrival clk_d2 func_ss] \
   [mean_clock_arrival clk_d4 func_ss]]
+
+# The crossing tree is delayed until its registers lag the clk_core mean
+# by about crossing_tree_lag
+if {[llength $crossing_pins]} {
+  proc crossing_mean {registers} {
+    set sum 0.0
+    foreach inst $registers {
+      set sum [expr {$sum + [lindex [clock_arrival [$inst getName]/CLK func_ss] 1]}]
+    }
+    return [expr {$sum / [llength $registers]}]
+  }
+  set crossing_loads [list "[get_full_name $crossing_root]/A"]
+  for {set delays 0} {$delays < 8} {incr delays} {
+    set lag [expr {[crossing_mean $crossing_registers] - [mean_clock_arrival clk_core func_ss]}]
+    puts [format "crossing root delay %d: clk_d2 crossing registers %.1f ps behind the clk_core mean" $delays $lag]
+    if {$lag > $crossing_tree_lag - 8} {
+      break
+    }
+    set delay [insert_buffer -buffer_cell $crossing_tree_cell -load_pins [get_pins $crossing_loads] \
+      -location [list [expr {$d2_x / double($dbu) + 1.0}] [expr {$d2_y / double($dbu)}]] \
+      -buffer_name crossing_root_delay -net_name crossing_root_delay]
+    set crossing_loads [list "[get_full_name $delay]/A"]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 
 # The clock gates of the core tree add a level to its gated branches, and
 # the tree is balanced to them, which took its mean about 20 ps later than
@@ -465,6 +597,33 @@ for {set delays 0} {$delays < 8} {incr delays} {
   set macro_loads [list "[get_full_name $delay]/A"]
   detailed_placement
   estimate_parasitics -placement
+}
+# The delay stages move the lead in steps of about 16 ps. Where
+# macro_root_cells is set, the macro root buffer then takes the size and
+# flavour that leave the least lead still at or above macro_lead, since
+# every ps of lead beyond it adds to the clk_core skew, whose other end is
+# the sync capture clock (run r24).
+if {[info exists macro_root_cells]} {
+  set root_inst [$block findInst [get_full_name $macro_root]]
+  set best_master [[$root_inst getMaster] getName]
+  set best_lead [expr {[mean_clock_arrival clk_core func_ss] - [macro_mean $macro_pins]}]
+  foreach cell $macro_root_cells {
+    foreach flavor {SL L R} {
+      set master ${cell}_ASAP7_75t_$flavor
+      $root_inst swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set lead [expr {[mean_clock_arrival clk_core func_ss] - [macro_mean $macro_pins]}]
+      puts [format "macro root %s: macro clocks %.1f ps ahead of the register mean" $master $lead]
+      if {$lead >= $macro_lead && ($best_lead < $macro_lead || $lead < $best_lead)} {
+        set best_master $master
+        set best_lead $lead
+      }
+    }
+  }
+  $root_inst swapMaster [$db findMaster $best_master]
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "macro root: %s, %.1f ps of lead" $best_master $best_lead]
 }
 foreach pin $macro_pins {
   puts [format "macro clock %s: %.1f ps" $pin [lindex [clock_arrival $pin func_ss] 1]]

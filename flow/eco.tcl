@@ -124,14 +124,16 @@ foreach scene $scenes {
   close $table
 }
 
-# Each choice needs setup at func_ss and hold in every scene
+# Each choice needs setup at func_ss and hold in every scene, and where
+# sync_skew_limit is set, the clk_core skew within it
 set report [open $report_dir/eco_sync.rpt w]
 puts $report [format "%-18s %9s" Flavours Worst]
 set best       ""
 set best_slack -1e9
 dict for {pair slack} $worst {
-  if {[llength [dict get $counted $pair]] != 5} {
-    error "choice $pair has [llength [dict get $counted $pair]] of 5 slacks"
+  set slacks [expr {[info exists sync_skew_limit] ? 6 : 5}]
+  if {[llength [dict get $counted $pair]] != $slacks} {
+    error "choice $pair has [llength [dict get $counted $pair]] of $slacks slacks"
   }
   puts $report [format "%-18s %9.2f" $pair $slack]
   if {$slack > $best_slack} {

@@ -70,12 +70,23 @@ set scan_exact_bands   1
 # hunan_pce's 50 ps.
 set macro_lead       58
 
+# Sizes that the macro root buffer may take in each flavour, to bring the
+# lead nearer macro_lead than the delay stages can (run r24)
+set macro_root_cells {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+
 # The sync_in window at SS is 0.6 to 7 ps wide, as the register that the
 # port delays count from shares more or less of the capture clock's path,
 # and the flavours of the port buffer and the capture clock's own buffer
 # move it in steps of about 5 ps. The two buffers above that one are
 # chosen too, for finer steps and other picks of that register (run r20).
 set sync_clock_depth 3
+
+# Skew in ps, midway arrivals at SS, that the sync ECO's choice must leave
+# between the earliest macro clock and the sync capture clock, which are
+# the ends of the clk_core skew. It is the limit of 80 ps less 2 ps for
+# the gap between the ECO's sessions and the extracted final layout
+# (run r24).
+set sync_skew_limit 78.0
 
 # The sync ECO may give the port buffer of sync_in another size, for steps
 # of about 1 ps where its flavours step by about 5 ps (run r20)
@@ -96,6 +107,21 @@ set route_hold_margin 9
 # SLVT (-63.4 ps by the estimate), and the extracted skew came out 83.9 ps
 # (run r18), 20.5 ps above the estimate.
 set crossing_lag 57.0
+
+# Cells of the divided-level flops and the divided-clock buffers. Against
+# SDFHx1 and BUFx4, both SLVT, they take the divided muxes 17 to 19 ps
+# earlier at SS, since the core mux drives the flops with a slow edge
+# (run r24).
+set divided_level_cell  SDFHx4_ASAP7_75t_SL
+set divided_buffer_cell BUFx6f_ASAP7_75t_SL
+
+# The clk_d2 registers on crossing paths, or their clock gates, get a tree
+# of their own from the clk_d2 root, delayed until they lag the clk_core
+# mean by this much in ps (run r24). The rest of clk_d2 arrives about 50
+# ps behind the clk_core mean, so the lag splits that between the skew at
+# the crossings and the skew within clk_d2.
+set crossing_tree_lag  20.0
+set crossing_tree_cell BUFx12f_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -174,6 +174,32 @@ foreach cell $sync_data_cells {
 # microseconds to spare
 set kinds [expr {$scene eq "func_ss" ? {max min} : {min}}]
 
+# The capture clock is the latest of clk_core and the macro clocks are
+# the earliest, so each clock choice also moves the clk_core skew. Where
+# sync_skew_limit is set, its margin to that limit in func_ss counts as one
+# more slack of the choice (run r24).
+proc midway_arrival {pin} {
+  set early [get_property [get_pins $pin] arrival_min_rise]
+  set late  [get_property [get_pins $pin] arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    error "no clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+set macro_clocks {}
+if {[info exists sync_skew_limit] && $scene eq "func_ss"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_clocks [get_full_name [get_cells [$inst getName]]]/clk
+    }
+  }
+}
+proc skew_margin {} {
+  global macro_clocks sync_capture sync_skew_limit
+  set earliest [tcl::mathfunc::min {*}[lmap pin $macro_clocks {midway_arrival $pin}]]
+  return [expr {$sync_skew_limit - ([midway_arrival $sync_capture/CLK] - $earliest)}]
+}
+
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/sync_window_$scene.txt w]
 foreach choice $choices {
@@ -189,6 +215,9 @@ foreach choice $choices {
     $data_buffer swapMaster [$db findMaster $master]
     foreach kind $kinds {
       puts $report [format "%s %s %s %s %.3f" $scene $kind $variant $choice [sync_slack $kind]]
+    }
+    if {[llength $macro_clocks]} {
+      puts $report [format "%s %s %s %s %.3f" $scene skew $variant $choice [skew_margin]]
     }
   }
 }
