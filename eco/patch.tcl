@@ -21,7 +21,7 @@
 
 # sha256 of revision A's final DEF from which the patch was derived, and to
 # which alone it applies
-set patch_start_sha256 7b8f994722fae0d2a3e75126bc2d237e0e81ddacf63d3c49adecb656abb87008
+set patch_start_sha256 8af2efc8848f967297e0914d9f8f0c55991283805f9ecea4e5b096bbf133a8fc
 
 # Registers whose next state differs between the two revisions
 set patch_registers {}

@@ -92,6 +92,10 @@ $(PNR_DIR)/scan_chains.txt: $(REV_A_DIR)/scan_chains.txt
 ECO_PASSES := 4
 ECO_ROUTE_FILES := flow/eco_route.tcl flow/eco_check.tcl scripts/splice_routes.py eco/patch.tcl
 
+# A script named by ECO_PLANT edits each spliced DEF before its check, for
+# the test of the stage below
+ECO_PLANT ?=
+
 $(PNR_DIR)/eco_route.sha: $(PNR_DIR)/eco_patch.odb $(PNR_DIR)/eco_nets.txt FORCE
 	$(call content_stamp,$(ECO_ROUTE_FILES) $(PNR_SETTINGS) $(PNR_DIR)/eco_patch.odb $(PNR_DIR)/eco_patch.def $(PNR_DIR)/eco_nets.txt,$(LAYOUT_VERSION))
 
@@ -103,6 +107,7 @@ $(PNR_DIR)/eco.def: $(PNR_DIR)/eco_route.sha
 	  scripts/splice_routes.py $(PNR_DIR)/eco_patch.def $(PNR_DIR)/eco_route.def \
 	    $(PNR_DIR)/eco_route_nets.txt $(PNR_DIR)/eco_branches.txt $@.new || exit 1; \
 	  mv $@.new $(PNR_DIR)/eco.def; \
+	  $(if $(ECO_PLANT),$(ECO_PLANT) $(PNR_DIR)/eco.def $(PNR_DIR)/eco_route_nets.txt || exit 1;) \
 	  $(call layout,flow/eco_check.tcl,$(PNR_DIR)/eco_check_$$pass.log) > /dev/null \
 	    || { tail -n 3 $(PNR_DIR)/eco_check_$$pass.log; rm -f $@; exit 1; }; \
 	  result=$$(grep '^ECO check:' $(PNR_DIR)/eco_check_$$pass.log); \
@@ -112,6 +117,25 @@ $(PNR_DIR)/eco.def: $(PNR_DIR)/eco_route.sha
 	done; rm -f $@; echo "ECO: markers remain after $(ECO_PASSES) passes"; exit 1
 
 $(eval $(call eco_stage,eco_read,$(PNR_DIR)/eco.def,eco.odb))
+
+# The route stage must fail on a marker that no net of the ECO may mend: a
+# short planted between two held nets in each spliced DEF, in a build
+# folder of its own
+PLANT_BUILD := build/$(DESIGN)_plant
+PLANT_LOG   := $(PLANT_BUILD)/plant.log
+
+.PHONY: eco-plant-test
+eco-plant-test:
+	rm -rf $(PLANT_BUILD)
+	mkdir -p $(PLANT_BUILD)
+	@if $(MAKE) --no-print-directory DESIGN=$(DESIGN) BUILD=$(PLANT_BUILD) ECO_PLANT=tests/eco/plant_marker.py \
+	     $(PLANT_BUILD)/pnr/eco.def > $(PLANT_LOG) 2>&1; then \
+	  echo "FAIL  the route stage passed a planted short, see $(PLANT_LOG)"; exit 1; \
+	fi
+	@grep -E '^(planted|pass [0-9]|ECO:)' $(PLANT_LOG)
+	@grep -q '^ECO: markers remain, and no net of them may change' $(PLANT_LOG) || \
+	  { echo "FAIL  the route stage failed otherwise, see $(PLANT_LOG)"; exit 1; }
+	@echo "PASS  the route stage failed on the planted short"
 
 # The last stage writes the final database, DEF, netlist and parasitics
 $(PNR_DIR)/final.sha: $(PNR_DIR)/eco.odb FORCE

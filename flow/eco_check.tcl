@@ -70,15 +70,22 @@ while {[gets $channel line] >= 0} {
         lappend names $name
       }
     }
+    set old_nets 0
     foreach name $names {
       if {$name in $routed} {
         continue
       }
+      incr old_nets
       if {[reroutable $name]} {
         lappend found $name
       } else {
         lappend retarget {*}[lmap other $names {expr {$other in $extended ? $other : [continue]}}]
       }
+    }
+    # A marker between nets that the ECO routes alone, where one is an
+    # extended net whose kept wires the other met, moves that net's branch
+    if {!$old_nets} {
+      lappend retarget {*}[lmap other $names {expr {$other in $extended ? $other : [continue]}}]
     }
   }
 }
