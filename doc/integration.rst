@@ -467,10 +467,10 @@ and the abstract is also committed as views/hunan_pce8.lef. Since release
 1.3 its base layers hold 238 spare cells (the hunan_pce specification,
 section 14), which a later fix can rewire in the metal and via masks
 alone, as revision B does (section 12). The figures below come from the
-final layout of release 1.3 (run r22), unless a table names release
-1.2.1 (layout J of run r20, as the release runs of run r21 measured it).
-The spares moved no pin: the abstract of release 1.3 is that of release
-1.2.1.
+final layout of release 1.4 (run r24), unless a table names release 1.2.1
+(layout J of run r20, as the release runs of run r21 measured it).
+Release 1.4 builds hunan_pce8 on a netlist whose full adders on port
+paths alone are split into gates, and its pins moved (section 11.1).
 
 11.1 Pins
 ---------
@@ -481,27 +481,30 @@ placed the rest, so they do not stand where hunan_pce has them. Their
 places are given in the following table, in um from the die's lower or
 left edge. The abstract gives every pin.
 
-Release 1.2.1 builds hunan_pce8 without the kit's full adder (section
-11.5), and the pin placer put the west and east pins of the new netlist
-in other places than in release 1.2. The clock, sync, reset and scan_in
-pins and the pass-through pins stand where they stood. The other west
-pins moved by up to 2.3 um, and the groups of the east edge moved, as the
-table shows. A top that was placed against the abstract of release 1.2
-must take the new one.
+Each release whose netlist changed moved pins, since the pin placer
+places them for the netlist. Release 1.2.1 built hunan_pce8 without the
+kit's full adder, and release 1.4 builds it with the full adder again and
+the adders on port paths split (section 11.5). Against release 1.3, whose
+abstract was that of release 1.2.1, the clock, sync, reset and scan_in
+pins and the pass-through pins stand where they stood. 154 of the other
+155 west pins moved, by up to 26.0 um, and the groups of the east edge
+moved, m2_axis_* and m3_axis_* trading places, as the table shows. 710 of
+the 1,757 signal pins moved in all. A top that was placed against an
+earlier abstract must take the new one.
 
 ============================ ===== ===== ================ ======
 Ports                        Edge  Pins  Span             Layers
 ============================ ===== ===== ================ ======
 clk_core, scan_clk, sync_in  West  6     121.36 to 124.52 M4 M6
 and the three resets
-s_axis_*                     West  137   120.98 to 180.68 M4 M6
-scan_mode, scan_en           West  2     82.58 and 121.07 M4 M6
+s_axis_*                     West  137   121.62 to 179.98 M4 M6
+scan_mode, scan_en           West  2     80.75 and 121.26 M4 M6
 scan_in                      West  16    0.78 to 241.93   M4 M6
-scan_out                     West  16    104.85 to 106.96 M4 M6
-m0_axis_*                    East  139   1.93 to 73.64    M4 M6
-m1_axis_*                    East  139   48.53 to 98.06   M4 M6
-m2_axis_*                    East  139   111.76 to 169.49 M4 M6
-m3_axis_*                    East  139   20.65 to 81.13   M4 M6
+scan_out                     West  16    106.76 to 108.94 M4 M6
+m0_axis_*                    East  139   2.06 to 79.21    M4 M6
+m1_axis_*                    East  139   52.24 to 96.20   M4 M6
+m2_axis_*                    East  139   20.94 to 69.42   M4 M6
+m3_axis_*                    East  139   108.20 to 161.96 M4 M6
 pt_in                        South 512   1.64 to 301.79   M5
 pt_out                       North 512   1.64 to 301.79   M5
 ============================ ===== ===== ================ ======
@@ -513,31 +516,36 @@ pt_out[i] stands straight above pt_in[i], every 0.587 um.
 
 The clocks and their limits are those of section 2.1. The insertion
 delays and skews of the final layout of hunan_pce8, from the project's
-clock check on extracted parasitics in func mode (run r22), are given in
+clock check on extracted parasitics in func mode (run r24), are given in
 the following table, in ps.
 
 ========= ============ ======= ============ ======= ============ =======
 Clock     SS insertion SS skew TT insertion TT skew FF insertion FF skew
 ========= ============ ======= ============ ======= ============ =======
-clk_core  331.9        72.5    251.0        53.4    209.4        44.5
-clk_d2    379.6        31.1    293.7        27.1    247.9        25.2
-clk_d4    365.9        11.4    283.1        9.6     239.5        11.0
+clk_core  326.0        63.8    249.7        49.3    208.0        42.3
+clk_d2    377.3        25.7    293.5        23.5    248.9        23.9
+clk_d4    346.8        6.6     270.1        6.8     229.7        8.1
 ========= ============ ======= ============ ======= ============ =======
 
 The clk_core skew includes the buffer and context macros, which are
-clocked 236.7 to 239.2 ps at SS, ahead of the registers. The skew from a
-clk_d2 launch to a clk_core capture reaches 66.4 ps at SS (53.5 at TT and
-47.5 at FF) at one crossing inside the block, within the 80 ps of the
-specification.
+clocked from 240.2 ps at SS, ahead of the registers. The skew from a
+clk_d2 launch to a clk_core capture reaches 65.1 ps at SS (50.6 at TT and
+44.5 at FF) at one crossing inside the block, within the 80 ps of the
+specification. Since release 1.4 the clk_d2 registers on crossing paths
+have a tree of their own, delayed to lag the clk_core mean by about 20
+ps, and the divided clocks start from stronger divider cells (the
+hunan_pce specification, section 13.5). The latencies that the timing
+models give follow these trees.
 
 11.3 sync_in timing
 -------------------
 
-sync_in is timed as in section 2.3. On the final layout of release 1.3
-the block leaves +3.4 ps of setup and +3.0 ps of hold at SS, a window of
-6.4 ps, as sign-off read them (run r22). The sync ECO chose an SLVT
-BUFx4f as the port buffer and LVT, LVT and RVT flavours for the three
-buffers of the capture clock. The terms of that window were not broken
+sync_in is timed as in section 2.3. On the final layout of release 1.4
+the block leaves +2.8 ps of setup and +2.6 ps of hold at SS, a window of
+5.4 ps, as sign-off read them (run r24), against 6.4 ps in release 1.3.
+The sync ECO chose an SLVT BUFx2 as the port buffer and RVT, LVT and LVT
+flavours for the three buffers of the capture clock, and since release
+1.4 it also keeps the clk_core skew within 78 ps. The terms of that window were not broken
 down again; those of release 1.2.1, whose window was 4.6 ps, are given in
 the following table at SS, in ps. There the input delays counted from the
 clock of ``g_lane[1].u_lane.u_cmul.imag_cosine_low[9]``, from the setup
@@ -558,23 +566,23 @@ Setup and hold slack together                   4.6     +2.4 and +2.2 reported
 =============================================== ======= ==================================
 
 In release 1.2.1 the sync ECO chose an SLVT BUFx3 as the port buffer. In
-both releases, as in hunan_pce, the 900 ps and 60 ps bounds must be met
-with no margin taken from the block. sync_in's pin now meets a BUFx4f,
-whose input load is larger than the BUFx3's of release 1.2.1.
+every release, as in hunan_pce, the 900 ps and 60 ps bounds must be met
+with no margin taken from the block. sync_in's pin now meets a BUFx2,
+whose input load is smaller than the BUFx4f's of release 1.3.
 
 11.4 Power and supplies
 -----------------------
 
 The supplies are those of section 9, with 42 M9 straps of each net over
-the 242.73 um height. The figures of the sign-off of release 1.3's layout
-(run r22) are given in the following table.
+the 242.73 um height. The figures of the sign-off of release 1.4's layout
+(run r24) are given in the following table.
 
 ======================================== ================================================
 Figure                                   Value
 ======================================== ================================================
-Power at TT, sustained workload          61.5 mW
-Static drop on the block's grid, VDD     1.09% (7.6 mV), fed over all M9 straps
-Static drop on the block's grid, VSS     1.11% (7.8 mV), fed over all M9 straps
+Power at TT, sustained workload          60.2 mW
+Static drop on the block's grid, VDD     1.26% (8.8 mV), fed over all M9 straps
+Static drop on the block's grid, VSS     1.52% (10.7 mV), fed over all M9 straps
 Limit on the block's drop                3% on each rail
 ======================================== ================================================
 
@@ -582,8 +590,8 @@ The power comes from the sign-off command's simulated workload at eight
 beams, which delivers 24 group symbols every 7,065 cycles, with the
 limitations of section 9. Release 1.2.1 read 61.9 mW, 1.7 mW above
 release 1.2's, from the netlist without the full adder and the 528
-output buffers; the layout of release 1.3, with its spares, reads 61.5
-mW.
+output buffers; the layout of release 1.3, with its spares, read 61.5
+mW, and that of release 1.4, with the full adder, reads 60.2 mW.
 
 11.5 Timing models
 ------------------
@@ -595,22 +603,26 @@ follow the arc from CON to SN inside the kit's full adder (run r20). Two
 changes of release 1.2.1 keep both out of hunan_pce8's arcs: every output
 whose net is also read inside the block (528 outputs, the tag, data, last
 and valid outputs of the four FFT ports and s_axis_tready) has a BUFx4 of
-its own at the pin, and the block is synthesized without the full adder.
-The clock-to-output arcs of those outputs therefore include the delay of
-that buffer. The worst differences of the read-back check on the views of
-release 1.3, model less flat in ps, are given in the following table with
-the number of arcs of each class (run r22). The check ended with 37
-passed and 0 failed, as on release 1.2.1's views (run r20).
+its own at the pin, and since release 1.4 the full adders on port paths
+are split into gates after synthesis, where releases 1.2.1 and 1.3 left
+the full adder out of the whole netlist. The clock-to-output arcs of those
+outputs include the delay of that buffer. The worst differences of the
+read-back check on the views of release 1.4, model less flat in ps, are
+given in the following table with the number of arcs of each class (run
+r24). The check ended with 37 passed and 0 failed, as on the views of
+releases 1.2.1 and 1.3. The setup arc of s_axis_tvalid, whose path passes
+the two split adders, reads 15.020 ps in the model against 15.018 ps flat
+at func SS.
 
 ======== ============== ============== ============== ==============
 Case     Setup          Hold           Output late    Output early
 ======== ============== ============== ============== ==============
-func SS  +0.01 (653)    -0.01 (669)    +0.65 (1,065)  -0.46 (1,065)
-func TT  -0.01 (653)    -0.01 (669)    +0.49 (1,065)  -0.56 (1,065)
-func FF  +0.01 (653)    -0.01 (669)    -0.35 (1,065)  -0.41 (1,065)
-shift SS +0.01 (669)    +0.01 (669)    +1.35 (1,081)  -0.46 (1,081)
-shift TT -0.01 (669)    -0.01 (669)    +0.82 (1,081)  -0.56 (1,081)
-shift FF +0.01 (669)    -0.01 (669)    +0.68 (1,081)  -0.41 (1,081)
+func SS  +0.01 (653)    -0.01 (669)    +0.58 (1,065)  -0.89 (1,065)
+func TT  -0.01 (653)    -0.01 (669)    -0.49 (1,065)  -0.56 (1,065)
+func FF  +0.01 (653)    +0.01 (669)    -0.42 (1,065)  -0.50 (1,065)
+shift SS -0.01 (669)    -0.01 (669)    +1.36 (1,081)  -0.89 (1,081)
+shift TT +0.01 (669)    +0.01 (669)    +0.82 (1,081)  -0.56 (1,081)
+shift FF -0.01 (669)    -0.01 (669)    +0.67 (1,081)  -0.50 (1,081)
 ======== ============== ============== ============== ==============
 
 hunan_pce keeps the views of release 1.1, whose mN_axis_tready setup arcs
@@ -619,19 +631,19 @@ stand up to 4.8 ps late for the first reason (section 8.2).
 11.6 Known weaknesses
 ---------------------
 
-hunan_pce8 has the weaknesses of section 10, with its own figures, and
-one open item of its own. They are given in the following table.
+hunan_pce8 has the weaknesses of section 10, with its own figures. They
+are given in the following table.
 
 ==================================== ============================================================
 Weakness                             What it means for the top
 ==================================== ============================================================
-Start utilization 53.09%             Above the 52% that the outline was derived for, from the netlist without the full adder (section 11.5). Open. The die and pins are as the abstract gives them
-Pins moved against release 1.2       A top placed against the abstract of release 1.2 must take that of release 1.2.1, which release 1.3 keeps (section 11.1)
-sync_in window of 6.4 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
-clk_core insertion 332 ps at SS      18 ps under the 350 ps limit, with a core skew of 72.5 ps against 80
-Crossing skew 66.4 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+Pins moved against release 1.3       A top placed against an earlier abstract must take that of release 1.4 (section 11.1)
+sync_in window of 5.4 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
+clk_core insertion 326 ps at SS      24 ps under the 350 ps limit, with a core skew of 63.8 ps against 80
+Crossing skew 65.1 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+Hold at FF +1.6 ps                   At the context macro's pins, inside the block. Nothing for the top to do
 Model writer's assumptions           Outputs at their largest load, other inputs at their largest slew and no arc from CON to SN in the full adder. Kept off the arcs of hunan_pce8 (section 11.5), not off those of hunan_pce
-DRC sampled                          Nine draws of 155 of the 775 windows of 10 um passed (r22, r23)
+DRC sampled                          The default draw of 155 of the 775 windows of 10 um passed (r24, r25); nine draws passed on release 1.3 (r22, r23)
 ==================================== ============================================================
 
 12 Revision B: hunan_pce8_b
@@ -663,13 +675,13 @@ The ECO adds, removes, resizes and moves no cell, so the base layers,
 with the cells and the fill in the same places, are those of hunan_pce8.
 The metal and via masks of the two revisions are compared in the
 following table, as the sign-off command's frozen check read them (run
-r22).
+r24).
 
 ===================================================== ===========================
 Masks                                                 hunan_pce8_b against hunan_pce8
 ===================================================== ===========================
 Base layers (wells, implants, Active, Gate, V0)       The same
-M1, V1, M2, V2, M3                                    Differ, on 29 nets near the output ports' spare clusters
+M1, V1, M2, V2, M3                                    Differ, on 27 nets near the output ports' spare clusters
 V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9    The same
 ===================================================== ===========================
 
@@ -681,32 +693,29 @@ uses nine spare gates of the output port clusters in the east column
 -----------------------------
 
 The two revisions have the same pins and abstract: views/hunan_pce8_b.lef
-holds the same 1,759 pin blocks, shapes and obstructions as
-views/hunan_pce8.lef, and the only difference in the files is that the
-VDD and VSS blocks stand earlier (run r22). The views are named
+holds the same 1,759 pin blocks as views/hunan_pce8.lef (run r24). Both
+moved with revision A's pins in release 1.4 (section 11.1). The views are named
 hunan_pce8_b (``make views DESIGN=hunan_pce8_b``, in
 build/hunan_pce8_b/views), and hold the module hunan_pce. The timing
 models differ from those of hunan_pce8 in the arcs of mN_axis_tready and
 mN_axis_tuser[6], whose paths pass the patch, and read back within the
-tolerance (run r22). The clock latencies and skews, the power and the IR
+tolerance (run r24). The clock latencies and skews, the power and the IR
 drop are those of hunan_pce8 (section 11), as the sign-off of both read
-them in run r22.
+them in run r24.
 
-The sync_in window is 4.2 ps at SS on hunan_pce8_b (+2.3 ps setup, +1.9
-ps hold), against 6.4 ps on hunan_pce8. sync_in's input delays count from
-the clk_core register clocked nearest the mean (section 2.3), and on
-hunan_pce8_b that is ``u_scheduler.record_reference[371]``, against
-``g_lane[0].u_lane.select_code[35]`` on hunan_pce8: the new wires move
-clock arrivals by fractions of a ps through their coupling, and another
-register comes nearest the mean. The patch touches no clock net and no
-net of the sync capture. The 900 ps and 60 ps bounds must be met with no
-margin taken from the block, as for hunan_pce8.
+The sync_in window is 4.5 ps at SS on hunan_pce8_b (+2.4 ps setup, +2.1
+ps hold), against 5.4 ps on hunan_pce8 (run r24). sync_in's input delays
+count from the clk_core register clocked nearest the mean (section 2.3),
+and the new wires move clock arrivals by fractions of a ps through their
+coupling, which moves that pick and the window. The patch touches no
+clock net and no net of the sync capture. The 900 ps and 60 ps bounds
+must be met with no margin taken from the block, as for hunan_pce8.
 
 12.4 Known weaknesses
 ---------------------
 
-hunan_pce8_b has the weaknesses of hunan_pce8 (section 11.6), its start
-utilization of 53.09% among them, since it keeps that floorplan and every
-cell, and a narrower sync_in window of 4.2 ps (section 12.3). A later metal-only fix has the spares that revision B left: every
+hunan_pce8_b has the weaknesses of hunan_pce8 (section 11.6), since it
+keeps that floorplan and every cell, and a narrower sync_in window of 4.5
+ps (section 12.3). A later metal-only fix has the spares that revision B left: every
 cluster but the output ports' whole, and in each output port cluster the
 NAND2xp5, the BUFx2, the ties and one or two INVx1.

@@ -1505,7 +1505,8 @@ clear of all three as follows.
   for. The split netlist is proved equal to the RTL, and a check of the
   same step fails on any full adder left on a port path.
 - The slews of other inputs reach none of the arcs: on the layout
-  without full adders every setup and hold arc read back within 0.01 ps.
+  without full adders of run r20, and on that of run r24 with the adders
+  on port paths split, every setup and hold arc read back within 0.01 ps.
 
 Without the first, the setup arcs of mN_axis_tready came out 6.4 ps late,
 and without the second, that of s_axis_tvalid came out up to 10.5 ps

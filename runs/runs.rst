@@ -38,6 +38,10 @@ r22    hunan_pce8_b, by the metal-only  ECO, GDS       +2.3      0        +1.9  
        ECO on r22's hunan_pce8
 r23    hunan_pce8                       Released       +3.4      0        +3.0   0        0     39,640
 r23    hunan_pce8_b                     Released       +2.3      0        +1.9   0        0     39,640
+r24    hunan_pce8, 54,127 instances     Routed, GDS    +2.8      0        +2.6   0        0     38,488
+       with port adders split
+r24    hunan_pce8_b, by the metal-only  ECO, GDS       +2.4      0        +2.1   0        0     38,488
+       ECO on r24's hunan_pce8
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
@@ -59,7 +63,11 @@ hunan_pce's release bars again on the layout of release 1.1. r22 is
 hunan_pce8 with spare cells, and hunan_pce8_b made from it by the
 metal-only ECO; its figures are the whole sign-off runs' of both in the
 working tree. r23 rebuilt all three designs from a clean checkout of
-release 1.3 and ran their release bars.
+release 1.3 and ran their release bars. r24 is hunan_pce8 on the netlist
+with its port adders split and with the crossing trees, and hunan_pce8_b
+made from it; its figures are the whole sign-off runs' of both in the
+working tree, whose only miss was the committed abstract, rebuilt after
+them.
 
 The records of the runs that changed no layout are given in the following
 table.
