@@ -23,8 +23,7 @@ and these notes keep the history behind them.
 =================
 
 The releases are given in the following table. The dates are those of the
-release commits. Release 1.4 is in preparation, and its row is completed
-when it is released.
+release commits.
 
 ======= ============== ============== ==================================== ==============
 Release Commit         Date           Designs                              Runs
@@ -34,7 +33,7 @@ Release Commit         Date           Designs                              Runs
 1.2     177c902        2026-12-26     hunan_pce, hunan_pce8                r18, r19
 1.2.1   f8f1b42        2026-12-26     hunan_pce, hunan_pce8                r20, r21
 1.3     704a24e        2026-12-26     hunan_pce, hunan_pce8, hunan_pce8_b  r22, r23
-1.4     in preparation in preparation in preparation                       in preparation
+1.4     fb05c57        2026-12-26     hunan_pce, hunan_pce8, hunan_pce8_b  r24, r25
 ======= ============== ============== ==================================== ==============
 
 Each release after 1.1 rebuilds hunan_pce's final DEF of release 1.1 byte
@@ -309,6 +308,22 @@ following:
   rebuilt with the same 1,759 pin blocks each (integration notes, section
   11.1).
 
+On a clean checkout with the locked limits beside it (run r25), the three
+designs were rebuilt from RTL to GDS, and the three layouts came out byte
+for byte as in the working tree of run r24. The verdicts are given in the
+following table.
+
+============ =================== ================= ======================
+Design       make signoff        Project checks    Release bars
+============ =================== ================= ======================
+hunan_pce    SIGNOFF PASS (30),  All seven passed  SIGNOFF PASS (31),
+             MAKE SIGNOFF PASS                     nothing open
+hunan_pce8   SIGNOFF PASS (30),  All seven passed  SIGNOFF PASS (31),
+             MAKE SIGNOFF PASS                     nothing open
+hunan_pce8_b SIGNOFF PASS (31),  All seven passed  SIGNOFF PASS (32),
+             MAKE SIGNOFF PASS                     nothing open
+============ =================== ================= ======================
+
 4 Further results
 =================
 
@@ -563,8 +578,8 @@ unchanged.
 9 CI runs
 =========
 
-The CI runs of ``.ci/run`` that were timed after releases 1.2.1 and 1.3
-are given in the following table. Each passed. The run of commit df69764
+The CI runs of ``.ci/run`` that were timed after releases 1.2.1, 1.3 and
+1.4 are given in the following table. Each passed. The run of commit df69764
 has no run record, and its figure was given in the README of commit
 7b7c86f.
 
@@ -574,6 +589,7 @@ Commit   Point                Minutes Steps Beside it                           
 df69764  After release 1.2.1  13.3    --    Nothing                                    --
 704a24e  Release 1.3          25.2    11    The release sign-off                       r23
 f0275f5  After release 1.3    17.8    11    Seeded DRC draws at the lowest priority    r23
+fb05c57  Release 1.4          20.9    14    The release build and sign-off             r25
 ======== ==================== ======= ===== ========================================== ======
 
 10 Layout pictures

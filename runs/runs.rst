@@ -42,6 +42,8 @@ r24    hunan_pce8, 54,127 instances     Routed, GDS    +2.8      0        +2.6  
        with port adders split
 r24    hunan_pce8_b, by the metal-only  ECO, GDS       +2.4      0        +2.1   0        0     38,488
        ECO on r24's hunan_pce8
+r25    hunan_pce8                       Released       +2.8      0        +2.6   0        0     38,488
+r25    hunan_pce8_b                     Released       +2.4      0        +2.1   0        0     38,488
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
@@ -67,7 +69,8 @@ release 1.3 and ran their release bars. r24 is hunan_pce8 on the netlist
 with its port adders split and with the crossing trees, and hunan_pce8_b
 made from it; its figures are the whole sign-off runs' of both in the
 working tree, whose only miss was the committed abstract, rebuilt after
-them.
+them. r25 rebuilt all three designs from a clean checkout of release
+1.4, byte for byte as in r24, and ran their release bars.
 
 The records of the runs that changed no layout are given in the following
 table.
