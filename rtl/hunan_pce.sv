@@ -231,6 +231,9 @@ module hunan_pce
   logic [WORD_W-1:0]                     ctx_data;
   logic [2*NUM_BEAMS*NUM_GROUPS-1:0]          group_enable;
   logic [2*NUM_BEAMS*NUM_GROUPS*OFFSET_W-1:0] group_offset;
+  logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze;
+  logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_set;
+  logic [NUM_BEAMS*NUM_GROUPS-1:0]            holder_valid;
 
   pce_context u_context (
     .clk          (core_clk),
@@ -247,6 +250,9 @@ module hunan_pce
     .rd_addr      (ctx_addr),
     .rd_valid     (ctx_valid),
     .rd_data      (ctx_data),
+    .freeze       (freeze),
+    .freeze_set   (freeze_set),
+    .holder_valid (holder_valid),
     .group_enable (group_enable),
     .group_offset (group_offset)
   );
@@ -281,6 +287,9 @@ module hunan_pce
     .rec_set         (rec_set),
     .group_enable    (group_enable),
     .group_offset    (group_offset),
+    .freeze          (freeze),
+    .freeze_set      (freeze_set),
+    .holder_valid    (holder_valid),
     .guard_hold      (guard_hold),
     .lane_free       (lane_free),
     .lane_cur_valid  (lane_cur_valid),

@@ -25,9 +25,15 @@ module pce_context
   output logic [WORD_W-1:0]                           rd_data,
 
   // Scheduler view
+  input  logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze,
+  input  logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_set,
+  output logic [NUM_BEAMS*NUM_GROUPS-1:0]            holder_valid,
   output logic [2*NUM_BEAMS*NUM_GROUPS-1:0]          group_enable,
   output logic [2*NUM_BEAMS*NUM_GROUPS*OFFSET_W-1:0] group_offset
 );
+
+  localparam int PAIRS = NUM_BEAMS * NUM_GROUPS;
+  localparam int WORDS = 2 * PAIRS;
 
   localparam int WORD_USED_W = 58;
 
@@ -67,15 +73,132 @@ module pce_context
   end
 
   // --------------------------------------------------------------------------
-  // Macro
+  // Word copies
   // --------------------------------------------------------------------------
 
+  // Each context word has two copies in the macro. A group symbol whose
+  // window is complete holds the copy that was current one cycle before, the
+  // cycle whose enable and offset its tracker froze, until its lane has read
+  // it. A write goes to the other copy and makes it current, unless the other
+  // copy is held, so a write never changes a held copy. The scheduler freezes
+  // one group symbol per beam and group at a time, so both copies of a word
+  // are never held at once.
   logic                   ram_ce;
   logic                   ram_we;
   logic [CTX_ADDR_W-1:0]  ram_addr;
   logic [WORD_USED_W-1:0] ram_word;
   logic                   ram_enable;
   logic [WORD_W-1:0]      ram_wdata;
+  logic [WORDS-1:0]       current_copy;
+  logic                   flip_valid;
+  logic [5:0]             flip_word;
+  logic [PAIRS-1:0]       holder_set;
+  logic [PAIRS-1:0]       holder_copy;
+  logic                   write_copy;
+  logic                   write_flip;
+  logic                   read_copy;
+  logic [5:0]             read_word;
+
+  // Per word and per pair, the command and the lane read
+  logic [5:0]       cfg_word_address;
+  logic [WORDS-1:0] cfg_word_hit;
+  logic [PAIRS-1:0] cfg_pair_hit;
+  logic [WORDS-1:0] read_word_hit;
+  logic [PAIRS-1:0] read_pair_hit;
+  logic [PAIRS-1:0] flip_pair_hit;
+
+  assign cfg_word_address = {cfg_set, cfg_beam, cfg_group};
+  assign read_word        = rd_addr[grant_lane];
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+
+    localparam logic [5:0] ADDRESS = {1'(w / PAIRS), BEAM_W'((w % PAIRS) / NUM_GROUPS), GROUP_W'(w % NUM_GROUPS)};
+
+    assign cfg_word_hit[w]  = cfg_word_address == ADDRESS;
+    assign read_word_hit[w] = read_word == ADDRESS;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        current_copy[w] <= 1'b0;
+      end else if (ram_we && write_flip && (ram_addr[5:0] == ADDRESS)) begin
+        current_copy[w] <= !current_copy[w];
+      end
+    end
+
+  end
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_hit
+
+    localparam logic [4:0] ADDRESS = {BEAM_W'(p / NUM_GROUPS), GROUP_W'(p % NUM_GROUPS)};
+
+    assign cfg_pair_hit[p]  = cfg_word_address[4:0] == ADDRESS;
+    assign read_pair_hit[p] = read_word[4:0] == ADDRESS;
+    assign flip_pair_hit[p] = flip_valid && (flip_word[4:0] == ADDRESS);
+
+  end
+
+  // Target of a write, decided when it is captured. The old copy is held by
+  // a group symbol, or by one that freezes in this cycle on the copy that
+  // the last write replaced.
+  logic cfg_current;
+  logic old_held;
+  logic read_current;
+
+  assign cfg_current = (cfg_word_hit & current_copy) != '0;
+  assign old_held    = ((cfg_pair_hit & holder_valid & ~(holder_set ^ {PAIRS{cfg_set}}) &
+                         (holder_copy ^ {PAIRS{cfg_current}})) != '0) ||
+                       (((cfg_pair_hit & freeze & ~(freeze_set ^ {PAIRS{cfg_set}})) != '0) &&
+                        flip_valid && (flip_word == cfg_word_address));
+  assign write_copy  = old_held ? cfg_current : !cfg_current;
+
+  // Copy read by a lane
+  assign read_current = (read_word_hit & current_copy) != '0;
+  assign read_copy    = ((read_pair_hit & holder_valid) != '0) ? ((read_pair_hit & holder_copy) != '0) : read_current;
+
+  // Holders, on the copy current in the cycle before the freeze
+  for (genvar p = 0; p < PAIRS; p++) begin : g_holder
+
+    localparam int B = p / NUM_GROUPS;
+    localparam int G = p % NUM_GROUPS;
+
+    logic current;
+
+    assign current = freeze_set[p] ? current_copy[(NUM_BEAMS + B) * NUM_GROUPS + G] : current_copy[B * NUM_GROUPS + G];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        holder_valid[p] <= 1'b0;
+      end else if (freeze[p]) begin
+        holder_valid[p] <= 1'b1;
+      end else if ((read_grant != '0) && read_pair_hit[p]) begin
+        holder_valid[p] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (freeze[p]) begin
+        holder_set[p]  <= freeze_set[p];
+        holder_copy[p] <= current ^ (flip_pair_hit[p] && (flip_word[5] == freeze_set[p]));
+      end
+    end
+
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flip_valid <= 1'b0;
+    end else begin
+      flip_valid <= ram_we && write_flip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flip_word <= ram_addr[5:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Macro
+  // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -96,13 +219,14 @@ module pce_context
   end
 
   always_ff @(posedge clk) begin
-    ram_addr <= capture ? {1'b0, cfg_set, cfg_beam, cfg_group} : {1'b0, rd_addr[grant_lane]};
+    ram_addr <= capture ? {write_copy, cfg_word_address} : {read_copy, read_word};
   end
 
   always_ff @(posedge clk) begin
     if (capture) begin
       ram_word   <= cfg_word;
       ram_enable <= cfg_enable;
+      write_flip <= !old_held;
     end
   end
 
@@ -131,7 +255,7 @@ module pce_context
         logic hit;
         logic group_clk;
 
-        assign hit = ram_we && (ram_addr == {1'b0, 1'(s), BEAM_W'(b), GROUP_W'(g)});
+        assign hit = ram_we && (ram_addr[5:0] == {1'(s), BEAM_W'(b), GROUP_W'(g)});
 
         // The offset has no reset and takes the macro word in reset too. It
         // counts only once group_enable is set by a later write.
@@ -173,5 +297,13 @@ module pce_context
   // No group 3
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !capture || (cfg_group != 2'd3));
+
+  // A lane reads the copy that its group symbol holds
+  context_read_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (read_grant == '0) || ((read_pair_hit & holder_valid & ~(holder_set ^ {PAIRS{read_word[5]}})) != '0));
+
+  // A write never lands on a held copy
+  context_write_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !capture || ((cfg_pair_hit & holder_valid & ~(holder_set ^ {PAIRS{cfg_set}}) & ~(holder_copy ^ {PAIRS{write_copy}})) == '0));
 
 endmodule

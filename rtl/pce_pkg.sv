@@ -38,7 +38,7 @@ package pce_pkg;
 
   // Window and guard
   localparam int WINDOW_LEN   = 1024;
-  localparam int GUARD_LIMIT  = 2040;
+  localparam int GUARD_LIMIT  = 2044;
 
   // Context word fields
   localparam int CTX_OFFSET_LSB = 0;

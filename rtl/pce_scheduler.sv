@@ -20,6 +20,9 @@ module pce_scheduler
   // Context
   input  logic [2*NUM_BEAMS*NUM_GROUPS-1:0]           group_enable,
   input  logic [2*NUM_BEAMS*NUM_GROUPS*OFFSET_W-1:0]  group_offset,
+  output logic [NUM_BEAMS*NUM_GROUPS-1:0]             freeze,
+  output logic [NUM_BEAMS*NUM_GROUPS-1:0]             freeze_set,
+  input  logic [NUM_BEAMS*NUM_GROUPS-1:0]             holder_valid,
 
   // Lanes
   input  logic [NUM_LANES-1:0]                        lane_free,
@@ -56,35 +59,50 @@ module pce_scheduler
   logic [NUM_BEAMS-1:0][NUM_RECORDS-1:0][INDEX_W-1:0]    record_reference;
   logic [NUM_BEAMS-1:0][NUM_RECORDS-1:0]                 record_set;
   logic [NUM_BEAMS-1:0][NUM_RECORDS-1:0][NUM_GROUPS-1:0] record_open;
-  logic [NUM_BEAMS-1:0][REC_W-1:0]                       record_tail;
+  logic [NUM_BEAMS-1:0][NUM_RECORDS-1:0][NUM_RECORDS-1:0] record_older;
+  logic [NUM_BEAMS-1:0][NUM_RECORDS-1:0][NUM_RECORDS-1:0] record_age;
 
-  // Group pointers and trackers
-  logic [PAIRS-1:0][REC_W-1:0]   pointer;
+  // Trackers
   logic [PAIRS-1:0]              advance;
   logic [PAIRS-1:0]              taken;
   logic [PAIRS-1:0]              tracker_current;
   logic [PAIRS-1:0]              tracker_open;
   logic [PAIRS-1:0]              tracker_enabled;
   logic [PAIRS-1:0]              tracker_set;
+  logic [PAIRS-1:0][REC_W-1:0]   tracker_record;
   logic [PAIRS-1:0][INDEX_W-1:0] tracker_first;
   logic [PAIRS-1:0]              ready;
   logic [PAIRS-1:0]              pair_overrun;
 
-  // Allocation, in stream order
+  // Allocation of the lowest free record
+  // A record is open for each group enabled in its set when it is allocated,
+  // and is free once no group is open on it, in any order. Its age against
+  // the other records keeps the groups in stream order.
   for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_record
 
-    logic [REC_W-1:0] tail;
-    logic             allocate;
+    logic [NUM_RECORDS-1:0] free;
+    logic [NUM_RECORDS-1:0] slot;
+    logic [NUM_GROUPS-1:0]  enabled;
 
-    assign tail     = record_tail[b];
-    assign allocate = rec_valid[b] && (record_open[b][tail] == '0);
+    for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_free
+      assign free[r] = record_open[b][r] == '0;
+    end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        record_tail[b] <= '0;
-      end else if (allocate) begin
-        record_tail[b] <= tail + 1'b1;
+    always_comb begin
+      slot = '0;
+      for (int r = NUM_RECORDS - 1; r >= 0; r--) begin
+        if (free[r]) begin
+          slot = NUM_RECORDS'(1) << r;
+        end
       end
+      if (!rec_valid[b]) begin
+        slot = '0;
+      end
+    end
+
+    for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_enabled
+      assign enabled[g] = rec_set[b] ? group_enable[(NUM_BEAMS + b) * NUM_GROUPS + g]
+                                     : group_enable[b * NUM_GROUPS + g];
     end
 
     // Each record loads only when it is allocated, so it has a clock gate
@@ -94,7 +112,7 @@ module pce_scheduler
 
       pce_clock_gate u_gate (
         .clk     (clk),
-        .enable  (allocate && (tail == REC_W'(r))),
+        .enable  (slot[r]),
         .test_en (scan_en),
         .gclk    (slot_clk)
       );
@@ -103,6 +121,26 @@ module pce_scheduler
         record_start[b][r]     <= rec_start[b];
         record_reference[b][r] <= rec_start[b] - rec_dist[b];
         record_set[b][r]       <= rec_set[b];
+      end
+
+      // A new record is younger than every other
+      for (genvar o = 0; o < NUM_RECORDS; o++) begin : g_age
+        if (o > r) begin : g_stored
+          always_ff @(posedge clk) begin
+            if (rst) begin
+              record_age[b][r][o] <= 1'b0;
+            end else if (slot[o]) begin
+              record_age[b][r][o] <= 1'b1;
+            end else if (slot[r]) begin
+              record_age[b][r][o] <= 1'b0;
+            end
+          end
+          assign record_older[b][r][o] = record_age[b][r][o];
+        end else if (o < r) begin : g_mirror
+          assign record_older[b][r][o] = !record_age[b][o][r];
+        end else begin : g_self
+          assign record_older[b][r][o] = 1'b0;
+        end
       end
 
     end
@@ -116,9 +154,9 @@ module pce_scheduler
         always_ff @(posedge clk) begin
           if (rst) begin
             record_open[b][r][g] <= 1'b0;
-          end else if (allocate && (tail == REC_W'(r))) begin
-            record_open[b][r][g] <= 1'b1;
-          end else if (advance[P] && (pointer[P] == REC_W'(r))) begin
+          end else if (slot[r]) begin
+            record_open[b][r][g] <= enabled[g];
+          end else if (advance[P] && (tracker_record[P] == REC_W'(r))) begin
             record_open[b][r][g] <= 1'b0;
           end
         end
@@ -132,8 +170,12 @@ module pce_scheduler
   // Window trackers
   // --------------------------------------------------------------------------
 
-  // A tracker follows its group's pointer one cycle behind and is frozen once
-  // ready, so the grant carries exactly the window that was found written.
+  // A tracker follows the oldest record open for its group, one cycle behind.
+  // It decides the group symbol once the window is complete: a disabled group
+  // skips the record, and an enabled one is frozen until granted, so the
+  // grant carries the enable and offset of that cycle. The context macro
+  // keeps the frequency word and phase of the same cycle for it, and a
+  // tracker does not freeze while its last group symbol still holds a copy.
   for (genvar p = 0; p < PAIRS; p++) begin : g_tracker
 
     localparam int B = p / NUM_GROUPS;
@@ -142,19 +184,36 @@ module pce_scheduler
     localparam int ENABLE_0 = B * NUM_GROUPS + G;
     localparam int ENABLE_1 = (NUM_BEAMS + B) * NUM_GROUPS + G;
 
-    logic [REC_W-1:0]    record;
-    logic                open;
-    logic                set;
-    logic                enabled;
-    logic [OFFSET_W-1:0] offset;
-    logic [INDEX_W-1:0]  first;
-    logic [INDEX_W-1:0]  distance;
-    logic                ready_next;
-    logic                skip;
+    logic [NUM_RECORDS-1:0] candidate;
+    logic [NUM_RECORDS-1:0] oldest;
+    logic [REC_W-1:0]       record;
+    logic                   open;
+    logic                   set;
+    logic                   enabled;
+    logic [OFFSET_W-1:0]    offset;
+    logic [INDEX_W-1:0]     first;
+    logic [INDEX_W-1:0]     distance;
+    logic                   complete;
+    logic                   ready_next;
+    logic                   skip;
 
-    // Record under the pointer
-    assign record  = pointer[p];
-    assign open    = record_open[B][record][G];
+    // Oldest open record
+    for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_candidate
+      assign candidate[r] = record_open[B][r][G];
+    end
+
+    for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_oldest
+      assign oldest[r] = candidate[r] && ((candidate & record_older[B][r] & ~(NUM_RECORDS'(1) << r)) == (candidate & ~(NUM_RECORDS'(1) << r)));
+    end
+
+    always_comb begin
+      record = '0;
+      for (int r = 0; r < NUM_RECORDS; r++) begin
+        record |= oldest[r] ? REC_W'(r) : '0;
+      end
+    end
+
+    assign open    = candidate != '0;
     assign set     = record_set[B][record];
     assign enabled = set ? group_enable[ENABLE_1] : group_enable[ENABLE_0];
     assign offset  = set ? group_offset[ENABLE_1 * OFFSET_W +: OFFSET_W] : group_offset[ENABLE_0 * OFFSET_W +: OFFSET_W];
@@ -162,17 +221,12 @@ module pce_scheduler
 
     // Window state
     assign distance   = write_index[B] - tracker_first[p];
-    assign ready_next = tracker_current[p] && tracker_open[p] && tracker_enabled[p] && reached(distance, INDEX_W'(WINDOW_LEN)) && !taken[p];
-    assign skip       = tracker_current[p] && tracker_open[p] && !tracker_enabled[p];
+    assign complete   = tracker_current[p] && tracker_open[p] && reached(distance, INDEX_W'(WINDOW_LEN));
+    assign ready_next = complete && tracker_enabled[p] && !taken[p] && (ready[p] || !holder_valid[p]);
+    assign skip       = complete && !tracker_enabled[p];
     assign advance[p] = skip || taken[p];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        pointer[p] <= '0;
-      end else if (advance[p]) begin
-        pointer[p] <= record + 1'b1;
-      end
-    end
+    assign freeze[p]  = ready_next && !ready[p];
+    assign freeze_set[p] = tracker_set[p];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -188,8 +242,9 @@ module pce_scheduler
 
     always_ff @(posedge clk) begin
       if (!ready_next) begin
-        tracker_set[p]   <= set;
-        tracker_first[p] <= first;
+        tracker_set[p]    <= set;
+        tracker_record[p] <= record;
+        tracker_first[p]  <= first;
       end
     end
 
@@ -344,7 +399,7 @@ module pce_scheduler
       choice_group_index |= choice[p] ? GROUP_W'(p % NUM_GROUPS) : '0;
       choice_set         |= choice[p] && tracker_set[p];
       choice_first       |= choice[p] ? tracker_first[p] : '0;
-      choice_record      |= choice[p] ? pointer[p] : '0;
+      choice_record      |= choice[p] ? tracker_record[p] : '0;
     end
   end
 
@@ -390,11 +445,56 @@ module pce_scheduler
   // Overwrite guard
   // --------------------------------------------------------------------------
 
-  // Each tracker holds the oldest open record of its group, which is also its
-  // oldest window as long as symbol starts lie more than 1,023 samples apart.
-  // The other indexes still needed are both group symbols of each lane and the
-  // two grants in flight.
+  // Each tracker holds the oldest window of its group. A newer record can
+  // have a window that starts earlier than that of an older one, so the
+  // second-oldest open record of each beam is a term too, by its start. The
+  // oldest record never waits for that term, because its windows end at most
+  // 2,046 samples past its start, and the second start lies at least a beat
+  // later. The other indexes still needed are both group symbols of each
+  // lane and the two grants in flight.
   localparam int TERMS = SLOTS + 2;
+
+  logic [NUM_BEAMS-1:0] record_overrun;
+
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_record_term
+
+    logic [NUM_RECORDS-1:0] live;
+    logic [NUM_RECORDS-1:0] second;
+    logic [INDEX_W-1:0]     start;
+    logic [INDEX_W-1:0]     distance;
+
+    for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_second
+
+      logic [NUM_RECORDS-1:0] ahead;
+
+      assign live[r] = record_open[b][r] != '0;
+
+      for (genvar o = 0; o < NUM_RECORDS; o++) begin : g_ahead
+        assign ahead[o] = live[o] && record_older[b][o][r];
+      end
+
+      assign second[r] = live[r] && (ahead != '0) && ((ahead & (ahead - 1'b1)) == '0);
+
+    end
+
+    always_comb begin
+      start = '0;
+      for (int r = 0; r < NUM_RECORDS; r++) begin
+        start |= second[r] ? record_start[b][r] : '0;
+      end
+    end
+
+    assign distance = write_index[b] - start;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        record_overrun[b] <= 1'b0;
+      end else begin
+        record_overrun[b] <= (second != '0) && reached(distance, INDEX_W'(GUARD_LIMIT));
+      end
+    end
+
+  end
 
   logic [TERMS-1:0]              term_valid;
   logic [TERMS-1:0][BEAM_W-1:0]  term_beam;
@@ -440,7 +540,7 @@ module pce_scheduler
 
   // Hold per beam
   // The flags above are one cycle old and the hold another, so a write can
-  // pass the limit by two samples. GUARD_LIMIT leaves eight.
+  // pass the limit by two samples. GUARD_LIMIT leaves four.
   logic [NUM_BEAMS-1:0] overrun;
 
   for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_overrun
@@ -451,7 +551,7 @@ module pce_scheduler
       assign term_hit[t] = term_overrun[t] && (term_overrun_beam[t] == BEAM_W'(b));
     end
 
-    assign overrun[b] = (pair_overrun[b * NUM_GROUPS +: NUM_GROUPS] != '0) || (term_hit != '0);
+    assign overrun[b] = (pair_overrun[b * NUM_GROUPS +: NUM_GROUPS] != '0) || record_overrun[b] || (term_hit != '0);
 
   end
 

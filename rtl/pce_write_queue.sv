@@ -95,14 +95,14 @@ module pce_write_queue
   logic [SLOT_W:0] fill_next;
 
   // The read pointer as clk_d2 sees it, loaded only in even core cycles so
-  // that it never changes on a clk_d2 edge
+  // that it never changes on a clk_d2 edge. Its reset clear waits for an
+  // even cycle too, because a restart can hold the phase at 3 and raise
+  // core_rst at the end of an odd cycle, before d2_rst holds its readers.
   logic [SLOT_W:0] freed_pointer;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      freed_pointer <= '0;
-    end else if (!core_phase[0]) begin
-      freed_pointer <= read_pointer;
+    if (!core_phase[0]) begin
+      freed_pointer <= core_rst ? '0 : read_pointer;
     end
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// hunan_pce_extra_tb.sv    Records, grant order, spacing, scan and lane reset tests
+// hunan_pce_extra_tb.sv    Directed tests of records, grants, contexts and resets
 // ============================================================================
 
 // ----------------------------------------------------------------------------
@@ -67,6 +67,134 @@ bind pce_lane pce_lane_probe #(.LANE(LANE)) u_reset_probe (
   .stage_valid (stage_valid)
 );
 
+// ----------------------------------------------------------------------------
+// Write queue crossing probe
+// ----------------------------------------------------------------------------
+
+// The simulator reports a failed assertion of the design and runs on, so
+// the bench would still print its pass line. The probe repeats the freed
+// pointer rule of every write queue and ends the run when it breaks.
+module pce_write_queue_probe #(
+  parameter int BEAM = 0
+) (
+  input logic       clk,
+  input logic [1:0] core_phase,
+  input logic       d2_rst,
+  input logic [2:0] freed_pointer
+);
+
+  bit         primed = 1'b0;
+  logic [1:0] phase_before;
+  logic       d2_rst_before;
+  logic [2:0] freed_before;
+  string      test_name;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "records";
+    end
+  end
+
+  // Values before this edge and before the last one, as the assertion samples them
+  always @(posedge clk) begin
+    if (primed && phase_before[0] === 1'b1 && freed_pointer !== freed_before && d2_rst_before !== 1'b1) begin
+      $display("BENCH FAIL %s: write queue %0d freed pointer moved from %b to %b on a clk_d2 edge with d2_rst at %b (%0t)",
+               test_name, BEAM, freed_before, freed_pointer, d2_rst_before, $realtime);
+      $fatal(1, "write queue %0d freed pointer not steady at a clk_d2 edge", BEAM);
+    end
+    phase_before = core_phase;
+    d2_rst_before = d2_rst;
+    freed_before = freed_pointer;
+    primed = 1'b1;
+  end
+
+endmodule
+
+bind pce_write_queue pce_write_queue_probe #(.BEAM(BEAM)) u_crossing_probe (
+  .clk           (core_clk),
+  .core_phase    (core_phase),
+  .d2_rst        (d2_rst),
+  .freed_pointer (freed_pointer)
+);
+
+// The published output queue pointer of a lane, likewise, loads only at the
+// end of a cycle with core_phase 0, reset included
+module pce_lane_phase_probe #(
+  parameter int LANE = 0
+) (
+  input logic       clk,
+  input logic [1:0] core_phase,
+  input logic [2:0] oq_wptr
+);
+
+  bit         primed = 1'b0;
+  logic [1:0] phase_before;
+  logic [2:0] wptr_before;
+  string      test_name;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "records";
+    end
+  end
+
+  always @(posedge clk) begin
+    if (primed && phase_before !== 2'd0 && oq_wptr !== wptr_before) begin
+      $display("BENCH FAIL %s: lane %0d oq_wptr moved from %b to %b at the end of a cycle with core_phase %b (%0t)",
+               test_name, LANE, wptr_before, oq_wptr, phase_before, $realtime);
+      $fatal(1, "lane %0d oq_wptr loaded outside phase 0", LANE);
+    end
+    phase_before = core_phase;
+    wptr_before = oq_wptr;
+    primed = 1'b1;
+  end
+
+endmodule
+
+bind pce_lane pce_lane_phase_probe #(.LANE(LANE)) u_phase_probe (
+  .clk        (clk),
+  .core_phase (core_phase),
+  .oq_wptr    (oq_wptr)
+);
+
+// ----------------------------------------------------------------------------
+// Divided clock probe
+// ----------------------------------------------------------------------------
+
+// The restart test reads clk_d2 and clk_d4 at the divider outputs through
+// this probe. A flattened netlist has no pce_clocks instance, so the probe
+// binds to nothing and the restart test fails there.
+package pce_clocks_probe_pkg;
+
+  int   clocks_bound = 0;
+  logic d2_level;
+  logic d4_level;
+
+endpackage
+
+module pce_clocks_probe (
+  input logic d2_clk,
+  input logic d4_clk
+);
+
+  import pce_clocks_probe_pkg::*;
+
+  initial begin
+    clocks_bound++;
+  end
+
+  always_comb begin
+    d2_level = d2_clk;
+    d4_level = d4_clk;
+  end
+
+endmodule
+
+bind pce_clocks pce_clocks_probe u_divider_probe (
+  .d2_clk (d2_clk),
+  .d4_clk (d4_clk)
+);
+
 module hunan_pce_extra_tb;
 
   timeunit 1ns;
@@ -95,6 +223,26 @@ module hunan_pce_extra_tb;
   localparam int  RESET_HOLD    = 40;
   localparam int  BUSY_LIMIT    = 20000;
   localparam real SCAN_PERIOD   = 10.0;
+
+  // Context, live start, guard and restart tests
+  localparam int  SYMBOL_BEATS  = 274;
+  localparam int  LATE_OFFSET   = 700;
+  localparam int  LATE_FREQ     = -6827;
+  localparam int  LATE_PHASE    = 24'h400000;
+  localparam int  SLOT_GAP      = 75;
+  localparam int  HELD_CYCLES   = 3000;
+  localparam int  MISSING_LIMIT = 4000;
+  localparam int  SYNC_LATE_MIN = 5;
+  localparam int  SYNC_LATE_MAX = 10;
+
+  // Context rewrite steps, step 0 being the values at the start
+  localparam int  STEP_OFFSET [4] = '{0, 300, 196, 412};
+  localparam int  STEP_FREQ   [4] = '{FREQ_50KHZ, -FREQ_50KHZ, 2 * FREQ_50KHZ, -FREQ_50KHZ / 2};
+  localparam int  STEP_PHASE  [4] = '{0, 24'h200000, 24'h555555, 24'hC00000};
+
+  // Early context writes
+  localparam int  EARLY_BEATS   = 24;
+  localparam int  EARLY_MARGIN  = 256;
 
   // Bench bounds in scan_clk cycles for capture, where every clock is scan_clk
   localparam int  SCAN_HOLD     = 40;
@@ -463,6 +611,11 @@ module hunan_pce_extra_tb;
   int          order_last_group;
   int          order_checked;
 
+  // Expected group symbols matched by content, and started ones per beam and group
+  bit          match_content;
+  int          last_number [NUM_BEAMS][NUM_GROUPS];
+  int          started [NUM_BEAMS][NUM_GROUPS];
+
   function automatic string tag_text(int beam, int group, int number);
     return $sformatf("beam %0d group %0d symbol %0d", beam, group, number);
   endfunction
@@ -503,6 +656,43 @@ module hunan_pce_extra_tb;
     last_taken_edge[n] = output_edges;
   endfunction
 
+  // The model queues the group symbols of a beam and group by window start,
+  // which need not be the order of their symbol starts. The lowest symbol
+  // number whose first beat matches is taken, else the lowest number, so a
+  // damaged window fails on the data of the group symbol that is due.
+  function automatic group_symbol take_matching(int beam, int group, logic [127:0] data);
+    symbol_queue queue;
+    group_symbol symbol;
+    int          pick;
+
+    queue = model.expected[beam][group];
+    pick = -1;
+    for (int i = 0; i < queue.size(); i++) begin
+      if (queue.entries[i].data[0] === data && (pick < 0 || queue.entries[i].number < queue.entries[pick].number)) begin
+        pick = i;
+      end
+    end
+    if (pick < 0) begin
+      pick = 0;
+      for (int i = 1; i < queue.size(); i++) begin
+        if (queue.entries[i].number < queue.entries[pick].number) begin
+          pick = i;
+        end
+      end
+    end
+    symbol = queue.entries[pick];
+    queue.entries.delete(pick);
+    return symbol;
+  endfunction
+
+  function automatic void check_start_order(int n, group_symbol symbol);
+    if (symbol.number <= last_number[symbol.beam][symbol.group]) begin
+      fail($sformatf("output %0d: %s started after symbol %0d of its beam and group, out of symbol-start order", n,
+                     tag_text(symbol.beam, symbol.group, symbol.number), last_number[symbol.beam][symbol.group]));
+    end
+    last_number[symbol.beam][symbol.group] = symbol.number;
+  endfunction
+
   function automatic void check_beat(int n, logic [127:0] data, logic last, logic [7:0] user);
     group_symbol symbol;
     int          beam;
@@ -525,8 +715,14 @@ module hunan_pce_extra_tb;
       if (model.expected[beam][group].size() == 0) begin
         fail($sformatf("output %0d: unexpected group symbol of beam %0d group %0d", n, beam, group));
       end
-      open_symbol[n] = model.expected[beam][group].take();
+      if (match_content) begin
+        open_symbol[n] = take_matching(beam, group, data);
+        check_start_order(n, open_symbol[n]);
+      end else begin
+        open_symbol[n] = model.expected[beam][group].take();
+      end
       open_beat[n] = 0;
+      started[beam][group]++;
       if (beam == order_beam) begin
         check_order(n, beam, group, open_symbol[n].number);
       end
@@ -1059,6 +1255,11 @@ module hunan_pce_extra_tb;
       open_symbol[n] = null;
       held_valid[n] = 1'b0;
     end
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        last_number[b][g] = -1;
+      end
+    end
   endfunction
 
   // rst_core_n falls while every lane has beats in its pipeline. After the
@@ -1151,6 +1352,566 @@ module hunan_pce_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Delivery checks of the context, live start, guard and restart tests
+  // --------------------------------------------------------------------------
+
+  function automatic bit input_idle();
+    return queued_beats() == 0 && !packet_open && !s_axis_tvalid;
+  endfunction
+
+  function automatic bit all_delivered();
+    return model.expected_count() == 0 && open_symbol[0] == null && open_symbol[1] == null &&
+           open_symbol[2] == null && open_symbol[3] == null;
+  endfunction
+
+  function automatic string missing_text();
+    group_symbol symbol;
+    string       text;
+    int          count;
+
+    count = 0;
+    text = "";
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        for (int i = 0; i < model.expected[b][g].size(); i++) begin
+          symbol = model.expected[b][g].entries[i];
+          count++;
+          if (count <= 4) begin
+            text = {text, $sformatf(", %s (window from index %0d)", tag_text(b, g, symbol.number),
+                                    16'(symbol.start))};
+          end
+        end
+      end
+    end
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      if (open_symbol[n] != null) begin
+        text = {text, $sformatf(", output %0d stopped after beat %0d of %s", n, open_beat[n],
+                                tag_text(open_symbol[n].beam, open_symbol[n].group, open_symbol[n].number))};
+      end
+    end
+    return $sformatf("%0d group symbols not delivered %0d cycles after the last output beat%s", count,
+                     MISSING_LIMIT, text);
+  endfunction
+
+  // A group symbol that never comes fails by name once the input is idle
+  task automatic wait_delivered();
+    while (!input_idle() || !all_delivered()) begin
+      if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+        fail(missing_text());
+      end
+      @(step_done);
+    end
+  endtask
+
+  task automatic wait_started(int beam, int group, int count);
+    while (started[beam][group] < count) begin
+      if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+        fail($sformatf("beam %0d group %0d has %0d of %0d group symbols started, and %s", beam, group,
+                       started[beam][group], count, missing_text()));
+      end
+      @(step_done);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: context taken when the window is complete
+  // --------------------------------------------------------------------------
+
+  // Start S binds three groups at offset 0, and the slot start at S+1,096
+  // makes their set the shadow again. Groups 1 and 2 wait for the buffer
+  // while group 0 is read.
+  function automatic void push_complete_windows(int beam);
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      push_context(beam, g, 1'b1, STEP_OFFSET[0], STEP_FREQ[0], STEP_PHASE[0]);
+    end
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      push_context(beam, g, 1'b0, 0, 0, 0);
+    end
+    push_samples(beam, SYMBOL_BEATS - 1);
+    push_start(beam, 1'b1);
+  endfunction
+
+  // Groups 1 and 2 are rewritten while they wait, well after their windows
+  // were complete. late_enable selects a disable or a move to LATE_OFFSET
+  // with LATE_FREQ and LATE_PHASE.
+  task automatic context_late_write(int beam, bit late_enable);
+    push_complete_windows(beam);
+
+    // Late writes once group 0 is out
+    wait_started(beam, 0, 1);
+    for (int g = 1; g < NUM_GROUPS; g++) begin
+      push_context(beam, g, late_enable, LATE_OFFSET, LATE_FREQ, LATE_PHASE);
+    end
+
+    // To S+2,899
+    push_samples(beam, 450);
+    wait_delivered();
+    $display("beam %0d: groups 1 and 2 %s after their windows were complete, %0d group symbols so far", beam,
+             late_enable ? "moved and retuned" : "disabled", delivered);
+  endtask
+
+  task automatic test_context_complete();
+    watchdog_cycles = 60000;
+    match_content = 1'b1;
+    startup();
+    context_late_write(0, 1'b0);
+    context_late_write(NUM_BEAMS - 1, 1'b1);
+    finish_test(2 * NUM_GROUPS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: rewrites of a set whose windows are complete
+  // --------------------------------------------------------------------------
+
+  task automatic wait_input_idle();
+    while (!input_idle()) begin
+      @(step_done);
+    end
+  endtask
+
+  function automatic void push_step(int beam, int group, int step, bit enable);
+    push_context(beam, group, enable, STEP_OFFSET[step], STEP_FREQ[step], STEP_PHASE[step]);
+  endfunction
+
+  // Waits until the input has taken the writes. The model holds a group
+  // symbol from the completion of its window to its first output beat, and
+  // no group of a beam is granted before the group ahead of it has been
+  // read, so an entry here means that the group symbol was still waiting.
+  task automatic check_waiting(int beam, int group, string when);
+    wait_input_idle();
+    if (model.expected[beam][group].size() != 1) begin
+      fail($sformatf("beam %0d group %0d has %0d decided group symbols waiting %s, expected 1", beam, group,
+                     model.expected[beam][group].size(), when));
+    end
+  endtask
+
+  // Groups 1 and 2 of start S wait with step 0 while group 0 is read, and
+  // take three writes each. With released at 0 every write comes while both
+  // wait. With released at 1 the first comes while both wait, the second
+  // after group 1 is out, and the third after group 2 is out too. Slot
+  // start T = S+2,192 then binds the rewritten set, with a symbol start at
+  // T+1,096, and their group symbols take the last write of each group.
+  task automatic context_rewrite(int beam, bit released);
+    push_complete_windows(beam);
+    wait_started(beam, 0, 1);
+
+    // First writes, both groups waiting
+    push_step(beam, 1, 1, 1'b1);
+    push_step(beam, 2, 1, 1'b0);
+    check_waiting(beam, 1, "after its first rewrite");
+    check_waiting(beam, 2, "after its first rewrite");
+
+    // Second and third writes
+    if (!released) begin
+      push_step(beam, 1, 2, 1'b1);
+      push_step(beam, 2, 2, 1'b1);
+      push_step(beam, 1, 3, 1'b0);
+      push_step(beam, 2, 3, 1'b1);
+      check_waiting(beam, 1, "after its last rewrite");
+      check_waiting(beam, 2, "after its last rewrite");
+    end else begin
+      wait_started(beam, 1, 1);
+      push_step(beam, 1, 2, 1'b1);
+      push_step(beam, 2, 2, 1'b1);
+      check_waiting(beam, 2, "after its second rewrite");
+      wait_started(beam, 2, 1);
+      push_step(beam, 1, 3, 1'b1);
+      push_step(beam, 2, 3, 1'b1);
+    end
+
+    // Two starts on the rewritten set
+    push_samples(beam, SYMBOL_BEATS - 1);
+    push_start(beam, 1'b1);
+    push_samples(beam, SYMBOL_BEATS - 1);
+    push_start(beam, 1'b0);
+    push_samples(beam, (STEP_OFFSET[3] + WINDOW_LEN) / 4 + TAIL_BEATS);
+
+    wait_delivered();
+    $display("beam %0d: groups 1 and 2 rewritten three times %s, %0d group symbols so far", beam,
+             released ? "across their grants" : "while waiting", delivered);
+  endtask
+
+  task automatic test_context_rewrite();
+    watchdog_cycles = 100000;
+    match_content = 1'b1;
+    startup();
+    context_rewrite(0, 1'b0);
+    context_rewrite(NUM_BEAMS - 1, 1'b1);
+
+    // Seven group symbols of beam 0 and nine of the last beam
+    finish_test(16);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: context writes before the window is complete
+  // --------------------------------------------------------------------------
+
+  // Samples that the window of start_index at the smaller offset still
+  // needs, once the input has taken the writes
+  task automatic check_margin(int beam, int start_index, int offset_before, int offset_after, string what);
+    longint left;
+
+    wait_input_idle();
+    left = longint'(start_index + (offset_before < offset_after ? offset_before : offset_after) + WINDOW_LEN) -
+           model.sample_count[beam];
+    if (left < EARLY_MARGIN) begin
+      fail($sformatf("beam %0d: %s taken %0d samples before the window's last sample, the test needs %0d", beam,
+                     what, left, EARLY_MARGIN));
+    end
+  endtask
+
+  // Start S binds groups at offsets 400, 460 and 512, and slot start
+  // S+100 makes their set the shadow. The writes that follow at S+104 move
+  // group 0 to 600 and then to 100, group 1 to 500, and disable group 2,
+  // each with a new frequency word and phase. The input then stops at
+  // S+1,140, past the window of group 0. Once group 0 is out, a write to it
+  // must change nothing, and one to group 1 that moves it to 512 must apply.
+  task automatic context_early(int beam);
+    int start_index;
+    int freq [2];
+    int phase [2];
+
+    start_index = 4 * CP_BEATS;
+    if (model.sample_count[beam] != 0) begin
+      fail($sformatf("beam %0d has taken samples before its early-write run", beam));
+    end
+
+    push_context(beam, 0, 1'b1, 400, FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(beam, 1, 1'b1, 460, -FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(beam, 2, 1'b1, 512, FREQ_50KHZ / 3, int'(rng.word() >> 8));
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      push_context(beam, g, 1'b0, 0, 0, 0);
+    end
+    push_samples(beam, EARLY_BEATS);
+    push_start(beam, 1'b1);
+
+    // Writes well before every window is complete
+    for (int i = 0; i < 2; i++) begin
+      freq[i] = rng.range(-2 * FREQ_50KHZ, 2 * FREQ_50KHZ);
+      phase[i] = int'(rng.word() >> 8);
+    end
+    push_context(beam, 0, 1'b1, 600, freq[0], phase[0]);
+    push_context(beam, 0, 1'b1, 100, freq[1], phase[1]);
+    push_context(beam, 1, 1'b1, 500, 3 * FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(beam, 2, 1'b0, 512, 0, 0);
+    check_margin(beam, start_index, 100, 600, "group 0 writes");
+    check_margin(beam, start_index, 460, 500, "group 1 write");
+    check_margin(beam, start_index, 512, 512, "group 2 disable");
+
+    // To S+1,140, then a late write to group 0 and an early one to group 1
+    push_samples(beam, (start_index + 1140 - model.sample_count[beam]) / 4);
+    wait_started(beam, 0, 1);
+    push_context(beam, 0, 1'b1, 0, -3 * FREQ_50KHZ, 0);
+    push_context(beam, 1, 1'b1, 512, -2 * FREQ_50KHZ, int'(rng.word() >> 8));
+    check_margin(beam, start_index, 500, 512, "second group 1 write");
+    if (model.expected[beam][1].size() != 0 || started[beam][1] != 0) begin
+      fail($sformatf("beam %0d group 1 was decided before its second write", beam));
+    end
+
+    push_samples(beam, (start_index + 512 + WINDOW_LEN - model.sample_count[beam]) / 4 + TAIL_BEATS);
+    wait_delivered();
+    $display("beam %0d: groups rewritten before their windows were complete, %0d group symbols so far", beam,
+             delivered);
+  endtask
+
+  task automatic test_context_early();
+    watchdog_cycles = 60000;
+    match_content = 1'b1;
+    startup();
+    context_early(0);
+    context_early(NUM_BEAMS - 1);
+    finish_test(4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: live symbol starts
+  // --------------------------------------------------------------------------
+
+  // Start A keeps group 0 pending on offset 1,023, and start A+4 has only
+  // group 2 at offset 0, which is out before the next starts. The three
+  // starts at A+1,212, A+1,228 and A+1,244 then find one to three live ones.
+  task automatic test_live_starts();
+    watchdog_cycles = 60000;
+    match_content = 1'b1;
+    startup();
+
+    push_context(0, 0, 1'b1, 1023, FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(0, 1, 1'b0, 0, 0, 0);
+    push_context(0, 2, 1'b0, 0, 0, 0);
+    push_samples(0, CP_BEATS);
+    push_start(0, 1'b1);
+
+    push_context(0, 0, 1'b0, 0, 0, 0);
+    push_context(0, 1, 1'b0, 0, 0, 0);
+    push_context(0, 2, 1'b1, 0, -FREQ_50KHZ, int'(rng.word() >> 8));
+    push_start(0, 1'b1);
+
+    // To A+1,199, then start A+4 ends
+    push_samples(0, 298);
+    wait_started(0, 2, 1);
+
+    // Three starts 16 samples apart, then to A+3,399
+    for (int s = 0; s < 3; s++) begin
+      push_samples(0, 3);
+      push_start(0, 1'b0);
+    end
+    push_samples(0, 538);
+
+    wait_delivered();
+    check_dropped(0);
+    finish_test(5);
+  endtask
+
+  // Start B keeps group 0 pending on offset 1,023. A slot start onto a set
+  // with no group enabled, a slot start back and two symbol starts follow,
+  // SLOT_GAP beats apart. The last finds three live starts.
+  task automatic test_live_starts_slots();
+    watchdog_cycles = 60000;
+    match_content = 1'b1;
+    startup();
+
+    push_context(0, 0, 1'b1, 1023, FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(0, 1, 1'b0, 0, 0, 0);
+    push_context(0, 2, 1'b0, 0, 0, 0);
+    push_samples(0, CP_BEATS);
+    push_start(0, 1'b1);
+
+    // Set with no group enabled
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      push_context(0, g, 1'b0, 0, 0, 0);
+    end
+    push_samples(0, SLOT_GAP - 1);
+    push_start(0, 1'b1);
+
+    // Back to the first set, then two symbol starts
+    push_samples(0, SLOT_GAP - 1);
+    push_start(0, 1'b1);
+    for (int s = 0; s < 2; s++) begin
+      push_samples(0, SLOT_GAP - 1);
+      push_start(0, 1'b0);
+    end
+
+    // To B+3,399
+    push_samples(0, 549);
+
+    wait_delivered();
+    check_dropped(0);
+    finish_test(4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: guard of a newer window
+  // --------------------------------------------------------------------------
+
+  // Start A+4 has group 0 at offset 12, so its window begins before the
+  // windows of start A (group 0 at 612, group 1 at 196). Every output is
+  // stalled until the input has been held for HELD_CYCLES.
+  task automatic test_guard_newer();
+    int held;
+
+    watchdog_cycles = 60000;
+    match_content = 1'b1;
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_LOW;
+      m_tready[n] = 1'b0;
+    end
+    startup();
+
+    push_context(0, 0, 1'b1, 612, FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(0, 1, 1'b1, 196, -FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(0, 2, 1'b0, 0, 0, 0);
+    push_samples(0, CP_BEATS);
+    push_start(0, 1'b1);
+
+    push_context(0, 0, 1'b1, 12, FREQ_50KHZ / 2, int'(rng.word() >> 8));
+    push_context(0, 1, 1'b0, 0, 0, 0);
+    push_context(0, 2, 1'b0, 0, 0, 0);
+    push_start(0, 1'b1);
+
+    // To A+3,015, as fast as the input takes it
+    push_samples(0, 752);
+
+    held = 0;
+    while (held < HELD_CYCLES && !input_idle()) begin
+      @(step_done);
+      if (s_axis_tvalid && s_axis_tready === 1'b0) begin
+        held++;
+      end else begin
+        held = 0;
+      end
+    end
+    $display("input held for %0d cycles at cycle %0d, outputs ready from now", held, cycle);
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_ALWAYS;
+    end
+
+    wait_delivered();
+    finish_test(3);
+  endtask
+
+  // Start A has group 0 at offset 1,023 and start A+4 at offset 0, every
+  // output ready. The window of A+4 waits for that of A, which ends 2,043
+  // samples after it.
+  task automatic test_guard_newer_ready();
+    watchdog_cycles = 60000;
+    match_content = 1'b1;
+    startup();
+
+    push_context(0, 0, 1'b1, 1023, FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(0, 1, 1'b0, 0, 0, 0);
+    push_context(0, 2, 1'b0, 0, 0, 0);
+    push_samples(0, CP_BEATS);
+    push_start(0, 1'b1);
+
+    push_context(0, 0, 1'b1, 0, -FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(0, 1, 1'b0, 0, 0, 0);
+    push_context(0, 2, 1'b0, 0, 0, 0);
+    push_start(0, 1'b1);
+
+    // To A+3,399
+    push_samples(0, 848);
+
+    wait_delivered();
+    finish_test(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: divider restart during a reset
+  // --------------------------------------------------------------------------
+
+  // One symbol with every group enabled
+  function automatic void push_symbol(int beam);
+    int last_offset;
+
+    last_offset = 0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      plan_offset[beam][g] = rng.range(0, 512);
+      if (plan_offset[beam][g] > last_offset) begin
+        last_offset = plan_offset[beam][g];
+      end
+    end
+    push_plan(beam);
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+    push_samples(beam, (last_offset + WINDOW_LEN) / 4 + TAIL_BEATS);
+  endfunction
+
+  function automatic void push_two_beams();
+    int first;
+
+    first = rng.range(0, NUM_BEAMS - 1);
+    push_symbol(first);
+    push_symbol((first + rng.range(1, NUM_BEAMS - 1)) % NUM_BEAMS);
+  endfunction
+
+  // The reset falls late cycles before the edge E0 that samples the sync
+  // pulse, placed so that E0 leaves the divider count at count and the
+  // restart moves the phase. The bench counts its divided clock edges from
+  // the new E0.
+  task automatic restart_in_reset(bit core, bit d2, bit d4, int count, int late, string name);
+    longint pulse_edge;
+    longint released;
+    int     delivered_before;
+
+    // Traffic that the reset cuts
+    push_two_beams();
+    wait_cycles(rng.range(200, 3000));
+    while ((core_edges + late + 1 - sync_edge) % 4 != count) begin
+      @(step_done);
+    end
+    pulse_edge = core_edges + late + 1;
+    $display("%s asserted at cycle %0d, sync pulse at edge %0d, %0d cycles later, divider count %0d", name, cycle,
+             pulse_edge, late, count);
+    rst_core_n = !core;
+    rst_d2_n = !d2;
+    rst_d4_n = !d4;
+
+    wait_cycles(late);
+    sync_in = 1'b1;
+    sync_edge = -1;
+    @(step_done);
+    sync_in = 1'b0;
+    if (sync_edge != pulse_edge) begin
+      fail($sformatf("sync pulse sampled at edge %0d, expected %0d", sync_edge, pulse_edge));
+    end
+
+    // Both divided clocks low after E3 and high after E4
+    wait_cycles(3);
+    if (pce_clocks_probe_pkg::d2_level !== 1'b0 || pce_clocks_probe_pkg::d4_level !== 1'b0) begin
+      fail($sformatf("clk_d2 %b and clk_d4 %b after E3 of a restart in a reset of %s", pce_clocks_probe_pkg::d2_level,
+                     pce_clocks_probe_pkg::d4_level, name));
+    end
+    @(step_done);
+    if (pce_clocks_probe_pkg::d2_level !== 1'b1 || pce_clocks_probe_pkg::d4_level !== 1'b1) begin
+      fail($sformatf("clk_d2 %b and clk_d4 %b after E4 of a restart in a reset of %s", pce_clocks_probe_pkg::d2_level,
+                     pce_clocks_probe_pkg::d4_level, name));
+    end
+
+    // Release RESET_HOLD cycles after the pulse
+    wait_cycles(RESET_HOLD - 5);
+    if (s_axis_tready !== 1'b0) begin
+      fail($sformatf("s_axis_tready is not 0 in a reset of %s", name));
+    end
+    drop_traffic();
+    rst_core_n = 1'b1;
+    rst_d2_n = 1'b1;
+    rst_d4_n = 1'b1;
+    released = cycle;
+    while (s_axis_tready !== 1'b1) begin
+      if (cycle - released > RISE_LIMIT) begin
+        fail($sformatf("s_axis_tready did not rise within %0d clk_core cycles of the release of %s", RISE_LIMIT,
+                       name));
+      end
+      @(step_done);
+    end
+
+    // Traffic after the release, checked in full
+    delivered_before = delivered;
+    push_two_beams();
+    wait_delivered();
+    wait_cycles(QUIET_CYCLES);
+    if (delivered - delivered_before != 2 * NUM_GROUPS) begin
+      fail($sformatf("%0d group symbols delivered after the release of %s, expected %0d",
+                     delivered - delivered_before, name, 2 * NUM_GROUPS));
+    end
+  endtask
+
+  // Every reset input alone and all three, every phase-moving count and
+  // every delay from the reset to the pulse
+  task automatic test_restart_reset();
+    int rounds;
+
+    watchdog_cycles = 1000000;
+    match_content = 1'b1;
+    startup();
+
+    // Counted after time 0, once the probe's initial block has run
+    if (pce_clocks_probe_pkg::clocks_bound != 1) begin
+      fail($sformatf("divided clock probe not bound, %0d bound in pce_clocks, expected 1",
+                     pce_clocks_probe_pkg::clocks_bound));
+    end
+
+    rounds = 0;
+    for (int count = 1; count <= 3; count++) begin
+      for (int late = SYNC_LATE_MIN; late <= SYNC_LATE_MAX; late++) begin
+        restart_in_reset(1'b1, 1'b0, 1'b0, count, late, "rst_core_n");
+        restart_in_reset(1'b0, 1'b1, 1'b0, count, late, "rst_d2_n");
+        restart_in_reset(1'b0, 1'b0, 1'b1, count, late, "rst_d4_n");
+        restart_in_reset(1'b1, 1'b1, 1'b1, count, late, "all three resets");
+        rounds += 4;
+      end
+      $display("restarts from divider count %0d in every reset, %0d rounds, %0d group symbols, cycle %0d", count,
+               rounds, delivered, cycle);
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -1197,8 +1958,13 @@ module hunan_pce_extra_tb;
     pt_previous = '0;
     pt_check_on = 1'b0;
     tvalid_check_on = 1'b0;
+    match_content = 1'b0;
     for (int b = 0; b < NUM_BEAMS; b++) begin
       items[b] = new();
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        last_number[b][g] = -1;
+        started[b][g] = 0;
+      end
     end
     for (int n = 0; n < NUM_OUTPUTS; n++) begin
       ready_mode[n] = READY_ALWAYS;
@@ -1238,6 +2004,14 @@ module hunan_pce_extra_tb;
       "spacing":  test_spacing();
       "scan":     test_scan();
       "pipeline": test_pipeline();
+      "context_complete":  test_context_complete();
+      "live_starts":       test_live_starts();
+      "live_starts_slots": test_live_starts_slots();
+      "guard_newer":       test_guard_newer();
+      "guard_newer_ready": test_guard_newer_ready();
+      "restart_reset":     test_restart_reset();
+      "context_rewrite":   test_context_rewrite();
+      "context_early":     test_context_early();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
   end
