@@ -32,11 +32,16 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The macros have only a typical view, so they take a wider derate.
+# The macros have only a typical view, so they take a wider derate, on
+# their delays and on their setup and hold times alike.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
 
 # ----------------------------------------------------------------------------
 # Port drive and load
