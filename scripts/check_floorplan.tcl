@@ -604,8 +604,11 @@ proc check_chains {block} {
       set ends 0
       foreach iterm $inputs {
         set gate [$iterm getInst]
+        if {![string match AND2* [[$gate getMaster] getName]]} {
+          continue
+        }
         set output [[$gate findITerm Y] getNet]
-        if {![string match AND2* [[$gate getMaster] getName]] || $output eq "NULL"} {
+        if {$output eq "NULL"} {
           continue
         }
         set other [[$gate findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]] getNet]
