@@ -241,8 +241,8 @@ CI_DIR := $(BUILD)/ci
 ci:
 	@passed=0; \
 	for design in $(DESIGNS); do \
-	  steps="ci-function ci-pipeline ci-layout ci-floorplan ci-equivalence ci-early"; \
-	  case " $(ECO_DESIGNS) " in *" $$design "*) steps="ci-function ci-pipeline";; esac; \
+	  steps="ci-function ci-probes ci-layout ci-floorplan ci-equivalence ci-early"; \
+	  case " $(ECO_DESIGNS) " in *" $$design "*) steps="ci-function ci-probes";; esac; \
 	  for step in $$steps; do \
 	    if $(MAKE) --no-print-directory DESIGN=$$design $$step; then \
 	      passed=$$((passed + 1)); \
@@ -253,12 +253,12 @@ ci:
 	done; \
 	echo "$$passed passed, 0 failed"
 
-.PHONY: ci-function ci-pipeline ci-layout ci-floorplan ci-equivalence ci-early
+.PHONY: ci-function ci-probes ci-layout ci-floorplan ci-equivalence ci-early
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-ci-pipeline:
-	$(MAKE) --no-print-directory bench-pipeline CHECK_DIR=$(CI_DIR)
+ci-probes:
+	$(MAKE) --no-print-directory bench-probes CHECK_DIR=$(CI_DIR)
 
 ci-layout:
 	$(MAKE) detail-place layout-gates
@@ -333,18 +333,29 @@ check-scan: $(MODEL_DIR)/models.f
 	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan/shift.log || \
 	  { echo "scan shift: no pass line in $(CHECK_DIR)/scan/shift.log"; exit 1; }
 
-# Lane pipelines after a reset with beats in flight. No port shows their
-# valid bits, so a probe bound into every lane checks them at each reset
-# edge (run r24). The sign-off command's mutants run a flat netlist, where
-# the probe binds to nothing, so the run stands here.
-.PHONY: bench-pipeline
-bench-pipeline:
+# Tests of the extra bench that need the design's hierarchy, so they stand
+# here and not in the sign-off command's extra benches, whose mutants run a
+# flat netlist. pipeline binds a probe into every lane to check that its
+# valid bits drain before a reset ends, which no port shows (run r24).
+# restart_reset restarts the dividers during each reset and reads the
+# divided clocks at their roots, and its probes repeat the assertions on
+# the freed pointer of each write queue and the published pointer of each
+# lane, which the zero-delay run shows only there (run r26).
+PROBE_TESTS := pipeline restart_reset
+
+.PHONY: bench-probes check-probes
+bench-probes:
 	@mkdir -p $(CHECK_DIR)
-	$(SIM_TIMEOUT) $(call simulate,hunan_pce_extra_tb,--timescale 1ns/1ps $(addprefix -D,$(RTL_DEFINES)) \
-	  $(sort $(wildcard sim/*.sv)) $(RTL) model/pce_model_pkg.sv tests/hunan_pce_extra_tb.sv \
-	  --seed 1 +test=pipeline) 2>&1 | tee $(CHECK_DIR)/pipeline.log
-	@grep -q '^BENCH PASS' $(CHECK_DIR)/pipeline.log || \
-	  { echo "bench-pipeline: no pass line in $(CHECK_DIR)/pipeline.log"; exit 1; }
+	@set -o pipefail; for test in $(PROBE_TESTS); do \
+	  $(SIM_TIMEOUT) $(call simulate,hunan_pce_extra_tb,--timescale 1ns/1ps $(addprefix -D,$(RTL_DEFINES)) \
+	    $(sort $(wildcard sim/*.sv)) $(RTL) model/pce_model_pkg.sv tests/hunan_pce_extra_tb.sv \
+	    --seed 1 +test=$$test) 2>&1 | tee $(CHECK_DIR)/$$test.log || \
+	    { echo "bench-probes: $$test failed, see $(CHECK_DIR)/$$test.log"; exit 1; }; \
+	  grep -q '^BENCH PASS' $(CHECK_DIR)/$$test.log || \
+	    { echo "bench-probes: no pass line in $(CHECK_DIR)/$$test.log"; exit 1; }; \
+	done
+
+check-probes: bench-probes
 
 # Four-state run through reset and sync, in both orders
 RESET_ORDERS := release_first sync_in_reset
@@ -449,7 +460,7 @@ FINAL_DEF     ?= $(PNR_DIR)/final.def
 
 # Each project check runs on the final layout, and its result is judged
 # against signoff/pending under the check's name.
-SIGNOFF_CHECKS := floorplan flavors exceptions clocks scan reset-sync views
+SIGNOFF_CHECKS := floorplan flavors exceptions clocks scan reset-sync views probes
 FINAL_CHECKS   := CHECK_NETLIST=$(FINAL_NETLIST) CHECK_LAYOUT=$(FINAL_DEF) CHECK_WIRES=extracted \
                   CHECK_PLACED_DEF=$(FINAL_DEF)
 

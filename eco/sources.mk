@@ -63,7 +63,7 @@ eco-sources: $(ECO_SOURCES)
 # The stamps of synthesis and of the equivalence jobs hash the copy, and
 # the sign-off command reads it through the design file
 $(SYNTH_DIR)/inputs.sha $(EQ_DIR)/synth.sha $(EQ_DIR)/layout.sha $(EQ_DIR)/final.sha: $(ECO_SOURCES)
-bench bench-pipeline ci-function signoff-design: $(ECO_SOURCES)
+bench bench-probes ci-function signoff-design: $(ECO_SOURCES)
 
 clean::
 	rm -rf $(ECO_SOURCE_DIR) $(ECO_SOURCE_DIR).new $(ECO_SOURCE_STAMP)
