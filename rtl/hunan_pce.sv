@@ -233,7 +233,7 @@ module hunan_pce
   logic [2*NUM_BEAMS*NUM_GROUPS*OFFSET_W-1:0] group_offset;
   logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze;
   logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_set;
-  logic [NUM_BEAMS*NUM_GROUPS-1:0]            holder_valid;
+  logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_hold;
 
   pce_context u_context (
     .clk          (core_clk),
@@ -252,7 +252,7 @@ module hunan_pce
     .rd_data      (ctx_data),
     .freeze       (freeze),
     .freeze_set   (freeze_set),
-    .holder_valid (holder_valid),
+    .freeze_hold  (freeze_hold),
     .group_enable (group_enable),
     .group_offset (group_offset)
   );
@@ -289,7 +289,7 @@ module hunan_pce
     .group_offset    (group_offset),
     .freeze          (freeze),
     .freeze_set      (freeze_set),
-    .holder_valid    (holder_valid),
+    .freeze_hold     (freeze_hold),
     .guard_hold      (guard_hold),
     .lane_free       (lane_free),
     .lane_cur_valid  (lane_cur_valid),

@@ -27,7 +27,7 @@ module pce_context
   // Scheduler view
   input  logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze,
   input  logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_set,
-  output logic [NUM_BEAMS*NUM_GROUPS-1:0]            holder_valid,
+  output logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_hold,
   output logic [2*NUM_BEAMS*NUM_GROUPS-1:0]          group_enable,
   output logic [2*NUM_BEAMS*NUM_GROUPS*OFFSET_W-1:0] group_offset
 );
@@ -82,7 +82,10 @@ module pce_context
   // it. A write goes to the other copy and makes it current, unless the other
   // copy is held, so a write never changes a held copy. The scheduler freezes
   // one group symbol per beam and group at a time, so both copies of a word
-  // are never held at once.
+  // are never held at once. A write in place changes the current copy at the
+  // edge that also loads the enable and offset, so a tracker of that beam and
+  // group does not freeze in the cycle after it either, when it would still
+  // hold the enable and offset from before the write.
   logic                   ram_ce;
   logic                   ram_we;
   logic [CTX_ADDR_W-1:0]  ram_addr;
@@ -92,7 +95,9 @@ module pce_context
   logic [WORDS-1:0]       current_copy;
   logic                   flip_valid;
   logic [5:0]             flip_word;
+  logic [PAIRS-1:0]       holder_valid;
   logic [PAIRS-1:0]       holder_set;
+  logic                   write_landed;
   logic [PAIRS-1:0]       holder_copy;
   logic                   write_copy;
   logic                   write_flip;
@@ -134,22 +139,28 @@ module pce_context
     assign cfg_pair_hit[p]  = cfg_word_address[4:0] == ADDRESS;
     assign read_pair_hit[p] = read_word[4:0] == ADDRESS;
     assign flip_pair_hit[p] = flip_valid && (flip_word[4:0] == ADDRESS);
+    assign freeze_hold[p]   = holder_valid[p] || (write_landed && (flip_word[4:0] == ADDRESS));
 
   end
 
-  // Target of a write, decided when it is captured. The old copy is held by
-  // a group symbol, or by one that freezes in this cycle on the copy that
-  // the last write replaced.
+  // Target of a write, decided when it is captured. A restart can capture
+  // one command in consecutive cycles, so a write still in flight to the
+  // same word counts as done. The old copy is held by a group symbol, or by
+  // one that freezes in this cycle on the copy that was current before.
   logic cfg_current;
+  logic cfg_effective;
+  logic cfg_previous;
   logic old_held;
   logic read_current;
 
-  assign cfg_current = (cfg_word_hit & current_copy) != '0;
-  assign old_held    = ((cfg_pair_hit & holder_valid & ~(holder_set ^ {PAIRS{cfg_set}}) &
-                         (holder_copy ^ {PAIRS{cfg_current}})) != '0) ||
-                       (((cfg_pair_hit & freeze & ~(freeze_set ^ {PAIRS{cfg_set}})) != '0) &&
-                        flip_valid && (flip_word == cfg_word_address));
-  assign write_copy  = old_held ? cfg_current : !cfg_current;
+  assign cfg_current   = (cfg_word_hit & current_copy) != '0;
+  assign cfg_effective = cfg_current ^ (ram_we && write_flip && (ram_addr[5:0] == cfg_word_address));
+  assign cfg_previous  = cfg_current ^ (flip_valid && (flip_word == cfg_word_address));
+  assign old_held      = ((cfg_pair_hit & holder_valid & ~(holder_set ^ {PAIRS{cfg_set}}) &
+                           (holder_copy ^ {PAIRS{cfg_effective}})) != '0) ||
+                         (((cfg_pair_hit & freeze & ~(freeze_set ^ {PAIRS{cfg_set}})) != '0) &&
+                          (cfg_previous != cfg_effective));
+  assign write_copy    = old_held ? cfg_effective : !cfg_effective;
 
   // Copy read by a lane
   assign read_current = (read_word_hit & current_copy) != '0;
@@ -186,9 +197,11 @@ module pce_context
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      flip_valid <= 1'b0;
+      flip_valid   <= 1'b0;
+      write_landed <= 1'b0;
     end else begin
-      flip_valid <= ram_we && write_flip;
+      flip_valid   <= ram_we && write_flip;
+      write_landed <= ram_we;
     end
   end
 

@@ -22,7 +22,7 @@ module pce_scheduler
   input  logic [2*NUM_BEAMS*NUM_GROUPS*OFFSET_W-1:0]  group_offset,
   output logic [NUM_BEAMS*NUM_GROUPS-1:0]             freeze,
   output logic [NUM_BEAMS*NUM_GROUPS-1:0]             freeze_set,
-  input  logic [NUM_BEAMS*NUM_GROUPS-1:0]             holder_valid,
+  input  logic [NUM_BEAMS*NUM_GROUPS-1:0]             freeze_hold,
 
   // Lanes
   input  logic [NUM_LANES-1:0]                        lane_free,
@@ -174,8 +174,9 @@ module pce_scheduler
   // It decides the group symbol once the window is complete: a disabled group
   // skips the record, and an enabled one is frozen until granted, so the
   // grant carries the enable and offset of that cycle. The context macro
-  // keeps the frequency word and phase of the same cycle for it, and a
-  // tracker does not freeze while its last group symbol still holds a copy.
+  // keeps the frequency word and phase of the same cycle for it, and holds a
+  // tracker back from freezing while its last group symbol still holds a
+  // copy.
   for (genvar p = 0; p < PAIRS; p++) begin : g_tracker
 
     localparam int B = p / NUM_GROUPS;
@@ -222,7 +223,7 @@ module pce_scheduler
     // Window state
     assign distance   = write_index[B] - tracker_first[p];
     assign complete   = tracker_current[p] && tracker_open[p] && reached(distance, INDEX_W'(WINDOW_LEN));
-    assign ready_next = complete && tracker_enabled[p] && !taken[p] && (ready[p] || !holder_valid[p]);
+    assign ready_next = complete && tracker_enabled[p] && !taken[p] && (ready[p] || !freeze_hold[p]);
     assign skip       = complete && !tracker_enabled[p];
     assign advance[p] = skip || taken[p];
     assign freeze[p]  = ready_next && !ready[p];
