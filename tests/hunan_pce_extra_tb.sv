@@ -416,6 +416,10 @@ module hunan_pce_extra_tb;
   bit     d2_edge;
   bit     d4_edge;
 
+  // A later pulse that moves the phase, with the count that its E0 leaves
+  longint restart_edge;
+  int     restart_count;
+
   // Port values before the design moves at this edge
   logic         pre_tready;
   logic [127:0] pre_tdata [NUM_OUTPUTS];
@@ -432,11 +436,29 @@ module hunan_pce_extra_tb;
       pre_tlast[n] = m_tlast[n];
       pre_tuser[n] = m_tuser[n];
     end
+    if (sync_edge >= 0 && restart_edge < 0 && sync_in === 1'b1 && core_edges >= sync_edge + 4 &&
+        (core_edges - sync_edge) % 4 != 0) begin
+      restart_edge = core_edges;
+      restart_count = int'((core_edges - sync_edge) % 4);
+    end
     if (sync_edge < 0 && sync_in === 1'b1) begin
       sync_edge = core_edges;
     end
-    d2_edge = sync_edge >= 0 && core_edges >= sync_edge + 4 && (core_edges - sync_edge) % 2 == 0;
-    d4_edge = sync_edge >= 0 && core_edges >= sync_edge + 4 && (core_edges - sync_edge) % 4 == 0;
+    if (restart_edge >= 0 && core_edges == restart_edge + 4) begin
+      sync_edge = restart_edge;
+      restart_edge = -1;
+    end
+
+    // From E0 to E3 of a restart in traffic the count waits at 3, so clk_d2
+    // rises only where it steps to 2, at E0 or E1, and clk_d4 not at all
+    if (restart_edge >= 0) begin
+      d2_edge = (core_edges == restart_edge && restart_count == 2) ||
+                (core_edges == restart_edge + 1 && restart_count == 1);
+      d4_edge = 1'b0;
+    end else begin
+      d2_edge = sync_edge >= 0 && core_edges >= sync_edge + 4 && (core_edges - sync_edge) % 2 == 0;
+      d4_edge = sync_edge >= 0 && core_edges >= sync_edge + 4 && (core_edges - sync_edge) % 4 == 0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -479,6 +501,7 @@ module hunan_pce_extra_tb;
   int        last_beam;
   longint    beats_in;
   longint    input_stall_edges;
+  longint    command_edge;
 
   pce_model  model;
 
@@ -570,6 +593,9 @@ module hunan_pce_extra_tb;
     if (s_axis_tvalid && pre_tready === 1'b1) begin
       model.accept(s_axis_tdata, s_axis_tlast, s_axis_tdest, s_axis_tuser);
       beats_in++;
+      if (s_axis_tuser[0]) begin
+        command_edge = core_edges;
+      end
       s_axis_tvalid = 1'b0;
     end else if (s_axis_tvalid) begin
       input_stall_edges++;
@@ -1479,11 +1505,11 @@ module hunan_pce_extra_tb;
   // symbol from the completion of its window to its first output beat, and
   // no group of a beam is granted before the group ahead of it has been
   // read, so an entry here means that the group symbol was still waiting.
-  task automatic check_waiting(int beam, int group, string when);
+  task automatic check_waiting(int beam, int group, string when, int count = 1);
     wait_input_idle();
-    if (model.expected[beam][group].size() != 1) begin
-      fail($sformatf("beam %0d group %0d has %0d decided group symbols waiting %s, expected 1", beam, group,
-                     model.expected[beam][group].size(), when));
+    if (model.expected[beam][group].size() != count) begin
+      fail($sformatf("beam %0d group %0d has %0d decided group symbols waiting %s, expected %0d", beam, group,
+                     model.expected[beam][group].size(), when, count));
     end
   endtask
 
@@ -1625,6 +1651,291 @@ module hunan_pce_extra_tb;
     context_early(0);
     context_early(NUM_BEAMS - 1);
     finish_test(4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: context write against the freeze of a waiting group symbol
+  // --------------------------------------------------------------------------
+
+  // Group 1 offsets at the start, in W1 and in W2
+  localparam int RACE_OFFSET [3] = '{0, 36, 68};
+
+  // Stream in samples past S
+  localparam int RACE_GAP_BEATS  = 24;
+  localparam int RACE_SHUT_AT    = 1088;
+  localparam int RACE_FILL_TO    = 1216;
+
+  // Cycles after the reset
+  localparam int RACE_RELEASE    = 1600;
+  localparam int RACE_MARGIN     = 100;
+  localparam int RACE_NEXT_LIMIT = 400;
+
+  // W2 delays in cycles after the output release. With this stream a W2
+  // sent at release + 1,006 or 1,007 is captured in the cycle before the
+  // lane of S reads its context. The sweep must see S+100 take W2 at its
+  // first points and W1 at its last.
+  localparam int RACE_FIRST      = 986;
+  localparam int RACE_LAST       = 1026;
+
+  // Context taken by the later group symbol
+  localparam int TOOK_FIRST      = 1;
+  localparam int TOOK_SECOND     = 2;
+
+  int race_symbols;
+
+  // Every point starts from a reset released in the same divider phase, so
+  // that only the arrival of W2 moves from one point to the next
+  task automatic race_reset();
+    longint released;
+
+    rst_core_n = 1'b0;
+    wait_cycles(RESET_HOLD);
+    drop_traffic();
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        started[b][g] = 0;
+      end
+    end
+    while ((core_edges - sync_edge) % 4 != 0) begin
+      @(step_done);
+    end
+    rst_core_n = 1'b1;
+    released = cycle;
+    while (s_axis_tready !== 1'b1) begin
+      if (cycle - released > RISE_LIMIT) begin
+        fail($sformatf("s_axis_tready did not rise within %0d clk_core cycles of the release", RISE_LIMIT));
+      end
+      @(step_done);
+    end
+  endtask
+
+  // The model builds the later group symbol as if its window were decided
+  // with the given context of group 1, and it is returned
+  function automatic group_symbol race_expect(int beam, candidate_t later, bit enable, int offset, int freq,
+                                              int phase);
+    group_symbol known [$];
+    group_symbol added;
+    bit          saved_enable;
+    logic [9:0]  saved_offset;
+    logic [23:0] saved_freq;
+    logic [23:0] saved_phase;
+    int          set;
+
+    set = later.set ? 1 : 0;
+    saved_enable = model.context_enable[beam][set][1];
+    saved_offset = model.context_offset[beam][set][1];
+    saved_freq = model.context_freq[beam][set][1];
+    saved_phase = model.context_phase[beam][set][1];
+
+    model.context_enable[beam][set][1] = enable;
+    model.context_offset[beam][set][1] = 10'(offset);
+    model.context_freq[beam][set][1] = 24'(freq);
+    model.context_phase[beam][set][1] = 24'(phase);
+    known = model.expected[beam][1].entries;
+    if (enable) begin
+      model.make_group_symbol(beam, later);
+    end
+
+    model.context_enable[beam][set][1] = saved_enable;
+    model.context_offset[beam][set][1] = saved_offset;
+    model.context_freq[beam][set][1] = saved_freq;
+    model.context_phase[beam][set][1] = saved_phase;
+
+    added = null;
+    foreach (model.expected[beam][1].entries[i]) begin
+      if (!race_holds(known, model.expected[beam][1].entries[i])) begin
+        added = model.expected[beam][1].entries[i];
+      end
+    end
+    return added;
+  endfunction
+
+  function automatic bit race_holds(group_symbol entries [$], group_symbol symbol);
+    foreach (entries[i]) begin
+      if (entries[i] == symbol) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void race_drop(group_symbol symbol);
+    symbol_queue queue;
+    queue = model.expected[symbol.beam][symbol.group];
+    foreach (queue.entries[i]) begin
+      if (queue.entries[i] == symbol) begin
+        queue.entries.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // Start S binds groups 0 and 1 of set A at offset 0, start S+100 binds
+  // group 1 too, and slot start S+200 makes set A the shadow. With the
+  // outputs stalled the lane of group 0 keeps the beam, so group 1 of S
+  // waits with its window complete and that of S+100 completes behind it.
+  // W1 then moves and retunes group 1. S holds the copy that W1 did not
+  // write, so W2 goes to the current copy in place until the lane of S has
+  // read its context. Group 1 of S keeps the context that it had. Group 1
+  // of S+100 is frozen only after that read, so it takes W1 or W2, whole.
+  task automatic context_race_point(int beam, int delay, bit second_enable, output int outcome);
+    longint      base;
+    longint      done_cycle;
+    int          freq [3];
+    int          phase [3];
+    int          delivered_before;
+    group_symbol later_symbol;
+    group_symbol with_first;
+    group_symbol with_second;
+    group_symbol mixed;
+    candidate_t  later;
+
+    race_reset();
+    base = cycle;
+    delivered_before = delivered;
+    ready_low_until = base + RACE_RELEASE;
+    for (int i = 0; i < 3; i++) begin
+      freq[i] = rng.range(-2 * FREQ_50KHZ, 2 * FREQ_50KHZ);
+      phase[i] = int'(rng.word() >> 8);
+    end
+
+    // Starts S, S+100 and slot start S+200
+    push_context(beam, 0, 1'b1, 0, rng.range(-FREQ_50KHZ, FREQ_50KHZ), int'(rng.word() >> 8));
+    push_context(beam, 1, 1'b1, RACE_OFFSET[0], freq[0], phase[0]);
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+    push_samples(beam, RACE_GAP_BEATS);
+    push_start(beam, 1'b0);
+    push_samples(beam, RACE_GAP_BEATS);
+    push_start(beam, 1'b1);
+
+    // Group 0 disabled between its windows of S and S+100
+    push_samples(beam, RACE_SHUT_AT / 4 - 2 * RACE_GAP_BEATS - 3);
+    push_context(beam, 0, 1'b0, 0, 0, 0);
+    push_samples(beam, (RACE_FILL_TO - RACE_SHUT_AT) / 4);
+    check_waiting(beam, 0, "before the outputs are released");
+    check_waiting(beam, 1, "before W1", 2);
+    later_symbol = model.expected[beam][1].entries[1];
+
+    // W1 while both wait
+    push_context(beam, 1, 1'b1, RACE_OFFSET[1], freq[1], phase[1]);
+    check_waiting(beam, 1, "after W1", 2);
+    if (cycle > base + RACE_RELEASE - RACE_MARGIN) begin
+      fail($sformatf("beam %0d: W1 taken %0d cycles after the reset, too close to the output release at %0d", beam,
+                     cycle - base, RACE_RELEASE));
+    end
+
+    // W2
+    while (cycle < base + RACE_RELEASE + delay) begin
+      @(step_done);
+    end
+    push_context(beam, 1, second_enable, RACE_OFFSET[2], freq[2], phase[2]);
+    wait_input_idle();
+
+    // S+100 expected with W1, or with W2 unless it disables the group. The
+    // offset of W1 with the frequency word and phase of W2 is the race, and
+    // is expected too, so that it fails by name.
+    later.start = later_symbol.start - longint'(later_symbol.offset);
+    later.distance = later_symbol.distance - 16'(later_symbol.offset);
+    later.set = !model.active_set[beam];
+    later.group = 1;
+    later.number = later_symbol.number;
+    race_drop(later_symbol);
+    with_first = race_expect(beam, later, 1'b1, RACE_OFFSET[1], freq[1], phase[1]);
+    with_second = race_expect(beam, later, second_enable, RACE_OFFSET[2], freq[2], phase[2]);
+    mixed = race_expect(beam, later, 1'b1, RACE_OFFSET[1], freq[2], phase[2]);
+
+    // S out, then S+100 or nothing
+    wait_started(beam, 1, 1);
+    done_cycle = -1;
+    while (started[beam][1] < 2 && (done_cycle < 0 || cycle - done_cycle <= RACE_NEXT_LIMIT)) begin
+      if (done_cycle < 0 && delivered - delivered_before == 2 && open_symbol[0] == null && open_symbol[1] == null &&
+          open_symbol[2] == null && open_symbol[3] == null) begin
+        done_cycle = cycle;
+      end
+      @(step_done);
+    end
+
+    // The candidate taken is the one that left the queue
+    if (started[beam][1] == 2 && !race_holds(model.expected[beam][1].entries, mixed)) begin
+      fail($sformatf({"beam %0d: group 1 of S+100 took the offset of W1 with the frequency word and phase of W2, ",
+                      "W2 at release + %0d"}, beam, delay));
+    end else if (started[beam][1] == 2 && !race_holds(model.expected[beam][1].entries, with_first)) begin
+      outcome = TOOK_FIRST;
+    end else if (started[beam][1] == 2) begin
+      outcome = TOOK_SECOND;
+    end else if (!second_enable) begin
+      outcome = TOOK_SECOND;
+    end else begin
+      fail($sformatf("beam %0d: group 1 of S+100 did not start within %0d cycles after S was out", beam,
+                     RACE_NEXT_LIMIT));
+    end
+    race_drop(with_first);
+    race_drop(mixed);
+    if (with_second != null) begin
+      race_drop(with_second);
+    end
+
+    wait_delivered();
+    wait_cycles(QUIET_CYCLES);
+    race_symbols += started[beam][1] + 1;
+    if (delivered - delivered_before != started[beam][1] + 1) begin
+      fail($sformatf("beam %0d: %0d group symbols delivered, expected %0d", beam, delivered - delivered_before,
+                     started[beam][1] + 1));
+    end
+  endtask
+
+  // W2 sweeps the freeze of S+100, moving and disabling group 1 in turn.
+  // Consecutive delays reach the same clk_d2 beat, so every capture cycle
+  // is met by both kinds.
+  task automatic context_race(int beam);
+    int    outcome [RACE_FIRST:RACE_LAST];
+    int    kind;
+    int    last_second;
+    int    first_first;
+    string kind_name [2];
+
+    kind_name[0] = "moving";
+    kind_name[1] = "disabling";
+    for (int delay = RACE_FIRST; delay <= RACE_LAST; delay++) begin
+      kind = (delay - RACE_FIRST) % 2;
+      $display("beam %0d: W2 %s group 1 at release + %0d", beam, kind_name[kind], delay);
+      context_race_point(beam, delay, kind == 0, outcome[delay]);
+    end
+
+    // W2 for S+100 up to its freeze, W1 from then on
+    for (kind = 0; kind < 2; kind++) begin
+      last_second = -1;
+      first_first = -1;
+      for (int delay = RACE_FIRST + kind; delay <= RACE_LAST; delay += 2) begin
+        if (outcome[delay] == TOOK_FIRST && first_first < 0) begin
+          first_first = delay;
+        end
+        if (outcome[delay] == TOOK_SECOND) begin
+          if (first_first >= 0) begin
+            fail($sformatf("beam %0d: S+100 took W2 %s group 1 at release + %0d, after W1 at release + %0d", beam,
+                           kind_name[kind], delay, first_first));
+          end
+          last_second = delay;
+        end
+      end
+      if (last_second < 0 || first_first < 0) begin
+        fail($sformatf("beam %0d: the sweep with W2 %s group 1 missed the freeze of S+100 (W2 up to %0d, W1 from %0d)",
+                       beam, kind_name[kind], last_second, first_first));
+      end
+      $display("beam %0d: with W2 %s group 1, S+100 took W2 up to release + %0d and W1 from release + %0d", beam,
+               kind_name[kind], last_second, first_first);
+    end
+  endtask
+
+  task automatic test_context_race();
+    watchdog_cycles = 1000000;
+    match_content = 1'b1;
+    race_symbols = 0;
+    startup();
+    context_race(0);
+    context_race(NUM_BEAMS - 1);
+    finish_test(race_symbols);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1780,6 +2091,100 @@ module hunan_pce_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: guard of a complete window after its context is rewritten
+  // --------------------------------------------------------------------------
+
+  // Stream in beats past the slot start that makes the set the shadow
+  localparam int GUARD_WRITE_BEATS = 32;
+  localparam int GUARD_FILL_BEATS  = 600;
+
+  // Start S has groups 0 and 1 at offset 0, and slot start S+1,096 makes
+  // their set the shadow. Every output is stalled, so the lane of group 0
+  // keeps the beam and group 1 waits with its window complete. Only its
+  // tracker then guards the window from S on, since the lane has read past
+  // S. A write at S+1,224 disables group 1, or moves it to offset 1,023,
+  // and the input runs until the guard has held it for HELD_CYCLES.
+  task automatic context_guard(int beam, bit raise_offset);
+    int     held;
+    int     waiting;
+    longint start_index;
+
+    push_context(beam, 0, 1'b1, 0, rng.range(-FREQ_50KHZ, FREQ_50KHZ), int'(rng.word() >> 8));
+    push_context(beam, 1, 1'b1, 0, rng.range(-FREQ_50KHZ, FREQ_50KHZ), int'(rng.word() >> 8));
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_samples(beam, CP_BEATS);
+    start_index = model.sample_count[beam] + 4 * CP_BEATS;
+    push_start(beam, 1'b1);
+    push_samples(beam, SYMBOL_BEATS - 1);
+    push_start(beam, 1'b1);
+    push_samples(beam, GUARD_WRITE_BEATS - 1);
+    wait_input_idle();
+    check_waiting(beam, 0, "before the rewrite");
+    check_waiting(beam, 1, "before the rewrite");
+
+    // Rewrite of the waiting group, then samples as fast as the input takes them
+    if (raise_offset) begin
+      push_context(beam, 1, 1'b1, 1023, rng.range(-2 * FREQ_50KHZ, 2 * FREQ_50KHZ), int'(rng.word() >> 8));
+    end else begin
+      push_context(beam, 1, 1'b0, 0, 0, 0);
+    end
+    push_samples(beam, GUARD_FILL_BEATS);
+
+    held = 0;
+    while (held < HELD_CYCLES) begin
+      if (input_idle()) begin
+        fail($sformatf("beam %0d: the input was not held for %0d cycles after group 1 was %s", beam, HELD_CYCLES,
+                       raise_offset ? "moved" : "disabled"));
+      end
+      @(step_done);
+      if (s_axis_tvalid && s_axis_tready === 1'b0) begin
+        held++;
+      end else begin
+        held = 0;
+      end
+    end
+
+    // Group 0 stalled on one output, and nothing of group 1 out yet
+    waiting = 0;
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      if (m_tvalid[n] === 1'b1) begin
+        if (m_tuser[n][2:0] != 3'(beam) || m_tuser[n][4:3] != 2'd0 || !m_tuser[n][7]) begin
+          fail($sformatf("beam %0d: output %0d holds a beat with tag %h while group 0 should hold the beam", beam, n,
+                         m_tuser[n]));
+        end
+        waiting++;
+      end
+    end
+    if (waiting != 1) begin
+      fail($sformatf("beam %0d: %0d outputs hold a beat of group 0, expected 1", beam, waiting));
+    end
+    $display("beam %0d: input held for %0d cycles at sample %0d (S+%0d), group 1 %s, outputs ready from now", beam,
+             held, model.sample_count[beam], model.sample_count[beam] - start_index,
+             raise_offset ? "moved to offset 1023" : "disabled");
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_ALWAYS;
+    end
+
+    wait_delivered();
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_LOW;
+    end
+  endtask
+
+  task automatic test_context_guard();
+    watchdog_cycles = 100000;
+    match_content = 1'b1;
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_LOW;
+      m_tready[n] = 1'b0;
+    end
+    startup();
+    context_guard(0, 1'b0);
+    context_guard(NUM_BEAMS - 1, 1'b1);
+    finish_test(4);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: divider restart during a reset
   // --------------------------------------------------------------------------
 
@@ -1912,6 +2317,203 @@ module hunan_pce_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: context write during a restart in traffic
+  // --------------------------------------------------------------------------
+
+  // Pulse delays after the edge that takes the command, and the samples of
+  // each beam that follow the command across the restart
+  localparam int RESTART_DELAYS = 6;
+  localparam int RESTART_SETTLE = 40;
+  localparam int RESTART_FILL   = 8;
+
+  int restart_symbols;
+  int restart_captures [1:4];
+
+  // The model builds a decided group symbol again with another frequency
+  // word and phase, and the copy is left in the queue beside it
+  function automatic group_symbol model_twin(group_symbol symbol, int set, int freq, int phase);
+    group_symbol known [$];
+    group_symbol added;
+    candidate_t  entry;
+    logic [23:0] saved_freq;
+    logic [23:0] saved_phase;
+    logic [9:0]  saved_offset;
+
+    entry.start = symbol.start - longint'(symbol.offset);
+    entry.distance = symbol.distance - 16'(symbol.offset);
+    entry.set = set == 1;
+    entry.group = symbol.group;
+    entry.number = symbol.number;
+
+    saved_freq = model.context_freq[symbol.beam][set][symbol.group];
+    saved_phase = model.context_phase[symbol.beam][set][symbol.group];
+    saved_offset = model.context_offset[symbol.beam][set][symbol.group];
+    model.context_freq[symbol.beam][set][symbol.group] = 24'(freq);
+    model.context_phase[symbol.beam][set][symbol.group] = 24'(phase);
+    model.context_offset[symbol.beam][set][symbol.group] = symbol.offset;
+    known = model.expected[symbol.beam][symbol.group].entries;
+    model.make_group_symbol(symbol.beam, entry);
+    model.context_freq[symbol.beam][set][symbol.group] = saved_freq;
+    model.context_phase[symbol.beam][set][symbol.group] = saved_phase;
+    model.context_offset[symbol.beam][set][symbol.group] = saved_offset;
+
+    added = null;
+    foreach (model.expected[symbol.beam][symbol.group].entries[i]) begin
+      if (!race_holds(known, model.expected[symbol.beam][symbol.group].entries[i])) begin
+        added = model.expected[symbol.beam][symbol.group].entries[i];
+      end
+    end
+    return added;
+  endfunction
+
+  // The shadow set's group takes a first write, then a second one (new
+  // offset, frequency word and phase) that the input takes at edge A, with
+  // A in the chosen divider phase. The sync pulse comes at A + delay. With
+  // A in phase 0 the command is held from A+2 to A+4, and a pulse at A+1,
+  // A+2 or A+3 holds phase 3 so that it is captured two, three or four
+  // times. A slot start then makes the set active, and both group symbols
+  // of it and of a symbol start 1,096 samples later must carry the second
+  // write.
+  task automatic restart_point(int beam, int filler, int group, int accept_phase, int delay);
+    int          set;
+    int          offset;
+    int          freq [2];
+    int          phase [2];
+    int          count;
+    int          captures;
+    int          started_before;
+    longint      push_edge;
+    longint      accept_edge;
+    group_symbol known [$];
+    group_symbol decided [$];
+    group_symbol stale [$];
+    group_symbol symbol;
+
+    wait_input_idle();
+    set = model.active_set[beam] ? 0 : 1;
+    offset = rng.range(0, 512);
+    for (int i = 0; i < 2; i++) begin
+      freq[i] = rng.range(-2 * FREQ_50KHZ, 2 * FREQ_50KHZ);
+    end
+    phase[0] = int'(rng.word() >> 8);
+    phase[1] = int'(24'(phase[0]) ^ 24'h800000);
+
+    // First write, the other groups off
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (g != group) begin
+        push_context(beam, g, 1'b0, 0, 0, 0);
+      end
+    end
+    push_context(beam, group, 1'b1, rng.range(0, 512), freq[0], phase[0]);
+    wait_input_idle();
+    wait_cycles(RESTART_SETTLE);
+
+    // Second write alone on the input, taken at edge A
+    while (restart_edge >= 0 || (core_edges - sync_edge) % 4 != (accept_phase + 1) % 4) begin
+      @(step_done);
+    end
+    if (s_axis_tready !== 1'b1) begin
+      fail($sformatf("beam %0d: s_axis_tready is 0 before the command of a restart point", beam));
+    end
+    push_edge = core_edges;
+    push_context(beam, group, 1'b1, offset, freq[1], phase[1]);
+    push_samples(beam, RESTART_FILL);
+    push_start(beam, 1'b1);
+    push_samples(beam, SYMBOL_BEATS - 1);
+    push_start(beam, 1'b0);
+    push_samples(beam, (offset + WINDOW_LEN) / 4 + TAIL_BEATS);
+    while (command_edge <= push_edge) begin
+      @(step_done);
+    end
+    accept_edge = command_edge;
+    if (accept_edge != push_edge + 3) begin
+      fail($sformatf("beam %0d: command taken at edge %0d, expected %0d", beam, accept_edge, push_edge + 3));
+    end
+    push_samples(filler, RESTART_FILL);
+
+    // Sync pulse at A + delay
+    count = int'((accept_edge + delay - sync_edge) % 4);
+    captures = accept_phase == 0 && delay <= 3 ? delay + 1 : 1;
+    repeat (delay - 1) begin
+      @(step_done);
+    end
+    sync_in = 1'b1;
+    @(step_done);
+    sync_in = 1'b0;
+    if (count != 0 && restart_edge != accept_edge + delay) begin
+      fail($sformatf("beam %0d: restart at edge %0d, expected %0d", beam, restart_edge, accept_edge + delay));
+    end
+    restart_captures[captures]++;
+    $display("beam %0d group %0d: command taken in phase %0d, pulse %0d edges later from divider count %0d, %0d %s",
+             beam, group, accept_phase, delay, count, captures, captures == 1 ? "capture" : "captures");
+
+    // Each decided group symbol gets a copy with the first write's frequency
+    // word and phase, before its first beat can leave
+    known = model.expected[beam][group].entries;
+    started_before = started[beam][group];
+    while (decided.size() < 2) begin
+      foreach (model.expected[beam][group].entries[i]) begin
+        symbol = model.expected[beam][group].entries[i];
+        if (!race_holds(known, symbol) && !race_holds(decided, symbol) && !race_holds(stale, symbol)) begin
+          decided.push_back(symbol);
+          stale.push_back(model_twin(symbol, set, freq[0], phase[0]));
+        end
+      end
+      if (input_idle() && decided.size() < 2) begin
+        fail($sformatf("beam %0d group %0d: %0d group symbols decided after the restart point, expected 2", beam,
+                       group, decided.size()));
+      end
+      @(step_done);
+    end
+
+    // The copies that are left behind are dropped
+    wait_started(beam, group, started_before + 2);
+    foreach (stale[i]) begin
+      if (!race_holds(model.expected[beam][group].entries, stale[i])) begin
+        fail($sformatf({"beam %0d group %0d: symbol %0d took the frequency word and phase of the write before the ",
+                        "one held by the restart (%0d captures)"}, beam, group, stale[i].number, captures));
+      end
+      race_drop(stale[i]);
+    end
+    restart_symbols += 2;
+  endtask
+
+  // Both acceptance phases, every pulse delay, and the groups in turn
+  task automatic restart_context(int beam, int filler);
+    int point;
+
+    point = 0;
+    for (int accept_phase = 0; accept_phase < 4; accept_phase += 2) begin
+      for (int delay = 1; delay <= RESTART_DELAYS; delay++) begin
+        restart_point(beam, filler, (beam + point) % NUM_GROUPS, accept_phase, delay);
+        point++;
+      end
+    end
+  endtask
+
+  task automatic test_restart_context();
+    watchdog_cycles = 400000;
+    match_content = 1'b1;
+    restart_symbols = 0;
+    for (int c = 1; c <= 4; c++) begin
+      restart_captures[c] = 0;
+    end
+    startup();
+    restart_context(0, NUM_BEAMS - 1);
+    restart_context(NUM_BEAMS - 1, 0);
+
+    // Counted from the edges of each point, since no port shows a capture
+    for (int c = 2; c <= 4; c++) begin
+      if (restart_captures[c] == 0) begin
+        fail($sformatf("no restart point held the command for %0d captures", c));
+      end
+    end
+    $display("restart points with 1, 2, 3 and 4 captures: %0d, %0d, %0d, %0d", restart_captures[1],
+             restart_captures[2], restart_captures[3], restart_captures[4]);
+    finish_test(restart_symbols);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -1928,6 +2530,8 @@ module hunan_pce_extra_tb;
     watchdog_cycles = 100000;
     core_edges = 0;
     sync_edge = -1;
+    restart_edge = -1;
+    restart_count = 0;
     d2_edge = 1'b0;
     d4_edge = 1'b0;
     running = 1'b0;
@@ -1938,6 +2542,7 @@ module hunan_pce_extra_tb;
     last_beam = NUM_BEAMS - 1;
     beats_in = 0;
     input_stall_edges = 0;
+    command_edge = -1;
     ready_percent = 100;
     ready_low_until = 0;
     delivered = 0;
@@ -2012,6 +2617,9 @@ module hunan_pce_extra_tb;
       "restart_reset":     test_restart_reset();
       "context_rewrite":   test_context_rewrite();
       "context_early":     test_context_early();
+      "context_race":      test_context_race();
+      "restart_context":   test_restart_context();
+      "context_guard":     test_context_guard();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
   end
