@@ -53,13 +53,20 @@ set scan_exact_bands   0
 # ----------------------------------------------------------------------------
 
 # Lead of the macro clocks on the register mean that the tree stage aims
-# at, and the buffers of the sync capture clock whose flavours the ECO
-# stage chooses
-set macro_lead       50
-set sync_clock_depth 1
+# at
+set macro_lead 50
 
-# The sync ECO keeps the port buffer of sync_in at its size
-set sync_data_cells {BUFx2}
+# The sync ECO chooses the flavours of the three buffers above the capture
+# flop and the size of the port buffer, as in hunan_pce8. With the capture
+# buffer and a port buffer of one size alone, no choice met setup on the
+# scheduler's new netlist (best -5.5 ps, run r27).
+set sync_clock_depth 3
+set sync_data_cells {BUFx2 BUFx3 BUFx4f BUFx6f}
+
+# Skew in ps that the sync ECO's choice must leave between the earliest
+# macro clock and the sync capture clock, the limit of 80 ps less 2 ps, as
+# in hunan_pce8
+set sync_skew_limit 78.0
 
 # Outputs that are read inside keep their net to the port: release 1.1's
 # layout stands as it was, and its timing models read back within the
