@@ -30,7 +30,10 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha
 	$$(call layout,flow/$(1).tcl,$(PNR_DIR)/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,$(PNR_NETLIST) $(ADDER_CHECK) $(PNR_SDC) flow/pins.tsv))
+# The pin table that the design's settings name, if any
+PIN_TABLE := $(shell sed -n 's/^set pin_table \(flow\/[^ ]*\)$$/\1/p' flow/$(DESIGN).tcl)
+
+$(eval $(call layout_stage,floorplan,$(PNR_NETLIST) $(ADDER_CHECK) $(PNR_SDC) $(PIN_TABLE)))
 $(eval $(call layout_stage,scan_swap,$(PNR_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(PNR_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,place,$(PNR_DIR)/pdn.odb $(PNR_SDC)))
