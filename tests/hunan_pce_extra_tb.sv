@@ -2020,34 +2020,33 @@ module hunan_pce_extra_tb;
 
   // Start A+4 has group 0 at offset 12, so its window begins before the
   // windows of start A (group 0 at 612, group 1 at 196). Every output is
-  // stalled until the input has been held for HELD_CYCLES.
-  task automatic test_guard_newer();
-    int held;
+  // stalled until the input has been held for HELD_CYCLES. Until then the
+  // group symbols of A wait, and only the record term of the beam guards the
+  // window of A+4, since its group 0 tracker still holds the window of A.
+  task automatic guard_newer(int beam);
+    int     held;
+    longint start_index;
 
-    watchdog_cycles = 60000;
-    match_content = 1'b1;
-    for (int n = 0; n < NUM_OUTPUTS; n++) begin
-      ready_mode[n] = READY_LOW;
-      m_tready[n] = 1'b0;
-    end
-    startup();
+    push_context(beam, 0, 1'b1, 612, FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(beam, 1, 1'b1, 196, -FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_samples(beam, CP_BEATS);
+    start_index = model.sample_count[beam] + 4 * CP_BEATS;
+    push_start(beam, 1'b1);
 
-    push_context(0, 0, 1'b1, 612, FREQ_50KHZ, int'(rng.word() >> 8));
-    push_context(0, 1, 1'b1, 196, -FREQ_50KHZ, int'(rng.word() >> 8));
-    push_context(0, 2, 1'b0, 0, 0, 0);
-    push_samples(0, CP_BEATS);
-    push_start(0, 1'b1);
-
-    push_context(0, 0, 1'b1, 12, FREQ_50KHZ / 2, int'(rng.word() >> 8));
-    push_context(0, 1, 1'b0, 0, 0, 0);
-    push_context(0, 2, 1'b0, 0, 0, 0);
-    push_start(0, 1'b1);
+    push_context(beam, 0, 1'b1, 12, FREQ_50KHZ / 2, int'(rng.word() >> 8));
+    push_context(beam, 1, 1'b0, 0, 0, 0);
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_start(beam, 1'b1);
 
     // To A+3,015, as fast as the input takes it
-    push_samples(0, 752);
+    push_samples(beam, 752);
 
     held = 0;
-    while (held < HELD_CYCLES && !input_idle()) begin
+    while (held < HELD_CYCLES) begin
+      if (input_idle()) begin
+        fail($sformatf("beam %0d: the input went idle before the guard held it for %0d cycles", beam, HELD_CYCLES));
+      end
       @(step_done);
       if (s_axis_tvalid && s_axis_tready === 1'b0) begin
         held++;
@@ -2055,39 +2054,63 @@ module hunan_pce_extra_tb;
         held = 0;
       end
     end
-    $display("input held for %0d cycles at cycle %0d, outputs ready from now", held, cycle);
+    $display("beam %0d: input held for %0d cycles at sample %0d (A+%0d), outputs ready from now", beam, held,
+             model.sample_count[beam], model.sample_count[beam] - start_index);
     for (int n = 0; n < NUM_OUTPUTS; n++) begin
       ready_mode[n] = READY_ALWAYS;
     end
 
     wait_delivered();
-    finish_test(3);
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_LOW;
+    end
+  endtask
+
+  // Each beam has its own record term, so every beam runs the case in turn
+  task automatic test_guard_newer();
+    watchdog_cycles = 12000 * NUM_BEAMS;
+    match_content = 1'b1;
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_LOW;
+      m_tready[n] = 1'b0;
+    end
+    startup();
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      guard_newer(b);
+    end
+    finish_test(3 * NUM_BEAMS);
   endtask
 
   // Start A has group 0 at offset 1,023 and start A+4 at offset 0, every
   // output ready. The window of A+4 waits for that of A, which ends 2,043
   // samples after it.
-  task automatic test_guard_newer_ready();
-    watchdog_cycles = 60000;
-    match_content = 1'b1;
-    startup();
+  task automatic guard_newer_ready(int beam);
+    push_context(beam, 0, 1'b1, 1023, FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(beam, 1, 1'b0, 0, 0, 0);
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
 
-    push_context(0, 0, 1'b1, 1023, FREQ_50KHZ, int'(rng.word() >> 8));
-    push_context(0, 1, 1'b0, 0, 0, 0);
-    push_context(0, 2, 1'b0, 0, 0, 0);
-    push_samples(0, CP_BEATS);
-    push_start(0, 1'b1);
-
-    push_context(0, 0, 1'b1, 0, -FREQ_50KHZ, int'(rng.word() >> 8));
-    push_context(0, 1, 1'b0, 0, 0, 0);
-    push_context(0, 2, 1'b0, 0, 0, 0);
-    push_start(0, 1'b1);
+    push_context(beam, 0, 1'b1, 0, -FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(beam, 1, 1'b0, 0, 0, 0);
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_start(beam, 1'b1);
 
     // To A+3,399
-    push_samples(0, 848);
+    push_samples(beam, 848);
 
     wait_delivered();
-    finish_test(2);
+    $display("beam %0d: both group symbols out at cycle %0d", beam, cycle);
+  endtask
+
+  task automatic test_guard_newer_ready();
+    watchdog_cycles = 8000 * NUM_BEAMS;
+    match_content = 1'b1;
+    startup();
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      guard_newer_ready(b);
+    end
+    finish_test(2 * NUM_BEAMS);
   endtask
 
   // --------------------------------------------------------------------------
