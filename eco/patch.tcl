@@ -21,7 +21,7 @@
 
 # sha256 of revision A's final DEF from which the patch was derived, and to
 # which alone it applies
-set patch_start_sha256 8af2efc8848f967297e0914d9f8f0c55991283805f9ecea4e5b096bbf133a8fc
+set patch_start_sha256 f207909528794d42a0de57d915e860e2fd5458aeb64528149b6ecb48a63d781f
 
 # Registers whose next state differs between the two revisions
 set patch_registers {}
