@@ -239,9 +239,11 @@ At a slot-start beat the beam's sets swap, and the old active set becomes
 the shadow. Software writes that shadow set no earlier than the
 symbol-start beat of symbol 3 of the slot that made it the shadow. By then
 every group symbol bound to it has started. A write meant for the next slot
-must arrive before that slot's start beat. A write that arrives earlier is still applied
-in stream order, and may change group symbols of the previous slot that
-have not yet started (the hunan_pce interface document, section 3.4).
+must arrive before that slot's start beat. A write that arrives earlier is
+still applied in stream order, and changes only the group symbols of the
+previous slot whose windows are not yet complete. A group symbol takes its
+whole context as it stands when its window is complete (the hunan_pce
+interface document, section 3.4).
 
 5 FFT outputs
 =============
@@ -481,16 +483,17 @@ placed the rest, so they do not stand where hunan_pce has them. Their
 places are given in the following table, in um from the die's lower or
 left edge. The abstract gives every pin.
 
-Each release whose netlist changed moved pins, since the pin placer
-places them for the netlist. Release 1.2.1 built hunan_pce8 without the
-kit's full adder, and release 1.4 builds it with the full adder again and
-the adders on port paths split (section 11.5). Against release 1.3, whose
-abstract was that of release 1.2.1, the clock, sync, reset and scan_in
-pins and the pass-through pins stand where they stood. 154 of the other
-155 west pins moved, by up to 26.0 um, and the groups of the east edge
-moved, m2_axis_* and m3_axis_* trading places, as the table shows. 710 of
-the 1,757 signal pins moved in all. A top that was placed against an
-earlier abstract must take the new one.
+Since release 1.5 the pins stay where release 1.4 put them, as a table
+generated from that release's abstract places them (flow/pins_hunan_pce8.tsv),
+and views/hunan_pce8.lef has the pins of release 1.4. Release 1.2.1 built
+hunan_pce8 without the kit's full adder, and release 1.4 built it with the
+full adder again and the adders on port paths split (section 11.5), and
+the pin placer placed the pins for each netlist. Against release 1.3, 710
+of the 1,757 signal pins moved in release 1.4: 154 of the 155 west pins
+other than the clock, sync, reset and scan_in pins, by up to 26.0 um, and
+the groups of the east edge, m2_axis_* and m3_axis_* trading places, as
+the table shows. A top that was placed against the abstract of release
+1.3 or earlier must take the new one.
 
 ============================ ===== ===== ================ ======
 Ports                        Edge  Pins  Span             Layers

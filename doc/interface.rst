@@ -155,13 +155,20 @@ during a slot is used from the next slot on. A symbol start is bound to the
 set that was active when its beat arrived, and keeps it until every enabled
 group of it has started.
 
-The enable and offset of a group are read while the group symbol waits
-for a lane, and its frequency word and phase when it is granted a lane. Software must
-write a beam's shadow set no earlier than the symbol-start beat of symbol 3
-of the slot that made it the shadow. By then every group symbol bound to it
-has been granted a lane. A context write that arrives earlier is still
-applied in stream order and affects the group symbols of that set that
-have not been granted a lane.
+A group symbol takes its enable, offset, frequency word and phase
+together, as they stand when its window is complete, and a later context
+write does not change it. A group that is disabled at a symbol-start beat
+and enabled by a later write may or may not make a group symbol for that
+start. Software must write a beam's shadow set no earlier than the
+symbol-start beat of symbol 3 of the slot that made it the shadow. By then
+every group symbol bound to it has been granted a lane. A context write
+that arrives earlier is still applied in stream order and affects the
+group symbols of that set whose windows are not yet complete. A window is
+found complete when its last sample has been written into the buffer, so a
+write that arrives while that sample still waits in the beam's write queue
+applies as well. When the windows of two symbol starts of one beam and
+group are complete at once, the later group symbol takes the context that
+stands a few cycles after the earlier one is granted a lane.
 
 4 Windows and derotation
 ========================
@@ -175,8 +182,9 @@ index S + offset, where S is the sample index of the symbol-start beat's
 sample 0 and offset is the group's offset. The group symbol becomes ready
 once the last sample of its window has been written into the buffer.
 
-Group symbols of one beam and group are delivered in the order of their
-symbol starts. Group symbols of different beams or groups may be delivered
+Group symbols of one beam and group start on the outputs in the order of
+their symbol starts. The last beats of one can come after the first beats
+of the next, on another output. Group symbols of different beams or groups may be delivered
 in any order and on any output, and a group symbol may use any output. The
 testbench matches them by the tag.
 
@@ -293,32 +301,38 @@ section 9.
 6.1 Where requests meet
 -----------------------
 
-============================================= ==================================================================================================================================================
+============================================= ============================================================================================================================================================================================================================
 Case                                          Outcome
-============================================= ==================================================================================================================================================
+============================================= ============================================================================================================================================================================================================================
 Write and read of one buffer in one cycle     The write takes the cycle and the read waits. The macro is single port, so a write and a read of one address in one cycle cannot occur.
 Two ready group symbols of one buffer         One is started. A buffer is read by one lane at a time.
-Several ready group symbols and free lanes    Granted in round-robin order over the 21 beam and group pairs, starting after the last pair granted. Which lane serves which group symbol is free.
+Several ready group symbols and free lanes    Granted in round-robin order over the 21 beam and group pairs, in the order beam 0 group 0, beam 0 group 1, and so on to beam 6 group 2, starting after the last pair granted. Which lane serves which group symbol is free.
 Context write to a set that is still bound    Applied in stream order, as section 3.4 states
 Slot start and symbol start in one beat       The sets swap first, then the symbol start is recorded on the new active set with a distance of 0
 A fifth live symbol start of one beam         The symbol start is dropped and makes no group symbol. Its samples are written as usual.
 Configuration and a context read in one cycle The configuration write takes the macro first, and the read waits a cycle
 Sync pulse during a restart                   Ignored, section 7
-============================================= ==================================================================================================================================================
+============================================= ============================================================================================================================================================================================================================
 
-A symbol start is live from its beat until every group enabled in its set
-has started. The specification shows that a stream within the
-specification's timing never has more than three live starts of one beam.
+A symbol start is live from its beat until each group enabled in its set
+at that beat has been granted a lane, or, if a later write disabled it, has
+had its window completed after the group symbols of earlier starts of that
+beam and group were granted. The specification shows that a stream within
+the specification's timing never has more than three live starts of one
+beam.
 
 6.2 Overrun
 -----------
 
 A sample that a live symbol start or a running group symbol still needs is
 never overwritten. The write of sample index W of a beam is held once W
-minus the oldest such sample index reaches 2,040. The guard's pipeline can
-let two more samples through, so a write goes at most 2,042 samples past
-the oldest needed one, short of the 2,048 that would overwrite it. The beam's write queue
-then fills and s_axis_tready falls until the write can go on. No input
+minus the oldest such sample index reaches 2,044, and also once W minus the
+sample index of the second-oldest live symbol start of the beam reaches
+2,044, since the window of a later start can begin before that of an
+earlier one. The guard's pipeline can let two more samples through, so a
+write goes at most 2,046 samples past the oldest needed one, short of the
+2,048 that would overwrite it. The beam's write queue then fills and
+s_axis_tready falls until the write can go on. No input
 sample is lost, and the sample stream of other beams waits too, because the
 input is one stream.
 
@@ -337,7 +351,9 @@ between E0 and E4, so no high phase, low phase or period is ever
 shortened, and the dividers are in the stated phase from edge E4 on,
 whatever their state before, unknown included. A sync pulse sampled at E1,
 E2 or E3 of a restart is ignored. sync_in may be pulsed while any reset is
-asserted, and acts the same.
+asserted, and acts the same. A sync pulse may also come while traffic
+flows. No beat is lost or repeated, since the neighbours restart with the
+same pulse.
 
 The top must give one sync pulse before it sends traffic. Before the first
 pulse the phase of the divided clocks is undefined.
@@ -350,7 +366,9 @@ synchronously inside the block, each in its own clock domain. The stream
 engine (input port, write queues, buffers' sample counters, context enables,
 scheduler, lanes and output ports) leaves reset only when all three resets
 are released, and any one of them resets all of it. The pass-through bus
-has no reset: it passes pt_in to pt_out whatever the resets.
+has no reset: it passes pt_in to pt_out whatever the resets. From power-up
+until the resets have acted after the first sync pulse, the ports other
+than pt_out and scan_out are undefined.
 
 =============== ==================================================================
 Reset           Effect

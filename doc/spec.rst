@@ -40,7 +40,7 @@ NUM_GROUPS      3       Timing groups per beam
 NUM_LANES       4       Lanes and FFT outputs
 NUM_RECORDS     4       Symbol-start records per beam
 INDEX_W         16      Sample index width
-GUARD_LIMIT     2,040   Distance past the oldest needed sample at which a write is held
+GUARD_LIMIT     2,044   Distance past the oldest needed sample at which a write is held
 OQ_DEPTH        4       Beats in each lane's output queue
 =============== ======= ==========================================
 
@@ -79,8 +79,9 @@ Kit cells appear only in wrappers: ``pce_clock_gate``, ``pce_clock_mux``,
 
 Each buffer macro holds the last 2,048 samples of one beam as 39-bit code
 words (interface, section 4.3). Sample index i of a beam is stored at
-address i mod 2,048. The context macro holds one 64-bit word per set, beam
-and group at address {0, set, beam, group}, with the offset in bits 9 to 0,
+address i mod 2,048. The context macro holds two copies of one 64-bit
+word per set, beam and group, at addresses {copy, set, beam, group}
+(section 6.5), with the offset in bits 9 to 0,
 the frequency word in bits 33 to 10 and the phase in bits 57 to 34. Both
 macros are single port with a one-cycle read, and a read during a write
 returns the old word, and the output holds its word in a cycle without an access.
@@ -152,12 +153,12 @@ edge that coincides with it. An output queue entry that is written at that
 core edge is neither published nor selected by oq_rptr. Hold on these paths
 therefore does not depend on how the trees line up.
 
-The rules hold through reset. d2_rst, d2_port_en, d4_rst, d4_port_en and
-oq_wptr load only in their phase, reset included. core_rst clears a freed
-pointer in any cycle, but at a clk_d2 edge only while d2_rst is 1, because
-both are loaded from the same reset request at the end of the even cycle
-before. ``freed_pointer_even`` in pce_write_queue and ``wptr_phase`` in
-pce_lane are checked in reset too.
+The rules hold through reset. d2_rst, d2_port_en, d4_rst, d4_port_en,
+the freed pointers and oq_wptr load only in their phase, reset included,
+because a restart can hold c at 3 for up to three cycles, and a reset
+request can then reach core_rst at the end of an odd cycle.
+``freed_pointer_even`` in pce_write_queue and ``wptr_phase`` in pce_lane
+are checked in reset too.
 
 The clk_core to clk_d2 rule keeps
 a core register from changing on the edge at which a clk_d2 register
@@ -204,7 +205,7 @@ Unit        Registers                                     Enable                
 =========== ============================================= ========================================= ===== ===== =====
 Write queue data, mask, set, slot_start, sym_start of      push to the entry                         170   28    0.02
             entry i (clk_d2)
-Scheduler   record_start, record_reference, record_set    allocate with tail = r                    33    28    0.001
+Scheduler   record_start, record_reference, record_set    allocation of record r                    33    28    0.001
             of record r of a beam
 Context     group_enable (reset), group_offset (loads in  rst or a macro write to the group         11    42    0.000
             reset) of a set, beam and group
@@ -293,8 +294,10 @@ clk_d2 cycle with ``cfg_set`` (the shadow set, the complement of the beam's
 pointer), ``cfg_beam``, ``cfg_group``, ``cfg_enable`` and ``cfg_word`` (bits
 57 to 0 of the context word). The context captures it in the cycle with
 c odd, and takes the macro with priority, so it needs no handshake. During
-a restart c = 3 can repeat, and the context then writes the same word to
-the same address up to three times, which leaves the same result.
+a restart c = 3 can repeat, and the context then captures the same command
+in up to four consecutive cycles. Each capture counts the write of the one
+before it as done (section 6.5), so the last one leaves the word in the
+current copy, and a held copy is not written.
 
 The input port has a two-entry skid buffer behind s_axis_tready, which is a
 register, so no combinational path runs from an input port to
@@ -342,25 +345,50 @@ holds the word. The context serves a pending configuration write first and
 the lanes in round-robin order. ``group_enable`` and ``group_offset`` are
 registers indexed by (set x NUM_BEAMS + beam) x NUM_GROUPS + group.
 
+Each context word has two copies in the macro, at addresses {copy, set,
+beam, group}, and a current-copy bit. When a tracker of the scheduler
+freezes a group symbol (``freeze``), the copy that was current in the cycle
+whose enable and offset the tracker froze is held for that group symbol
+until its lane reads it. A configuration write goes to the other copy and
+makes it current, unless the other copy is held, and then it goes to the
+current copy in place. The copy is chosen when the command is captured,
+and a write still in flight to the same word counts as done. The macro
+write, the current-copy bit and the enable and offset registers all change
+at the same edge, one cycle after the capture. A tracker does not freeze
+while the last group symbol of its beam and group still holds a copy, nor
+in the cycle after a write to its word, when its enable and offset would
+predate a write in place (``freeze_hold``). So at most one copy of a word
+is held, and a write never changes a held copy. The lane reads the held
+copy.
+
 6.6 Scheduler and lanes
 -----------------------
 
 The scheduler keeps NUM_RECORDS records per beam (start index, distance,
-set) and, per beam and group, a pointer to the oldest record that the group
-has not started. A group is pending on its record when it is enabled in the
-record's set. A record is freed once no group is pending on it. A record
-event that finds all records of its beam in use is dropped.
+set), each with an open bit per group and its age against the other
+records of the beam. A record event takes the lowest free record, opens it
+for each group enabled in its set at that moment, and makes it the
+youngest. A group is pending on a record while its bit is open, and the
+bit closes when the group's symbol is granted, or when its window is
+complete with the group disabled. A record is free once no bit is open, in
+any order. A record event that finds all records of its beam in use is
+dropped.
 
-A pending group is ready once write_index minus (start + offset) is 1,024
-or more. Index differences here and in the guard are taken modulo 2^16 and
-read as signed, so a window that starts ahead of write_index is not ready.
-The scheduler grants one ready group per cycle to a lane whose ``free`` is
-1, in round-robin order over the 21 beam and group pairs, skipping beams
-that are busy. A beam is busy while a lane reads it or holds a grant for
+A tracker per beam and group follows the oldest record open for the group,
+one cycle behind, so the group symbols of one beam and group start in the
+order of their symbol starts. The window is complete once write_index minus
+(start + offset) is 1,024 or more. The tracker then decides, with the
+enable and offset that it read in the cycle before: a disabled group closes
+the record, and an enabled group becomes ready and is frozen until it is
+granted. Index differences here and in the guard are taken modulo 2^16 and
+read as signed, so a window that starts ahead of write_index is not
+complete. The scheduler grants one ready group per cycle to a lane whose
+``free`` is 1, in round-robin order over the 21 beam and group pairs,
+skipping beams that are busy. A beam is busy while a lane reads it or holds a grant for
 it. ``grant_valid`` is one-hot for one cycle, with ``grant_beam``,
 ``grant_group``, ``grant_set``, ``grant_start`` (start plus offset) and
-``grant_dist`` (distance plus offset). The group's pointer then moves to the
-next record.
+``grant_dist`` (distance plus offset). The group's bit of the record then
+closes.
 
 A lane has a current and a next group symbol. ``free`` is 1 while its next
 slot is empty. On a grant it fills the next slot, reads the context and
@@ -370,10 +398,20 @@ is the sample index of the current group symbol's next read, and
 ``next_index`` the start index of the next one.
 
 The overwrite guard of beam b takes the oldest of the start plus offset of
-every pending group's record and the cur_index and next_index of every
-lane that holds beam b, and raises ``hold`` while write_index minus that
-index is GUARD_LIMIT or more. The eight samples between GUARD_LIMIT and
-2,048 cover the pipeline between the guard and the write.
+the record that each enabled group's tracker holds, with the enable and
+offset that a frozen tracker keeps until its grant, the start of the
+second-oldest open record of the beam, and the cur_index and next_index of
+every lane that holds beam b, and raises ``hold`` while write_index minus
+that index is GUARD_LIMIT or more. The second-oldest record stands for
+every record that a group has open but does not track yet, whose window
+can start before that of an older record of the same group. It never holds
+the oldest record's windows back, which end at most 2,046 samples past its
+start, because the second start lies at least one beat later. The four
+samples between GUARD_LIMIT and 2,048 cover the pipeline between the guard
+and the write, which lets two more samples through. When a grant closes
+the oldest record, the tracker keeps its old start plus offset for the
+cycle in which it loads the next record, and the grant in flight and then
+the lane's next_index hold the granted window.
 
 6.7 Lane output queue and output port
 -------------------------------------
@@ -603,7 +641,9 @@ The throughput limit (bench_symbol_period_cycles) is 24 group symbols of
 8,919 cycles. Seven beams of three groups give a full load of 21 group
 symbols per symbol period. The figure is still measured per 24 delivered
 group symbols, so the limit asks for about 15% more than the real-time
-load.
+load. It is the mean period of 24 group symbols over the steady part of the
+sustained workload of section 9.2, not the longest span of 24, because the
+buffers absorb short spans (sections 9.3 and 9.4).
 
 9.2 Rates
 ---------
@@ -633,32 +673,42 @@ group symbols of a symbol period, so every lane is idle for at least
 two lanes at once, and the three group symbols of one beam take
 3 x 1,168 = 3,504 cycles of its port, so one beam never limits the rate.
 
-In the testbench's sustained workload the input runs as fast as the block
-accepts it, and the write share of each buffer grows with the rate. With
+In the testbench's sustained workload every beam sends one slot of six
+symbols, with the long prefix on symbol 0, and every group is enabled, at
+offsets spread evenly from 0 to 512 over the beam and group pairs. The
+packets are one to four beats long, each from a beam drawn at random among
+those with beats left, and every output is ready. The figure is taken from
+the delivery that ends the second symbol period of group symbols to the
+last one. The input runs as fast as the block accepts it, and the write
+share of each buffer grows with the rate. With
 seven beams, 24 group symbols take 8/7 of a symbol of every beam, or 1,253
 samples written to each buffer. The period P of 24 group symbols then
 follows from P = 6 x (1,024 P / (P - 1,253) + 10), which gives about 7,450
 cycles (7,400 without the restart gaps), against the limit of 8,900. At
 eight beams the same formula, with 1,096 in place of 1,253, gives 7,290
-cycles, and the first run of the workload measured 7,064. The figure at
-seven beams is in the run records.
+cycles, and the first run of the workload measured 7,064. The figures of
+each release are in the run records. The figure depends on the workload,
+and the limit is met for this one.
 
 9.3 Buffer depth and overwrite guard
 ------------------------------------
 
 Each buffer holds 2,048 samples, 1.87 symbols. The guard holds the write of
 sample index W while W minus the oldest index still needed is GUARD_LIMIT
-(2,040) or more. The 8 samples between 2,040 and 2,048 cover the writes
-already between the guard and the macro. A window is complete when its last
-sample is written, and can then wait 2,040 - 1,024 = 1,016 samples (8,268
-cycles at the real-time rate) before the guard holds the writer. A held
+(2,044) or more. The 4 samples between 2,044 and 2,048 cover the two writes
+already between the guard and the macro. GUARD_LIMIT is at least 2,043, so
+that two symbol starts one beat apart, the older at offset 1,023 and the
+newer at offset 0, can both be held from the newer start while the older
+window, 2,043 samples past it, is written. A window is complete when its
+last sample is written, and can then wait 2,044 - 1,024 = 1,020 samples
+(8,301 cycles at the real-time rate) before the guard holds the writer. A held
 write fills the beam's write queue and then s_axis_tready falls, so no
 sample is lost, but the source is stalled.
 
 Symbol-start beats of one beam are at least 1,096 samples apart. While a
 symbol start is live, one of its groups is pending at an offset of at most
 1,023, so the guard keeps the writer below that start plus
-1,023 + 2,040 = 3,063 samples. The start 3 x 1,096 = 3,288 samples later
+1,023 + 2,044 = 3,067 samples. The start 3 x 1,096 = 3,288 samples later
 cannot be written, and at most three symbol starts of a beam are live at
 once. NUM_RECORDS of 4 leaves one record spare, so no symbol start of a
 stream within these rules is dropped.
@@ -676,12 +726,13 @@ beat. The two sets of 21 group symbols are then complete only 584 samples
 
 A lane serves at most six group symbols of each set. In the worst case it
 serves twelve, and the last must start before the guard holds the writer,
-1,016 samples after that window is complete. From the first set being complete to that point is
-584 + 1,016 = 1,600 samples, or 13,021 cycles. Eleven group symbols at the
-real-time lane rate of 0.8771 take 11 x 1,167.5 = 12,842 cycles, which
-leaves 179 cycles for the eleven restart gaps. A gap of up to 16 cycles
-therefore keeps the input running, and the restart gap of at most 10 cycles
-(section 6.6) leaves 69 cycles of margin. The lanes start the old slot's
+1,020 samples after that window is complete. From the first set being
+complete to that point is 584 + 1,020 = 1,604 samples, or 13,053 cycles.
+Eleven group symbols at the real-time lane rate of 0.8771 take
+11 x 1,167.5 = 12,842 cycles, which leaves 211 cycles for the eleven
+restart gaps. A gap of up to 19 cycles therefore keeps the input running,
+and the restart gap of at most 10 cycles (section 6.6) leaves 101 cycles of
+margin. The lanes start the old slot's
 last symbol with no backlog, because they are idle for at least 1,851
 cycles of every symbol period before it. A long prefix on the new slot's symbol 0
 adds 64 samples (521 cycles) to the margin.
