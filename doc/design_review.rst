@@ -775,3 +775,71 @@ resolution and what covers them.
      - Both netlists were built to routing and extracted, and revision A
        and B were signed off.
      - Runs r24 and r25
+
+6 Context, records and guard of release 1.5
+===========================================
+
+Release 1.5 changes how a group symbol takes its context, how the
+scheduler allocates and frees its records, and what the overwrite guard
+protects (the hunan_pce specification, sections 6.5 and 6.6, and the
+interface document, sections 3.4, 6.1 and 6.2). The change was checked
+after its first RTL passed the benches by one reviewer with only the
+requirements, the plan, the specification and the interface document to
+hand, who did not read the RTL. The findings are listed in the following
+table with their resolution and what covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - D1
+     - A write in place to the current copy lands one cycle after its
+       capture. If the group symbol that held the old copy reads it in
+       between, the next group symbol of that beam and group can freeze
+       in the cycle after the write, with the old enable and offset and
+       the new frequency word and phase.
+     - high
+     - The context holds a tracker of that beam and group back in the
+       cycle after any write to its word (``freeze_hold``), and section
+       6.5 gives the edge at which each part changes.
+     - Extra bench test context_race, which sweeps the second write over
+       41 cycles and fails on the RTL before the fix (run r26)
+   * - D2
+     - The guard was described as taking the terms of enabled groups'
+       trackers, so a frozen group symbol that a later write disables
+       would lose its protection while it waits for a lane.
+     - high
+     - The RTL's guard uses the enable and offset that the frozen
+       tracker keeps. Section 6.6 now says so.
+     - Extra bench test context_guard (run r26)
+   * - D3
+     - The interface counted a start as live until its group symbols
+       started, while a record is freed at the grant, and a record held
+       for a group disabled by a later write counted as in use.
+     - low
+     - Interface section 6.1 now defines a live start as the records
+       do.
+     - Extra bench tests live_starts and live_starts_slots (run r26)
+   * - D4
+     - Group symbols of one beam and group start in order, but the last
+       beats of one can follow the first beats of the next on another
+       output.
+     - low
+     - Interface section 4.1 now says that they start in order.
+     - Locked testbench, which matches by tag
+   * - D5
+     - Section 3 still gave the context address as {0, set, beam,
+       group}, and section 6.1 said that a restart writes the same
+       address up to three times.
+     - low
+     - Both sections are brought to the copies. Working the restart
+       through the RTL showed that two captures of one command flipped
+       the current-copy bit twice and left the new word in the copy that
+       was no longer current. A write in flight to the same word now
+       counts as done when the next capture chooses its copy.
+     - Extra bench test restart_context (run r26)
