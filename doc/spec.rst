@@ -1130,9 +1130,10 @@ register that the table does not name and on a row that matches none.
      - capture
      - ``u_context.ram_ce``, ``u_context.ram_we``, ``u_context.ram_addr``,
        ``u_context.ram_word``, ``u_context.ram_enable``,
-       ``u_context.issued``, ``u_context.last_lane``
-     - capture, which is cfg_valid with core_phase odd. The lane read grant
-       yields to it.
+       ``u_context.write_flip``, ``u_context.issued``,
+       ``u_context.last_lane``, ``u_context.holder_valid``
+     - capture, which is cfg_valid with core_phase odd. The lane read grant,
+       which releases a holder, yields to it.
      - Command steady when taken, in pce_context
    * - clk_d2 to clk_core
      - source
