@@ -92,11 +92,12 @@ synth: $(NETLIST)
 # ----------------------------------------------------------------------------
 
 # The timing model writer drops the arc from CON to SN inside the full
-# adder, so in hunan_pce8, whose input s_axis_tvalid reaches the skid
-# counter through two, the adders on port paths are split into gates
-# before the layout (run r24). The rest of the netlist keeps its adders.
-# START_NETLIST is the netlist that the layout and its proof start from.
-ADDER_DESIGNS := hunan_pce8
+# adder, so where the input s_axis_tvalid reaches the skid counter through
+# two, the adders on port paths are split into gates before the layout
+# (run r24 for hunan_pce8, run r27 for hunan_pce). The rest of the netlist
+# keeps its adders. START_NETLIST is the netlist that the layout and its
+# proof start from.
+ADDER_DESIGNS := hunan_pce hunan_pce8
 ADDERS_DIR    := $(BUILD)/adders
 ADDER_SCRIPTS := scripts/port_adders.tcl scripts/kit_views.tcl flow/settings.tcl flow/$(DESIGN).tcl $(SYNTH_SDC)
 
