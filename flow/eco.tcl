@@ -23,7 +23,7 @@ set block        [ord::get_db_block]
 set db           [ord::get_db]
 set sync_capture {u_clocks.sync_capture$_DFF_P_}
 
-proc reroute_sync_data {buffer} {
+proc reroute_cells {cells} {
   global block signal_layers clock_layers layer_adjustment flavors report_dir
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -49,7 +49,7 @@ proc reroute_sync_data {buffer} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} {
-      if {$inst ne $buffer} {
+      if {[lsearch -exact $cells $inst] < 0} {
         continue
       }
     }
@@ -67,14 +67,14 @@ proc reroute_sync_data {buffer} {
   dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "sync ECO: $moved cells placed again, [dict size $nets] nets routed again"
+  puts "ECO: $moved cells placed again, [dict size $nets] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
   set drc_report [open $report_dir/eco_drc.rpt]
   set markers [regexp -all -line {^violation type:} [read $drc_report]]
   close $drc_report
   if {$markers > 0} {
-    error "$markers routing markers after the sync ECO, listed in $report_dir/eco_drc.rpt"
+    error "$markers routing markers after the ECO, listed in $report_dir/eco_drc.rpt"
   }
 }
 
@@ -171,7 +171,7 @@ foreach inst $sync_cells choice $best {
 # fillers around it give way, it is legalized, and the nets of every cell
 # that moved are routed again
 if {[[$data_buffer getMaster] getWidth] != $data_width} {
-  reroute_sync_data $data_buffer
+  reroute_cells [list $data_buffer]
 }
 set clock_masters [lmap inst [lrange $sync_cells 1 end] {[$inst getMaster] getName}]
 puts [format "sync capture: %s on the data, %s on the clock, %.2f ps on the nearer side" \
@@ -215,6 +215,49 @@ foreach scene {func_ff shift_ff} {
   close $table
 }
 puts "hold ECO: [llength $swapped] registers swapped to RVT"
+
+# ----------------------------------------------------------------------------
+# Slew misses
+# ----------------------------------------------------------------------------
+
+# A driver whose pins the sync window sessions found over slew_eco_limit at
+# SS takes the cell that those sessions chose for it. A cell of another
+# width is legalized and its nets are routed again, as the sync data
+# buffer is. Only designs that set the limit list any.
+set resized {}
+set changed {}
+foreach scene {func_ss shift_ss} {
+  set table [open $report_dir/slew_ends_$scene.txt]
+  while {[gets $table line] >= 0} {
+    if {[llength $line] != 5 || [lindex $line 0] ne $scene || ![string is double -strict [lindex $line 3]]} {
+      error "unread line in slew_ends_$scene.txt: $line"
+    }
+    set name [string map {[ \\[ ] \\]} [lindex $line 1]]
+    set inst [$block findInst $name]
+    set cell [$db findMaster [lindex $line 4]]
+    if {$inst eq "NULL" || $cell eq "NULL"} {
+      error "slew ECO: no cell [lindex $line 1] or [lindex $line 4]"
+    }
+    if {[lsearch -exact $changed $name] >= 0} {
+      continue
+    }
+    if {[string match spare_* $name]} {
+      error "slew ECO: spare [lindex $line 1] listed"
+    }
+    set width [[$inst getMaster] getWidth]
+    puts "slew ECO: [[$inst getMaster] getName] [lindex $line 1] to [lindex $line 4], for [lindex $line 2] at [lindex $line 3] ps in $scene"
+    $inst swapMaster $cell
+    lappend changed $name
+    if {[$cell getWidth] != $width} {
+      lappend resized $inst
+    }
+  }
+  close $table
+}
+if {[llength $resized]} {
+  reroute_cells $resized
+}
+puts "slew ECO: [llength $changed] drivers changed, [llength $resized] of another width"
 
 # ----------------------------------------------------------------------------
 # Results

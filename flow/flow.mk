@@ -59,7 +59,8 @@ $(eval $(call layout_stage,route_detail,$(PNR_DIR)/route_global.odb $(ROUTE_SETT
 # corner and mode, side by side
 SYNC_SCENES  := func_ss func_ff shift_ss shift_ff
 SYNC_WINDOWS := $(foreach scene,$(SYNC_SCENES),$(PNR_DIR)/reports/sync_window_$(scene).txt) \
-                $(foreach scene,$(SYNC_SCENES),$(PNR_DIR)/reports/hold_ends_$(scene).txt)
+                $(foreach scene,$(SYNC_SCENES),$(PNR_DIR)/reports/hold_ends_$(scene).txt) \
+                $(foreach scene,$(SYNC_SCENES),$(PNR_DIR)/reports/slew_ends_$(scene).txt)
 
 $(PNR_DIR)/sync_window.sha: $(PNR_DIR)/route_detail.odb FORCE
 	$(call content_stamp,flow/sync_window.tcl flow/cut_resistance.tcl $(PNR_SETTINGS) $(ROUTE_SETTINGS) $(PNR_DIR)/route_detail.def,$(OPENROAD_VERSION))
@@ -73,6 +74,7 @@ $(SYNC_WINDOWS) &: $(PNR_DIR)/sync_window.sha
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for scene in $(SYNC_SCENES); do \
 	  test -s $(PNR_DIR)/reports/sync_window_$$scene.txt -a -f $(PNR_DIR)/reports/hold_ends_$$scene.txt \
+	    -a -f $(PNR_DIR)/reports/slew_ends_$$scene.txt \
 	    || { tail -5 $(PNR_DIR)/sync_window_$$scene.log; status=1; }; \
 	done; exit $$status
 

@@ -63,6 +63,11 @@ set macro_lead 50
 set sync_clock_depth 3
 set sync_data_cells {BUFx2 BUFx3 BUFx4f BUFx6f}
 
+# Slew in ps above which the ECO stage gives a driver another cell: 90% of
+# the kit's 320 ps at SS, since sign-off's extraction read two repair trees
+# of the scheduler's new netlist at up to 356 ps (run r27)
+set slew_eco_limit 288
+
 # Skew in ps that the sync ECO's choice must leave between the earliest
 # macro clock and the sync capture clock, the limit of 80 ps less 2 ps, as
 # in hunan_pce8

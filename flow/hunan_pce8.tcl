@@ -74,6 +74,11 @@ set macro_root_cells {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 # chosen too, for finer steps and other picks of that register (run r20).
 set sync_clock_depth 3
 
+# Slew in ps above which the ECO stage gives a driver another cell: 90% of
+# the kit's 320 ps at SS, since sign-off's extraction read repair trees of
+# the scheduler's new netlist at up to 452 ps (run r27)
+set slew_eco_limit 288
+
 # Skew in ps, midway arrivals at SS, that the sync ECO's choice must leave
 # between the earliest macro clock and the sync capture clock, which are
 # the ends of the clk_core skew. It is the limit of 80 ps less 2 ps for

@@ -245,3 +245,90 @@ if {$scene_corner eq "FF"} {
   }
 }
 close $report
+
+# ----------------------------------------------------------------------------
+# Slew misses
+# ----------------------------------------------------------------------------
+
+# Where slew_eco_limit is set, the drivers of pins whose slew at SS on the
+# routed wires exceeds it, in ps, with the cell that each should take. The
+# estimates of the layout stages read the slow repair trees of the
+# scheduler's new netlist within the kit's 320 ps, where sign-off's
+# extraction read up to 452 ps (run r27). A driver takes SLVT at its size,
+# or else SLVT at the next size up that brings its pins under the limit,
+# on these wires.
+proc worst_load_slew {driver} {
+  set worst 0.0
+  set output [get_pins [$driver getName]/Y]
+  foreach pin [concat $output [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set report [open $build_dir/reports/slew_ends_$scene.txt w]
+if {[info exists slew_eco_limit] && $scene_corner eq "SS"} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set_max_transition $slew_eco_limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set listed {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      continue
+    }
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+    if {$iterm eq "NULL"} {
+      error "slew ECO: no pin $pin"
+    }
+    set driver [$iterm getInst]
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "slew ECO: no driver of $pin"
+      }
+    }
+    if {[lsearch -exact $listed $driver] < 0} {
+      lappend listed $driver
+      dict set first_pin $driver [list $pin $slew]
+    }
+  }
+
+  # Sizes by drive strength, tried in order
+  foreach driver $listed {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind drive fast flavor]} {
+      error "slew ECO: [$driver getName] is a $master, not a buffer or inverter"
+    }
+    set choice ""
+    foreach size [list $drive[set fast] {*}[lmap step {2 3 4 5 6 8 10 12} {expr {$step > $drive ? $step : [continue]}}]] {
+      foreach candidate [list ${kind}x${size}_ASAP7_75t_SL ${kind}x${size}f_ASAP7_75t_SL] {
+        set cell [$db findMaster $candidate]
+        if {$cell eq "NULL"} {
+          continue
+        }
+        $driver swapMaster $cell
+        if {[worst_load_slew $driver] <= $slew_eco_limit} {
+          set choice $candidate
+          break
+        }
+      }
+      if {$choice ne ""} {
+        break
+      }
+    }
+    if {$choice eq ""} {
+      error "slew ECO: no size of [$driver getName] brings its pins under $slew_eco_limit ps"
+    }
+    lassign [dict get $first_pin $driver] pin slew
+    puts $report [format "%s %s %s %.1f %s" $scene [$driver getName] $pin $slew $choice]
+  }
+}
+close $report
