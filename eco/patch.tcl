@@ -21,7 +21,7 @@
 
 # sha256 of revision A's final DEF from which the patch was derived, and to
 # which alone it applies
-set patch_start_sha256 f207909528794d42a0de57d915e860e2fd5458aeb64528149b6ecb48a63d781f
+set patch_start_sha256 57d7e513bf50f5b85532b1bf0c1702a1e715614716339fe07a56597e5869c98f
 
 # Registers whose next state differs between the two revisions
 set patch_registers {}
