@@ -40,30 +40,30 @@ scan_clk    100 MHz   Port. Every flop in scan shift
 
 The insertion delay inside the block is at most 350 ps on clk_core and 420
 ps on the divided clocks, from the clk_core pin (the hunan_pce
-specification, section 8.1). The measured delays of the layout of release
-1.1 are given in the following table, in ps. Register arrivals are midway
-between early and late, without on-chip variation, and the insertion delay
-is the latest arrival with it. The top balances the clock of its interface
-registers to the middle of the register arrivals of the port's clock.
+specification, section 8.1). The measured insertion delays and skews of
+the layout of release 1.5 are given in the following table, in ps. The
+insertion delay is the latest arrival with on-chip variation, and the skew
+is the spread of the arrivals, macros included. The top balances the
+clock of its interface registers to the mean of the register arrivals of
+the port's clock.
 
-========= ============= ========= ============= ========= ============= =========
-Clock     SS registers  SS        TT registers  TT        FF registers  FF
-                        insertion               insertion               insertion
-========= ============= ========= ============= ========= ============= =========
-clk_core  274 to 307    331       210 to 234    251       173 to 193    207
-clk_d2    310 to 342    369       238 to 264    285       200 to 223    240
-clk_d4    332 to 344    371       258 to 266    286       218 to 224    241
-========= ============= ========= ============= ========= ============= =========
+========= ============ ======= ============ ======= ============ =======
+Clock     SS insertion SS skew TT insertion TT skew FF insertion FF skew
+========= ============ ======= ============ ======= ============ =======
+clk_core  330.3        66.8    250.5        49.7    207.8        41.0
+clk_d2    383.9        32.0    296.3        26.8    250.3        24.8
+clk_d4    374.2        7.2     289.8        5.8     244.6        5.4
+========= ============ ======= ============ ======= ============ =======
 
-The core tree is balanced to the branches of its clock gates, which puts
-the mean of the core registers 15 ps later at SS than in release 1.0. The
-buffer and context macros are clocked 44 to 47 ps ahead of the mean
-of the core registers at SS (237 to 240 ps against 284 ps). In shift mode
-scan_clk reaches the core, clk_d2 and clk_d4 trees within 334, 340 and
-309 ps at SS. The figures come from the clock script of run r16 (``make
-check-clocks`` on the final layout of release 1.1), which gives every
-corner and mode, and the register mean from the sign-off clock check of
-the same run.
+The core tree is balanced to the branches of its clock gates. The buffer
+and context macros are clocked from 241.3 ps at SS, ahead of the mean of
+the core registers, and the other end of the clk_core skew is the sync
+capture clock (308.1 ps). The mean register arrivals at SS that the port
+budgets count from are 287.6, 341.6 and 344.6 ps for clk_core, clk_d2 and
+clk_d4, and 293.0 ps for scan_clk in shift, from the sign-off run of the
+same layout. The figures come from the clock script
+of run r27 (``make check-clocks`` on the final layout of release 1.5),
+which gives every corner and mode.
 
 2.2 Sync and the phase of the divided clocks
 --------------------------------------------
@@ -103,7 +103,8 @@ register nearest the mean (``g_lane[3].u_lane.u_cmul.imag_scaled[6]`` at
 SS), and the timer gives no credit for the part of the tree that it shares
 with the capture flop. The budget is given in the following table at SS,
 in ps, from the setup and hold paths of the sync capture flop in the
-sign-off timing reports of run r16. Each clock and data term is its late
+sign-off timing reports of run r27, where the reference register is
+``g_lane[3].u_lane.entry_flags[2]``. Each clock and data term is its late
 arrival less its early one, the two being read from the setup and the
 hold path.
 
@@ -113,19 +114,18 @@ Term                                            Window  Source
 clk_core period                                 1,000
 Input delay, 900 maximum less 60 minimum        -840
 Setup and hold uncertainty                      -40     30 + 10
-Setup and hold time of the capture flop         -20.3   22.1 - 1.8, SLVT SDFHx4
-Reference register clock, late less early       -46.0   307.2 - 261.2
-Capture flop clock, late less early             -46.6   330.6 - 284.0
-Port buffer and wire, late less early           -2.7    23.5 - 20.8
-Setup and hold slack together                   4.4     +1.25 and +3.22 reported
+Setup and hold time of the capture flop         -20.3   22.5 - 2.2, SLVT SDFHx4
+Reference register clock, late less early       -50.4   312.8 - 262.4
+Capture flop clock, late less early             -44.4   330.3 - 285.9
+Port buffer and wire, late less early           -2.3    19.6 - 17.3
+Setup and hold slack together                   2.6     +1.02 and +1.49 reported
 =============================================== ======= ==================================
 
-The terms are read to 0.1 ps, so they add up to 4.4 ps, where the
-reported slacks add up to 4.47 ps. The two clock terms were 89.1 ps in
-release 1.0 (run r08), and grew with the later core tree of the clock
-gates. The sync ECO chose an LVT port buffer on sync_in and an RVT buffer
-on the capture clock. The block leaves +1.3 ps of setup and +3.2 ps of
-hold at SS, +18.0 and +11.5 ps at TT, and +27.2 and +19.0 ps at FF, so the
+The terms are read to 0.1 ps, so they add up to 2.6 ps, where the
+reported slacks add up to 2.51 ps. The sync ECO chose an SLVT BUFx2 as
+the port buffer on sync_in, and LVT, RVT and RVT flavours for the three
+buffers of the capture clock. The block leaves +1.0 ps of setup and +1.5
+ps of hold at SS, and +17.1 ps and +22.7 ps of setup at TT and FF, so the
 900 ps and 60 ps bounds must be met with no margin taken from the
 block. The pulse must reach every engine and neighbour in
 the same clk_core cycle (section 2.2).
@@ -364,8 +364,8 @@ as a check against clk_core that counts the clock latency, which would
 allow the reset 170 to 310 ps more than the bound, so the models carry no
 arc from the reset inputs. The bound stays in the SDC, and the top must
 apply it to the reset pins with a set_max_delay of its own, less the delay
-inside the block (at most 15.8 ps at SS, 11.8 at TT and 10.1 at FF, run
-r16). The
+inside the block (at most 45.1 ps at SS, 32.4 at TT and 24.9 at FF, run
+r27). The
 model carries no multicycle path between clocks either, since those of
 the block join internal registers only.
 
@@ -383,7 +383,7 @@ missing in the model or the abstract, a pin off the outline, a missing arc,
 a difference beyond that tolerance and a model arc from a reset input, and
 ends with the number passed and failed.
 
-The worst differences on the layout of release 1.1 (run r16), model less
+The worst differences on the layout of release 1.5 (run r27), model less
 flat in ps, are given in the following table with the number of arcs of
 each class. The last column gives the reset inputs' delay inside the
 block, which the model leaves to the top. The check ended with 37 passed
@@ -392,16 +392,16 @@ and 0 failed.
 ======== ================ =============== ============== ============== ============
 Case     Setup            Hold            Output late    Output early   Reset inside
 ======== ================ =============== ============== ============== ============
-func SS  +4.76 (653)      +0.13 (669)     +0.54 (1,065)  -1.04 (1,065)  15.8
-func TT  +2.45 (653)      +0.07 (669)     +0.48 (1,065)  -0.82 (1,065)  11.8
-func FF  +1.35 (653)      +0.02 (669)     +0.38 (1,065)  -0.65 (1,065)  10.1
-shift SS +4.75 (669)      +0.13 (669)     +1.14 (1,081)  -1.04 (1,081)  15.8
-shift TT +2.46 (669)      +0.07 (669)     +0.89 (1,081)  -0.74 (1,081)  11.8
-shift FF +1.35 (669)      +0.03 (669)     +0.67 (1,081)  -0.65 (1,081)  10.1
+func SS  +4.89 (653)      +0.14 (669)     +0.71 (1,065)  -1.19 (1,065)  45.1
+func TT  +2.47 (653)      +0.08 (669)     +0.50 (1,065)  -0.88 (1,065)  32.4
+func FF  +1.14 (653)      +0.03 (669)     -0.41 (1,065)  -0.73 (1,065)  24.9
+shift SS +4.88 (669)      +0.14 (669)     +1.17 (1,081)  -1.30 (1,081)  45.1
+shift TT +2.47 (669)      +0.08 (669)     +0.78 (1,081)  -0.99 (1,081)  32.4
+shift FF +1.15 (669)      +0.03 (669)     +0.54 (1,081)  -0.72 (1,081)  24.9
 ======== ================ =============== ============== ============== ============
 
-All other arcs lie within 1.2 ps of flat timing. The setup arcs beyond
-1.2 ps, one to three in each case, belong to mN_axis_tready. Their paths
+All other arcs lie within 1.3 ps of flat timing. The setup arcs beyond
+1.3 ps belong to mN_axis_tready. Their paths
 pass the nets of output ports that the output port's hold mux reads back,
 and the model's writer finds every input arc with each output at its
 largest load (46 fF), so those arcs stand up to 4.8 ps late, on the
@@ -415,15 +415,15 @@ The block has one supply, VDD and VSS, at 0.70 V typical. Its pins are the
 M9 straps of its grid, 1.6 um wide and 229.5 um long, 41 of each net at a
 pitch of 7.2 um, VDD and VSS in turn, and the abstract gives them as the
 supply pins. The top must connect every strap along its length from its
-own grid above M9. The figures of run r16 are given in the following
+own grid above M9. The figures of run r27 are given in the following
 table.
 
 ======================================== ================================================
 Figure                                   Value
 ======================================== ================================================
-Power at TT, sustained workload          54.9 mW, of which the macros' estimate 10.9 mW
-Static drop on the block's grid, VSS     1.33% (9.3 mV), fed over all M9 straps
-Static drop on the block's grid, VDD     1.12% (7.8 mV), fed over all M9 straps
+Power at TT, sustained workload          55.4 mW
+Static drop on the block's grid, VSS     1.09% (7.6 mV), fed over all M9 straps
+Static drop on the block's grid, VDD     1.14% (8.0 mV), fed over all M9 straps
 Limit on the block's drop                3% on each rail
 ======================================== ================================================
 
@@ -436,23 +436,23 @@ down to M9 comes on top of the block's.
 10 Known weaknesses
 ===================
 
-The following table lists what the layout of release 1.1 leaves narrow or
+The following table lists what the layout of release 1.5 leaves narrow or
 unchecked, and what the top must allow for. The figures are those of run
-r16.
+r27.
 
 ==================================== ============================================================
 Weakness                             What it means for the top
 ==================================== ============================================================
-sync_in window of 4.5 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 2.3)
-Crossing skew 67.9 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
-clk_core insertion 331 ps at SS      19 ps under the 350 ps limit. The top balances to the arrivals of release 1.1 in section 2.1, not to those of release 1.0
+sync_in window of 2.5 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 2.3)
+Crossing skew 68.7 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+clk_core insertion 330 ps at SS      20 ps under the 350 ps limit. The top balances to the arrivals of release 1.5 in section 2.1
 Macro timing views typical only      Paths through the macros are estimates, derated by 10%
 Reset bound not in the models        The top applies the reset inputs' set_max_delay itself (section 8.1)
 Models relate all ports to clk_core  The top times clk_d2 and clk_d4 ports over 2 and 4 clk_core cycles (section 8.1)
 One set of extraction rules          The three SPEF files are one extraction, and the sign-off corners differ only in their cells
 Capture mode not timed               Scan capture at 100 MHz has no signed-off timing, and the clock gates follow their enables in it (section 7)
 scan_en untimed at the clock gates   scan_en must be settled at the gates' test enables before the first shift edge, as at the scan flops
-DRC sampled                          Nine draws of 140 of the 696 windows of 10 um passed (r17)
+DRC sampled                          The default draw of 140 of the 696 windows of 10 um passed (r27)
 ==================================== ============================================================
 
 11 Eight-beam derivative hunan_pce8
@@ -469,10 +469,10 @@ and the abstract is also committed as views/hunan_pce8.lef. Since release
 1.3 its base layers hold 238 spare cells (the hunan_pce specification,
 section 14), which a later fix can rewire in the metal and via masks
 alone, as revision B does (section 12). The figures below come from the
-final layout of release 1.4 (run r24), unless a table names release 1.2.1
+final layout of release 1.5 (run r27), unless a table names release 1.2.1
 (layout J of run r20, as the release runs of run r21 measured it).
-Release 1.4 builds hunan_pce8 on a netlist whose full adders on port
-paths alone are split into gates, and its pins moved (section 11.1).
+hunan_pce8 is built on a netlist whose full adders on port paths alone are
+split into gates, on the pins of release 1.4 (section 11.1).
 
 11.1 Pins
 ---------
@@ -519,22 +519,22 @@ pt_out[i] stands straight above pt_in[i], every 0.587 um.
 
 The clocks and their limits are those of section 2.1. The insertion
 delays and skews of the final layout of hunan_pce8, from the project's
-clock check on extracted parasitics in func mode (run r24), are given in
+clock check on extracted parasitics in func mode (run r27), are given in
 the following table, in ps.
 
 ========= ============ ======= ============ ======= ============ =======
 Clock     SS insertion SS skew TT insertion TT skew FF insertion FF skew
 ========= ============ ======= ============ ======= ============ =======
-clk_core  326.0        63.8    249.7        49.3    208.0        42.3
-clk_d2    377.3        25.7    293.5        23.5    248.9        23.9
-clk_d4    346.8        6.6     270.1        6.8     229.7        8.1
+clk_core  330.9        72.5    254.0        56.4    211.5        48.2
+clk_d2    379.2        20.8    290.0        17.3    243.5        16.3
+clk_d4    358.2        5.4     277.7        5.3     234.9        5.0
 ========= ============ ======= ============ ======= ============ =======
 
 The clk_core skew includes the buffer and context macros, which are
-clocked from 240.2 ps at SS, ahead of the registers. The skew from a
-clk_d2 launch to a clk_core capture reaches 65.1 ps at SS (50.6 at TT and
-44.5 at FF) at one crossing inside the block, within the 80 ps of the
-specification. Since release 1.4 the clk_d2 registers on crossing paths
+clocked from 235.6 ps at SS, ahead of the registers, and its other end is
+the sync capture clock. The skew from a clk_d2 launch to a clk_core
+capture reaches 69.4 ps at SS (52.0 at TT and 43.2 at FF) at one crossing
+inside the block, within the 80 ps of the specification. Since release 1.4 the clk_d2 registers on crossing paths
 have a tree of their own, delayed to lag the clk_core mean by about 20
 ps, and the divided clocks start from stronger divider cells (the
 hunan_pce specification, section 13.5). The latencies that the timing
@@ -543,13 +543,13 @@ models give follow these trees.
 11.3 sync_in timing
 -------------------
 
-sync_in is timed as in section 2.3. On the final layout of release 1.4
-the block leaves +2.8 ps of setup and +2.6 ps of hold at SS, a window of
-5.4 ps, as sign-off read them (run r24), against 6.4 ps in release 1.3.
-The sync ECO chose an SLVT BUFx2 as the port buffer and RVT, LVT and LVT
-flavours for the three buffers of the capture clock, and since release
-1.4 it also keeps the clk_core skew within 78 ps. The terms of that window were not broken
-down again; those of release 1.2.1, whose window was 4.6 ps, are given in
+sync_in is timed as in section 2.3. On the final layout of release 1.5
+the block leaves +2.5 ps of setup and +2.6 ps of hold at SS, a window of
+5.1 ps, as sign-off read them (run r27), against 5.4 ps in release 1.4.
+The sync ECO chose an LVT BUFx6f as the port buffer and LVT, RVT and SLVT
+flavours for the three buffers of the capture clock, and it keeps the
+clk_core skew within 78 ps. The terms of that window were not broken down
+again; those of release 1.2.1, whose window was 4.6 ps, are given in
 the following table at SS, in ps. There the input delays counted from the
 clock of ``g_lane[1].u_lane.u_cmul.imag_cosine_low[9]``, from the setup
 and hold paths of the sync capture flop timed as sign-off times them (run
@@ -577,24 +577,25 @@ whose input load is smaller than the BUFx4f's of release 1.3.
 -----------------------
 
 The supplies are those of section 9, with 42 M9 straps of each net over
-the 242.73 um height. The figures of the sign-off of release 1.4's layout
-(run r24) are given in the following table.
+the 242.73 um height. The figures of the sign-off of release 1.5's layout
+(run r27) are given in the following table.
 
 ======================================== ================================================
 Figure                                   Value
 ======================================== ================================================
-Power at TT, sustained workload          60.2 mW
-Static drop on the block's grid, VDD     1.26% (8.8 mV), fed over all M9 straps
-Static drop on the block's grid, VSS     1.52% (10.7 mV), fed over all M9 straps
+Power at TT, sustained workload          60.9 mW
+Static drop on the block's grid, VDD     1.47% (10.3 mV), fed over all M9 straps
+Static drop on the block's grid, VSS     1.06% (7.4 mV), fed over all M9 straps
 Limit on the block's drop                3% on each rail
 ======================================== ================================================
 
 The power comes from the sign-off command's simulated workload at eight
-beams, which delivers 24 group symbols every 7,065 cycles, with the
+beams, which delivers 24 group symbols every 7,075 cycles, with the
 limitations of section 9. Release 1.2.1 read 61.9 mW, 1.7 mW above
 release 1.2's, from the netlist without the full adder and the 528
 output buffers; the layout of release 1.3, with its spares, read 61.5
-mW, and that of release 1.4, with the full adder, reads 60.2 mW.
+mW, that of release 1.4, with the full adder, 60.2 mW, and that of
+release 1.5, with the context copies, records and guard, reads 60.9 mW.
 
 11.5 Timing models
 ------------------
@@ -610,26 +611,24 @@ its own at the pin, and since release 1.4 the full adders on port paths
 are split into gates after synthesis, where releases 1.2.1 and 1.3 left
 the full adder out of the whole netlist. The clock-to-output arcs of those
 outputs include the delay of that buffer. The worst differences of the
-read-back check on the views of release 1.4, model less flat in ps, are
+read-back check on the views of release 1.5, model less flat in ps, are
 given in the following table with the number of arcs of each class (run
-r24). The check ended with 37 passed and 0 failed, as on the views of
-releases 1.2.1 and 1.3. The setup arc of s_axis_tvalid, whose path passes
-the two split adders, reads 15.020 ps in the model against 15.018 ps flat
-at func SS.
+r27). The check ended with 37 passed and 0 failed, as on the views of
+releases 1.2.1 to 1.4.
 
 ======== ============== ============== ============== ==============
 Case     Setup          Hold           Output late    Output early
 ======== ============== ============== ============== ==============
-func SS  +0.01 (653)    -0.01 (669)    +0.58 (1,065)  -0.89 (1,065)
-func TT  -0.01 (653)    -0.01 (669)    -0.49 (1,065)  -0.56 (1,065)
-func FF  +0.01 (653)    +0.01 (669)    -0.42 (1,065)  -0.50 (1,065)
-shift SS -0.01 (669)    -0.01 (669)    +1.36 (1,081)  -0.89 (1,081)
-shift TT +0.01 (669)    +0.01 (669)    +0.82 (1,081)  -0.56 (1,081)
-shift FF -0.01 (669)    -0.01 (669)    +0.67 (1,081)  -0.50 (1,081)
+func SS  +0.01 (653)    -0.01 (669)    +0.59 (1,065)  -0.88 (1,065)
+func TT  -0.01 (653)    -0.01 (669)    +0.49 (1,065)  -0.50 (1,065)
+func FF  +0.01 (653)    -0.01 (669)    +0.40 (1,065)  -0.41 (1,065)
+shift SS -0.01 (669)    +0.01 (669)    +0.59 (1,081)  -0.89 (1,081)
+shift TT +0.01 (669)    -0.01 (669)    +0.83 (1,081)  -0.50 (1,081)
+shift FF +0.01 (669)    +0.01 (669)    +0.67 (1,081)  -0.41 (1,081)
 ======== ============== ============== ============== ==============
 
-hunan_pce keeps the views of release 1.1, whose mN_axis_tready setup arcs
-stand up to 4.8 ps late for the first reason (section 8.2).
+Since release 1.5 hunan_pce's adders on port paths are split too, and its
+views read back within the tolerance (section 8.2).
 
 11.6 Known weaknesses
 ---------------------
@@ -640,13 +639,13 @@ are given in the following table.
 ==================================== ============================================================
 Weakness                             What it means for the top
 ==================================== ============================================================
-Pins moved against release 1.3       A top placed against an earlier abstract must take that of release 1.4 (section 11.1)
-sync_in window of 5.4 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
-clk_core insertion 326 ps at SS      24 ps under the 350 ps limit, with a core skew of 63.8 ps against 80
-Crossing skew 65.1 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
-Hold at FF +1.6 ps                   At the context macro's pins, inside the block. Nothing for the top to do
-Model writer's assumptions           Outputs at their largest load, other inputs at their largest slew and no arc from CON to SN in the full adder. Kept off the arcs of hunan_pce8 (section 11.5), not off those of hunan_pce
-DRC sampled                          The default draw of 155 of the 775 windows of 10 um passed (r24, r25); nine draws passed on release 1.3 (r22, r23)
+Pins moved against release 1.3       A top placed against the abstract of release 1.3 or earlier must take that of release 1.4, which release 1.5 keeps (section 11.1)
+sync_in window of 5.1 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
+clk_core insertion 331 ps at SS      19 ps under the 350 ps limit, with a core skew of 72.5 ps against 80
+Crossing skew 69.4 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+Hold at FF +2.5 ps                   At the buffer macros' write data pins, against their derated 55 ps hold time, inside the block. Nothing for the top to do
+Model writer's assumptions           Outputs at their largest load, other inputs at their largest slew and no arc from CON to SN in the full adder. Kept off the arcs of hunan_pce8 (section 11.5)
+DRC sampled                          The default draw of 155 of the 775 windows of 10 um passed (r27); nine draws passed on release 1.3 (r22, r23)
 ==================================== ============================================================
 
 12 Revision B: hunan_pce8_b
@@ -678,13 +677,13 @@ The ECO adds, removes, resizes and moves no cell, so the base layers,
 with the cells and the fill in the same places, are those of hunan_pce8.
 The metal and via masks of the two revisions are compared in the
 following table, as the sign-off command's frozen check read them (run
-r24).
+r27).
 
 ===================================================== ===========================
 Masks                                                 hunan_pce8_b against hunan_pce8
 ===================================================== ===========================
 Base layers (wells, implants, Active, Gate, V0)       The same
-M1, V1, M2, V2, M3                                    Differ, on 27 nets near the output ports' spare clusters
+M1, V1, M2, V2, M3                                    Differ, on 28 nets near the output ports' spare clusters
 V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9    The same
 ===================================================== ===========================
 
@@ -696,18 +695,18 @@ uses nine spare gates of the output port clusters in the east column
 -----------------------------
 
 The two revisions have the same pins and abstract: views/hunan_pce8_b.lef
-holds the same 1,759 pin blocks as views/hunan_pce8.lef (run r24). Both
-moved with revision A's pins in release 1.4 (section 11.1). The views are named
+holds the same 1,759 pin blocks as views/hunan_pce8.lef (run r27). Both
+keep the pins of release 1.4 (section 11.1). The views are named
 hunan_pce8_b (``make views DESIGN=hunan_pce8_b``, in
 build/hunan_pce8_b/views), and hold the module hunan_pce. The timing
 models differ from those of hunan_pce8 in the arcs of mN_axis_tready and
 mN_axis_tuser[6], whose paths pass the patch, and read back within the
-tolerance (run r24). The clock latencies and skews, the power and the IR
+tolerance (run r27). The clock latencies and skews, the power and the IR
 drop are those of hunan_pce8 (section 11), as the sign-off of both read
-them in run r24.
+them in run r27.
 
-The sync_in window is 4.5 ps at SS on hunan_pce8_b (+2.4 ps setup, +2.1
-ps hold), against 5.4 ps on hunan_pce8 (run r24). sync_in's input delays
+The sync_in window is 3.1 ps at SS on hunan_pce8_b (+1.5 ps setup, +1.6
+ps hold), against 5.1 ps on hunan_pce8 (run r27). sync_in's input delays
 count from the clk_core register clocked nearest the mean (section 2.3),
 and the new wires move clock arrivals by fractions of a ps through their
 coupling, which moves that pick and the window. The patch touches no
@@ -718,7 +717,7 @@ must be met with no margin taken from the block, as for hunan_pce8.
 ---------------------
 
 hunan_pce8_b has the weaknesses of hunan_pce8 (section 11.6), since it
-keeps that floorplan and every cell, and a narrower sync_in window of 4.5
+keeps that floorplan and every cell, and a narrower sync_in window of 3.1
 ps (section 12.3). A later metal-only fix has the spares that revision B left: every
 cluster but the output ports' whole, and in each output port cluster the
 NAND2xp5, the BUFx2, the ties and one or two INVx1.

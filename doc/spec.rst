@@ -1551,11 +1551,13 @@ clear of all three as follows.
   synthesis and ahead of the layout. The step finds the adders by a walk
   over the netlist from the ports through the logic to the first register
   or macro, and names no cell. The rest of the netlist keeps its adders.
-  Of the 54,121 cells of hunan_pce8, two adders lie on port paths, both on
-  s_axis_tvalid's path to the skid counter, so the netlist gains six cells
-  and fills the outline of section 13.1 to the 52.05% that it was derived
-  for. The split netlist is proved equal to the RTL, and a check of the
-  same step fails on any full adder left on a port path.
+  Two adders lie on port paths, both on s_axis_tvalid's path to the
+  skid counter, so the netlist gains six cells. With the RTL of release
+  1.5 it fills the outline of section 13.1 to 52.49%, within the 52.5%
+  that the outline allows. The split netlist is proved equal to the RTL,
+  and a check of the same step fails on any full adder left on a port
+  path. Since release 1.5 the step also runs for hunan_pce, whose netlist
+  has two such adders on the same path.
 - The slews of other inputs reach none of the arcs: on the layout
   without full adders of run r20, and on that of run r24 with the adders
   on port paths split, every setup and hold arc read back within 0.01 ps.

@@ -44,6 +44,12 @@ r24    hunan_pce8_b, by the metal-only  ECO, GDS       +2.4      0        +2.1  
        ECO on r24's hunan_pce8
 r25    hunan_pce8                       Released       +2.8      0        +2.6   0        0     38,488
 r25    hunan_pce8_b                     Released       +2.4      0        +2.1   0        0     38,488
+r27    hunan_pce, 7 beams, 53,430       Signed off     +1.0      0        +1.5   0        0     34,598
+       instances with port adders split
+r27    hunan_pce8, 56,543 instances     Signed off     +2.5      0        +2.5   0        0     38,862
+       with port adders split
+r27    hunan_pce8_b, by the metal-only  Signed off     +1.5      0        +1.6   0        0     38,862
+       ECO on r27's hunan_pce8
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
@@ -70,7 +76,11 @@ with its port adders split and with the crossing trees, and hunan_pce8_b
 made from it; its figures are the whole sign-off runs' of both in the
 working tree, whose only miss was the committed abstract, rebuilt after
 them. r25 rebuilt all three designs from a clean checkout of release
-1.4, byte for byte as in r24, and ran their release bars.
+1.4, byte for byte as in r24, and ran their release bars. r27 is the
+three designs on the RTL of release 1.5. Its figures are those of make
+signoff, on the working tree for hunan_pce8 and on a clean checkout for
+hunan_pce and hunan_pce8_b, whose layouts came out byte for byte as in the
+working tree, and the release bars ran on that checkout.
 
 The records of the runs that changed no layout are given in the following
 table.
@@ -85,5 +95,6 @@ r11    Exact reset timing at the ports, and the mutant survivors
 r12    Registers under the multicycle paths, and the planted fault
 r13    Further DRC draws on the final layout
 r15    Power, cells and hold buffers of release 1.0 by class and cause
+r26    Context, records, guard and freed pointer: faults, fixes and tests
 ====== ====================================================================
 
