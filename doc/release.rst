@@ -34,10 +34,12 @@ Release Commit         Date           Designs                              Runs
 1.2.1   f8f1b42        2026-12-26     hunan_pce, hunan_pce8                r20, r21
 1.3     704a24e        2026-12-26     hunan_pce, hunan_pce8, hunan_pce8_b  r22, r23
 1.4     fb05c57        2026-12-26     hunan_pce, hunan_pce8, hunan_pce8_b  r24, r25
+1.5     16c8c7f        2026-12-27     hunan_pce, hunan_pce8, hunan_pce8_b  r26, r27
 ======= ============== ============== ==================================== ==============
 
-Each release after 1.1 rebuilds hunan_pce's final DEF of release 1.1 byte
-for byte (sha256 c2801bf7794d0cdd...).
+Releases 1.2 to 1.4 rebuilt hunan_pce's final DEF of release 1.1 byte for
+byte (sha256 c2801bf7794d0cdd...). Release 1.5 changes the RTL, so every
+design has a new layout, on the outlines and pins of the releases before.
 
 3 Release notes
 ===============
@@ -324,12 +326,72 @@ hunan_pce8_b SIGNOFF PASS (31),  All seven passed  SIGNOFF PASS (32),
              MAKE SIGNOFF PASS                     nothing open
 ============ =================== ================= ======================
 
+3.7 Release 1.5
+---------------
+
+Release 1.5 brings the scheduler, the context and the write queues to the
+interface document for four inputs that broke it, closes two faults that
+the review of that change found, derates the macros' setup and hold
+checks, and builds the three designs again (runs r26 and r27). It changes
+the following:
+
+- A group symbol takes its enable, offset, frequency word and phase
+  together, as they stand when its window is complete. Each context word
+  has two copies in the context macro (the hunan_pce specification,
+  section 6.5).
+- A record is allocated at the lowest free slot, opened only for the
+  groups enabled at its start, and freed in any order, so a fourth live
+  start is no longer dropped (section 6.6).
+- The overwrite guard also protects the start of each beam's
+  second-oldest open record, and GUARD_LIMIT is 2,044 (sections 6.6 and
+  9.3). The throughput figure at seven beams moves from 7,438 to 7,503
+  cycles per 24 group symbols with it, against the limit of 8,900.
+- A freed pointer loads, reset clear included, only in even core cycles
+  (section 4.3).
+- Both modes derate the macros' setup and hold checks by 10%, so sign-off
+  times them against 55 ps (section 8.4).
+- The review of the change (design review, section 6) found a race
+  between a context write in place and the next freeze, and two captures
+  of one command in a restart that left a stale copy current. Both are
+  fixed.
+- The extra bench has ten new tests, each failing on the RTL before its
+  fix. The sign-off command runs the eight that need no hierarchy as
+  extra benches, and ``make bench-probes`` runs pipeline and
+  restart_reset in CI and in ``make signoff``.
+- hunan_pce8's pins stay where release 1.4 put them, placed from a table
+  of that release's abstract. The M6 pins of both abstracts are 0.070 um
+  wide, 1 nm more than the pin placer made them.
+- hunan_pce's sync ECO chooses among the three clock buffers above the
+  capture flop and the port buffer's sizes, as hunan_pce8's does, and
+  hunan_pce's full adders on port paths are split, as hunan_pce8's are.
+- The ECO stage gives the drivers of slow repair trees SLVT or the next
+  size up, chosen on sign-off's extraction of the routed wires, which
+  read them up to 452 ps against 320 ps at SS on the first clean build.
+- The netlist comparison of revision B's derivation falls back to a
+  sweep of every compare point when the strict comparison stops at its
+  first differences.
+
+The three designs were rebuilt from a clean checkout of 16c8c7f with the
+locked limits beside it, byte for byte as in the working tree (run r27).
+The verdicts are given in the following table.
+
+============ =================== ================= ======================
+Design       make signoff        Project checks    Release bars
+============ =================== ================= ======================
+hunan_pce    SIGNOFF PASS (30),  All eight passed  SIGNOFF PASS (31),
+             MAKE SIGNOFF PASS                     nothing open
+hunan_pce8   SIGNOFF PASS (30),  All eight passed  In run r27
+             MAKE SIGNOFF PASS,
+             working tree
+hunan_pce8_b SIGNOFF PASS (31),  All eight passed  In run r27
+             MAKE SIGNOFF PASS
+============ =================== ================= ======================
+
 4 Further results
 =================
 
 The following table holds the results that the README's table of targets
-leaves out, for release 1.3. A figure comes from the run record in its
-column's heading unless its cell names another.
+leaves out, for release 1.5, from run r27 unless a cell names another run.
 
 .. list-table::
    :header-rows: 1
@@ -337,21 +399,19 @@ column's heading unless its cell names another.
 
    * - Target
      - Limit
-     - hunan_pce (runs/r16_release_1_1_closure.rst)
-     - hunan_pce8 (runs/r22_spares_revision_b.rst)
-     - hunan_pce8_b (runs/r22_spares_revision_b.rst)
+     - hunan_pce
+     - hunan_pce8
+     - hunan_pce8_b
    * - DRC
      - No class beyond a stock block's
-     - None in nine draws of 140 of the 696 windows
-       (runs/r17_release_1_1.rst)
-     - None in nine draws (default and seeds 2 to 9) of 155 of the 775
-       windows, with runs/r23_release_1_3.rst
-     - None in nine draws (default and seeds 2 to 9) of 155 of the 775
-       windows, with runs/r23_release_1_3.rst
+     - None in the default draw of 140 of the 696 windows
+     - None in the default draw of 155 of the 775 windows; nine draws
+       passed on release 1.3 (runs/r23_release_1_3.rst)
+     - As hunan_pce8
    * - Scan chains
      - 16 of at most 1,100 flops
-     - 16 of 564 to 1,036 flops
-     - 16 of 564 to 1,057 flops, spare flops included
+     - 16 of 564 to 1,029 flops
+     - 16 of 564 to 1,078 flops, spare flops included
      - Those of hunan_pce8
    * - Spare cells
      - The hunan_pce specification, section 14
@@ -362,7 +422,7 @@ column's heading unless its cell names another.
      - Revision B: no cell added or moved
      - Not applicable
      - Not applicable
-     - cells_added 0, cells_moved 0, nets_rerouted 29. M1, V1, M2, V2 and
+     - cells_added 0, cells_moved 0, nets_rerouted 28. M1, V1, M2, V2 and
        M3 changed, V3 to V9 and M4 to M9 unchanged
    * - Signal and supply layers
      - M1 to M7, M8 and M9
@@ -386,8 +446,8 @@ column's heading unless its cell names another.
      - 37 passed, 0 failed
 
 The outline of hunan_pce was derived for 52% with the netlist of release
-1.0, which fills it to 52.0%, and the clock-gated netlist of release 1.1
-fills it to 51.0%.
+1.0, which fills it to 52.0%. The clock-gated netlist of release 1.1 fills
+it to 51.0%, and that of release 1.5 to 51.53%.
 
 5 Releases 1.0 and 1.1 compared
 ===============================
@@ -502,29 +562,24 @@ there.
 7.1 hunan_pce
 -------------
 
-- The sync_in window was not widened. The SLVT trunk levels that would
-  widen it are allowed only while the estimated skew between clocks at
-  the crossing registers stays within 68 ps, and on this layout the first
-  level already went over it. The crossing skew is 67.9 ps at SS against
-  80 (the hunan_pce specification, section 10.6, and run r16).
-- The core tree is balanced to the branches of its clock gates, below each
-  of which the tree builder puts a buffer, so its register mean at SS is
-  15 ps later than in release 1.0 (284 against 269 ps) and its insertion
-  of 330.6 ps leaves 19.4 ps of the 350 ps limit. Taking the buffer out
-  below the 122 small gates made the core tree later still (run r16).
-- The nine DRC draws of release 1.1 (the default draw and seeds 2 to 9,
-  each of 140 of the 696 windows, run r17) were not counted for distinct
-  windows on that layout. The same seeds covered about 367 distinct
-  windows on the layout of release 1.0 (run r13). The windows that no
-  draw picked were not checked.
-- On the clock-gated RTL the locked bench catches 27 of the 30 mutants
-  over all modules and 18 of the 20 in control logic, which is what a
-  release counts. The extra bench catches mutants 16, 22 and 92 as well.
-  Mutants 2 and 106 survive both: a one-cycle longer restart gap of one
-  lane, inside a deliberate bound, and reset of the lane pipeline valid
-  bits, which no port shows (run r11). The spacing run of the extra bench
-  catches mutant 2 only at eight beams, since at seven a lane may wait for
-  a free buffer between group symbols.
+- The sync_in window is 2.5 ps at SS on the layout of release 1.5 (+1.0
+  ps setup and +1.5 ps hold), against 4.5 ps on that of release 1.1. The
+  sync ECO chooses among the flavours of three clock buffers and four
+  sizes of the port buffer, and no choice left more (run r27).
+- The clk_core insertion is 330.3 ps at SS against the limit of 350 ps,
+  and the skew between clocks at the crossing registers is 68.7 ps
+  against 80.
+- Only the sign-off command's default DRC draw (140 of the 696 windows)
+  ran on the layout of release 1.5. The windows that it did not pick were
+  not checked.
+- The mutants of the sign-off command catch 29 of the 30 over all modules
+  and 19 of the 20 in control logic at seven beams, with the extra bench,
+  and 27 and 19 with the locked bench alone, which is what a release
+  counts. Mutant 3 survives: a one-cycle longer restart gap of lane 3,
+  inside a deliberate bound, which no port shows at seven beams, since a
+  lane may wait for a free buffer between group symbols. Mutant 109, a
+  lost reset of a lane pipeline's valid bits, survives as at eight beams
+  (section 7.2).
 - The assertion ``context_when_asked`` in pce_lane fails at the first edge
   when the RTL starts from a random state, before reset has acted, in the
   locked bench and the extra bench alike. The RTL runs of sign-off start
@@ -536,14 +591,16 @@ there.
 -------------------------------
 
 - The sync_in window moves by several ps from one layout to the next, as
-  the register that the input delays count from changes (5.4 ps on
-  hunan_pce8 and 4.5 ps on hunan_pce8_b in release 1.4). The crossing skew
-  came out within 5 ps on the two netlists of run r24 (65.1 and 65.7 ps at
-  SS), but no more than two netlists were built to show it.
-- The clk_core skew is 63.8 ps at SS, from the earliest macro clock to the
+  the register that the input delays count from changes (5.1 ps on
+  hunan_pce8 and 3.1 ps on hunan_pce8_b in release 1.5, 5.4 and 4.5 ps
+  in release 1.4). The crossing skew is 69.4 ps at SS, against 65.1 ps in
+  release 1.4.
+- The clk_core skew is 72.5 ps at SS, from the earliest macro clock to the
   sync capture clock, and the sync ECO trades it against the sync_in
-  setup (run r24). Hold at FF at the context macro's pins is +1.6 ps, from
-  the macro lead of 58 ps that the macro root's size now sets.
+  setup (run r27). Hold at FF is +2.5 ps at the buffer macros' write data
+  pins, against their derated hold time of 55 ps.
+- The start utilization is 52.49%, 0.01 points within the 52.5% that the
+  outline allows, with the RTL of release 1.5 (run r27).
 - Lane 2's spare cluster stands in the channel between the macros of beams
   5 and 6, not in the south strip (the hunan_pce specification, section
   14.3).
@@ -553,33 +610,35 @@ there.
 - The DRC draws of hunan_pce8 and hunan_pce8_b cover 155 of their 775
   windows each. Nine draws of each (the default and seeds 2 to 9) passed
   on the layouts of release 1.3 (runs r22 and r23). On the layouts of
-  release 1.4 only the sign-off command's default draw ran. The windows
-  that the draws share were not counted, and those that no draw picked
-  were not checked.
-- At eight beams the locked bench catches 27 of 30 mutants over all
-  modules and 18 of 20 in control logic, and with the extra bench 30 of
-  30 and 19 of 20. Mutant 109, a lost reset of a lane pipeline's valid
-  bits, survives at both sizes in the sign-off command's mutants (as 106
-  at seven beams), since no port shows it. The lane probe of ``make
-  bench-pipeline`` fails on it on the RTL, but the sign-off command's
-  mutants run a flat netlist in which the probe binds to nothing.
+  releases 1.4 and 1.5 only the sign-off command's default draw ran. The
+  windows that the draws share were not counted, and those that no draw
+  picked were not checked.
+- At eight beams the sign-off command's mutants of release 1.5 are all
+  caught with the extra bench (30 of 30 and 20 of 20), and 27 and 20 by
+  the locked bench alone. Mutant 109, a lost reset of a lane pipeline's
+  valid bits, survived in release 1.4 and at seven beams in release 1.5,
+  since no port shows it. The lane probe of ``make bench-probes`` fails on
+  it on the RTL, but the sign-off command's mutants run a flat netlist in
+  which the probe binds to nothing.
 
 8 RTL freeze
 ============
 
 RTL freeze is declared at commit a7375f0. After it, an RTL change needs a
 reason from a report, a review finding or a failing test, stated in its
-commit. One has been made up to release 1.3: the clock gates of release
-1.1 (commit 9c0d809), whose reason is the enable-mux registers that run
-r15 found. Revision B's change of tuser[6] is a design of its own (the
+commit. Two have been made up to release 1.5. The clock gates of release
+1.1 (commit 9c0d809) have as their reason the enable-mux registers that
+run r15 found. The scheduler, context and write-queue changes of release
+1.5 (commits 7ea7a83 and 6d9dc55) have as theirs the failing tests of run
+r26 and the review findings D1 and D5. Revision B's change of tuser[6] is a design of its own (the
 hunan_pce specification, section 15) and leaves revision A's netlists
 unchanged.
 
 9 CI runs
 =========
 
-The CI runs of ``.ci/run`` that were timed after releases 1.2.1, 1.3 and
-1.4 are given in the following table. Each passed. The run of commit df69764
+The CI runs of ``.ci/run`` that were timed after releases 1.2.1, 1.3, 1.4
+and 1.5 are given in the following table. Each passed. The run of commit df69764
 has no run record, and its figure was given in the README of commit
 7b7c86f.
 
@@ -590,6 +649,7 @@ df69764  After release 1.2.1  13.3    --    Nothing                             
 704a24e  Release 1.3          25.2    11    The release sign-off                       r23
 f0275f5  After release 1.3    17.8    11    Seeded DRC draws at the lowest priority    r23
 fb05c57  Release 1.4          20.9    14    The release build and sign-off             r25
+28f53df  First build of 1.5    21.4    14    The first clean build                      r27
 ======== ==================== ======= ===== ========================================== ======
 
 10 Layout pictures
@@ -612,4 +672,7 @@ runs/r18_hunan_pce8_final.png            1.2       hunan_pce8   Routed layout
 runs/r20_hunan_pce8_final.png            1.2.1     hunan_pce8   Routed layout
 runs/r22_hunan_pce8_final.png            1.3       hunan_pce8   Routed layout with spares, with its M5 and
                                                                 M8 straps
+runs/r24_hunan_pce8_final.png            1.4       hunan_pce8   Routed layout
+runs/r27_hunan_pce8_final.png            1.5       hunan_pce8   Routed layout
+runs/r27_hunan_pce_final.png             1.5       hunan_pce    Routed layout
 ======================================== ========= ============ ===========================================
