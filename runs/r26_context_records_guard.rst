@@ -2,9 +2,9 @@
 .. r26_context_records_guard.rst    Context, records, guard and freed pointer
 .. ==========================================================================
 
-==========================================================================
+============================================================================
 r26 Context at window completion, records in any order, guard, freed pointer
-==========================================================================
+============================================================================
 
 This run brought the scheduler, the context and the write queues to the
 rules of the hunan_pce interface document for four inputs that broke

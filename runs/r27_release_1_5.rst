@@ -30,25 +30,30 @@ hunan_pce8::
 
 The causes and fixes are given in the following table.
 
-================================ ================================================ =========
-Miss                             Cause and fix                                    Commit
-================================ ================================================ =========
-Slew at SS                       Inverter trees that the repair built drive 9     e70ea2f
-                                 loads over about 20 um from an INVx1. The
-                                 layout's estimates read them within 320 ps. The
-                                 sync window sessions, which use sign-off's
-                                 extractor, now choose SLVT or the next size up
-                                 for each driver over 288 ps, and the ECO stage
-                                 applies the choice
-Exception table                  The context's two new registers that take the   cbcfb95
-                                 command were not listed in the specification's
-                                 table under the clk_d2 to clk_core multicycle
-hunan_pce's s_axis_tvalid arc    Two full adders on the port path, as on          b96dddc
-                                 hunan_pce8 in run r24. The split step now runs
-                                 for hunan_pce too (model less flat on the
-                                 synthesized netlist -11.26 ps before, +0.09
-                                 after)
-================================ ================================================ =========
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 12
+
+   * - Miss
+     - Cause and fix
+     - Commit
+   * - Slew at SS
+     - Inverter trees that the repair built drive 9 loads over about 20 um
+       from an INVx1, and the layout's estimates read them within 320 ps.
+       The sync window sessions, which use sign-off's extractor, now
+       choose SLVT or the next size up for each driver over 288 ps, and
+       the ECO stage applies the choice.
+     - e70ea2f
+   * - Exception table
+     - The context's two new registers that take the command were not
+       listed in the specification's table under the clk_d2 to clk_core
+       multicycle.
+     - cbcfb95
+   * - hunan_pce's s_axis_tvalid arc
+     - Two full adders on the port path, as on hunan_pce8 in run r24. The
+       split step now runs for hunan_pce too (model less flat on the
+       synthesized netlist -11.26 ps before, +0.09 ps after).
+     - b96dddc
 
 On the layout of that build, a session with sign-off's extraction read
 356.2 ps at rebuffer513/A on hunan_pce, and 251.1 ps with its driver
