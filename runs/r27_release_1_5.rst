@@ -116,14 +116,16 @@ macro's. The frozen check of hunan_pce8_b read cells_added,
 cells_removed, cells_resized and cells_moved 0 and nets_rerouted 28, with
 V3 to V9 and M4 to M9 unchanged. hunan_pce's surviving mutants are 3, a
 one-cycle longer restart gap of lane 3, and 109, a lost reset of a lane
-pipeline's valid bits, which the probe tests catch on the RTL. The
-sign-off of hunan_pce ran 2,102 s. CI on a clean checkout of 16c8c7f
+pipeline's valid bits, which the probe tests catch on the RTL. make
+signoff of hunan_pce took 2,102 s and that of hunan_pce8_b 2,481 s. CI on a clean checkout of 16c8c7f
 passed its 14 steps in 1,861 s with hunan_pce8_b's make signoff beside it,
 and in 1,283 s at 28f53df beside the first clean build.
 
 The macros' setup and hold checks are derated: the hold report at FF gives
 the write data pin of a buffer macro a library hold time of 55.0 ps
-(50 ps typical, times 1.10), and the worst hold at FF is at such a pin.
+(50 ps typical, times 1.10). The worst hold at FF of hunan_pce8 is at
+such a pin, and that of hunan_pce at a write data pin of the context
+macro, which has the same derated hold time.
 
 4 Release bars
 ==============
