@@ -380,8 +380,8 @@ Design       make signoff        Project checks    Release bars
 ============ =================== ================= ======================
 hunan_pce    SIGNOFF PASS (30),  All eight passed  SIGNOFF PASS (31),
              MAKE SIGNOFF PASS                     nothing open
-hunan_pce8   SIGNOFF PASS (30),  All eight passed  In run r27
-             MAKE SIGNOFF PASS,
+hunan_pce8   SIGNOFF PASS (30),  All eight passed  SIGNOFF PASS (31),
+             MAKE SIGNOFF PASS,                    nothing open
              working tree
 hunan_pce8_b SIGNOFF PASS (31),  All eight passed  In run r27
              MAKE SIGNOFF PASS

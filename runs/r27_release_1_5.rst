@@ -137,8 +137,12 @@ open, in 1,546 s::
 
   SIGNOFF PASS hunan_pce: 31 passed; not applicable: frozen, antenna, levels
 
-The release bars of hunan_pce8 and hunan_pce8_b followed, one at a time,
-and their verdicts are added below when they end.
+hunan_pce8 gave SIGNOFF PASS, 31 checks with nothing open, in 1,825 s::
+
+  SIGNOFF PASS hunan_pce8: 31 passed; not applicable: frozen, antenna, levels
+
+The release bars of hunan_pce8_b followed, and its verdict is added below
+when it ends.
 
 5 Not checked
 =============
