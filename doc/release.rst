@@ -383,8 +383,8 @@ hunan_pce    SIGNOFF PASS (30),  All eight passed  SIGNOFF PASS (31),
 hunan_pce8   SIGNOFF PASS (30),  All eight passed  SIGNOFF PASS (31),
              MAKE SIGNOFF PASS,                    nothing open
              working tree
-hunan_pce8_b SIGNOFF PASS (31),  All eight passed  In run r27
-             MAKE SIGNOFF PASS
+hunan_pce8_b SIGNOFF PASS (31),  All eight passed  SIGNOFF PASS (32),
+             MAKE SIGNOFF PASS                     nothing open
 ============ =================== ================= ======================
 
 4 Further results

@@ -141,8 +141,11 @@ hunan_pce8 gave SIGNOFF PASS, 31 checks with nothing open, in 1,825 s::
 
   SIGNOFF PASS hunan_pce8: 31 passed; not applicable: frozen, antenna, levels
 
-The release bars of hunan_pce8_b followed, and its verdict is added below
-when it ends.
+hunan_pce8_b gave SIGNOFF PASS, 32 checks with nothing open, in 1,792 s::
+
+  SIGNOFF PASS hunan_pce8_b: 32 passed; not applicable: antenna, levels
+
+Every design of release 1.5 is signed off, with signoff/pending empty.
 
 5 Not checked
 =============
