@@ -4,7 +4,7 @@
 
 --- a/rtl/pce_output_port.sv
 +++ b/rtl/pce_output_port.sv
-@@ -22,7 +22,9 @@
+@@ -23,7 +23,9 @@
    output logic [TAG_W-1:0]                    tuser
  );
  
@@ -15,10 +15,10 @@
  
    // --------------------------------------------------------------------------
    // Beat register
-@@ -30,12 +32,21 @@
- 
-   logic                  load;
+@@ -33,12 +35,21 @@
    logic [OQ_ENTRY_W-1:0] entry;
+   logic                  data_clk;
+   logic [BEAT_W-1:0]     tdata_n;
 +  logic [TAG_W-1:0]      tag;
  
    // The entry and the pointer come from the core clock and were published at
@@ -37,7 +37,7 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        oq_rptr <= '0;
-@@ -47,7 +58,7 @@
+@@ -50,7 +61,7 @@
        if (load) begin
          oq_rptr <= oq_rptr + 1'b1;
          tlast   <= entry[OQ_ENTRY_W-1];

@@ -117,6 +117,7 @@ module hunan_pce
   logic [NUM_BEAMS-1:0]  wq_space;
 
   logic                  cfg_valid;
+  logic                  write_busy;
   logic                  cfg_set;
   logic [BEAM_W-1:0]     cfg_beam;
   logic [GROUP_W-1:0]    cfg_group;
@@ -141,6 +142,7 @@ module hunan_pce
     .wq_set        (wq_set),
     .wq_mask       (wq_mask),
     .wq_space      (wq_space),
+    .cfg_busy      (write_busy),
     .cfg_valid     (cfg_valid),
     .cfg_set       (cfg_set),
     .cfg_beam      (cfg_beam),
@@ -158,6 +160,7 @@ module hunan_pce
   logic [NUM_BEAMS-1:0][CODE_W-1:0]      buf_wdata;
   logic [NUM_BEAMS-1:0][CODE_W-1:0]      buf_rdata;
   logic [NUM_BEAMS-1:0]                  guard_hold;
+  logic [NUM_BEAMS-1:0]                  write_hold;
   logic [NUM_BEAMS-1:0][INDEX_W-1:0]     write_index;
   logic [NUM_BEAMS-1:0]                  rec_valid;
   logic [NUM_BEAMS-1:0][INDEX_W-1:0]     rec_start;
@@ -184,7 +187,7 @@ module hunan_pce
       .core_clk        (core_clk),
       .core_rst        (core_rst),
       .core_phase      (core_phase),
-      .hold            (guard_hold[b]),
+      .hold            (guard_hold[b] || write_hold[b]),
       .buf_we          (buf_we[b]),
       .buf_waddr       (buf_waddr[b]),
       .buf_wdata       (buf_wdata[b]),
@@ -234,6 +237,8 @@ module hunan_pce
   logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze;
   logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_set;
   logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_hold;
+  logic                                       write_set;
+  logic [NUM_BEAMS*NUM_GROUPS-1:0]            write_wait;
 
   pce_context u_context (
     .clk          (core_clk),
@@ -253,6 +258,10 @@ module hunan_pce
     .freeze       (freeze),
     .freeze_set   (freeze_set),
     .freeze_hold  (freeze_hold),
+    .write_set    (write_set),
+    .write_wait   (write_wait),
+    .write_busy   (write_busy),
+    .write_hold   (write_hold),
     .group_enable (group_enable),
     .group_offset (group_offset)
   );
@@ -290,6 +299,8 @@ module hunan_pce
     .freeze          (freeze),
     .freeze_set      (freeze_set),
     .freeze_hold     (freeze_hold),
+    .write_set       (write_set),
+    .write_wait      (write_wait),
     .guard_hold      (guard_hold),
     .lane_free       (lane_free),
     .lane_cur_valid  (lane_cur_valid),
@@ -357,6 +368,7 @@ module hunan_pce
     pce_output_port u_output_port (
       .clk      (d4_clk),
       .rst      (d4_rst),
+      .scan_en  (scan_en),
       .port_en  (d4_port_en),
       .oq_entry (oq_entry[l]),
       .oq_wptr  (oq_wptr[l]),

@@ -28,6 +28,12 @@ module pce_context
   input  logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze,
   input  logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_set,
   output logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_hold,
+  output logic                                        write_set,
+  input  logic [NUM_BEAMS*NUM_GROUPS-1:0]            write_wait,
+
+  // Held write, to the input port and the write queues
+  output logic                                        write_busy,
+  output logic [NUM_BEAMS-1:0]                        write_hold,
   output logic [2*NUM_BEAMS*NUM_GROUPS-1:0]          group_enable,
   output logic [2*NUM_BEAMS*NUM_GROUPS*OFFSET_W-1:0] group_offset
 );
@@ -42,10 +48,13 @@ module pce_context
   // --------------------------------------------------------------------------
 
   // A command is held for one clk_d2 cycle and is taken in its second core
-  // cycle only, as a two-cycle path from clk_d2.
+  // cycle only, as a two-cycle path from clk_d2. The input port keeps it for
+  // another clk_d2 cycle while write_busy is set.
   logic capture;
+  logic pending;
+  logic waiting;
 
-  assign capture = cfg_valid && core_phase[0];
+  assign capture = cfg_valid && core_phase[0] && !write_busy;
 
   // Lane reads in round-robin order, skipping lanes already served
   logic [NUM_LANES-1:0] issued;
@@ -67,9 +76,52 @@ module pce_context
         grant_lane            = candidate;
       end
     end
-    if (capture) begin
+    if (pending && !waiting) begin
       read_grant = '0;
     end
+  end
+
+  // Write requests
+  // A captured write goes in the next cycle, unless its beam and group has
+  // a window that may be complete and is not yet frozen, since a group
+  // symbol takes the context of the cycle in which its window is complete.
+  // Such a write waits, and the beam's write queue holds its samples up to
+  // the cycle in which it goes, so no later sample completes a window
+  // before the write has reached the enables and offsets. A write that
+  // waits gives way to lane reads, whose group symbols it may wait for.
+  // write_busy holds the next command in the input port, and loads only in
+  // even core cycles because clk_d2 reads it.
+  logic [5:0] write_word;
+  logic       write_blocked;
+  logic       write_go;
+
+  assign write_set = write_word[5];
+  assign write_go  = pending && !write_blocked && (!waiting || (read_grant == '0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+      waiting <= 1'b0;
+    end else begin
+      pending <= capture || (pending && !write_go);
+      waiting <= pending && !write_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      write_word <= {cfg_set, cfg_beam, cfg_group};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_phase[0]) begin
+      write_busy <= rst ? 1'b0 : (pending && !write_go);
+    end
+  end
+
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_write_hold
+    assign write_hold[b] = waiting && (write_word[4:2] == BEAM_W'(b));
   end
 
   // --------------------------------------------------------------------------
@@ -104,22 +156,20 @@ module pce_context
   logic                   read_copy;
   logic [5:0]             read_word;
 
-  // Per word and per pair, the command and the lane read
-  logic [5:0]       cfg_word_address;
+  // Per word and per pair, the write and the lane read
   logic [WORDS-1:0] cfg_word_hit;
   logic [PAIRS-1:0] cfg_pair_hit;
   logic [WORDS-1:0] read_word_hit;
   logic [PAIRS-1:0] read_pair_hit;
   logic [PAIRS-1:0] flip_pair_hit;
 
-  assign cfg_word_address = {cfg_set, cfg_beam, cfg_group};
-  assign read_word        = rd_addr[grant_lane];
+  assign read_word = rd_addr[grant_lane];
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
 
     localparam logic [5:0] ADDRESS = {1'(w / PAIRS), BEAM_W'((w % PAIRS) / NUM_GROUPS), GROUP_W'(w % NUM_GROUPS)};
 
-    assign cfg_word_hit[w]  = cfg_word_address == ADDRESS;
+    assign cfg_word_hit[w]  = write_word == ADDRESS;
     assign read_word_hit[w] = read_word == ADDRESS;
 
     always_ff @(posedge clk) begin
@@ -136,16 +186,16 @@ module pce_context
 
     localparam logic [4:0] ADDRESS = {BEAM_W'(p / NUM_GROUPS), GROUP_W'(p % NUM_GROUPS)};
 
-    assign cfg_pair_hit[p]  = cfg_word_address[4:0] == ADDRESS;
+    assign cfg_pair_hit[p]  = write_word[4:0] == ADDRESS;
     assign read_pair_hit[p] = read_word[4:0] == ADDRESS;
     assign flip_pair_hit[p] = flip_valid && (flip_word[4:0] == ADDRESS);
     assign freeze_hold[p]   = holder_valid[p] || (write_landed && (flip_word[4:0] == ADDRESS));
 
   end
 
-  // Target of a write, decided when it is captured. A restart can capture
-  // one command in consecutive cycles, so a write still in flight to the
-  // same word counts as done. The old copy is held by a group symbol, or by
+  // Target of a write, decided when it goes. A restart can capture one
+  // command in consecutive cycles, so a write still in flight to the same
+  // word counts as done. The old copy is held by a group symbol, or by
   // one that freezes in this cycle on the copy that was current before.
   logic cfg_current;
   logic cfg_effective;
@@ -154,12 +204,13 @@ module pce_context
   logic read_current;
 
   assign cfg_current   = (cfg_word_hit & current_copy) != '0;
-  assign cfg_effective = cfg_current ^ (ram_we && write_flip && (ram_addr[5:0] == cfg_word_address));
-  assign cfg_previous  = cfg_current ^ (flip_valid && (flip_word == cfg_word_address));
-  assign old_held      = ((cfg_pair_hit & holder_valid & ~(holder_set ^ {PAIRS{cfg_set}}) &
+  assign cfg_effective = cfg_current ^ (ram_we && write_flip && (ram_addr[5:0] == write_word));
+  assign cfg_previous  = cfg_current ^ (flip_valid && (flip_word == write_word));
+  assign old_held      = ((cfg_pair_hit & holder_valid & ~(holder_set ^ {PAIRS{write_set}}) &
                            (holder_copy ^ {PAIRS{cfg_effective}})) != '0) ||
-                         (((cfg_pair_hit & freeze & ~(freeze_set ^ {PAIRS{cfg_set}})) != '0) &&
+                         (((cfg_pair_hit & freeze & ~(freeze_set ^ {PAIRS{write_set}})) != '0) &&
                           (cfg_previous != cfg_effective));
+  assign write_blocked = (cfg_pair_hit & write_wait) != '0;
   assign write_copy    = old_held ? cfg_effective : !cfg_effective;
 
   // Copy read by a lane
@@ -221,8 +272,8 @@ module pce_context
       rd_valid  <= '0;
       last_lane <= '0;
     end else begin
-      ram_ce   <= capture || (read_grant != '0);
-      ram_we   <= capture;
+      ram_ce   <= write_go || (read_grant != '0);
+      ram_we   <= write_go;
       issued   <= read_grant;
       rd_valid <= issued;
       if (read_grant != '0) begin
@@ -232,13 +283,15 @@ module pce_context
   end
 
   always_ff @(posedge clk) begin
-    ram_addr <= capture ? {write_copy, cfg_word_address} : {read_copy, read_word};
+    ram_addr <= write_go ? {write_copy, write_word} : {read_copy, read_word};
   end
 
   always_ff @(posedge clk) begin
     if (capture) begin
       ram_word   <= cfg_word;
       ram_enable <= cfg_enable;
+    end
+    if (write_go) begin
       write_flip <= !old_held;
     end
   end
@@ -317,6 +370,14 @@ module pce_context
 
   // A write never lands on a held copy
   context_write_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !capture || ((cfg_pair_hit & holder_valid & ~(holder_set ^ {PAIRS{cfg_set}}) & ~(holder_copy ^ {PAIRS{write_copy}})) == '0));
+    !write_go || ((cfg_pair_hit & holder_valid & ~(holder_set ^ {PAIRS{write_set}}) & ~(holder_copy ^ {PAIRS{write_copy}})) == '0));
+
+  // A waiting write is not replaced by another command
+  context_write_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(capture && pending && !write_go) || ({cfg_set, cfg_beam, cfg_group, cfg_enable, cfg_word} == {write_word, ram_enable, ram_word}));
+
+  // write_busy steady at every clk_d2 edge, reset included
+  write_busy_even: assert property (@(posedge clk)
+    $past(core_phase[0]) !== 1'b1 || write_busy === $past(write_busy));
 
 endmodule

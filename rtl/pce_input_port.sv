@@ -26,6 +26,7 @@ module pce_input_port
   output logic                       wq_set,
   output logic [CODE_W-1:0]          wq_mask,
   input  logic [NUM_BEAMS-1:0]       wq_space,
+  input  logic                       cfg_busy,
 
   // Context writes
   output logic                       cfg_valid,
@@ -151,9 +152,14 @@ module pce_input_port
   assign command_group = head_data[5:4];
   assign slot_start    = head_user[2];
 
-  // A sample beat waits at the head until its own queue has room
-  assign sample_pop    = head_valid && !is_config && (!beam_exists || wq_space[beam]);
-  assign config_pop    = head_valid && is_config;
+  // A sample beat waits at the head until its own queue has room. Nothing
+  // is taken while the context keeps the command of the beat register
+  // waiting.
+  logic held;
+
+  assign held          = cfg_valid && cfg_busy;
+  assign sample_pop    = head_valid && !held && !is_config && (!beam_exists || wq_space[beam]);
+  assign config_pop    = head_valid && !held && is_config;
   assign pop           = sample_pop || config_pop;
   assign context_write = config_pop && beam_exists && (command == CMD_CONTEXT) && (command_group != 2'd3);
   assign inject        = config_pop && beam_exists && (command == CMD_INJECT);
@@ -212,7 +218,7 @@ module pce_input_port
     if (rst) begin
       cfg_valid <= 1'b0;
     end else begin
-      cfg_valid <= context_write;
+      cfg_valid <= context_write || held;
     end
   end
 
@@ -226,9 +232,19 @@ module pce_input_port
     end
   end
 
-  // The beat register follows the head in every cycle, because it counts
-  // only with wq_push or cfg_valid, which mark the cycle after a pop.
-  always_ff @(posedge clk) begin
+  // The beat register follows the head in every cycle but those that hold
+  // a command, because it counts only with wq_push or cfg_valid, which mark
+  // the cycle after a pop.
+  logic beat_clk;
+
+  pce_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (!held),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_data     <= head_data;
     beat_beam     <= beam;
     beat_set      <= is_config ? !set_pointer[beam] : active_set;

@@ -7,6 +7,7 @@ module pce_output_port
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
   input  logic                                port_en,
 
   // Lane output queue
@@ -30,6 +31,8 @@ module pce_output_port
 
   logic                  load;
   logic [OQ_ENTRY_W-1:0] entry;
+  logic                  data_clk;
+  logic [BEAT_W-1:0]     tdata_n;
 
   // The entry and the pointer come from the core clock and were published at
   // least three core cycles before this edge.
@@ -52,11 +55,21 @@ module pce_output_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      tdata <= entry[BEAT_W-1:0];
-    end
+  // The data register loads through a clock gate and holds the beat
+  // inverted, so that it needs neither a hold mux nor an inverter behind
+  // the kit's inverting flop outputs
+  pce_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (load),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    tdata_n <= ~entry[BEAT_W-1:0];
   end
+
+  assign tdata = ~tdata_n;
 
   // --------------------------------------------------------------------------
   // Assertions

@@ -9,7 +9,7 @@ module pce_passthrough (
 );
 
   logic [511:0] stage1_q;
-  logic [511:0] stage2_q;
+  logic [511:0] stage2_n;
 
   // First stage, south strip
   always_ff @(posedge clk) begin
@@ -17,10 +17,12 @@ module pce_passthrough (
   end
 
   // Second stage, north strip
+  // It holds the bus inverted, so that the inverting outputs of the kit's
+  // flops drive the second stage and pt_out without inverters.
   always_ff @(posedge clk) begin
-    stage2_q <= stage1_q;
+    stage2_n <= ~stage1_q;
   end
 
-  assign pt_out = stage2_q;
+  assign pt_out = ~stage2_n;
 
 endmodule

@@ -23,6 +23,8 @@ module pce_scheduler
   output logic [NUM_BEAMS*NUM_GROUPS-1:0]             freeze,
   output logic [NUM_BEAMS*NUM_GROUPS-1:0]             freeze_set,
   input  logic [NUM_BEAMS*NUM_GROUPS-1:0]             freeze_hold,
+  input  logic                                        write_set,
+  output logic [NUM_BEAMS*NUM_GROUPS-1:0]             write_wait,
 
   // Lanes
   input  logic [NUM_LANES-1:0]                        lane_free,
@@ -73,6 +75,7 @@ module pce_scheduler
   logic [PAIRS-1:0][INDEX_W-1:0] tracker_first;
   logic [PAIRS-1:0]              ready;
   logic [PAIRS-1:0]              pair_overrun;
+  logic [PAIRS-1:0]              tracker_idle;
 
   // Allocation of the lowest free record
   // A record is open for each group enabled in its set when it is allocated,
@@ -177,6 +180,13 @@ module pce_scheduler
   // keeps the frequency word and phase of the same cycle for it, and holds a
   // tracker back from freezing while its last group symbol still holds a
   // copy.
+  // Only the oldest window is decided, so a context write to the group waits
+  // (write_wait) while a window of that set may be complete behind it: the
+  // tracker has frozen, is held back or is loading, and another record of
+  // the group is bound to the set. A tracker that was on an incomplete
+  // window in the cycle before lets it go, since a newer window of the same
+  // set starts at least a beat later, and its own window, if complete now,
+  // freezes before the write reaches the macro.
   for (genvar p = 0; p < PAIRS; p++) begin : g_tracker
 
     localparam int B = p / NUM_GROUPS;
@@ -197,6 +207,7 @@ module pce_scheduler
     logic                   complete;
     logic                   ready_next;
     logic                   skip;
+    logic [NUM_RECORDS-1:0] bound;
 
     // Oldest open record
     for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_candidate
@@ -253,11 +264,20 @@ module pce_scheduler
       if (rst) begin
         ready[p]        <= 1'b0;
         pair_overrun[p] <= 1'b0;
+        tracker_idle[p] <= 1'b0;
       end else begin
         ready[p]        <= ready_next;
         pair_overrun[p] <= tracker_open[p] && tracker_enabled[p] && reached(distance, INDEX_W'(GUARD_LIMIT));
+        tracker_idle[p] <= tracker_current[p] && !complete && !ready[p];
       end
     end
+
+    // Records of the group bound to the write's set, less the frozen one
+    for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_bound
+      assign bound[r] = candidate[r] && (record_set[B][r] == write_set) && !(ready[p] && oldest[r]);
+    end
+
+    assign write_wait[p] = (bound != '0) && !(tracker_idle[p] && !freeze_hold[p]);
 
   end
 
