@@ -157,6 +157,61 @@ bind pce_lane pce_lane_phase_probe #(.LANE(LANE)) u_phase_probe (
   .oq_wptr    (oq_wptr)
 );
 
+// The write busy flag of the context loads only at the end of a cycle with
+// core_phase[0] at 0, reset clear included, like the freed pointer. A bind
+// to a context without write_busy connects an undriven implicit net, so the
+// restart test also requires a known level to be seen.
+package pce_context_probe_pkg;
+
+  int   contexts_bound = 0;
+  bit   busy_known     = 1'b0;
+  logic busy_level;
+
+endpackage
+
+module pce_context_probe (
+  input logic       clk,
+  input logic [1:0] core_phase,
+  input logic       write_busy
+);
+
+  import pce_context_probe_pkg::*;
+
+  bit         primed = 1'b0;
+  logic [1:0] phase_before;
+  logic       busy_before;
+  string      test_name;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "records";
+    end
+    contexts_bound++;
+  end
+
+  always @(posedge clk) begin
+    if (primed && phase_before[0] === 1'b1 && write_busy !== busy_before) begin
+      $display("BENCH FAIL %s: context write_busy moved from %b to %b at the end of a cycle with core_phase %b (%0t)",
+               test_name, busy_before, write_busy, phase_before, $realtime);
+      $fatal(1, "context write_busy loaded in an odd cycle");
+    end
+    if (write_busy === 1'b0 || write_busy === 1'b1) begin
+      busy_known = 1'b1;
+    end
+    busy_level = write_busy;
+    phase_before = core_phase;
+    busy_before = write_busy;
+    primed = 1'b1;
+  end
+
+endmodule
+
+bind pce_context pce_context_probe u_busy_probe (
+  .clk        (clk),
+  .core_phase (core_phase),
+  .write_busy (write_busy)
+);
+
 // ----------------------------------------------------------------------------
 // Divided clock probe
 // ----------------------------------------------------------------------------
@@ -1654,11 +1709,16 @@ module hunan_pce_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Test: context write against the freeze of a waiting group symbol
+  // Test: context writes behind two waiting group symbols
   // --------------------------------------------------------------------------
 
   // Group 1 offsets at the start, in W1 and in W2
   localparam int RACE_OFFSET [3] = '{0, 36, 68};
+
+  // Group 1 phases lie a third of a turn apart and the frequency words within
+  // 50 kHz, so two candidates with one offset differ in the angle of every
+  // sample of their first beat
+  localparam int RACE_THIRD      = 24'h555555;
 
   // Stream in samples past S
   localparam int RACE_GAP_BEATS  = 24;
@@ -1667,19 +1727,12 @@ module hunan_pce_extra_tb;
 
   // Cycles after the reset
   localparam int RACE_RELEASE    = 1600;
-  localparam int RACE_MARGIN     = 100;
-  localparam int RACE_NEXT_LIMIT = 400;
 
-  // W2 delays in cycles after the output release. With this stream a W2
-  // sent at release + 1,006 or 1,007 is captured in the cycle before the
-  // lane of S reads its context. The sweep must see S+100 take W2 at its
-  // first points and W1 at its last.
+  // W2 delays in cycles after the output release. With W1 taken before the
+  // release, a W2 sent at release + 1,006 or 1,007 is captured in the cycle
+  // before the lane of S reads its context.
   localparam int RACE_FIRST      = 986;
   localparam int RACE_LAST       = 1026;
-
-  // Context taken by the later group symbol
-  localparam int TOOK_FIRST      = 1;
-  localparam int TOOK_SECOND     = 2;
 
   int race_symbols;
 
@@ -1774,29 +1827,34 @@ module hunan_pce_extra_tb;
   // group 1 too, and slot start S+200 makes set A the shadow. With the
   // outputs stalled the lane of group 0 keeps the beam, so group 1 of S
   // waits with its window complete and that of S+100 completes behind it.
-  // W1 then moves and retunes group 1. S holds the copy that W1 did not
-  // write, so W2 goes to the current copy in place until the lane of S has
-  // read its context. Group 1 of S keeps the context that it had. Group 1
-  // of S+100 is frozen only after that read, so it takes W1 or W2, whole.
-  task automatic context_race_point(int beam, int delay, bit second_enable, output int outcome);
+  // W1 then moves and retunes group 1, and W2 moves or disables it again.
+  // Both windows were complete before W1, so both group symbols keep the
+  // context from before W1, whole, and both are delivered, whenever the
+  // input takes W1 and W2.
+  task automatic context_race_point(int beam, int delay, bit second_enable);
     longint      base;
-    longint      done_cycle;
     int          freq [3];
     int          phase [3];
     int          delivered_before;
+    string       source [3];
+    string       point;
     group_symbol later_symbol;
-    group_symbol with_first;
-    group_symbol with_second;
-    group_symbol mixed;
+    group_symbol mixed [3][3];
     candidate_t  later;
+
+    source[0] = "the context before W1";
+    source[1] = "W1";
+    source[2] = "W2";
+    point = $sformatf("W2 %s group 1 at release + %0d", second_enable ? "moving" : "disabling", delay);
 
     race_reset();
     base = cycle;
     delivered_before = delivered;
     ready_low_until = base + RACE_RELEASE;
+    phase[0] = int'(rng.word() >> 8);
     for (int i = 0; i < 3; i++) begin
-      freq[i] = rng.range(-2 * FREQ_50KHZ, 2 * FREQ_50KHZ);
-      phase[i] = int'(rng.word() >> 8);
+      freq[i] = rng.range(-FREQ_50KHZ, FREQ_50KHZ);
+      phase[i] = int'(24'(phase[0] + i * RACE_THIRD));
     end
 
     // Starts S, S+100 and slot start S+200
@@ -1813,16 +1871,39 @@ module hunan_pce_extra_tb;
     push_samples(beam, RACE_SHUT_AT / 4 - 2 * RACE_GAP_BEATS - 3);
     push_context(beam, 0, 1'b0, 0, 0, 0);
     push_samples(beam, (RACE_FILL_TO - RACE_SHUT_AT) / 4);
-    check_waiting(beam, 0, "before the outputs are released");
-    check_waiting(beam, 1, "before W1", 2);
-    later_symbol = model.expected[beam][1].entries[1];
 
-    // W1 while both wait
+    // W1 comes 23 beats after the last sample of the window of S+100, more
+    // than a write queue holds, so that sample is in the buffer by then
     push_context(beam, 1, 1'b1, RACE_OFFSET[1], freq[1], phase[1]);
-    check_waiting(beam, 1, "after W1", 2);
-    if (cycle > base + RACE_RELEASE - RACE_MARGIN) begin
-      fail($sformatf("beam %0d: W1 taken %0d cycles after the reset, too close to the output release at %0d", beam,
-                     cycle - base, RACE_RELEASE));
+
+    // Symbols are numbered from the reset, so S+100 is symbol 1
+    while (model.sample_count[beam] < 4 * CP_BEATS + RACE_FILL_TO) begin
+      @(step_done);
+    end
+    later_symbol = null;
+    foreach (model.expected[beam][1].entries[i]) begin
+      if (model.expected[beam][1].entries[i].number == 1) begin
+        later_symbol = model.expected[beam][1].entries[i];
+      end
+    end
+    if (later_symbol == null) begin
+      fail($sformatf("beam %0d: group 1 of S+100 is not waiting in the model ahead of W1", beam));
+    end
+
+    // Every other mix of offset, frequency word and phase of S+100 is
+    // expected too, so that it fails by name
+    later.start = later_symbol.start - longint'(later_symbol.offset);
+    later.distance = later_symbol.distance - 16'(later_symbol.offset);
+    later.set = !model.active_set[beam];
+    later.group = 1;
+    later.number = later_symbol.number;
+    for (int o = 0; o < 3; o++) begin
+      for (int f = 0; f < 3; f++) begin
+        mixed[o][f] = null;
+        if (o != 0 || f != 0) begin
+          mixed[o][f] = race_expect(beam, later, 1'b1, RACE_OFFSET[o], freq[f], phase[f]);
+        end
+      end
     end
 
     // W2
@@ -1830,102 +1911,58 @@ module hunan_pce_extra_tb;
       @(step_done);
     end
     push_context(beam, 1, second_enable, RACE_OFFSET[2], freq[2], phase[2]);
-    wait_input_idle();
 
-    // S+100 expected with W1, or with W2 unless it disables the group. The
-    // offset of W1 with the frequency word and phase of W2 is the race, and
-    // is expected too, so that it fails by name.
-    later.start = later_symbol.start - longint'(later_symbol.offset);
-    later.distance = later_symbol.distance - 16'(later_symbol.offset);
-    later.set = !model.active_set[beam];
-    later.group = 1;
-    later.number = later_symbol.number;
-    race_drop(later_symbol);
-    with_first = race_expect(beam, later, 1'b1, RACE_OFFSET[1], freq[1], phase[1]);
-    with_second = race_expect(beam, later, second_enable, RACE_OFFSET[2], freq[2], phase[2]);
-    mixed = race_expect(beam, later, 1'b1, RACE_OFFSET[1], freq[2], phase[2]);
-
-    // S out, then S+100 or nothing
-    wait_started(beam, 1, 1);
-    done_cycle = -1;
-    while (started[beam][1] < 2 && (done_cycle < 0 || cycle - done_cycle <= RACE_NEXT_LIMIT)) begin
-      if (done_cycle < 0 && delivered - delivered_before == 2 && open_symbol[0] == null && open_symbol[1] == null &&
-          open_symbol[2] == null && open_symbol[3] == null) begin
-        done_cycle = cycle;
+    // S out, then S+100
+    while (started[beam][1] < 2) begin
+      if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+        fail($sformatf("beam %0d: group 1 of %s made no group symbol (%s), and %s", beam,
+                       started[beam][1] == 0 ? "S" : "S+100", point, missing_text()));
       end
       @(step_done);
     end
 
     // The candidate taken is the one that left the queue
-    if (started[beam][1] == 2 && !race_holds(model.expected[beam][1].entries, mixed)) begin
-      fail($sformatf({"beam %0d: group 1 of S+100 took the offset of W1 with the frequency word and phase of W2, ",
-                      "W2 at release + %0d"}, beam, delay));
-    end else if (started[beam][1] == 2 && !race_holds(model.expected[beam][1].entries, with_first)) begin
-      outcome = TOOK_FIRST;
-    end else if (started[beam][1] == 2) begin
-      outcome = TOOK_SECOND;
-    end else if (!second_enable) begin
-      outcome = TOOK_SECOND;
-    end else begin
-      fail($sformatf("beam %0d: group 1 of S+100 did not start within %0d cycles after S was out", beam,
-                     RACE_NEXT_LIMIT));
+    for (int o = 0; o < 3; o++) begin
+      for (int f = 0; f < 3; f++) begin
+        if (mixed[o][f] != null && !race_holds(model.expected[beam][1].entries, mixed[o][f])) begin
+          if (o == f) begin
+            fail($sformatf("beam %0d: group 1 of S+100 took %s whole, though its window was complete before W1 (%s)",
+                           beam, source[o], point));
+          end
+          fail($sformatf({"beam %0d: group 1 of S+100 took the offset of %s with the frequency word and phase of %s ",
+                          "(%s)"}, beam, source[o], source[f], point));
+        end
+      end
     end
-    race_drop(with_first);
-    race_drop(mixed);
-    if (with_second != null) begin
-      race_drop(with_second);
+    for (int o = 0; o < 3; o++) begin
+      for (int f = 0; f < 3; f++) begin
+        if (mixed[o][f] != null) begin
+          race_drop(mixed[o][f]);
+        end
+      end
     end
 
     wait_delivered();
     wait_cycles(QUIET_CYCLES);
-    race_symbols += started[beam][1] + 1;
-    if (delivered - delivered_before != started[beam][1] + 1) begin
-      fail($sformatf("beam %0d: %0d group symbols delivered, expected %0d", beam, delivered - delivered_before,
-                     started[beam][1] + 1));
+    race_symbols += 3;
+    if (delivered - delivered_before != 3) begin
+      fail($sformatf("beam %0d: %0d group symbols delivered, expected 3", beam, delivered - delivered_before));
     end
   endtask
 
-  // W2 sweeps the freeze of S+100, moving and disabling group 1 in turn.
-  // Consecutive delays reach the same clk_d2 beat, so every capture cycle
-  // is met by both kinds.
+  // W2 sweeps the read of the context of S, moving and disabling group 1 in
+  // turn. Consecutive delays reach the same clk_d2 beat, so every capture
+  // cycle is met by both kinds.
   task automatic context_race(int beam);
-    int    outcome [RACE_FIRST:RACE_LAST];
-    int    kind;
-    int    last_second;
-    int    first_first;
-    string kind_name [2];
+    bit moving;
 
-    kind_name[0] = "moving";
-    kind_name[1] = "disabling";
     for (int delay = RACE_FIRST; delay <= RACE_LAST; delay++) begin
-      kind = (delay - RACE_FIRST) % 2;
-      $display("beam %0d: W2 %s group 1 at release + %0d", beam, kind_name[kind], delay);
-      context_race_point(beam, delay, kind == 0, outcome[delay]);
+      moving = (delay - RACE_FIRST) % 2 == 0;
+      $display("beam %0d: W2 %s group 1 at release + %0d", beam, moving ? "moving" : "disabling", delay);
+      context_race_point(beam, delay, moving);
     end
-
-    // W2 for S+100 up to its freeze, W1 from then on
-    for (kind = 0; kind < 2; kind++) begin
-      last_second = -1;
-      first_first = -1;
-      for (int delay = RACE_FIRST + kind; delay <= RACE_LAST; delay += 2) begin
-        if (outcome[delay] == TOOK_FIRST && first_first < 0) begin
-          first_first = delay;
-        end
-        if (outcome[delay] == TOOK_SECOND) begin
-          if (first_first >= 0) begin
-            fail($sformatf("beam %0d: S+100 took W2 %s group 1 at release + %0d, after W1 at release + %0d", beam,
-                           kind_name[kind], delay, first_first));
-          end
-          last_second = delay;
-        end
-      end
-      if (last_second < 0 || first_first < 0) begin
-        fail($sformatf("beam %0d: the sweep with W2 %s group 1 missed the freeze of S+100 (W2 up to %0d, W1 from %0d)",
-                       beam, kind_name[kind], last_second, first_first));
-      end
-      $display("beam %0d: with W2 %s group 1, S+100 took W2 up to release + %0d and W1 from release + %0d", beam,
-               kind_name[kind], last_second, first_first);
-    end
+    $display("beam %0d: group 1 of S+100 kept the context from before W1 with W2 at release + %0d to %0d", beam,
+             RACE_FIRST, RACE_LAST);
   endtask
 
   task automatic test_context_race();
@@ -1936,6 +1973,176 @@ module hunan_pce_extra_tb;
     context_race(0);
     context_race(NUM_BEAMS - 1);
     finish_test(race_symbols);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: context write behind two complete windows of one group
+  // --------------------------------------------------------------------------
+
+  // Beat counts and cycles
+  localparam int NEWER_TO_C       = 272;
+  localparam int NEWER_PAST_C     = 5;
+  localparam int NEWER_TO_RELEASE = 20;
+  localparam int NEWER_TAIL       = 550;
+  localparam int NEWER_QUIET      = 200;
+  localparam int NEWER_STALL      = 2000;
+
+  int newer_symbols;
+
+  // Every output is stalled. Slot start A binds set X, with group 0 at
+  // offset 8 and group 1 at offset 0, and symbol start A+4 (B) binds X as
+  // well. With both_sets, B is instead a slot start onto set Y, whose group
+  // 0 was enabled at offset 8. Slot start C at A+1,096 makes the set of B
+  // the shadow again. By A+1,119 group 1 of A holds the beam on one output,
+  // and group 0 of A and B waits with both windows complete. A write then
+  // retunes or disables group 0 of the set of B. Neither group symbol may
+  // take it, and both are delivered with the context from before it.
+  task automatic context_newer(int beam, bit both_sets, bit retune);
+    int          x_set;
+    int          written_set;
+    int          first_number;
+    int          delivered_before;
+    int          symbols;
+    int          holding;
+    int          freq [3];
+    int          phase [3];
+    string       action;
+    string       sets;
+    group_symbol decided [$];
+    group_symbol stale [$];
+
+    wait_input_idle();
+    x_set = model.active_set[beam] ? 0 : 1;
+    written_set = both_sets ? 1 - x_set : x_set;
+    first_number = model.symbol_count[beam];
+    delivered_before = delivered;
+    action = retune ? "retuned" : "disabled";
+    sets = both_sets ? "starts on both sets" : "starts on one set";
+
+    // Group 0 words of X, of Y and of the late write, which is half a turn
+    // off the word that it replaces
+    for (int i = 0; i < 3; i++) begin
+      freq[i] = rng.range(-2 * FREQ_50KHZ, 2 * FREQ_50KHZ);
+    end
+    phase[0] = int'(rng.word() >> 8);
+    phase[1] = int'(rng.word() >> 8);
+    phase[2] = int'(24'(phase[both_sets ? 1 : 0]) ^ 24'h800000);
+
+    // Set X and slot start A
+    push_context(beam, 0, 1'b1, 8, freq[0], phase[0]);
+    push_context(beam, 1, 1'b1, 0, rng.range(-FREQ_50KHZ, FREQ_50KHZ), int'(rng.word() >> 8));
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+
+    // B, with set Y written ahead of it when B binds Y, else cleared after it
+    if (both_sets) begin
+      push_context(beam, 0, 1'b1, 8, freq[1], phase[1]);
+      push_context(beam, 1, 1'b0, 0, 0, 0);
+      push_context(beam, 2, 1'b0, 0, 0, 0);
+      push_start(beam, 1'b1);
+    end else begin
+      push_start(beam, 1'b0);
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        push_context(beam, g, 1'b0, 0, 0, 0);
+      end
+    end
+
+    // To A+1,095, slot start C, to A+1,119
+    push_samples(beam, NEWER_TO_C);
+    push_start(beam, 1'b1);
+    push_samples(beam, NEWER_PAST_C);
+    wait_input_idle();
+    wait_cycles(NEWER_QUIET);
+
+    // Group 1 of A on one output, and nothing of group 0 out yet
+    holding = 0;
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      if (m_tvalid[n] === 1'b1) begin
+        if (m_tuser[n][2:0] != 3'(beam) || m_tuser[n][4:3] != 2'd1 || !m_tuser[n][7]) begin
+          fail($sformatf("beam %0d: output %0d holds a beat with tag %h while group 1 of A should hold the beam", beam,
+                         n, m_tuser[n]));
+        end
+        holding++;
+      end
+    end
+    if (holding != 1) begin
+      fail($sformatf("beam %0d: %0d outputs hold a beat of group 1 of A, expected 1", beam, holding));
+    end
+    check_waiting(beam, 0, "before the late write", 2);
+
+    // Copies with the late frequency word and phase of the group 0 symbols
+    // bound to the written set, left beside the expected ones
+    decided = model.expected[beam][0].entries;
+    foreach (decided[i]) begin
+      if (!both_sets || decided[i].number == first_number + 1) begin
+        stale.push_back(model_twin(decided[i], written_set, freq[2], phase[2]));
+      end else begin
+        stale.push_back(null);
+      end
+    end
+
+    // Late write and samples to A+1,199. The release is timed from the push,
+    // since the input may hold the write until the waiting group symbols
+    // have been granted.
+    push_context(beam, 0, retune, 8, freq[2], phase[2]);
+    push_samples(beam, NEWER_TO_RELEASE);
+    wait_cycles(NEWER_STALL);
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_ALWAYS;
+    end
+
+    // To A+3,399
+    push_samples(beam, NEWER_TAIL);
+
+    // Group 0 of A, then of B, out with the context from before the write
+    foreach (decided[i]) begin
+      while (race_holds(model.expected[beam][0].entries, decided[i]) &&
+             (stale[i] == null || race_holds(model.expected[beam][0].entries, stale[i]))) begin
+        if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+          fail($sformatf({"beam %0d: group 0 of %s made no group symbol, though its window was complete before a ",
+                          "write %s it (%s)"}, beam, decided[i].number == first_number ? "A" : "B", action, sets));
+        end
+        @(step_done);
+      end
+      if (stale[i] != null) begin
+        if (!race_holds(model.expected[beam][0].entries, stale[i])) begin
+          fail($sformatf("beam %0d: group 0 of %s took the frequency word and phase of a later write (%s, %s)",
+                         beam, decided[i].number == first_number ? "A" : "B", action, sets));
+        end
+        race_drop(stale[i]);
+      end
+    end
+
+    // Every group symbol of A, B and C
+    wait_delivered();
+    symbols = both_sets ? 5 : 4;
+    if (delivered - delivered_before != symbols) begin
+      fail($sformatf("beam %0d: %0d group symbols delivered (%s, %s), expected %0d", beam,
+                     delivered - delivered_before, action, sets, symbols));
+    end
+    newer_symbols += symbols;
+    $display("beam %0d: group 0 %s after both windows were complete, %s, %0d group symbols so far", beam, action,
+             sets, delivered);
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_LOW;
+    end
+  endtask
+
+  task automatic test_context_newer();
+    watchdog_cycles = 80000;
+    match_content = 1'b1;
+    newer_symbols = 0;
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_LOW;
+      m_tready[n] = 1'b0;
+    end
+    startup();
+    context_newer(0, 1'b0, 1'b1);
+    context_newer(0, 1'b1, 1'b0);
+    context_newer(NUM_BEAMS - 1, 1'b1, 1'b1);
+    context_newer(NUM_BEAMS - 1, 1'b0, 1'b0);
+    finish_test(newer_symbols);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2308,6 +2515,54 @@ module hunan_pce_extra_tb;
     end
   endtask
 
+  // The input of the context_newer test with every output ready. Group 1
+  // of A is read while group 0 of A and of A+4 waits with both windows
+  // complete, so a write to group 0 is held until group 0 of A is granted.
+  // rst_core_n falls during the hold, at the end of a cycle of the given
+  // parity, and write_busy must still clear only in an even cycle.
+  task automatic reset_held_write(int parity);
+    longint released;
+
+    push_context(0, 0, 1'b1, 8, FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(0, 1, 1'b1, 0, -FREQ_50KHZ, int'(rng.word() >> 8));
+    push_context(0, 2, 1'b0, 0, 0, 0);
+    push_samples(0, CP_BEATS);
+    push_start(0, 1'b1);
+    push_start(0, 1'b0);
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      push_context(0, g, 1'b0, 0, 0, 0);
+    end
+
+    // Slot start C at A+1,096, to A+1,119, then the write
+    push_samples(0, NEWER_TO_C);
+    push_start(0, 1'b1);
+    push_samples(0, NEWER_PAST_C);
+    wait_input_idle();
+    push_context(0, 0, 1'b1, 8, -FREQ_50KHZ, int'(rng.word() >> 8));
+    wait_cycles(RESET_HOLD);
+
+    while ((core_edges - sync_edge) % 2 != parity) begin
+      @(step_done);
+    end
+    if (pce_context_probe_pkg::busy_level !== 1'b1) begin
+      fail($sformatf("write_busy is %b when rst_core_n falls, so no context write is held",
+                     pce_context_probe_pkg::busy_level));
+    end
+    rst_core_n = 1'b0;
+    wait_cycles(RESET_HOLD);
+    drop_traffic();
+    rst_core_n = 1'b1;
+    released = cycle;
+    while (s_axis_tready !== 1'b1) begin
+      if (cycle - released > RISE_LIMIT) begin
+        fail($sformatf("s_axis_tready did not rise within %0d clk_core cycles of the release", RISE_LIMIT));
+      end
+      @(step_done);
+    end
+    wait_cycles(QUIET_CYCLES);
+    $display("rst_core_n fell with a context write held, edge parity %0d, cycle %0d", parity, cycle);
+  endtask
+
   // Every reset input alone and all three, every phase-moving count and
   // every delay from the reset to the pulse
   task automatic test_restart_reset();
@@ -2322,6 +2577,11 @@ module hunan_pce_extra_tb;
       fail($sformatf("divided clock probe not bound, %0d bound in pce_clocks, expected 1",
                      pce_clocks_probe_pkg::clocks_bound));
     end
+    if (pce_context_probe_pkg::contexts_bound != 1 || !pce_context_probe_pkg::busy_known) begin
+      fail($sformatf("write busy probe not bound to a write_busy of pce_context, %0d bound, level %s",
+                     pce_context_probe_pkg::contexts_bound,
+                     pce_context_probe_pkg::busy_known ? "seen" : "never known"));
+    end
 
     rounds = 0;
     for (int count = 1; count <= 3; count++) begin
@@ -2335,6 +2595,8 @@ module hunan_pce_extra_tb;
       $display("restarts from divider count %0d in every reset, %0d rounds, %0d group symbols, cycle %0d", count,
                rounds, delivered, cycle);
     end
+    reset_held_write(0);
+    reset_held_write(1);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -2641,6 +2903,7 @@ module hunan_pce_extra_tb;
       "context_rewrite":   test_context_rewrite();
       "context_early":     test_context_early();
       "context_race":      test_context_race();
+      "context_newer":     test_context_newer();
       "restart_context":   test_restart_context();
       "context_guard":     test_context_guard();
       default:    fail($sformatf("unknown test %s", test_name));
