@@ -235,7 +235,7 @@ module pce_scheduler
     assign distance   = write_index[B] - tracker_first[p];
     assign complete   = tracker_current[p] && tracker_open[p] && reached(distance, INDEX_W'(WINDOW_LEN));
     assign ready_next = complete && tracker_enabled[p] && !taken[p] && (ready[p] || !freeze_hold[p]);
-    assign skip       = complete && !tracker_enabled[p];
+    assign skip       = complete && !tracker_enabled[p] && !freeze_hold[p];
     assign advance[p] = skip || taken[p];
     assign freeze[p]  = ready_next && !ready[p];
     assign freeze_set[p] = tracker_set[p];
@@ -268,7 +268,7 @@ module pce_scheduler
       end else begin
         ready[p]        <= ready_next;
         pair_overrun[p] <= tracker_open[p] && tracker_enabled[p] && reached(distance, INDEX_W'(GUARD_LIMIT));
-        tracker_idle[p] <= tracker_current[p] && !complete && !ready[p];
+        tracker_idle[p] <= tracker_current[p] && !complete && !ready[p] && !freeze_hold[p];
       end
     end
 
