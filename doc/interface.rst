@@ -157,18 +157,20 @@ group of it has started.
 
 A group symbol takes its enable, offset, frequency word and phase
 together, as they stand when its window is complete, and a later context
-write does not change it. A group that is disabled at a symbol-start beat
+write does not change it. Section 4.1 gives the one exception, a window
+that is complete before that of an earlier start of its beam and group. A group that is disabled at a symbol-start beat
 and enabled by a later write may or may not make a group symbol for that
 start. Software must write a beam's shadow set no earlier than the
 symbol-start beat of symbol 3 of the slot that made it the shadow. By then
 every group symbol bound to it has been granted a lane. A context write
 that arrives earlier is still applied in stream order and affects the
-group symbols of that set whose windows are not yet complete. A window is
-found complete when its last sample has been written into the buffer, so a
-write that arrives while that sample still waits in the beam's write queue
-applies as well. When the windows of two symbol starts of one beam and
-group are complete at once, the later group symbol takes the context that
-stands a few cycles after the earlier one is granted a lane.
+group symbols of that set whose windows are not yet complete. Such a write
+waits inside the block while a group symbol of its beam and group waits
+for a lane and a window of that set may be complete behind it. The beam's
+samples and any later context write wait with it, so s_axis_tready can
+fall meanwhile. A window is found complete when its last sample has been
+written into the buffer, so a write that arrives while that sample still
+waits in the beam's write queue applies as well.
 
 4 Windows and derotation
 ========================
@@ -183,7 +185,11 @@ sample 0 and offset is the group's offset. The group symbol becomes ready
 once the last sample of its window has been written into the buffer.
 
 Group symbols of one beam and group start on the outputs in the order of
-their symbol starts. The last beats of one can come after the first beats
+their symbol starts. The window of a later start can be complete before
+that of an earlier start of the same beam and group only when the two
+starts are bound to different sets with different offsets. Its group
+symbol then starts after the earlier one, and takes its context as it
+stands when the earlier window is complete. The last beats of one can come after the first beats
 of the next, on another output. Group symbols of different beams or groups may be delivered
 in any order and on any output, and a group symbol may use any output. The
 testbench matches them by the tag.

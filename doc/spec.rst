@@ -154,11 +154,11 @@ core edge is neither published nor selected by oq_rptr. Hold on these paths
 therefore does not depend on how the trees line up.
 
 The rules hold through reset. d2_rst, d2_port_en, d4_rst, d4_port_en,
-the freed pointers and oq_wptr load only in their phase, reset included,
-because a restart can hold c at 3 for up to three cycles, and a reset
-request can then reach core_rst at the end of an odd cycle.
-``freed_pointer_even`` in pce_write_queue and ``wptr_phase`` in pce_lane
-are checked in reset too.
+the freed pointers, the context's write_busy and oq_wptr load only in
+their phase, reset included, because a restart can hold c at 3 for up to
+three cycles, and a reset request can then reach core_rst at the end of an
+odd cycle. ``freed_pointer_even`` in pce_write_queue, ``write_busy_even``
+in pce_context and ``wptr_phase`` in pce_lane are checked in reset too.
 
 The clk_core to clk_d2 rule keeps
 a core register from changing on the edge at which a clk_d2 register
@@ -195,8 +195,10 @@ has a synchronous reset, the enable also holds the unit's reset, so every
 reset edge reaches the bank. A register without a reset in such a bank
 then loads during reset as well, and the table notes where. Each enable is
 a function of registers and inputs of the bank's own clock, except that
-the clk_d2 banks with a reset take d2_rst, a clk_core register under the
-clk_core to clk_d2 rule. The banks are given in the following table, with
+the clk_d2 banks with a reset take d2_rst, and the beat register of the
+input port takes write_busy, clk_core registers under the clk_core to
+clk_d2 rule, and the output ports' data registers take oq_wptr under the
+clk_core to clk_d4 rule. The banks are given in the following table, with
 the share of cycles in which the enable is 1 in the sustained workload of
 release 1.0.
 
@@ -217,6 +219,9 @@ Input port  skid_data, skid_last, skid_dest, skid_user    accept with skid_write
             of skid slot s (clk_d2)
 Input port  pending_mask of beam b (reset, clk_d2)        rst, or a sample pop or an inject command 39    7     0.08
                                                           of beam b
+Input port  beat_data, beat_beam, beat_set, wq_sym_start, no command held                          173   1
+            wq_slot_start, wq_mask (clk_d2)
+Output port tdata_n (clk_d4)                              load                                      128   4
 =========== ============================================= ========================================= ===== ===== =====
 
 Every gated register loads under the same condition as before it had a
@@ -226,9 +231,13 @@ of their unit. A register without a reset that loads during reset
 (group_offset, next_dist) is not used before the load that follows the
 reset, because group_enable and next_valid are reset.
 
-The trackers of the scheduler, whose enable is 1 in almost every cycle,
-and the output ports, whose flops run on clk_d4 at a quarter of the core
-rate, are not gated. The gates' latches are transparent while their clock
+The beat register of the input port is gated to hold a command that
+waits for the context (section 6.1), not for power, and its enable is 1
+in almost every cycle. The output ports' data registers are gated so that
+they need no hold mux, and store the beat inverted, so that the kit's
+inverting flop outputs drive tdata without an inverter. Their duty was not
+measured. The trackers of the scheduler, whose enable is 1 in almost every
+cycle, and the rest of the output ports are not gated. The gates' latches are transparent while their clock
 is low, so a restart, which only lengthens low phases of the divided
 clocks, keeps them open longer and passes no extra edge. In shift every
 gate is open. In capture (scan_mode 1, scan_en 0) the gates follow their
@@ -289,15 +298,19 @@ not have. A packet for beam 7 is accepted, without waiting for a write
 queue, and dropped. Its sample beats raise no ``wq_push``, and its
 configuration commands neither raise ``cfg_valid`` nor set an error mask.
 
-For a context write the input port raises ``cfg_valid`` for exactly one
-clk_d2 cycle with ``cfg_set`` (the shadow set, the complement of the beam's
+For a context write the input port raises ``cfg_valid`` for one clk_d2
+cycle with ``cfg_set`` (the shadow set, the complement of the beam's
 pointer), ``cfg_beam``, ``cfg_group``, ``cfg_enable`` and ``cfg_word`` (bits
 57 to 0 of the context word). The context captures it in the cycle with
-c odd, and takes the macro with priority, so it needs no handshake. During
-a restart c = 3 can repeat, and the context then captures the same command
-in up to four consecutive cycles. Each capture counts the write of the one
-before it as done (section 6.5), so the last one leaves the word in the
-current copy, and a held copy is not written.
+c odd, unless ``write_busy`` is 1. write_busy is a clk_core register of the
+context, loaded only at the end of cycles with c even, that is 1 while an
+earlier write still waits (section 6.5). The input port then keeps
+cfg_valid and its beat register for another clk_d2 cycle and takes no
+beat, and the context captures the command once write_busy is 0. During a
+restart c = 3 can repeat, and the context then captures the same command
+in up to four consecutive cycles. Each write counts the one before it to
+the same word as done (section 6.5), so the last one leaves the word in
+the current copy, and a held copy is not written.
 
 The input port has a two-entry skid buffer behind s_axis_tready, which is a
 register, so no combinational path runs from an input port to
@@ -312,7 +325,9 @@ clock. It writes one sample per core cycle into its buffer. ``buf_we``,
 the buffer port in the cycle in which they are 1. ``write_index`` is the
 beam's sample index of the next sample to be written, 16 bits wrapping.
 The queue does not start the write of index W while ``hold`` is 1, where
-hold was computed by the scheduler from the current write_index.
+hold is the scheduler's guard, computed from the current write_index, or
+the context's ``write_hold`` for the beam, which is 1 while a context
+write of the beam waits (section 6.5).
 
 When the queue writes sample 0 of a symbol-start beat it raises
 ``rec_valid`` for one cycle with ``rec_start`` (that sample's index),
@@ -341,7 +356,7 @@ one-cycle buffer read path.
 
 A lane raises ``ctx_req`` with ``ctx_addr`` = {set, beam, group} and holds
 it until ``ctx_valid`` of that lane is 1, in the cycle in which ``ctx_data``
-holds the word. The context serves a pending configuration write first and
+holds the word. The context serves a configuration write first and
 the lanes in round-robin order. ``group_enable`` and ``group_offset`` are
 registers indexed by (set x NUM_BEAMS + beam) x NUM_GROUPS + group.
 
@@ -351,15 +366,29 @@ freezes a group symbol (``freeze``), the copy that was current in the cycle
 whose enable and offset the tracker froze is held for that group symbol
 until its lane reads it. A configuration write goes to the other copy and
 makes it current, unless the other copy is held, and then it goes to the
-current copy in place. The copy is chosen when the command is captured,
-and a write still in flight to the same word counts as done. The macro
-write, the current-copy bit and the enable and offset registers all change
-at the same edge, one cycle after the capture. A tracker does not freeze
+current copy in place. The copy is chosen when the write goes, and a write
+still in flight to the same word counts as done. The macro write, the
+current-copy bit and the enable and offset registers all change at the
+same edge, one cycle after the write goes. A tracker does not freeze
 while the last group symbol of its beam and group still holds a copy, nor
 in the cycle after a write to its word, when its enable and offset would
 predate a write in place (``freeze_hold``). So at most one copy of a word
 is held, and a write never changes a held copy. The lane reads the held
 copy.
+
+A captured write goes in the next cycle, unless ``write_wait`` of the
+scheduler is set for its beam and group (section 6.6). It then waits
+(``pending``, ``waiting``), gives way to lane reads, and goes in the first
+cycle in which write_wait is 0 and no lane read is granted. While it
+waits, ``write_hold`` holds the beam's write queue, up to and including
+the cycle in which the write goes, and ``write_busy`` keeps the next
+command in the input port. A window whose last sample was written before
+the write goes is found complete by the cycle in which the write reaches
+the macro, and freezes on the copy, enable and offset from before it. A
+sample that the queue starts after the write goes is seen to complete a
+window no earlier than the cycle after the macro write, in which
+freeze_hold holds back both the freeze and the skip of that window's
+tracker, so that window takes the write whole.
 
 6.6 Scheduler and lanes
 -----------------------
@@ -377,10 +406,10 @@ dropped.
 A tracker per beam and group follows the oldest record open for the group,
 one cycle behind, so the group symbols of one beam and group start in the
 order of their symbol starts. The window is complete once write_index minus
-(start + offset) is 1,024 or more. The tracker then decides, with the
-enable and offset that it read in the cycle before: a disabled group closes
-the record, and an enabled group becomes ready and is frozen until it is
-granted. Index differences here and in the guard are taken modulo 2^16 and
+(start + offset) is 1,024 or more. Once freeze_hold is 0, the tracker
+then decides with the enable and offset that it read in the cycle before:
+a disabled group closes the record, and an enabled group becomes ready and
+is frozen until it is granted. Index differences here and in the guard are taken modulo 2^16 and
 read as signed, so a window that starts ahead of write_index is not
 complete. The scheduler grants one ready group per cycle to a lane whose
 ``free`` is 1, in round-robin order over the 21 beam and group pairs,
@@ -396,6 +425,26 @@ computes the start phase. It starts the next group symbol when the current
 one has issued its last read, within 10 cycles of that read. ``cur_index``
 is the sample index of the current group symbol's next read, and
 ``next_index`` the start index of the next one.
+
+Only the oldest record open for a group is tracked, so a newer window is
+decided only after the older group symbol has been granted. A context
+write must therefore not pass a newer window of its set that may already
+be complete. ``write_wait`` is set for a beam and group, for the set of
+the waiting write (``write_set``), while another record of the group than
+the one that its tracker has frozen is open and bound to that set, unless
+the tracker was on an incomplete window with freeze_hold at 0 in the
+cycle before (registered as ``tracker_idle``) and freeze_hold is 0 in
+this one. A newer window of the same set starts at least a beat after
+the tracked one, so it is not complete then, and the tracked window, if
+it is complete now, freezes before the write reaches the macro. A write
+that moves the offset reaches the tracker two cycles after it lands,
+and freeze_hold covers the first of them, so a second write right behind
+it waits until the tracker has seen the new offset. A write that waits is released by grants and lane
+reads alone, which need no input, so it cannot wait for ever. A newer
+window that is complete before the tracked window of the other set, which
+takes different offsets in the two sets, is not seen, and takes the context
+that stands when the tracked window is complete (interface document,
+section 4.1).
 
 The overwrite guard of beam b takes the oldest of the start plus offset of
 the record that each enabled group's tracker holds, with the enable and
@@ -422,6 +471,11 @@ loaded only at the end of a cycle with c = 0 and counts written entries,
 with one wrap bit. ``oq_rptr`` is a clk_d4 register of the output port that
 counts taken entries. The lane issues a read only while the beats in its
 pipeline and queue leave room for it.
+
+The output port's data register ``tdata_n`` loads through a clock gate
+whose enable is ``load``, and holds the beat inverted, so tdata is the
+inverse of tdata_n, taken from the flops' inverting outputs. The tag,
+last and valid registers keep their hold muxes and resets.
 
 While no buffer macro is being written and mN_axis_tready is held at 1, an
 output delivers the 256 beats of a group symbol on consecutive clk_d4
@@ -1128,12 +1182,9 @@ register that the table does not name and on a row that matches none.
      - Command steady when taken, in pce_context
    * - clk_d2 to clk_core
      - capture
-     - ``u_context.ram_ce``, ``u_context.ram_we``, ``u_context.ram_addr``,
-       ``u_context.ram_word``, ``u_context.ram_enable``,
-       ``u_context.write_flip``, ``u_context.issued``,
-       ``u_context.last_lane``, ``u_context.holder_valid``
-     - capture, which is cfg_valid with core_phase odd. The lane read grant,
-       which releases a holder, yields to it.
+     - ``u_context.pending``, ``u_context.write_word``,
+       ``u_context.ram_word``, ``u_context.ram_enable``
+     - capture, which is cfg_valid with core_phase odd and write_busy 0
      - Command steady when taken, in pce_context
    * - clk_d2 to clk_core
      - source
@@ -1158,6 +1209,12 @@ register that the table does not name and on a row that matches none.
      - Freed pointer steady at every clk_d2 edge, in pce_write_queue
    * - clk_core to clk_d2
      - source
+     - ``u_context.write_busy``
+     - Loaded only at the end of a cycle with core_phase even, reset
+       included
+     - ``write_busy_even`` in pce_context
+   * - clk_core to clk_d2
+     - source
      - ``scan_in``
      - Reaches only scan inputs of chain heads, which func mode never
        selects
@@ -1165,14 +1222,18 @@ register that the table does not name and on a row that matches none.
    * - clk_core to clk_d2
      - capture
      - ``u_input_port.*``, ``g_beam[*].u_write_queue.*``,
-       ``u_input_port.g_mask[*].u_gate.u_cell``
+       ``u_input_port.g_mask[*].u_gate.u_cell``,
+       ``u_input_port.u_beat_gate.u_cell``
      - Take the sources at clk_d2 edges, where they never change. The mask
-       gates take d2_rst into their enable
+       gates take d2_rst into their enable, and the beat register's gate
+       takes write_busy
      - As the sources
    * - clk_core to clk_d2
      - capture
-     - ``u_passthrough.*``, ``g_beam[*].u_write_queue.g_entry[*].*``
-     - Chain heads, which take scan_in at SI alone
+     - ``u_passthrough.*`` (hunan_pce),
+       ``g_beam[*].u_write_queue.g_entry[*].*`` (hunan_pce8, hunan_pce8_b)
+     - Chain heads, which take scan_in at SI alone. The stitch picks them
+       by placement, so the units differ between the designs
      - As the scan_in row
    * - clk_core to clk_d4
      - source
@@ -1193,7 +1254,8 @@ register that the table does not name and on a row that matches none.
      - ``d4_reset_published`` and ``d4_enable_published`` in pce_resets
    * - clk_core to clk_d4
      - capture
-     - ``g_lane[*].u_output_port.tdata``,
+     - ``g_lane[*].u_output_port.tdata_n``,
+       ``g_lane[*].u_output_port.u_data_gate.u_cell``,
        ``g_lane[*].u_output_port.tlast``,
        ``g_lane[*].u_output_port.tuser``
      - load, which takes only an entry between oq_rptr and oq_wptr
