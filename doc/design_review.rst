@@ -843,3 +843,82 @@ table with their resolution and what covers them.
        was no longer current. A write in flight to the same word now
        counts as done when the next capture chooses its copy.
      - Extra bench test restart_context (run r26)
+
+7 Held context writes of release 1.6
+====================================
+
+Release 1.6 lets a context write wait while a newer window of its set may
+be complete behind a group symbol that waits for a lane, and stores the
+pass-through's second stage and the output ports' data registers inverted
+(the hunan_pce specification, sections 4.4, 6.1, 6.5, 6.6 and 6.7, and the
+interface document, sections 3.4 and 4.1). The first RTL of the change
+was checked after it passed the benches by one reviewer who had no part
+in it, with the requirements, the plan, the documents and the RTL to
+hand. The reviewer ran scratch tests of each case. The findings are
+listed in the following table with their resolution and what covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - H1
+     - A write that enables a group waits, and the sample that completes
+       a newer window of its set follows it in the stream. The write
+       queue lets that sample go in the cycle after the write goes, and
+       the tracker found the window complete while it still held the
+       disabled enable, so the window was skipped. Only early writes
+       reach this.
+     - medium
+     - A skip waits for freeze_hold, as a freeze already did (commit
+       317cedb).
+     - Extra bench test context_skip, which fails on the first RTL
+       (run r28)
+   * - H2
+     - A first write moves the offset of a group so that the windows of
+       two starts of one set are complete at once, and a second write to
+       the group follows directly. The tracker saw the new offset only
+       two cycles after the first write landed, found itself idle, and
+       let the second write pass the newer window.
+     - medium
+     - tracker_idle is 0 after any cycle with freeze_hold set (commit
+       317cedb).
+     - Extra bench test context_offset, which fails on the first RTL and
+       on release 1.5 (run r28)
+   * - H3
+     - Two starts of one beam bound to different sets, the later one at
+       a smaller offset, so that its window is complete before the
+       earlier one's. A write to the later start's set then applies to
+       it, because the tracker holds the earlier, incomplete window.
+     - medium
+     - Holding the write would stop the samples that the earlier window
+       needs, so no hold can cover the case without a tracker per
+       record. Interface section 4.1 states the outcome, and the
+       reference model, which orders such group symbols by completion,
+       differs there.
+     - None. Listed as a weakness of release 1.6
+   * - H4
+     - Extra bench test context_race still expected the later group
+       symbol to take the first or the second write.
+     - low
+     - The test expects the reference model's outcome.
+     - Extra bench test context_race (run r28)
+   * - H5
+     - No test failed on two hand mutants, one that drops the command
+       kept behind a waiting write and one that lets the samples of the
+       beam go while a write waits.
+     - low
+     - Tests added, each seen to fail on both mutants.
+     - Extra bench tests context_skip, context_offset and context_held
+       (run r28)
+   * - H6
+     - The interface and the specification still described the capture,
+       the copy choice and the crossing registers of release 1.5.
+     - low
+     - Both documents are brought to the held writes.
+     - The exception check of make signoff, which reads the register
+       table (run r28)

@@ -2615,8 +2615,9 @@ module hunan_pce_extra_tb;
   int restart_captures [1:4];
 
   // The model builds a decided group symbol again with another frequency
-  // word and phase, and the copy is left in the queue beside it
-  function automatic group_symbol model_twin(group_symbol symbol, int set, int freq, int phase);
+  // word and phase, and another offset if one is given, and the copy is
+  // left in the queue beside it
+  function automatic group_symbol model_twin(group_symbol symbol, int set, int freq, int phase, int offset = -1);
     group_symbol known [$];
     group_symbol added;
     candidate_t  entry;
@@ -2635,7 +2636,7 @@ module hunan_pce_extra_tb;
     saved_offset = model.context_offset[symbol.beam][set][symbol.group];
     model.context_freq[symbol.beam][set][symbol.group] = 24'(freq);
     model.context_phase[symbol.beam][set][symbol.group] = 24'(phase);
-    model.context_offset[symbol.beam][set][symbol.group] = symbol.offset;
+    model.context_offset[symbol.beam][set][symbol.group] = offset < 0 ? symbol.offset : 10'(offset);
     known = model.expected[symbol.beam][symbol.group].entries;
     model.make_group_symbol(symbol.beam, entry);
     model.context_freq[symbol.beam][set][symbol.group] = saved_freq;
@@ -2799,6 +2800,439 @@ module hunan_pce_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: window completed right behind a held enable
+  // --------------------------------------------------------------------------
+
+  // Beats, samples past S and cycles
+  localparam int SKIP_GAP_BEATS  = 24;
+  localparam int SKIP_TAIL_BEATS = 40;
+  localparam int SKIP_WRITE_AT   = 1524;
+  localparam int SKIP_HELD       = 200;
+  localparam int SKIP_HELD_MIN   = 100;
+  localparam int SKIP_STALL      = 10000;
+
+  // Offsets of group 0 of set X. The window of S+100 then ends at sample
+  // offset - 400 behind the enable. The held samples are written one a
+  // cycle once the enable goes, so the range puts that sample in each of
+  // the first eight buffer writes after it.
+  localparam int SKIP_FIRST      = 401;
+  localparam int SKIP_LAST       = 408;
+
+  int skip_symbols;
+
+  // Slot start S binds set Y, with group 0 at offset 400 and group 1 at 0.
+  // Slot start S+100 binds set X, with group 0 at the swept offset, and
+  // slot start S+200 makes X the shadow, where group 0 is then disabled.
+  // Every output is stalled, so group 1 of S holds the beam and group 0 of
+  // S waits for a lane with its window complete. A write at S+1,524
+  // enables group 0 of X again, and it waits for that grant with the
+  // beam's samples behind it, which holds s_axis_tready low. The window of
+  // S+100 is not complete before the enable, so its group symbol must be
+  // made with the enable's word.
+  task automatic context_skip_point(int beam, int offset);
+    longint      window_end;
+    int          x_set;
+    int          freq [2];
+    int          phase [2];
+    int          delivered_before;
+    int          stall_run;
+    int          longest_stall;
+    string       point;
+    group_symbol enabled_symbol;
+    group_symbol stale;
+
+    point = $sformatf("offset %0d, window completed by sample %0d behind the enable", offset, offset - 400);
+    race_reset();
+    x_set = model.active_set[beam] ? 1 : 0;
+    delivered_before = delivered;
+    ready_low_until = cycle + SKIP_STALL;
+
+    // Words of group 0 of X before and in the enable, half a turn apart
+    for (int i = 0; i < 2; i++) begin
+      freq[i] = rng.range(-2 * FREQ_50KHZ, 2 * FREQ_50KHZ);
+    end
+    phase[0] = int'(rng.word() >> 8);
+    phase[1] = int'(24'(phase[0]) ^ 24'h800000);
+
+    // Slot start S onto Y
+    push_context(beam, 0, 1'b1, 400, rng.range(-FREQ_50KHZ, FREQ_50KHZ), int'(rng.word() >> 8));
+    push_context(beam, 1, 1'b1, 0, rng.range(-FREQ_50KHZ, FREQ_50KHZ), int'(rng.word() >> 8));
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+    window_end = 4 * CP_BEATS + 4 * (SKIP_GAP_BEATS + 1) + offset + WINDOW_LEN;
+
+    // Slot starts S+100 onto X and S+200 back to Y, then group 0 of X off
+    push_context(beam, 0, 1'b1, offset, rng.range(-FREQ_50KHZ, FREQ_50KHZ), int'(rng.word() >> 8));
+    push_samples(beam, SKIP_GAP_BEATS);
+    push_start(beam, 1'b1);
+    push_samples(beam, SKIP_GAP_BEATS);
+    push_start(beam, 1'b1);
+    push_context(beam, 0, 1'b0, offset, freq[0], phase[0]);
+
+    // To S+1,524
+    push_samples(beam, (SKIP_WRITE_AT - 8 * (SKIP_GAP_BEATS + 1) - 4) / 4);
+    wait_input_idle();
+    wait_cycles(SETTLE_CYCLES);
+    check_waiting(beam, 0, "before the enable");
+
+    // Enable and the samples behind it
+    push_context(beam, 0, 1'b1, offset, freq[1], phase[1]);
+    push_samples(beam, SKIP_TAIL_BEATS);
+    while (model.sample_count[beam] < window_end) begin
+      @(step_done);
+    end
+    enabled_symbol = null;
+    foreach (model.expected[beam][0].entries[i]) begin
+      if (model.expected[beam][0].entries[i].number == 1) begin
+        enabled_symbol = model.expected[beam][0].entries[i];
+      end
+    end
+    if (enabled_symbol == null) begin
+      fail($sformatf("beam %0d: group 0 of S+100 is not decided in the model after the enable (%s)", beam, point));
+    end
+    stale = model_twin(enabled_symbol, x_set, freq[0], phase[0]);
+
+    // A write queue that only runs full at one sample a cycle drops
+    // s_axis_tready for a cycle or two at a time. The enable counts as held
+    // only when the input waits SKIP_HELD_MIN cycles in a row behind it.
+    stall_run = 0;
+    longest_stall = 0;
+    repeat (SKIP_HELD) begin
+      @(step_done);
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0) begin
+        stall_run++;
+      end else begin
+        stall_run = 0;
+      end
+      if (stall_run > longest_stall) begin
+        longest_stall = stall_run;
+      end
+    end
+    if (longest_stall < SKIP_HELD_MIN) begin
+      fail($sformatf({"beam %0d: the enable of group 0 was never held while group 0 of S waited for a lane (%s, ",
+                      "longest input stall %0d cycles, expected %0d)"}, beam, point, longest_stall, SKIP_HELD_MIN));
+    end
+    ready_low_until = cycle;
+
+    // Group 0 of S+100 out with the enable's context
+    while (race_holds(model.expected[beam][0].entries, enabled_symbol) &&
+           race_holds(model.expected[beam][0].entries, stale)) begin
+      if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+        fail($sformatf({"beam %0d: group 0 of S+100 made no group symbol, though the write that enabled it came ",
+                        "before the last sample of its window (%s)"}, beam, point));
+      end
+      @(step_done);
+    end
+    if (!race_holds(model.expected[beam][0].entries, stale)) begin
+      fail($sformatf("beam %0d: group 0 of S+100 took the frequency word and phase from before its enable (%s)", beam,
+                     point));
+    end
+    race_drop(stale);
+
+    wait_delivered();
+    wait_cycles(QUIET_CYCLES);
+    if (delivered - delivered_before != 5) begin
+      fail($sformatf("beam %0d: %0d group symbols delivered (%s), expected 5", beam, delivered - delivered_before,
+                     point));
+    end
+    skip_symbols += 5;
+    $display("beam %0d: group 0 of S+100 made with a held enable, %s, input held %0d cycles, %0d group symbols so far",
+             beam, point, longest_stall, delivered);
+  endtask
+
+  task automatic test_context_skip();
+    watchdog_cycles = 400000;
+    match_content = 1'b1;
+    skip_symbols = 0;
+    startup();
+    for (int offset = SKIP_FIRST; offset <= SKIP_LAST; offset++) begin
+      context_skip_point(0, offset);
+      context_skip_point(NUM_BEAMS - 1, offset);
+    end
+    finish_test(skip_symbols);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: two windows completed at once by a write, with another behind it
+  // --------------------------------------------------------------------------
+
+  // Beats, samples past S and cycles
+  localparam int OFFSET_GAP_BEATS  = 24;
+  localparam int OFFSET_TAIL_BEATS = 120;
+  localparam int OFFSET_WRITE_AT   = 1244;
+  localparam int OFFSET_STALL      = 10000;
+
+  // Group 0 offsets at the start and in W1
+  localparam int OFFSET_BEFORE     = 512;
+  localparam int OFFSET_MOVED      = 0;
+
+  int offset_symbols;
+
+  // Set Y holds group 0 at offset 512, and slot start S and symbol start
+  // S+100 bind it. Slot start S+200 makes Y the shadow. At S+1,244 neither
+  // window is complete, and W1 moves group 0 to offset 0 with a new word,
+  // which completes both at once. W2 comes directly behind W1 and retunes
+  // group 0 at offset 0 (kind 0), moves it back to 512 with a new word
+  // (kind 1) or disables it (kind 2). Both group symbols must take W1. The
+  // outputs wait until the model has built every other mix of offset and
+  // word, so that a wrong one fails by name.
+  task automatic context_offset_point(int beam, int kind);
+    int          y_set;
+    int          delivered_before;
+    int          offset [3];
+    int          freq [3];
+    int          phase [3];
+    string       source [3];
+    string       point;
+    string       name;
+    group_symbol decided [$];
+    group_symbol mixed [$];
+    int          mixed_symbol [$];
+    int          mixed_offset [$];
+    int          mixed_word [$];
+    bit          repeated;
+
+    source[0] = "the context before W1";
+    source[1] = "W1";
+    source[2] = "W2";
+    point = kind == 0 ? "W2 retuning group 0" : kind == 1 ? "W2 moving group 0 back" : "W2 disabling group 0";
+
+    race_reset();
+    y_set = model.active_set[beam] ? 0 : 1;
+    delivered_before = delivered;
+    ready_low_until = cycle + OFFSET_STALL;
+
+    // Offsets before W1, in W1 and in W2
+    offset[0] = OFFSET_BEFORE;
+    offset[1] = OFFSET_MOVED;
+    offset[2] = kind == 1 ? OFFSET_BEFORE : OFFSET_MOVED;
+
+    // Words a third of a turn apart, so that no two mixes share a first beat
+    phase[0] = int'(rng.word() >> 8);
+    for (int i = 0; i < 3; i++) begin
+      freq[i] = rng.range(-FREQ_50KHZ, FREQ_50KHZ);
+      phase[i] = int'(24'(phase[0] + i * RACE_THIRD));
+    end
+
+    // Starts S and S+100 on Y, slot start S+200 back to X
+    push_context(beam, 0, 1'b1, offset[0], freq[0], phase[0]);
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+    push_samples(beam, OFFSET_GAP_BEATS);
+    push_start(beam, 1'b0);
+    push_samples(beam, OFFSET_GAP_BEATS);
+    push_start(beam, 1'b1);
+
+    // To S+1,244, then W1, W2 and samples
+    push_samples(beam, (OFFSET_WRITE_AT - 8 * (OFFSET_GAP_BEATS + 1) - 4) / 4);
+    check_waiting(beam, 0, "before W1", 0);
+    push_context(beam, 0, 1'b1, offset[1], freq[1], phase[1]);
+    push_context(beam, 0, kind != 2, offset[2], freq[2], phase[2]);
+    push_samples(beam, OFFSET_TAIL_BEATS);
+    check_waiting(beam, 0, "after W2", 2);
+    decided = model.expected[beam][0].entries;
+
+    // Every other mix of offset and word, each offset once
+    foreach (decided[i]) begin
+      for (int o = 0; o < 3; o++) begin
+        repeated = 1'b0;
+        for (int earlier = 0; earlier < o; earlier++) begin
+          repeated |= offset[earlier] == offset[o];
+        end
+        for (int w = 0; w < 3; w++) begin
+          if (!repeated && !(offset[o] == offset[1] && w == 1)) begin
+            mixed.push_back(model_twin(decided[i], y_set, freq[w], phase[w], offset[o]));
+            mixed_symbol.push_back(i);
+            mixed_offset.push_back(o);
+            mixed_word.push_back(w);
+          end
+        end
+      end
+    end
+    ready_low_until = cycle;
+
+    // S, then S+100, out with W1
+    foreach (decided[i]) begin
+      name = i == 0 ? "S" : "S+100";
+      while (race_holds(model.expected[beam][0].entries, decided[i])) begin
+        foreach (mixed[m]) begin
+          if (mixed_symbol[m] == i && !race_holds(model.expected[beam][0].entries, mixed[m])) begin
+            fail($sformatf("beam %0d: group 0 of %s took offset %0d with the frequency word and phase of %s (%s)",
+                           beam, name, offset[mixed_offset[m]], source[mixed_word[m]], point));
+          end
+        end
+        if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+          fail($sformatf("beam %0d: group 0 of %s made no group symbol, though W1 completed its window (%s)", beam,
+                         name, point));
+        end
+        @(step_done);
+      end
+    end
+    foreach (mixed[m]) begin
+      race_drop(mixed[m]);
+    end
+
+    wait_delivered();
+    wait_cycles(QUIET_CYCLES);
+    if (delivered - delivered_before != 2) begin
+      fail($sformatf("beam %0d: %0d group symbols delivered (%s), expected 2", beam, delivered - delivered_before,
+                     point));
+    end
+    offset_symbols += 2;
+    $display("beam %0d: group 0 of S and S+100 made with W1, %s, %0d group symbols so far", beam, point, delivered);
+  endtask
+
+  task automatic test_context_offset();
+    watchdog_cycles = 200000;
+    match_content = 1'b1;
+    offset_symbols = 0;
+    startup();
+    for (int kind = 0; kind < 3; kind++) begin
+      context_offset_point(0, kind);
+      context_offset_point(NUM_BEAMS - 1, kind);
+    end
+    finish_test(offset_symbols);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: context write queued behind a held one
+  // --------------------------------------------------------------------------
+
+  // Beats, samples past S, and the group 2 offset of W2 in kind 1
+  localparam int HELD_GAP_BEATS = 2;
+  localparam int HELD_NEXT_SLOT = 1296;
+  localparam int HELD_OFFSET    = 0;
+
+  int held_symbols;
+
+  // The input of the context_race test, where W1 moves group 1 of set A
+  // and is held until group 1 of S is granted. W2 comes directly behind
+  // it and moves group 1 again (kind 0), or comes two sample beats behind
+  // it and enables group 2 (kind 1), then the beam's samples follow. Slot
+  // start T = S+1,296 makes A active again, and the group symbols of T
+  // must carry W2 as well as W1.
+  task automatic context_held_point(int beam, int kind);
+    longint      base;
+    int          a_set;
+    int          delivered_before;
+    int          symbols;
+    int          freq [3];
+    int          phase [3];
+    string       point;
+    group_symbol moved_symbol;
+    group_symbol stale;
+
+    point = kind == 0 ? "W2 moving group 1 right behind W1" : "W2 enabling group 2 two beats behind W1";
+    race_reset();
+    a_set = model.active_set[beam] ? 0 : 1;
+    base = cycle;
+    delivered_before = delivered;
+    ready_low_until = base + RACE_RELEASE;
+    phase[0] = int'(rng.word() >> 8);
+    for (int i = 0; i < 3; i++) begin
+      freq[i] = rng.range(-FREQ_50KHZ, FREQ_50KHZ);
+      phase[i] = int'(24'(phase[0] + i * RACE_THIRD));
+    end
+
+    // Starts S, S+100 and slot start S+200
+    push_context(beam, 0, 1'b1, 0, rng.range(-FREQ_50KHZ, FREQ_50KHZ), int'(rng.word() >> 8));
+    push_context(beam, 1, 1'b1, RACE_OFFSET[0], freq[0], phase[0]);
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+    push_samples(beam, RACE_GAP_BEATS);
+    push_start(beam, 1'b0);
+    push_samples(beam, RACE_GAP_BEATS);
+    push_start(beam, 1'b1);
+
+    // Group 0 disabled between its windows of S and S+100
+    push_samples(beam, RACE_SHUT_AT / 4 - 2 * RACE_GAP_BEATS - 3);
+    push_context(beam, 0, 1'b0, 0, 0, 0);
+    push_samples(beam, (RACE_FILL_TO - RACE_SHUT_AT) / 4);
+    check_waiting(beam, 1, "before W1", 2);
+
+    // W1, W2 and the samples to slot start T
+    push_context(beam, 1, 1'b1, RACE_OFFSET[1], freq[1], phase[1]);
+    if (kind == 0) begin
+      push_context(beam, 1, 1'b1, RACE_OFFSET[2], freq[2], phase[2]);
+      push_samples(beam, (HELD_NEXT_SLOT - RACE_FILL_TO) / 4);
+    end else begin
+      push_samples(beam, HELD_GAP_BEATS);
+      push_context(beam, 2, 1'b1, HELD_OFFSET, freq[2], phase[2]);
+      push_samples(beam, (HELD_NEXT_SLOT - RACE_FILL_TO) / 4 - HELD_GAP_BEATS);
+    end
+    push_start(beam, 1'b1);
+    push_samples(beam, (RACE_OFFSET[2] + WINDOW_LEN) / 4 + TAIL_BEATS);
+
+    // Group 1 of T, with a copy that carries W1 alone. Symbols are numbered
+    // from the reset, so T is symbol 3.
+    moved_symbol = null;
+    while (moved_symbol == null) begin
+      foreach (model.expected[beam][1].entries[i]) begin
+        if (model.expected[beam][1].entries[i].number == 3) begin
+          moved_symbol = model.expected[beam][1].entries[i];
+        end
+      end
+      if (input_idle() && moved_symbol == null) begin
+        fail($sformatf("beam %0d: group 1 of T is not decided in the model (%s)", beam, point));
+      end
+      @(step_done);
+    end
+    stale = null;
+    if (kind == 0) begin
+      stale = model_twin(moved_symbol, a_set, freq[1], phase[1], RACE_OFFSET[1]);
+    end
+
+    // Group 1 of T out with the last write to it
+    while (race_holds(model.expected[beam][1].entries, moved_symbol) &&
+           (stale == null || race_holds(model.expected[beam][1].entries, stale))) begin
+      if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+        fail($sformatf("beam %0d: group 1 of T made no group symbol (%s), and %s", beam, point, missing_text()));
+      end
+      @(step_done);
+    end
+    if (stale != null) begin
+      if (!race_holds(model.expected[beam][1].entries, stale)) begin
+        fail($sformatf("beam %0d: group 1 of T took W1 instead of W2, which was queued behind it (%s)", beam, point));
+      end
+      race_drop(stale);
+    end
+
+    // Group 2 of T, which only W2 enables
+    if (kind == 1) begin
+      while (started[beam][2] == 0) begin
+        if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+          fail($sformatf("beam %0d: group 2 of T made no group symbol, though W2 behind W1 enabled it (%s)", beam,
+                         point));
+        end
+        @(step_done);
+      end
+    end
+
+    wait_delivered();
+    wait_cycles(QUIET_CYCLES);
+    symbols = kind == 0 ? 4 : 5;
+    if (delivered - delivered_before != symbols) begin
+      fail($sformatf("beam %0d: %0d group symbols delivered (%s), expected %0d", beam, delivered - delivered_before,
+                     point, symbols));
+    end
+    held_symbols += symbols;
+    $display("beam %0d: group symbols of T made with W1 and W2, %s, %0d group symbols so far", beam, point,
+             delivered);
+  endtask
+
+  task automatic test_context_held();
+    watchdog_cycles = 200000;
+    match_content = 1'b1;
+    held_symbols = 0;
+    startup();
+    for (int kind = 0; kind < 2; kind++) begin
+      context_held_point(0, kind);
+      context_held_point(NUM_BEAMS - 1, kind);
+    end
+    finish_test(held_symbols);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -2906,6 +3340,9 @@ module hunan_pce_extra_tb;
       "context_newer":     test_context_newer();
       "restart_context":   test_restart_context();
       "context_guard":     test_context_guard();
+      "context_skip":      test_context_skip();
+      "context_offset":    test_context_offset();
+      "context_held":      test_context_held();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
   end
