@@ -21,7 +21,7 @@
 
 # sha256 of revision A's final DEF from which the patch was derived, and to
 # which alone it applies
-set patch_start_sha256 57d7e513bf50f5b85532b1bf0c1702a1e715614716339fe07a56597e5869c98f
+set patch_start_sha256 b41cf97da7a3d39ec022ec94cdcb3473018b79a723257266ab24bb0be7e1e65d
 
 # Registers whose next state differs between the two revisions
 set patch_registers {}
