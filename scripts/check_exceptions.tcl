@@ -192,7 +192,6 @@ proc strip_literal {text} {
 # Table rows as dicts of exception, side, patterns, assertion labels and row
 # number, the header being row 0
 proc register_rows {spec title header} {
-  global block_name
   set found {}
   foreach table [list_tables [section_lines $spec $title]] {
     set names [lmap cell [lindex $table 0] {string tolower [strip_literal $cell]}]
@@ -220,20 +219,13 @@ proc register_rows {spec title header} {
     if {$side ni {source capture}} {
       error "row $number has side \"$side\", neither source nor capture"
     }
-    # A name followed by designs in parentheses applies to those designs
-    # alone, since the chain heads differ from one layout to another
     set patterns {}
-    foreach {whole pattern designs} [regexp -all -inline {``([^`]+)``(?:\s*\(([\w, ]+)\))?} $registers] {
-      if {$designs eq "" || $block_name in [string map {, { }} $designs]} {
-        lappend patterns $pattern
-      }
+    foreach {whole pattern} [regexp -all -inline {``([^`]+)``} $registers] {
+      lappend patterns $pattern
     }
-    regsub -all {``[^`]+``(\s*\([\w, ]+\))?} $registers {} rest
-    if {![regexp {``} $registers] || [string trim [string map {, { } and { }} $rest]] ne ""} {
+    regsub -all {``[^`]+``} $registers {} rest
+    if {[llength $patterns] == 0 || [string trim [string map {, { } and { }} $rest]] ne ""} {
       error "row $number lists registers other than as ``name`` separated by commas: $registers"
-    }
-    if {[llength $patterns] == 0} {
-      error "row $number names no register of $block_name: $registers"
     }
     if {[string trim $enable] eq "" || [string trim $assertion] eq ""} {
       error "row $number gives no enable or no assertion"
