@@ -1230,10 +1230,8 @@ register that the table does not name and on a row that matches none.
      - As the sources
    * - clk_core to clk_d2
      - capture
-     - ``u_passthrough.*`` (hunan_pce),
-       ``g_beam[*].u_write_queue.g_entry[*].*`` (hunan_pce8, hunan_pce8_b)
-     - Chain heads, which take scan_in at SI alone. The stitch picks them
-       by placement, so the units differ between the designs
+     - ``u_passthrough.*``, ``g_beam[*].u_write_queue.g_entry[*].*``
+     - Chain heads, which take scan_in at SI alone
      - As the scan_in row
    * - clk_core to clk_d4
      - source
@@ -1603,9 +1601,11 @@ inside the kit's full adder (run r20). The arcs of hunan_pce8 are kept
 clear of all three as follows.
 
 - Every output whose net is also read inside the block gets a BUFx4 of
-  its own at the pin, which drives the port alone. These are the tag,
-  data, last and valid outputs of the FFT ports, which the output port's
-  hold mux reads back, and s_axis_tready, 528 outputs in all.
+  its own at the pin, which drives the port alone. Since release 1.6 the
+  FFT data outputs and pt_out are driven by their flops' inverting
+  outputs, which the scan chains also take, and a few tag and valid
+  outputs are read back by the output port's hold muxes, 1,031 outputs in
+  all on the layout of release 1.6 (run r28).
 - Every full adder on a port path, between an input and its first
   register or between a last register and an output, is split into an
   XOR2 and an XNOR2 for SN and a MAJ and an inverter for CON
