@@ -73,10 +73,13 @@ set slew_eco_limit 288
 # in hunan_pce8
 set sync_skew_limit 78.0
 
-# Outputs that are read inside keep their net to the port: release 1.1's
-# layout stands as it was, and its timing models read back within the
-# tolerance (4 to 5 ps at most)
-set isolate_read_outputs 0
+# Outputs that are read inside get a buffer of their own at the pin, as in
+# hunan_pce8. The FFT data outputs and pt_out come straight from their
+# flops since release 1.6, and a scan-out gate took the port net of a data
+# output, which the model writer loads with 46 fF: the views of the first
+# layout read scan_out[6] 295 ps late and the m1_axis_tready arc 8.4 ps
+# late at SS (run r28).
+set isolate_read_outputs 1
 
 # Hold margin of the repair on global routes. On the ends near a hold miss
 # at FF the estimate read up to 8.2 ps more than sign-off's extracted
