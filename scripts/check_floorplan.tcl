@@ -467,8 +467,14 @@ proc clock_root {net} {
   return [list "too deep" $inverted]
 }
 
+# Cells that pass a data net on. Timing repair may drive a long net with
+# one of the kit's clock inverters, as it did on the pass-through of
+# hunan_pce8 in run r28.
+set data_path_masters {BUF* HB* INV* CKINV*}
+
 # Inputs that a net reaches through buffers and inverters
 proc reached {net} {
+  global data_path_masters
   set found {}
   set work [list $net]
   while {[llength $work]} {
@@ -478,7 +484,7 @@ proc reached {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[matches [[$inst getMaster] getName] {BUF* HB* INV*}]} {
+      if {[matches [[$inst getMaster] getName] $data_path_masters]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend work $out
@@ -494,6 +500,7 @@ proc reached {net} {
 # Ports that a net reaches directly or through buffers and inverter pairs,
 # such as the port buffers and repairs of the routed layout
 proc ports_reached {net {inverted 0}} {
+  global data_path_masters
   set ports {}
   if {!$inverted} {
     set ports [lmap port [$net getBTerms] {$port getName}]
@@ -501,18 +508,19 @@ proc ports_reached {net {inverted 0}} {
   foreach iterm [$net getITerms] {
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$iterm getIoType] ne "INPUT" || ![matches $master {BUF* HB* INV*}]} {
+    if {[$iterm getIoType] ne "INPUT" || ![matches $master $data_path_masters]} {
       continue
     }
     set out [[$inst findITerm Y] getNet]
     if {$out ne "NULL"} {
-      lappend ports {*}[ports_reached $out [expr {$inverted ^ [string match INV* $master]}]]
+      lappend ports {*}[ports_reached $out [expr {$inverted ^ [string match *INV* $master]}]]
     }
   }
   return $ports
 }
 
 proc source_is_crossing {inst domain} {
+  global data_path_masters
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 8} {incr depth} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
@@ -530,7 +538,7 @@ proc source_is_crossing {inst domain} {
     if {[string match SDFH* $master]} {
       return [expr {[clock_root [[$source findITerm CLK] getNet]] ne $domain}]
     }
-    if {![matches $master {BUF* HB* INV*}]} {
+    if {![matches $master $data_path_masters]} {
       return 0
     }
     set net [[$source findITerm A] getNet]
