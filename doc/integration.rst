@@ -241,9 +241,12 @@ symbol-start beat of symbol 3 of the slot that made it the shadow. By then
 every group symbol bound to it has started. A write meant for the next slot
 must arrive before that slot's start beat. A write that arrives earlier is
 still applied in stream order, and changes only the group symbols of the
-previous slot whose windows are not yet complete. A group symbol takes its
-whole context as it stands when its window is complete (the hunan_pce
-interface document, section 3.4).
+previous slot whose windows are not yet complete. It can wait inside the
+block, with the beam's samples and the next context write behind it, until
+the group symbols whose windows may be complete have been granted a lane,
+so s_axis_tready can stay low meanwhile. A group symbol takes its whole
+context as it stands when its window is complete (the hunan_pce interface
+document, sections 3.4 and 4.1).
 
 5 FFT outputs
 =============
@@ -605,9 +608,10 @@ the arcs of each input with every output at its largest load index (46
 fF) and every other input at its largest slew index, and it does not
 follow the arc from CON to SN inside the kit's full adder (run r20). Two
 changes of release 1.2.1 keep both out of hunan_pce8's arcs: every output
-whose net is also read inside the block (528 outputs, the tag, data, last
-and valid outputs of the four FFT ports and s_axis_tready) has a BUFx4 of
-its own at the pin, and since release 1.4 the full adders on port paths
+whose net is also read inside the block (1,031 outputs in release 1.6,
+the data outputs of the four FFT ports and pt_out, whose flops also feed
+the scan chains, and seven tag and valid outputs) has a BUFx4 of its own
+at the pin, and since release 1.4 the full adders on port paths
 are split into gates after synthesis, where releases 1.2.1 and 1.3 left
 the full adder out of the whole netlist. The clock-to-output arcs of those
 outputs include the delay of that buffer. The worst differences of the
