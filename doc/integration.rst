@@ -41,7 +41,7 @@ scan_clk    100 MHz   Port. Every flop in scan shift
 The insertion delay inside the block is at most 350 ps on clk_core and 420
 ps on the divided clocks, from the clk_core pin (the hunan_pce
 specification, section 8.1). The measured insertion delays and skews of
-the layout of release 1.5 are given in the following table, in ps. The
+the layout of release 1.6 are given in the following table, in ps. The
 insertion delay is the latest arrival with on-chip variation, and the skew
 is the spread of the arrivals, macros included. The top balances the
 clock of its interface registers to the mean of the register arrivals of
@@ -50,19 +50,19 @@ the port's clock.
 ========= ============ ======= ============ ======= ============ =======
 Clock     SS insertion SS skew TT insertion TT skew FF insertion FF skew
 ========= ============ ======= ============ ======= ============ =======
-clk_core  330.3        66.8    250.5        49.7    207.8        41.0
-clk_d2    383.9        32.0    296.3        26.8    250.3        24.8
-clk_d4    374.2        7.2     289.8        5.8     244.6        5.4
+clk_core  334.9        72.4    256.4        57.2    212.7        49.0
+clk_d2    390.6        29.5    299.3        23.6    250.9        21.1
+clk_d4    376.1        11.6    290.4        10.4    244.6        9.8
 ========= ============ ======= ============ ======= ============ =======
 
 The core tree is balanced to the branches of its clock gates. The buffer
-and context macros are clocked from 241.3 ps at SS, ahead of the mean of
+and context macros are clocked from 239.4 ps at SS, ahead of the mean of
 the core registers, and the other end of the clk_core skew is the sync
-capture clock (308.1 ps). The mean register arrivals at SS that the port
-budgets count from are 287.6, 341.6 and 344.6 ps for clk_core, clk_d2 and
-clk_d4, and 293.0 ps for scan_clk in shift, from the sign-off run of the
+capture clock (311.8 ps). The mean register arrivals at SS that the port
+budgets count from are 289.9, 351.3 and 342.2 ps for clk_core, clk_d2 and
+clk_d4, and 295.9 ps for scan_clk in shift, from the sign-off run of the
 same layout. The figures come from the clock script
-of run r27 (``make check-clocks`` on the final layout of release 1.5),
+of run r28 (``make check-clocks`` on the final layout of release 1.6),
 which gives every corner and mode.
 
 2.2 Sync and the phase of the divided clocks
@@ -99,14 +99,14 @@ for the pulse, and must hold it for 60 ps after the edge, both counted from
 the mean clk_core arrival at the block's registers. Inside the block the
 window is narrow, because the on-chip variation of two clock paths of
 about 300 ps comes off it. The input delays count from the clock of the
-register nearest the mean (``g_lane[3].u_lane.u_cmul.imag_scaled[6]`` at
+register nearest the mean (``g_beam[0].u_write_queue.buf_wdata[19]`` at
 SS), and the timer gives no credit for the part of the tree that it shares
 with the capture flop. The budget is given in the following table at SS,
 in ps, from the setup and hold paths of the sync capture flop in the
-sign-off timing reports of run r27, where the reference register is
-``g_lane[3].u_lane.entry_flags[2]``. Each clock and data term is its late
-arrival less its early one, the two being read from the setup and the
-hold path.
+sign-off timing reports of run r28, where the reference register is
+``g_beam[0].u_write_queue.buf_wdata[19]``. Each clock and data term is
+its late arrival less its early one, the two being read from the setup
+and the hold path.
 
 =============================================== ======= ==================================
 Term                                            Window  Source
@@ -114,18 +114,18 @@ Term                                            Window  Source
 clk_core period                                 1,000
 Input delay, 900 maximum less 60 minimum        -840
 Setup and hold uncertainty                      -40     30 + 10
-Setup and hold time of the capture flop         -20.3   22.5 - 2.2, SLVT SDFHx4
-Reference register clock, late less early       -50.4   312.8 - 262.4
-Capture flop clock, late less early             -44.4   330.3 - 285.9
-Port buffer and wire, late less early           -2.3    19.6 - 17.3
-Setup and hold slack together                   2.6     +1.02 and +1.49 reported
+Setup and hold time of the capture flop         -20.4   22.5 - 2.1, SLVT SDFHx4
+Reference register clock, late less early       -44.1   311.9 - 267.8
+Capture flop clock, late less early             -46.2   334.9 - 288.7
+Port buffer and wire, late less early           -2.8    22.6 - 19.8
+Setup and hold slack together                   6.5     +1.71 and +4.84 reported
 =============================================== ======= ==================================
 
-The terms are read to 0.1 ps, so they add up to 2.6 ps, where the
-reported slacks add up to 2.51 ps. The sync ECO chose an SLVT BUFx2 as
-the port buffer on sync_in, and LVT, RVT and RVT flavours for the three
-buffers of the capture clock. The block leaves +1.0 ps of setup and +1.5
-ps of hold at SS, and +17.1 ps and +22.7 ps of setup at TT and FF, so the
+The terms are read to 0.1 ps, so they add up to 6.5 ps, where the
+reported slacks add up to 6.54 ps. The sync ECO chose an LVT BUFx4f as
+the port buffer on sync_in, and SLVT, LVT and LVT flavours for the three
+buffers of the capture clock. The block leaves +1.7 ps of setup and +4.8
+ps of hold at SS, and +20.9 ps and +30.4 ps of setup at TT and FF, so the
 900 ps and 60 ps bounds must be met with no margin taken from the
 block. The pulse must reach every engine and neighbour in
 the same clk_core cycle (section 2.2).
@@ -367,8 +367,8 @@ as a check against clk_core that counts the clock latency, which would
 allow the reset 170 to 310 ps more than the bound, so the models carry no
 arc from the reset inputs. The bound stays in the SDC, and the top must
 apply it to the reset pins with a set_max_delay of its own, less the delay
-inside the block (at most 45.1 ps at SS, 32.4 at TT and 24.9 at FF, run
-r27). The
+inside the block (at most 15.9 ps at SS, 11.8 at TT and 10.2 at FF, run
+r28). The
 model carries no multicycle path between clocks either, since those of
 the block join internal registers only.
 
@@ -386,7 +386,7 @@ missing in the model or the abstract, a pin off the outline, a missing arc,
 a difference beyond that tolerance and a model arc from a reset input, and
 ends with the number passed and failed.
 
-The worst differences on the layout of release 1.5 (run r27), model less
+The worst differences on the layout of release 1.6 (run r28), model less
 flat in ps, are given in the following table with the number of arcs of
 each class. The last column gives the reset inputs' delay inside the
 block, which the model leaves to the top. The check ended with 37 passed
@@ -395,21 +395,21 @@ and 0 failed.
 ======== ================ =============== ============== ============== ============
 Case     Setup            Hold            Output late    Output early   Reset inside
 ======== ================ =============== ============== ============== ============
-func SS  +4.89 (653)      +0.14 (669)     +0.71 (1,065)  -1.19 (1,065)  45.1
-func TT  +2.47 (653)      +0.08 (669)     +0.50 (1,065)  -0.88 (1,065)  32.4
-func FF  +1.14 (653)      +0.03 (669)     -0.41 (1,065)  -0.73 (1,065)  24.9
-shift SS +4.88 (669)      +0.14 (669)     +1.17 (1,081)  -1.30 (1,081)  45.1
-shift TT +2.47 (669)      +0.08 (669)     +0.78 (1,081)  -0.99 (1,081)  32.4
-shift FF +1.15 (669)      +0.03 (669)     +0.54 (1,081)  -0.72 (1,081)  24.9
+func SS  +0.01 (653)      +0.01 (669)     +0.96 (1,065)  -0.53 (1,065)  15.9
+func TT  +0.01 (653)      +0.01 (669)     +0.49 (1,065)  -0.52 (1,065)  11.8
+func FF  +0.01 (653)      +0.01 (669)     -0.39 (1,065)  -0.37 (1,065)  10.2
+shift SS -0.01 (669)      -0.01 (669)     +1.15 (1,081)  -0.53 (1,081)  15.9
+shift TT -0.01 (669)      -0.01 (669)     +0.79 (1,081)  -0.52 (1,081)  11.8
+shift FF +0.01 (669)      +0.01 (669)     +0.64 (1,081)  -0.37 (1,081)  10.2
 ======== ================ =============== ============== ============== ============
 
-All other arcs lie within 1.3 ps of flat timing. The setup arcs beyond
-1.3 ps belong to mN_axis_tready. Their paths
-pass the nets of output ports that the output port's hold mux reads back,
-and the model's writer finds every input arc with each output at its
-largest load (46 fF), so those arcs stand up to 4.8 ps late, on the
-pessimistic side (run r20). In func mode the scan outputs are held at 0
-and have no arcs.
+All arcs lie within 1.2 ps of flat timing. In release 1.5 the setup arcs
+of mN_axis_tready stood up to 4.8 ps late, on the pessimistic side,
+because their paths passed the nets of output ports and the model's
+writer finds every input arc with each output at its largest load (46 fF)
+(run r20). In release 1.6 the outputs whose nets are also read inside the
+block have a buffer of their own at the pin, as in hunan_pce8 (section
+11.5). In func mode the scan outputs are held at 0 and have no arcs.
 
 9 Power and supplies
 ====================
@@ -418,15 +418,15 @@ The block has one supply, VDD and VSS, at 0.70 V typical. Its pins are the
 M9 straps of its grid, 1.6 um wide and 229.5 um long, 41 of each net at a
 pitch of 7.2 um, VDD and VSS in turn, and the abstract gives them as the
 supply pins. The top must connect every strap along its length from its
-own grid above M9. The figures of run r27 are given in the following
+own grid above M9. The figures of run r28 are given in the following
 table.
 
 ======================================== ================================================
 Figure                                   Value
 ======================================== ================================================
-Power at TT, sustained workload          55.4 mW
-Static drop on the block's grid, VSS     1.09% (7.6 mV), fed over all M9 straps
-Static drop on the block's grid, VDD     1.14% (8.0 mV), fed over all M9 straps
+Power at TT, sustained workload          55.2 mW
+Static drop on the block's grid, VSS     1.38% (9.7 mV), fed over all M9 straps
+Static drop on the block's grid, VDD     1.15% (8.0 mV), fed over all M9 straps
 Limit on the block's drop                3% on each rail
 ======================================== ================================================
 
@@ -439,23 +439,23 @@ down to M9 comes on top of the block's.
 10 Known weaknesses
 ===================
 
-The following table lists what the layout of release 1.5 leaves narrow or
+The following table lists what the layout of release 1.6 leaves narrow or
 unchecked, and what the top must allow for. The figures are those of run
-r27.
+r28.
 
 ==================================== ============================================================
 Weakness                             What it means for the top
 ==================================== ============================================================
-sync_in window of 2.5 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 2.3)
-Crossing skew 68.7 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
-clk_core insertion 330 ps at SS      20 ps under the 350 ps limit. The top balances to the arrivals of release 1.5 in section 2.1
+sync_in window of 6.5 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 2.3)
+Crossing skew 70.0 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+clk_core insertion 335 ps at SS      15 ps under the 350 ps limit. The top balances to the arrivals of release 1.6 in section 2.1
 Macro timing views typical only      Paths through the macros are estimates, derated by 10%
 Reset bound not in the models        The top applies the reset inputs' set_max_delay itself (section 8.1)
 Models relate all ports to clk_core  The top times clk_d2 and clk_d4 ports over 2 and 4 clk_core cycles (section 8.1)
 One set of extraction rules          The three SPEF files are one extraction, and the sign-off corners differ only in their cells
 Capture mode not timed               Scan capture at 100 MHz has no signed-off timing, and the clock gates follow their enables in it (section 7)
 scan_en untimed at the clock gates   scan_en must be settled at the gates' test enables before the first shift edge, as at the scan flops
-DRC sampled                          The default draw of 140 of the 696 windows of 10 um passed (r27)
+DRC sampled                          The default draw of 140 of the 696 windows of 10 um passed (r28)
 ==================================== ============================================================
 
 11 Eight-beam derivative hunan_pce8
@@ -472,7 +472,7 @@ and the abstract is also committed as views/hunan_pce8.lef. Since release
 1.3 its base layers hold 238 spare cells (the hunan_pce specification,
 section 14), which a later fix can rewire in the metal and via masks
 alone, as revision B does (section 12). The figures below come from the
-final layout of release 1.5 (run r27), unless a table names release 1.2.1
+final layout of release 1.6 (run r28), unless a table names release 1.2.1
 (layout J of run r20, as the release runs of run r21 measured it).
 hunan_pce8 is built on a netlist whose full adders on port paths alone are
 split into gates, on the pins of release 1.4 (section 11.1).
@@ -522,21 +522,21 @@ pt_out[i] stands straight above pt_in[i], every 0.587 um.
 
 The clocks and their limits are those of section 2.1. The insertion
 delays and skews of the final layout of hunan_pce8, from the project's
-clock check on extracted parasitics in func mode (run r27), are given in
+clock check on extracted parasitics in func mode (run r28), are given in
 the following table, in ps.
 
 ========= ============ ======= ============ ======= ============ =======
 Clock     SS insertion SS skew TT insertion TT skew FF insertion FF skew
 ========= ============ ======= ============ ======= ============ =======
-clk_core  330.9        72.5    254.0        56.4    211.5        48.2
-clk_d2    379.2        20.8    290.0        17.3    243.5        16.3
-clk_d4    358.2        5.4     277.7        5.3     234.9        5.0
+clk_core  331.1        63.8    251.2        48.6    209.8        42.5
+clk_d2    378.4        22.8    291.2        18.2    245.3        16.6
+clk_d4    365.7        9.8     284.7        6.6     241.9        6.7
 ========= ============ ======= ============ ======= ============ =======
 
 The clk_core skew includes the buffer and context macros, which are
-clocked from 235.6 ps at SS, ahead of the registers, and its other end is
+clocked from 244.4 ps at SS, ahead of the registers, and its other end is
 the sync capture clock. The skew from a clk_d2 launch to a clk_core
-capture reaches 69.4 ps at SS (52.0 at TT and 43.2 at FF) at one crossing
+capture reaches 68.2 ps at SS (54.1 at TT and 48.4 at FF) at one crossing
 inside the block, within the 80 ps of the specification. Since release 1.4 the clk_d2 registers on crossing paths
 have a tree of their own, delayed to lag the clk_core mean by about 20
 ps, and the divided clocks start from stronger divider cells (the
@@ -546,11 +546,12 @@ models give follow these trees.
 11.3 sync_in timing
 -------------------
 
-sync_in is timed as in section 2.3. On the final layout of release 1.5
-the block leaves +2.5 ps of setup and +2.6 ps of hold at SS, a window of
-5.1 ps, as sign-off read them (run r27), against 5.4 ps in release 1.4.
-The sync ECO chose an LVT BUFx6f as the port buffer and LVT, RVT and SLVT
-flavours for the three buffers of the capture clock, and it keeps the
+sync_in is timed as in section 2.3. On the final layout of release 1.6
+the block leaves +1.6 ps of setup and +2.8 ps of hold at SS, a window of
+4.4 ps, as sign-off read them (run r28), against 5.1 ps in release 1.5
+and 5.4 ps in release 1.4. The sync ECO chose an SLVT BUFx3 as the port
+buffer and LVT, LVT and RVT flavours for the three buffers of the capture
+clock, and it keeps the
 clk_core skew within 78 ps. The terms of that window were not broken down
 again; those of release 1.2.1, whose window was 4.6 ps, are given in
 the following table at SS, in ps. There the input delays counted from the
@@ -573,22 +574,22 @@ Setup and hold slack together                   4.6     +2.4 and +2.2 reported
 
 In release 1.2.1 the sync ECO chose an SLVT BUFx3 as the port buffer. In
 every release, as in hunan_pce, the 900 ps and 60 ps bounds must be met
-with no margin taken from the block. sync_in's pin now meets a BUFx2,
+with no margin taken from the block. sync_in's pin now meets a BUFx3,
 whose input load is smaller than the BUFx4f's of release 1.3.
 
 11.4 Power and supplies
 -----------------------
 
 The supplies are those of section 9, with 42 M9 straps of each net over
-the 242.73 um height. The figures of the sign-off of release 1.5's layout
-(run r27) are given in the following table.
+the 242.73 um height. The figures of the sign-off of release 1.6's layout
+(run r28) are given in the following table.
 
 ======================================== ================================================
 Figure                                   Value
 ======================================== ================================================
-Power at TT, sustained workload          60.9 mW
-Static drop on the block's grid, VDD     1.47% (10.3 mV), fed over all M9 straps
-Static drop on the block's grid, VSS     1.06% (7.4 mV), fed over all M9 straps
+Power at TT, sustained workload          60.2 mW
+Static drop on the block's grid, VDD     1.17% (8.2 mV), fed over all M9 straps
+Static drop on the block's grid, VSS     0.95% (6.7 mV), fed over all M9 straps
 Limit on the block's drop                3% on each rail
 ======================================== ================================================
 
@@ -597,8 +598,9 @@ beams, which delivers 24 group symbols every 7,075 cycles, with the
 limitations of section 9. Release 1.2.1 read 61.9 mW, 1.7 mW above
 release 1.2's, from the netlist without the full adder and the 528
 output buffers; the layout of release 1.3, with its spares, read 61.5
-mW, that of release 1.4, with the full adder, 60.2 mW, and that of
-release 1.5, with the context copies, records and guard, reads 60.9 mW.
+mW, that of release 1.4, with the full adder, 60.2 mW, that of release
+1.5, with the context copies, records and guard, 60.9 mW, and that of
+release 1.6 reads 60.2 mW.
 
 11.5 Timing models
 ------------------
@@ -615,20 +617,20 @@ at the pin, and since release 1.4 the full adders on port paths
 are split into gates after synthesis, where releases 1.2.1 and 1.3 left
 the full adder out of the whole netlist. The clock-to-output arcs of those
 outputs include the delay of that buffer. The worst differences of the
-read-back check on the views of release 1.5, model less flat in ps, are
+read-back check on the views of release 1.6, model less flat in ps, are
 given in the following table with the number of arcs of each class (run
-r27). The check ended with 37 passed and 0 failed, as on the views of
-releases 1.2.1 to 1.4.
+r28). The check ended with 37 passed and 0 failed, as on the views of
+releases 1.2.1 to 1.5.
 
 ======== ============== ============== ============== ==============
 Case     Setup          Hold           Output late    Output early
 ======== ============== ============== ============== ==============
-func SS  +0.01 (653)    -0.01 (669)    +0.59 (1,065)  -0.88 (1,065)
-func TT  -0.01 (653)    -0.01 (669)    +0.49 (1,065)  -0.50 (1,065)
-func FF  +0.01 (653)    -0.01 (669)    +0.40 (1,065)  -0.41 (1,065)
-shift SS -0.01 (669)    +0.01 (669)    +0.59 (1,081)  -0.89 (1,081)
-shift TT +0.01 (669)    -0.01 (669)    +0.83 (1,081)  -0.50 (1,081)
-shift FF +0.01 (669)    +0.01 (669)    +0.67 (1,081)  -0.41 (1,081)
+func SS  -0.01 (653)    -0.01 (669)    +0.54 (1,065)  -0.50 (1,065)
+func TT  +0.01 (653)    +0.01 (669)    +0.48 (1,065)  -0.50 (1,065)
+func FF  +0.01 (653)    -0.01 (669)    +0.39 (1,065)  -0.43 (1,065)
+shift SS -0.01 (669)    +0.01 (669)    +1.53 (1,081)  -0.50 (1,081)
+shift TT -0.01 (669)    -0.01 (669)    +0.86 (1,081)  -0.50 (1,081)
+shift FF +0.01 (669)    -0.01 (669)    +0.67 (1,081)  -0.43 (1,081)
 ======== ============== ============== ============== ==============
 
 Since release 1.5 hunan_pce's adders on port paths are split too, and its
@@ -643,13 +645,13 @@ are given in the following table.
 ==================================== ============================================================
 Weakness                             What it means for the top
 ==================================== ============================================================
-Pins moved against release 1.3       A top placed against the abstract of release 1.3 or earlier must take that of release 1.4, which release 1.5 keeps (section 11.1)
-sync_in window of 5.1 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
-clk_core insertion 331 ps at SS      19 ps under the 350 ps limit, with a core skew of 72.5 ps against 80
-Crossing skew 69.4 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
-Hold at FF +2.5 ps                   At the buffer macros' write data pins, against their derated 55 ps hold time, inside the block. Nothing for the top to do
+Pins moved against release 1.3       A top placed against the abstract of release 1.3 or earlier must take that of release 1.4, which release 1.6 keeps (section 11.1)
+sync_in window of 4.4 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
+clk_core insertion 331 ps at SS      19 ps under the 350 ps limit, with a core skew of 63.8 ps against 80
+Crossing skew 68.2 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+Hold at FF +1.6 ps                   At the context macro's address pins, against its derated 55 ps hold time, inside the block. Nothing for the top to do
 Model writer's assumptions           Outputs at their largest load, other inputs at their largest slew and no arc from CON to SN in the full adder. Kept off the arcs of hunan_pce8 (section 11.5)
-DRC sampled                          The default draw of 155 of the 775 windows of 10 um passed (r27); nine draws passed on release 1.3 (r22, r23)
+DRC sampled                          The default draw of 155 of the 775 windows of 10 um passed (r28); nine draws passed on release 1.3 (r22, r23)
 ==================================== ============================================================
 
 12 Revision B: hunan_pce8_b
@@ -681,36 +683,36 @@ The ECO adds, removes, resizes and moves no cell, so the base layers,
 with the cells and the fill in the same places, are those of hunan_pce8.
 The metal and via masks of the two revisions are compared in the
 following table, as the sign-off command's frozen check read them (run
-r27).
+r28).
 
 ===================================================== ===========================
 Masks                                                 hunan_pce8_b against hunan_pce8
 ===================================================== ===========================
 Base layers (wells, implants, Active, Gate, V0)       The same
-M1, V1, M2, V2, M3                                    Differ, on 28 nets near the output ports' spare clusters
+M1, V1, M2, V2, M3                                    Differ, on 27 nets near the output ports' spare clusters
 V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9    The same
 ===================================================== ===========================
 
 M1 differs by the pads of the vias that reach the cell pins. The patch
-uses nine spare gates of the output port clusters in the east column
-(four NOR2xp33, four AO22x1 and one INVx1).
+uses eight spare gates of the output port clusters in the east column
+(four NOR2xp33 and four AO22x1).
 
 12.3 Pins, abstract and views
 -----------------------------
 
 The two revisions have the same pins and abstract: views/hunan_pce8_b.lef
-holds the same 1,759 pin blocks as views/hunan_pce8.lef (run r27). Both
+holds the same 1,759 pin blocks as views/hunan_pce8.lef (run r28). Both
 keep the pins of release 1.4 (section 11.1). The views are named
 hunan_pce8_b (``make views DESIGN=hunan_pce8_b``, in
 build/hunan_pce8_b/views), and hold the module hunan_pce. The timing
 models differ from those of hunan_pce8 in the arcs of mN_axis_tready and
 mN_axis_tuser[6], whose paths pass the patch, and read back within the
-tolerance (run r27). The clock latencies and skews, the power and the IR
+tolerance (run r28). The clock latencies and skews, the power and the IR
 drop are those of hunan_pce8 (section 11), as the sign-off of both read
-them in run r27.
+them in run r28.
 
-The sync_in window is 3.1 ps at SS on hunan_pce8_b (+1.5 ps setup, +1.6
-ps hold), against 5.1 ps on hunan_pce8 (run r27). sync_in's input delays
+The sync_in window is 4.3 ps at SS on hunan_pce8_b (+1.5 ps setup, +2.7
+ps hold), against 4.4 ps on hunan_pce8 (run r28). sync_in's input delays
 count from the clk_core register clocked nearest the mean (section 2.3),
 and the new wires move clock arrivals by fractions of a ps through their
 coupling, which moves that pick and the window. The patch touches no
@@ -721,7 +723,7 @@ must be met with no margin taken from the block, as for hunan_pce8.
 ---------------------
 
 hunan_pce8_b has the weaknesses of hunan_pce8 (section 11.6), since it
-keeps that floorplan and every cell, and a narrower sync_in window of 3.1
+keeps that floorplan and every cell, and a narrower sync_in window of 4.3
 ps (section 12.3). A later metal-only fix has the spares that revision B left: every
 cluster but the output ports' whole, and in each output port cluster the
-NAND2xp5, the BUFx2, the ties and one or two INVx1.
+NAND2xp5, the BUFx2, the ties and two INVx1.
