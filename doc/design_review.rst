@@ -912,7 +912,8 @@ listed in the following table with their resolution and what covers them.
        kept behind a waiting write and one that lets the samples of the
        beam go while a write waits.
      - low
-     - Tests added, each seen to fail on both mutants.
+     - Tests added. context_held fails on the first mutant and
+       context_skip on the second.
      - Extra bench tests context_skip, context_offset and context_held
        (run r28)
    * - H6

@@ -456,6 +456,8 @@ One set of extraction rules          The three SPEF files are one extraction, an
 Capture mode not timed               Scan capture at 100 MHz has no signed-off timing, and the clock gates follow their enables in it (section 7)
 scan_en untimed at the clock gates   scan_en must be settled at the gates' test enables before the first shift edge, as at the scan flops
 DRC sampled                          The default draw of 140 of the 696 windows of 10 um passed (r28)
+Early context writes                 A write to a set that still has bound starts can hold s_axis_tready low until the waiting group symbols have a lane (section 4.3)
+Windows complete out of order        A window complete before that of an earlier start of its beam and group, on the other set, takes the context of the earlier window's completion (interface document, section 4.1)
 ==================================== ============================================================
 
 11 Eight-beam derivative hunan_pce8

@@ -35,11 +35,13 @@ Release Commit         Date           Designs                              Runs
 1.3     704a24e        2026-12-26     hunan_pce, hunan_pce8, hunan_pce8_b  r22, r23
 1.4     fb05c57        2026-12-26     hunan_pce, hunan_pce8, hunan_pce8_b  r24, r25
 1.5     16c8c7f        2026-12-27     hunan_pce, hunan_pce8, hunan_pce8_b  r26, r27
+1.6     2efa0dc        2026-12-27     hunan_pce, hunan_pce8, hunan_pce8_b  r28
 ======= ============== ============== ==================================== ==============
 
 Releases 1.2 to 1.4 rebuilt hunan_pce's final DEF of release 1.1 byte for
-byte (sha256 c2801bf7794d0cdd...). Release 1.5 changes the RTL, so every
-design has a new layout, on the outlines and pins of the releases before.
+byte (sha256 c2801bf7794d0cdd...). Releases 1.5 and 1.6 change the RTL,
+so every design has a new layout in each, on the outlines and pins of the
+releases before.
 
 3 Release notes
 ===============
@@ -387,11 +389,70 @@ hunan_pce8_b SIGNOFF PASS (31),  All eight passed  SIGNOFF PASS (32),
              MAKE SIGNOFF PASS                     nothing open
 ============ =================== ================= ======================
 
+3.8 Release 1.6
+---------------
+
+Release 1.6 makes every group symbol take its context as it stands when
+its window is complete, also while an older group symbol of its beam and
+group waits for a lane, and builds the three designs again (run r28). It
+changes the following:
+
+- A context write to a set that still has bound symbol starts waits
+  inside the block while a window of its beam and group may be complete
+  behind a group symbol that waits for a lane. The beam's write queue
+  and the next context write wait with it, so s_axis_tready can fall
+  (the interface document, section 3.4, and the hunan_pce specification,
+  sections 6.1, 6.2, 6.5 and 6.6). Software that follows section 3.4
+  never makes such a write. The sentence of section 3.4 on two windows
+  complete at once is gone.
+- A window complete before that of an earlier start of its beam and
+  group, which needs the two starts on different sets with different
+  offsets, still starts after it and takes the context that stands when
+  the earlier window is complete (interface document, section 4.1).
+- The pass-through's second stage and the output ports' data registers
+  hold their data inverted, and the data registers load through a clock
+  gate, so the inverters behind those flops and the data hold muxes are
+  gone (specification, sections 4.4 and 6.7). This keeps hunan_pce8's
+  start utilization within 52.5% with the new logic (52.35%, against
+  52.49% in release 1.5).
+- hunan_pce's outputs that are read inside get a buffer of their own at
+  the pin, as hunan_pce8's have since release 1.2.1, because the FFT data
+  outputs and pt_out now come straight from flops whose nets the scan
+  chains also take.
+- The review of the change (design review, section 7) found two early
+  write cases in which a group symbol still took the wrong context. Both
+  are fixed.
+- The extra bench has four new tests (context_newer, context_skip,
+  context_offset and context_held), and context_race expects the
+  reference model's outcome. The sign-off command runs all of them as
+  extra benches.
+- The floorplan check follows data nets through the kit's clock
+  inverters, which the repair used on hunan_pce8's pass-through hop.
+
+The three designs were built from a clean checkout with the locked limits
+beside it (run r28). make signoff ran with --record for hunan_pce and
+hunan_pce8_b at commit 9cf8fad, and with --release for hunan_pce8 at
+2efa0dc, which adds records only. The release bars of hunan_pce and
+hunan_pce8_b ran at 2efa0dc. The verdicts are given in the following
+table.
+
+============ =================== ================= ======================
+Design       make signoff        Project checks    Release bars
+============ =================== ================= ======================
+hunan_pce    SIGNOFF PASS (30),  All eight passed  SIGNOFF PASS (31),
+             MAKE SIGNOFF PASS                     nothing open
+hunan_pce8   SIGNOFF PASS (31),  All eight passed  SIGNOFF PASS (31),
+             MAKE SIGNOFF PASS,                    nothing open, in the
+             with the bars                         same run
+hunan_pce8_b SIGNOFF PASS (31),  All eight passed  SIGNOFF PASS (32),
+             MAKE SIGNOFF PASS                     nothing open
+============ =================== ================= ======================
+
 4 Further results
 =================
 
 The following table holds the results that the README's table of targets
-leaves out, for release 1.5, from run r27 unless a cell names another run.
+leaves out, for release 1.6, from run r28 unless a cell names another run.
 
 .. list-table::
    :header-rows: 1
@@ -410,19 +471,19 @@ leaves out, for release 1.5, from run r27 unless a cell names another run.
      - As hunan_pce8
    * - Scan chains
      - 16 of at most 1,100 flops
-     - 16 of 564 to 1,029 flops
-     - 16 of 564 to 1,078 flops, spare flops included
+     - 16 of 564 to 1,031 flops
+     - 16 of 564 to 1,082 flops, spare flops included
      - Those of hunan_pce8
    * - Spare cells
      - The hunan_pce specification, section 14
      - None
      - 238 in 20 clusters, all of their kind in LVT
-     - 9 used by the patch, 229 left
+     - 8 used by the patch, 230 left
    * - Metal-only change
      - Revision B: no cell added or moved
      - Not applicable
      - Not applicable
-     - cells_added 0, cells_moved 0, nets_rerouted 28. M1, V1, M2, V2 and
+     - cells_added 0, cells_moved 0, nets_rerouted 27. M1, V1, M2, V2 and
        M3 changed, V3 to V9 and M4 to M9 unchanged
    * - Signal and supply layers
      - M1 to M7, M8 and M9
@@ -447,7 +508,8 @@ leaves out, for release 1.5, from run r27 unless a cell names another run.
 
 The outline of hunan_pce was derived for 52% with the netlist of release
 1.0, which fills it to 52.0%. The clock-gated netlist of release 1.1 fills
-it to 51.0%, and that of release 1.5 to 51.53%.
+it to 51.0%, that of release 1.5 to 51.53% and that of release 1.6 to
+51.36%.
 
 5 Releases 1.0 and 1.1 compared
 ===============================
@@ -551,8 +613,7 @@ integration notes, section 10 (Known weaknesses) for hunan_pce, section
 11.6 (Known weaknesses) for hunan_pce8 and section 12.4 (Known weaknesses)
 for hunan_pce8_b. They include the narrow sync_in windows (sections 2.3,
 11.3 and 12.3), the clk_core insertion and the skews, the model writer's
-assumptions and hunan_pce's mN_axis_tready arcs up to 4.8 ps late
-(section 11.5), the pins of hunan_pce8 that moved in release 1.2.1
+assumptions (section 11.5), the pins of hunan_pce8 that moved in release 1.2.1
 (section 11.1), the spares that revision B leaves for a later fix, the
 sampled DRC, the reset bound and clock relation of the timing models, the
 single extraction, and the untimed capture mode and scan_en at the clock
@@ -562,24 +623,23 @@ there.
 7.1 hunan_pce
 -------------
 
-- The sync_in window is 2.5 ps at SS on the layout of release 1.5 (+1.0
-  ps setup and +1.5 ps hold), against 4.5 ps on that of release 1.1. The
-  sync ECO chooses among the flavours of three clock buffers and four
-  sizes of the port buffer, and no choice left more (run r27).
-- The clk_core insertion is 330.3 ps at SS against the limit of 350 ps,
-  and the skew between clocks at the crossing registers is 68.7 ps
+- The sync_in window is 6.5 ps at SS on the layout of release 1.6 (+1.7
+  ps setup and +4.8 ps hold), against 2.5 ps in release 1.5 and 4.5 ps in
+  release 1.1. It moves with each layout, as the register that the input
+  delays count from changes (run r28).
+- The clk_core insertion is 334.9 ps at SS against the limit of 350 ps,
+  and the skew between clocks at the crossing registers is 70.0 ps
   against 80.
-- Only the sign-off command's default DRC draw (140 of the 696 windows)
-  ran on the layout of release 1.5. The windows that it did not pick were
-  not checked.
+- Only the sign-off command's default DRC draw ran on the layout of
+  release 1.6. The windows that it did not pick were not checked.
 - The mutants of the sign-off command catch 29 of the 30 over all modules
-  and 19 of the 20 in control logic at seven beams, with the extra bench,
-  and 27 and 19 with the locked bench alone, which is what a release
-  counts. Mutant 3 survives: a one-cycle longer restart gap of lane 3,
-  inside a deliberate bound, which no port shows at seven beams, since a
-  lane may wait for a free buffer between group symbols. Mutant 109, a
-  lost reset of a lane pipeline's valid bits, survives as at eight beams
-  (section 7.2).
+  and 19 of the 20 in control logic at seven beams, with the extra bench.
+  Mutant 4 survives: lane 3's first read of a group symbol issued one
+  cycle later (room stuck at 0 at the start), inside a deliberate bound,
+  which no port shows at seven beams, since a lane may wait for a free
+  buffer between group symbols. It is the change that mutant 3 drew in
+  release 1.5. Mutant 109, a lost reset of a lane pipeline's valid bits,
+  survives as in release 1.5, and the probe tests catch it on the RTL.
 - The assertion ``context_when_asked`` in pce_lane fails at the first edge
   when the RTL starts from a random state, before reset has acted, in the
   locked bench and the extra bench alike. The RTL runs of sign-off start
@@ -591,16 +651,18 @@ there.
 -------------------------------
 
 - The sync_in window moves by several ps from one layout to the next, as
-  the register that the input delays count from changes (5.1 ps on
-  hunan_pce8 and 3.1 ps on hunan_pce8_b in release 1.5, 5.4 and 4.5 ps
-  in release 1.4). The crossing skew is 69.4 ps at SS, against 65.1 ps in
-  release 1.4.
-- The clk_core skew is 72.5 ps at SS, from the earliest macro clock to the
+  the register that the input delays count from changes (4.4 ps on
+  hunan_pce8 and 4.3 ps on hunan_pce8_b in release 1.6, 5.1 and 3.1
+  ps in release 1.5). The crossing skew is 68.2 ps at SS, against 69.4 ps
+  in release 1.5.
+- The clk_core skew is 63.8 ps at SS, from the earliest macro clock to the
   sync capture clock, and the sync ECO trades it against the sync_in
-  setup (run r27). Hold at FF is +2.5 ps at the buffer macros' write data
-  pins, against their derated hold time of 55 ps.
-- The start utilization is 52.49%, 0.01 points within the 52.5% that the
-  outline allows, with the RTL of release 1.5 (run r27).
+  setup (run r28). Hold at FF is +1.6 ps at the context macro, against
+  its derated hold time of 55 ps.
+- The start utilization is 52.35%, 0.15 points within the 52.5% that the
+  outline allows, with the RTL of release 1.6 (run r28). Release 1.6
+  recovered the area of its held context writes from the pass-through
+  and the output ports' data registers.
 - Lane 2's spare cluster stands in the channel between the macros of beams
   5 and 6, not in the south strip (the hunan_pce specification, section
   14.3).
@@ -613,24 +675,47 @@ there.
   releases 1.4 and 1.5 only the sign-off command's default draw ran. The
   windows that the draws share were not counted, and those that no draw
   picked were not checked.
-- At eight beams the sign-off command's mutants of release 1.5 are all
-  caught with the extra bench (30 of 30 and 20 of 20), and 27 and 20 by
-  the locked bench alone. Mutant 109, a lost reset of a lane pipeline's
-  valid bits, survived in release 1.4 and at seven beams in release 1.5,
-  since no port shows it. The lane probe of ``make bench-probes`` fails on
-  it on the RTL, but the sign-off command's mutants run a flat netlist in
-  which the probe binds to nothing.
+- At eight beams the sign-off command's mutants of release 1.6 are all
+  caught with the extra bench (30 of 30 and 20 of 20). Mutant 109, a lost
+  reset of a lane pipeline's valid bits, survived in release 1.4 and at
+  seven beams in releases 1.5 and 1.6, since no port shows it. The lane
+  probe of ``make bench-probes`` fails on it on the RTL, but the sign-off
+  command's mutants run a flat netlist in which the probe binds to
+  nothing.
+
+7.3 RTL and reference model
+---------------------------
+
+The RTL and the locked reference model differ in three cases, which the
+interface document states and the benches do not drive:
+
+- A group that a write enables after its symbol-start beat makes no group
+  symbol for that start in the RTL (interface, section 3.4, leaves it
+  open).
+- A context write that arrives while the last sample of a window still
+  waits in the beam's write queue applies to that window in the RTL, and
+  not in the model (section 3.4).
+- A window that is complete before that of an earlier start of its beam
+  and group, with the two starts on different sets at different offsets,
+  starts after the earlier one in the RTL and takes the context that
+  stands when the earlier window is complete. The model delivers it first,
+  with the context of its own completion (section 4.1, design review
+  finding H3).
 
 8 RTL freeze
 ============
 
 RTL freeze is declared at commit a7375f0. After it, an RTL change needs a
 reason from a report, a review finding or a failing test, stated in its
-commit. Two have been made up to release 1.5. The clock gates of release
+commit. Three have been made up to release 1.6. The clock gates of release
 1.1 (commit 9c0d809) have as their reason the enable-mux registers that
 run r15 found. The scheduler, context and write-queue changes of release
 1.5 (commits 7ea7a83 and 6d9dc55) have as theirs the failing tests of run
-r26 and the review findings D1 and D5. Revision B's change of tuser[6] is a design of its own (the
+r26 and the review findings D1 and D5. The held context writes of release
+1.6 (commits 9d4172c and 317cedb) have as theirs the failing test
+context_newer of run r28 and the review findings H1 and H2, and the
+pass-through and output port changes of 9d4172c the start utilization
+that the hold logic alone would have taken to 52.55%. Revision B's change of tuser[6] is a design of its own (the
 hunan_pce specification, section 15) and leaves revision A's netlists
 unchanged.
 
@@ -650,7 +735,12 @@ df69764  After release 1.2.1  13.3    --    Nothing                             
 f0275f5  After release 1.3    17.8    11    Seeded DRC draws at the lowest priority    r23
 fb05c57  Release 1.4          20.9    14    The release build and sign-off             r25
 28f53df  First build of 1.5    21.4    14    The first clean build                      r27
+16c8c7f  Release 1.5          31.0    14    make signoff of hunan_pce8_b               r27
+2efa0dc  Release 1.6          22.0    14    Release runs of hunan_pce8 and hunan_pce   r28
 ======== ==================== ======= ===== ========================================== ======
+
+The CI run on commit 18a8900, after release 1.5, passed in 1,451 s (24.2
+minutes), as the CI host reported it.
 
 10 Layout pictures
 ==================
@@ -675,4 +765,6 @@ runs/r22_hunan_pce8_final.png            1.3       hunan_pce8   Routed layout wi
 runs/r24_hunan_pce8_final.png            1.4       hunan_pce8   Routed layout
 runs/r27_hunan_pce8_final.png            1.5       hunan_pce8   Routed layout
 runs/r27_hunan_pce_final.png             1.5       hunan_pce    Routed layout
+runs/r28_hunan_pce8_final.png            1.6       hunan_pce8   Routed layout
+runs/r28_hunan_pce_final.png             1.6       hunan_pce    Routed layout
 ======================================== ========= ============ ===========================================

@@ -219,8 +219,8 @@ Input port  skid_data, skid_last, skid_dest, skid_user    accept with skid_write
             of skid slot s (clk_d2)
 Input port  pending_mask of beam b (reset, clk_d2)        rst, or a sample pop or an inject command 39    7     0.08
                                                           of beam b
-Input port  beat_data, beat_beam, beat_set, wq_sym_start, no command held                          173   1
-            wq_slot_start, wq_mask (clk_d2)
+Input port  beat_data, beat_beam, beat_set,               no command held                           173   1
+            wq_sym_start, wq_slot_start, wq_mask (clk_d2)
 Output port tdata_n (clk_d4)                              load                                      128   4
 =========== ============================================= ========================================= ===== ===== =====
 
@@ -1615,8 +1615,8 @@ clear of all three as follows.
   or macro, and names no cell. The rest of the netlist keeps its adders.
   Two adders lie on port paths, both on s_axis_tvalid's path to the
   skid counter, so the netlist gains six cells. With the RTL of release
-  1.5 it fills the outline of section 13.1 to 52.49%, within the 52.5%
-  that the outline allows. The split netlist is proved equal to the RTL,
+  1.6 it fills the outline of section 13.1 to 52.35%, within the 52.5%
+  that the outline allows (run r28). The split netlist is proved equal to the RTL,
   and a check of the same step fails on any full adder left on a port
   path. Since release 1.5 the step also runs for hunan_pce, whose netlist
   has two such adders on the same path.

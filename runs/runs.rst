@@ -50,6 +50,12 @@ r27    hunan_pce8, 56,543 instances     Signed off     +2.5      0        +2.5  
        with port adders split
 r27    hunan_pce8_b, by the metal-only  Signed off     +1.5      0        +1.6   0        0     38,862
        ECO on r27's hunan_pce8
+r28    hunan_pce, 7 beams, 51,032       Signed off     +1.7      0        +1.8   0        0     34,694
+       instances with port adders split
+r28    hunan_pce8, 54,326 instances     Signed off     +1.6      0        +1.6   0        0     38,810
+       with port adders split
+r28    hunan_pce8_b, by the metal-only  Signed off     +1.5      0        +1.6   0        0     38,810
+       ECO on r28's hunan_pce8
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
@@ -80,7 +86,11 @@ them. r25 rebuilt all three designs from a clean checkout of release
 three designs on the RTL of release 1.5. Its figures are those of make
 signoff, on the working tree for hunan_pce8 and on a clean checkout for
 hunan_pce and hunan_pce8_b, whose layouts came out byte for byte as in the
-working tree, and the release bars ran on that checkout.
+working tree, and the release bars ran on that checkout. r28 is the three
+designs on the RTL of release 1.6, with the held context writes. Its
+figures are those of make signoff, on the working tree for hunan_pce8 and
+on a clean checkout for hunan_pce and hunan_pce8_b, and the release bars
+ran on that checkout.
 
 The records of the runs that changed no layout are given in the following
 table.
