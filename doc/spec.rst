@@ -1605,7 +1605,8 @@ clear of all three as follows.
   FFT data outputs and pt_out are driven by their flops' inverting
   outputs, which the scan chains also take, and a few tag and valid
   outputs are read back by the output port's hold muxes, 1,031 outputs in
-  all on the layout of release 1.6 (run r28).
+  all on the layout of release 1.6 (run r28). hunan_pce isolates its
+  outputs in the same way since release 1.6 (1,041 outputs).
 - Every full adder on a port path, between an input and its first
   register or between a last register and an output, is split into an
   XOR2 and an XNOR2 for SN and a MAJ and an inverter for CON
