@@ -158,9 +158,9 @@ group of it has started.
 A group symbol takes its enable, offset, frequency word and phase
 together, as they stand when its window is complete, and a later context
 write does not change it. Section 4.1 gives the one exception, a window
-that is complete before that of an earlier start of its beam and group. A group that is disabled at a symbol-start beat
-and enabled by a later write may or may not make a group symbol for that
-start. Software must write a beam's shadow set no earlier than the
+that is complete before that of an earlier start of its beam and group.
+A group that is disabled at a symbol-start beat and enabled by a later
+write may or may not make a group symbol for that start. Software must write a beam's shadow set no earlier than the
 symbol-start beat of symbol 3 of the slot that made it the shadow. By then
 every group symbol bound to it has been granted a lane. A context write
 that arrives earlier is still applied in stream order and affects the
@@ -185,14 +185,15 @@ sample 0 and offset is the group's offset. The group symbol becomes ready
 once the last sample of its window has been written into the buffer.
 
 Group symbols of one beam and group start on the outputs in the order of
-their symbol starts. The window of a later start can be complete before
-that of an earlier start of the same beam and group only when the two
-starts are bound to different sets with different offsets. Its group
-symbol then starts after the earlier one, and takes its context as it
-stands when the earlier window is complete. The last beats of one can come after the first beats
-of the next, on another output. Group symbols of different beams or groups may be delivered
-in any order and on any output, and a group symbol may use any output. The
-testbench matches them by the tag.
+their symbol starts. The last beats of one can come after the first beats
+of the next, on another output. The window of a later start can be
+complete before that of an earlier start of the same beam and group only
+when the two starts are bound to different sets with different offsets.
+Its group symbol then starts after the earlier one, and takes its context
+as it stands when the earlier window is complete. Group symbols of
+different beams or groups may be delivered in any order and on any
+output, and a group symbol may use any output. The testbench matches them
+by the tag.
 
 4.2 Derotation
 --------------
