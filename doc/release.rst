@@ -722,8 +722,8 @@ unchanged.
 9 CI runs
 =========
 
-The CI runs of ``.ci/run`` that were timed after releases 1.2.1, 1.3, 1.4
-and 1.5 are given in the following table. Each passed. The run of commit df69764
+The CI runs of ``.ci/run`` that were timed after releases 1.2.1 to 1.6
+are given in the following table. Each passed. The run of commit df69764
 has no run record, and its figure was given in the README of commit
 7b7c86f.
 
@@ -737,6 +737,7 @@ fb05c57  Release 1.4          20.9    14    The release build and sign-off      
 28f53df  First build of 1.5    21.4    14    The first clean build                      r27
 16c8c7f  Release 1.5          31.0    14    make signoff of hunan_pce8_b               r27
 2efa0dc  Release 1.6          22.0    14    Release runs of hunan_pce8 and hunan_pce   r28
+b7b3414  After release 1.6    18.1    14    Nothing                                    r28
 ======== ==================== ======= ===== ========================================== ======
 
 The CI run on commit 18a8900, after release 1.5, passed in 1,451 s (24.2

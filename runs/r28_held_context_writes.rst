@@ -211,7 +211,9 @@ hunan_pce8_b's ran likewise in 1,127 s::
 Every design of release 1.6 is signed off, with signoff/pending empty.
 
 CI (``.ci/run``) on a clean checkout of 2efa0dc passed its 14 steps in
-1,322 s beside hunan_pce8's release run and hunan_pce's release bars.
+1,322 s beside hunan_pce8's release run and hunan_pce's release bars, and
+on a clean checkout of b7b3414, which adds documents only, in 1,084 s
+with nothing beside it.
 
 8 Not checked
 =============
