@@ -3233,6 +3233,238 @@ module hunan_pce_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: context write after a later window completed first
+  // --------------------------------------------------------------------------
+
+  // Beats, and group 0 offsets of B, of A and of the first of two late writes
+  localparam int CROSS_TO_C       = 272;
+  localparam int CROSS_PAST_C     = 5;
+  localparam int CROSS_TAIL       = 500;
+  localparam int CROSS_B_OFFSET   = 8;
+  localparam int CROSS_B_FAR      = 1000;
+  localparam int CROSS_A_OFFSET [3] = '{600, 900, 996};
+  localparam int CROSS_MOVED    [3] = '{0, 4, 12};
+
+  int cross_symbols;
+  int cross_beams [2];
+  int cross_beam_count;
+
+  // The same beats go to every beam of the case
+  function automatic void cross_beat(bit symbol_start, bit slot_start);
+    logic [127:0] data;
+    data = random_beat();
+    for (int i = 0; i < cross_beam_count; i++) begin
+      push_beat(cross_beams[i], 1'b0, data, symbol_start, slot_start);
+    end
+  endfunction
+
+  function automatic void cross_samples(int beats);
+    for (int n = 0; n < beats; n++) begin
+      cross_beat(1'b0, 1'b0);
+    end
+  endfunction
+
+  function automatic void cross_context(int group, bit enable, int offset, int freq, int phase);
+    for (int i = 0; i < cross_beam_count; i++) begin
+      push_context(cross_beams[i], group, enable, offset, freq, phase);
+    end
+  endfunction
+
+  // Group 0 of the symbol is still in the model, undecided or not yet started
+  function automatic bit cross_pending(int beam, int number);
+    candidate_t entry;
+    foreach (model.expected[beam][0].entries[i]) begin
+      if (model.expected[beam][0].entries[i].number == number) begin
+        return 1'b1;
+      end
+    end
+    for (int i = 0; i < model.waiting[beam].size(); i++) begin
+      entry = model.waiting[beam].get(i);
+      if (entry.group == 0 && entry.number == number) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Every output is ready. Slot start A binds set X, with group 0 at
+  // a_offset, and slot start B at A+4 binds set Y, with group 0 at offset
+  // 8. Slot start C at A+1,096 makes Y the shadow again while B is still
+  // bound to it. The window of B is complete at A+1,035, and that of A only
+  // at A + a_offset + 1,023. A write at A+1,120 then retunes or disables
+  // group 0 of Y. With two_writes, B starts at offset 1,000 instead, and
+  // two writes come at A+1,120: the first moves group 0 of Y to offset
+  // moved, which completes the window of B at once, and the second retunes
+  // or disables it. B must keep the context that stood when its own window
+  // was complete, and is delivered after A in every case.
+  task automatic context_cross(int first_beam, int second_beam, int a_offset, bit two_writes, bit retune,
+                               int moved);
+    int          beam;
+    int          first_number [2];
+    int          y_set [2];
+    int          delivered_before;
+    int          symbols;
+    int          done;
+    int          freq [4];
+    int          phase [4];
+    int          late;
+    string       point;
+    string       beams_text;
+    group_symbol decided [2];
+    group_symbol stale [2];
+    bit          finished [2];
+
+    cross_beams[0] = first_beam;
+    cross_beams[1] = second_beam;
+    cross_beam_count = second_beam < 0 ? 1 : 2;
+    beams_text = cross_beam_count == 1 ? $sformatf("beam %0d", first_beam) :
+                                         $sformatf("beams %0d and %0d", first_beam, second_beam);
+    if (two_writes) begin
+      point = $sformatf("A at offset %0d, B moved from %0d to %0d, then %s", a_offset, CROSS_B_FAR, moved,
+                        retune ? "retuned" : "disabled");
+    end else begin
+      point = $sformatf("A at offset %0d, B at %0d, then %s", a_offset, CROSS_B_OFFSET,
+                        retune ? "retuned" : "disabled");
+    end
+
+    wait_input_idle();
+    delivered_before = delivered;
+    for (int i = 0; i < cross_beam_count; i++) begin
+      first_number[i] = model.symbol_count[cross_beams[i]];
+      y_set[i] = model.active_set[cross_beams[i]] ? 1 : 0;
+    end
+
+    // Words of A, of B, and of the late writes, which lie a third of a turn
+    // from that of B
+    for (int i = 0; i < 4; i++) begin
+      freq[i] = rng.range(-FREQ_50KHZ, FREQ_50KHZ);
+    end
+    phase[0] = int'(rng.word() >> 8);
+    phase[1] = int'(rng.word() >> 8);
+    phase[2] = int'(24'(phase[1] + RACE_THIRD));
+    phase[3] = int'(24'(phase[1] + 2 * RACE_THIRD));
+
+    // Set X and slot start A
+    cross_context(0, 1'b1, a_offset, freq[0], phase[0]);
+    cross_context(1, 1'b0, 0, 0, 0);
+    cross_context(2, 1'b0, 0, 0, 0);
+    cross_samples(CP_BEATS);
+    cross_beat(1'b1, 1'b1);
+
+    // Set Y and slot start B
+    cross_context(0, 1'b1, two_writes ? CROSS_B_FAR : CROSS_B_OFFSET, freq[1], phase[1]);
+    cross_context(1, 1'b0, 0, 0, 0);
+    cross_context(2, 1'b0, 0, 0, 0);
+    cross_beat(1'b1, 1'b1);
+
+    // To A+1,095, slot start C, to A+1,119
+    cross_samples(CROSS_TO_C);
+    cross_beat(1'b1, 1'b1);
+    cross_samples(CROSS_PAST_C);
+
+    // Late writes and samples to A+3,119
+    if (two_writes) begin
+      cross_context(0, 1'b1, moved, freq[2], phase[2]);
+      cross_context(0, retune, moved, freq[3], phase[3]);
+    end else begin
+      cross_context(0, retune, CROSS_B_OFFSET, freq[2], phase[2]);
+    end
+    cross_samples(CROSS_TAIL);
+    late = two_writes ? 3 : 2;
+
+    // B decided ahead of A, with a copy that carries the last write
+    for (int i = 0; i < cross_beam_count; i++) begin
+      beam = cross_beams[i];
+      decided[i] = null;
+      while (decided[i] == null) begin
+        foreach (model.expected[beam][0].entries[e]) begin
+          if (model.expected[beam][0].entries[e].number == first_number[i] + 1) begin
+            decided[i] = model.expected[beam][0].entries[e];
+          end
+        end
+        if (decided[i] == null) begin
+          if (input_idle()) begin
+            fail($sformatf("beam %0d: group 0 of B is not decided in the model (%s)", beam, point));
+          end
+          @(step_done);
+        end
+      end
+      if (!cross_pending(beam, first_number[i])) begin
+        fail($sformatf("beam %0d: the window of A was complete before that of B (%s)", beam, point));
+      end
+      stale[i] = model_twin(decided[i], y_set[i], freq[late], phase[late]);
+    end
+
+    // A out, then B with the context of its own window
+    for (int i = 0; i < cross_beam_count; i++) begin
+      finished[i] = 1'b0;
+    end
+    done = 0;
+    while (done < cross_beam_count) begin
+      for (int i = 0; i < cross_beam_count; i++) begin
+        beam = cross_beams[i];
+        if (!finished[i] && (!race_holds(model.expected[beam][0].entries, decided[i]) ||
+                             !race_holds(model.expected[beam][0].entries, stale[i]))) begin
+          if (cross_pending(beam, first_number[i])) begin
+            fail($sformatf("beam %0d: group 0 of B started before that of A (%s)", beam, point));
+          end
+          if (!race_holds(model.expected[beam][0].entries, stale[i])) begin
+            fail($sformatf("beam %0d: group 0 of B took the frequency word and phase of a later write (%s)", beam,
+                           point));
+          end
+          race_drop(stale[i]);
+          finished[i] = 1'b1;
+          done++;
+        end
+      end
+      if (done < cross_beam_count) begin
+        if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+          for (int i = 0; i < cross_beam_count; i++) begin
+            if (!finished[i]) begin
+              race_drop(stale[i]);
+              beam = cross_beams[i];
+            end
+          end
+          fail($sformatf({"beam %0d: group 0 of B made no group symbol, though its window was complete before a ",
+                          "later write (%s), and %s"}, beam, point, missing_text()));
+        end
+        @(step_done);
+      end
+    end
+
+    // A, B and C of every beam
+    wait_delivered();
+    wait_cycles(QUIET_CYCLES);
+    symbols = 3 * cross_beam_count;
+    if (delivered - delivered_before != symbols) begin
+      fail($sformatf("%s: %0d group symbols delivered (%s), expected %0d", beams_text, delivered - delivered_before,
+                     point, symbols));
+    end
+    cross_symbols += symbols;
+    $display("%s: group 0 of B kept its own context and followed A, %s, %0d group symbols so far", beams_text,
+             point, delivered);
+  endtask
+
+  task automatic test_context_cross();
+    watchdog_cycles = 400000;
+    match_content = 1'b1;
+    cross_symbols = 0;
+    startup();
+
+    // Every write kind and offset of A on the first and last beam, then two
+    // beams at once
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int o = 0; o < 3; o++) begin
+        context_cross(0, -1, CROSS_A_OFFSET[o], kind >= 2, kind % 2 == 0, CROSS_MOVED[o]);
+        context_cross(NUM_BEAMS - 1, -1, CROSS_A_OFFSET[o], kind >= 2, kind % 2 == 0, CROSS_MOVED[o]);
+      end
+    end
+    context_cross(0, NUM_BEAMS - 1, CROSS_A_OFFSET[1], 1'b0, 1'b1, CROSS_MOVED[1]);
+    context_cross(0, NUM_BEAMS - 1, CROSS_A_OFFSET[2], 1'b1, 1'b0, CROSS_MOVED[2]);
+    finish_test(cross_symbols);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -3338,6 +3570,7 @@ module hunan_pce_extra_tb;
       "context_early":     test_context_early();
       "context_race":      test_context_race();
       "context_newer":     test_context_newer();
+      "context_cross":     test_context_cross();
       "restart_context":   test_restart_context();
       "context_guard":     test_context_guard();
       "context_skip":      test_context_skip();
