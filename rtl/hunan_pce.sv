@@ -238,32 +238,52 @@ module hunan_pce
   logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_set;
   logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_hold;
   logic                                       write_set;
+  logic [BEAM_W-1:0]                          write_beam;
+  logic [GROUP_W-1:0]                         write_group;
+  logic [NUM_BEAMS*NUM_GROUPS-1:0]            write_pair;
+  logic                                       write_go;
   logic [NUM_BEAMS*NUM_GROUPS-1:0]            write_wait;
+  logic                                       probe_wait;
+  logic [NUM_BEAMS-1:0]                       early_valid;
+  logic [NUM_BEAMS-1:0]                       early_set;
+  logic [NUM_BEAMS-1:0][GROUP_W-1:0]          early_group;
+  logic [NUM_BEAMS-1:0]                       early_release;
+  logic [NUM_BEAMS-1:0]                       apply_done;
 
   pce_context u_context (
-    .clk          (core_clk),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .core_phase   (core_phase),
-    .cfg_valid    (cfg_valid),
-    .cfg_set      (cfg_set),
-    .cfg_beam     (cfg_beam),
-    .cfg_group    (cfg_group),
-    .cfg_enable   (cfg_enable),
-    .cfg_word     (cfg_word),
-    .rd_req       (ctx_req),
-    .rd_addr      (ctx_addr),
-    .rd_valid     (ctx_valid),
-    .rd_data      (ctx_data),
-    .freeze       (freeze),
-    .freeze_set   (freeze_set),
-    .freeze_hold  (freeze_hold),
-    .write_set    (write_set),
-    .write_wait   (write_wait),
-    .write_busy   (write_busy),
-    .write_hold   (write_hold),
-    .group_enable (group_enable),
-    .group_offset (group_offset)
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .scan_en       (scan_en),
+    .core_phase    (core_phase),
+    .cfg_valid     (cfg_valid),
+    .cfg_set       (cfg_set),
+    .cfg_beam      (cfg_beam),
+    .cfg_group     (cfg_group),
+    .cfg_enable    (cfg_enable),
+    .cfg_word      (cfg_word),
+    .rd_req        (ctx_req),
+    .rd_addr       (ctx_addr),
+    .rd_valid      (ctx_valid),
+    .rd_data       (ctx_data),
+    .freeze        (freeze),
+    .freeze_set    (freeze_set),
+    .freeze_hold   (freeze_hold),
+    .write_set     (write_set),
+    .write_beam    (write_beam),
+    .write_group   (write_group),
+    .write_pair    (write_pair),
+    .write_go      (write_go),
+    .write_wait    (write_wait),
+    .probe_wait    (probe_wait),
+    .early_valid   (early_valid),
+    .early_set     (early_set),
+    .early_group   (early_group),
+    .early_release (early_release),
+    .apply_done    (apply_done),
+    .write_busy    (write_busy),
+    .write_hold    (write_hold),
+    .group_enable  (group_enable),
+    .group_offset  (group_offset)
   );
 
   // --------------------------------------------------------------------------
@@ -300,7 +320,17 @@ module hunan_pce
     .freeze_set      (freeze_set),
     .freeze_hold     (freeze_hold),
     .write_set       (write_set),
+    .write_beam      (write_beam),
+    .write_group     (write_group),
+    .write_pair      (write_pair),
+    .write_go        (write_go),
     .write_wait      (write_wait),
+    .probe_wait      (probe_wait),
+    .early_valid     (early_valid),
+    .early_set       (early_set),
+    .early_group     (early_group),
+    .early_release   (early_release),
+    .apply_done      (apply_done),
     .guard_hold      (guard_hold),
     .lane_free       (lane_free),
     .lane_cur_valid  (lane_cur_valid),

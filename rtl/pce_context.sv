@@ -29,7 +29,19 @@ module pce_context
   input  logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_set,
   output logic [NUM_BEAMS*NUM_GROUPS-1:0]            freeze_hold,
   output logic                                        write_set,
+  output logic [BEAM_W-1:0]                           write_beam,
+  output logic [GROUP_W-1:0]                          write_group,
+  output logic [NUM_BEAMS*NUM_GROUPS-1:0]            write_pair,
+  output logic                                        write_go,
   input  logic [NUM_BEAMS*NUM_GROUPS-1:0]            write_wait,
+  input  logic                                        probe_wait,
+
+  // Early windows
+  input  logic [NUM_BEAMS-1:0]                        early_valid,
+  input  logic [NUM_BEAMS-1:0]                        early_set,
+  input  logic [NUM_BEAMS-1:0][GROUP_W-1:0]           early_group,
+  input  logic [NUM_BEAMS-1:0]                        early_release,
+  output logic [NUM_BEAMS-1:0]                        apply_done,
 
   // Held write, to the input port and the write queues
   output logic                                        write_busy,
@@ -42,6 +54,7 @@ module pce_context
   localparam int WORDS = 2 * PAIRS;
 
   localparam int WORD_USED_W = 58;
+  localparam int ENABLE_BIT  = WORD_USED_W;
 
   // --------------------------------------------------------------------------
   // Requests
@@ -53,6 +66,14 @@ module pce_context
   logic capture;
   logic pending;
   logic waiting;
+
+  // Early windows and the load of a released word
+  logic                 early_word;
+  logic                 apply_read;
+  logic                 apply_issued;
+  logic                 apply_landed;
+  logic [5:0]           apply_word;
+  logic                 apply_current;
 
   assign capture = cfg_valid && core_phase[0] && !write_busy;
 
@@ -76,7 +97,7 @@ module pce_context
         grant_lane            = candidate;
       end
     end
-    if (pending && !waiting) begin
+    if ((pending && !waiting) || apply_read || apply_issued) begin
       read_grant = '0;
     end
   end
@@ -93,10 +114,11 @@ module pce_context
   // even core cycles because clk_d2 reads it.
   logic [5:0] write_word;
   logic       write_blocked;
-  logic       write_go;
 
-  assign write_set = write_word[5];
-  assign write_go  = pending && !write_blocked && (!waiting || (read_grant == '0));
+  assign write_set   = write_word[5];
+  assign write_beam  = write_word[4:2];
+  assign write_group = write_word[1:0];
+  assign write_go   = pending && !write_blocked && (!waiting || ((read_grant == '0) && !apply_read)) && !apply_issued;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -149,7 +171,10 @@ module pce_context
   logic [5:0]             flip_word;
   logic [PAIRS-1:0]       holder_valid;
   logic [PAIRS-1:0]       holder_set;
-  logic                   write_landed;
+  logic                   regs_landed;
+  logic                   copy_flip;
+  logic                   regs_load;
+  logic                   ram_held;
   logic [PAIRS-1:0]       holder_copy;
   logic                   write_copy;
   logic                   write_flip;
@@ -162,8 +187,10 @@ module pce_context
   logic [WORDS-1:0] read_word_hit;
   logic [PAIRS-1:0] read_pair_hit;
   logic [PAIRS-1:0] flip_pair_hit;
+  logic [PAIRS-1:0] release_hold;
 
   assign read_word = rd_addr[grant_lane];
+  assign write_pair = {PAIRS{pending}} & cfg_pair_hit;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
 
@@ -175,7 +202,7 @@ module pce_context
     always_ff @(posedge clk) begin
       if (rst) begin
         current_copy[w] <= 1'b0;
-      end else if (ram_we && write_flip && (ram_addr[5:0] == ADDRESS)) begin
+      end else if (copy_flip && (ram_addr[5:0] == ADDRESS)) begin
         current_copy[w] <= !current_copy[w];
       end
     end
@@ -189,7 +216,8 @@ module pce_context
     assign cfg_pair_hit[p]  = write_word[4:0] == ADDRESS;
     assign read_pair_hit[p] = read_word[4:0] == ADDRESS;
     assign flip_pair_hit[p] = flip_valid && (flip_word[4:0] == ADDRESS);
-    assign freeze_hold[p]   = holder_valid[p] || (write_landed && (flip_word[4:0] == ADDRESS));
+    assign release_hold[p]  = early_release[p / NUM_GROUPS] && (early_group[p / NUM_GROUPS] == GROUP_W'(p % NUM_GROUPS));
+    assign freeze_hold[p]   = holder_valid[p] || release_hold[p] || (regs_landed && (flip_word[4:0] == ADDRESS));
 
   end
 
@@ -204,13 +232,13 @@ module pce_context
   logic read_current;
 
   assign cfg_current   = (cfg_word_hit & current_copy) != '0;
-  assign cfg_effective = cfg_current ^ (ram_we && write_flip && (ram_addr[5:0] == write_word));
+  assign cfg_effective = cfg_current ^ (copy_flip && (ram_addr[5:0] == write_word));
   assign cfg_previous  = cfg_current ^ (flip_valid && (flip_word == write_word));
   assign old_held      = ((cfg_pair_hit & holder_valid & ~(holder_set ^ {PAIRS{write_set}}) &
                            (holder_copy ^ {PAIRS{cfg_effective}})) != '0) ||
                          (((cfg_pair_hit & freeze & ~(freeze_set ^ {PAIRS{write_set}})) != '0) &&
                           (cfg_previous != cfg_effective));
-  assign write_blocked = (cfg_pair_hit & write_wait) != '0;
+  assign write_blocked = ((cfg_pair_hit & (write_wait | release_hold)) != '0) || probe_wait;
   assign write_copy    = old_held ? cfg_effective : !cfg_effective;
 
   // Copy read by a lane
@@ -246,13 +274,75 @@ module pce_context
 
   end
 
+  // Early windows
+  // A word whose enable and offset wait behind early windows keeps its
+  // current copy for them. Writes to it go to the other copy without a
+  // flip and leave the registers as they are.
+  logic [NUM_BEAMS-1:0] early_hit;
+
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_early
+    assign early_hit[b] = early_valid[b] && (write_word == {early_set[b], BEAM_W'(b), early_group[b]});
+  end
+
+  assign early_word = early_hit != '0;
+
+  // Load of a released word
+  // The lowest releasing beam reads the other copy of its word, which
+  // carries the enable in a spare bit, ahead of the lanes. The read waits
+  // for a write that lands, so the copy is steady. The address stays on
+  // the macro until the data, and no write or read goes in between, so the
+  // registers load from the macro, and the copy flips, as for a write.
+  logic [NUM_BEAMS-1:0] early_current;
+
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_early_current
+    always_comb begin
+      early_current[b] = 1'b0;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (early_group[b] == GROUP_W'(g)) begin
+          early_current[b] = early_set[b] ? current_copy[(NUM_BEAMS + b) * NUM_GROUPS + g]
+                                          : current_copy[b * NUM_GROUPS + g];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    apply_word    = '0;
+    apply_current = 1'b0;
+    for (int b = NUM_BEAMS - 1; b >= 0; b--) begin
+      if (early_release[b]) begin
+        apply_word    = {early_set[b], BEAM_W'(b), early_group[b]};
+        apply_current = early_current[b];
+      end
+    end
+  end
+
+  assign apply_read = (early_release != '0) && !apply_issued && !apply_landed && !ram_we && !(pending && !waiting);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      flip_valid   <= 1'b0;
-      write_landed <= 1'b0;
+      apply_issued <= 1'b0;
+      apply_landed <= 1'b0;
     end else begin
-      flip_valid   <= ram_we && write_flip;
-      write_landed <= ram_we;
+      apply_issued <= apply_read;
+      apply_landed <= apply_issued;
+    end
+  end
+
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_apply_done
+    assign apply_done[b] = apply_landed && (ram_addr[4:2] == BEAM_W'(b));
+  end
+
+  assign copy_flip = (ram_we && write_flip) || apply_landed;
+  assign regs_load = (ram_we && !ram_held) || apply_landed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flip_valid  <= 1'b0;
+      regs_landed <= 1'b0;
+    end else begin
+      flip_valid  <= copy_flip;
+      regs_landed <= ram_we || apply_landed;
     end
   end
 
@@ -272,7 +362,7 @@ module pce_context
       rd_valid  <= '0;
       last_lane <= '0;
     end else begin
-      ram_ce   <= write_go || (read_grant != '0);
+      ram_ce   <= write_go || (read_grant != '0) || apply_read;
       ram_we   <= write_go;
       issued   <= read_grant;
       rd_valid <= issued;
@@ -283,7 +373,13 @@ module pce_context
   end
 
   always_ff @(posedge clk) begin
-    ram_addr <= write_go ? {write_copy, write_word} : {read_copy, read_word};
+    if (write_go) begin
+      ram_addr <= {write_copy, write_word};
+    end else if (apply_read) begin
+      ram_addr <= {!apply_current, apply_word};
+    end else if (!apply_issued) begin
+      ram_addr <= {read_copy, read_word};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -292,11 +388,12 @@ module pce_context
       ram_enable <= cfg_enable;
     end
     if (write_go) begin
-      write_flip <= !old_held;
+      write_flip <= !old_held && !early_word;
+      ram_held   <= early_word;
     end
   end
 
-  assign ram_wdata = {(WORD_W - WORD_USED_W)'(0), ram_word};
+  assign ram_wdata = {(WORD_W - WORD_USED_W - 1)'(0), ram_enable, ram_word};
 
   pce_context_ram u_context_ram (
     .clk   (clk),
@@ -321,7 +418,7 @@ module pce_context
         logic hit;
         logic group_clk;
 
-        assign hit = ram_we && (ram_addr[5:0] == {1'(s), BEAM_W'(b), GROUP_W'(g)});
+        assign hit = regs_load && (ram_addr[5:0] == {1'(s), BEAM_W'(b), GROUP_W'(g)});
 
         // The offset has no reset and takes the macro word in reset too. It
         // counts only once group_enable is set by a later write.
@@ -336,9 +433,10 @@ module pce_context
           if (rst) begin
             group_enable[INDEX] <= 1'b0;
           end else begin
-            group_enable[INDEX] <= ram_enable;
+            group_enable[INDEX] <= apply_landed ? rd_data[ENABLE_BIT] : ram_enable;
           end
-          group_offset[INDEX * OFFSET_W +: OFFSET_W] <= ram_word[CTX_OFFSET_LSB +: OFFSET_W];
+          group_offset[INDEX * OFFSET_W +: OFFSET_W] <= apply_landed ? rd_data[CTX_OFFSET_LSB +: OFFSET_W]
+                                                                     : ram_word[CTX_OFFSET_LSB +: OFFSET_W];
         end
 
       end
@@ -371,6 +469,15 @@ module pce_context
   // A write never lands on a held copy
   context_write_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !write_go || ((cfg_pair_hit & holder_valid & ~(holder_set ^ {PAIRS{write_set}}) & ~(holder_copy ^ {PAIRS{write_copy}})) == '0));
+
+  // A write to a word of early windows leaves their copy current
+  context_write_early: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !write_go || !early_word || (write_copy != cfg_effective));
+
+  // A released word is loaded from the macro in the cycle of its read data,
+  // and no write loads the registers in that cycle
+  context_apply_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !apply_landed || !ram_we);
 
   // A waiting write is not replaced by another command
   context_write_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)

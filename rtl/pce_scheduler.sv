@@ -24,7 +24,17 @@ module pce_scheduler
   output logic [NUM_BEAMS*NUM_GROUPS-1:0]             freeze_set,
   input  logic [NUM_BEAMS*NUM_GROUPS-1:0]             freeze_hold,
   input  logic                                        write_set,
+  input  logic [BEAM_W-1:0]                           write_beam,
+  input  logic [GROUP_W-1:0]                          write_group,
+  input  logic [NUM_BEAMS*NUM_GROUPS-1:0]             write_pair,
+  input  logic                                        write_go,
   output logic [NUM_BEAMS*NUM_GROUPS-1:0]             write_wait,
+  output logic                                        probe_wait,
+  output logic [NUM_BEAMS-1:0]                        early_valid,
+  output logic [NUM_BEAMS-1:0]                        early_set,
+  output logic [NUM_BEAMS-1:0][GROUP_W-1:0]           early_group,
+  output logic [NUM_BEAMS-1:0]                        early_release,
+  input  logic [NUM_BEAMS-1:0]                        apply_done,
 
   // Lanes
   input  logic [NUM_LANES-1:0]                        lane_free,
@@ -77,6 +87,14 @@ module pce_scheduler
   logic [PAIRS-1:0]              pair_overrun;
   logic [PAIRS-1:0]              tracker_idle;
 
+  // Early windows and their probe
+  logic [NUM_BEAMS-1:0][NUM_RECORDS-1:0] early_mask;
+  logic [PAIRS-1:0]              probe_ready;
+  logic [PAIRS-1:0]              complete_pair;
+  logic                          probing;
+  logic                          probe_eval;
+  logic                          probed;
+
   // Allocation of the lowest free record
   // A record is open for each group enabled in its set when it is allocated,
   // and is free once no group is open on it, in any order. Its age against
@@ -103,9 +121,12 @@ module pce_scheduler
       end
     end
 
+    // A group whose enable waits behind early windows counts as enabled, and
+    // its tracker decides the record once the enable is applied.
     for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_enabled
-      assign enabled[g] = rec_set[b] ? group_enable[(NUM_BEAMS + b) * NUM_GROUPS + g]
-                                     : group_enable[b * NUM_GROUPS + g];
+      assign enabled[g] = (rec_set[b] ? group_enable[(NUM_BEAMS + b) * NUM_GROUPS + g]
+                                      : group_enable[b * NUM_GROUPS + g]) ||
+                          (early_valid[b] && (early_group[b] == GROUP_W'(g)) && (early_set[b] == rec_set[b]));
     end
 
     // Each record loads only when it is allocated, so it has a clock gate
@@ -187,6 +208,14 @@ module pce_scheduler
   // window in the cycle before lets it go, since a newer window of the same
   // set starts at least a beat later, and its own window, if complete now,
   // freezes before the write reaches the macro.
+  // Windows on the other set can be complete behind an incomplete one, and
+  // the write cannot wait for that one, whose samples come after it. The
+  // tracker then probes the records on the write's set, oldest first, while
+  // the write holds the beam's samples. Records found complete are kept as
+  // early windows of the beam: the context holds the copy current at the
+  // probe, and the enable and offset of the written word stay as they are
+  // until the tracker has decided every early window. The context then
+  // loads them from the macro (early_release, apply_done).
   for (genvar p = 0; p < PAIRS; p++) begin : g_tracker
 
     localparam int B = p / NUM_GROUPS;
@@ -195,6 +224,8 @@ module pce_scheduler
     localparam int ENABLE_0 = B * NUM_GROUPS + G;
     localparam int ENABLE_1 = (NUM_BEAMS + B) * NUM_GROUPS + G;
 
+    logic [NUM_RECORDS-1:0] listed;
+    logic [NUM_RECORDS-1:0] on_write_set;
     logic [NUM_RECORDS-1:0] candidate;
     logic [NUM_RECORDS-1:0] oldest;
     logic [REC_W-1:0]       record;
@@ -208,12 +239,17 @@ module pce_scheduler
     logic                   ready_next;
     logic                   skip;
     logic [NUM_RECORDS-1:0] bound;
+    logic                   probe_load;
+    logic                   hold;
 
-    // Oldest open record
+    // Open records, and those on the write's set
     for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_candidate
-      assign candidate[r] = record_open[B][r][G];
+      assign listed[r]       = record_open[B][r][G];
+      assign on_write_set[r] = listed[r] && (record_set[B][r] == write_set);
+      assign candidate[r]    = probe_load ? (on_write_set[r] && !early_mask[B][r]) : listed[r];
     end
 
+    // Oldest candidate
     for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_oldest
       assign oldest[r] = candidate[r] && ((candidate & record_older[B][r] & ~(NUM_RECORDS'(1) << r)) == (candidate & ~(NUM_RECORDS'(1) << r)));
     end
@@ -231,11 +267,17 @@ module pce_scheduler
     assign offset  = set ? group_offset[ENABLE_1 * OFFSET_W +: OFFSET_W] : group_offset[ENABLE_0 * OFFSET_W +: OFFSET_W];
     assign first   = record_start[B][record] + INDEX_W'(offset);
 
+    // A probe loads a record on the write's set, which must not be decided
+    // out of order
+    assign probe_load = probing && !probe_eval && write_pair[p];
+    assign hold       = freeze_hold[p] || (probing && write_pair[p]);
+
     // Window state
     assign distance   = write_index[B] - tracker_first[p];
     assign complete   = tracker_current[p] && tracker_open[p] && reached(distance, INDEX_W'(WINDOW_LEN));
-    assign ready_next = complete && tracker_enabled[p] && !taken[p] && (ready[p] || !freeze_hold[p]);
-    assign skip       = complete && !tracker_enabled[p] && !freeze_hold[p];
+    assign complete_pair[p] = complete;
+    assign ready_next = complete && tracker_enabled[p] && !taken[p] && (ready[p] || !hold);
+    assign skip       = complete && !tracker_enabled[p] && !hold;
     assign advance[p] = skip || taken[p];
     assign freeze[p]  = ready_next && !ready[p];
     assign freeze_set[p] = tracker_set[p];
@@ -252,12 +294,22 @@ module pce_scheduler
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!ready_next) begin
-        tracker_set[p]    <= set;
-        tracker_record[p] <= record;
-        tracker_first[p]  <= first;
-      end
+    // The window loads while the tracker is not ready and at its grant. At
+    // a freeze it loads the same record, start and offset as in the cycle
+    // before, since no register that they come from changes at that edge.
+    logic window_clk;
+
+    pce_clock_gate u_window_gate (
+      .clk     (clk),
+      .enable  (!ready[p] || taken[p]),
+      .test_en (scan_en),
+      .gclk    (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      tracker_set[p]    <= set;
+      tracker_record[p] <= record;
+      tracker_first[p]  <= first;
     end
 
     always_ff @(posedge clk) begin
@@ -268,16 +320,112 @@ module pce_scheduler
       end else begin
         ready[p]        <= ready_next;
         pair_overrun[p] <= tracker_open[p] && tracker_enabled[p] && reached(distance, INDEX_W'(GUARD_LIMIT));
-        tracker_idle[p] <= tracker_current[p] && !complete && !ready[p] && !freeze_hold[p];
+        tracker_idle[p] <= tracker_current[p] && !complete && !ready[p] && !hold;
       end
     end
 
     // Records of the group bound to the write's set, less the frozen one
     for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_bound
-      assign bound[r] = candidate[r] && (record_set[B][r] == write_set) && !(ready[p] && oldest[r]);
+      assign bound[r] = on_write_set[r] && !(ready[p] && oldest[r]);
     end
 
-    assign write_wait[p] = (bound != '0) && !(tracker_idle[p] && !freeze_hold[p]);
+    assign write_wait[p] = (bound != '0) && !(tracker_idle[p] && !hold);
+
+    // An incomplete oldest window on the other set, with a record on the
+    // write's set open behind it
+    assign probe_ready[p] = write_pair[p] && tracker_idle[p] && !hold && tracker_open[p] &&
+                            (tracker_set[p] != write_set) && (on_write_set != '0);
+
+  end
+
+  // Probe sequence
+  // The tracker loads a record in one cycle and shows whether its window is
+  // complete in the next. The beam's samples are held from the cycle after
+  // the write first waits, so the index seen by the probe is the one at
+  // which the write goes. Only a beam without early windows is probed, and
+  // any other write goes as it is.
+  logic             probe_need;
+  logic             probe_hit;
+  logic             probe_done;
+  logic [REC_W-1:0] probe_record;
+
+  always_comb begin
+    probe_record = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      probe_record |= write_pair[p] ? tracker_record[p] : '0;
+    end
+  end
+
+  assign probe_need = (probe_ready != '0) && !probing && !probed && !early_valid[write_beam];
+  assign probe_hit  = probing && probe_eval && ((write_pair & complete_pair) != '0);
+  assign probe_done = probing && probe_eval && !probe_hit;
+  assign probe_wait = probe_need || probing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probing    <= 1'b0;
+      probe_eval <= 1'b0;
+      probed     <= 1'b0;
+    end else begin
+      probing    <= probe_need || (probing && !probe_done);
+      probe_eval <= probing && !probe_eval;
+      probed     <= (probed || probe_done) && (write_pair != '0) && !write_go;
+    end
+  end
+
+  // Early windows per beam
+  // The probe keeps the record that its tracker holds. A record leaves the
+  // set when its tracker skips or grants it, and the beam releases the
+  // written word once none is left.
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_early
+
+    logic             take;
+    logic             pass;
+    logic [REC_W-1:0] pass_record;
+
+    assign take = probe_hit && (write_beam == BEAM_W'(b));
+
+    always_comb begin
+      pass        = 1'b0;
+      pass_record = '0;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (early_group[b] == GROUP_W'(g)) begin
+          pass        = advance[b * NUM_GROUPS + g];
+          pass_record = tracker_record[b * NUM_GROUPS + g];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        early_valid[b] <= 1'b0;
+      end else if (take) begin
+        early_valid[b] <= 1'b1;
+      end else if (apply_done[b]) begin
+        early_valid[b] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        early_set[b]   <= write_set;
+        early_group[b] <= write_group;
+      end
+    end
+
+    for (genvar r = 0; r < NUM_RECORDS; r++) begin : g_mask
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          early_mask[b][r] <= 1'b0;
+        end else if (take && (probe_record == REC_W'(r))) begin
+          early_mask[b][r] <= 1'b1;
+        end else if (pass && (pass_record == REC_W'(r))) begin
+          early_mask[b][r] <= 1'b0;
+        end
+      end
+    end
+
+    assign early_release[b] = early_valid[b] && (early_mask[b] == '0);
 
   end
 
