@@ -52,6 +52,7 @@ module pce_nco
   // Only the low 24 bits of freq x distance are needed, so the upper byte of
   // the distance meets only the low 16 bits of the frequency word.
   logic start_clk;
+  logic context_clk;
 
   pce_clock_gate u_start_gate (
     .clk     (clk),
@@ -60,9 +61,19 @@ module pce_nco
     .gclk    (start_clk)
   );
 
+  pce_clock_gate u_context_gate (
+    .clk     (clk),
+    .enable  (prepare),
+    .test_en (scan_en),
+    .gclk    (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    freq_next <= context_freq;
+  end
+
   always_ff @(posedge start_clk) begin
     if (prepare) begin
-      freq_next  <= context_freq;
       phase_next <= context_phase;
     end else begin
       phase_next <= phase_next + product_low + {product_high, 8'd0};
@@ -80,14 +91,29 @@ module pce_nco
 
   logic [FREQ_W-1:0]  freq;
   logic [PHASE_W-1:0] phase;
+  logic               freq_clk;
+  logic               phase_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      phase <= phase_next;
-      freq  <= freq_next;
-    end else if (step) begin
-      phase <= phase + freq;
-    end
+  pce_clock_gate u_freq_gate (
+    .clk     (clk),
+    .enable  (start),
+    .test_en (scan_en),
+    .gclk    (freq_clk)
+  );
+
+  pce_clock_gate u_phase_gate (
+    .clk     (clk),
+    .enable  (start || step),
+    .test_en (scan_en),
+    .gclk    (phase_clk)
+  );
+
+  always_ff @(posedge freq_clk) begin
+    freq <= freq_next;
+  end
+
+  always_ff @(posedge phase_clk) begin
+    phase <= start ? phase_next : phase + freq;
   end
 
   assign angle = phase[PHASE_W-1 -: 10];

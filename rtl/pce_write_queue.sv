@@ -166,29 +166,47 @@ module pce_write_queue
 
   // Sample index and slot reference
   logic [INDEX_W-1:0] slot_reference;
+  logic               index_clk;
+  logic               reference_clk;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      read_pointer   <= '0;
-      beat_sample    <= '0;
-      write_index    <= '0;
-      slot_reference <= '0;
-      buf_we         <= 1'b0;
-      rec_valid      <= 1'b0;
+      read_pointer <= '0;
+      beat_sample  <= '0;
+      buf_we       <= 1'b0;
+      rec_valid    <= 1'b0;
     end else begin
       buf_we    <= launch;
       rec_valid <= launch && symbol_start;
       if (launch) begin
         beat_sample <= beat_sample + 1'b1;
-        write_index <= write_index + 1'b1;
         if (beat_sample == '1) begin
           read_pointer <= read_pointer + 1'b1;
         end
-        if (slot_start) begin
-          slot_reference <= write_index;
-        end
       end
     end
+  end
+
+  pce_clock_gate u_index_gate (
+    .clk     (core_clk),
+    .enable  (launch || core_rst),
+    .test_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  pce_clock_gate u_reference_gate (
+    .clk     (core_clk),
+    .enable  ((launch && slot_start) || core_rst),
+    .test_en (scan_en),
+    .gclk    (reference_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    write_index <= core_rst ? '0 : write_index + 1'b1;
+  end
+
+  always_ff @(posedge reference_clk) begin
+    slot_reference <= core_rst ? '0 : write_index;
   end
 
   // Buffer write and symbol-start record
