@@ -248,6 +248,7 @@ module hunan_pce
   logic [NUM_BEAMS-1:0]                       early_set;
   logic [NUM_BEAMS-1:0][GROUP_W-1:0]          early_group;
   logic [NUM_BEAMS-1:0]                       early_release;
+  logic [NUM_BEAMS-1:0]                       early_enable;
   logic [NUM_BEAMS-1:0]                       apply_done;
 
   pce_context u_context (
@@ -279,6 +280,7 @@ module hunan_pce
     .early_set     (early_set),
     .early_group   (early_group),
     .early_release (early_release),
+    .early_enable  (early_enable),
     .apply_done    (apply_done),
     .write_busy    (write_busy),
     .write_hold    (write_hold),
@@ -330,6 +332,7 @@ module hunan_pce
     .early_set       (early_set),
     .early_group     (early_group),
     .early_release   (early_release),
+    .early_enable    (early_enable),
     .apply_done      (apply_done),
     .guard_hold      (guard_hold),
     .lane_free       (lane_free),

@@ -41,6 +41,7 @@ module pce_context
   input  logic [NUM_BEAMS-1:0]                        early_set,
   input  logic [NUM_BEAMS-1:0][GROUP_W-1:0]           early_group,
   input  logic [NUM_BEAMS-1:0]                        early_release,
+  output logic [NUM_BEAMS-1:0]                        early_enable,
   output logic [NUM_BEAMS-1:0]                        apply_done,
 
   // Held write, to the input port and the write queues
@@ -54,7 +55,6 @@ module pce_context
   localparam int WORDS = 2 * PAIRS;
 
   localparam int WORD_USED_W = 58;
-  localparam int ENABLE_BIT  = WORD_USED_W;
 
   // --------------------------------------------------------------------------
   // Requests
@@ -74,6 +74,7 @@ module pce_context
   logic                 apply_landed;
   logic [5:0]           apply_word;
   logic                 apply_current;
+  logic                 apply_enable;
 
   assign capture = cfg_valid && core_phase[0] && !write_busy;
 
@@ -286,9 +287,19 @@ module pce_context
 
   assign early_word = early_hit != '0;
 
+  // The enable of the last write to a held word, which a record allocated
+  // on that set takes
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_early_enable
+    always_ff @(posedge clk) begin
+      if (ram_we && ram_held && (ram_addr[4:2] == BEAM_W'(b))) begin
+        early_enable[b] <= ram_enable;
+      end
+    end
+  end
+
   // Load of a released word
-  // The lowest releasing beam reads the other copy of its word, which
-  // carries the enable in a spare bit, ahead of the lanes. The read waits
+  // The lowest releasing beam reads the other copy of its word ahead of
+  // the lanes, for the offset of the last write. The read waits
   // for a write that lands, so the copy is steady. The address stays on
   // the macro until the data, and no write or read goes in between, so the
   // registers load from the macro, and the copy flips, as for a write.
@@ -314,6 +325,13 @@ module pce_context
         apply_word    = {early_set[b], BEAM_W'(b), early_group[b]};
         apply_current = early_current[b];
       end
+    end
+  end
+
+  always_comb begin
+    apply_enable = 1'b0;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      apply_enable |= (ram_addr[4:2] == BEAM_W'(b)) && early_enable[b];
     end
   end
 
@@ -393,7 +411,7 @@ module pce_context
     end
   end
 
-  assign ram_wdata = {(WORD_W - WORD_USED_W - 1)'(0), ram_enable, ram_word};
+  assign ram_wdata = {(WORD_W - WORD_USED_W)'(0), ram_word};
 
   pce_context_ram u_context_ram (
     .clk   (clk),
@@ -433,7 +451,7 @@ module pce_context
           if (rst) begin
             group_enable[INDEX] <= 1'b0;
           end else begin
-            group_enable[INDEX] <= apply_landed ? rd_data[ENABLE_BIT] : ram_enable;
+            group_enable[INDEX] <= apply_landed ? apply_enable : ram_enable;
           end
           group_offset[INDEX * OFFSET_W +: OFFSET_W] <= apply_landed ? rd_data[CTX_OFFSET_LSB +: OFFSET_W]
                                                                      : ram_word[CTX_OFFSET_LSB +: OFFSET_W];

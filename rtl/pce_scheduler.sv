@@ -34,6 +34,7 @@ module pce_scheduler
   output logic [NUM_BEAMS-1:0]                        early_set,
   output logic [NUM_BEAMS-1:0][GROUP_W-1:0]           early_group,
   output logic [NUM_BEAMS-1:0]                        early_release,
+  input  logic [NUM_BEAMS-1:0]                        early_enable,
   input  logic [NUM_BEAMS-1:0]                        apply_done,
 
   // Lanes
@@ -121,12 +122,13 @@ module pce_scheduler
       end
     end
 
-    // A group whose enable waits behind early windows counts as enabled, and
-    // its tracker decides the record once the enable is applied.
+    // A group whose enable waits behind early windows takes the enable of
+    // the last write
     for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_enabled
-      assign enabled[g] = (rec_set[b] ? group_enable[(NUM_BEAMS + b) * NUM_GROUPS + g]
-                                      : group_enable[b * NUM_GROUPS + g]) ||
-                          (early_valid[b] && (early_group[b] == GROUP_W'(g)) && (early_set[b] == rec_set[b]));
+      assign enabled[g] = (early_valid[b] && (early_group[b] == GROUP_W'(g)) && (early_set[b] == rec_set[b])) ?
+                            early_enable[b] :
+                            rec_set[b] ? group_enable[(NUM_BEAMS + b) * NUM_GROUPS + g]
+                                       : group_enable[b * NUM_GROUPS + g];
     end
 
     // Each record loads only when it is allocated, so it has a clock gate
