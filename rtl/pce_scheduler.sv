@@ -346,9 +346,15 @@ module pce_scheduler
   // the write first waits, so the index seen by the probe is the one at
   // which the write goes. Only a beam without early windows is probed, and
   // any other write goes as it is.
+  // A sample written before the hold can still complete the tracked window
+  // itself, in the write's first cycle or in the probe's. The probe then
+  // keeps nothing and may run again later, and the write waits as for any
+  // window of its set behind a complete one.
   logic             probe_need;
   logic             probe_hit;
   logic             probe_done;
+  logic             probe_first;
+  logic             probe_stale;
   logic [REC_W-1:0] probe_record;
 
   always_comb begin
@@ -359,19 +365,23 @@ module pce_scheduler
   end
 
   assign probe_need = (probe_ready != '0) && !probing && !probed && !early_valid[write_beam];
-  assign probe_hit  = probing && probe_eval && ((write_pair & complete_pair) != '0);
+  assign probe_hit  = probing && probe_eval && !probe_stale && ((write_pair & complete_pair) != '0);
   assign probe_done = probing && probe_eval && !probe_hit;
   assign probe_wait = probe_need || probing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      probing    <= 1'b0;
-      probe_eval <= 1'b0;
-      probed     <= 1'b0;
+      probing     <= 1'b0;
+      probe_eval  <= 1'b0;
+      probe_first <= 1'b0;
+      probe_stale <= 1'b0;
+      probed      <= 1'b0;
     end else begin
-      probing    <= probe_need || (probing && !probe_done);
-      probe_eval <= probing && !probe_eval;
-      probed     <= (probed || probe_done) && (write_pair != '0) && !write_go;
+      probing     <= probe_need || (probing && !probe_done);
+      probe_eval  <= probing && !probe_eval;
+      probe_first <= probe_need;
+      probe_stale <= probe_first && ((write_pair & complete_pair) != '0);
+      probed      <= (probed || (probe_done && !probe_stale)) && (write_pair != '0) && !write_go;
     end
   end
 
