@@ -3270,17 +3270,17 @@ module hunan_pce_extra_tb;
     end
   endfunction
 
-  // Group 0 of the symbol is still in the model, undecided or not yet started
-  function automatic bit cross_pending(int beam, int number);
+  // The group of the symbol is still in the model, undecided or not yet started
+  function automatic bit cross_pending(int beam, int number, int group = 0);
     candidate_t entry;
-    foreach (model.expected[beam][0].entries[i]) begin
-      if (model.expected[beam][0].entries[i].number == number) begin
+    foreach (model.expected[beam][group].entries[i]) begin
+      if (model.expected[beam][group].entries[i].number == number) begin
         return 1'b1;
       end
     end
     for (int i = 0; i < model.waiting[beam].size(); i++) begin
       entry = model.waiting[beam].get(i);
-      if (entry.group == 0 && entry.number == number) begin
+      if (entry.group == group && entry.number == number) begin
         return 1'b1;
       end
     end
@@ -3465,6 +3465,416 @@ module hunan_pce_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: late write as the earlier window completes
+  // --------------------------------------------------------------------------
+
+  // Offsets and beats of the stream
+  localparam int CROSS_RACE_LOW        = 80;
+  localparam int CROSS_RACE_HIGH       = 100;
+  localparam int CROSS_RACE_TO_D       = 100;
+  localparam int CROSS_RACE_TAIL       = 320;
+  localparam int CROSS_RACE_BUSY_GAP   = 10;
+  localparam int CROSS_RACE_BUSY_TAIL  = 300;
+  localparam int CROSS_RACE_E_NEAR     = 14;
+  localparam int CROSS_RACE_E_FAR      = 51;
+  localparam int CROSS_RACE_Y_FAR      = 80;
+  localparam int CROSS_RACE_LEAD [2]   = '{4, 50};
+  localparam int CROSS_GROUPS_A_OFFSET = 600;
+
+  int cross_race_symbols;
+
+  function automatic string cross_race_text(bit retune, int y_offset, int later_beat, bit busy, int lead,
+                                            bit second_x);
+    string text;
+    text = $sformatf("B at %0d", y_offset);
+    if (lead > 0) begin
+      text = {text, $sformatf(", group 1 of A %0d samples ahead", lead)};
+    end
+    if (second_x) begin
+      text = {text, ", a second start on X"};
+    end
+    if (later_beat > 0) begin
+      text = {text, $sformatf(", E at A+%0d", 4 * later_beat)};
+    end
+    if (busy) begin
+      text = {text, ", busy beam"};
+    end
+    return {text, retune ? ", then retuned" : ", then disabled"};
+  endfunction
+
+  // The model has not yet decided the group symbol of the start
+  function automatic bit cross_race_undecided(int beam, int group, int number);
+    candidate_t entry;
+    for (int i = 0; i < model.waiting[beam].size(); i++) begin
+      entry = model.waiting[beam].get(i);
+      if (entry.group == group && entry.number == number) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Waits until the model has decided the group symbol of the start
+  task automatic cross_race_decided(int beam, int group, int number, string point, output group_symbol symbol);
+    symbol = null;
+    while (symbol == null) begin
+      foreach (model.expected[beam][group].entries[e]) begin
+        if (model.expected[beam][group].entries[e].number == number) begin
+          symbol = model.expected[beam][group].entries[e];
+        end
+      end
+      if (symbol == null) begin
+        if (input_idle()) begin
+          fail($sformatf("beam %0d: group %0d of B is not decided in the model (%s)", beam, group, point));
+        end
+        @(step_done);
+      end
+    end
+  endtask
+
+  // Every output is ready. Slot start A binds set X, with group 0 at
+  // a_offset and, with lead, group 1 that many samples earlier. With
+  // second_x a symbol start on X follows A at A+4. Slot start B comes on the
+  // next beat and binds set Y, with group 0 at y_offset. With later_beat,
+  // symbol start E, bound to Y as well, comes that many beats after A. Slot
+  // start C at A+1,096 makes Y the shadow, a write at A+1,120 retunes or
+  // disables group 0 of Y, and slot start D at A+1,520 binds Y. Across the
+  // sweep of a_offset the last sample of A is written shortly before the
+  // write, while the write waits, or after it. With busy, a slot start onto
+  // X as it stands and one onto Y with group 0 at offset 0 run first, each
+  // with its group symbols delivered.
+  // The window of B is complete before that of A, so B keeps the context
+  // that stood then and starts after A. E and D take the late write, and
+  // every group symbol must match the model.
+  // At y_offset 80 the last sample of B reaches the buffer only three
+  // samples before the write arrives. A write queue with more latency would
+  // then rightly give B the late write, and this case would need a smaller
+  // offset.
+  task automatic cross_race_point(int beam, int a_offset, bit retune, int y_offset, int later_beat, bit busy,
+                                  int lead, bit second_x);
+    int          first_number;
+    int          b_number;
+    int          y_set;
+    int          delivered_before;
+    int          symbols;
+    int          x_starts;
+    int          freq [4];
+    int          phase [4];
+    string       point;
+    group_symbol decided;
+    group_symbol stale;
+
+    point = $sformatf("A at offset %0d, %s", a_offset, cross_race_text(retune, y_offset, later_beat, busy, lead,
+                                                                       second_x));
+
+    wait_input_idle();
+    wait_delivered();
+
+    // One slot on set X as it stands, one on Y with group 0 at offset 0
+    if (busy) begin
+      delivered_before = delivered;
+      push_start(beam, 1'b1);
+      push_context(beam, 0, 1'b1, 0, STEP_FREQ[3], STEP_PHASE[3]);
+      push_samples(beam, CROSS_RACE_BUSY_GAP);
+      push_start(beam, 1'b1);
+      push_samples(beam, CROSS_RACE_BUSY_TAIL);
+      wait_input_idle();
+      wait_delivered();
+      cross_race_symbols += delivered - delivered_before;
+    end
+
+    delivered_before = delivered;
+    first_number = model.symbol_count[beam];
+    b_number = first_number + (second_x ? 2 : 1);
+    y_set = model.active_set[beam] ? 1 : 0;
+
+    // Words of A, of group 1 of A, of B, and of the late write, a third of
+    // a turn from that of B
+    for (int i = 0; i < 4; i++) begin
+      freq[i] = rng.range(-FREQ_50KHZ, FREQ_50KHZ);
+    end
+    phase[0] = int'(rng.word() >> 8);
+    phase[1] = int'(rng.word() >> 8);
+    phase[2] = int'(rng.word() >> 8);
+    phase[3] = int'(24'(phase[2] + RACE_THIRD));
+
+    // Set X, slot start A and the second start
+    push_context(beam, 0, 1'b1, a_offset, freq[0], phase[0]);
+    push_context(beam, 1, lead > 0, a_offset - lead, freq[1], phase[1]);
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+    if (second_x) begin
+      push_start(beam, 1'b0);
+    end
+
+    // Set Y, slot start B and start E
+    push_context(beam, 0, 1'b1, y_offset, freq[2], phase[2]);
+    push_context(beam, 1, 1'b0, 0, 0, 0);
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_start(beam, 1'b1);
+    if (later_beat > 0) begin
+      push_samples(beam, later_beat - 2);
+      push_start(beam, 1'b0);
+      push_samples(beam, CROSS_TO_C + 1 - later_beat);
+    end else begin
+      push_samples(beam, second_x ? CROSS_TO_C - 1 : CROSS_TO_C);
+    end
+
+    // Slot start C, the late write, and slot start D
+    push_start(beam, 1'b1);
+    push_samples(beam, CROSS_PAST_C);
+    push_context(beam, 0, retune, y_offset, freq[3], phase[3]);
+    push_samples(beam, CROSS_RACE_TO_D);
+    push_start(beam, 1'b1);
+    push_samples(beam, CROSS_RACE_TAIL);
+
+    // B decided ahead of A, with a copy that carries the late write
+    cross_race_decided(beam, 0, b_number, point, decided);
+    if (!cross_race_undecided(beam, 0, first_number)) begin
+      fail($sformatf("beam %0d: the window of A was complete before that of B (%s)", beam, point));
+    end
+    stale = retune ? model_twin(decided, y_set, freq[3], phase[3]) : null;
+
+    // B out after A, with the context of its own window
+    while (race_holds(model.expected[beam][0].entries, decided) &&
+           (stale == null || race_holds(model.expected[beam][0].entries, stale))) begin
+      if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+        if (stale != null) begin
+          race_drop(stale);
+        end
+        fail($sformatf({"beam %0d: group 0 of B made no group symbol, though its window was complete before the ",
+                        "late write (%s), and %s"}, beam, point, missing_text()));
+      end
+      @(step_done);
+    end
+    for (int number = first_number; number < b_number; number++) begin
+      if (cross_pending(beam, number)) begin
+        fail($sformatf("beam %0d: group 0 of B started before that of symbol %0d on X (%s)", beam, number, point));
+      end
+    end
+    if (stale != null) begin
+      if (!race_holds(model.expected[beam][0].entries, stale)) begin
+        fail($sformatf("beam %0d: group 0 of B took the frequency word and phase of the late write (%s)", beam,
+                       point));
+      end
+      race_drop(stale);
+    end
+
+    // Starts on X make a group symbol per enabled group, B one, and E and D
+    // one each when retuned
+    wait_delivered();
+    wait_cycles(QUIET_CYCLES);
+    x_starts = second_x ? 3 : 2;
+    symbols = x_starts * (lead > 0 ? 2 : 1) + 1;
+    if (retune) begin
+      symbols += later_beat > 0 ? 2 : 1;
+    end
+    if (delivered - delivered_before != symbols) begin
+      fail($sformatf("beam %0d: %0d group symbols delivered (%s), expected %0d", beam, delivered - delivered_before,
+                     point, symbols));
+    end
+    cross_race_symbols += symbols;
+  endtask
+
+  // Offsets of A whose window ends after that of B
+  task automatic cross_race_sweep(int beam, bit retune, int y_offset, int later_beat, bit busy, int lead,
+                                  bit second_x);
+    int low;
+
+    low = CROSS_RACE_LOW;
+    if (low < (second_x ? 8 : 4) + y_offset + 1) begin
+      low = (second_x ? 8 : 4) + y_offset + 1;
+    end
+    for (int a_offset = low; a_offset <= CROSS_RACE_HIGH; a_offset++) begin
+      cross_race_point(beam, a_offset, retune, y_offset, later_beat, busy, lead, second_x);
+    end
+    $display("beam %0d: group 0 of B kept its own context and followed A at offsets %0d to %0d, %s, %0d group %s",
+             beam, low, CROSS_RACE_HIGH, cross_race_text(retune, y_offset, later_beat, busy, lead, second_x), delivered,
+             "symbols so far");
+  endtask
+
+  // Every output is ready. Slot start A binds set X, with groups 0 and 1 at
+  // offset 600, and slot start B at A+4 binds set Y, with both at offset 8.
+  // Slot start C at A+1,096 makes Y the shadow, and two writes at A+1,120
+  // retune or disable group 0 of Y, then group 1. Both windows of B are
+  // complete before those of A, and the beam keeps the early context of one
+  // group only. Group 0 of B keeps the context that stood when its window
+  // was complete. Group 1 of B takes the context that stands once group 1
+  // of A has been granted, which is that of the second write, and makes no
+  // group symbol when that write disables it. Both groups of B start after
+  // those of A.
+  task automatic cross_race_groups(int beam, bit retune);
+    int          first_number;
+    int          y_set;
+    int          delivered_before;
+    int          started_before;
+    int          symbols;
+    int          freq [6];
+    int          phase [6];
+    string       point;
+    group_symbol decided [2];
+    group_symbol other [2];
+    bit          finished [2];
+
+    point = $sformatf("groups 0 and 1, A at offset %0d, B at %0d, then %s", CROSS_GROUPS_A_OFFSET, CROSS_B_OFFSET,
+                      retune ? "retuned" : "disabled");
+
+    wait_input_idle();
+    wait_delivered();
+    delivered_before = delivered;
+    started_before = started[beam][1];
+    first_number = model.symbol_count[beam];
+    y_set = model.active_set[beam] ? 1 : 0;
+
+    // Words of A and B, and of the late writes, a third of a turn from
+    // those of B
+    for (int i = 0; i < 6; i++) begin
+      freq[i] = rng.range(-FREQ_50KHZ, FREQ_50KHZ);
+    end
+    for (int i = 0; i < 4; i++) begin
+      phase[i] = int'(rng.word() >> 8);
+    end
+    phase[4] = int'(24'(phase[2] + RACE_THIRD));
+    phase[5] = int'(24'(phase[3] + RACE_THIRD));
+
+    // Set X and slot start A
+    push_context(beam, 0, 1'b1, CROSS_GROUPS_A_OFFSET, freq[0], phase[0]);
+    push_context(beam, 1, 1'b1, CROSS_GROUPS_A_OFFSET, freq[1], phase[1]);
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+
+    // Set Y and slot start B
+    push_context(beam, 0, 1'b1, CROSS_B_OFFSET, freq[2], phase[2]);
+    push_context(beam, 1, 1'b1, CROSS_B_OFFSET, freq[3], phase[3]);
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_start(beam, 1'b1);
+
+    // Slot start C and the late writes
+    push_samples(beam, CROSS_TO_C);
+    push_start(beam, 1'b1);
+    push_samples(beam, CROSS_PAST_C);
+    push_context(beam, 0, retune, CROSS_B_OFFSET, freq[4], phase[4]);
+    push_context(beam, 1, retune, CROSS_B_OFFSET, freq[5], phase[5]);
+    push_samples(beam, CROSS_TAIL);
+
+    // Both groups of B decided ahead of A. The model gives group 1 the
+    // context of its own window as well, so a copy with the second write
+    // stands beside it.
+    for (int g = 0; g < 2; g++) begin
+      cross_race_decided(beam, g, first_number + 1, point, decided[g]);
+      if (!cross_race_undecided(beam, g, first_number)) begin
+        fail($sformatf("beam %0d: the window of group %0d of A was complete before that of B (%s)", beam, g, point));
+      end
+      other[g] = retune ? model_twin(decided[g], y_set, freq[4 + g], phase[4 + g]) : null;
+    end
+
+    // Group 0 of B with its own context, group 1 with the second write
+    finished[0] = 1'b0;
+    finished[1] = 1'b0;
+    while (!finished[0] || !finished[1]) begin
+      if (!finished[0] && (!race_holds(model.expected[beam][0].entries, decided[0]) ||
+                           (other[0] != null && !race_holds(model.expected[beam][0].entries, other[0])))) begin
+        if (cross_pending(beam, first_number, 0)) begin
+          fail($sformatf("beam %0d: group 0 of B started before that of A (%s)", beam, point));
+        end
+        if (other[0] != null) begin
+          if (!race_holds(model.expected[beam][0].entries, other[0])) begin
+            fail($sformatf("beam %0d: group 0 of B took the frequency word and phase of a later write (%s)", beam,
+                           point));
+          end
+          race_drop(other[0]);
+        end
+        finished[0] = 1'b1;
+      end
+
+      if (!finished[1] && !race_holds(model.expected[beam][1].entries, decided[1])) begin
+        if (retune) begin
+          fail($sformatf({"beam %0d: group 1 of B kept the context of its complete window, though the beam held ",
+                          "the early window of group 0 (%s)"}, beam, point));
+        end
+        fail($sformatf("beam %0d: group 1 of B made a group symbol, though the second write disabled it (%s)", beam,
+                       point));
+      end
+      if (!finished[1] && retune && !race_holds(model.expected[beam][1].entries, other[1])) begin
+        if (cross_pending(beam, first_number, 1)) begin
+          fail($sformatf("beam %0d: group 1 of B started before that of A (%s)", beam, point));
+        end
+        race_drop(decided[1]);
+        finished[1] = 1'b1;
+      end
+
+      // Group 1 of A and of C started, so B makes none
+      if (!finished[1] && !retune && started[beam][1] - started_before >= 2) begin
+        race_drop(decided[1]);
+        finished[1] = 1'b1;
+      end
+
+      if (!finished[0] || !finished[1]) begin
+        if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+          if (!finished[0] && other[0] != null) begin
+            race_drop(other[0]);
+          end
+          if (!finished[1]) begin
+            race_drop(decided[1]);
+          end
+          fail($sformatf("beam %0d: a group symbol of B or C is missing (%s), and %s", beam, point, missing_text()));
+        end
+        @(step_done);
+      end
+    end
+
+    // Both groups of A and C, group 0 of B, and group 1 of B when retuned
+    wait_delivered();
+    wait_cycles(QUIET_CYCLES);
+    symbols = retune ? 6 : 5;
+    if (delivered - delivered_before != symbols) begin
+      fail($sformatf("beam %0d: %0d group symbols delivered (%s), expected %0d", beam, delivered - delivered_before,
+                     point, symbols));
+    end
+    cross_race_symbols += symbols;
+    $display("beam %0d: group 0 of B kept its own context, group 1 %s, %s, %0d group symbols so far", beam,
+             retune ? "took the second write" : "made none", point, delivered);
+  endtask
+
+  task automatic test_context_cross_race();
+    watchdog_cycles = 4000000;
+    match_content = 1'b1;
+    cross_race_symbols = 0;
+    startup();
+
+    // Group 0 of Y alone, on the first and last beam
+    cross_race_sweep(0, 1'b0, CROSS_B_OFFSET, 0, 1'b0, 0, 1'b0);
+    cross_race_sweep(0, 1'b1, CROSS_B_OFFSET, 0, 1'b0, 0, 1'b0);
+    cross_race_sweep(NUM_BEAMS - 1, 1'b0, CROSS_B_OFFSET, 0, 1'b0, 0, 1'b0);
+    cross_race_sweep(NUM_BEAMS - 1, 1'b1, CROSS_B_OFFSET, 0, 1'b0, 0, 1'b0);
+
+    // Start E on Y, far from B, and near it on a busy beam
+    cross_race_sweep(0, 1'b0, CROSS_B_OFFSET, CROSS_RACE_E_FAR, 1'b0, 0, 1'b0);
+    cross_race_sweep(0, 1'b1, CROSS_B_OFFSET, CROSS_RACE_E_FAR, 1'b0, 0, 1'b0);
+    cross_race_sweep(0, 1'b0, CROSS_RACE_Y_FAR, CROSS_RACE_E_NEAR, 1'b1, 0, 1'b0);
+    cross_race_sweep(0, 1'b1, CROSS_RACE_Y_FAR, CROSS_RACE_E_NEAR, 1'b1, 0, 1'b0);
+
+    // Group 1 of A ahead of group 0 on a busy beam
+    for (int i = 0; i < 2; i++) begin
+      cross_race_sweep(0, 1'b0, CROSS_B_OFFSET, 0, 1'b1, CROSS_RACE_LEAD[i], 1'b0);
+      cross_race_sweep(0, 1'b1, CROSS_B_OFFSET, 0, 1'b1, CROSS_RACE_LEAD[i], 1'b0);
+    end
+
+    // A second start on X
+    cross_race_sweep(0, 1'b0, CROSS_B_OFFSET, 0, 1'b0, 0, 1'b1);
+    cross_race_sweep(0, 1'b1, CROSS_B_OFFSET, 0, 1'b0, 0, 1'b1);
+
+    // Groups 0 and 1 of Y
+    cross_race_groups(0, 1'b1);
+    cross_race_groups(0, 1'b0);
+    cross_race_groups(NUM_BEAMS - 1, 1'b1);
+    cross_race_groups(NUM_BEAMS - 1, 1'b0);
+    finish_test(cross_race_symbols);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -3560,22 +3970,23 @@ module hunan_pce_extra_tb;
       "spacing":  test_spacing();
       "scan":     test_scan();
       "pipeline": test_pipeline();
-      "context_complete":  test_context_complete();
-      "live_starts":       test_live_starts();
-      "live_starts_slots": test_live_starts_slots();
-      "guard_newer":       test_guard_newer();
-      "guard_newer_ready": test_guard_newer_ready();
-      "restart_reset":     test_restart_reset();
-      "context_rewrite":   test_context_rewrite();
-      "context_early":     test_context_early();
-      "context_race":      test_context_race();
-      "context_newer":     test_context_newer();
-      "context_cross":     test_context_cross();
-      "restart_context":   test_restart_context();
-      "context_guard":     test_context_guard();
-      "context_skip":      test_context_skip();
-      "context_offset":    test_context_offset();
-      "context_held":      test_context_held();
+      "context_complete":   test_context_complete();
+      "live_starts":        test_live_starts();
+      "live_starts_slots":  test_live_starts_slots();
+      "guard_newer":        test_guard_newer();
+      "guard_newer_ready":  test_guard_newer_ready();
+      "restart_reset":      test_restart_reset();
+      "context_rewrite":    test_context_rewrite();
+      "context_early":      test_context_early();
+      "context_race":       test_context_race();
+      "context_newer":      test_context_newer();
+      "context_cross":      test_context_cross();
+      "context_cross_race": test_context_cross_race();
+      "restart_context":    test_restart_context();
+      "context_guard":      test_context_guard();
+      "context_skip":       test_context_skip();
+      "context_offset":     test_context_offset();
+      "context_held":       test_context_held();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
   end
