@@ -347,9 +347,10 @@ module pce_scheduler
   // which the write goes. Only a beam without early windows is probed, and
   // any other write goes as it is.
   // A sample written before the hold can still complete the tracked window
-  // itself, in the write's first cycle or in the probe's. The probe then
-  // keeps nothing and may run again later, and the write waits as for any
-  // window of its set behind a complete one.
+  // itself, in the write's first cycle or in the probe's, and the window
+  // can be frozen or skipped then. The probe then keeps nothing and may run
+  // again later, and the write waits as for any window of its set behind a
+  // complete one.
   logic             probe_need;
   logic             probe_hit;
   logic             probe_done;
@@ -380,7 +381,7 @@ module pce_scheduler
       probing     <= probe_need || (probing && !probe_done);
       probe_eval  <= probing && !probe_eval;
       probe_first <= probe_need;
-      probe_stale <= probe_first && ((write_pair & complete_pair) != '0);
+      probe_stale <= probe_first && ((write_pair & (complete_pair | ~tracker_current)) != '0);
       probed      <= (probed || (probe_done && !probe_stale)) && (write_pair != '0) && !write_go;
     end
   end
