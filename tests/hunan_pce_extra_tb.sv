@@ -3481,6 +3481,15 @@ module hunan_pce_extra_tb;
   localparam int CROSS_RACE_LEAD [2]   = '{4, 50};
   localparam int CROSS_GROUPS_A_OFFSET = 600;
 
+  // Offsets of the skipped window of A, group 0 offset of Y, and beats
+  localparam int CROSS_SKIP_LOW      = 220;
+  localparam int CROSS_SKIP_HIGH     = 245;
+  localparam int CROSS_SKIP_Y_OFFSET = 200;
+  localparam int CROSS_SKIP_TO_B2    = 24;
+  localparam int CROSS_SKIP_TO_C     = 248;
+  localparam int CROSS_SKIP_PAST_C   = 40;
+  localparam int CROSS_SKIP_TAIL     = 400;
+
   int cross_race_symbols;
 
   function automatic string cross_race_text(bit retune, int y_offset, int later_beat, bit busy, int lead,
@@ -3838,6 +3847,135 @@ module hunan_pce_extra_tb;
              retune ? "took the second write" : "made none", point, delivered);
   endtask
 
+  // Every output is ready. Slot start A binds set X, with group 0 at offset
+  // 0. Set Y takes two writes of group 0, the first at offset 0 and the
+  // second at offset 200, and slot start B1 at A+4 binds it. Group 0 of X is
+  // then written disabled at skip_offset, so the window of A ends at
+  // A + skip_offset + 1,023 and A is skipped. Symbol start B2 at A+104
+  // binds Y too, slot start C at A+1,100 makes Y the shadow, and a late
+  // write at A+1,264 retunes group 0 of Y at offset 200. The window of B1 is
+  // complete before the late write and takes the second write, and that of
+  // B2 is not and takes the late write. A and C make no group symbol.
+  // Across the sweep of skip_offset, A is skipped shortly before the late
+  // write, in the cycles in which it goes, or after it.
+  // Each sweep follows a case of groups 0 and 1, whose write to the kept
+  // early window of group 0 retuned or disabled it. The block holds the
+  // enable of that write until the next such write, so the sweep begins
+  // from either value.
+  task automatic cross_race_skip_point(int beam, int skip_offset, bit early_retune);
+    int          first_number;
+    int          y_set;
+    int          delivered_before;
+    int          freq [3];
+    int          phase [3];
+    string       point;
+    group_symbol first;
+    group_symbol second;
+    group_symbol stale [2];
+    bit          finished;
+
+    point = $sformatf("A skipped at offset %0d, after an early window %s", skip_offset,
+                      early_retune ? "retuned" : "disabled");
+
+    wait_input_idle();
+    wait_delivered();
+    delivered_before = delivered;
+    first_number = model.symbol_count[beam];
+    y_set = model.active_set[beam] ? 1 : 0;
+
+    // Words of the two writes before B1 and of the late write, a third of
+    // a turn apart
+    for (int i = 0; i < 3; i++) begin
+      freq[i] = rng.range(-FREQ_50KHZ, FREQ_50KHZ);
+    end
+    phase[0] = int'(rng.word() >> 8);
+    phase[1] = int'(24'(phase[0] + RACE_THIRD));
+    phase[2] = int'(24'(phase[1] + RACE_THIRD));
+
+    // Set X and slot start A
+    push_context(beam, 0, 1'b1, 0, 0, 0);
+    push_context(beam, 1, 1'b0, 0, 0, 0);
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_samples(beam, CP_BEATS);
+    push_start(beam, 1'b1);
+
+    // Set Y, written twice, and slot start B1
+    push_context(beam, 0, 1'b1, 0, freq[0], phase[0]);
+    push_context(beam, 0, 1'b1, CROSS_SKIP_Y_OFFSET, freq[1], phase[1]);
+    push_context(beam, 1, 1'b0, 0, 0, 0);
+    push_context(beam, 2, 1'b0, 0, 0, 0);
+    push_start(beam, 1'b1);
+
+    // A disabled, B2, C and the late write
+    push_context(beam, 0, 1'b0, skip_offset, 0, 0);
+    push_samples(beam, CROSS_SKIP_TO_B2);
+    push_start(beam, 1'b0);
+    push_samples(beam, CROSS_SKIP_TO_C);
+    push_start(beam, 1'b1);
+    push_samples(beam, CROSS_SKIP_PAST_C);
+    push_context(beam, 0, 1'b1, CROSS_SKIP_Y_OFFSET, freq[2], phase[2]);
+    push_samples(beam, CROSS_SKIP_TAIL);
+
+    // The model gives B1 the second write and B2 the late one
+    cross_race_decided(beam, 0, first_number + 1, point, first);
+    cross_race_decided(beam, 0, first_number + 2, point, second);
+    if (first.freq != 24'(freq[1]) || second.freq != 24'(freq[2])) begin
+      fail($sformatf("beam %0d: the model did not give B1 the second write and B2 the late write (%s)", beam, point));
+    end
+
+    // Copies of B2 with the words before the late write
+    stale[0] = model_twin(second, y_set, freq[1], phase[1]);
+    stale[1] = model_twin(second, y_set, freq[0], phase[0], 0);
+
+    // B2 out with the late write
+    finished = 1'b0;
+    while (!finished) begin
+      for (int i = 0; i < 2; i++) begin
+        if (stale[i] != null && !race_holds(model.expected[beam][0].entries, stale[i])) begin
+          fail($sformatf("beam %0d: B2 took the %s write to group 0 of Y, not the late one (%s)", beam,
+                         i == 0 ? "second" : "first", point));
+        end
+      end
+      if (!race_holds(model.expected[beam][0].entries, second)) begin
+        finished = 1'b1;
+      end else begin
+        if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+          for (int i = 0; i < 2; i++) begin
+            if (stale[i] != null) begin
+              race_drop(stale[i]);
+            end
+          end
+          fail($sformatf("beam %0d: B2 made no group symbol, though the late write enabled group 0 (%s), and %s",
+                         beam, point, missing_text()));
+        end
+        @(step_done);
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (stale[i] != null) begin
+        race_drop(stale[i]);
+      end
+    end
+
+    // B1 and B2 only
+    wait_delivered();
+    wait_cycles(QUIET_CYCLES);
+    if (delivered - delivered_before != 2) begin
+      fail($sformatf("beam %0d: %0d group symbols delivered (%s), expected 2", beam, delivered - delivered_before,
+                     point));
+    end
+    cross_race_symbols += 2;
+  endtask
+
+  task automatic cross_race_skip_sweep(int beam, bit early_retune);
+    for (int skip_offset = CROSS_SKIP_LOW; skip_offset <= CROSS_SKIP_HIGH; skip_offset++) begin
+      cross_race_skip_point(beam, skip_offset, early_retune);
+    end
+    $display("beam %0d: B2 took the late write with A skipped at offsets %0d to %0d, after an early window %s, %0d %s",
+             beam, CROSS_SKIP_LOW, CROSS_SKIP_HIGH, early_retune ? "retuned" : "disabled", delivered,
+             "group symbols so far");
+  endtask
+
   task automatic test_context_cross_race();
     watchdog_cycles = 4000000;
     match_content = 1'b1;
@@ -3866,11 +4004,15 @@ module hunan_pce_extra_tb;
     cross_race_sweep(0, 1'b0, CROSS_B_OFFSET, 0, 1'b0, 0, 1'b1);
     cross_race_sweep(0, 1'b1, CROSS_B_OFFSET, 0, 1'b0, 0, 1'b1);
 
-    // Groups 0 and 1 of Y
+    // Groups 0 and 1 of Y, each followed by A skipped at the late write
     cross_race_groups(0, 1'b1);
+    cross_race_skip_sweep(0, 1'b1);
     cross_race_groups(0, 1'b0);
+    cross_race_skip_sweep(0, 1'b0);
     cross_race_groups(NUM_BEAMS - 1, 1'b1);
+    cross_race_skip_sweep(NUM_BEAMS - 1, 1'b1);
     cross_race_groups(NUM_BEAMS - 1, 1'b0);
+    cross_race_skip_sweep(NUM_BEAMS - 1, 1'b0);
     finish_test(cross_race_symbols);
   endtask
 
