@@ -259,9 +259,10 @@ close $report
 # on these wires.
 proc worst_load_slew {driver} {
   set worst 0.0
-  set output [get_pins [$driver getName]/Y]
-  foreach pin [concat $output [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  foreach output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction==output"] {
+    foreach pin [concat $output [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
   }
   return $worst
 }
@@ -301,14 +302,18 @@ if {[info exists slew_eco_limit] && $scene_corner eq "SS"} {
     }
   }
 
-  # Sizes by drive strength, tried in order
+  # Sizes by drive strength, tried in order. A logic gate keeps its
+  # function and pins at every size of its kind.
+  set size_order {p33 p5 p67 1 2 3 4 5 6 8 10 12 16}
   foreach driver $listed {
     set master [[$driver getMaster] getName]
-    if {![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind drive fast flavor]} {
-      error "slew ECO: [$driver getName] is a $master, not a buffer or inverter"
+    if {![regexp {^(\w+?)x(p?\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind drive fast flavor] ||
+        [lsearch -exact $size_order $drive] < 0 || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $kind]} {
+      error "slew ECO: [$driver getName] is a $master, not a combinational cell with its drive in its name"
     }
+    set larger [lrange $size_order [expr {[lsearch -exact $size_order $drive] + 1}] end]
     set choice ""
-    foreach size [list $drive[set fast] {*}[lmap step {2 3 4 5 6 8 10 12} {expr {$step > $drive ? $step : [continue]}}]] {
+    foreach size [list $drive[set fast] {*}$larger] {
       foreach candidate [list ${kind}x${size}_ASAP7_75t_SL ${kind}x${size}f_ASAP7_75t_SL] {
         set cell [$db findMaster $candidate]
         if {$cell eq "NULL"} {
