@@ -103,8 +103,13 @@ set route_hold_margin 9
 # Bound on the estimated skew at the crossing registers within which the
 # tree stage makes the core trunk SLVT. At 68 ps three levels were made
 # SLVT (-63.4 ps by the estimate), and the extracted skew came out 83.9 ps
-# (run r18), 20.5 ps above the estimate.
-set crossing_lag 57.0
+# (run r18), 20.5 ps above the estimate. On the netlist of release 1.7 the
+# estimate read -58.2, -62.1 and -68.0 ps at levels 0 to 2, and the final
+# skew came out 33.2 ps with no level SLVT and 40.6 ps with one, where the
+# core mean, 24 and 20 ps later than in release 1.6, left no sync_in window
+# (run r29). The bound lets two levels go SLVT on that estimate, and the
+# sign-off check holds the extracted skew to 80 ps.
+set crossing_lag 69.0
 
 # Cells of the divided-level flops and the divided-clock buffers. Against
 # SDFHx1 and BUFx4, both SLVT, they take the divided muxes 17 to 19 ps
