@@ -21,7 +21,7 @@
 
 # sha256 of revision A's final DEF from which the patch was derived, and to
 # which alone it applies
-set patch_start_sha256 b41cf97da7a3d39ec022ec94cdcb3473018b79a723257266ab24bb0be7e1e65d
+set patch_start_sha256 88e99ee9a7dd795eb58dee9ce11368457e3aae60666b3adf37f3932696032991
 
 # Registers whose next state differs between the two revisions
 set patch_registers {}
