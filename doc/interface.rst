@@ -155,22 +155,32 @@ during a slot is used from the next slot on. A symbol start is bound to the
 set that was active when its beat arrived, and keeps it until every enabled
 group of it has started.
 
-A group symbol takes its enable, offset, frequency word and phase
-together, as they stand when its window is complete, and a later context
-write does not change it. Section 4.1 gives the one exception, a window
-that is complete before that of an earlier start of its beam and group.
-A group that is disabled at a symbol-start beat and enabled by a later
-write may or may not make a group symbol for that start. Software must write a beam's shadow set no earlier than the
-symbol-start beat of symbol 3 of the slot that made it the shadow. By then
-every group symbol bound to it has been granted a lane. A context write
-that arrives earlier is still applied in stream order and affects the
-group symbols of that set whose windows are not yet complete. Such a write
-waits inside the block while a group symbol of its beam and group waits
-for a lane and a window of that set may be complete behind it. The beam's
-samples and any later context write wait with it, so s_axis_tready can
-fall meanwhile. A window is found complete when its last sample has been
-written into the buffer, so a write that arrives while that sample still
-waits in the beam's write queue applies as well.
+A group symbol takes its enable, offset, frequency word and phase together,
+as they stand when its window is complete, and a later context write does
+not change it. A group that is disabled at a symbol-start beat and enabled
+by a later write may or may not make a group symbol for that start.
+Software must write a beam's shadow set no earlier than the symbol-start
+beat of symbol 3 of the slot that made it the shadow. By then every group
+symbol bound to it has been granted a lane. A context write that arrives
+earlier is still applied in stream order and affects the group symbols of
+that set whose windows are not yet complete. Such a write waits inside the
+block while a group symbol of its beam and group waits for a lane and a
+window of that set may be complete behind it, and for a few cycles while
+the block finds the windows of that set that are complete behind an
+incomplete window of the other set (section 4.1). The beam's samples and
+any later context write wait with it, so s_axis_tready can fall meanwhile.
+A window is found complete when its last sample has been written into the
+buffer, so a write that arrives while that sample still waits in the beam's
+write queue applies as well.
+
+Windows that are complete behind an incomplete window of the other set
+are early windows. The block keeps the context of early windows for one
+set and group of each beam at a time, until their group symbols have been
+granted or skipped. A write to a bound set of that beam meanwhile, to
+another set or group or again to the same one, keeps no further early
+windows. An early window of its set and group that is not already kept
+then takes the context that stands once the group symbols of the earlier
+starts of its beam and group have been granted.
 
 4 Windows and derotation
 ========================
@@ -189,8 +199,7 @@ their symbol starts. The last beats of one can come after the first beats
 of the next, on another output. The window of a later start can be
 complete before that of an earlier start of the same beam and group only
 when the two starts are bound to different sets with different offsets.
-Its group symbol then starts after the earlier one, and takes its context
-as it stands when the earlier window is complete. Group symbols of
+Its group symbol still starts after the earlier one. Group symbols of
 different beams or groups may be delivered in any order and on any
 output, and a group symbol may use any output. The testbench matches them
 by the tag.

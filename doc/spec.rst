@@ -207,14 +207,21 @@ Unit        Registers                                     Enable                
 =========== ============================================= ========================================= ===== ===== =====
 Write queue data, mask, set, slot_start, sym_start of      push to the entry                         170   28    0.02
             entry i (clk_d2)
+Write queue write_index (reset)                           rst or launch                             16    7
+Write queue slot_reference (reset)                        rst or launch of a slot-start sample      16    7
 Scheduler   record_start, record_reference, record_set    allocation of record r                    33    28    0.001
             of record r of a beam
-Context     group_enable (reset), group_offset (loads in  rst or a macro write to the group         11    42    0.000
-            reset) of a set, beam and group
+Scheduler   tracker_set, tracker_record, tracker_first    tracker not ready, or its grant           19    21
+            of a beam and group
+Context     group_enable (reset), group_offset (loads in  rst, a macro write to the group, or the    11    42    0.000
+            reset) of a set, beam and group               load at its release
 Lane        entry_data of output queue slot s, word w     store with fill_slot = s, store_lane = w  32    64    0.045
 Lane        next_beam, next_group, next_set, next_index   rst or grant_valid                        37    4     0.002
             (reset), next_dist (loads in reset)
-Lane (NCO)  freq_next, phase_next                         prepare or sum_stage                      48    4     0.002
+Lane (NCO)  phase_next                                    prepare or sum_stage                      24    4     0.002
+Lane (NCO)  freq_next                                     prepare                                   24    4
+Lane (NCO)  freq                                          start                                     24    4
+Lane (NCO)  phase                                         start or step                             24    4
 Input port  skid_data, skid_last, skid_dest, skid_user    accept with skid_write_slot = s           135   2     0.28
             of skid slot s (clk_d2)
 Input port  pending_mask of beam b (reset, clk_d2)        rst, or a sample pop or an inject command 39    7     0.08
@@ -225,7 +232,9 @@ Output port tdata_n (clk_d4)                              load                  
 =========== ============================================= ========================================= ===== ===== =====
 
 Every gated register loads under the same condition as before it had a
-gate, so the crossing rules of section 4.3 hold for the gated sources, the
+gate, except that a tracker's window registers also load at a freeze, with
+the values that they already hold, since no register that they come from
+changes at that edge. So the crossing rules of section 4.3 hold for the gated sources, the
 lane output queue entries among them. Assertions stay on the ungated clock
 of their unit. A register without a reset that loads during reset
 (group_offset, next_dist) is not used before the load that follows the
@@ -235,9 +244,12 @@ The beat register of the input port is gated to hold a command that
 waits for the context (section 6.1), not for power, and its enable is 1
 in almost every cycle. The output ports' data registers are gated so that
 they need no hold mux, and store the beat inverted, so that the kit's
-inverting flop outputs drive tdata without an inverter. Their duty was not
-measured. The trackers of the scheduler, whose enable is 1 in almost every
-cycle, and the rest of the output ports are not gated. The gates' latches are transparent while their clock
+inverting flop outputs drive tdata without an inverter. The trackers'
+window registers, the NCO words and the write queues' write_index and
+slot_reference are gated for the same reason, to save the hold mux of each
+bit, and the enables of write_index and of the trackers are 1 in most
+cycles. The duty of the banks without a figure was not measured. The rest
+of the output ports is not gated. The gates' latches are transparent while their clock
 is low, so a restart, which only lengthens low phases of the divided
 clocks, keeps them open longer and passes no extra edge. In shift every
 gate is open. In capture (scan_mode 1, scan_en 0) the gates follow their
@@ -356,8 +368,8 @@ one-cycle buffer read path.
 
 A lane raises ``ctx_req`` with ``ctx_addr`` = {set, beam, group} and holds
 it until ``ctx_valid`` of that lane is 1, in the cycle in which ``ctx_data``
-holds the word. The context serves a configuration write first and
-the lanes in round-robin order. ``group_enable`` and ``group_offset`` are
+holds the word. The context serves a configuration write first, then the
+load of a released word (below), and the lanes in round-robin order. ``group_enable`` and ``group_offset`` are
 registers indexed by (set x NUM_BEAMS + beam) x NUM_GROUPS + group.
 
 Each context word has two copies in the macro, at addresses {copy, set,
@@ -390,14 +402,29 @@ window no earlier than the cycle after the macro write, in which
 freeze_hold holds back both the freeze and the skip of that window's
 tracker, so that window takes the write whole.
 
+A word whose early windows the scheduler keeps (section 6.6) is held
+whole. Its current copy stays current for them, a write to it goes to the
+other copy without a flip, and its macro write does not load group_enable
+and group_offset (``ram_held``). A register per beam keeps the enable of
+the last such write (``early_enable``), and a record allocated on that set
+takes it. When the beam releases the word (``early_release``), the context
+reads the other copy (``apply_read``) in a cycle without a landing write,
+and takes neither a lane read nor a write in the cycle after, so that
+ram_addr still names the word when its data comes. In that cycle
+(``apply_landed``) group_offset loads from the read data and group_enable
+from early_enable, and the current copy flips, at the edge and for the
+word at which a write would load them. Freezes, skips and writes of that
+beam and group wait from the release to the load, and freeze_hold covers
+the cycle after the load as after a write.
+
 6.6 Scheduler and lanes
 -----------------------
 
 The scheduler keeps NUM_RECORDS records per beam (start index, distance,
 set), each with an open bit per group and its age against the other
 records of the beam. A record event takes the lowest free record, opens it
-for each group enabled in its set at that moment, and makes it the
-youngest. A group is pending on a record while its bit is open, and the
+for each group enabled in its set at that moment (for a held word, with
+the enable of its last write, section 6.5), and makes it the youngest. A group is pending on a record while its bit is open, and the
 bit closes when the group's symbol is granted, or when its window is
 complete with the group disabled. A record is free once no bit is open, in
 any order. A record event that finds all records of its beam in use is
@@ -440,11 +467,28 @@ it is complete now, freezes before the write reaches the macro. A write
 that moves the offset reaches the tracker two cycles after it lands,
 and freeze_hold covers the first of them, so a second write right behind
 it waits until the tracker has seen the new offset. A write that waits is released by grants and lane
-reads alone, which need no input, so it cannot wait for ever. A newer
-window that is complete before the tracked window of the other set, which
-takes different offsets in the two sets, is not seen, and takes the context
-that stands when the tracked window is complete (interface document,
-section 4.1).
+reads alone, which need no input, so it cannot wait for ever.
+
+A newer window of the other set can be complete while the tracked window
+is not, since the two sets take different offsets, and a write to its set
+cannot wait for the tracked window, whose samples come after the write.
+When a write is pending for a beam and group whose tracker was idle on an
+incomplete window of the other set, with a record of the write's set open
+for the group, the write waits (``probe_wait``) while the tracker probes
+that set. The tracker loads the oldest record of the write's set that is
+not yet kept, with that set's enable and offset, and shows in the next
+cycle whether its window is complete. write_index is steady then, because
+write_hold holds the beam from the cycle after the write first waited. A
+complete record is kept in the beam's early mask (``early_mask``, with the
+word in ``early_set`` and ``early_group``), and the probe goes on with the
+next record until one is incomplete or none is left. The tracker neither
+freezes nor skips during the probe, and returns to its oldest record after
+it. It later decides each kept record in turn, with the enable and offset
+that the held word keeps (section 6.5), and the record leaves the mask
+when it is skipped or granted. An empty mask releases the word. A beam
+keeps one word at a time, and a write to a beam that keeps one goes
+without a probe (interface document, section 3.4). Probes and releases
+take a few cycles and need no input, so no write waits for ever.
 
 The overwrite guard of beam b takes the oldest of the start plus offset of
 the record that each enabled group's tracker holds, with the enable and
@@ -1169,10 +1213,11 @@ register that the table does not name and on a row that matches none.
        ``g_beam[*].u_write_queue.rec_valid``,
        ``g_beam[*].u_write_queue.rec_set``,
        ``g_beam[*].u_write_queue.rec_dist``,
-       ``g_beam[*].u_write_queue.slot_reference``
+       ``g_beam[*].u_write_queue.u_reference_gate.u_cell``
      - launch, which reads only a published entry. buf_wdata, rec_set and
        rec_dist load in every cycle and count only with buf_we or
-       rec_valid.
+       rec_valid. The clock gate of slot_reference takes launch of a
+       slot-start sample as its enable.
      - Entry steady while read, in pce_write_queue
    * - clk_d2 to clk_core
      - source
