@@ -3246,7 +3246,7 @@ module hunan_pce_extra_tb;
   localparam int CROSS_MOVED    [3] = '{0, 4, 12};
 
   int cross_symbols;
-  int cross_beams [2];
+  int cross_beams [NUM_BEAMS];
   int cross_beam_count;
 
   // The same beats go to every beam of the case
@@ -4017,6 +4017,452 @@ module hunan_pce_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: early and held context writes on every beam and group
+  // --------------------------------------------------------------------------
+
+  // Beats from P to the writes of X, offsets of the lead group that close
+  // its windows at A+64 and at A+500, and beats to B and past C when B
+  // takes record 0
+  localparam int PAIRS_LEAD       = 256;
+  localparam int PAIRS_LEAD_EARLY = 140;
+  localparam int PAIRS_LEAD_LATE  = 576;
+  localparam int PAIRS_LATE_B     = 50;
+  localparam int PAIRS_LATE_PAST  = 50;
+
+  // Records of B in the cases with starts ahead of A
+  localparam int PAIRS_KEPT [3] = '{3, 0, 2};
+
+  int pairs_symbols;
+  int pairs_lead_offset;
+  int pairs_a_number [NUM_BEAMS];
+  int pairs_y_set [NUM_BEAMS];
+
+  // Records are taken lowest first, and the starts ahead of A place the
+  // window of B in record kept on every beam of the case. Record 1 needs
+  // none. Otherwise slot start P binds set Y, the set of B, at A-1,100,
+  // followed for record 3 by a symbol start at P+4. Only lead_group is
+  // enabled on Y at P, so the windows of the other groups are decided as
+  // disabled before A, and the write of Y after A may enable group g for B.
+  // That write disables lead_group, whose windows then close at A+500,
+  // between B and C, or for record 0 at A+64, ahead of B at A+200.
+  function automatic void pairs_lead(int lead_group, int kept);
+    int beam;
+
+    pairs_lead_offset = kept == 0 ? PAIRS_LEAD_EARLY : kept == 1 ? 0 : PAIRS_LEAD_LATE;
+    for (int i = 0; i < cross_beam_count; i++) begin
+      beam = cross_beams[i];
+      pairs_a_number[i] = model.symbol_count[beam] + (kept == 1 ? 0 : kept == 3 ? 2 : 1);
+      pairs_y_set[i] = int'(model.active_set[beam]) ^ (kept == 1 ? 0 : 1);
+    end
+    if (kept == 1) begin
+      return;
+    end
+
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      cross_context(g, g == lead_group, g == lead_group ? pairs_lead_offset : 0, 0, 0);
+    end
+    cross_beat(1'b1, 1'b1);
+    if (kept == 3) begin
+      cross_beat(1'b1, 1'b0);
+      cross_samples(PAIRS_LEAD - 1);
+    end else begin
+      cross_samples(PAIRS_LEAD);
+    end
+  endfunction
+
+  // Set Y after A, with group g at offset 8 where B takes it
+  function automatic void pairs_y_write(int group, int lead_group, bit enable, int freq, int phase);
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (g == group && enable) begin
+        cross_context(g, 1'b1, 8, freq, phase);
+      end else begin
+        cross_context(g, 1'b0, g == lead_group ? pairs_lead_offset : 0, 0, 0);
+      end
+    end
+  endfunction
+
+  // B at A+4, or at A+200 for record 0, slot start C at A+1,096, and the
+  // samples up to the late write at A+1,120, or at A+1,300 for record 0
+  function automatic void pairs_to_write(int kept, bit b_slot);
+    if (kept == 0) begin
+      cross_samples(PAIRS_LATE_B - 1);
+      cross_beat(1'b1, b_slot);
+      cross_samples(CROSS_TO_C - PAIRS_LATE_B + 1);
+    end else begin
+      cross_beat(1'b1, b_slot);
+      cross_samples(CROSS_TO_C);
+    end
+    cross_beat(1'b1, 1'b1);
+    cross_samples(kept == 0 ? PAIRS_LATE_PAST : CROSS_PAST_C);
+  endfunction
+
+  // The group symbol of the start, once the model has decided it
+  function automatic group_symbol pairs_decided(int beam, int group, int number);
+    foreach (model.expected[beam][group].entries[e]) begin
+      if (model.expected[beam][group].entries[e].number == number) begin
+        return model.expected[beam][group].entries[e];
+      end
+    end
+    return null;
+  endfunction
+
+  // Every output is ready, and every beam runs the case at once. Slot start
+  // A binds set X, with group g at a_offset, and slot start B binds set Y,
+  // with group g at offset 8. Slot start C at A+1,096 makes Y the shadow
+  // again, and a write after the window of B is complete retunes or
+  // disables group g of Y. The window of A is complete only at
+  // A + a_offset + 1,023. B keeps the context that stood when its own
+  // window was complete, and is delivered after A.
+  task automatic pairs_cross(int group, int kept, int a_offset, bit retune);
+    int          beam;
+    int          lead_group;
+    int          delivered_before;
+    int          done;
+    int          freq [3];
+    int          phase [3];
+    string       point;
+    group_symbol decided [NUM_BEAMS];
+    group_symbol stale [NUM_BEAMS];
+    bit          finished [NUM_BEAMS];
+
+    wait_input_idle();
+    wait_delivered();
+    delivered_before = delivered;
+    cross_beam_count = NUM_BEAMS;
+    for (int i = 0; i < NUM_BEAMS; i++) begin
+      cross_beams[i] = i;
+    end
+    lead_group = (group + 1) % NUM_GROUPS;
+
+    // Words of A, of B, and of the late write, a third of a turn from that
+    // of B
+    for (int i = 0; i < 3; i++) begin
+      freq[i] = rng.range(-FREQ_50KHZ, FREQ_50KHZ);
+    end
+    phase[0] = int'(rng.word() >> 8);
+    phase[1] = int'(rng.word() >> 8);
+    phase[2] = int'(24'(phase[1] + RACE_THIRD));
+
+    pairs_lead(lead_group, kept);
+    point = $sformatf("group %0d, B in record %0d on set %0d, A at offset %0d, then %s", group, kept,
+                      pairs_y_set[0], a_offset, retune ? "retuned" : "disabled");
+
+    // Set X and slot start A
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (g == group) begin
+        cross_context(g, 1'b1, a_offset, freq[0], phase[0]);
+      end else begin
+        cross_context(g, 1'b0, 0, 0, 0);
+      end
+    end
+    cross_samples(CP_BEATS);
+    cross_beat(1'b1, 1'b1);
+
+    // Set Y, B, C and the late write
+    pairs_y_write(group, lead_group, 1'b1, freq[1], phase[1]);
+    pairs_to_write(kept, 1'b1);
+    cross_context(group, retune, CROSS_B_OFFSET, freq[2], phase[2]);
+    cross_samples(CROSS_TAIL);
+
+    // B decided ahead of A on every beam, with a copy that carries the late
+    // write
+    for (int i = 0; i < cross_beam_count; i++) begin
+      decided[i] = null;
+    end
+    done = 0;
+    while (done < cross_beam_count) begin
+      for (int i = 0; i < cross_beam_count; i++) begin
+        beam = cross_beams[i];
+        if (decided[i] == null) begin
+          decided[i] = pairs_decided(beam, group, pairs_a_number[i] + 1);
+          if (decided[i] != null) begin
+            if (!cross_race_undecided(beam, group, pairs_a_number[i])) begin
+              fail($sformatf("beam %0d: the window of A was complete before that of B (%s)", beam, point));
+            end
+            stale[i] = model_twin(decided[i], pairs_y_set[i], freq[2], phase[2]);
+            done++;
+          end
+        end
+      end
+      if (done < cross_beam_count) begin
+        if (input_idle()) begin
+          fail($sformatf("%0d beams have group %0d of B not decided in the model (%s)", cross_beam_count - done,
+                         group, point));
+        end
+        @(step_done);
+      end
+    end
+
+    // A out, then B with the context of its own window
+    for (int i = 0; i < cross_beam_count; i++) begin
+      finished[i] = 1'b0;
+    end
+    done = 0;
+    while (done < cross_beam_count) begin
+      for (int i = 0; i < cross_beam_count; i++) begin
+        beam = cross_beams[i];
+        if (!finished[i] && (!race_holds(model.expected[beam][group].entries, decided[i]) ||
+                             !race_holds(model.expected[beam][group].entries, stale[i]))) begin
+          if (cross_pending(beam, pairs_a_number[i], group)) begin
+            fail($sformatf("beam %0d: group %0d of B started before that of A (%s)", beam, group, point));
+          end
+          if (!race_holds(model.expected[beam][group].entries, stale[i])) begin
+            fail($sformatf("beam %0d: group %0d of B took the frequency word and phase of the late write (%s)", beam,
+                           group, point));
+          end
+          race_drop(stale[i]);
+          finished[i] = 1'b1;
+          done++;
+        end
+      end
+      if (done < cross_beam_count) begin
+        if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+          for (int i = 0; i < cross_beam_count; i++) begin
+            if (!finished[i]) begin
+              race_drop(stale[i]);
+              beam = cross_beams[i];
+            end
+          end
+          fail($sformatf({"beam %0d: group %0d of B made no group symbol, though its window was complete before ",
+                          "the late write (%s), and %s"}, beam, group, point, missing_text()));
+        end
+        @(step_done);
+      end
+    end
+
+    // A, B and C of every beam
+    wait_delivered();
+    wait_cycles(QUIET_CYCLES);
+    if (delivered - delivered_before != 3 * cross_beam_count) begin
+      fail($sformatf("%0d group symbols delivered (%s), expected %0d", delivered - delivered_before, point,
+                     3 * cross_beam_count));
+    end
+    pairs_symbols += 3 * cross_beam_count;
+    $display("every beam: B kept its own context and followed A, %s, %0d group symbols so far", point, delivered);
+  endtask
+
+  // Every output is stalled, and the beams from first_beam run the case at
+  // once, one for each output. Slot start A binds set X, with group g at
+  // offset 8 and the next group at offset 0. Symbol start B binds X as
+  // well, or with both_sets is a slot start onto set Y, whose group g is
+  // enabled at offset 8. Slot start C at A+1,096 makes the set of B the
+  // shadow again. The next group of A then holds each beam on an output,
+  // and group g of A and B waits with both windows complete. A write then
+  // retunes or disables group g of the set of B. Neither group symbol may
+  // take it, and both are delivered with the context from before it.
+  task automatic pairs_newer(int first_beam, int group, int kept, bit both_sets, bit retune);
+    int          beam;
+    int          blocker;
+    int          lead_group;
+    int          written_set;
+    int          delivered_before;
+    int          symbols;
+    int          found;
+    int          freq [3];
+    int          phase [3];
+    int          holding [NUM_OUTPUTS];
+    int          holder [NUM_OUTPUTS];
+    int          done;
+    int          waited;
+    bit          released [NUM_OUTPUTS];
+    string       point;
+    group_symbol decided [NUM_OUTPUTS][2];
+    group_symbol stale [NUM_OUTPUTS][2];
+
+    wait_input_idle();
+    delivered_before = delivered;
+    cross_beam_count = 0;
+    for (int b = first_beam; b < NUM_BEAMS && cross_beam_count < NUM_OUTPUTS; b++) begin
+      cross_beams[cross_beam_count] = b;
+      cross_beam_count++;
+    end
+    blocker = (group + 1) % NUM_GROUPS;
+    lead_group = (group + 2) % NUM_GROUPS;
+
+    // Group g words of X, of Y and of the late write, which is half a turn
+    // off the word that it replaces
+    for (int i = 0; i < 3; i++) begin
+      freq[i] = rng.range(-2 * FREQ_50KHZ, 2 * FREQ_50KHZ);
+    end
+    phase[0] = int'(rng.word() >> 8);
+    phase[1] = int'(rng.word() >> 8);
+    phase[2] = int'(24'(phase[both_sets ? 1 : 0]) ^ 24'h800000);
+
+    pairs_lead(lead_group, kept);
+    written_set = both_sets ? pairs_y_set[0] : 1 - pairs_y_set[0];
+    point = $sformatf("group %0d, B in record %0d, %s, set %0d %s", group, kept,
+                      both_sets ? "starts on both sets" : "starts on one set", written_set,
+                      retune ? "retuned" : "disabled");
+
+    // Set X and slot start A
+    cross_context(group, 1'b1, 8, freq[0], phase[0]);
+    cross_context(blocker, 1'b1, 0, rng.range(-FREQ_50KHZ, FREQ_50KHZ), int'(rng.word() >> 8));
+    cross_context(lead_group, 1'b0, 0, 0, 0);
+    cross_samples(CP_BEATS);
+    cross_beat(1'b1, 1'b1);
+
+    // Set Y, B and C
+    pairs_y_write(group, lead_group, both_sets, freq[1], phase[1]);
+    pairs_to_write(kept, both_sets);
+    wait_input_idle();
+    wait_cycles(NEWER_QUIET);
+
+    // The next group of A on one output for each beam, and nothing of group
+    // g out yet
+    for (int i = 0; i < cross_beam_count; i++) begin
+      holding[i] = 0;
+    end
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      if (m_tvalid[n] === 1'b1) begin
+        found = -1;
+        for (int i = 0; i < cross_beam_count; i++) begin
+          if (m_tuser[n][2:0] == 3'(cross_beams[i])) begin
+            found = i;
+          end
+        end
+        if (found < 0 || m_tuser[n][4:3] != 2'(blocker) || !m_tuser[n][7]) begin
+          fail($sformatf("output %0d holds a beat with tag %h while group %0d of A should hold its beam (%s)", n,
+                         m_tuser[n], blocker, point));
+        end
+        holding[found]++;
+        holder[found] = n;
+      end
+    end
+    for (int i = 0; i < cross_beam_count; i++) begin
+      if (holding[i] != 1) begin
+        fail($sformatf("beam %0d: %0d outputs hold a beat of group %0d of A, expected 1 (%s)", cross_beams[i],
+                       holding[i], blocker, point));
+      end
+      check_waiting(cross_beams[i], group, "before the late write", 2);
+    end
+
+    // Copies with the late frequency word and phase of the group g symbols
+    // bound to the written set, left beside the expected ones
+    for (int i = 0; i < cross_beam_count; i++) begin
+      beam = cross_beams[i];
+      for (int k = 0; k < 2; k++) begin
+        decided[i][k] = model.expected[beam][group].entries[k];
+        if (!both_sets || decided[i][k].number == pairs_a_number[i] + 1) begin
+          stale[i][k] = model_twin(decided[i][k], written_set, freq[2], phase[2]);
+        end else begin
+          stale[i][k] = null;
+        end
+      end
+    end
+
+    // Late writes and samples to A+1,199. A write is held until group g of
+    // A on its beam has been granted, and the writes of the other beams wait
+    // behind it in the input. Each output is released once the write of its
+    // beam has been taken, so that every write finds its beam held.
+    cross_context(group, retune, 8, freq[2], phase[2]);
+    cross_samples(NEWER_TO_RELEASE);
+    for (int i = 0; i < cross_beam_count; i++) begin
+      released[i] = 1'b0;
+    end
+    done = 0;
+    waited = 0;
+    while (done < cross_beam_count) begin
+      for (int i = 0; i < cross_beam_count; i++) begin
+        if (!released[i] && model.context_phase[cross_beams[i]][written_set][group] == 24'(phase[2])) begin
+          wait_cycles(NEWER_QUIET);
+          ready_mode[holder[i]] = READY_ALWAYS;
+          released[i] = 1'b1;
+          done++;
+          waited = 0;
+        end
+      end
+      if (done < cross_beam_count) begin
+        if (waited > NEWER_STALL) begin
+          fail($sformatf("%0d late writes not taken %0d cycles after the last output was released (%s)",
+                         cross_beam_count - done, NEWER_STALL, point));
+        end
+        waited++;
+        @(step_done);
+      end
+    end
+    cross_samples(NEWER_TAIL);
+
+    // Group g of A and B out with the context from before the write
+    for (int i = 0; i < cross_beam_count; i++) begin
+      beam = cross_beams[i];
+      for (int k = 0; k < 2; k++) begin
+        while (race_holds(model.expected[beam][group].entries, decided[i][k]) &&
+               (stale[i][k] == null || race_holds(model.expected[beam][group].entries, stale[i][k]))) begin
+          if (input_idle() && cycle - last_beat_cycle > MISSING_LIMIT) begin
+            fail($sformatf({"beam %0d: group %0d of %s made no group symbol, though its window was complete ",
+                            "before the late write (%s)"}, beam, group,
+                           decided[i][k].number == pairs_a_number[i] ? "A" : "B", point));
+          end
+          @(step_done);
+        end
+        if (stale[i][k] != null) begin
+          if (!race_holds(model.expected[beam][group].entries, stale[i][k])) begin
+            fail($sformatf("beam %0d: group %0d of %s took the frequency word and phase of the late write (%s)",
+                           beam, group, decided[i][k].number == pairs_a_number[i] ? "A" : "B", point));
+          end
+          race_drop(stale[i][k]);
+        end
+      end
+    end
+
+    // Every group symbol of A, B and C
+    wait_delivered();
+    symbols = (both_sets ? 5 : 4) * cross_beam_count;
+    if (delivered - delivered_before != symbols) begin
+      fail($sformatf("beams %0d to %0d: %0d group symbols delivered (%s), expected %0d", first_beam,
+                     cross_beams[cross_beam_count - 1], delivered - delivered_before, point, symbols));
+    end
+    pairs_symbols += symbols;
+    $display("beams %0d to %0d: A and B kept the context from before a held write, %s, %0d group symbols so far",
+             first_beam, cross_beams[cross_beam_count - 1], point, delivered);
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_LOW;
+    end
+  endtask
+
+  // Every beam and group takes two cases. In the first, with every beam at
+  // once, a window of set Y is complete behind an incomplete window of set
+  // X, and a write then retunes or disables its group on Y. Across the
+  // cases that window sits in each of the four records of its beam, on
+  // each set, once retuned and once disabled. Only the cases with it in
+  // record 1 change the set that the next case gives it, so each half of
+  // the sweep ends with them. In the second, with four beams at once, a
+  // write to a set is held while a window of that set is complete behind a
+  // group symbol that waits for a lane, with that window in each record, on
+  // one set or both, retuned or disabled. Every group symbol must match the
+  // model with the context from before the write, the later window must
+  // follow the earlier one, and no other group symbol may come out.
+  task automatic test_context_pairs();
+    int variant;
+
+    watchdog_cycles = 3000000;
+    match_content = 1'b1;
+    pairs_symbols = 0;
+    startup();
+
+    for (int half = 0; half < 2; half++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          variant = half + k + g;
+          pairs_cross(g, k < 3 ? PAIRS_KEPT[k] : 1, CROSS_A_OFFSET[variant % 3], variant % 2 == 0);
+        end
+      end
+    end
+
+    for (int n = 0; n < NUM_OUTPUTS; n++) begin
+      ready_mode[n] = READY_LOW;
+    end
+    for (int first = 0; first < NUM_BEAMS; first += NUM_OUTPUTS) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        for (int v = 0; v < 2; v++) begin
+          pairs_newer(first, g, (2 * g + v + first / NUM_OUTPUTS) % 4, v == 1, (g + v) % 2 == 0);
+        end
+      end
+    end
+    finish_test(pairs_symbols);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -4124,6 +4570,7 @@ module hunan_pce_extra_tb;
       "context_newer":      test_context_newer();
       "context_cross":      test_context_cross();
       "context_cross_race": test_context_cross_race();
+      "context_pairs":      test_context_pairs();
       "restart_context":    test_restart_context();
       "context_guard":      test_context_guard();
       "context_skip":       test_context_skip();
