@@ -896,11 +896,11 @@ listed in the following table with their resolution and what covers them.
        it, because the tracker holds the earlier, incomplete window.
      - medium
      - Holding the write would stop the samples that the earlier window
-       needs, so no hold can cover the case without a tracker per
-       record. Interface section 4.1 states the outcome, and the
-       reference model, which orders such group symbols by completion,
-       differs there.
-     - None. Listed as a weakness of release 1.6
+       needs. Release 1.6 listed the case as a weakness. Release 1.7
+       keeps the context of such early windows while the write waits a
+       few cycles (section 8).
+     - Extra bench test context_cross, which fails on release 1.6 (run
+       r29)
    * - H4
      - Extra bench test context_race still expected the later group
        symbol to take the first or the second write.
@@ -923,3 +923,93 @@ listed in the following table with their resolution and what covers them.
      - Both documents are brought to the held writes.
      - The exception check of make signoff, which reads the register
        table (run r28)
+
+8 Early windows of release 1.7
+==============================
+
+Release 1.7 keeps the context of early windows, those that are complete
+behind an incomplete window of an earlier start on the other set, while a
+write to their set waits a few cycles (the hunan_pce specification,
+sections 6.5 and 6.6, and the interface document, sections 3.4 and 4.1),
+and gates the clocks of the trackers' window registers, the NCO words and
+the write queues' sample index and slot reference (specification, section
+4.4). The RTL was checked after it passed the benches by two reviewers in
+turn, each with no part in it, with the requirements, the plan, the
+documents and the RTL to hand. Each ran scratch tests of its cases. The
+findings are listed in the following table with their resolution and what
+covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - K1
+     - The earlier window A completes in the first cycle of the late
+       write, from a sample written before the write held the beam. The
+       tracker froze A, its window registers kept A, and the probe kept
+       A's own record, which stayed in the mask after A's grant and held
+       the word until the record was reused. A later start on the written
+       set then took the old context.
+     - high
+     - The probe notes whether the tracked window is complete in its
+       first cycle, and then keeps nothing and may run again later
+       (commit ec2484a).
+     - Extra bench test context_cross_race, whose offsets 88 and 89 fail
+       on the first RTL (run r29)
+   * - K2
+     - As K1, with A granted in the probe's first cycle. The mask emptied,
+       the word was released while the write still waited, and the load
+       took the other copy before the write reached it, so B froze on a
+       stale word.
+     - high
+     - As K1 (commit ec2484a).
+     - Extra bench test context_cross_race (run r29)
+   * - K3
+     - A completes in the cycle after the write's first, and the probe
+       keeps B. B's grant then released the word before the write landed,
+       and a later start on the written set froze on the stale word.
+     - high
+     - As K1 (commit ec2484a).
+     - Extra bench test context_cross_race (run r29)
+   * - K4
+     - A is skipped, with its group disabled, in the first cycle of the
+       late write. The tracker then loaded its next record, so the stale
+       test of K1 did not see A decided, the probe kept B, and the word
+       was released before the write landed.
+     - high
+     - A tracker that advanced in that cycle counts as stale too (commit
+       536aa55).
+     - Extra bench test context_cross_race, whose offset 232 fails on
+       ec2484a (run r29)
+   * - K5
+     - Groups 0 and 1 of one beam both have early windows, and both are
+       written. The second group's early window is not kept and takes
+       the later write. No write waits for ever or is lost.
+     - low
+     - A beam keeps one early word at a time. Interface section 3.4
+       states the outcome, and the reference model, which keeps every
+       window's context, differs there (release notes, section 7.3).
+     - Extra bench test context_cross_race, which checks the stated
+       outcome (run r29)
+   * - K6
+     - A start whose window is complete behind kept early windows stays
+       live until its grant, where the reference model counts it live
+       until its window is complete, so a fifth start can be dropped by
+       the RTL and not by the model.
+     - low
+     - None. Interface section 6.1 defines a live start as the RTL
+       counts it, as in release 1.6.
+     - None
+
+The clock gates were checked as follows. The equivalence checker proved
+the NCO's synthesized netlists before and after the gates equal, register
+by register, with the gates read as enables and scan_en at 0. The write
+queue's proof was undecided, because synthesis merged beat_sample in one
+of the two netlists, and its gates and the trackers' were checked by
+reading the RTL only. The equivalence checks of make signoff then prove
+each final netlist equal to the RTL of release 1.7.

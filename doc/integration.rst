@@ -41,7 +41,7 @@ scan_clk    100 MHz   Port. Every flop in scan shift
 The insertion delay inside the block is at most 350 ps on clk_core and 420
 ps on the divided clocks, from the clk_core pin (the hunan_pce
 specification, section 8.1). The measured insertion delays and skews of
-the layout of release 1.6 are given in the following table, in ps. The
+the layout of release 1.7 are given in the following table, in ps. The
 insertion delay is the latest arrival with on-chip variation, and the skew
 is the spread of the arrivals, macros included. The top balances the
 clock of its interface registers to the mean of the register arrivals of
@@ -50,20 +50,22 @@ the port's clock.
 ========= ============ ======= ============ ======= ============ =======
 Clock     SS insertion SS skew TT insertion TT skew FF insertion FF skew
 ========= ============ ======= ============ ======= ============ =======
-clk_core  334.9        72.4    256.4        57.2    212.7        49.0
-clk_d2    390.6        29.5    299.3        23.6    250.9        21.1
-clk_d4    376.1        11.6    290.4        10.4    244.6        9.8
+clk_core  341.9        62.9    259.6        48.1    213.6        39.9
+clk_d2    383.7        22.1    293.1        19.4    245.3        18.7
+clk_d4    378.2        7.9     290.6        6.3     243.5        5.5
 ========= ============ ======= ============ ======= ============ =======
 
 The core tree is balanced to the branches of its clock gates. The buffer
-and context macros are clocked from 239.4 ps at SS, ahead of the mean of
-the core registers, and the other end of the clk_core skew is the sync
-capture clock (311.8 ps). The mean register arrivals at SS that the port
-budgets count from are 289.9, 351.3 and 342.2 ps for clk_core, clk_d2 and
-clk_d4, and 295.9 ps for scan_clk in shift, from the sign-off run of the
-same layout. The figures come from the clock script
-of run r28 (``make check-clocks`` on the final layout of release 1.6),
-which gives every corner and mode.
+and context macros are clocked from 255.2 ps at SS, ahead of the core
+registers (277.5 to 318.1 ps), and the other end of the clk_core skew is
+the sync capture clock (318.1 ps). The clk_d2 registers are clocked from
+333.4 to 355.5 ps and the clk_d4 registers from 341.5 to 349.4 ps at SS.
+The port budgets of clk_core count from a register clocked at 296.8 ps at
+SS, midway between its early and late arrivals, and those of scan_clk in
+shift from one at 308.9 ps, from the sign-off run of the same layout. The
+other figures come from the clock script of run r29 (``make
+check-clocks`` on the final layout of release 1.7), which gives every
+corner and mode.
 
 2.2 Sync and the phase of the divided clocks
 --------------------------------------------
@@ -99,12 +101,11 @@ for the pulse, and must hold it for 60 ps after the edge, both counted from
 the mean clk_core arrival at the block's registers. Inside the block the
 window is narrow, because the on-chip variation of two clock paths of
 about 300 ps comes off it. The input delays count from the clock of the
-register nearest the mean (``g_beam[0].u_write_queue.buf_wdata[19]`` at
-SS), and the timer gives no credit for the part of the tree that it shares
-with the capture flop. The budget is given in the following table at SS,
-in ps, from the setup and hold paths of the sync capture flop in the
-sign-off timing reports of run r28, where the reference register is
-``g_beam[0].u_write_queue.buf_wdata[19]``. Each clock and data term is
+register nearest the mean (``g_lane[2].u_lane.u_cmul.imag_sine_high[19]``
+at SS), and the timer gives no credit for the part of the tree that it
+shares with the capture flop. The budget is given in the following table
+at SS, in ps, from the setup and hold paths of the sync capture flop in
+the sign-off timing reports of run r29. Each clock and data term is
 its late arrival less its early one, the two being read from the setup
 and the hold path.
 
@@ -114,18 +115,18 @@ Term                                            Window  Source
 clk_core period                                 1,000
 Input delay, 900 maximum less 60 minimum        -840
 Setup and hold uncertainty                      -40     30 + 10
-Setup and hold time of the capture flop         -20.4   22.5 - 2.1, SLVT SDFHx4
-Reference register clock, late less early       -44.1   311.9 - 267.8
-Capture flop clock, late less early             -46.2   334.9 - 288.7
-Port buffer and wire, late less early           -2.8    22.6 - 19.8
-Setup and hold slack together                   6.5     +1.71 and +4.84 reported
+Setup and hold time of the capture flop         -20.4   22.7 - 2.3, SLVT SDFHx4
+Reference register clock, late less early       -46.9   320.2 - 273.3
+Capture flop clock, late less early             -47.5   341.9 - 294.4
+Port buffer and wire, late less early           -2.2    19.7 - 17.5
+Setup and hold slack together                   3.0     +1.80 and +1.20 reported
 =============================================== ======= ==================================
 
-The terms are read to 0.1 ps, so they add up to 6.5 ps, where the
-reported slacks add up to 6.54 ps. The sync ECO chose an LVT BUFx4f as
-the port buffer on sync_in, and SLVT, LVT and LVT flavours for the three
-buffers of the capture clock. The block leaves +1.7 ps of setup and +4.8
-ps of hold at SS, and +20.9 ps and +30.4 ps of setup at TT and FF, so the
+The terms are read to 0.1 ps and add up to the reported 3.0 ps. The sync
+ECO chose an SLVT BUFx2 as the port buffer on sync_in, and SLVT, SLVT and
+RVT flavours for the three buffers of the capture clock. The block leaves
++1.8 ps of setup and +1.2 ps of hold at SS, and +18.2 ps and +27.3 ps of
+setup at TT and FF, so the
 900 ps and 60 ps bounds must be met with no margin taken from the
 block. The pulse must reach every engine and neighbour in
 the same clk_core cycle (section 2.2).
@@ -244,9 +245,12 @@ still applied in stream order, and changes only the group symbols of the
 previous slot whose windows are not yet complete. It can wait inside the
 block, with the beam's samples and the next context write behind it, until
 the group symbols whose windows may be complete have been granted a lane,
-so s_axis_tready can stay low meanwhile. A group symbol takes its whole
-context as it stands when its window is complete (the hunan_pce interface
-document, sections 3.4 and 4.1).
+or for a few cycles while the block finds the windows of its set that are
+complete behind an incomplete one of the other set, so s_axis_tready can
+stay low meanwhile. A group symbol takes its whole context as it stands
+when its window is complete. A beam keeps that context for such early
+windows of one set and group at a time (the hunan_pce interface document,
+sections 3.4 and 4.1).
 
 5 FFT outputs
 =============
@@ -367,8 +371,8 @@ as a check against clk_core that counts the clock latency, which would
 allow the reset 170 to 310 ps more than the bound, so the models carry no
 arc from the reset inputs. The bound stays in the SDC, and the top must
 apply it to the reset pins with a set_max_delay of its own, less the delay
-inside the block (at most 15.9 ps at SS, 11.8 at TT and 10.2 at FF, run
-r28). The
+inside the block (at most 16.9 ps at SS, 12.2 at TT and 10.6 at FF, run
+r29). The
 model carries no multicycle path between clocks either, since those of
 the block join internal registers only.
 
@@ -386,7 +390,7 @@ missing in the model or the abstract, a pin off the outline, a missing arc,
 a difference beyond that tolerance and a model arc from a reset input, and
 ends with the number passed and failed.
 
-The worst differences on the layout of release 1.6 (run r28), model less
+The worst differences on the layout of release 1.7 (run r29), model less
 flat in ps, are given in the following table with the number of arcs of
 each class. The last column gives the reset inputs' delay inside the
 block, which the model leaves to the top. The check ended with 37 passed
@@ -395,15 +399,15 @@ and 0 failed.
 ======== ================ =============== ============== ============== ============
 Case     Setup            Hold            Output late    Output early   Reset inside
 ======== ================ =============== ============== ============== ============
-func SS  +0.01 (653)      +0.01 (669)     +0.96 (1,065)  -0.53 (1,065)  15.9
-func TT  +0.01 (653)      +0.01 (669)     +0.49 (1,065)  -0.52 (1,065)  11.8
-func FF  +0.01 (653)      +0.01 (669)     -0.39 (1,065)  -0.37 (1,065)  10.2
-shift SS -0.01 (669)      -0.01 (669)     +1.15 (1,081)  -0.53 (1,081)  15.9
-shift TT -0.01 (669)      -0.01 (669)     +0.79 (1,081)  -0.52 (1,081)  11.8
-shift FF +0.01 (669)      +0.01 (669)     +0.64 (1,081)  -0.37 (1,081)  10.2
+func SS  -0.01 (653)      +0.01 (669)     +0.62 (1,065)  -0.69 (1,065)  16.9
+func TT  -0.01 (653)      +0.01 (669)     +0.50 (1,065)  -0.45 (1,065)  12.2
+func FF  -0.01 (653)      +0.01 (669)     +0.38 (1,065)  -0.44 (1,065)  10.6
+shift SS -0.01 (669)      +0.01 (669)     +1.35 (1,081)  -0.69 (1,081)  16.9
+shift TT +0.01 (669)      -0.01 (669)     +0.84 (1,081)  -0.45 (1,081)  12.2
+shift FF +0.01 (669)      +0.01 (669)     +0.71 (1,081)  -0.43 (1,081)  10.6
 ======== ================ =============== ============== ============== ============
 
-All arcs lie within 1.2 ps of flat timing. In release 1.5 the setup arcs
+All arcs lie within 1.4 ps of flat timing. In release 1.5 the setup arcs
 of mN_axis_tready stood up to 4.8 ps late, on the pessimistic side,
 because their paths passed the nets of output ports and the model's
 writer finds every input arc with each output at its largest load (46 fF)
@@ -418,15 +422,15 @@ The block has one supply, VDD and VSS, at 0.70 V typical. Its pins are the
 M9 straps of its grid, 1.6 um wide and 229.5 um long, 41 of each net at a
 pitch of 7.2 um, VDD and VSS in turn, and the abstract gives them as the
 supply pins. The top must connect every strap along its length from its
-own grid above M9. The figures of run r28 are given in the following
+own grid above M9. The figures of run r29 are given in the following
 table.
 
 ======================================== ================================================
 Figure                                   Value
 ======================================== ================================================
-Power at TT, sustained workload          55.2 mW
-Static drop on the block's grid, VSS     1.38% (9.7 mV), fed over all M9 straps
-Static drop on the block's grid, VDD     1.15% (8.0 mV), fed over all M9 straps
+Power at TT, sustained workload          54.6 mW
+Static drop on the block's grid, VSS     1.08% (7.5 mV), fed over all M9 straps
+Static drop on the block's grid, VDD     1.20% (8.4 mV), fed over all M9 straps
 Limit on the block's drop                3% on each rail
 ======================================== ================================================
 
@@ -439,25 +443,25 @@ down to M9 comes on top of the block's.
 10 Known weaknesses
 ===================
 
-The following table lists what the layout of release 1.6 leaves narrow or
+The following table lists what the layout of release 1.7 leaves narrow or
 unchecked, and what the top must allow for. The figures are those of run
-r28.
+r29.
 
 ==================================== ============================================================
 Weakness                             What it means for the top
 ==================================== ============================================================
-sync_in window of 6.5 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 2.3)
-Crossing skew 70.0 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
-clk_core insertion 335 ps at SS      15 ps under the 350 ps limit. The top balances to the arrivals of release 1.6 in section 2.1
+sync_in window of 3.0 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 2.3)
+Crossing skew 67.1 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+clk_core insertion 342 ps at SS      8 ps under the 350 ps limit. The top balances to the arrivals of release 1.7 in section 2.1
 Macro timing views typical only      Paths through the macros are estimates, derated by 10%
 Reset bound not in the models        The top applies the reset inputs' set_max_delay itself (section 8.1)
 Models relate all ports to clk_core  The top times clk_d2 and clk_d4 ports over 2 and 4 clk_core cycles (section 8.1)
 One set of extraction rules          The three SPEF files are one extraction, and the sign-off corners differ only in their cells
 Capture mode not timed               Scan capture at 100 MHz has no signed-off timing, and the clock gates follow their enables in it (section 7)
 scan_en untimed at the clock gates   scan_en must be settled at the gates' test enables before the first shift edge, as at the scan flops
-DRC sampled                          The default draw of 140 of the 696 windows of 10 um passed (r28)
-Early context writes                 A write to a set that still has bound starts can hold s_axis_tready low until the waiting group symbols have a lane (section 4.3)
-Windows complete out of order        A window complete before that of an earlier start of its beam and group, on the other set, takes the context of the earlier window's completion (interface document, section 4.1)
+DRC sampled                          The default draw of 140 of the 696 windows of 10 um passed (r29)
+Early context writes                 A write to a set that still has bound starts can hold s_axis_tready low until the waiting group symbols have a lane, or for a few cycles while early windows are found (section 4.3)
+One early word per beam              A beam keeps the early windows of one set and group at a time. Another early window of that beam takes the context that stands once the earlier group symbols have been granted (interface document, section 3.4)
 ==================================== ============================================================
 
 11 Eight-beam derivative hunan_pce8
@@ -474,7 +478,7 @@ and the abstract is also committed as views/hunan_pce8.lef. Since release
 1.3 its base layers hold 238 spare cells (the hunan_pce specification,
 section 14), which a later fix can rewire in the metal and via masks
 alone, as revision B does (section 12). The figures below come from the
-final layout of release 1.6 (run r28), unless a table names release 1.2.1
+final layout of release 1.7 (run r29), unless a table names release 1.2.1
 (layout J of run r20, as the release runs of run r21 measured it).
 hunan_pce8 is built on a netlist whose full adders on port paths alone are
 split into gates, on the pins of release 1.4 (section 11.1).
@@ -524,22 +528,24 @@ pt_out[i] stands straight above pt_in[i], every 0.587 um.
 
 The clocks and their limits are those of section 2.1. The insertion
 delays and skews of the final layout of hunan_pce8, from the project's
-clock check on extracted parasitics in func mode (run r28), are given in
+clock check on extracted parasitics in func mode (run r29), are given in
 the following table, in ps.
 
 ========= ============ ======= ============ ======= ============ =======
 Clock     SS insertion SS skew TT insertion TT skew FF insertion FF skew
 ========= ============ ======= ============ ======= ============ =======
-clk_core  331.1        63.8    251.2        48.6    209.8        42.5
-clk_d2    378.4        22.8    291.2        18.2    245.3        16.6
-clk_d4    365.7        9.8     284.7        6.6     241.9        6.7
+clk_core  345.8        67.9    265.7        53.9    222.4        47.1
+clk_d2    376.1        22.6    290.8        19.0    246.1        17.5
+clk_d4    359.5        9.9     277.2        6.3     233.5        5.6
 ========= ============ ======= ============ ======= ============ =======
 
 The clk_core skew includes the buffer and context macros, which are
-clocked from 244.4 ps at SS, ahead of the registers, and its other end is
-the sync capture clock. The skew from a clk_d2 launch to a clk_core
-capture reaches 68.2 ps at SS (54.1 at TT and 48.4 at FF) at one crossing
-inside the block, within the 80 ps of the specification. Since release 1.4 the clk_d2 registers on crossing paths
+clocked from 254.6 ps at SS, ahead of the registers, and its other end is
+the sync capture clock. The skew between clocks at the crossings reaches
+45.0 ps at SS (37.5 at TT and 35.5 at FF), within the 80 ps of the
+specification. Since release 1.7 two levels of the core trunk are SLVT,
+where release 1.6 had three, and the core insertion is 14.7 ps later at
+SS. Since release 1.4 the clk_d2 registers on crossing paths
 have a tree of their own, delayed to lag the clk_core mean by about 20
 ps, and the divided clocks start from stronger divider cells (the
 hunan_pce specification, section 13.5). The latencies that the timing
@@ -548,12 +554,15 @@ models give follow these trees.
 11.3 sync_in timing
 -------------------
 
-sync_in is timed as in section 2.3. On the final layout of release 1.6
-the block leaves +1.6 ps of setup and +2.8 ps of hold at SS, a window of
-4.4 ps, as sign-off read them (run r28), against 5.1 ps in release 1.5
-and 5.4 ps in release 1.4. The sync ECO chose an SLVT BUFx3 as the port
-buffer and LVT, LVT and RVT flavours for the three buffers of the capture
-clock, and it keeps the
+sync_in is timed as in section 2.3. On the final layout of release 1.7
+the block leaves +0.7 ps of setup and +0.4 ps of hold at SS, a window of
+1.1 ps, as sign-off read them (run r29), against 4.4 ps in release 1.6
+and 5.1 ps in release 1.5. The input delays count from the clock of
+``u_scheduler.record_start[215]``, 327.5 ps late and 277.8 ps early at
+SS, and the capture flop's clock arrives at 345.8 ps late and 299.2 ps
+early. The sync ECO chose an SLVT BUFx3 as the port buffer and LVT, SLVT
+and LVT flavours for the three buffers of the capture clock, and it keeps
+the
 clk_core skew within 78 ps. The terms of that window were not broken down
 again; those of release 1.2.1, whose window was 4.6 ps, are given in
 the following table at SS, in ps. There the input delays counted from the
@@ -583,15 +592,15 @@ whose input load is smaller than the BUFx4f's of release 1.3.
 -----------------------
 
 The supplies are those of section 9, with 42 M9 straps of each net over
-the 242.73 um height. The figures of the sign-off of release 1.6's layout
-(run r28) are given in the following table.
+the 242.73 um height. The figures of the sign-off of release 1.7's layout
+(run r29) are given in the following table.
 
 ======================================== ================================================
 Figure                                   Value
 ======================================== ================================================
-Power at TT, sustained workload          60.2 mW
-Static drop on the block's grid, VDD     1.17% (8.2 mV), fed over all M9 straps
-Static drop on the block's grid, VSS     0.95% (6.7 mV), fed over all M9 straps
+Power at TT, sustained workload          60.1 mW
+Static drop on the block's grid, VDD     1.08% (7.6 mV), fed over all M9 straps
+Static drop on the block's grid, VSS     0.89% (6.2 mV), fed over all M9 straps
 Limit on the block's drop                3% on each rail
 ======================================== ================================================
 
@@ -601,8 +610,8 @@ limitations of section 9. Release 1.2.1 read 61.9 mW, 1.7 mW above
 release 1.2's, from the netlist without the full adder and the 528
 output buffers; the layout of release 1.3, with its spares, read 61.5
 mW, that of release 1.4, with the full adder, 60.2 mW, that of release
-1.5, with the context copies, records and guard, 60.9 mW, and that of
-release 1.6 reads 60.2 mW.
+1.5, with the context copies, records and guard, 60.9 mW, that of
+release 1.6 60.2 mW, and that of release 1.7 reads 60.1 mW.
 
 11.5 Timing models
 ------------------
@@ -612,27 +621,27 @@ the arcs of each input with every output at its largest load index (46
 fF) and every other input at its largest slew index, and it does not
 follow the arc from CON to SN inside the kit's full adder (run r20). Two
 changes of release 1.2.1 keep both out of hunan_pce8's arcs: every output
-whose net is also read inside the block (1,031 outputs in release 1.6,
+whose net is also read inside the block (1,030 outputs in release 1.7,
 the data outputs of the four FFT ports and pt_out, whose flops also feed
 the scan chains, and seven tag and valid outputs) has a BUFx4 of its own
 at the pin, and since release 1.4 the full adders on port paths
 are split into gates after synthesis, where releases 1.2.1 and 1.3 left
 the full adder out of the whole netlist. The clock-to-output arcs of those
 outputs include the delay of that buffer. The worst differences of the
-read-back check on the views of release 1.6, model less flat in ps, are
+read-back check on the views of release 1.7, model less flat in ps, are
 given in the following table with the number of arcs of each class (run
-r28). The check ended with 37 passed and 0 failed, as on the views of
-releases 1.2.1 to 1.5.
+r29). The check ended with 37 passed and 0 failed, as on the views of
+releases 1.2.1 to 1.6.
 
 ======== ============== ============== ============== ==============
 Case     Setup          Hold           Output late    Output early
 ======== ============== ============== ============== ==============
-func SS  -0.01 (653)    -0.01 (669)    +0.54 (1,065)  -0.50 (1,065)
-func TT  +0.01 (653)    +0.01 (669)    +0.48 (1,065)  -0.50 (1,065)
-func FF  +0.01 (653)    -0.01 (669)    +0.39 (1,065)  -0.43 (1,065)
-shift SS -0.01 (669)    +0.01 (669)    +1.53 (1,081)  -0.50 (1,081)
-shift TT -0.01 (669)    -0.01 (669)    +0.86 (1,081)  -0.50 (1,081)
-shift FF +0.01 (669)    -0.01 (669)    +0.67 (1,081)  -0.43 (1,081)
+func SS  -0.01 (653)    +0.01 (669)    +0.64 (1,065)  -0.74 (1,065)
+func TT  -0.01 (653)    +0.01 (669)    -0.51 (1,065)  -0.61 (1,065)
+func FF  -0.01 (653)    +0.01 (669)    -0.40 (1,065)  -0.36 (1,065)
+shift SS -0.01 (669)    -0.01 (669)    +1.35 (1,081)  -0.92 (1,081)
+shift TT +0.01 (669)    -0.01 (669)    +0.89 (1,081)  -0.61 (1,081)
+shift FF +0.01 (669)    +0.01 (669)    +0.56 (1,081)  -0.37 (1,081)
 ======== ============== ============== ============== ==============
 
 Since release 1.5 hunan_pce's adders on port paths are split too, and its
@@ -647,13 +656,13 @@ are given in the following table.
 ==================================== ============================================================
 Weakness                             What it means for the top
 ==================================== ============================================================
-Pins moved against release 1.3       A top placed against the abstract of release 1.3 or earlier must take that of release 1.4, which release 1.6 keeps (section 11.1)
-sync_in window of 4.4 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
-clk_core insertion 331 ps at SS      19 ps under the 350 ps limit, with a core skew of 63.8 ps against 80
-Crossing skew 68.2 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
-Hold at FF +1.6 ps                   At the context macro's address pins, against its derated 55 ps hold time, inside the block. Nothing for the top to do
+Pins moved against release 1.3       A top placed against the abstract of release 1.3 or earlier must take that of release 1.4, which release 1.7 keeps (section 11.1)
+sync_in window of 1.1 ps at SS       The 900 ps and 60 ps input bounds must be met with no margin taken from the block (section 11.3)
+clk_core insertion 346 ps at SS      4 ps under the 350 ps limit, with a core skew of 67.9 ps against 80
+Crossing skew 45.0 ps at SS          Inside the block only, within the 80 ps limit. Nothing for the top to do
+Hold at FF +1.0 ps                   At a buffer macro's write data pins, against its derated 55 ps hold time, inside the block. Nothing for the top to do
 Model writer's assumptions           Outputs at their largest load, other inputs at their largest slew and no arc from CON to SN in the full adder. Kept off the arcs of hunan_pce8 (section 11.5)
-DRC sampled                          The default draw of 155 of the 775 windows of 10 um passed (r28); nine draws passed on release 1.3 (r22, r23)
+DRC sampled                          The default draw of 155 of the 775 windows of 10 um passed (r29); nine draws passed on release 1.3 (r22, r23)
 ==================================== ============================================================
 
 12 Revision B: hunan_pce8_b
@@ -685,13 +694,13 @@ The ECO adds, removes, resizes and moves no cell, so the base layers,
 with the cells and the fill in the same places, are those of hunan_pce8.
 The metal and via masks of the two revisions are compared in the
 following table, as the sign-off command's frozen check read them (run
-r28).
+r29).
 
 ===================================================== ===========================
 Masks                                                 hunan_pce8_b against hunan_pce8
 ===================================================== ===========================
 Base layers (wells, implants, Active, Gate, V0)       The same
-M1, V1, M2, V2, M3                                    Differ, on 27 nets near the output ports' spare clusters
+M1, V1, M2, V2, M3                                    Differ, on 28 nets near the output ports' spare clusters
 V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9    The same
 ===================================================== ===========================
 
@@ -703,18 +712,18 @@ uses eight spare gates of the output port clusters in the east column
 -----------------------------
 
 The two revisions have the same pins and abstract: views/hunan_pce8_b.lef
-holds the same 1,759 pin blocks as views/hunan_pce8.lef (run r28). Both
+holds the same 1,759 pin blocks as views/hunan_pce8.lef (run r29). Both
 keep the pins of release 1.4 (section 11.1). The views are named
 hunan_pce8_b (``make views DESIGN=hunan_pce8_b``, in
 build/hunan_pce8_b/views), and hold the module hunan_pce. The timing
 models differ from those of hunan_pce8 in the arcs of mN_axis_tready and
 mN_axis_tuser[6], whose paths pass the patch, and read back within the
-tolerance (run r28). The clock latencies and skews, the power and the IR
+tolerance (run r29). The clock latencies and skews, the power and the IR
 drop are those of hunan_pce8 (section 11), as the sign-off of both read
-them in run r28.
+them in run r29.
 
-The sync_in window is 4.3 ps at SS on hunan_pce8_b (+1.5 ps setup, +2.7
-ps hold), against 4.4 ps on hunan_pce8 (run r28). sync_in's input delays
+The sync_in window is 0.6 ps at SS on hunan_pce8_b (+0.5 ps setup, +0.1
+ps hold), against 1.1 ps on hunan_pce8 (run r29). sync_in's input delays
 count from the clk_core register clocked nearest the mean (section 2.3),
 and the new wires move clock arrivals by fractions of a ps through their
 coupling, which moves that pick and the window. The patch touches no
@@ -725,7 +734,7 @@ must be met with no margin taken from the block, as for hunan_pce8.
 ---------------------
 
 hunan_pce8_b has the weaknesses of hunan_pce8 (section 11.6), since it
-keeps that floorplan and every cell, and a narrower sync_in window of 4.3
+keeps that floorplan and every cell, and a narrower sync_in window of 0.6
 ps (section 12.3). A later metal-only fix has the spares that revision B left: every
 cluster but the output ports' whole, and in each output port cluster the
 NAND2xp5, the BUFx2, the ties and two INVx1.

@@ -36,10 +36,11 @@ Release Commit         Date           Designs                              Runs
 1.4     fb05c57        2026-12-26     hunan_pce, hunan_pce8, hunan_pce8_b  r24, r25
 1.5     16c8c7f        2026-12-27     hunan_pce, hunan_pce8, hunan_pce8_b  r26, r27
 1.6     2efa0dc        2026-12-27     hunan_pce, hunan_pce8, hunan_pce8_b  r28
+1.7     v1.7           2026-12-27     hunan_pce, hunan_pce8, hunan_pce8_b  r29
 ======= ============== ============== ==================================== ==============
 
 Releases 1.2 to 1.4 rebuilt hunan_pce's final DEF of release 1.1 byte for
-byte (sha256 c2801bf7794d0cdd...). Releases 1.5 and 1.6 change the RTL,
+byte (sha256 c2801bf7794d0cdd...). Releases 1.5 to 1.7 change the RTL,
 so every design has a new layout in each, on the outlines and pins of the
 releases before.
 
@@ -448,11 +449,42 @@ hunan_pce8_b SIGNOFF PASS (31),  All eight passed  SIGNOFF PASS (32),
              MAKE SIGNOFF PASS                     nothing open
 ============ =================== ================= ======================
 
+3.9 Release 1.7
+---------------
+
+Release 1.7 makes every group symbol take its context as it stands when
+its window is complete, also when the window of an earlier start of its
+beam and group, on the other set, is not complete yet, and builds the
+three designs again (run r29). It changes the following:
+
+- A context write to a bound set, for a beam and group whose oldest
+  window is incomplete on the other set, waits a few cycles while the
+  scheduler probes the records of its set. Windows found complete are the
+  beam's early windows. Their word keeps its current copy, enable and
+  offset until their group symbols have been granted or skipped, and then
+  takes the last write's (the interface document, sections 3.4 and 4.1,
+  and the hunan_pce specification, sections 6.5 and 6.6). Their group
+  symbols still start after the earlier one. A beam keeps the early
+  windows of one set and group at a time.
+- The review of the change (design review, section 8) found four cases
+  in which the earlier window itself was decided with the write, and the
+  word was released before the write landed. All four are fixed.
+- The extra bench has three new tests (context_cross, context_cross_race
+  and context_pairs), and the sign-off command runs all of them as extra
+  benches.
+- The trackers' window registers, the NCO words and the write queues'
+  write_index and slot_reference load through clock gates, in place of a
+  hold mux on each bit (specification, section 4.4). This keeps
+  hunan_pce8's start utilization within 52.5% with the new logic.
+- hunan_pce8's tree stage lets two core trunk levels go SLVT, where one
+  would have left no sync_in window on the new netlist, and the slew ECO
+  of the layout flow resizes logic gates as well as buffers.
+
 4 Further results
 =================
 
 The following table holds the results that the README's table of targets
-leaves out, for release 1.6, from run r28 unless a cell names another run.
+leaves out, for release 1.7, from run r29 unless a cell names another run.
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +503,8 @@ leaves out, for release 1.6, from run r28 unless a cell names another run.
      - As hunan_pce8
    * - Scan chains
      - 16 of at most 1,100 flops
-     - 16 of 564 to 1,031 flops
-     - 16 of 564 to 1,082 flops, spare flops included
+     - 16 of 564 to 1,043 flops
+     - 16 of 564 to 1,092 flops, spare flops included
      - Those of hunan_pce8
    * - Spare cells
      - The hunan_pce specification, section 14
@@ -483,7 +515,7 @@ leaves out, for release 1.6, from run r28 unless a cell names another run.
      - Revision B: no cell added or moved
      - Not applicable
      - Not applicable
-     - cells_added 0, cells_moved 0, nets_rerouted 27. M1, V1, M2, V2 and
+     - cells_added 0, cells_moved 0, nets_rerouted 28. M1, V1, M2, V2 and
        M3 changed, V3 to V9 and M4 to M9 unchanged
    * - Signal and supply layers
      - M1 to M7, M8 and M9
@@ -508,8 +540,8 @@ leaves out, for release 1.6, from run r28 unless a cell names another run.
 
 The outline of hunan_pce was derived for 52% with the netlist of release
 1.0, which fills it to 52.0%. The clock-gated netlist of release 1.1 fills
-it to 51.0%, that of release 1.5 to 51.53% and that of release 1.6 to
-51.36%.
+it to 51.0%, that of release 1.5 to 51.53%, that of release 1.6 to 51.36%
+and that of release 1.7 to 51.45%.
 
 5 Releases 1.0 and 1.1 compared
 ===============================
@@ -623,23 +655,25 @@ there.
 7.1 hunan_pce
 -------------
 
-- The sync_in window is 6.5 ps at SS on the layout of release 1.6 (+1.7
-  ps setup and +4.8 ps hold), against 2.5 ps in release 1.5 and 4.5 ps in
-  release 1.1. It moves with each layout, as the register that the input
-  delays count from changes (run r28).
-- The clk_core insertion is 334.9 ps at SS against the limit of 350 ps,
-  and the skew between clocks at the crossing registers is 70.0 ps
+- The sync_in window is 3.0 ps at SS on the layout of release 1.7 (+1.8
+  ps setup and +1.2 ps hold), against 6.5 ps in release 1.6 and 2.5 ps in
+  release 1.5. It moves with each layout, as the register that the input
+  delays count from and the core insertion change (run r29).
+- The clk_core insertion is 341.9 ps at SS against the limit of 350 ps,
+  and the skew between clocks at the crossing registers is 67.1 ps
   against 80.
 - Only the sign-off command's default DRC draw ran on the layout of
-  release 1.6. The windows that it did not pick were not checked.
+  release 1.7. The windows that it did not pick were not checked.
 - The mutants of the sign-off command catch 29 of the 30 over all modules
   and 19 of the 20 in control logic at seven beams, with the extra bench.
   Mutant 4 survives: lane 3's first read of a group symbol issued one
   cycle later (room stuck at 0 at the start), inside a deliberate bound,
   which no port shows at seven beams, since a lane may wait for a free
   buffer between group symbols. It is the change that mutant 3 drew in
-  release 1.5. Mutant 109, a lost reset of a lane pipeline's valid bits,
-  survives as in release 1.5, and the probe tests catch it on the RTL.
+  release 1.5. Mutant 108, a lost reset of a lane pipeline's valid bits
+  (mutant 109 of releases 1.5 and 1.6), survives, and the probe tests
+  catch it on the RTL. Before context_pairs was added, three mutants of
+  the early windows' per-pair terms survived as well (run r29).
 - The assertion ``context_when_asked`` in pce_lane fails at the first edge
   when the RTL starts from a random state, before reset has acted, in the
   locked bench and the extra bench alike. The RTL runs of sign-off start
@@ -651,18 +685,20 @@ there.
 -------------------------------
 
 - The sync_in window moves by several ps from one layout to the next, as
-  the register that the input delays count from changes (4.4 ps on
-  hunan_pce8 and 4.3 ps on hunan_pce8_b in release 1.6, 5.1 and 3.1
-  ps in release 1.5). The crossing skew is 68.2 ps at SS, against 69.4 ps
-  in release 1.5.
-- The clk_core skew is 63.8 ps at SS, from the earliest macro clock to the
-  sync capture clock, and the sync ECO trades it against the sync_in
-  setup (run r28). Hold at FF is +1.6 ps at the context macro, against
-  its derated hold time of 55 ps.
-- The start utilization is 52.35%, 0.15 points within the 52.5% that the
-  outline allows, with the RTL of release 1.6 (run r28). Release 1.6
-  recovered the area of its held context writes from the pass-through
-  and the output ports' data registers.
+  the register that the input delays count from and the core insertion
+  change (1.1 ps on hunan_pce8 and 0.6 ps on hunan_pce8_b in release
+  1.7, 4.4 and 4.3 ps in release 1.6). It is the narrowest margin of the
+  design. The tree stage lets two core trunk levels go SLVT for it, since
+  one left no window on the new netlist (run r29).
+- The clk_core insertion is 345.8 ps at SS, 4.2 ps within the limit of
+  350 ps, and the clk_core skew is 67.9 ps, from the earliest macro clock
+  to the sync capture clock. The crossing skew is 45.0 ps at SS. Hold at
+  FF is +1.0 ps at a buffer macro's write data, against its derated hold
+  time of 55 ps.
+- The start utilization is 52.47%, 0.03 points within the 52.5% that the
+  outline allows, with the RTL of release 1.7 (run r29). Release 1.7
+  recovered the area of its early windows with clock gates in place of
+  hold muxes.
 - Lane 2's spare cluster stands in the channel between the macros of beams
   5 and 6, not in the south strip (the hunan_pce specification, section
   14.3).
@@ -675,10 +711,11 @@ there.
   releases 1.4 and 1.5 only the sign-off command's default draw ran. The
   windows that the draws share were not counted, and those that no draw
   picked were not checked.
-- At eight beams the sign-off command's mutants of release 1.6 are all
-  caught with the extra bench (30 of 30 and 20 of 20). Mutant 109, a lost
-  reset of a lane pipeline's valid bits, survived in release 1.4 and at
-  seven beams in releases 1.5 and 1.6, since no port shows it. The lane
+- At eight beams the sign-off command's mutants of release 1.7 are all
+  caught with the extra bench (30 of 30 and 20 of 20). A lost reset of a
+  lane pipeline's valid bits survived in release 1.4 and at seven beams
+  in releases 1.5 to 1.7 (mutant 108 of release 1.7), since no port shows
+  it. The lane
   probe of ``make bench-probes`` fails on it on the RTL, but the sign-off
   command's mutants run a flat netlist in which the probe binds to
   nothing.
@@ -687,7 +724,8 @@ there.
 ---------------------------
 
 The RTL and the locked reference model differ in three cases, which the
-interface document states and the benches do not drive:
+interface document states and the benches do not drive, except where a
+test is named:
 
 - A group that a write enables after its symbol-start beat makes no group
   symbol for that start in the RTL (interface, section 3.4, leaves it
@@ -695,19 +733,19 @@ interface document states and the benches do not drive:
 - A context write that arrives while the last sample of a window still
   waits in the beam's write queue applies to that window in the RTL, and
   not in the model (section 3.4).
-- A window that is complete before that of an earlier start of its beam
-  and group, with the two starts on different sets at different offsets,
-  starts after the earlier one in the RTL and takes the context that
-  stands when the earlier window is complete. The model delivers it first,
-  with the context of its own completion (section 4.1, design review
-  finding H3).
+- An early window (section 3.4) of a beam that already keeps the early
+  windows of another set or group, or that completed after an earlier
+  write to its kept word, takes the context that stands once the group
+  symbols of the earlier starts have been granted in the RTL. The model
+  gives it the context of its own completion. The extra-bench test
+  context_cross_race drives the first case.
 
 8 RTL freeze
 ============
 
 RTL freeze is declared at commit a7375f0. After it, an RTL change needs a
 reason from a report, a review finding or a failing test, stated in its
-commit. Three have been made up to release 1.6. The clock gates of release
+commit. Four have been made up to release 1.7. The clock gates of release
 1.1 (commit 9c0d809) have as their reason the enable-mux registers that
 run r15 found. The scheduler, context and write-queue changes of release
 1.5 (commits 7ea7a83 and 6d9dc55) have as theirs the failing tests of run
@@ -715,7 +753,12 @@ r26 and the review findings D1 and D5. The held context writes of release
 1.6 (commits 9d4172c and 317cedb) have as theirs the failing test
 context_newer of run r28 and the review findings H1 and H2, and the
 pass-through and output port changes of 9d4172c the start utilization
-that the hold logic alone would have taken to 52.55%. Revision B's change of tuser[6] is a design of its own (the
+that the hold logic alone would have taken to 52.55%. The early windows of
+release 1.7 (commits 6ca1811, d4e38fd, ec2484a and 536aa55) have as
+theirs the failing test context_cross of run r29 and the review findings
+K1 to K4, and the clock gates of cc8ee6a and 6ca1811 the start
+utilization of 52.64% that the early windows alone gave. Revision B's
+change of tuser[6] is a design of its own (the
 hunan_pce specification, section 15) and leaves revision A's netlists
 unchanged.
 
@@ -768,4 +811,6 @@ runs/r27_hunan_pce8_final.png            1.5       hunan_pce8   Routed layout
 runs/r27_hunan_pce_final.png             1.5       hunan_pce    Routed layout
 runs/r28_hunan_pce8_final.png            1.6       hunan_pce8   Routed layout
 runs/r28_hunan_pce_final.png             1.6       hunan_pce    Routed layout
+runs/r29_hunan_pce8_final.png            1.7       hunan_pce8   Routed layout
+runs/r29_hunan_pce_final.png             1.7       hunan_pce    Routed layout
 ======================================== ========= ============ ===========================================

@@ -1649,9 +1649,10 @@ clear of all three as follows.
   its own at the pin, which drives the port alone. Since release 1.6 the
   FFT data outputs and pt_out are driven by their flops' inverting
   outputs, which the scan chains also take, and a few tag and valid
-  outputs are read back by the output port's hold muxes, 1,031 outputs in
-  all on the layout of release 1.6 (run r28). hunan_pce isolates its
-  outputs in the same way since release 1.6 (1,041 outputs).
+  outputs are read back by the output port's hold muxes, 1,030 outputs in
+  all on the layout of release 1.7 (run r29). hunan_pce isolates its
+  outputs in the same way since release 1.6 (1,043 outputs in release
+  1.7).
 - Every full adder on a port path, between an input and its first
   register or between a last register and an output, is split into an
   XOR2 and an XNOR2 for SN and a MAJ and an inverter for CON
@@ -1661,8 +1662,8 @@ clear of all three as follows.
   or macro, and names no cell. The rest of the netlist keeps its adders.
   Two adders lie on port paths, both on s_axis_tvalid's path to the
   skid counter, so the netlist gains six cells. With the RTL of release
-  1.6 it fills the outline of section 13.1 to 52.35%, within the 52.5%
-  that the outline allows (run r28). The split netlist is proved equal to the RTL,
+  1.7 it fills the outline of section 13.1 to 52.47%, within the 52.5%
+  that the outline allows (run r29). The split netlist is proved equal to the RTL,
   and a check of the same step fails on any full adder left on a port
   path. Since release 1.5 the step also runs for hunan_pce, whose netlist
   has two such adders on the same path.

@@ -56,6 +56,12 @@ r28    hunan_pce8, 54,326 instances     Signed off     +1.6      0        +1.6  
        with port adders split
 r28    hunan_pce8_b, by the metal-only  Signed off     +1.5      0        +1.6   0        0     38,810
        ECO on r28's hunan_pce8
+r29    hunan_pce, 7 beams, 51,307       Signed off     +1.8      0        +1.1   0        0     34,744
+       instances with port adders split
+r29    hunan_pce8, 54,894 instances     Signed off     +0.7      0        +1.0   0        0     38,964
+       with port adders split
+r29    hunan_pce8_b, by the metal-only  Signed off     +0.5      0        +1.0   0        0     38,964
+       ECO on r29's hunan_pce8
 ====== ================================ ============== ========= ======== ====== ======== ===== =============
 
 Hold, overflow and DRC are not measured before the clock tree and routing
@@ -90,7 +96,10 @@ working tree, and the release bars ran on that checkout. r28 is the three
 designs on the RTL of release 1.6, with the held context writes. Its
 figures are those of make signoff, on the working tree for hunan_pce8 and
 on a clean checkout for hunan_pce and hunan_pce8_b, and the release bars
-ran on that checkout.
+ran on that checkout. r29 is the three designs on the RTL of release 1.7,
+with the early windows. Its figures are those of make signoff on a clean
+checkout, whose layouts came out byte for byte as in the working tree,
+and the release bars ran on that checkout.
 
 The records of the runs that changed no layout are given in the following
 table.
