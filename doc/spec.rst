@@ -483,7 +483,11 @@ complete record is kept in the beam's early mask (``early_mask``, with the
 word in ``early_set`` and ``early_group``), and the probe goes on with the
 next record until one is incomplete or none is left. The tracker neither
 freezes nor skips during the probe, and returns to its oldest record after
-it. It later decides each kept record in turn, with the enable and offset
+it. A sample that the queue started before the write's hold can still
+complete the tracked window, in the write's first cycle or the probe's.
+If the tracker is complete or has moved on in the probe's first cycle,
+the probe keeps nothing and may run again later, and the write waits as
+for any window of its set behind a complete one (``probe_stale``). It later decides each kept record in turn, with the enable and offset
 that the held word keeps (section 6.5), and the record leaves the mask
 when it is skipped or granted. An empty mask releases the word. A beam
 keeps one word at a time, and a write to a beam that keeps one goes
