@@ -36,7 +36,7 @@ Release Commit         Date           Designs                              Runs
 1.4     fb05c57        2026-12-26     hunan_pce, hunan_pce8, hunan_pce8_b  r24, r25
 1.5     16c8c7f        2026-12-27     hunan_pce, hunan_pce8, hunan_pce8_b  r26, r27
 1.6     2efa0dc        2026-12-27     hunan_pce, hunan_pce8, hunan_pce8_b  r28
-1.7     v1.7           2026-12-27     hunan_pce, hunan_pce8, hunan_pce8_b  r29
+1.7     3fe09c6        2026-12-27     hunan_pce, hunan_pce8, hunan_pce8_b  r29
 ======= ============== ============== ==================================== ==============
 
 Releases 1.2 to 1.4 rebuilt hunan_pce's final DEF of release 1.1 byte for
@@ -480,6 +480,33 @@ three designs again (run r29). It changes the following:
   would have left no sync_in window on the new netlist, and the slew ECO
   of the layout flow resizes logic gates as well as buffers.
 
+The three designs were built from a clean checkout of e7e52fe with the
+locked limits beside it (run r29). make signoff with --record gave MAKE
+SIGNOFF PASS for all three in 97 minutes, and the release commit v1.7
+(3fe09c6) adds its records and the documents. The release bars ran on a
+clean checkout of v1.7 and failed the mutants bar on each design: at a
+release the sign-off command counts only the
+design's own bench, the locked testbench, which keeps to the
+specification's timing and never reaches the early windows, and three or
+four of the 30 mutants drawn over all modules lie in them. The verdicts
+are given in the following table.
+
+============ =================== ================= ============================
+Design       make signoff        Project checks    Release bars
+============ =================== ================= ============================
+hunan_pce    SIGNOFF PASS (30),  All eight passed  SIGNOFF FAIL, 30 passed,
+             MAKE SIGNOFF PASS                     mutants 24 of 30 caught
+hunan_pce8   SIGNOFF PASS (30),  All eight passed  SIGNOFF FAIL, 30 passed,
+             MAKE SIGNOFF PASS                     mutants 25 of 30 caught
+hunan_pce8_b SIGNOFF PASS (31),  All eight passed  SIGNOFF FAIL, 31 passed,
+             MAKE SIGNOFF PASS                     mutants 25 of 30 caught
+============ =================== ================= ============================
+
+Release 1.7 is therefore not signed off at the release bars. With the
+extra bench, which drives the early windows, make signoff caught 29 of
+30 mutants on hunan_pce and 30 of 30 on hunan_pce8 and hunan_pce8_b
+(section 7).
+
 4 Further results
 =================
 
@@ -765,7 +792,7 @@ unchanged.
 9 CI runs
 =========
 
-The CI runs of ``.ci/run`` that were timed after releases 1.2.1 to 1.6
+The CI runs of ``.ci/run`` that were timed after releases 1.2.1 to 1.7
 are given in the following table. Each passed. The run of commit df69764
 has no run record, and its figure was given in the README of commit
 7b7c86f.
@@ -781,6 +808,8 @@ fb05c57  Release 1.4          20.9    14    The release build and sign-off      
 16c8c7f  Release 1.5          31.0    14    make signoff of hunan_pce8_b               r27
 2efa0dc  Release 1.6          22.0    14    Release runs of hunan_pce8 and hunan_pce   r28
 b7b3414  After release 1.6    18.1    14    Nothing                                    r28
+e7e52fe  Before release 1.7   53.2    14    make signoff of the release build          r29
+3fe09c6  Release 1.7          54.6    14    The release bars                           r29
 ======== ==================== ======= ===== ========================================== ======
 
 The CI run on commit 18a8900, after release 1.5, passed in 1,451 s (24.2

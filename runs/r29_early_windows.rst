@@ -172,9 +172,48 @@ survivors in the new logic were mutants of the per-pair terms of beams
 that no test drove (on_write_set of beam 3, groups 0 and 2, and the early
 mask bit of beam 2, record 0), and context_pairs was written for them.
 
-7 Not checked
+7 Release bars
+==============
+
+The release bars ran on a clean checkout of v1.7 (3fe09c6), with the
+locked limits beside it and runs/signoff.csv as make signoff wrote it,
+one design at a time::
+
+  SIGNOFF FAIL hunan_pce (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels
+  SIGNOFF FAIL hunan_pce8 (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels
+  SIGNOFF FAIL hunan_pce8_b (not signed off): 31 passed; failed: mutants; not applicable: antenna, levels
+
+hunan_pce's run took 1,163 s, hunan_pce8's 1,132 s and hunan_pce8_b's
+1,309 s. At a release the
+mutants are judged by the design's own bench alone, the locked testbench,
+whose streams keep to the specification's timing, so no early window
+forms in them. The draw is the same as make signoff's, and the mutants of
+the early windows survive there:
+
+============ ========== ================================================================
+Design       Caught     Survivors, all modules
+============ ========== ================================================================
+hunan_pce    24 of 30   1, 22, 23, 28 (early windows), 19 (scan_clk at the core mux), 4
+hunan_pce8   25 of 30   1, 22, 23 (early windows), 19, 4
+hunan_pce8_b 25 of 30   1, 22, 23 (early windows), 19, 4
+============ ========== ================================================================
+
+The bar is 26 of 30. The control draw passed on each (19 of 20 on
+hunan_pce, 20 of 20 on the others). Every other bar passed. The extra bench catches all of the early
+windows' mutants and mutant 19 (section 6). signoff/pending stays empty,
+since the mutants check passes outside a release and the sign-off command
+fails a pending row under which nothing fails (seen on a copy with a
+stale row for the bench check).
+
+CI (``.ci/run``) on a clean checkout of e7e52fe passed its 14 steps in
+53.2 minutes beside make signoff of the release build, and on a clean
+checkout of v1.7 in 54.6 minutes beside the release bars.
+
+8 Not checked
 =============
 
+- The release bars failed the mutants bar on each design (section 7), so
+  release 1.7 is not signed off at the release bars.
 - Only the sign-off command's default DRC draw ran on each layout.
 - The one early word per beam is a stated boundary, where the RTL and the
   reference model differ (release notes, section 7.3). context_cross_race
